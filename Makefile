@@ -1,0 +1,17 @@
+# Warminster-CE build
+# Each part of the flow keeps its own rules in an include below.
+
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all test model signoff clean
+
+all: test
+
+include tools/tools.mk
+include tb/bench.mk
+include model/model.mk
+include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
