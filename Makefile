@@ -8,10 +8,9 @@ THREADS ?= 8
 
 all: test
 
-include tools/tools.mk
+include $(wildcard tools/*.mk)
 include tb/bench.mk
 include model/model.mk
-include flow/flow.mk
 
 clean:
 	rm -rf $(BUILD)/*
