@@ -287,6 +287,195 @@ A reset of the APB domain alone leaves every register untouched and restarts
 the handshake to the core domain. An access in progress when ``presetn``
 falls may or may not take effect.
 
+Ordering and collisions
+-----------------------
+
+This section gives the outcome wherever two requests can meet on one line,
+ring, register or port, or says that their order is free. Where it says a
+time is free, the testbench must accept any value of it, and only the order
+and the data are checked.
+
+Staging RAM
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Two updates to one line
+     - They apply in acceptance order. A dword enabled in both takes the
+       later data, and a dword enabled in only one takes that one's data.
+       For example, mask 0011 with data A and then mask 0110 with data B
+       leave dword 0 from A, dwords 1 and 2 from B and dword 3 unchanged.
+   * - An update and a dump accepted in one cycle
+     - The update is in the snapshot, by the update-first rule above.
+   * - An update accepted after a dump, to a line in the dump's range that
+       the dump has not yet read
+     - The update is not in the snapshot, even if it reaches the slice
+       before the dump reads the line. It is written to the staging RAM after
+       the dump has read the line and is seen by every later command.
+   * - An update accepted after a dump, to a line outside its range or
+       already read
+     - Written as usual and not in the snapshot.
+   * - Updates running far ahead of an open dump, or a dump waiting for ring
+       space
+     - ``upd_ready`` may fall while the dump is open and rises again as the
+       dump reads its lines. No update is lost or reordered. How long
+       ``upd_ready`` stays low is free.
+   * - An update and a load accepted in one cycle
+     - The update comes first. Where the load covers the update's line, the
+       load's data replace it in every dword.
+   * - An update offered during a load
+     - Not accepted. ``upd_ready`` is low from the cycle after the load's
+       acceptance until the load's last line has been passed to the slices.
+   * - A load over lines with updates accepted before it
+     - Every line the load covers holds exactly the loaded data afterwards,
+       whether or not the earlier updates had reached the staging RAM.
+   * - A dump after a load
+     - The snapshot holds the loaded lines, because the load has passed all
+       its lines to the slices before ``cmd_ready`` rises again.
+   * - A dump or load of 0 beats
+     - Accepted, with no AXI transfer, no report and no change of offsets or
+       version. ``cmd_ready`` rises again after a free number of cycles.
+   * - A dump or load whose range passes beat 1,023
+     - It goes on at beat 0, as the modulo rule above says. A range of 1,024
+       beats covers every beat once.
+
+Commands and memory
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A load from an address that an earlier snapshot writes
+     - The load returns the snapshot as written, because its first AR waits
+       for every write response of every earlier dump.
+   * - A load and a later dump to the same memory
+     - The load never sees the later snapshot. The dump is accepted only
+       after the load has passed all its lines to the slices, which is after
+       its last R beat.
+   * - Two dumps to one ring
+     - The second header follows the first snapshot at the advanced write
+       offset, and its version is one higher. Its AW and W follow the first
+       snapshot's, and its reports follow too.
+   * - Dumps to different rings
+     - AW, W and reports are in dump order across the rings. Whether the
+       second snapshot's AW starts before the first snapshot's B responses
+       return is free.
+   * - A load after dumps whose reports are not yet taken
+     - The load waits only for the write responses, not for the reports or
+       the consumed pulses.
+
+Rings and reports
+~~~~~~~~~~~~~~~~~
+
+A snapshot is held by its ring from the cycle its dump passes the ring's
+space check (the ring has room for the whole snapshot and holds fewer than 8
+snapshots) until its consumed pulse. Its writes are in flight from that cycle
+until its last write response. ``RING_WRITE_OFFSET`` advances by the
+snapshot's size in that same cycle, and ``RING_READ_OFFSET`` advances by the
+freed snapshot's size at each consumed pulse that frees one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A consumed pulse and a report of the same ring in one cycle
+     - The pulse frees the oldest snapshot reported in an earlier cycle. If
+       there is none, the pulse is ignored and sets ``ERROR.CONSUMED``, even
+       though a snapshot of that ring is reported in the same cycle.
+   * - A consumed pulse for a ring whose snapshots are written but not yet
+       reported
+     - Ignored, and sets ``ERROR.CONSUMED``.
+   * - A consumed pulse while a dump waits for space in that ring
+     - The freed space counts for the waiting dump, which starts once it
+       fits. The delay from the pulse to the dump's first read is free.
+   * - ``de_snap_ready`` held low
+     - Reports wait in order and their snapshots stay held, so a dump to a
+       full ring waits. Nothing is lost.
+   * - Write responses of one snapshot with an error
+     - The snapshot is still reported, in its place, with ``de_snap_error``
+       set, and ``ERROR.WRITE`` is set.
+   * - A new error and a write of 1 to the same ``ERROR`` bit in one cycle
+     - The bit stays set.
+
+Registers during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register read returns the value that the register held in one ``clk``
+cycle between the start and the end of the access. Which cycle is free, so a
+read of an offset or a status during a dump can return the value from before
+or after any event of that interval.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A ``RING_BASE_LO`` or ``RING_BASE_HI`` write while the ring is busy or
+       a dump to it is open
+     - Accepted into the staging register only. No snapshot, written or
+       waiting, uses it before the next accepted ``RING_SIZE`` write. A read
+       of these registers returns the staged value.
+   * - A ``RING_SIZE`` write while the ring holds a snapshot or has writes in
+       flight
+     - PSLVERR, and the committed and staged values are unchanged.
+   * - A ``RING_SIZE`` write while a dump waits for that idle ring
+     - Accepted. The waiting dump then uses the new base and size and
+       writes its header at offset 0. A dump never uses a mix of old and new
+       values.
+   * - A ``RING_SIZE`` write for one ring during a dump to another
+     - Served as usual, because rings are independent.
+   * - Reading ``RING_WRITE_OFFSET`` or ``RING_STATUS`` while a snapshot is
+       being written
+     - The write offset already points past that snapshot, and the snapshot
+       counts as held with writes in flight.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``rst_n`` falls during an update or command transfer
+     - Every ready and valid output of the ``clk`` ports is low by the third
+       ``clk`` edge after ``rst_n`` falls. Transfers made before then are
+       lost with all other core state.
+   * - ``rst_n`` falls with AXI bursts, W beats or responses outstanding
+     - All of them are dropped, and the fabric's port is reset with it, so
+       no response from before the reset arrives after it.
+   * - ``rst_n`` falls with a report offered or snapshots held
+     - The report is withdrawn and every snapshot is forgotten, on both
+       sides. Consumed pulses during reset are ignored and set no error bit.
+       Versions start again at 0.
+   * - Staging RAM after a core reset
+     - The RAM is not reset, so after power-up or a core reset a line reads
+       as unspecified data until an update or a load writes it. An update
+       with a partial mask leaves the other dwords unspecified.
+   * - A transfer offered in the first cycle after ``rst_n`` rises
+     - It is taken when the port's ready first rises. When that happens is
+       free, but it is at least two ``clk`` cycles after ``rst_n`` rises.
+   * - An APB access in progress when ``rst_n`` falls
+     - It completes, with or without PSLVERR, and any effect it had is
+       removed by the reset.
+   * - An APB access that starts soon after ``rst_n`` rises
+     - One that starts in the first four ``pclk`` cycles after ``rst_n``
+       rises may still complete with PSLVERR as in reset. One that starts
+       later is served.
+   * - An APB access in progress when ``presetn`` falls
+     - If it takes effect, it takes effect whole. A ``RING_SIZE`` write
+       either commits the whole group or changes nothing.
+   * - An APB access in the first cycle after ``presetn`` rises
+     - Served as usual.
+   * - ``fetch_in`` during either reset
+     - Passed through unchanged, two cycles later.
+
 Slice ports
 -----------
 
@@ -339,3 +528,11 @@ Rules:
   stream and none that came after it.
 * The top sends a marker to every slice at a dump's acceptance, and no
   second marker before every slice has returned all n lines of the first.
+* The slice registers its reset once more, so it leaves reset one cycle after
+  the top. The top sends nothing on either stream in the first two ``clk``
+  cycles after its own synchronized reset ends.
+* A marker with n = 0 is sent to a slice that holds no line of the dump. The
+  slice then treats the dump as already read.
+* Writes to one local line take effect in write-stream order, and a dump
+  read of that line returns every write before the marker and none after it,
+  whether or not the write has reached the macros when the read is served.
