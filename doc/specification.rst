@@ -146,8 +146,8 @@ behind the next write.
 Merge buffer
 ~~~~~~~~~~~~
 
-The merge buffer has ``MERGE_DEPTH`` entries, 16 to start with and anywhere
-from 8 to 24 after trial synthesis. Each entry holds a row, a bank, 128 data
+The merge buffer has ``MERGE_DEPTH`` entries, 24 since the trial synthesis
+(the legal range is 8 to 24). Each entry holds a row, a bank, 128 data
 bits, a 4-bit dword mask, a ``held`` flag and an idle counter. A write to a
 line that has an entry, and whose entry has not issued to its bank, coalesces
 into it under its mask. Otherwise the write allocates a new entry. An update
@@ -171,7 +171,7 @@ Held entries give the updates a lead over an open dump. Say updates run one a
 cycle from L lines ahead of the dump's first line, while the dump reads two
 lines a cycle. The held lines peak at L/2 after L/2 cycles and then fall as
 the dump passes them. They are spread over four slices, so each slice holds
-at most L/8 of them. At 16 entries per slice, updates up to about 128 lines
+at most L/8 of them. At 24 entries per slice, updates up to about 192 lines
 ahead never stall. Further ahead, or while the dump waits for ring space, the
 write stream stalls when the held entries run out and goes on as the dump
 passes.
@@ -180,8 +180,10 @@ passes.
 cells, and the depth is then chosen in its range to bring the slice nearest
 its estimate of 21,000 cells, provided the address match still closes timing
 at placement. Every entry serves the function, because it adds coalescing and
-eight lines of update lead. The trial-synthesis record in runs/ gives the
-cells and the address-match slack at each depth tried.
+eight lines of update lead. The trial synthesis of depths 8, 16 and 24 gave
+11,192, 14,919 and 18,528 cells, so the depth is 24, the one nearest the
+estimate. The record "Merge-buffer depth" in runs/ gives the cells and the
+address-match slack at each depth tried.
 
 Bank pipeline
 ~~~~~~~~~~~~~
