@@ -1,0 +1,123 @@
+// Register file in the core domain. An APB access arrives as a four-phase request
+// from the pclk side, whose address, data and direction stay stable while the
+// request is up. It is decoded once, and the response is held in clk flops for
+// as long as the acknowledge is up.
+module ce_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Request from the pclk domain
+  input  logic        request,
+  input  logic [11:2] request_address,
+  input  logic [31:0] request_data,
+  input  logic        request_write,
+  output logic        acknowledge,
+  output logic [31:0] response_data,
+  output logic        response_error,
+
+  // Rings
+  output logic        config_write,
+  output logic [1:0]  config_ring,
+  output logic [2:0]  config_register,
+  output logic [31:0] config_data,
+  input  logic        config_refused,
+  output logic [1:0]  status_ring,
+  output logic [2:0]  status_register,
+  input  logic [31:0] status_data,
+
+  // Error sources and engine state
+  input  logic        write_error,
+  input  logic        read_error,
+  input  logic        consumed_error,
+  input  logic        command_open,
+  input  logic        dump_open,
+  input  logic        load_open
+);
+
+  localparam logic [11:2] ADDRESS_ERROR = 10'h020;
+  localparam logic [11:2] ADDRESS_ENGINE_STATUS = 10'h021;
+
+  // Decode
+  logic access;
+  logic ring_space;
+  logic ring_writable;
+  logic ring_readable;
+  logic error_register;
+  logic engine_register;
+  logic refused;
+
+  assign access = request && !acknowledge;
+  assign ring_space = (request_address[11:7] == 5'd0);
+  assign ring_writable = ring_space && (request_address[4:2] <= 3'd2);
+  assign ring_readable = ring_space && (request_address[4:2] <= 3'd5);
+  assign error_register = (request_address == ADDRESS_ERROR);
+  assign engine_register = (request_address == ADDRESS_ENGINE_STATUS);
+
+  assign status_ring = request_address[6:5];
+  assign status_register = request_address[4:2];
+  assign config_ring = request_address[6:5];
+  assign config_register = request_address[4:2];
+  assign config_data = request_data;
+  assign config_write = access && request_write && ring_writable;
+
+  always_comb begin
+    if (request_write) begin
+      refused = !(ring_writable || error_register) || (ring_writable && config_refused);
+    end else begin
+      refused = !(ring_readable || error_register || engine_register);
+    end
+  end
+
+  // Error register
+  logic [2:0] error_q;
+  logic [2:0] error_clear;
+
+  assign error_clear = (access && request_write && error_register) ? request_data[2:0] : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_q <= '0;
+    end else begin
+      error_q <= (error_q & ~error_clear) | {consumed_error, read_error, write_error};
+    end
+  end
+
+  // Response
+  logic        acknowledge_q;
+  logic [31:0] response_data_q;
+  logic        response_error_q;
+  logic [31:0] read_value;
+
+  always_comb begin
+    if (refused || request_write) begin
+      read_value = '0;
+    end else if (error_register) begin
+      read_value = {29'd0, error_q};
+    end else if (engine_register) begin
+      read_value = {29'd0, load_open, dump_open, command_open};
+    end else begin
+      read_value = status_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge_q <= 1'b0;
+      response_data_q <= '0;
+      response_error_q <= 1'b0;
+    end else begin
+      if (access) begin
+        acknowledge_q <= 1'b1;
+        response_data_q <= read_value;
+        response_error_q <= refused;
+      end else if (!request) begin
+        acknowledge_q <= 1'b0;
+      end
+    end
+  end
+
+  assign acknowledge = acknowledge_q;
+  assign response_data = response_data_q;
+  assign response_error = response_error_q;
+
+endmodule
