@@ -1,4 +1,5 @@
 // Simulation model of the ICGx1 clock-gate cell
+`timescale 1ns/1ps
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,

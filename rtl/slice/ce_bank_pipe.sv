@@ -305,12 +305,12 @@ module ce_bank_pipe (
   end
 
   // Queue checks
-  assert property (@(posedge clk) disable iff (!reset_n) reserve |-> (queue_used & queue_tail) == 3'd0);
-  assert property (@(posedge clk) disable iff (!reset_n) written |-> (queue_used & merge_place) != 3'd0);
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reserve |-> (queue_used & queue_tail) == 3'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) written |-> (queue_used & merge_place) != 3'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     queue_count == 2'(queue_used[0]) + 2'(queue_used[1]) + 2'(queue_used[2]));
-  assert property (@(posedge clk) disable iff (!reset_n) issue_valid && issue_dump |-> read_place);
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) issue_valid && issue_dump |-> read_place);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     issue_valid && !issue_dump |-> retire_place && issue_write_back);
 
 endmodule

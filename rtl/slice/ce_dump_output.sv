@@ -58,6 +58,6 @@ module ce_dump_output (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) merge_dump != 2'b11);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) merge_dump != 2'b11);
 
 endmodule

@@ -182,7 +182,7 @@ module ce_slice #(
   );
 
   // Dump latency: dmp_valid follows each macro access of a dump read by exactly three cycles.
-  assert property (@(posedge clk) disable iff (!slice_reset_n) dmp_valid == $past(access_dump != 2'd0, 3));
-  assert property (@(posedge clk) disable iff (!slice_reset_n) access_dump != 2'b11);
+  assert property (@(posedge clk) disable iff (slice_reset_n !== 1'b1) dmp_valid == $past(access_dump != 2'd0, 3));
+  assert property (@(posedge clk) disable iff (slice_reset_n !== 1'b1) access_dump != 2'b11);
 
 endmodule

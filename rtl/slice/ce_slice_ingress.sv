@@ -242,16 +242,16 @@ module ce_slice_ingress (
   assign read_line = read_head_line;
 
   // Head register checks
-  assert property (@(posedge clk) disable iff (!reset_n) head_valid == (write_count != 3'd0));
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid == (write_count != 3'd0));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     head_valid |-> head_tag == write_entry[write_head][TAG_WIDTH-1:0]);
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     read_head_valid |-> read_head_line == read_entry[read_head]);
 
   // Credit checks
-  assert property (@(posedge clk) disable iff (!reset_n) write_count + 3'(req_valid_q) <= 3'd4);
-  assert property (@(posedge clk) disable iff (!reset_n) read_count + 3'(rd_valid_q) <= 3'd4);
-  assert property (@(posedge clk) disable iff (!reset_n) write_pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (!reset_n) read_pop |-> read_head_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) write_count + 3'(req_valid_q) <= 3'd4);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_count + 3'(rd_valid_q) <= 3'd4);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) write_pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_pop |-> read_head_valid);
 
 endmodule

@@ -71,8 +71,24 @@ module ce_apb_slave (
   logic        refuse;
   logic        finish;
 
+  // Core state settling
+  // The core-ready synchronizer restarts with the APB reset and shows the core
+  // in reset for two cycles afterwards. An access in that time waits instead of
+  // being refused.
+  logic [1:0] settle_q;
+  logic       core_known;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      settle_q <= '0;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+    end
+  end
+
+  assign core_known = settle_q[1];
   assign access = psel_q && penable_q && armed_q && !request_q;
-  assign refuse = (access || request_q) && !core_ready;
+  assign refuse = (access || request_q) && core_known && !core_ready;
   assign start = access && core_ready && !acknowledge;
   assign finish = request_q && core_ready && acknowledge;
 

@@ -207,7 +207,7 @@ module ce_axi_read (
 
   assign load_done = done_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(r_accepted && !open_q));
-  assert property (@(posedge clk) disable iff (!rst_n) !(load_start && open_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(r_accepted && !open_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_start && open_q));
 
 endmodule

@@ -1,8 +1,7 @@
 // Command port: takes one dump or load at a time and holds cmd_ready low until
 // it has finished on the slice side. The port registers load every cycle, so
-// acceptance is seen one cycle later from the registered valid and ready. While
-// idle, cmd_ready is raised for a single cycle once a command is waiting, which
-// keeps the pins free of logic and still accepts at most one command.
+// acceptance is seen one cycle later from the registered valid and ready.
+// cmd_ready is high whenever the engine is idle and out of reset.
 module ce_command (
   input  logic        clk,
   input  logic        rst_n,
@@ -103,10 +102,16 @@ module ce_command (
     end
   end
 
-  // Ready pulse
+  // Ready while idle
+  // The handshake at the pins clears the ready register in the same cycle, so
+  // a second command can't be taken before the registered acceptance is seen.
+  // This and the load hold below are the only logic between these pins and a
+  // flop, one gate each.
+  logic taken_now;
   logic ready_next;
 
-  assign ready_next = cmd_valid_q && !cmd_ready_q && !accepted && !dump_open_q && !load_open_q;
+  assign taken_now = cmd_valid && cmd_ready_q;
+  assign ready_next = !taken_now && !accepted && !dump_open_q && !load_open_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,16 +121,16 @@ module ce_command (
     end
   end
 
-  // A load is taken with upd_ready already low, so upd_ready falls in the cycle
-  // before cmd_ready rises for a waiting load and stays low until the load ends.
-  assign load_hold = ((ready_next || cmd_ready_q || accepted) && cmd_op_q) || load_open_q;
+  // Updates taken with a load come first, so upd_ready falls from the cycle
+  // after the load's handshake until the load ends.
+  assign load_hold = (taken_now && cmd_op) || (accepted && cmd_op_q) || load_open_q;
 
   assign cmd_ready = cmd_ready_q;
   assign command_open = dump_open_q || load_open_q;
   assign dump_open = dump_open_q;
   assign load_open = load_open_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(dump_done && !dump_open_q));
-  assert property (@(posedge clk) disable iff (!rst_n) !(load_done && !load_open_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dump_done && !dump_open_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_done && !load_open_q));
 
 endmodule

@@ -117,10 +117,10 @@ module ce_dump_buffer (
 
   assign stored = write_ptr_q - read_ptr_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) stored <= 8'd128);
-  assert property (@(posedge clk) disable iff (!rst_n) (fetch_ptr_q - read_ptr_q) <= stored);
-  assert property (@(posedge clk) disable iff (!rst_n) !(fetched_q && (fetched_ptr_q != read_ptr_q)));
-  assert property (@(posedge clk) disable iff (!rst_n) read_next_q == read_ptr_q + 8'd1);
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_from_beat && fetch_now));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stored <= 8'd128);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (fetch_ptr_q - read_ptr_q) <= stored);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fetched_q && (fetched_ptr_q != read_ptr_q)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_next_q == read_ptr_q + 8'd1);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_from_beat && fetch_now));
 
 endmodule

@@ -282,9 +282,9 @@ module ce_dump_seq (
   assign beat_clean = beat_clean_q;
 
   // Bounds
-  assert property (@(posedge clk) disable iff (!rst_n) !(form && reserve_q));
-  assert property (@(posedge clk) disable iff (!rst_n) reserved_q <= BUFFER_BEATS[7:0]);
-  assert property (@(posedge clk) disable iff (!rst_n) !(dmp_valid != 4'd0 && !active_q));
-  assert property (@(posedge clk) disable iff (!rst_n) !(dump_start && (pending_q || active_q)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(form && reserve_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved_q <= BUFFER_BEATS[7:0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dmp_valid != 4'd0 && !active_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dump_start && (pending_q || active_q)));
 
 endmodule

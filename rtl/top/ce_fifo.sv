@@ -45,7 +45,7 @@ module ce_fifo #(
   assign empty = (write_ptr_q == read_ptr_q);
 
   // Overflow and underflow
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == DEPTH[PTR:0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == DEPTH[PTR:0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
 
 endmodule

@@ -351,9 +351,9 @@ module ce_ring (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) held_q[r] <= 4'd8);
-    assert property (@(posedge clk) disable iff (!rst_n) !(reserve_here && !room_q[r]));
-    assert property (@(posedge clk) disable iff (!rst_n) reported_q[r] <= held_q[r]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_q[r] <= 4'd8);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(reserve_here && !room_q[r]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reported_q[r] <= held_q[r]);
   end
 
   // Status read

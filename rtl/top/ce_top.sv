@@ -576,7 +576,7 @@ module ce_top (
 
   // The beat is in the beat register at cycle 3, so at cycle 8 it must already
   // have been loaded into the W register.
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     (watch_q && watch_cycle_q == 4'd8) |-> (watch_lead != 16'd0) && !watch_lead[15]);
 
 endmodule

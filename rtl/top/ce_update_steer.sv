@@ -251,11 +251,11 @@ module ce_update_steer (
 
   // Credit bounds
   for (genvar s = 0; s < 4; s++) begin : gen_credit_check
-    assert property (@(posedge clk) disable iff (!rst_n) credit_q[s] <= 3'd4);
-    assert property (@(posedge clk) disable iff (!rst_n) !(credit_used[s] && !credit_available[s]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_q[s] <= 3'd4);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_used[s] && !credit_available[s]));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(marker_request && marker_pending_q));
-  assert property (@(posedge clk) disable iff (!rst_n) !(marker_pending_q && ({1'b0, marker_ahead_q} > {1'b0, skid_count})));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(marker_request && marker_pending_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(marker_pending_q && ({1'b0, marker_ahead_q} > {1'b0, skid_count})));
 
 endmodule
