@@ -4,7 +4,9 @@ Design review
 The design was reviewed before any RTL was written. Each finding below is a
 failing case worked through the design step by step. The design holds every
 fix in the table, except where a reason for none is given. The runs in the
-last column are testbench runs unless they are named as a check or a record.
+last column are the testbench runs (workload, random, ahead, ordering, rings,
+ranges, registers and core_reset) unless they are named as a model, a check
+or a record.
 R1 to R11 come from the first review, and D1 to D3 from a second review of
 commands, ranges and rings.
 
@@ -26,8 +28,9 @@ commands, ranges and rings.
      - high
      - Two streams per slice with their own credits. A dump read waits only
        for its dump's marker and may pass later writes.
-     - review_slice (updates far ahead of an open dump, W held low for
-       hundreds of cycles), the slice pipeline model
+     - ahead (updates from line 1,024 while lines 0 to 2,047 dump, W held
+       low for 600 cycles, a partial range with far-ahead updates and B held
+       back), the slice pipeline model
    * - R2
      - With a second dump queued behind an open one, an update between the
        two either joins the first dump's held entry or counts as written
@@ -37,8 +40,9 @@ commands, ranges and rings.
      - One open dump at a time. Its marker enters the slices at acceptance,
        ``cmd_ready`` stays low until every line is read, and no entry is
        held once the dump closes.
-     - review_slice (back-to-back dumps with same-line updates), review_rings
-       (dump held by a full ring while updates hit its range)
+     - ordering (back-to-back dumps with the same line written before,
+       between and after them), rings (a dump held by a full ring while
+       updates hit its range and stall)
    * - R3
      - One bank issues two retirements back to back while dump reads take
        its port every fourth cycle, so a merged write is pushed back twice
@@ -47,8 +51,8 @@ commands, ranges and rings.
      - high
      - Up to three merged lines wait for the macro in issue order, and every
        issue compares its row with all of them.
-     - review_slice (retire, retire, dump read, dump read on one bank), the
-       slice pipeline model
+     - ordering (retirements interleaved with dump reads on the same rows of
+       one bank), the slice pipeline model
    * - R4
      - A partial entry for line X issues, and a full-mask update to X then
        writes X one cycle later as a plain write. The older merged write
@@ -56,8 +60,8 @@ commands, ranges and rings.
      - medium
      - Plain writes pass through the bank's write stage in issue order, and
        an update never coalesces into an entry that has issued.
-     - review_slice (partial retirement followed at once by a full-mask
-       update and by a load line to the same line)
+     - ordering (a partial mask followed at once by a full mask, and by a
+       load, to the same line)
    * - R5
      - ``rst_n`` alone falls with W beats of a burst still to send and B
        responses owed. The fabric takes the next burst's beats as the old
@@ -67,15 +71,16 @@ commands, ranges and rings.
      - ``rst_n`` is also the ARESETn of the fabric's port for this master,
        as the integration notes state, and the testbench's fabric model
        resets with it.
-     - resets (core reset mid-burst with W stalled and B owed, then a dump
-       that must land only at its own addresses)
+     - core_reset (core reset mid-burst with W stalled and B owed, then a
+       dump that must land only at its own addresses)
    * - R6
      - ``rst_n`` alone clears a ring whose reported snapshot the draw engine
        is still reading, and the next dump overwrites it at offset 0.
      - medium
      - ``rst_n`` also resets the draw engine's snapshot interface, which
        then forgets every snapshot it holds.
-     - resets (core reset with reported, unconsumed snapshots on every ring)
+     - core_reset (core reset with reported, unconsumed snapshots on every
+       ring)
    * - R7
      - Shrinking an empty ring whose offsets lie past the new end puts the
        next snapshot outside the ring. Writing one half of a new base lets a
@@ -84,17 +89,19 @@ commands, ranges and rings.
      - Base halves and size go to staging registers. Writing the size
        commits them and zeroes both offsets, only while the ring is idle.
        The offsets are read-only.
-     - apb (shrink an empty ring with non-zero offsets, move a base while a
-       dump waits)
+     - registers (shrink an empty ring with non-zero offsets, move a base
+       while a dump waits for space on that ring)
    * - R8
      - With a 45 um column, a 12 um row channel and a 1.6:1 outline, the top
        reaches only about 46 to 48% against its 54%.
      - high
-     - A row channel of 4.5 um, with slices of 119 x 87 um and a die of 287
-       x 178.5 um, as derived in "Warminster-CE specification", section
-       "Floorplan".
+     - The row channel is sized from the measured areas for the top's 54%,
+       within the 12 um limit. The plan's estimates gave 4.5 um. With the
+       measured cells it is 10.18 um, with slices of 133.27 x 97.74 um and a
+       die of 330.97 x 206.82 um, as derived in "Warminster-CE
+       specification", section "Floorplan".
      - the floorplan check in CI, which reports both utilizations and every
-       channel width
+       channel width (52.1% and 53.9% on slice run D and top run 11)
    * - R9
      - The AXI pins (666) and ``fetch_in`` (529) need about 1,200 places,
        but the column's south end has about 820 on M5 and M7.
@@ -102,8 +109,9 @@ commands, ranges and rings.
      - AXI pins at the column's south end. ``fetch_in`` and ``fetch_out``
        spread on M7 along the south and north edges, with R1 and R2 at the
        column's ends and the pin wire counted in the fetch budget.
-     - the pin-side check, and placed timing of every fetch and AXI port
-       path at the slow corner
+     - the pin-side check of the floorplan check, and placed timing of every
+       fetch and AXI port path at the slow corner (records "Top fetch
+       fences", "Top fetch wires" and "Top fetch drivers")
    * - R10
      - The command register, space check, marker and ingress add about six
        cycles before the first read, so the last beat lands near cycle 1,035,
@@ -114,7 +122,7 @@ commands, ranges and rings.
        within 1%. The design aims at 1,030 with a registered space flag, a
        sequencer that starts from the command's port register, and bypasses
        of the pairing FIFOs and the dump buffer.
-     - workload (its FIGURE lines)
+     - workload (its FIGURE lines: 1,035 cycles, no W gap, no update stall)
    * - R11
      - Setting the merge-buffer depth to reach a cell count, for example 23
        entries instead of 16 to approach 21,000 cells, adds storage and
@@ -126,16 +134,19 @@ commands, ranges and rings.
        shows is what limits stalls). The outline is sized after the depth,
        so utilization is not affected, and the depth must still close the
        address match at placement.
-     - the trial-synthesis record in runs/ (cells and address-match slack
-       at each depth)
+     - the records "Merge-buffer depth" (cells and address-match slack at
+       depths 8, 16 and 24) and "Slice placement" (the address match keeps
+       65 ps at placement with depth 24)
    * - D1
      - A load is accepted while an earlier dump's bursts are still in
        flight. Its reads reach memory before the snapshot is written, so it
        returns stale data from the snapshot's address.
      - high
      - A load issues no AR until every B response of every earlier dump has
-       returned.
-     - review_rings
+       returned, counting bursts whose AW has not been sent yet.
+     - ranges (a load of a snapshot's address with W held low, and a load of
+       a 1-beat snapshot's header at once with B held back), the ring
+       protocol model
    * - D2
      - A dump of 100 beats from beat 1,000 runs past the last line of the
        RAM, and a slice that tests membership as k0 <= k < k0 + n never
@@ -145,7 +156,8 @@ commands, ranges and rings.
      - Ranges wrap modulo 1,024 beats, a count of 0 does nothing and a
        count above 1,024 is taken as 1,024. Slices test membership modulo
        their 512 local lines.
-     - review_slice, random
+     - ranges (8 beats from beat 1,020, beat counts of 0 and above 1,024, a
+       load that wraps the staging RAM), random
    * - D3
      - A dump to a ring whose size is still 0 waits for space, and if the
        waiting dump made the ring busy, the size write that would release it
@@ -155,12 +167,16 @@ commands, ranges and rings.
      - A ring of size 0 has no space, and a waiting dump does not make its
        ring busy, so a size commit is accepted and releases it. Sizes below
        32,800 bytes complete with PSLVERR.
-     - rings_errors, apb
+     - ranges (a dump to a ring of size 0 released by a size commit),
+       registers (every size value that must be refused), the ring protocol
+       model
 
 Two budgets were also corrected without a failing case. The port budgets now
 allow for the 5% derates on the path and the capture clock, and the dump
 latency count now includes the slice's output port register, which gives 7
 of the 8 cycles.
 
-Findings of the protocol models are kept in the document "Protocol models"
-and get rows here when they arrive.
+The protocol models found no counterexample to the design ("Protocol
+models", section "Counterexamples and testbench cases"), so they add no row.
+The traces of their broken copies, the smallest cases in which the rules they
+fix matter, are directed cases in the ordering, rings and ranges runs.

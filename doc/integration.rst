@@ -68,6 +68,12 @@ Every functional input is registered next to its pin, and every output comes
 from a flop. The exceptions are the ready inputs ``axi_awready``,
 ``axi_wready``, ``axi_arready`` and ``de_snap_ready``, which steer wide
 registers in the same cycle, so they are the block's most sensitive inputs.
+``cmd_valid`` and ``cmd_op`` also pass one gate before the flops of
+``cmd_ready`` and ``upd_ready``.
+
+The outline is 330.97 x 206.82 um in the latest top placement (run 11). It is
+sized from the measured cell areas and can still change until the layout is
+signed off.
 
 Clocks
 ------
@@ -100,8 +106,10 @@ cycles of the slower clock, which is 160 ns of ``pclk``.
 
 A core reset does not clear the staging RAM, but its content is unspecified
 after the reset until software writes it again. ``presetn`` alone leaves the
-engine's registers as they were. While the core is in reset, every APB access
-completes with PSLVERR and reads 0.
+engine's registers as they were, and an APB access in the first two ``pclk``
+cycles after it is released waits with ``apb_pready`` low before it is served.
+While the core is in reset, every APB access completes with PSLVERR and reads
+0. A read that is in progress when ``rst_n`` falls returns unspecified data.
 
 AXI4 master
 -----------
@@ -112,7 +120,8 @@ has no AxLOCK, AxCACHE, AxPROT, AxQOS, AxREGION or user signals, so the
 fabric's port ties them to its own defaults. Every beat is 32 bytes (AxSIZE
 = 5), every burst is INCR, and the write strobe is always all ones. Bursts
 have at most 16 beats and never cross a 512-byte boundary. AW may run ahead
-of W, and W never runs ahead of its AW. Addresses are 40 bits.
+of W, and W never runs ahead of its AW. Addresses are 40 bits, and a load
+whose range passes the top of that space goes on at address 0.
 
 Fetch-return pass-through
 -------------------------

@@ -86,17 +86,30 @@ Micro-engine ports (west, ``clk``)
 
 Rules:
 
-* ``upd_ready`` is low in reset, from a load's acceptance until the load's
-  last line has been passed to the slices, and while the update path is full.
-* ``cmd_ready`` is low in reset and from a command's acceptance until it has
-  finished on the slice side: a dump when every line of its range has been
-  read from the staging RAM, a load when its last line has been passed to the
-  slices. Commands therefore run one at a time, in order.
+* ``upd_ready`` is low in reset, from the cycle after a load's handshake until
+  the load's last line has been passed to the slices, and while the update
+  path is full. A load of 0 beats holds it low in the two cycles after its
+  handshake.
+* The update path fills only when the slices take writes more slowly than
+  they arrive. A slice takes at most four writes in any five cycles, so
+  updates to one slice back to back fill it. A full merge buffer in a slice
+  (for example with held lines of an open dump) and a dump-start marker that
+  waits for every slice fill it too. Updates to sequential lines go to the
+  four slices in turn, and the slices take them at one a cycle.
+* ``cmd_ready`` is low in reset, in the two cycles after each command
+  handshake, and from then until the command has finished on the slice side.
+  A dump has finished when every line of its range has been read from the
+  staging RAM and returned to the top, a load when its last line has been
+  passed to the slices. Commands therefore run one at a time, in order.
+* ``upd_ready`` and ``cmd_ready`` are high in every cycle in which the rules
+  above do not hold them low.
 * An update and a command accepted in the same cycle are ordered update
   first. A dump's snapshot holds exactly the updates accepted before or with
   the dump command.
 * A load issues no AXI read until every write response of every earlier dump
   has returned, so a load from a snapshot's address returns that snapshot.
+  Bursts of an earlier dump whose AW has not been sent yet count as
+  outstanding, so the load waits for them as well.
 
 Draw-engine ports (east, ``clk``)
 ---------------------------------
@@ -124,9 +137,13 @@ Draw-engine ports (east, ``clk``)
 Rules:
 
 * A snapshot is reported only after every write response of its bursts has
-  returned. Snapshots are reported in dump order across all rings.
-* A consumed pulse for a ring that has no reported, unconsumed snapshot is
-  ignored and sets ``ERROR.CONSUMED``.
+  returned. Snapshots are reported in dump order across all rings, and at
+  most one every second cycle.
+* A consumed pulse frees the oldest snapshot of its ring whose report
+  handshake finished in an earlier cycle. A report handshake in the same
+  cycle as the pulse does not count for it.
+* A consumed pulse for a ring that has no such snapshot is ignored and sets
+  ``ERROR.CONSUMED``.
 * The version of a ring starts at 0 after a core reset and counts up by one
   for each snapshot written to that ring (it wraps at 16 bits).
 
@@ -171,8 +188,10 @@ Rules:
 * A snapshot at write offset O occupies (1 + beats) x 32 bytes: the header
   beat at base + O, then data beat i at base + ((O + 32 (1 + i)) mod size).
   The write offset then advances by (1 + beats) x 32, modulo the size.
-* A load reads beats x 32 bytes from ``cmd_addr`` upward (no wrap), and R
-  beat i is written to staging beat (first + i) mod 1,024 as two full lines.
+* A load reads beats x 32 bytes from ``cmd_addr`` upward, without the ring
+  wrap, and R beat i is written to staging beat (first + i) mod 1,024 as two
+  full lines. A range that passes the top of the 40-bit address space goes
+  on at address 0.
   An error response still writes the beat's data and sets ``ERROR.READ``.
 * A core reset alone drops all outstanding AXI work; the fabric's port is
   reset with it.
@@ -337,7 +356,8 @@ Staging RAM
        its lines to the slices before ``cmd_ready`` rises again.
    * - A dump or load of 0 beats
      - Accepted, with no AXI transfer, no report and no change of offsets or
-       version. ``cmd_ready`` rises again after a free number of cycles.
+       version. ``cmd_ready`` is high again in the third cycle after the
+       handshake.
    * - A dump or load whose range passes beat 1,023
      - It goes on at beat 0, as the modulo rule above says. A range of 1,024
        beats covers every beat once.
@@ -373,11 +393,16 @@ Rings and reports
 ~~~~~~~~~~~~~~~~~
 
 A snapshot is held by its ring from the cycle its dump passes the ring's
-space check (the ring has room for the whole snapshot and holds fewer than 8
-snapshots) until its consumed pulse. Its writes are in flight from that cycle
-until its last write response. ``RING_WRITE_OFFSET`` advances by the
-snapshot's size in that same cycle, and ``RING_READ_OFFSET`` advances by the
-freed snapshot's size at each consumed pulse that frees one.
+space check (the ring has a non-zero size, room for the whole snapshot and
+fewer than 8 snapshots) until its consumed pulse. Its writes are in flight
+from that cycle until its last write response. For a ``RING_SIZE`` write the
+ring is busy from the cycle of the space check. The registers show the
+snapshot two cycles after that cycle, when ``RING_STATUS`` counts it as held
+with writes in flight, ``RING_WRITE_OFFSET`` has advanced by its size and the
+next version is one higher. The waiting bit of ``RING_STATUS`` clears one
+cycle after the check, so for one cycle a read can see neither the waiting
+dump nor its snapshot. ``RING_READ_OFFSET`` advances by the freed snapshot's
+size a few cycles after each consumed pulse that frees one.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +453,12 @@ or after any event of that interval.
      - Accepted. The waiting dump then uses the new base and size and
        writes its header at offset 0. A dump never uses a mix of old and new
        values.
+   * - A ``RING_SIZE`` write that meets the space check of a dump to that
+       ring
+     - The two never take effect in the same cycle. If the check passes
+       first, the write completes with PSLVERR, because the ring is busy from
+       that cycle. Otherwise the write is accepted and the dump uses the new
+       values. Which comes first is free.
    * - A ``RING_SIZE`` write for one ring during a dump to another
      - Served as usual, because rings are independent.
    * - Reading ``RING_WRITE_OFFSET`` or ``RING_STATUS`` while a snapshot is
@@ -463,7 +494,7 @@ Resets
        free, but it is at least two ``clk`` cycles after ``rst_n`` rises.
    * - An APB access in progress when ``rst_n`` falls
      - It completes, with or without PSLVERR, and any effect it had is
-       removed by the reset.
+       removed by the reset. The read data of a read are unspecified.
    * - An APB access that starts soon after ``rst_n`` rises
      - One that starts in the first four ``pclk`` cycles after ``rst_n``
        rises may still complete with PSLVERR as in reset. One that starts
@@ -472,7 +503,9 @@ Resets
      - If it takes effect, it takes effect whole. A ``RING_SIZE`` write
        either commits the whole group or changes nothing.
    * - An APB access in the first cycle after ``presetn`` rises
-     - Served as usual.
+     - It waits, with ``apb_pready`` low, until the block has seen the core's
+       reset state again, which takes two ``pclk`` cycles, and is then served
+       as usual.
    * - ``fetch_in`` during either reset
      - Passed through unchanged, two cycles later.
 
@@ -502,7 +535,8 @@ sees local line numbers k = ``line[10:2]``: bank k[0], row k[8:1].
        line ``req_line``. With ``req_marker`` = 1, the dump-start marker:
        ``req_line`` is the dump's first local line k0 and ``req_data[9:0]``
        its local line count n (0 to 512); local lines (k0 + i) mod 512 for i
-       below n are in the dump, read in that order.
+       below n are in the dump, read in that order. ``req_mask`` and
+       ``req_data[127:10]`` are ignored with a marker.
    * - ``req_credit``
      - out
      - One-cycle pulse for each write-stream entry freed.
@@ -526,13 +560,21 @@ Rules:
 * A dump read is served only after its dump's marker has left the write
   stream. Its data holds every write that came before the marker in the write
   stream and none that came after it.
-* The top sends a marker to every slice at a dump's acceptance, and no
-  second marker before every slice has returned all n lines of the first.
+* Dump reads are answered in order. A read gives ``dmp_valid`` 6 cycles
+  after its ``rd_valid`` or 5 cycles after its marker has left the write
+  stream, whichever is later. The first read of a dump, sent in the same
+  cycle as its marker, therefore takes 7. Beyond that a read waits only while
+  all three waiting places of its bank are in use.
+* The top sends a marker to all four slices in one cycle, once every update
+  accepted before or with the dump has been sent, and no second marker before
+  every slice has returned all n lines of the first. A dump of 0 beats sends
+  no marker.
 * The slice registers its reset once more, so it leaves reset one cycle after
   the top. The top sends nothing on either stream in the first two ``clk``
   cycles after its own synchronized reset ends.
-* A marker with n = 0 is sent to a slice that holds no line of the dump. The
-  slice then treats the dump as already read.
+* Markers with n = 0 occur in normal use, for a slice that holds no line of
+  a short dump (a 1-beat dump has none in two slices). Such a marker opens no
+  dump, and the slice treats the dump as already read.
 * Writes to one local line take effect in write-stream order, and a dump
   read of that line returns every write before the marker and none after it,
   whether or not the write has reached the macros when the read is served.

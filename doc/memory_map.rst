@@ -138,14 +138,17 @@ A dump of b beats from beat f (b after the limit of 1,024) covers beats
 with a first local line k0 and a count n, and takes local lines (k0 + i) mod
 512. Because 1,024 is even, a beat keeps its parity across the wrap, and the
 even beats of the range go to slices 0 and 1, the odd ones to slices 2 and
-3.
+3. Slices 0 and 1 get k0 = f / 2 rounded up (modulo 512), and n = b / 2
+rounded up when f is even and down when f is odd. Slices 2 and 3 get k0 =
+f / 2 rounded down, and the other b - n beats.
 
 For example, a dump of 100 beats from beat 1,000 covers beats 1,000 to
 1,023 and then 0 to 75. Slices 0 and 1 get the even beats, k0 = 500 and
 n = 50, which are local lines 500 to 511 and then 0 to 37. Slices 2 and 3
 get the odd beats 1,001 to 1,023 and 1 to 75, which are also k0 = 500 and
 n = 50. A dump of one beat from an even beat gives slices 2 and 3 a marker
-with n = 0.
+with n = 0. Such markers are normal and open no dump in those slices. A dump
+of 0 beats sends no marker at all.
 
 Snapshots in a ring
 -------------------

@@ -52,7 +52,9 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper:
 with its test enable on ``scan_en``) and ``ce_sync`` (two flops). The kit has
 no behavioural model of the 64x256 macro, and its model of the 256x64 ORs
 the write data into the old word, so the project keeps its own models of
-both for simulation.
+both for simulation. In our 256x64 model a write replaces the word and leaves
+the read output unknown for that cycle, so no logic can rely on it. In both
+models the read output holds while the macro is not enabled.
 
 Resets
 ------
@@ -62,8 +64,8 @@ reset synchronizer (``ce_reset_sync``, two stages) in its own clock domain,
 and every other flop uses a synchronous reset. The slices take the top's
 synchronized core reset and register it once more inside, and the top holds
 off its streams until the slices are out of reset ("Warminster-CE
-interface", section "Slice ports"). No
-top-level flop sees both clocks except in the synchronizers.
+interface", section "Slice ports"). No top-level flop sees both clocks
+except in the synchronizers.
 
 A reset of the core domain alone returns every core register, ring, queue,
 credit counter and merge-buffer entry to its reset value and drops all
@@ -73,17 +75,23 @@ unspecified until it is written again. The fabric's port for this master and
 the draw engine's snapshot interface are reset by the same ``rst_n``, which
 keeps both sides of each protocol in step. The fetch-return registers have no
 reset and keep running. While the core is in reset the APB slave completes
-every access with PSLVERR. The ``pclk`` side learns of the core's reset
-through a ``ce_sync``, so it sees the core leave reset a few ``pclk`` cycles
-late.
+every access with PSLVERR and reads 0. The ``pclk`` side learns of the core's
+reset through a ``ce_sync``, so it sees the core leave reset a few ``pclk``
+cycles late. The read data of an APB read that is in progress when ``rst_n``
+falls is unspecified, because the core side may clear its response while the
+``pclk`` side is taking it.
 
-A reset of the APB domain alone resets only the APB slave and its half of the
-handshake. The core registers keep their values. The ``pclk`` side drops its
-request, and the core side finishes or ignores the access in progress and
-drops its acknowledge when it sees the request fall. The ``pclk`` side raises
-no new request until the acknowledge is low, so the next access after
-``presetn`` rises is served normally. The minimum length of each reset is
-given in "Warminster-CE interface", section "Clocks, resets and scan".
+A reset of the APB domain alone resets only the APB slave, its half of the
+handshake and the two ``ce_sync`` in the ``pclk`` domain. The core registers
+keep their values. The ``pclk`` side drops its request, and the core side
+finishes or ignores the access in progress and drops its acknowledge when it
+sees the request fall. The ``pclk`` side raises no new request until the
+acknowledge is low. The synchronizer that tells the ``pclk`` side whether the
+core is in reset restarts with the APB reset and reads "in reset" for two
+``pclk`` cycles. An access in those two cycles therefore waits, with
+``apb_pready`` low, instead of being refused, and is then served normally.
+The minimum length of each reset is given in "Warminster-CE interface",
+section "Clocks, resets and scan".
 
 Staging RAM and its rebank
 --------------------------
@@ -91,10 +99,9 @@ Staging RAM and its rebank
 The engine was architected around a 256x128 SRAM, two per slice. That macro
 has been withdrawn from the memory release and is pruned from the build's
 copy of the platform, so no level may instantiate it. Each slice's 8 KB is
-now two banks, and each bank is a width-split pair of 256x64 macros, one
-for each half of the line. Both macros of a bank always see the same
-address, so a bank
-reads or writes one whole 128-bit line per cycle. The two banks are
+now two banks, and each bank is a width-split pair of 256x64 macros, one for
+each half of the line. Both macros of a bank always see the same address, so
+a bank reads or writes one whole 128-bit line per cycle. The two banks are
 independent and can each do one access per cycle.
 
 .. list-table::
@@ -125,16 +132,22 @@ Slice
 -----
 
 A slice has four units: the ingress, the merge buffer, and one bank pipeline
-for each bank. Its ports and their rules are listed in "Warminster-CE
-interface", section "Slice ports".
+for each bank. A line write waits in the merge buffer until it retires to its
+bank, where it is merged with the old line and written back. A dump read goes
+straight to its bank, picks up any entry of its line written before the dump
+and leaves on ``dmp_data``. The ports and their rules are listed in
+"Warminster-CE interface", section "Slice ports".
 
 Ingress
 ~~~~~~~
 
-The ingress takes two streams from the top, each under its own four credits.
-The write stream carries line writes and dump-start markers in the order the
-top accepted them. The read stream carries dump reads. Each stream has a
-four-entry queue, and each entry leaving its queue returns a credit pulse.
+The ingress registers every input at its pin and takes two streams from the
+top, each under its own four credits. The write stream carries line writes
+and dump-start markers in the order the top accepted them. The read stream
+carries dump reads. Each stream has a four-entry queue with a separate head
+register, and a credit pulse leaves the slice in the cycle after its entry
+leaves the queue. The top sends only against a credit, so a queue always has
+room for the entry in its pin register.
 
 A dump read is served only after its dump's marker has left the write stream.
 It may then pass any write that is still queued behind the marker, because
@@ -143,29 +156,50 @@ stream this was not possible, and a slice could deadlock with its merge
 buffer full of held lines and the dump reads that would release them queued
 behind the next write.
 
+The ingress tags each write with its offset from the first line of the last
+marker and whether it falls inside that marker's range, so the subtraction
+stays out of the merge buffer's match cycle. A marker only carries its first
+local line and its count in ``req_data[9:0]``, and the ingress ignores
+``req_mask`` and the rest of ``req_data`` with it. A marker with a count of 0
+is normal, since a slice holds no line of a short dump, and it opens no dump
+in the slice.
+
 Merge buffer
 ~~~~~~~~~~~~
 
-The merge buffer has ``MERGE_DEPTH`` entries, 24 since the trial synthesis
-(the legal range is 8 to 24). Each entry holds a row, a bank, 128 data
-bits, a 4-bit dword mask, a ``held`` flag and an idle counter. A write to a
-line that has an entry, and whose entry has not issued to its bank, coalesces
-into it under its mask. Otherwise the write allocates a new entry. An update
-never coalesces into an entry that has already issued, because its merged
-write would then be lost behind the issued one.
+The merge buffer has ``MERGE_DEPTH`` entries, 24 since the trial synthesis.
+Each entry holds a local line (bank and row), 128 data bits, a 4-bit dword
+mask, a ``post`` flag for a write made while a dump is open, a ``held`` flag,
+an idle counter, and its age against every other entry.
 
-An entry retires to its bank when its mask is full, when occupancy passes a
-high-water mark (oldest entry first), when it has been idle for a set number
-of cycles, or when a dump reads its line. The high-water mark and the idle
-count are slice parameters fixed at synthesis. When no entry is free the
-write stream stops, its credits stop returning, and ``upd_ready`` falls at
-the top.
+A write is matched in one cycle and applied in the next. Every entry's line is
+compared a cycle ahead with both lines that can be at the head of the write
+stream next, and the queue's pop picks the result. The head then coalesces
+into the entry of its line under its mask, or takes the first free entry. A
+write right behind another to the same line is steered to the same entry by a
+bypass around the apply stage. A write with an empty mask leaves the queue and
+changes nothing. When no entry is free the head waits, even one that could
+coalesce, which keeps the match off the pop path. The write stream then
+stops, its credits stop returning, and ``upd_ready`` falls at the top.
+
+An entry is ready to retire when it is not held, is not being written in that
+cycle, and either its mask is full, it has been idle for 32 cycles, or more
+than ``MERGE_DEPTH`` - 4 (20) entries are valid. The oldest ready entry of
+each bank is chosen one cycle ahead, which costs one cycle of retirement
+latency. A choice that a dump read has taken in the meantime is passed over.
+The order of retirements is free as far as correctness goes. Note that an
+entry that is issuing in a cycle takes no write in that cycle. A write matched
+to it allocates a new entry in the same place, because the issued merge would
+otherwise lose the write.
 
 While a dump is open, a write to a line in the dump's range that the dump has
-not yet read allocates a ``held`` entry. It never coalesces into an entry
-written before the dump, and it never retires before the dump has read its
-line. The flag clears when the dump's read passes the line, and no entry is
-held once the dump closes.
+not yet read goes to a ``held`` entry of its own. It never coalesces into an
+entry written before the dump, and it never retires before the dump has read
+its line. A line therefore has at most one entry of each kind. The dump read
+of the line takes the line's pre-dump entry along to the bank and clears the
+held flag in the same cycle. A write to a line whose dump read issues in the
+same cycle counts as made after the read, so it is neither held nor merged
+into the entry that the read takes. No entry is held once the dump closes.
 
 Held entries give the updates a lead over an open dump. Say updates run one a
 cycle from L lines ahead of the dump's first line, while the dump reads two
@@ -176,64 +210,98 @@ ahead never stall. Further ahead, or while the dump waits for ring space, the
 write stream stalls when the held entries run out and goes on as the dump
 passes.
 
-``MERGE_DEPTH`` is set at trial synthesis. The first synthesis counts the
-cells, and the depth is then chosen in its range to bring the slice nearest
-its estimate of 21,000 cells, provided the address match still closes timing
-at placement. Every entry serves the function, because it adds coalescing and
-eight lines of update lead. The trial synthesis of depths 8, 16 and 24 gave
-11,192, 14,919 and 18,528 cells, so the depth is 24, the one nearest the
-estimate. The record "Merge-buffer depth" in runs/ gives the cells and the
-address-match slack at each depth tried.
+``MERGE_DEPTH`` was set at trial synthesis, in its range of 8 to 24. Depths
+8, 16 and 24 gave 11,192, 14,919 and 18,528 cells, and no depth reaches the
+estimate of 21,000, so the depth is 24, the nearest. Every entry serves the
+function, because it adds coalescing and eight lines of update lead. The
+address match keeps 129 ps at synthesis and 65 ps at placement (records
+"Merge-buffer depth" and "Slice placement", run C).
 
 Bank pipeline
 ~~~~~~~~~~~~~
 
-Each bank has its own read-modify-write pipeline, and every write to the
-bank, merged or plain, passes through it in issue order.
+Each bank has its own read-modify-write pipeline, and every write to the bank,
+merged or plain, passes through it in issue order. An issued operation
+reserves one of three waiting places, reads its row, and merges the entry's
+dwords into the old line. The merged line then waits in its place, in issue
+order, until the port is free, and is written to both halves.
+
+The macros are single-port and have no write mask, so the port is shared.
+Each cycle it goes, in this order, to:
+
+#. a dump read, if the bank has a free waiting place,
+#. the write of the oldest waiting line whose merge is complete,
+#. a retiring entry, if at most one place is in use and no waiting line is
+   ready to be written.
+
+Waiting writes therefore cannot starve, and a retirement can issue directly
+behind a line that is still in its merge cycle. A place is reserved at issue,
+so the count includes the line in the merge cycle. The rule for a retirement
+keeps a place free for a dump read that takes an entry and writes its line
+back. A dump read asks for a free place even when it takes no entry. That is
+stricter than the slice model of "Protocol models" assumed (a read without an
+entry needs none), and it holds a dump read back only while all three places
+are in use. With these rules three waiting lines is the most that can occur.
+A full-mask retirement does not read the macro but still takes a place, which
+keeps it in order behind an older partial write of the same line.
+
+The table follows a dump read that finds its bank free, with cycle 0 the cycle
+in which its row is at the macro pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - What happens
-   * - issue
-     - The bank arbiter picks a dump read or a retiring entry, a dump read
-       first. The address and controls are registered into the macro pins,
-       together with the entry's mask and the forwarding select found by
-       comparing the row with every merged line not yet written.
-   * - merge
-     - Read data from both halves arrive. The old line is the macro data, or
-       the newest merged line of the same row still waiting for the macro.
-       The entry's dwords replace it under the mask. The result is registered
-       as write data, as a forwarding copy and, for a dump read, as the
-       slice's dump output.
-   * - write
-     - The oldest waiting merged line is written to both halves as soon as
-       the port is free. Up to three merged lines wait, in issue order.
+   * - -3
+     - ``rd_valid`` and ``rd_line`` at the slice pins, into the pin registers.
+   * - -2
+     - The read enters the read-stream queue and its head register. Every
+       entry's line is compared with it and the result is registered.
+   * - -1
+     - Issue. With its dump open and a free place in its bank, the read
+       leaves the queue and takes its line's pre-dump entry, if any. The
+       row, the entry's mask and its data are registered for the macro pins.
+   * - 0
+     - The row is at both macros' pins. It is compared with the rows of the
+       three places, and the select of the newest match is registered with
+       the mask.
+   * - 1
+     - Merge. Read data from both halves arrive. The old line is the macro
+       data or the newest waiting line of the same row, and the entry's
+       dwords replace it under the mask. The result is registered into the
+       dump line register and, if the read took an entry, into its place.
+   * - 2
+     - The dump line register loads the slice's output port register.
+   * - 3
+     - ``dmp_valid`` and ``dmp_data`` at the slice pins.
 
-The macros are single-port and have no write mask, so every partial write is a
-read followed by a write of the whole line. Each cycle the port goes to a dump
-read first, then to the oldest waiting merged line, and only then to the read
-of a retiring entry, so waiting writes cannot starve. A plain write (full
-mask) skips the read but still takes a waiting slot, which keeps it in order
-behind an older partial write of the same line. A retirement issues only while
-fewer than two merged lines are waiting or in the merge cycle, which keeps the
-third place for a dump read that merges an entry and writes its line back.
+So an uncontended dump read takes 6 cycles from ``rd_valid`` to ``dmp_valid``.
+The first read of a dump reaches the slice in the same cycle as its marker,
+and the dump opens only when the marker leaves the write stream, so that read
+takes 7. A write at the slice pins in cycle t is at the head of the write
+stream at t + 2, leaves the queue in that cycle, and is in its entry from
+t + 4. A retirement follows the same cycles from issue onwards, except that its
+line goes only to its place.
 
-With dump reads on a bank every four cycles and retirements in between, a
-merged line can be pushed back more than once, which is why three waiting
-lines are kept and every issue compares its row with all of them. A read
-therefore never sees a row older than the last write issued to it.
+The forwarding select is found in cycle 0 from the registered row and is
+registered again before the merge cycle. The set of waiting lines is the same
+in both cycles, because the port writes no line in a cycle in which it issues
+a read. A read therefore never sees a row older than the last write issued to
+it. With dump reads on a bank every four cycles and retirements in between, a
+merged line can be pushed back more than once, which is why three places are
+kept and every issue is compared with all of them.
 
 The merge cycle is the tightest logic in the slice. The macro's
 clock-to-output, two mux levels with a 128-bit fanout, and the setup of the
 registers must fit in one cycle, because a back-to-back write to the same row
-needs the merged line at once. To keep the cycle short, the forwarding select
-and the mask are registered at issue, and the merge cycle holds nothing else.
+needs the merged line at once. The select and the mask are registered before
+the merge cycle, which holds nothing else. At placement it keeps 243 ps
+(record "Slice placement", run C).
 
 A dump read of a line that has an entry written before the dump merges that
-entry in the same pass, writes the line back and frees the entry. A dump
-never waits for the merge buffer to drain.
+entry in the same pass, writes the line back and frees the entry. A dump never
+waits for the merge buffer to drain.
 
 Top
 ---
@@ -244,16 +312,16 @@ Top
    * - Unit
      - Job
    * - ``ce_update_steer``
-     - skid buffer on the update input, each slice's write stream built from
-       updates, load lines and dump-start markers in acceptance order and
-       routed by ``line[1:0]``, and each slice's write credits
+     - four-entry skid buffer on the update input, each slice's write stream
+       built from updates, load lines and dump-start markers in acceptance
+       order and routed by ``line[1:0]``, and each slice's write credits
    * - ``ce_command``
      - takes one command at a time and holds ``cmd_ready`` low until it has
        finished on the slice side
    * - ``ce_dump_seq``
-     - issues dump reads two lines a cycle (slices 0 and 1, then 2 and 3),
-       builds the header beat, and pairs the two lines of each beat through
-       a small FIFO per slice that is bypassed when empty
+     - the ring-space grant, the header beat, dump reads one beat a cycle
+       (slices 0 and 1 for even beats, 2 and 3 for odd ones), and a four-line
+       pairing FIFO per slice that is bypassed when empty
    * - ``ce_dump_buffer``
      - 128-beat FIFO in the two 64x256 macros, banked by beat parity
    * - ``ce_axi_write``
@@ -263,8 +331,8 @@ Top
        writes
    * - ``ce_ring``
      - four rings, each with base, size, offsets, next version and a queue
-       of up to 8 outstanding snapshot sizes, and the space check, the
-       in-order reports and the consumed pulses
+       of up to 8 snapshot sizes, the registered space flags, the in-order
+       reports and the consumed pulses
    * - ``ce_apb_slave``, ``ce_regs``
      - the APB3 slave in the ``pclk`` domain and the registers in the ``clk``
        domain, joined by a four-phase request and acknowledge handshake
@@ -273,50 +341,147 @@ Top
    * - ``ce_reset_sync``
      - one per clock domain
 
+Command and update ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command and update port registers load every cycle, and an acceptance is
+seen from them one cycle after the handshake at the pins. ``cmd_ready`` comes
+from a flop whose next value the handshake at the pins clears, through one gate
+from ``cmd_valid``, so no second command can be taken before the registered
+acceptance is seen. It is low in the two cycles after a handshake and from then
+on while the command is open, and high in every other cycle out of reset. A
+command of 0 beats opens nothing, so ``cmd_ready`` is back in the third cycle
+after its handshake.
+
+A dump is open from its start until its last beat has been
+formed in the top from the lines that the slices returned, which is a few
+cycles after the slices have read its last line. A load is open until its last
+R beat has been handed to the write streams.
+
+``upd_ready`` is a flop as well. It is set so that the two updates that can
+arrive before a change of it is seen still fit in the skid buffer. A load's
+handshake at the pins clears it in the same way, through one gate from
+``cmd_valid`` and ``cmd_op``, so updates accepted together with the load come
+first and none are accepted after it. It stays low while the load is open (for
+two cycles after the handshake of a load of 0 beats). Otherwise it is low only
+while the skid buffer is full. That happens when the slices take writes more
+slowly than they arrive. Each slice's credits come back five cycles after use,
+so a slice takes at most four writes in five cycles, and a waiting marker or
+a full merge buffer stops a stream altogether. Updates to sequential lines
+spread over the four slices and run at one a cycle.
+
+The dump-start marker waits until every update accepted before or with its
+dump has left the skid buffer, and until all four slices hold a write credit.
+It then goes to all four slices in one cycle. No update passes it. A dump of
+0 beats sends no marker. How the range is split into each slice's first local
+line and count is given in "Memory map", section "Dump ranges in the slices".
+
 Dump path
 ~~~~~~~~~
 
-A dump is accepted from the command port register. The space check for its
-ring is kept as a registered flag, so the sequencer can start in the next
-cycle. The marker goes to every slice's write stream at acceptance, and the
-sequencer then issues one beat of reads a cycle, beat j from slices 0 and 1
-when j is even and from slices 2 and 3 when it is odd. It issues a beat only
-while the dump buffer has room for it and for every beat already in flight,
-because the slices' dump outputs cannot be stopped.
+A dump starts in the cycle after its handshake, straight from the command
+port registers. The space check uses flags that ``ce_ring`` keeps registered
+(room for another snapshot, and the free beats of each ring), so the grant can
+come in that same cycle. In the next cycle the snapshot's space is reserved,
+its version, base and offset are taken, the header beat goes into the beat
+register, and the sequencer issues its first beat of reads. The free-beat
+count lags a reservation by three cycles, so no second grant is given until it
+has caught up. A grant also waits until the AXI write side has generated every
+burst of the previous snapshot.
+
+The sequencer then issues one beat of reads a cycle, beat j from slices 0 and
+1 when j is even and from slices 2 and 3 when it is odd. It issues a beat only
+while both slices hold a read credit, each has fewer than four lines waiting
+to be paired, and a slot in the dump buffer is reserved for the beat, because
+the slices' dump outputs cannot be stopped. The two lines of each beat meet in
+the pairing FIFOs, which are bypassed when empty, and leave together through
+the beat register. From the command handshake to the first ``rd_valid`` takes
+3 cycles.
 
 The dump buffer is banked by beat parity, so a write and a read in one cycle
 normally go to different macros. When they clash on one macro, the write goes
-first, and after that the parities of the write and read pointers stay apart.
-The pairing FIFOs and the dump buffer are bypassed when they are empty.
+first and the read waits a cycle. Every beat is written into the buffer. A
+beat that finds the buffer empty and the W register free also goes straight to
+W, and its slot is skipped, so from ``dmp_valid`` at the top to the W port
+takes 2 cycles. Reads from the buffer run one beat ahead of W, and a read whose
+data W could not take is issued again. A slot is released one cycle after its
+beat leaves the buffer, which keeps ``axi_wready`` off the count.
 
 ``ce_axi_write`` cuts the snapshot into bursts of at most 16 beats that never
 cross a 512-byte boundary and are split again at the ring's end. AW may run
-ahead of W, so the W beats of a snapshot go out back to back while the
-fabric takes them. With a single AXI ID the B responses return in AW order,
-and a count of bursts per snapshot is enough to tell when a snapshot has
-landed.
+ahead of W, so the W beats of a snapshot go out back to back while the fabric
+takes them. ``axi_wready`` drives only the hold selects of the W register and
+a one-beat skid behind it, so the dump buffer sees a registered ready. With a
+single AXI ID the B responses return in AW order, and a last-burst flag kept
+for each burst tells when a snapshot has landed.
+
+Loads
+~~~~~
+
+``ce_axi_read`` sends the first AR of a load only when the write side is
+idle: no burst of any earlier snapshot is left to generate, no AW is waiting,
+and no burst is waiting for its B. Bursts not yet sent count as well, since a
+burst whose AW has not gone out owes no response yet. The load's range is read
+in bursts of at most 16 beats inside a 512-byte block, from ``cmd_addr``
+upwards, and an address range that passes the top of the 40-bit space rolls
+over to 0. R beats pass a two-beat buffer, and each becomes two full-mask line
+writes to the two slices of its beat's parity, sent in one cycle while no
+update or marker is waiting.
 
 Rings and reports
 ~~~~~~~~~~~~~~~~~
 
 Each ring keeps its committed base and size, its write and read offsets, its
-next version and a queue of up to 8 snapshot sizes. A snapshot takes its
-place in the queue when its dump passes the space check and leaves it at its
-consumed pulse. The space check passes when the ring has fewer than 8
-snapshots and at least (1 + beats) x 32 free bytes. An order queue of ring
-numbers, up to 32 deep, keeps the dump order across rings, so reports leave
-``ce_ring`` in that order however the B responses of different snapshots
-complete.
+next version and a queue of up to 8 snapshot sizes. A snapshot holds its ring
+from its space grant to its consumed pulse, and counts against the limit of 8
+over that whole time, reported or not. A ring is busy while it holds a
+snapshot, which for a size commit starts in the cycle of the grant. The space
+check passes
+when the ring has a non-zero size, fewer than 8 snapshots and at least
+(1 + beats) x 32 free bytes.
+
+A size commit and a space grant of one ring never take effect in the same
+cycle. A ``RING_SIZE`` write in the cycle of a grant to that ring, or in the
+cycle after, completes with PSLVERR because the ring is already busy. A
+commit leaves the ring empty with room for the largest snapshot. The space
+flags are registered, so a dump that waits on a ring of size 0 is granted two
+cycles after the commit at the earliest.
+
+A dump of 0 beats is accepted and finishes at once. It gets no space, no
+version, no marker and no report.
+
+Snapshots complete in dump order, because B responses return in order, and a
+32-entry FIFO carries the ring and error flag of each completed snapshot to
+the report register. The register is loaded at most every second cycle from a
+registered copy of the FIFO's head, so reports leave at most one every second
+cycle. ``de_snap_ready`` drives the register's hold select directly.
+
+The consumed inputs are registered at the pins. A pulse frees the oldest
+snapshot of its ring whose report handshake completed in an earlier cycle. A
+pulse in the same cycle as a handshake on its ring does not free the snapshot
+being reported and, if the ring has no other, sets ``ERROR.CONSUMED``. The
+read offset moves two cycles after the registered pulse, and the free-space
+flag lags by up to three cycles. Both delays only hold back a waiting dump, so
+the space check is conservative.
 
 Register path
 ~~~~~~~~~~~~~
 
-``ce_apb_slave`` captures an access, holds ``apb_pready`` low and raises a
-request. ``ce_regs`` sees the request through a ``ce_sync``, performs the
-access in the ``clk`` domain and raises an acknowledge with the read data and
-the error flag, which stay stable until the request falls. Only the request
-and acknowledge cross through synchronizers, and the data they qualify is
-held stable while they are up.
+``ce_apb_slave`` registers the APB inputs, captures an access, holds
+``apb_pready`` low and raises a request. ``ce_regs`` sees the request through
+a ``ce_sync``, performs the access in the ``clk`` domain and raises an
+acknowledge with the read data and the error flag, which stay stable until the
+request falls. Only the request and acknowledge cross through synchronizers,
+and the data they qualify is held stable while they are up. A new access is
+taken only after ``apb_penable`` has been seen low, because the port registers
+still show the finished access in the cycle after ``apb_pready``.
+
+Note that an APB reset clears the request and the held address and data on
+the same ``pclk`` edge. If that edge falls within a setup window of the
+``clk`` edge at which ``ce_regs`` performs a pending access, the access can
+see a mix of old and cleared bits. Outside that window the access has either
+taken effect whole or has no effect, because the cleared flops describe a read
+of offset 0x00. This case is open.
 
 Ordering
 --------
@@ -333,13 +498,14 @@ rules.
 * One open dump. A dump opens at its acceptance and closes when every one of
   its lines has been read in the slices. Commands run one at a time, so no
   second marker is sent while a dump is open, and a snapshot holds exactly
-  the writes that came before its marker.
+  the writes that came before its marker. The first read of a dump may reach
+  a slice in the same cycle as its marker.
 * Held entries. While a dump is open, updates to lines it has not read are
   held in the merge buffer as described above, and no entry is held once it
   closes.
 * Loads. ``ce_command`` keeps ``upd_ready`` low while a load's lines enter
-  the write streams, and ``ce_axi_read`` waits for the B responses of every
-  earlier dump before its first AR.
+  the write streams, and ``ce_axi_read`` waits until every earlier snapshot
+  has sent all its AW and W beats and received all its B responses.
 * Full ring. An accepted dump issues no read while its ring lacks space or
   already holds 8 snapshots. The dump stays open meanwhile, so updates to its
   range are held and, when the held entries run out, stall.
@@ -347,34 +513,51 @@ rules.
   has finished on the slice side, and the next command can start meanwhile.
 
 The document "Protocol models" records what the ring and slice models check,
-what they leave out and what their writer had to decide. A decision there
-that changes a rule is written into this specification as well.
+the sizes at which they ran and what they leave out. The twelve points that
+its writer had to decide are stated above as rules, in the sections on the
+ingress, the merge buffer, the bank pipeline, the loads and the rings. The
+RTL follows
+each of them, except that a dump read asks for a free waiting place even
+without an entry, which the section "Bank pipeline" describes.
 
 Floorplan
 ---------
 
-The die is a rectangle about 1.6:1 with the wide side horizontal. The four
-slices form a 2x2 array on either side of a central column, 45 um wide, that
-runs from the south edge to the north edge and holds the top's logic. The
-slices' port edges face the column, so the four 128-bit dump paths and the
-line-write buses stay short. ``u_slice0`` and ``u_slice1`` form the south
-row, west and east, and ``u_slice2`` and ``u_slice3`` the north row, so the
-two lines of every beat arrive from opposite sides of the column at the same
-height. The east slices are mirrored copies (MY) of the west ones. A plain
-routing channel separates the two rows of slices, and thin strips along the
-west and east edges hold the port buffers and port registers of those
-interfaces.
+The die is a rectangle of 1.6:1 with the wide side horizontal. The four
+slices form a 2x2 array on either side of a central column that runs from the
+south edge to the north edge and holds the top's logic. The slices' port
+edges face the column, so the four 128-bit dump paths and the line-write
+buses stay short. ``u_slice0`` and ``u_slice1`` form the south row, west and
+east, and ``u_slice2`` and ``u_slice3`` the north row, so the two lines of
+every beat arrive from opposite sides of the column at the same height. The
+east slices are mirrored (MY) so that their port edges face west, and the
+north slices are flipped (MX, and R180 in the north-east) so that their banks
+lie along the die's north edge. A plain routing channel separates the two rows
+of slices, and strips along the west and east edges hold the port buffers
+and port registers of those interfaces.
 
 The column holds, from south to north, the AXI units with their pins and the
-fetch R1 stage, the two dump-buffer macros stacked in the middle with their
-pins facing the logic, the command, ring and steering units, and the fetch R2
-stage. Note that the column is a placement region of the top, not a plain
-channel between slices. The only plain channel is the one between the rows.
+fetch R1 stage, the two dump-buffer macros stacked in the middle, the command,
+ring and steering units, and the fetch R2 stage. Note that the column is a
+placement region of the top, not a plain channel between slices. The only
+plain channel is the one between the rows.
 
 Each 64x256 macro has all its 521 signal pins on one side edge, on M4, and
-its 512 data pins are packed into the lower 32 um of that edge. The logic in
-front of that edge is kept sparse to leave room for pin access, and the
-column's other logic sits north and south of the two macros.
+its 512 data pins are packed into the lower 32 um of that edge. The upper
+macro is mirrored (MY), so one macro's pins face west and the other's east,
+and each side of the column carries one macro's pin edge beside a slice port
+edge. With both facing west, 1,042 macro pins and the port edges of two
+slices shared one 12 um lane, which the router's forecast did not expect to
+route (record "Top congestion", runs 4 and 5).
+
+The fetch stages are fenced into regions 14 um deep at the two ends of the
+column, and the cells on the ``fetch_out`` pin nets join the R2 fence, so no
+driver is pulled out towards a far pin. The fetch pin nets are routed on M6
+and M7 and kept free of repeaters, because they cross the slices, where no
+cell can stand. The port registers of the west and east interfaces are fenced
+into their strips together with their buffers, inverters and the one gate of
+a synchronous reset or enable. Global placement at the top is routability
+driven.
 
 Sizes
 ~~~~~
@@ -382,59 +565,83 @@ Sizes
 Utilization at each level is taken at the start of placement, from the
 synthesized cells with scan flops and before taps, repair and the tree. It is
 the level's own standard cells plus its own macros, over the core area less
-the footprints of the hardened slices. Both levels use their whole outline as
-core area, because neither has a power ring. The slice aims at 52% and the top
-at 54%. The cell areas below are estimates, about 2,600 um2 per slice and
-2,200 um2 at the top, and the trial synthesis figures will replace them. Macro
-areas are the LEF footprints.
+the footprints of the hardened slices. Both levels keep a margin of 0.54 um
+between die and core, which keeps the edge rails inside the die. The slice is
+sized first for 52%, and the column and channel of the top are then solved for
+54%. The figures below are measured from the floorplans of slice run D
+(record "Power grids") and top run 11 (record "Top port registers in the edge
+strips"), and the floorplan check on those runs gives the utilizations.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Slice
-     - Top
-   * - Standard cells (estimate)
-     - 2,600 um2
-     - 2,200 um2
+     - Slice (run D)
+     - Top (run 11)
+   * - Cells at synthesis
+     - 18,528 (record "Merge-buffer depth", depth 24)
+     - about 31,500 of its own, with 8,559 register bits (trial synthesis of
+       the top)
+   * - Standard-cell area with scan flops
+     - 3,835 um2
+     - 5,342 um2
    * - Macros
      - 4 x 16.72 x 42.00 = 2,809 um2
      - 2 x 33.25 x 46.80 = 3,112 um2
    * - Cells and macros
-     - 5,409 um2
-     - 5,312 um2
+     - 6,644 um2
+     - 8,454 um2
    * - Area needed at the target
-     - 5,409 / 0.52 = 10,402 um2
-     - 5,312 / 0.54 = 9,837 um2
-   * - Chosen outline
-     - 119 x 87 um = 10,353 um2
-     - 287 x 178.5 um, less the slices = 9,818 um2
-   * - Utilization
-     - 52.2%
-     - 54.1%
+     - 6,644 / 0.52 = 12,777 um2
+     - 8,454 / 0.54 = 15,656 um2
+   * - Core rows
+     - 12,742 um2
+     - 67,782 um2, less four slices of 13,026 um2
+   * - Die
+     - 133.27 x 97.74 um
+     - 330.97 x 206.82 um
+   * - Utilization at the start of placement
+     - 52.1%
+     - 53.9%
 
-The top's outline follows from the slices. Across the die we have two 2 um
-edge strips, two slices and the column, so the width is 2 + 119 + 45 + 119 +
-2 = 287 um. Up the die we have two slices and the channel, 87 + 4.5 + 87 =
-178.5 um. That is 1.61:1. The top's own area is the column (45 x 178.5 =
-8,033 um2), the strips (2 x 2 x 178.5 = 714 um2) and the channel (4.5 x 238 =
-1,071 um2). The sizes are rounded to the placement grid (0.270 um rows and
-0.054 um sites) in the floorplan script.
+The plan estimated 2,600 um2 of cells per slice and 2,200 um2 at the top. The
+slice came out 47% larger and the top 2.4 times larger, and the outlines grew
+with them. The top's trial synthesis gave about twice the cells planned,
+because ASAP7 flops have only an inverted output, which adds an inverter to
+each same-polarity register bit, and each bit with both a reset and an enable
+needs a mux.
 
-The channel could be up to 12 um wide, but at 12 um the die grows to 287 x
-186 um, the top's area to about 11,970 um2 and its utilization falls to about
-44%. The top's target therefore leaves room for a channel of only about 4
-to 5 um, and we take 4.5 um. When the measured cell areas arrive, the slice
-outline is sized first for 52%, and the column and channel are then set for
-the top's 54%.
+The slice's aspect ratio is 1.368:1, chosen so that the die comes out near
+1.6:1. Its core is sized at 12,777 um2 (132.19 x 96.66 um), and with the
+margin the die is 133.27 x 97.74 um. Snapping to whole rows leaves 12,742 um2
+of rows, which gives the 52.1%.
+
+The top's outline follows from the slices. Its core must hold the four
+slices (52,104 um2) and the top's own 15,656 um2, 67,760 um2 in all. At 1.6:1
+that is 205.8 um tall, which leaves 205.8 - 2 x 97.74 = 10.3 um for the row
+channel. The flow keeps the channel between 4.5 and 10 um, clear of the 12 um
+limit, so it is held at 10 um and the core is 205.5 um tall. The core width is
+then 67,760 / 205.5 = 329.8 um. Across it we have two slices, a 1 um halo and a
+2 um strip on each outer side, and the column, so the column is 329.8 - 2 x
+133.27 - 2 x 3 = 57.2 um wide. After the slices are placed on the routing
+tracks, the floorplan check measures a row channel of 10.18 um and a column of
+57.29 um. The die is 330.97 x 206.82 um, which is 1.60:1.
+
+The plan had a 45 um column and a 4.5 um channel for its estimated areas. The
+channel has room to grow only because the top's own cells grew along with
+the slices. Note that the 54% target at the top assumed 2,200 um2 of cells,
+and with 5,342 um2 the column carries more than twice the logic the plan
+sized it for (record "Top congestion").
 
 Pins
 ~~~~
 
 Pins on the south and north edges use the vertical layers M5 (48 nm pitch)
 and M7 (64 nm), and pins on the west and east edges the horizontal layers M4
-(48 nm) and M6 (64 nm). We count a usable pin place at every second track.
-The counts are taken from the port tables of "Warminster-CE interface".
+(48 nm) and M6 (64 nm). We count a usable pin place at every second track,
+over the edge lengths of top run 11 and slice run D. The counts are taken
+from the port tables of "Warminster-CE interface", and the floorplan check of
+those runs found every pin on its edge and layer.
 
 .. list-table::
    :header-rows: 1
@@ -445,77 +652,76 @@ The counts are taken from the port tables of "Warminster-CE interface".
      - Layers
      - Places
      - Used
-   * - South, column end (45 um)
+   * - South, column end (57.3 um)
      - AXI4 master (AW 55, W 291, B 4, AR 55, R 261)
      - 666
      - M5, M7
-     - 468 + 351 = 819
-     - 81%
-   * - South, in front of the south slices (238 um)
+     - 596 + 447 = 1,043
+     - 64%
+   * - South, from each die corner to the column (270.6 um)
      - ``fetch_in``
      - 529
      - M7
-     - 1,859
-     - 28%
-   * - North, in front of the north slices (238 um)
+     - 2,114
+     - 25%
+   * - North, from each die corner to the column (270.6 um)
      - ``fetch_out``
      - 529
      - M7
-     - 1,859
-     - 28%
-   * - North, column end (45 um)
+     - 2,114
+     - 25%
+   * - North, column end (57.3 um)
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 45
      - M5
-     - 468
-     - 10%
-   * - West (178.5 um)
+     - 596
+     - 8%
+   * - West (206.8 um)
      - ``upd_`` 145, ``cmd_`` 66, ``apb_`` 81, ``pclk``, ``presetn``
      - 294
      - M4, M6
-     - 1,859 + 1,394 = 3,253
-     - 9%
-   * - East (178.5 um)
+     - 2,154 + 1,615 = 3,769
+     - 8%
+   * - East (206.8 um)
      - ``de_``
      - 24
      - M4, M6
-     - 3,253
+     - 3,769
      - 1%
-   * - Slice, port edge (87 um)
+   * - Slice, port edge (97.7 um)
      - ``req_`` 144, ``rd_`` 11, ``dmp_`` 129, clock, reset and scan 11
      - 295
      - M4
-     - 906
-     - 33%
+     - 1,018
+     - 29%
 
-The AXI and ``fetch_in`` pins together (1,195) would not fit at the column's
-south end, so ``fetch_in`` is spread along the south edge in front of the
-south slices, with its buffers and R1 at the column's south end, up to about
-120 um away. Its wires run east and west on M6 above the slices, which route
-only up to M5. ``fetch_out`` is spread likewise along the north edge, with R2
-at the column's north end. The fetch bus runs north in the column on M7,
-clear of the dump paths, which run east and west on M6. The AXI stretch is
-81% full, so those pins are placed in interface order with the address and
-control pins nearest the column's centre.
+The AXI and ``fetch_in`` pins together (1,195) would crowd the column's south
+end, so ``fetch_in`` is spread along the south edge in front of the south
+slices, with R1 at the column's south end, up to about 124 um away. Its wires
+run east and west on M6 and M7 above the slices, which route only up to M5.
+``fetch_out`` is spread likewise along the north edge, with R2 at the
+column's north end. The fetch bus runs north in the column on M7, clear of
+the dump paths, which run east and west on M6. The AXI pins are split into
+thirds of the column's south end, with the write data in the west third, the
+address and control pins in the middle and the read data in the east third.
 
 Inside a slice
 ~~~~~~~~~~~~~~
 
 Each bank's two macros face each other, pin edge to pin edge, across a
-channel of about 12 um that holds that bank's merge datapath, so the read
-data of both halves meet in the middle. A bank is then 16.72 + 12 + 16.72 =
-45.4 um wide and 42 um tall. Two banks stacked would need 84 of the slice's
-87 um and leave no room for keep-outs, so the two banks sit side by side
-along the slice's outer edge, away from the row channel. The merge buffer and
-the ingress fill the rest, between the banks and the port edge. The 256x64
-macro has all its pins on one side edge, on M4, so one macro of each pair is
-mirrored (MY) to face its partner.
+channel of 12 um that holds that bank's merge datapath, so the read data of
+both halves meet in the middle. A bank is then 16.72 + 12 + 16.72 = 45.4 um
+wide and 42 um tall. The two banks sit side by side along the slice's outer
+edge, 2 um apart, away from the row channel. The merge buffer and the ingress
+fill the rest, between the banks and the port edge, where all 295 pins stand
+on M4. The 256x64 macro has all its pins on one side edge, on M4, so the low
+macro of each pair is mirrored (MY) to face its partner. Every macro keeps a
+1 um halo.
 
-The channel is tight. By our estimate a bank's merge datapath holds about 500
-flops (three waiting lines, the write data and the dump output), some 190 um2
-of flops alone, against 504 um2 of channel, so part of it will sit past the
-channel's ends toward the merge buffer. The first placement will show how
-much.
+At placement the slice met timing with 56.5 ps in hand, and every port path
+had more than 100 ps (record "Slice placement", run C). The worst paths are in
+the merge buffer's pressure flag and address match, and the merge cycle keeps
+243 ps. Run D, with the finer power grid, ended at 59.4 ps.
 
 Layers and supply
 ~~~~~~~~~~~~~~~~~
@@ -529,17 +735,22 @@ Layers and supply
      - Supply pins
    * - ``ce_slice``
      - M1 to M5
-     - rails on M1 and M2, straps on M5
+     - rails on M1 and M2, straps on M5 at a 4.32 um pitch
      - the M5 straps
    * - ``ce_top``
      - M1 to M7
-     - rails on M1 and M2, straps on M5 and M6, grid on M8 and M9
-     - M9
+     - rails on M1 and M2, M5 straps in the top's own rows, M6 straps across
+       the slices' M5 pins (5.4 um pitch), a mesh on M7 (10.8 um), M8 and M9
+       (21.6 um)
+     - the M9 straps
 
-The top joins each slice's M5 straps from M6 straps laid across them, which
-stack up to its M8 and M9 grid. In the column and the strips the top's own
-rails reach the grid through its M5 and M6 straps. The dump-buffer macros
-block M1 to M4, so the column's signals cross them on M5 and above.
+The top joins each slice's M5 straps from the M6 straps laid across them,
+which stack up to its M7, M8 and M9 mesh. In the column and the strips the
+top's own rails reach the mesh through its M5 and M6 straps. The dump-buffer
+macros block M1 to M4, so the column's signals cross them on M5 and above.
+The slice's strap pitch was cut from 5.4 to 4.32 um because the short rows at
+the bottom of the channel between a bank's macros reach only one strap of each
+net (record "Power grids").
 
 Clocks and scan
 ---------------
@@ -552,11 +763,18 @@ balanced. The hold margin of top-to-slice paths depends on this balance.
 Flat timing of the whole hierarchy is run by a project script in every mode
 and corner. The ``pclk`` tree is small and stays in the top.
 
-All flops are scan flops with synchronous reset. Wide registers that load
-under an enable, such as the merge-buffer entries, are clock-gated through
-``ce_clock_gate``, whose test enable follows ``scan_en`` so that every flop
-shifts. The chains are stitched by location
-after the first global placement.
+All flops except those of the two reset synchronizers are scan flops, and all
+but the fetch-return registers have a synchronous reset. Wide registers that
+load under an enable are clock-gated through ``ce_clock_gate``, whose test
+enable follows ``scan_en`` so that every flop shifts. In a slice these are
+the ingress entries, each merge-buffer entry's line and mask and each of its
+dwords, the apply stage, each bank's access, write-data and merge registers
+and its waiting places, and the dump line and output port registers. That
+makes 145 gates per slice at depth 24. The top has one gate, on the ring
+configuration registers. Every gate is enabled while its reset is asserted,
+because the reset is synchronous and must reach the gated flops.
+
+The chains are stitched by location after the first global placement.
 
 .. list-table::
    :header-rows: 1
@@ -574,12 +792,15 @@ after the first global placement.
      - ``clk``
      - ``scan_in[5+4s+c]``, ``scan_out[5+4s+c]``
 
-This gives 21 chains. The top passes each slice chain to its own ports. A
-chain never mixes clocks, and a synchronizer's flops belong to the chains of
-their receiving clock. A chain never ends on a synchronizer's first stage,
-because that flop can go metastable in functional mode and would then drive
-the scan output directly. In ``shift`` mode the fetch-return registers are in
-the top's chains, so ``fetch_out`` carries scan data.
+This gives 21 chains. The top passes each slice chain to its own ports. In
+slice run D the four slice chains hold 1,750 or 1,751 flops each (7,003 in
+all), and in top run 11 the top's ``clk`` chains hold 2,121 or 2,122 and its
+``pclk`` chain 130. A chain never mixes clocks, and a synchronizer's flops
+belong to the chains of their receiving clock. A chain never ends on a
+synchronizer's first stage, because that flop can go metastable in
+functional mode and would then drive the scan output directly. In ``shift``
+mode the fetch-return registers are in the top's chains, so ``fetch_out``
+carries scan data.
 
 Budgets
 -------
@@ -593,13 +814,14 @@ of cells and wire fit between two flops, counting the launching flop's
 clock-to-output and the capturing flop's setup. The derate on the part of the
 clock tree that two flops do not share comes off this as well.
 
-Each SRAM has a typical-only timing view, derated by 10%. The 256x64 macro's
-clock-to-output is 218 ps in its view, so 240 ps once derated. In the merge
-cycle that leaves 913 - 240 = 673 ps, and after about 40 ps of setup for a
-scan flop at SS we have 633 ps, or about 600 ps of logic and wire before the
-derate, for the two mux levels and the 128-bit fanout of the registered
-select. The fetch bus hops from R1 to R2 across the die height, about 180 um
-on M7, with the full flop-to-flop budget.
+Each SRAM has a typical-only timing view, derated by 10%, so every figure that
+rests on a macro path is an estimate. The 256x64 macro's clock-to-output is
+218 ps in its view, so 240 ps once derated. In the merge cycle that leaves
+913 - 240 = 673 ps, and after about 40 ps of setup for a scan flop at SS we
+have 633 ps, or about 600 ps of logic and wire before the derate, for the two
+mux levels and the 128-bit fanout of the registered select. The fetch bus hops
+from R1 to R2 across nearly the die height of 206.8 um on M7, with the full
+flop-to-flop budget.
 
 Ports
 ~~~~~
@@ -612,8 +834,8 @@ same way. So the inside gets
 
    (943 - 30 - external delay - 0.05 L) / 1.05
 
-and with L about 150 ps (an estimate to be replaced by the first tree
-report) the 0.05 L term is about 7.5 ps.
+and with L about 150 ps (an estimate until the first tree report) the 0.05 L
+term is about 7.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -637,13 +859,15 @@ report) the 0.05 L term is about 7.5 ps.
      - 4.0 ns
      - about 5.7 ns
 
-Each inside budget holds the port buffer, the pin wire (up to 120 um for the
-fetch bus) and the register's setup or clock-to-output. Every functional
-port is registered next to its pin with only buffers between, and outputs
-come straight from flops. The exceptions are the ready inputs that must steer
-a wide register in the same cycle (``axi_wready``, ``axi_awready``,
-``axi_arready`` and ``de_snap_ready``). Each drives a buffered tree, and its
-path is checked against its budget from the first placement on.
+Each inside budget holds the port buffer, the pin wire (up to about 124 um
+for the fetch bus) and the register's setup or clock-to-output. Every
+functional port is registered next to its pin with only buffers between, and
+outputs come straight from flops. The exceptions are the ready inputs that
+must steer a wide register in the same cycle (``axi_wready``, ``axi_awready``,
+``axi_arready`` and ``de_snap_ready``), and ``cmd_valid`` and ``cmd_op``,
+which reach the ``cmd_ready`` and ``upd_ready`` flops through one gate each.
+Each ready input drives a buffered tree, and its path is checked against its
+budget at every placement.
 
 At the slice boundary the slice SDC gives the outside 65% of the period,
 613 ps, on each side. Inside the slice that leaves 943 - 30 - 613 = 300 ps
@@ -668,11 +892,12 @@ cycles.
    * - 0
      - read address at the bank's macro pins
    * - 1
-     - macro read and dword merge, into the slice's dump output register
+     - macro read and dword merge, into the slice's dump line register
    * - 2
      - into the slice's output port register
    * - 3
-     - across the boundary into the top's beat register
+     - on ``dmp_data``, across the boundary into the pairing FIFO's bypass
+       and the top's beat register
    * - 4
      - dump-buffer write
    * - 5
@@ -682,19 +907,26 @@ cycles.
    * - 7
      - on ``axi_wdata``
 
-That is 7 cycles, one inside the limit. When the dump buffer is empty it is
-bypassed, cycles 4 and 5 drop out and the beat is on the port at cycle 5. No
-pipeline stage can be added on the dump path without using the cycle in
-hand. An assertion in the RTL checks the latency on every uncontended dump
-read in every run.
+That is 7 cycles through the dump buffer, one inside the limit. When the dump
+buffer is empty the beat also goes straight from the beat register to the W
+register, cycles 4 and 5 drop out, and the beat is on the port at cycle 5. No
+pipeline stage can be added on the dump path without using the cycle in hand.
+
+Two assertions in the RTL check the latency in every run. The slice's
+assertion checks that ``dmp_valid`` follows every macro access of a dump read
+by exactly three cycles. The top's assertion follows one beat at a time, a
+beat whose two lines came through the bypass with nothing ahead of it and
+``axi_wready`` high. Its count puts the beat register at cycle 3 rather than
+4, so it would let such a beat reach ``axi_wdata`` at cycle 9 without failing.
+That check is one cycle too loose and is open.
 
 Snapshot time
 ~~~~~~~~~~~~~
 
 The sustained workload runs a 1,024-beat dump while updates go one a cycle
 to sequential lines from the dump's first line, with a fabric that never
-stalls. The snapshot is 1,025 W beats with its header, so the count is set
-by the start-up and the latency.
+stalls. The snapshot is 1,025 W beats with its header, so the count is set by
+the start-up and the latency. Cycle 0 is the command handshake.
 
 .. list-table::
    :header-rows: 1
@@ -702,29 +934,50 @@ by the start-up and the latency.
    * - Cycle
      - Step
    * - 0
-     - command accepted at the pins, into the command port register
+     - command handshake at the pins, into the command port register
    * - 1
-     - sequencer starts, with the ring-space flag already registered, and
-       the marker and the first read pair go into the top's slice port
-       registers
+     - dump starts, space granted from the registered flags
    * - 2
-     - into the slices' input registers
+     - space reserved, header beat formed, the marker and the first read
+       pair go into the top's slice port registers
    * - 3
-     - marker leaves the write stream, the read is arbitrated
-   * - 4
-     - latency cycle 0 of beat 0
-   * - 9
-     - beat 0 on ``axi_wdata`` with the buffer bypassed, after the header
-       beat
-   * - 1,032
+     - marker and first reads at the slices' pins, header in the beat
+       register
+   * - 7
+     - latency cycle 0 of beat 0, one cycle late because the dump opens in
+       the slices only when the marker leaves the write stream
+   * - 12
+     - beat 0 on ``axi_wdata``, with the buffer bypassed
+   * - 1,035
      - beat 1,023 on ``axi_wdata``
 
-So we expect about 1,032 cycles from acceptance to the last beat, or 1,034
-if the beats go through the dump buffer. The design aims at about 1,030. The
-goals are a snapshot time of at most 1,040 cycles (1,030 within 1%), no cycle
-without a W beat between the first and last data beats, and no update stall
-during the snapshot. These counts are estimates, and the workload's figures
-will replace them.
+The workload run of the testbench measured these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Measured (workload run)
+   * - ``snapshot_cycles``, handshake to the last data beat
+     - at most 1,040
+     - 1,035
+   * - ``first_beat_cycles``, handshake to the first data beat
+     - recorded
+     - 12
+   * - ``dump_gap_cycles``, cycles without a W beat between the first and
+       last data beats
+     - 0
+     - 0
+   * - ``update_stall_cycles``, cycles with ``upd_valid`` high and
+       ``upd_ready`` low during the snapshot
+     - 0
+     - 0
+
+The plan aimed at about 1,030 and expected 1,032. The three cycles above that
+are the reservation cycle in the top before the first read, the head register
+of the slice's read queue, and the cycle that the first read waits for its
+marker.
 
 IR drop
 ~~~~~~~
@@ -733,4 +986,24 @@ Static IR drop is at most 3% per rail. The drops of the two levels add, so
 the budget is split as 1% inside a slice, from its M5 straps to its cells,
 and 2% at the top, from its supply pins to the slices' straps and its own
 cells. Each SRAM macro is taken at 3 mW, which gives 12 mW of macros in each
-slice and 6 mW at the top.
+slice and 6 mW at the top. The layout tool's grid analysis at placement, at SS
+with its default activity, gave 0.61% on VDD and 0.59% on VSS in slice run D,
+and 1.64% and 1.77% in top run 7, with each slice taken at 35 mW (record
+"Power grids"). These are estimates. Sign-off's own analysis, with the
+testbench's activity, has not been run.
+
+Verification
+------------
+
+The testbench is self-checking against the reference model and has nine runs:
+workload, random with two seeds, ahead, ordering, rings, ranges, registers
+and core_reset. The fetch pass-through is checked in every run. All nine
+passed in the simulator, in 31.8 s of run time. The document "Design review"
+lists which run covers each finding. Both protocol models ran without an
+error and reached every cover property ("Protocol models", section
+"Results"), and the traces of their broken copies are directed cases in the
+ordering, rings and ranges runs.
+
+The mutation check of sign-off caught 24 of 30 mutants in its full draw
+(80%, against a bar of 85%) and passed its control draw. That miss is open
+until the tests are improved.
