@@ -533,13 +533,11 @@ module ce_top (
 
   // Dump latency check
   // Cycle 0 is the cycle in which a slice presents the read address to its macros.
-  // The line then passes the slice's dump output register and its output port
-  // register, so it is on dmp_valid at cycle 2. A read that the slice serves at once
-  // has cycle 0 three cycles after the top's rd_valid (slice port register in the
-  // next cycle, macro address two cycles after that capture). A beat formed from
-  // two lines that were both on dmp_valid at cycle 2, with nothing ahead of it in
-  // the dump buffer or the W register and axi_wready high throughout, must be on
-  // axi_wdata by cycle 8.
+  // The line is loaded into the slice's dump output register at the end of cycle 1
+  // and into its output port register at the end of cycle 2, so dmp_valid is high
+  // in cycle 3 and the top's beat register shows the beat in cycle 4. A beat with
+  // nothing ahead of it in the dump buffer or the W register, and axi_wready high
+  // throughout, must be on axi_wdata by cycle 8.
   logic [15:0] beats_formed_q;
   logic [15:0] beats_loaded_q;
   logic        watch_q;
@@ -564,7 +562,7 @@ module ce_top (
       if (watch_start) begin
         watch_q <= 1'b1;
         watch_index_q <= beats_formed_q;
-        watch_cycle_q <= 4'd4;
+        watch_cycle_q <= 4'd5;
       end else if (watch_q) begin
         watch_cycle_q <= watch_cycle_q + 4'd1;
         if (!axi_wready || watch_cycle_q == 4'd8) begin
@@ -574,8 +572,8 @@ module ce_top (
     end
   end
 
-  // The beat is in the beat register at cycle 3, so at cycle 8 it must already
-  // have been loaded into the W register.
+  // watch_cycle_q counts the cycles from cycle 0. In cycle 8 the beat must already
+  // have been loaded into the W register, which drives axi_wdata.
   assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     (watch_q && watch_cycle_q == 4'd8) |-> (watch_lead != 16'd0) && !watch_lead[15]);
 
