@@ -14,3 +14,32 @@ include model/model.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Landing checks, each a target of its own so that .ci/run can count them
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-lock ci-function-top ci-function-slice ci-early-slice ci-early-top
+
+CI_STEPS := ci-lock ci-function-top ci-function-slice ci-flow eqcheck-slice ci-early-slice ci-early-top
+
+ci: $(CI_STEPS)
+
+ci-lock:
+	$(SIGNOFF) lock
+
+# The top's draw of mutants covers the slice's RTL too, in all four instances.
+ci-function-top:
+	$(SIGNOFF) run signoff/ce_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ce_top.function
+
+ci-function-slice:
+	$(SIGNOFF) run signoff/ce_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ce_slice.function
+
+ci-early-slice: $(BUILD)/ce_slice/place.odb
+	$(SIGNOFF) run signoff/ce_slice.toml --early $(BUILD)/ce_slice/place.def -j $(THREADS) --out $(CI_OUT)/ce_slice.early
+
+ci-early-top: $(BUILD)/ce_top/synth.v
+	$(SIGNOFF) run signoff/ce_top.toml --early $(BUILD)/ce_top/synth.v -j $(THREADS) --out $(CI_OUT)/ce_top.early
+
+print-ci-steps:
+	@echo $(CI_STEPS)
