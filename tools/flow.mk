@@ -1,0 +1,154 @@
+# Synthesis (gatesyn) and layout (laypnr) of ce_slice and ce_top
+# Each stage reruns only when the content of its inputs changes: its .inputs file holds their
+# hashes and is rewritten only when one of them differs.
+
+SYNTHESIS ?= gatesyn
+LAYOUT ?= laypnr
+PYTHON ?= python3
+SDC_HELPERS ?= /opt/signoff
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+PLATFORM_DIR := $(BUILD)/platform/asap7
+SLICE_DIR := $(BUILD)/ce_slice
+TOP_DIR := $(BUILD)/ce_top
+SLICE_SDC ?= constraints/ce_slice_func.sdc
+TOP_SDC ?= constraints/ce_top_func.sdc
+SLICE_FILES ?= rtl/slice/files.f
+TOP_FILES ?= rtl/top/files.f
+
+.PHONY: platform synth-slice floorplan-slice pdn-slice place-slice abstract-slice \
+	synth-top floorplan-top pdn-top place-top check-floorplan-slice check-floorplan-top \
+	ci-flow pictures FORCE
+
+# $(call stamp,files): hashes of the files into $@, touched only on a change
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# $(call layout,level environment,script,log): one layout session, its log kept beside the results
+define layout
+	@echo "layout: $(2)"
+	@$(1) $(LAYOUT) -threads $(THREADS) -exit $(2) > $(3) 2>&1 || (tail -40 $(3); exit 1)
+endef
+
+list_files = $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(1)))
+setting = $(shell sed -n 's/^set $(2) {*\([^}]*\)}*$$/\1/p' flow/$(1)/settings.tcl)
+COMMON_FLOW := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl)) \
+	$(LAYOUT_HOOKS)
+
+# Pruned platform
+platform: $(BUILD)/platform/pruned
+
+$(BUILD)/platform/pruned.inputs: FORCE flow/prune_platform.py
+	$(call stamp,flow/prune_platform.py)
+
+$(BUILD)/platform/pruned: $(BUILD)/platform/pruned.inputs
+	$(PYTHON) flow/prune_platform.py --target $(PLATFORM_DIR)
+	@touch $@
+
+# Synthesis of one level, in the environment that tools/synth.tcl reads
+# $(1) level, $(2) file list, $(3) SDC, $(4) flow settings folder, $(5) black boxes, $(6) their sources, $(7) their views
+define synthesis_rules
+$(BUILD)/$(1)/synth.inputs: FORCE $(BUILD)/platform/pruned $(2) $(call list_files,$(2)) $(3) $(wildcard constraints/$(1)_*.tcl) \
+		tools/synth.tcl flow/$(4)/settings.tcl $(6) $(7)
+	$$(call stamp,$(2) $(call list_files,$(2)) $(3) $(wildcard constraints/$(1)_*.tcl) tools/synth.tcl \
+		flow/$(4)/settings.tcl $(6) $(7))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	@echo "synthesis: $(1)"
+	@DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+		VT_LIST="$(call setting,$(4),vt_list)" MACROS="$(call setting,$(4),macros)" FILE_LIST=$(2) \
+		BLACKBOXES="$(5)" BOX_SOURCES="$(6)" EXTRA_LIBS="$(7)" SDC=$(3) SDC_DIR=$(SDC_HELPERS) \
+		$(SYNTHESIS) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || (tail -40 $(BUILD)/$(1)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack|total negative)" $(BUILD)/$(1)/synth.log
+endef
+
+# Floorplan, power grid and placement of one level: $(1) level, $(2) settings folder, $(3) environment,
+# $(4) inputs beyond the netlist
+define layout_rules
+$(BUILD)/$(1)/floorplan.inputs: FORCE $(BUILD)/$(1)/synth.v flow/$(2)/floorplan.tcl flow/$(2)/settings.tcl $(COMMON_FLOW) $(4)
+	$$(call stamp,$(BUILD)/$(1)/synth.v flow/$(2)/floorplan.tcl flow/$(2)/settings.tcl $(COMMON_FLOW) $(4))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
+	$$(call layout,$(3),flow/$(2)/floorplan.tcl,$(BUILD)/$(1)/floorplan.log)
+
+$(BUILD)/$(1)/pdn.inputs: FORCE $(BUILD)/$(1)/floorplan.odb flow/$(2)/pdn.tcl
+	$$(call stamp,$(BUILD)/$(1)/floorplan.odb flow/$(2)/pdn.tcl flow/$(2)/settings.tcl $(COMMON_FLOW))
+
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.inputs
+	$$(call layout,$(3),flow/$(2)/pdn.tcl,$(BUILD)/$(1)/pdn.log)
+
+$(BUILD)/$(1)/place.inputs: FORCE $(BUILD)/$(1)/pdn.odb flow/$(2)/place.tcl
+	$$(call stamp,$(BUILD)/$(1)/pdn.odb flow/$(2)/place.tcl flow/$(2)/settings.tcl $(COMMON_FLOW) $(4))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
+	$$(call layout,$(3),flow/$(2)/place.tcl,$(BUILD)/$(1)/place.log)
+	@cat $(BUILD)/$(1)/place_report.txt
+endef
+
+SLICE_ENV := DESIGN=ce_slice BUILD_DIR=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/slice \
+	FLOW_DIR=flow SDC=$(SLICE_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+SLICE_VIEWS := $(SLICE_DIR)/views
+TOP_ENV := DESIGN=ce_top BUILD_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/top \
+	FLOW_DIR=flow SDC=$(TOP_SDC) BLOCK_VIEWS=$(SLICE_VIEWS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+VIEW_CORNERS := SS TT FF
+
+$(eval $(call synthesis_rules,ce_slice,$(SLICE_FILES),$(SLICE_SDC),slice,,,))
+$(eval $(call layout_rules,ce_slice,slice,$(SLICE_ENV),$(SLICE_SDC) $(wildcard constraints/ce_slice_*.tcl)))
+$(eval $(call synthesis_rules,ce_top,$(TOP_FILES),$(TOP_SDC),top,ce_slice,rtl/slice/ce_slice.sv,$(SLICE_VIEWS)/ce_slice_SS.lib))
+$(eval $(call layout_rules,ce_top,top,$(TOP_ENV),$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(SLICE_VIEWS)/ce_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)))
+
+# Slice abstract and timing views, one session a corner, from the SDC without its driving cells
+$(SLICE_VIEWS)/ce_slice.lef: $(SLICE_DIR)/place.odb flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=SS VIEW_DIR=$(SLICE_VIEWS) WRITE_LEF=1,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_SS.log)
+
+$(SLICE_VIEWS)/ce_slice_SS.lib: $(SLICE_VIEWS)/ce_slice.lef
+	@test -s $@
+
+$(SLICE_VIEWS)/ce_slice_%.lib: $(SLICE_DIR)/place.odb flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(SLICE_VIEWS) WRITE_LEF=0,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_$*.log)
+
+# Targets
+synth-slice: $(SLICE_DIR)/synth.v
+floorplan-slice: $(SLICE_DIR)/floorplan.odb
+pdn-slice: $(SLICE_DIR)/pdn.odb
+place-slice: $(SLICE_DIR)/place.odb
+abstract-slice: $(SLICE_VIEWS)/ce_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)
+synth-top: $(TOP_DIR)/synth.v
+floorplan-top: $(TOP_DIR)/floorplan.odb
+pdn-top: $(TOP_DIR)/pdn.odb
+place-top: $(TOP_DIR)/place.odb
+
+check-floorplan-slice: $(SLICE_DIR)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --level ce_slice --settings flow/slice/settings.tcl \
+		--start $(SLICE_DIR)/pdn.def --placed $(SLICE_DIR)/place.def --lef-dir $(PLATFORM_DIR)/lef
+
+check-floorplan-top: $(TOP_DIR)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --level ce_top --settings flow/top/settings.tcl \
+		--start $(TOP_DIR)/pdn.def --placed $(TOP_DIR)/place.def --lef-dir $(PLATFORM_DIR)/lef \
+		--lef $(SLICE_VIEWS)/ce_slice.lef
+
+# CI: the slice through placement, its netlist for the equivalence check, and the floorplan check
+ci-flow: place-slice check-floorplan-slice
+
+# Pictures of the placed levels for the documents, drawn by OpenROAD from the DEF
+OPENROAD ?= openroad
+STD_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+define picture
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(STD_LEFS) $(2)" PICTURE_DEF=$(1) \
+		PICTURE_PNG=$(3).full.png PICTURE_WIDTH=$(4) $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(3).log 2>&1
+	convert $(3).full.png -resize 1000x -colors 64 -set comment "Drawn by make pictures from $(1)" $@
+endef
+
+doc/images/ce_slice_placed.png: $(SLICE_DIR)/place.odb flow/common/picture.tcl
+	$(call picture,$(SLICE_DIR)/place.def,$(PLATFORM_DIR)/lef/fakeram_256x64.lef,$(SLICE_DIR)/picture,1600)
+
+doc/images/ce_top_placed.png: $(TOP_DIR)/place.odb flow/common/picture.tcl
+	$(call picture,$(TOP_DIR)/place.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ce_slice.lef,$(TOP_DIR)/picture,2400)
+
+pictures: doc/images/ce_slice_placed.png doc/images/ce_top_placed.png
