@@ -1,0 +1,62 @@
+# ce_slice layout settings
+
+# Libraries
+set vt_list {RVT LVT}
+set macros {fakeram_256x64}
+set blocks {}
+
+# Floorplan
+# A 1.37:1 slice puts the top near 1.6:1.
+set target_utilization 0.52
+set utilization_tolerance 0.01
+set aspect_ratio 1.368
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+# The margin keeps the edge rails inside the die.
+set core_margin 0.540
+
+# Staging RAM banks, side by side along the slice's outer (south) edge
+set bank_channel 12.0
+set bank_gap 2.0
+set macro_halo 1.0
+set mirrored_macro *u_sram_lo*
+
+# Pins, all on the port edge facing the top's column
+set port_edge right
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M5}
+
+# Layers
+set signal_layers M1-M5
+set clock_layers M4-M5
+set power_layers {M1 M2 M5}
+
+# Power grid
+# Rails on M1 and M2, straps on M5 that are also the supply pins. At a 5.4 um pitch the
+# rails in the macro channels dropped 0.98%, too near the slice's 1% share.
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.120
+set strap_spacing 0.072
+set strap_pitch 4.320
+set strap_offset 1.000
+set ir_budget 1.0
+set block_power {}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_chains {{clk 4 0}}
+set unscanned_flops {}
+set sync_first_stages {}
+set async_inputs {}
+set block_chains {}
+set block_chain_count 0
+
+# Placement
+set place_density 0.60
+set place_options {}
+set place_seed 1

@@ -1,0 +1,95 @@
+# ce_top layout settings
+
+# Libraries
+set vt_list {RVT LVT}
+set macros {fakeram7_64x256}
+set blocks {ce_slice}
+
+# Floorplan
+# The column width is solved for the target utilization, and the row channel for the
+# aspect ratio, within its limits. The upper one stays clear of the 12 um channel limit.
+set target_utilization 0.54
+set utilization_tolerance 0.01
+set aspect_ratio 1.6
+set channel_min 4.5
+set channel_max 10.0
+# The edge strips are 2 um of rows outside the slices' halo, wide enough for the port registers.
+set edge_strip 2.0
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_margin 0.540
+
+# Slices: instance, orientation and corner of the array
+# The east slices are mirrored so that their port edges face the column, and the north ones
+# flipped so that their banks lie along the die edge.
+set slice_places {
+    u_slice0 R0   south west
+    u_slice1 MY   south east
+    u_slice2 MX   north west
+    u_slice3 R180 north east
+}
+set slice_halo 1.0
+
+# Dump buffer, stacked in the middle of the column with its pins facing the logic
+set macro_halo 1.0
+set macro_gap 4.0
+
+# Fetch pipeline stages, fenced at the two ends of the column
+set fetch_stage1 {u_fetch.fetch_stage1_q*}
+set fetch_stage2 {u_fetch.fetch_stage2_q*}
+set fetch_region_depth 14.0
+set fetch_layers M6-M7
+
+# Pins by interface and edge
+set west_ports {upd_* cmd_* apb_* pclk presetn}
+set east_ports {de_*}
+set north_ports {clk rst_n scan_en scan_in* scan_out*}
+set axi_control {axi_awvalid axi_awready axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_wvalid axi_wready
+                 axi_wlast axi_bvalid axi_bready axi_bresp* axi_arvalid axi_arready axi_araddr* axi_arlen*
+                 axi_arsize* axi_arburst* axi_rvalid axi_rready axi_rresp* axi_rlast}
+set axi_write_data {axi_wdata* axi_wstrb*}
+set axi_read_data {axi_rdata*}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set fetch_pin_layer M7
+set north_pin_layer M5
+
+# Layers
+set signal_layers M1-M7
+set clock_layers M4-M7
+set power_layers {M1 M2 M5 M6 M7 M8 M9}
+
+# Power grid
+# Rails on M1 and M2, M5 straps in the top's own rows, M6 straps across the slices' M5 pins,
+# and a mesh on M7, M8 and M9, whose M9 straps are the supply pins.
+set rail_width 0.018
+set strap_m5 {0.120 0.072 5.400 1.000}
+set strap_m6 {0.288 0.096 5.400 1.500}
+set strap_m7 {0.544 0.160 10.800 2.000}
+set strap_m8 {1.600 1.000 21.600 4.000}
+set strap_m9 {1.600 1.000 21.600 4.000}
+# pdngen's default via arrays break the cut spacing above M6.
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set ir_budget 2.0
+# Each slice's power from its own placement at SS with default activity, in watts
+set block_power {ce_slice 0.035}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_chains {{clk 4 0} {pclk 1 4}}
+set unscanned_flops {u_core_reset_sync.* u_apb_reset_sync.*}
+set sync_first_stages {*_sync.stage1_q*}
+set async_inputs {rst_n presetn}
+set block_chains {u_slice0 5 u_slice1 9 u_slice2 13 u_slice3 17}
+set block_chain_count 4
+
+# Placement
+set place_density 0.62
+# The column carries the wide buses of the AXI ports, the dump buffer and the slice streams.
+set place_options {-routability_driven}
+set place_seed 1

@@ -1,0 +1,140 @@
+Runs
+====
+
+Every run that decided something, in the order they were made. Timing is setup and hold at
+SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty, on placement wire estimates
+and ideal clocks, so hold figures carry no clock tree. Overflow is the global placer's final
+density overflow. Area is the level's standard cells after placement, without macros and
+slices. No run has been routed yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``slice_placement`` A (MERGE_DEPTH 16)
+     - detailed placement
+     - +0.7
+     - 0
+     - +2.5
+     - 0.099
+     - not routed
+     - 3,136
+   * - ``slice_placement`` B (16, setup repair)
+     - detailed placement
+     - +123.3
+     - 0
+     - +2.5
+     - not kept
+     - not routed
+     - 3,139
+   * - ``slice_placement`` C (24, setup repair)
+     - detailed placement
+     - +56.5
+     - 0
+     - +3.1
+     - 0.098
+     - not routed
+     - 3,969
+   * - ``power_grids`` slice D (straps at 4.32 um)
+     - detailed placement
+     - +59.4
+     - 0
+     - +2.3
+     - 0.099
+     - not routed
+     - 3,967
+   * - ``top_setup_repair`` 1
+     - detailed placement
+     - -191.4
+     - -34,157
+     - +5.4
+     - 0.099
+     - not routed
+     - 6,118
+   * - ``top_setup_repair`` 2
+     - detailed placement
+     - -193.2
+     - -4,433
+     - +5.5
+     - 0.099
+     - not routed
+     - 6,155
+   * - ``top_fetch_fences`` 3
+     - detailed placement
+     - -177.8
+     - -8,052
+     - -6.6
+     - 0.099
+     - not routed
+     - 6,472
+   * - ``top_fetch_wires`` 4
+     - detailed placement
+     - +6.7
+     - 0
+     - -5.8
+     - 0.099
+     - not routed
+     - 6,448
+   * - ``top_congestion`` 5
+     - detailed placement
+     - -95.4
+     - -3,310
+     - -5.7
+     - 0.099
+     - not routed
+     - 6,405
+   * - ``top_congestion`` 6
+     - detailed placement
+     - +24.2
+     - 0
+     - -6.4
+     - 0.099
+     - not routed
+     - 6,316
+   * - ``power_grids`` top 7
+     - detailed placement
+     - +24.4
+     - 0
+     - -3.2
+     - 0.098
+     - not routed
+     - 6,301
+   * - ``top_fetch_drivers`` 8
+     - detailed placement
+     - -10.8
+     - -26.8
+     - -3.1
+     - 0.098
+     - not routed
+     - 6,279
+   * - ``top_port_strips`` 9
+     - detailed placement
+     - +39.9
+     - 0
+     - -3.0
+     - 0.093
+     - not routed
+     - 6,480
+   * - ``top_port_strips`` 10
+     - detailed placement
+     - +34.4
+     - 0
+     - -3.0
+     - not kept
+     - not routed
+     - 6,603
+   * - ``top_port_strips`` 11 (updated top RTL)
+     - detailed placement
+     - -27.7
+     - -2,172
+     - -5.1
+     - 0.093
+     - not routed
+     - 6,551
