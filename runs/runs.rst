@@ -138,3 +138,11 @@ slices. No run has been routed yet, so there is no DRC count.
      - 0.093
      - not routed
      - 6,551
+   * - ``top_command_copy`` 12
+     - detailed placement
+     - +46.6
+     - 0
+     - -3.1
+     - 0.093
+     - not routed
+     - 6,523

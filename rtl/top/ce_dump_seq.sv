@@ -69,10 +69,14 @@ module ce_dump_seq (
   logic [10:0] want_beats;
   logic [11:0] want_total;
 
-  assign want = dump_start || pending_q;
-  assign want_ring = pending_q ? ring_q : command_ring;
-  assign want_first = pending_q ? first_q : command_first;
-  assign want_beats = pending_q ? beats_q : command_beats;
+  // The space check starts from a copy of the command held here, not from the
+  // command's port register at the west edge, because the wire from there and
+  // the check together missed the clock by 28 ps at placement. It costs the
+  // snapshot one cycle.
+  assign want = pending_q;
+  assign want_ring = ring_q;
+  assign want_first = first_q;
+  assign want_beats = beats_q;
   assign want_total = {1'b0, want_beats} + 12'd1;
 
   // The free count lags a reservation by three cycles, so no grant is given until it has caught up.
