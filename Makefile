@@ -38,7 +38,7 @@ ci-function-slice:
 ci-early-slice: $(BUILD)/ce_slice/place.odb
 	$(SIGNOFF) run signoff/ce_slice.toml --early $(BUILD)/ce_slice/place.def -j $(THREADS) --out $(CI_OUT)/ce_slice.early
 
-ci-early-top: $(BUILD)/ce_top/synth.v
+ci-early-top: $(BUILD)/ce_top/synth.v abstract-slice
 	$(SIGNOFF) run signoff/ce_top.toml --early $(BUILD)/ce_top/synth.v -j $(THREADS) --out $(CI_OUT)/ce_top.early
 
 print-ci-steps:
