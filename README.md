@@ -39,7 +39,7 @@ placement wire estimates with ideal clocks.
 | No 256x128 instance, 32 KB staging | none; 32 KB | none (the platform copy has no such view); 16 x 256x64 = 32 KB | `make platform`, floorplan check |
 | Outline | about 1.6:1, wide side horizontal | top 330.97 x 206.82 um (1.60:1); slice 133.27 x 97.74 um | top 12, slice D |
 | Mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30) and passed | `signoff run --only mutants`; c041bc2 |
-| Equivalence of the slice's placed netlist with its RTL | proved | proved | `make eqcheck-slice`; 88b28a3 |
+| Equivalence of the slice's placed netlist with its RTL | proved | proved | `make equivalence-slice`; 88b28a3 |
 
 ## Building and testing
 
