@@ -448,6 +448,15 @@ def ordering():
     case.dump(1, 0, 80)
     case.barrier()
 
+    # The same with every write on one bank of each slice in turn. Partial
+    # writes drain at one line in two cycles, so the dump's reads queue up
+    # behind the marker until the read stream is full.
+    for number in range(4):
+        for line in range(number, number + 8 * 64, 8):
+            case.upd(line, 0x2)
+        case.dump(number, number // 2, 64)
+    case.barrier()
+
     # A write to the second line of a 1-beat dump, right behind it
     for variant in range(8):
         beat = rng.randrange(BEATS)
@@ -464,8 +473,99 @@ def ordering():
         case.upd(line, 0x1, delay=variant % 3, pair=variant % 2 == 0)
         case.dump(variant % 4, line // 2, 1)
     case.barrier()
+
+    # Dump reads that meet partial entries as they retire, in every bank.
+    # Seven entries per bank and round move the bank's waiting place on by
+    # one each round, and the delay shifts the reads against the retirements.
+    for step in range(12):
+        first = rng.randrange(BEATS)
+        for index in range(56):
+            case.upd((2 * first + index) % LINES, rng.randrange(1, 15))
+        case.dump(step % 4, first, 28, delay=step % 4)
+    case.barrier()
+
+    one_bit_neighbours(case)
     case.read_all()
     return case
+
+
+def one_bit_neighbours(case):
+    """Lines one local address bit apart, held together in every slice.
+
+    A dump that waits for ring space keeps its range's updates in held
+    entries, so the merge buffer fills up and stays full. Each slice gets
+    three cubes of lines over three local address bits, so every entry holds a
+    line whose neighbours in those bits are written while it waits. The first
+    pass writes whole lines and the second pass gives neighbours disjoint
+    masks, so a write that lands in a neighbour's entry always shows."""
+    rng = case.rng
+    case.draw(hold=True)
+    for dims in ((0, 1, 2), (3, 4, 5), (6, 7, 8)):
+        spread = sum(1 << bit for bit in dims)
+        corners = []
+        for index in range(8):
+            corner = 0
+            for place, bit in enumerate(dims):
+                if index >> place & 1:
+                    corner |= 1 << bit
+            corners.append(corner)
+
+        # The 1,022-beat dump leaves out one line of each slice, which takes
+        # the last corner of the third cube and so retires at once.
+        skipped = 4 * rng.randrange(BEATS // 2)
+        outside = skipped // 4
+        slices = []
+        for number in range(4):
+            last = [outside ^ spread ^ corner for corner in corners]
+            used = set(last)
+            cubes = []
+            while len(cubes) < 2:
+                base = rng.randrange(LINES // 4)
+                lines = [base ^ corner for corner in corners]
+                if not set(lines) & used:
+                    used |= set(lines)
+                    cubes.append(lines)
+            cubes.append(last)
+            slices.append([[4 * local + number for local in lines] for lines in cubes])
+
+        case.dump(1, rng.randrange(BEATS), 8)
+        case.dump(1, (skipped // 2 + 2) % BEATS, BEATS - 2)
+        case.delay(80)
+        for cubes in slices:
+            for lines in cubes:
+                for line in lines:
+                    case.upd(line, 0xF)
+                # The last two swap places, so that the outside line is not
+                # the write right behind its neighbour in both passes.
+                for index in (0, 1, 2, 3, 4, 5, 7, 6):
+                    case.upd(lines[index], 0xC if bin(index).count("1") % 2 else 0x3)
+        case.barrier(command_done=False, consume_all=False)
+        case.consume(1)
+        case.barrier(consume_all=False)
+        case.consume(1)
+
+    # The last entry, filled while the dump waits, with its neighbours in every
+    # bit offered behind it. They stall until the timed hold ends and the dump
+    # frees the lines that it reads first.
+    case.draw(hold=True, hold_cycles=600)
+    first = rng.randrange(BEATS)
+    case.dump(1, rng.randrange(BEATS), 8)
+    case.dump(1, first, BEATS)
+    case.delay(80)
+    lasts = []
+    start = first // 2
+    for number in range(4):
+        for local in range(start, start + 23):
+            case.upd(4 * (local % (LINES // 4)) + number, 0xF)
+        lasts.append(4 * ((start + 200) % (LINES // 4)) + number)
+        case.upd(lasts[-1], 0xF)
+    for line in lasts:
+        for bit in range(9):
+            case.upd(line ^ (4 << bit), rng.randrange(1, 15))
+    case.barrier()
+    case.draw(ready=80, consume_max=40)
+    case.dump(3, 0, BEATS)
+    case.barrier()
 
 
 def rings():
