@@ -30,7 +30,7 @@ ci-lock:
 
 # The top's draw of mutants covers the slice's RTL too, in all four instances.
 ci-function-top:
-	$(SIGNOFF) run signoff/ce_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ce_top.function
+	$(SIGNOFF) run signoff/ce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ce_top.function
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/ce_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ce_slice.function

@@ -38,13 +38,14 @@ placement wire estimates with ideal clocks.
 | Static IR drop | 3% per rail, as 1% slice and 2% top | estimate at placement: slice 0.61%, top 1.32% | layout tool's estimate, not sign-off's; runs D and 12 |
 | No 256x128 instance, 32 KB staging | none; 32 KB | none (the platform copy has no such view); 16 x 256x64 = 32 KB | `make platform`, floorplan check |
 | Outline | about 1.6:1, wide side horizontal | top 330.97 x 206.82 um (1.60:1); slice 133.27 x 97.74 um | top 12, slice D |
-| Mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30) and passed | `signoff run --only mutants`; c041bc2 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 95% (19 of 20) | `signoff run --only mutants`; c68a388 |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | `signoff run --only coverage`; c68a388 |
 | Equivalence of the slice's placed netlist with its RTL | proved | proved | `make equivalence-slice`; 88b28a3 |
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`, step by step). It runs, in order:
-the lock comparison; the testbench and mutants through sign-off at the top and
+the lock comparison; the testbench, coverage and mutants through sign-off at the top and
 the testbench at the slice; the slice's synthesis, floorplan, power grid, scan,
 placement and floorplan check; the equivalence proof of the slice's placed
 netlist; and the early sign-off of both levels (the slice on its placed DEF, the
@@ -78,7 +79,10 @@ and the ASAP7 platform of OpenROAD-flow-scripts.
 
 - Clock trees, routing, GDS, hand-off views and a whole sign-off run of each
   level (with `make signoff`) are not built yet.
-- The mutation check catches 80% of its draw against a bar of 85%.
-- Coverage is not yet measured in CI.
+- Three mutants of the draw and one of the control draw survive: they change
+  only when merge-buffer entries retire or when the engine leaves reset, which
+  the ports show only as timing that the interface leaves free, or (a read
+  credit returned every cycle) are masked by the top's own limit of four
+  unpaired lines per slice.
 - The four reset-synchronizer flops have asynchronous resets, which no ASAP7
   scan flop has, so they stay off the scan chains.
