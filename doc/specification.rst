@@ -1004,6 +1004,15 @@ error and reached every cover property ("Protocol models", section
 "Results"), and the traces of their broken copies are directed cases in the
 ordering, rings and ranges runs.
 
-The mutation check of sign-off caught 24 of 30 mutants in its full draw
-(80%, against a bar of 85%) and passed its control draw. That miss is open
-until the tests are improved.
+The first mutation check of sign-off caught 24 of 30 mutants in its full
+draw (80%, against a bar of 85%). The ordering run then gained three
+sections: a read stream backed up behind a marker in every slice, dump reads
+swept against retiring entries until every bank has forwarded from each of
+its three waiting places, and lines one local address bit apart pending
+together in every slice for all nine bits. The check now catches 27 of 30
+(90%) and 19 of 20 control mutants (95%), and coverage is 100% of lines and
+branches. The survivors change only when merge-buffer entries retire (the
+pressure term and the idle count), when the engine leaves reset (the core
+reset synchronizer's first stage), or return read credits that the top's own
+limit of four unpaired lines per slice never needs. The ports show these
+only as timing that the interface leaves free.
