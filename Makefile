@@ -21,7 +21,7 @@ CI_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-lock ci-function-top ci-function-slice ci-early-slice ci-early-top
 
-CI_STEPS := ci-lock ci-function-top ci-function-slice ci-flow equivalence-slice ci-early-slice ci-early-top
+CI_STEPS := ci-lock ci-function-top ci-function-slice ci-flow equivalence-slice scan-flush-slice reset-check ci-early-slice ci-early-top
 
 ci: $(CI_STEPS)
 
