@@ -152,3 +152,38 @@ doc/images/ce_top_placed.png: $(TOP_DIR)/place.odb flow/common/picture.tcl
 	$(call picture,$(TOP_DIR)/place.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ce_slice.lef,$(TOP_DIR)/picture,2400)
 
 pictures: doc/images/ce_slice_placed.png doc/images/ce_top_placed.png
+
+# Clock tree, routing and the final layout of the slice, each stage from the one before
+.PHONY: cts-slice route-slice final-slice
+STREAM_PYTHON ?= $(PYTHON_EXE)
+SLICE_TIMING_FLOW := flow/slice/settings.tcl flow/slice/corners.tcl flow/slice/stage_report.tcl $(SLICE_SDC) $(wildcard constraints/ce_slice_*.tcl) \
+	$(LAYOUT_HOOKS)
+
+$(SLICE_DIR)/cts.inputs: FORCE $(SLICE_DIR)/place.odb flow/slice/cts.tcl $(SLICE_TIMING_FLOW)
+	$(call stamp,$(SLICE_DIR)/place.odb flow/slice/cts.tcl $(SLICE_TIMING_FLOW))
+
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.inputs
+	$(call layout,$(SLICE_ENV),flow/slice/cts.tcl,$(SLICE_DIR)/cts.log)
+	@cat $(SLICE_DIR)/cts_report.txt
+
+$(SLICE_DIR)/route.inputs: FORCE $(SLICE_DIR)/cts.odb flow/slice/route.tcl $(SLICE_TIMING_FLOW)
+	$(call stamp,$(SLICE_DIR)/cts.odb flow/slice/route.tcl $(SLICE_TIMING_FLOW))
+
+$(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
+	$(call layout,$(SLICE_ENV),flow/slice/route.tcl,$(SLICE_DIR)/route.log)
+	@cat $(SLICE_DIR)/route_report.txt
+
+$(SLICE_DIR)/final.inputs: FORCE $(SLICE_DIR)/route.odb flow/slice/finish.tcl flow/slice/settings.tcl $(COMMON_FLOW)
+	$(call stamp,$(SLICE_DIR)/route.odb flow/slice/finish.tcl flow/slice/settings.tcl $(COMMON_FLOW))
+
+$(SLICE_DIR)/final.def: $(SLICE_DIR)/final.inputs
+	$(call layout,$(SLICE_ENV),flow/slice/finish.tcl,$(SLICE_DIR)/final.log)
+
+# The staging RAM has no layout in the kit and stays an empty cell, a black box.
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/common/stream_gds.py
+	$(STREAM_PYTHON) flow/common/stream_gds.py --def $< --platform $(PLATFORM_DIR) \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --allow-empty '^fakeram_256x64$$' --out $@
+
+cts-slice: $(SLICE_DIR)/cts.odb
+route-slice: $(SLICE_DIR)/route.odb
+final-slice: $(SLICE_DIR)/final.gds

@@ -10,3 +10,9 @@ proc hook_net_layers {nets layers} {
 proc hook_route_forecast {report} {
     return [check_routability -report_file $report]
 }
+
+# Clock tree with a bound on skew, which laypnr's tree builder otherwise spends on timing
+proc hook_clock_tree {root buffers max_skew diameter} {
+    clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew \
+        -sink_clustering_max_diameter $diameter
+}
