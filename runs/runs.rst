@@ -146,3 +146,83 @@ slices. No run has been routed yet, so there is no DRC count.
      - 0.093
      - not routed
      - 6,523
+   * - ``slice_cts`` tree 1 (propagated clocks from here on, hold at FF)
+     - clock tree, repair, detailed placement
+     - +19.5
+     - 0
+     - +8.1
+     - not routed
+     - not routed
+     - 4,411
+   * - ``slice_route`` 1
+     - global route, stopped
+     - -48.4
+     - -48.4
+     - +1.3
+     - 0 (global route)
+     - not routed
+     - not kept
+   * - ``slice_route`` 2
+     - global route, stopped
+     - -48.8
+     - -56.8
+     - +4.2
+     - 0 (global route)
+     - not routed
+     - not kept
+   * - ``slice_route`` 3
+     - detailed route, extracted
+     - +23.9
+     - 0
+     - +8.9
+     - 0 (global route)
+     - 0
+     - 4,526
+   * - ``slice_cts`` tree 2 (port buffers)
+     - clock tree, repair, detailed placement
+     - +47.0
+     - 0
+     - +8.0
+     - not routed
+     - not routed
+     - 4,412
+   * - ``slice_route`` 4
+     - detailed route, extracted
+     - +42.6
+     - 0
+     - +9.1
+     - 0 (global route)
+     - 0
+     - 4,501
+   * - ``slice_route`` 5
+     - detailed route, extracted, fill and GDS
+     - +51.7
+     - 0
+     - +7.7
+     - 0 (global route)
+     - 0
+     - 4,519
+   * - ``slice_route`` 6 (repair after detailed routing)
+     - detailed route, extracted, fill and GDS
+     - +51.7
+     - 0
+     - +10.7
+     - 0 (global route)
+     - 0
+     - 4,565
+   * - ``slice_cts`` tree 3 (leaf clusters of 20 um)
+     - clock tree, repair, detailed placement
+     - +47.5
+     - 0
+     - +8.3
+     - not routed
+     - not routed
+     - 4,516
+   * - ``slice_route`` 7
+     - detailed route, extracted, fill and GDS
+     - +53.8
+     - 0
+     - +8.9
+     - 0 (global route)
+     - 0
+     - 4,677

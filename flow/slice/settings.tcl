@@ -60,3 +60,34 @@ set block_chain_count 0
 set place_density 0.60
 set place_options {}
 set place_seed 1
+
+# Clock tree
+# The tree is estimated on M5 wire, where the trunk is routed, and built from x12 buffers and up,
+# which keeps the insertion delay short enough that the top can balance against it.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_max_skew 25
+# A leaf cluster that spanned a macro's foot left two of its flops 21 um away on the far side,
+# and their clock slew broke the limit at the typical corner, so clusters are kept to 20 um.
+set clock_cluster_diameter 20
+set clock_corners {SS FF}
+
+# Timing repair behind the tree
+# Flat timing of the hierarchy reads hold inside a slice up to 6 ps worse than the slice alone.
+set hold_margin 8
+set setup_margin 10
+
+# Routing
+# Electrical repair keeps a margin on slew and load, on global routes and again on the
+# extracted wires after detailed routing.
+set slew_margin 10
+set cap_margin 10
+
+# Detailed routing starts only from a global route without overflow whose worst setup slack at
+# SS is above this.
+set least_slack_for_detail_route -10
+
+# Fill
+# Plain fillers only: decap cells put in after routing can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
