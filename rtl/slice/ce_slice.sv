@@ -32,12 +32,9 @@ module ce_slice #(
   // Local reset register
   logic slice_reset_n;
 
+  // A plain copy, so that an unknown reset stays unknown here in a four-state run.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_reset_n <= 1'b0;
-    end else begin
-      slice_reset_n <= 1'b1;
-    end
+    slice_reset_n <= rst_n;
   end
 
   // Scan chains are stitched in the layout, so scan_in stays open and scan_out is tied low here.
