@@ -2,10 +2,12 @@ Runs
 ====
 
 Every run that decided something, in the order they were made. Timing is setup and hold at
-SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty, on placement wire estimates
-and ideal clocks, so hold figures carry no clock tree. Overflow is the global placer's final
-density overflow. Area is the level's standard cells after placement, without macros and
-slices. No run has been routed yet, so there is no DRC count.
+SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty. Up to placement it rests on
+placement wire estimates and ideal clocks, so those hold figures carry no clock tree, and
+overflow is the global placer's final density overflow. The slice's tree and routing runs
+use propagated clocks and give hold at FF, and their overflow is global routing's; after
+detailed routing the figures are extracted, and the DRC count is the router's own. Area is
+the level's standard cells, without macros and slices. The top is not routed yet.
 
 .. list-table::
    :header-rows: 1

@@ -15,8 +15,10 @@ The top after placement (run 12): four slices about a central column that holds
 the dump buffer's two 64x256 macros and the top's logic.
 
 **Status: not signed off.** Both levels are synthesized and placed at the 943 ps
-clock. Clock trees, routing, GDS and a whole sign-off run are the next stage, so
-the sign-off items that need them are open in `signoff/pending`.
+clock, and the slice is taken on through its clock tree, routing, fill and GDS.
+The top's tree and routing, the hand-off views from the routed slice and a whole
+sign-off run of each level are the next stage; what is known to fail is listed
+in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -26,8 +28,9 @@ placement wire estimates with ideal clocks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 after routing | slice +59.4 ps, top +46.6 ps after placement | slice D (`runs/power_grids.rst`), top 12 (`runs/top_command_copy.rst`); 88b28a3 |
-| Hold at SS and FF | slack >= 0 | not measured: no clock tree yet | - |
+| Core clock, setup at SS | 943 ps, slack >= 0 after routing | slice +49.0 ps routed and extracted (sign-off's slack check, both modes, SS, TT and FF); top +46.6 ps after placement | slice run 7 (`runs/slice_route.rst`), ec9123d; top run 12 (`runs/top_command_copy.rst`), 88b28a3 |
+| Hold at SS and FF | slack >= 0 | slice +11.1 ps routed (sign-off, worst corner); top not measured, no tree yet | slice run 7; ec9123d |
+| Slice clock tree | slew at most 60 ps at TT, port registers within 47 ps of the mean | 43.9 ps; 10.8 ps (insertion 307 ps at SS, skew 37.2 ps) | slice run 7; ec9123d |
 | Port budgets (micro-engine 380 ps, draw engine 425, AXI 520, fetch 470, APB 4 ns) | every port path meets | worst interface slack +60.9 ps (AXI inputs), all positive after placement | top 12; 88b28a3 |
 | Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`; 88b28a3 |
 | W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload`; 88b28a3 |
@@ -77,8 +80,11 @@ and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Open items
 
-- Clock trees, routing, GDS, hand-off views and a whole sign-off run of each
-  level (with `make signoff`) are not built yet.
+- The top's clock tree, routing and GDS, the slice's views from its routed
+  layout, and a whole sign-off run of each level (with `make signoff`) are not
+  built yet.
+- The slice's scan enable has no buffer tree and misses the slew limit at ten
+  flops by 3.8 ps (sign-off's electrical check on run 7).
 - Three mutants of the draw and one of the control draw survive: they change
   only when merge-buffer entries retire or when the engine leaves reset, which
   the ports show only as timing that the interface leaves free, or (a read
