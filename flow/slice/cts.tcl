@@ -34,7 +34,31 @@ if {[llength [info procs hook_clock_tree]]} {
 report_cts
 
 # SRAM clock pins onto the nearest leaf net of the register tree
-# A leaf net is driven by a tree buffer and reaches register clock pins and no clock gate.
+# A leaf net is driven by a tree buffer and reaches register clock pins and no clock gate,
+# and the buffers above it lead back to the clock port with no clock gate between, so that
+# an SRAM is never hung on a gated branch.
+proc ungated {inst} {
+    while {1} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || $input eq ""} {
+            return 0
+        }
+        set net [$input getNet]
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inst $driver
+    }
+}
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -54,7 +78,7 @@ foreach inst [$block getInsts] {
             incr gates
         }
     }
-    if {$registers > 0 && $gates == 0} {
+    if {$registers > 0 && $gates == 0 && [ungated $inst]} {
         lappend leaf_drivers $inst
     }
 }
