@@ -228,3 +228,11 @@ the level's standard cells, without macros and slices. The top is not routed yet
      - 0 (global route)
      - 0
      - 4,677
+   * - ``slice_signoff_first`` 8 (SRAM clocks on ungated leaves)
+     - detailed route, extracted, fill and GDS
+     - +19.6 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0 (global route)
+     - 0
+     - 4,700

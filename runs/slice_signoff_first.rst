@@ -42,3 +42,46 @@ they were undecided.
 The ``electrical`` failure is the scan enable, which case analysis keeps away
 from repair, so it reaches ten flops at 324 ps against a limit of 320 ps. It
 needs a buffer tree of its own and stays open.
+
+Run 8: the rebuilt slice
+------------------------
+
+With the SRAMs on ungated leaves (all four now on ``clknet_leaf_50_clk`` and
+``clknet_leaf_55_clk``, 34 to 37 ps after the registers' mean at SS), the slice
+was rebuilt from synthesis to GDS and checked with ``--only
+rtl,slack,clocks,electrical``:
+
+::
+
+    PASS  rtl          6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  clocks       ...
+            fail slew/shift/TT: 61.178 ps (at most 60), u_bank1.access_place[2]$_SDFF_PP0_/CLK; 8 of 7003 pins over
+    figures: period_ns=0.943 setup_slack_ns=0.019575 hold_slack_ns=0.011052
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rtl
+     - Setup (ps)
+     - Hold (ps)
+     - Clock slew at TT (ps)
+     - Electrical
+   * - 7
+     - fails: 3 SRAM clocks on gated leaves
+     - +49.0
+     - +11.1
+     - 43.9
+     - fails: scan enable at 324 ps
+   * - 8
+     - passes
+     - +19.6
+     - +11.1
+     - 61.2 on 8 pins (limit 60)
+     - passes
+
+The scan enable met its limit in run 8 only because this placement happened
+to load it less; it still has no buffer tree of its own. The clock slew miss
+is on leaf nets of the rebuilt tree and is the next fix in the tree stage.

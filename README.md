@@ -28,9 +28,9 @@ placement wire estimates with ideal clocks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 after routing | slice +49.0 ps routed and extracted (sign-off's slack check, both modes, SS, TT and FF); top +46.6 ps after placement | slice run 7 (`runs/slice_route.rst`), ec9123d; top run 12 (`runs/top_command_copy.rst`), 88b28a3 |
-| Hold at SS and FF | slack >= 0 | slice +11.1 ps routed (sign-off, worst corner); top not measured, no tree yet | slice run 7; ec9123d |
-| Slice clock tree | slew at most 60 ps at TT, port registers within 47 ps of the mean | 43.9 ps; 10.8 ps (insertion 307 ps at SS, skew 37.2 ps) | slice run 7; ec9123d |
+| Core clock, setup at SS | 943 ps, slack >= 0 after routing | slice +19.6 ps routed and extracted (sign-off's slack check, both modes, SS, TT and FF); top +46.6 ps after placement | slice run 8 (`runs/slice_signoff_first.rst`); top run 12 (`runs/top_command_copy.rst`), 88b28a3 |
+| Hold at SS and FF | slack >= 0 | slice +11.1 ps routed (sign-off, worst corner); top not measured, no tree yet | slice run 8 |
+| Slice clock tree | slew at most 60 ps at TT | 61.2 ps on 8 of 7,003 clock pins (missed) | slice run 8 |
 | Port budgets (micro-engine 380 ps, draw engine 425, AXI 520, fetch 470, APB 4 ns) | every port path meets | worst interface slack +60.9 ps (AXI inputs), all positive after placement | top 12; 88b28a3 |
 | Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`; 88b28a3 |
 | W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload`; 88b28a3 |
@@ -83,8 +83,9 @@ and the ASAP7 platform of OpenROAD-flow-scripts.
 - The top's clock tree, routing and GDS, the slice's views from its routed
   layout, and a whole sign-off run of each level (with `make signoff`) are not
   built yet.
-- The slice's scan enable has no buffer tree and misses the slew limit at ten
-  flops by 3.8 ps (sign-off's electrical check on run 7).
+- The slice's clock tree misses the 60 ps slew limit at TT on 8 clock pins
+  (61.2 ps, run 8), and its scan enable has no buffer tree of its own (it
+  missed its slew limit by 3.8 ps in run 7 and met it in run 8).
 - Three mutants of the draw and one of the control draw survive: they change
   only when merge-buffer entries retire or when the engine leaves reset, which
   the ports show only as timing that the interface leaves free, or (a read
