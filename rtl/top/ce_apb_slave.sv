@@ -92,13 +92,20 @@ module ce_apb_slave (
   assign start = access && core_ready && !acknowledge;
   assign finish = request_q && core_ready && acknowledge;
 
+  // The request's fields have no reset. The core takes them for up to two of its cycles after
+  // an APB reset has dropped the request, so a reset must not change them under it.
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      address_q <= paddr_q[11:2];
+      data_q <= pwdata_q;
+      write_q <= pwrite_q;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       armed_q <= 1'b0;
       request_q <= 1'b0;
-      address_q <= '0;
-      data_q <= '0;
-      write_q <= 1'b0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q <= '0;
@@ -111,9 +118,6 @@ module ce_apb_slave (
       end
       if (start) begin
         request_q <= 1'b1;
-        address_q <= paddr_q[11:2];
-        data_q <= pwdata_q;
-        write_q <= pwrite_q;
       end else if (refuse || finish) begin
         request_q <= 1'b0;
       end

@@ -100,16 +100,21 @@ module ce_regs (
     end
   end
 
+  // The response has no reset. The APB side takes it for up to two pclk cycles after a core
+  // reset has dropped the acknowledge, so a reset must not change it under it.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      response_data_q <= read_value;
+      response_error_q <= refused;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge_q <= 1'b0;
-      response_data_q <= '0;
-      response_error_q <= 1'b0;
     end else begin
       if (access) begin
         acknowledge_q <= 1'b1;
-        response_data_q <= read_value;
-        response_error_q <= refused;
       end else if (!request) begin
         acknowledge_q <= 1'b0;
       end
