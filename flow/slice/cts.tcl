@@ -11,97 +11,24 @@ buffer_ports -inputs -outputs
 detailed_placement
 
 # SRAM clock pins off the clock while the tree is built
-# They are joined to the register tree afterwards, so that the four macros are clocked with the
-# registers around them and not on a branch of their own.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $macros} {
-        set pin [$inst findITerm clk]
-        lappend sram_pins $pin
-        $pin disconnect
-    }
-}
+source $::env(FLOW_DIR)/common/sram_clock.tcl
+set sram_pins [sram_clock_detach $block $macros clk]
 
 # Tree
 estimate_parasitics -placement
 # The skew bound is the layout tool's own option, so it comes from the hooks where they are read.
 if {[llength [info procs hook_clock_tree]]} {
-    hook_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_cluster_diameter
+    hook_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_cluster_diameter \
+        $clock_max_sink_slew
 } else {
     clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-        -sink_clustering_max_diameter $clock_cluster_diameter
+        -sink_clustering_max_diameter $clock_cluster_diameter -max_sink_slew $clock_max_sink_slew
 }
 report_cts
 
-# SRAM clock pins onto the nearest leaf net of the register tree
-# A leaf net is driven by a tree buffer and reaches register clock pins and no clock gate,
-# and the buffers above it lead back to the clock port with no clock gate between, so that
-# an SRAM is never hung on a gated branch.
-proc ungated {inst} {
-    while {1} {
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || $input eq ""} {
-            return 0
-        }
-        set net [$input getNet]
-        if {[llength [$net getBTerms]]} {
-            return 1
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set inst $driver
-    }
-}
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $clock_buffers || ![string match clk* [$inst getName]]} {
-        continue
-    }
-    set registers 0
-    set gates 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match SDF* $master]} {
-            incr registers
-        } elseif {[string match ICG* $master]} {
-            incr gates
-        }
-    }
-    if {$registers > 0 && $gates == 0 && [ungated $inst]} {
-        lappend leaf_drivers $inst
-    }
-}
-if {![llength $leaf_drivers]} {
-    error "clock tree: no leaf nets to join the SRAM clock pins to"
-}
-foreach pin $sram_pins {
-    lassign [pin_center $pin] pin_x pin_y
-    set best ""
-    set best_distance 0
-    foreach driver $leaf_drivers {
-        lassign [pin_center [$driver findITerm Y]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
-        }
-    }
-    set leaf_net [[$best findITerm Y] getNet]
-    $pin connect $leaf_net
-    puts [format "clock tree: %s/clk on %s, driver %.1f um away" [[$pin getInst] getName] [$leaf_net getName] \
-        [ord::dbu_to_microns $best_distance]]
-}
+# SRAM clock pins, each on a copy of the nearest ungated leaf buffer
+sram_clock_attach $block $sram_pins $clock_buffers clk
+detailed_placement
 
 # Budgets follow the tree
 set ::clock_tree_built 1
