@@ -29,23 +29,47 @@ proc output_net {iterm} {
 }
 
 # Drive an output port from this net, dropping the constant that the RTL tied it to
+# Synthesis may have put buffers between the tie cell and the port: a net left with no load is
+# removed with its driver, back through such buffers to the tie cell.
 proc drive_port {port_name net} {
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
     set old [$port getNet]
     if {$old ne "NULL" && $old ne $net} {
         $port disconnect
-        set others [$old getITerms]
-        if {[llength [$old getBTerms]] == 0 && [llength $others] <= 1} {
-            if {[llength $others] == 1 && [string match TIE* [[[[lindex $others 0] getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [[lindex $others 0] getInst]
-            }
-            if {[llength [$old getITerms]] == 0} {
-                odb::dbNet_destroy $old
-            }
-        }
+        drop_unloaded $old
+    }
+    # A net that keeps the port's name would be the port itself in the written netlist.
+    set namesake [$block findNet $port_name]
+    if {$namesake ne "NULL" && $namesake ne $net} {
+        $namesake rename "${port_name}_tied"
     }
     $port connect $net
+}
+
+proc drop_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set iterms [$net getITerms]
+        if {[llength $iterms] > 1} {
+            return
+        }
+        if {[llength $iterms] == 0} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set driver [[lindex $iterms 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {![[lindex $iterms 0] isOutputSignal] || !([string match TIE* $master] || [string match BUF* $master])} {
+            return
+        }
+        set next "NULL"
+        if {[string match BUF* $master]} {
+            set next [[$driver findITerm A] getNet]
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
 }
 
 # The clock port behind a flop, through buffers, inverters and clock gates
