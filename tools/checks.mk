@@ -9,30 +9,35 @@ TOP_MODELS := $(wildcard rtl/models/*.sv)
 
 .PHONY: scan-flush-slice scan-flush-top reset-check reset-check-top-netlist scan-flush-faults reset-check-faults
 
+# Netlists of the placed levels by default; sign-off runs the checks on the final ones.
+CHECK_STAGE ?= place
+CHECK_SLICE := $(BUILD)/ce_slice/$(CHECK_STAGE).v
+CHECK_TOP := $(BUILD)/ce_top/$(CHECK_STAGE).v
+CHECK_SLICE_DONE := $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/ce_slice/final.def,$(BUILD)/ce_slice/place.odb)
+CHECK_TOP_DONE := $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/ce_top/final.def,$(BUILD)/ce_top/place.odb)
+
 # Scan flush of every chain of a placed netlist
-scan-flush-slice: $(BUILD)/ce_slice/place.odb
-	$(PYTHON) scripts/scan_flush.py --netlist $(BUILD)/ce_slice/place.v --top ce_slice \
-		--models $(SLICE_MODELS) --out $(CHECK_DIR)/scan_slice --simulator "$(CHECK_SIM)"
+scan-flush-slice: $(CHECK_SLICE_DONE)
+	$(PYTHON) scripts/scan_flush.py --netlist $(CHECK_SLICE) --top ce_slice \
+		--models $(SLICE_MODELS) --out $(CHECK_DIR)/scan_slice_$(CHECK_STAGE) --simulator "$(CHECK_SIM)"
 
 # The slices' chains run through the slice's placed netlist, linked into the top's.
-scan-flush-top: $(BUILD)/ce_top/place.odb $(BUILD)/ce_slice/place.odb
-	$(PYTHON) scripts/scan_flush.py --netlist $(BUILD)/ce_top/place.v --top ce_top \
-		--block $(BUILD)/ce_slice/place.v --block-first 5 --models $(TOP_MODELS) --out $(CHECK_DIR)/scan_top \
+scan-flush-top: $(CHECK_TOP_DONE) $(CHECK_SLICE_DONE)
+	$(PYTHON) scripts/scan_flush.py --netlist $(CHECK_TOP) --top ce_top \
+		--block $(CHECK_SLICE) --block-first 5 --models $(TOP_MODELS) --out $(CHECK_DIR)/scan_top_$(CHECK_STAGE) \
 		--simulator "$(CHECK_SIM)"
 
-# Reset from an all-X start. The RTL's concurrent assertions are left out (--no-assert): at the
-# first clock edge the slice's local reset register reads an unknown reset, takes the else branch
-# of its if, and so enables the slice's assertions for one cycle on unknown state.
-reset-check: $(BUILD)/ce_slice/place.odb
+# Reset from an all-X start, with the RTL's concurrent assertions on
+reset-check: $(CHECK_SLICE_DONE)
 	$(PYTHON) scripts/reset_check.py --level ce_top --models $(TOP_MODELS) \
 		--sources rtl/slice/files.f rtl/top/files.f --out $(CHECK_DIR)/reset_top \
-		--simulator "$(CHECK_SIM) --no-assert"
-	$(PYTHON) scripts/reset_check.py --level ce_slice --netlist $(BUILD)/ce_slice/place.v \
-		--models $(SLICE_MODELS) --out $(CHECK_DIR)/reset_slice --simulator "$(CHECK_SIM)"
+		--simulator "$(CHECK_SIM)"
+	$(PYTHON) scripts/reset_check.py --level ce_slice --netlist $(CHECK_SLICE) \
+		--models $(SLICE_MODELS) --out $(CHECK_DIR)/reset_slice_$(CHECK_STAGE) --simulator "$(CHECK_SIM)"
 
-reset-check-top-netlist: $(BUILD)/ce_top/place.odb $(BUILD)/ce_slice/place.odb
-	$(PYTHON) scripts/reset_check.py --level ce_top --netlist $(BUILD)/ce_top/place.v \
-		--block $(BUILD)/ce_slice/place.v --models $(TOP_MODELS) --out $(CHECK_DIR)/reset_top_netlist \
+reset-check-top-netlist: $(CHECK_TOP_DONE) $(CHECK_SLICE_DONE)
+	$(PYTHON) scripts/reset_check.py --level ce_top --netlist $(CHECK_TOP) \
+		--block $(CHECK_SLICE) --models $(TOP_MODELS) --out $(CHECK_DIR)/reset_top_netlist_$(CHECK_STAGE) \
 		--simulator "$(CHECK_SIM)"
 
 # Each check run once on a copy with a known fault; the target passes only if the check
@@ -64,7 +69,7 @@ reset-check-faults: $(BUILD)/ce_slice/place.odb
 	patch -s -p1 -d $(BROKEN_DIR) < tests/cases/reset_check_no_error_reset.patch
 	sed 's|^rtl/|$(BROKEN_DIR)/rtl/|' rtl/slice/files.f rtl/top/files.f > $(BROKEN_DIR)/files.f
 	$(call expect_fail,$(PYTHON) scripts/reset_check.py --level ce_top --models $(TOP_MODELS) \
-		--sources $(BROKEN_DIR)/files.f --out $(BROKEN_DIR)/reset_rtl --simulator "$(CHECK_SIM) --no-assert",$(BROKEN_DIR)/reset_rtl.txt,FAIL  de_snap_error)
+		--sources $(BROKEN_DIR)/files.f --out $(BROKEN_DIR)/reset_rtl --simulator "$(CHECK_SIM)",$(BROKEN_DIR)/reset_rtl.txt,FAIL  de_snap_error)
 	$(PYTHON) tests/cases/break_netlist.py --netlist $(BUILD)/ce_slice/place.v --top ce_slice \
 		--out $(BROKEN_DIR)/ce_slice_held.v --hold-output req_credit
 	$(call expect_fail,$(PYTHON) scripts/reset_check.py --level ce_slice --netlist $(BROKEN_DIR)/ce_slice_held.v \

@@ -34,7 +34,7 @@ endef
 
 list_files = $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(1)))
 setting = $(shell sed -n 's/^set $(2) {*\([^}]*\)}*$$/\1/p' flow/$(1)/settings.tcl)
-COMMON_FLOW := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl)) \
+COMMON_FLOW := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl flow/common/picture_routed.tcl,$(wildcard flow/common/*.tcl)) \
 	$(LAYOUT_HOOKS)
 
 # Pruned platform
@@ -99,15 +99,16 @@ $(eval $(call layout_rules,ce_slice,slice,$(SLICE_ENV),$(SLICE_SDC) $(wildcard c
 $(eval $(call synthesis_rules,ce_top,$(TOP_FILES),$(TOP_SDC),top,ce_slice,rtl/slice/ce_slice.sv,$(SLICE_VIEWS)/ce_slice_SS.lib))
 $(eval $(call layout_rules,ce_top,top,$(TOP_ENV),$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(SLICE_VIEWS)/ce_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)))
 
-# Slice abstract and timing views, one session a corner, from the SDC without its driving cells
-$(SLICE_VIEWS)/ce_slice.lef: $(SLICE_DIR)/place.odb flow/common/abstract.tcl
+# Slice abstract and timing views, one session a corner, from the routed slice and the SDC
+# without its driving cells
+$(SLICE_VIEWS)/ce_slice.lef: $(SLICE_DIR)/final.def flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=SS VIEW_DIR=$(SLICE_VIEWS) WRITE_LEF=1,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_SS.log)
 
 $(SLICE_VIEWS)/ce_slice_SS.lib: $(SLICE_VIEWS)/ce_slice.lef
 	@test -s $@
 
-$(SLICE_VIEWS)/ce_slice_%.lib: $(SLICE_DIR)/place.odb flow/common/abstract.tcl
+$(SLICE_VIEWS)/ce_slice_%.lib: $(SLICE_DIR)/final.def flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(SLICE_VIEWS) WRITE_LEF=0,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_$*.log)
 
@@ -141,7 +142,7 @@ STD_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 define picture
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(STD_LEFS) $(2)" PICTURE_DEF=$(1) \
-		PICTURE_PNG=$(3).full.png PICTURE_WIDTH=$(4) $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(3).log 2>&1
+		PICTURE_PNG=$(3).full.png PICTURE_WIDTH=$(4) $(OPENROAD) -no_splash -exit $(or $(5),flow/common/picture.tcl) > $(3).log 2>&1
 	convert $(3).full.png -resize 1000x -colors 64 -set comment "Drawn by make pictures from $(1)" $@
 endef
 
@@ -151,7 +152,13 @@ doc/images/ce_slice_placed.png: $(SLICE_DIR)/place.odb flow/common/picture.tcl
 doc/images/ce_top_placed.png: $(TOP_DIR)/place.odb flow/common/picture.tcl
 	$(call picture,$(TOP_DIR)/place.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ce_slice.lef,$(TOP_DIR)/picture,2400)
 
-pictures: doc/images/ce_slice_placed.png doc/images/ce_top_placed.png
+doc/images/ce_slice_routed.png: $(SLICE_DIR)/final.def flow/common/picture_routed.tcl
+	$(call picture,$(SLICE_DIR)/final.def,$(PLATFORM_DIR)/lef/fakeram_256x64.lef,$(SLICE_DIR)/picture_routed,1600,flow/common/picture_routed.tcl)
+
+doc/images/ce_top_routed.png: $(TOP_DIR)/final.def flow/common/picture_routed.tcl
+	$(call picture,$(TOP_DIR)/final.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ce_slice.lef,$(TOP_DIR)/picture_routed,2400,flow/common/picture_routed.tcl)
+
+pictures: doc/images/ce_slice_placed.png doc/images/ce_top_placed.png doc/images/ce_slice_routed.png doc/images/ce_top_routed.png
 
 # Clock tree, routing and the final layout of the slice, each stage from the one before
 .PHONY: cts-slice route-slice final-slice
@@ -187,3 +194,39 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/common/stream_gds.py
 cts-slice: $(SLICE_DIR)/cts.odb
 route-slice: $(SLICE_DIR)/route.odb
 final-slice: $(SLICE_DIR)/final.gds
+
+# Clock tree, routing and the final layout of the top, with the routed slices' views
+.PHONY: cts-top route-top final-top
+TOP_TIMING_FLOW := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_report.tcl flow/common/sram_clock.tcl \
+	$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(LAYOUT_HOOKS) $(SLICE_VIEWS)/ce_slice.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)
+
+$(TOP_DIR)/cts.inputs: FORCE $(TOP_DIR)/place.odb flow/top/cts.tcl $(TOP_TIMING_FLOW)
+	$(call stamp,$(TOP_DIR)/place.odb flow/top/cts.tcl $(TOP_TIMING_FLOW))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
+	$(call layout,$(TOP_ENV),flow/top/cts.tcl,$(TOP_DIR)/cts.log)
+	@cat $(TOP_DIR)/cts_report.txt
+
+$(TOP_DIR)/route.inputs: FORCE $(TOP_DIR)/cts.odb flow/top/route.tcl $(TOP_TIMING_FLOW)
+	$(call stamp,$(TOP_DIR)/cts.odb flow/top/route.tcl $(TOP_TIMING_FLOW))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
+	$(call layout,$(TOP_ENV),flow/top/route.tcl,$(TOP_DIR)/route.log)
+	@cat $(TOP_DIR)/route_report.txt
+
+$(TOP_DIR)/final.inputs: FORCE $(TOP_DIR)/route.odb flow/top/finish.tcl flow/top/settings.tcl $(COMMON_FLOW)
+	$(call stamp,$(TOP_DIR)/route.odb flow/top/finish.tcl flow/top/settings.tcl $(COMMON_FLOW))
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.inputs
+	$(call layout,$(TOP_ENV),flow/top/finish.tcl,$(TOP_DIR)/final.log)
+
+# The slices' own GDS is merged in; the dump buffer has no layout in the kit and stays empty.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/common/stream_gds.py
+	$(STREAM_PYTHON) flow/common/stream_gds.py --def $< --platform $(PLATFORM_DIR) \
+		--lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(SLICE_VIEWS)/ce_slice.lef \
+		--gds $(SLICE_DIR)/final.gds --allow-empty '^fakeram' --out $@
+
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.gds

@@ -12,7 +12,7 @@ proc hook_route_forecast {report} {
 }
 
 # Clock tree with a bound on skew, which laypnr's tree builder otherwise spends on timing
-proc hook_clock_tree {root buffers max_skew diameter} {
+proc hook_clock_tree {root buffers max_skew diameter max_sink_slew} {
     clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew \
-        -sink_clustering_max_diameter $diameter
+        -sink_clustering_max_diameter $diameter -max_sink_slew $max_sink_slew
 }
