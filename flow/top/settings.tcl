@@ -93,3 +93,26 @@ set place_density 0.62
 # The column carries the wide buses of the AXI ports, the dump buffer and the slice streams.
 set place_options {-routability_driven}
 set place_seed 1
+
+# Clock tree
+# Built as in the slices, from x12 buffers and up on M5 wire. The slices' own trees reach 305 ps
+# at SS, so the top's tree feeds their clock pins from high in the tree.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_max_skew 25
+set clock_cluster_diameter 20
+set clock_max_sink_slew 65
+set clock_corners {SS FF}
+
+# Timing repair behind the tree
+set hold_margin 8
+set setup_margin 10
+
+# Routing
+set slew_margin 10
+set cap_margin 10
+set least_slack_for_detail_route -10
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

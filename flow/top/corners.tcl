@@ -1,0 +1,59 @@
+# Libraries at the clock tree's corners, the database and the constraints
+# Stages behind the tree repair hold at FF as well as SS, so they read both corners in one session.
+
+set design $::env(DESIGN)
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+source $::env(LEVEL_DIR)/settings.tcl
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# Liberty, standard cells first for the ps time unit
+# The dump buffer has a typical view only, which serves both corners. Each slice has a view a corner.
+define_corners {*}$clock_corners
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach corner $clock_corners {
+    foreach vt $vt_list {
+        foreach {group date} $lib_dates {
+            set file $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib
+            if {![file exists $file]} {
+                set file $file.gz
+            }
+            read_liberty -corner $corner $file
+        }
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    foreach block $blocks {
+        read_liberty -corner $corner $::env(BLOCK_VIEWS)/${block}_$corner.lib
+    }
+}
+read_db $design_input
+set block [ord::get_db_block]
+
+# Constraints, read again once the tree is built
+# A constraint that matches nothing is an error here, not a warning.
+proc read_constraints {} {
+    with_output_to_variable sdc_text {read_sdc $::env(SDC)}
+    puts $sdc_text
+    foreach line [split $sdc_text "\n"] {
+        if {[regexp -nocase {not found|does nothing|is empty} $line]} {
+            error "constraints: $line"
+        }
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+read_constraints
+
+# Wire values
+source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+set_routing_layers -signal $signal_layers -clock $clock_layers

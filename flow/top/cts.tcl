@@ -1,0 +1,71 @@
+# ce_top clock tree, and timing repair behind it
+
+set design_input $::env(BUILD_DIR)/place.odb
+source $::env(LEVEL_DIR)/corners.tcl
+source $::env(LEVEL_DIR)/stage_report.tcl
+
+# Port buffers
+buffer_ports -inputs -outputs
+detailed_placement
+
+# SRAM clock pins off the clock while the tree is built
+source $::env(FLOW_DIR)/common/sram_clock.tcl
+set sram_pins [sram_clock_detach $block $macros clk]
+
+# Tree
+# The slices are sinks with the insertion delay of their timing views (max_clock_tree_path), so
+# the tree reaches each slice's clock pin early by that delay and balances the slices' registers
+# with the top's.
+estimate_parasitics -placement
+# The skew bound is the layout tool's own option, so it comes from the hooks where they are read.
+if {[llength [info procs hook_clock_tree]]} {
+    hook_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_cluster_diameter \
+        $clock_max_sink_slew
+} else {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_max_diameter $clock_cluster_diameter -max_sink_slew $clock_max_sink_slew
+}
+report_cts
+
+# Dump buffer clock pins, each on a copy of the nearest ungated leaf buffer of the core clock
+sram_clock_attach $block $sram_pins $clock_buffers clk
+detailed_placement
+
+# Budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+clock_report $::env(BUILD_DIR)/cts_clock_built.txt
+
+# Setup, then hold at both corners, then legal sites
+# Legalizing moves the new buffers, so both repairs run once more from the legal places.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+source $::env(FLOW_DIR)/common/check_supply.tcl
+source $::env(FLOW_DIR)/common/check_macros.tcl
+
+write_db $::env(BUILD_DIR)/cts.odb
+write_def $::env(BUILD_DIR)/cts.def
+
+# Reports
+set report $::env(BUILD_DIR)/cts_report.txt
+file delete $report
+estimate_parasitics -placement
+timing_report $report "tree"
+clock_report $::env(BUILD_DIR)/cts_clock.txt
+path_report $::env(BUILD_DIR)/cts_paths.txt
+set handle [open $report a]
+puts $handle [format "clock buffers %d, hold buffers %d" \
+    [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf*]] \
+    [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]]
+close $handle
+report_design_area >> $report
+puts [exec cat $report]
