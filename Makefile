@@ -43,3 +43,27 @@ ci-early-top: $(BUILD)/ce_top/synth.v abstract-slice
 
 print-ci-steps:
 	@echo $(CI_STEPS)
+
+# Sign-off: both levels to GDS, the command on each (the slice first, whose run the top's
+# levels check reads), then the project's own checks on the final netlists. Every part runs
+# even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
+	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity
+
+.PHONY: signoff-slice signoff-top own-checks
+
+signoff-slice: final-slice
+	$(SIGNOFF) run signoff/ce_slice.toml -j $(THREADS)
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/ce_top.toml -j $(THREADS)
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=final
+
+signoff: final-slice final-top
+	@status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
