@@ -476,12 +476,12 @@ and the data they qualify is held stable while they are up. A new access is
 taken only after ``apb_penable`` has been seen low, because the port registers
 still show the finished access in the cycle after ``apb_pready``.
 
-Note that an APB reset clears the request and the held address and data on
-the same ``pclk`` edge. If that edge falls within a setup window of the
-``clk`` edge at which ``ce_regs`` performs a pending access, the access can
-see a mix of old and cleared bits. Outside that window the access has either
-taken effect whole or has no effect, because the cleared flops describe a read
-of offset 0x00. This case is open.
+The held address, data and write flag have no reset, and neither have the
+read data and error flag on the core side. An APB reset drops the request but
+leaves its fields as they were, so an access that ``ce_regs`` performs in the
+two cycles before it sees the request fall still takes effect whole. A core
+reset likewise drops the acknowledge and leaves the response for the APB side
+to read.
 
 Ordering
 --------
