@@ -9,6 +9,7 @@ THREADS ?= 8
 all: test
 
 include $(wildcard tools/*.mk)
+include $(wildcard scripts/*.mk)
 include tb/bench.mk
 include model/model.mk
 
