@@ -57,3 +57,14 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Hold repair with the fetch inputs opened
+# The fetch pin nets are kept free of repeaters, which legalization would carry far over a
+# slice. Their registers need hold delay like every port register, so the nets are opened for
+# hold repair alone, whose buffers stand at the register end, and closed again after it.
+proc repair_hold {margin} {
+    set fetch_inputs [get_nets -of_objects [get_ports fetch_in*]]
+    unset_dont_touch $fetch_inputs
+    repair_timing -hold -hold_margin $margin
+    set_dont_touch [get_nets -of_objects [get_ports fetch_*]]
+}

@@ -40,12 +40,12 @@ clock_report $::env(BUILD_DIR)/cts_clock_built.txt
 # Setup, then hold at both corners, then legal sites
 # Legalizing moves the new buffers, so both repairs run once more from the legal places.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -14,23 +14,30 @@ if {[info commands hook_net_layers] ne ""} {
 }
 set_dont_touch $fetch_nets
 
+# A trial may go on past an overflowing global route (ALLOW_CONGESTION=1), to see where detailed
+# routing ends; the flow itself stops there.
+set route_congestion {}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) eq "1"} {
+    set route_congestion -allow_congestion
+}
+
 # Global routing, and repair on its wires
 # New repair buffers have no routes yet, so the next repair judges their nets on straight
 # estimates. A scan input past the macros read 57 ps worse once legalized and routed, so every
 # repair is followed by legal places and new routes before the next one judges the paths.
-global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose
+global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose {*}$route_congestion
 estimate_parasitics -global_routing
 timing_report $report "global route, before repair"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
-global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose
+global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose {*}$route_congestion
 estimate_parasitics -global_routing
 timing_report $report "global route, electrical repair"
 foreach round {1 2} {
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
-    global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose
+    global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose {*}$route_congestion
     estimate_parasitics -global_routing
     timing_report $report "global route, timing repair $round"
 }
@@ -56,7 +63,7 @@ write_spef $::env(BUILD_DIR)/route_first.spef
 read_spef $::env(BUILD_DIR)/route_first.spef
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $::env(BUILD_DIR)/route_drc.rpt -verbose 1

@@ -9,12 +9,14 @@ proc clock_arrival {pin corner} {
 }
 
 # Worst setup and hold slack and total negative slack of one corner
+# The top has several path groups (clk, pclk, asynchronous), so the worst of them counts.
 proc corner_slack {corner delay} {
     with_output_to_variable text {report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end}
-    if {![regexp {\s([-0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    set slacks [regexp -all -inline {\s[-0-9.]+ \((?:MET|VIOLATED)\)} $text]
+    if {![llength $slacks]} {
         error "timing report: no $delay path at $corner"
     }
-    return $slack
+    return [tcl::mathfunc::min {*}[lmap entry $slacks {lindex $entry 0}]]
 }
 
 proc timing_report {file stage} {
