@@ -90,14 +90,15 @@ endef
 SLICE_ENV := DESIGN=ce_slice BUILD_DIR=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/slice \
 	FLOW_DIR=flow SDC=$(SLICE_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 SLICE_VIEWS := $(SLICE_DIR)/views
+TOP_HOOKS ?= tools/top_hooks.tcl
 TOP_ENV := DESIGN=ce_top BUILD_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/top \
-	FLOW_DIR=flow SDC=$(TOP_SDC) BLOCK_VIEWS=$(SLICE_VIEWS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+	FLOW_DIR=flow SDC=$(TOP_SDC) BLOCK_VIEWS=$(SLICE_VIEWS) LAYOUT_HOOKS=$(TOP_HOOKS)
 VIEW_CORNERS := SS TT FF
 
 $(eval $(call synthesis_rules,ce_slice,$(SLICE_FILES),$(SLICE_SDC),slice,,,))
 $(eval $(call layout_rules,ce_slice,slice,$(SLICE_ENV),$(SLICE_SDC) $(wildcard constraints/ce_slice_*.tcl)))
 $(eval $(call synthesis_rules,ce_top,$(TOP_FILES),$(TOP_SDC),top,ce_slice,rtl/slice/ce_slice.sv,$(SLICE_VIEWS)/ce_slice_SS.lib))
-$(eval $(call layout_rules,ce_top,top,$(TOP_ENV),$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(SLICE_VIEWS)/ce_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)))
+$(eval $(call layout_rules,ce_top,top,$(TOP_ENV),$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(TOP_HOOKS) $(SLICE_VIEWS)/ce_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)))
 
 # Slice abstract and timing views, one session a corner, from the routed slice and the SDC
 # without its driving cells
@@ -198,7 +199,7 @@ final-slice: $(SLICE_DIR)/final.gds
 # Clock tree, routing and the final layout of the top, with the routed slices' views
 .PHONY: cts-top route-top final-top
 TOP_TIMING_FLOW := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_report.tcl flow/common/sram_clock.tcl \
-	$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(LAYOUT_HOOKS) $(SLICE_VIEWS)/ce_slice.lef \
+	$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(LAYOUT_HOOKS) $(TOP_HOOKS) $(SLICE_VIEWS)/ce_slice.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)
 
 $(TOP_DIR)/cts.inputs: FORCE $(TOP_DIR)/place.odb flow/top/cts.tcl $(TOP_TIMING_FLOW)
