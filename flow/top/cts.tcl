@@ -3,6 +3,9 @@
 set design_input $::env(BUILD_DIR)/place.odb
 source $::env(LEVEL_DIR)/corners.tcl
 source $::env(LEVEL_DIR)/stage_report.tcl
+if {[info commands hook_timing_aim] ne ""} {
+    hook_timing_aim
+}
 
 # Port buffers
 buffer_ports -inputs -outputs

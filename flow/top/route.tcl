@@ -4,6 +4,9 @@ set design_input $::env(BUILD_DIR)/cts.odb
 set ::clock_tree_built 1
 source $::env(LEVEL_DIR)/corners.tcl
 source $::env(LEVEL_DIR)/stage_report.tcl
+if {[info commands hook_timing_aim] ne ""} {
+    hook_timing_aim
+}
 set report $::env(BUILD_DIR)/route_report.txt
 file delete $report
 
