@@ -1,0 +1,43 @@
+Whole sign-off run of the slice (run 10)
+=======================================
+
+``signoff run signoff/ce_slice.toml -j 4`` ran to the end on the routed slice of run 10
+(``runs/slice_sram_clock.rst``) in 24 minutes and 50 seconds. It is the first whole run of
+the slice that reached every check.
+
+::
+
+    PASS  lock, size, design, grid, equiv, placement, lvs, crossings, electrical, parasitics,
+          slack, corners, routing, macros, rtl, coverage, bench, exceptions, constrained, sdc,
+          power, ir, drc
+    FAIL  structure    fail pending/drivers: nothing fails under the pending row
+                       ce_slice:structure:drivers: remove the row
+    FAIL  clocks       fail pending/slew/*: nothing fails under the pending row
+                       ce_slice:clocks:slew/*: remove the row
+    FAIL  gatesim      final/test=workload: fails from seed1, seed2, ones:
+                       %Error: ce_dump_seq.sv:290: Assertion failed in ce_top_tb.dut.u_dump_seq
+    ERROR record       runs/signoff.csv has no row for ce_slice: run once with --record
+    figures: setup_slack_ns=0.051369 hold_slack_ns=0.011585 clock_slew_ps=28.124
+             clock_latency_ns=0.312 clock_skew_ns=0.0638 power_mw=29.419 ir_drop_pct=0.184
+             die_area_um2=13026 cell_area_um2=4738.5 wire_length_um=2.1169e+05
+    SIGNOFF FAIL ce_slice (not signed off): 24 passed; failed: gatesim, structure, clocks, record
+
+Two of the failures are our pending list running behind the layout. The scan outputs no longer
+have a second driver (the stitching now removes the RTL's tie-off), and the worst clock-pin slew
+at TT is 28.1 ps against 60, so both rows are gone from ``signoff/pending``.
+
+The gate-level runs failed in every test and every start state, at the first clock edge. The
+cause is in the testbench. Both resets were low from time 0, so the reset synchronizers'
+asynchronous resets saw no falling edge, and in a run that starts every flop at 1 the top's
+synchronized reset stayed released until the first clock. The dump sequencer's assertions were
+then enabled and saw the slices' unreset ``dmp_valid``. The bench now starts both resets high
+and drops them 0.1 ns later; the nine RTL runs pass again. The gate-level runs were not
+repeated in this run.
+
+``record`` needs a run with ``--record``, whose figures are then committed in
+``runs/signoff.csv``; that is left for the release run.
+
+Not judged here: ``antenna`` (the kit has no antenna rules) and ``levels``, ``goals`` and
+``faults``, which have nothing to judge at the slice. The DRC deck ran on 36 of the die's 140
+windows, as sign-off samples them, and left 16,524 markers in 11 rules that stock blocks also
+break, which it does not judge.
