@@ -12,7 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
+# The straps on the signal pins' layers (M5 to M7) end at the core, 0.54 um inside the die, so
+# that no pin at the die's edge stands beside a strap's end. Run 16 left 197 end-of-line and
+# short violations there after detailed routing.
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7] {
+    lassign $strap width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach {layer strap} [list M8 $strap_m8 M9 $strap_m9] {
     lassign $strap width spacing pitch offset
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
         -extend_to_boundary

@@ -57,7 +57,7 @@ if {$slack < $least_slack_for_detail_route} {
 }
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $::env(BUILD_DIR)/route_drc.rpt -verbose 1
 
-# Electrical and hold repair on the extracted wires, and the nets it touched routed again
+# Electrical, setup and hold repair on the extracted wires, and the nets it touched routed again
 # Detailed routing lengthened some nets past the slew limit (445 ps against 320 ps at SS),
 # which the margin kept at global route did not cover.
 define_process_corner -ext_model_index 0 X
@@ -66,6 +66,7 @@ write_spef $::env(BUILD_DIR)/route_first.spef
 read_spef $::env(BUILD_DIR)/route_first.spef
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -112,7 +112,9 @@ set setup_margin 10
 # Routing
 set slew_margin 10
 set cap_margin 10
-set least_slack_for_detail_route -10
+# Detailed routing starts from a global route whose worst setup slack at SS is above this. On
+# the slice, extraction after detailed routing read 35 ps better than the last global route.
+set least_slack_for_detail_route -25
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
