@@ -299,10 +299,10 @@ def cell_library(masters, project_models, path, models=KIT_MODELS):
             continue
         base = master[:-len(flavor)] + FLAVORS[0]
         if base in project_models:
-            ports = project_models[base]
+            ports, header = project_models[base]
             connections = ", ".join(f".{port}({port})" for port in ports)
-            lines.append(f"module {master} ({', '.join(ports)});\n"
-                         f"  {base} cell ({connections});\nendmodule")
+            lines.append(f"module {master} ({header});\n"
+                         f"  {base} model ({connections});\nendmodule")
             continue
         if base not in blocks:
             unknown.append(master)
@@ -325,8 +325,9 @@ def project_model_ports(paths):
         with open(path) as handle:
             text = handle.read()
         for match in re.finditer(r"^module\s+(\w+)\s*\((.*?)\);", text, flags=re.S | re.M):
-            names = re.findall(r"(\w+)\s*(?:,|$)", re.sub(r"//[^\n]*", "", match.group(2)).strip())
-            ports[match.group(1)] = names
+            header = re.sub(r"//[^\n]*", "", match.group(2)).strip()
+            names = re.findall(r"(\w+)\s*(?:,|$)", header)
+            ports[match.group(1)] = (names, header)
     return ports
 
 
