@@ -41,3 +41,47 @@ Not judged here: ``antenna`` (the kit has no antenna rules) and ``levels``, ``go
 ``faults``, which have nothing to judge at the slice. The DRC deck ran on 36 of the die's 140
 windows, as sign-off samples them, and left 16,524 markers in 11 rules that stock blocks also
 break, which it does not judge.
+
+Run 10, again: signed off
+-------------------------
+
+With the bench's resets fixed and the two pending rows removed, the same layout was run again
+with ``--record`` (``signoff run signoff/ce_slice.toml -j 4 --record``), which wrote the main
+figures into ``runs/signoff.csv``:
+
+::
+
+    PASS  gatesim      18 of 18 items passed, 1377 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: setup_slack_ns=0.051369 hold_slack_ns=0.011585 power_mw=29.419 die_area_um2=13026
+             core_area_um2=12778 cell_area_um2=4738.5 wire_length_um=2.1169e+05
+    SIGNOFF PASS ce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+             faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Clock slew at TT (ps)
+     - Power (mW)
+     - IR drop
+   * - 10
+     - FAIL (gatesim, and two stale pending rows)
+     - +51.4
+     - +11.6
+     - 28.1
+     - 29.4
+     - 0.18%
+   * - 10, again
+     - PASS
+     - +51.4
+     - +11.6
+     - 28.1
+     - 29.4
+     - 0.18%
+
+Of the 29.4 mW, the four staging macros draw 24.0 mW, twice the 3 mW a macro that the plan
+took for its IR budget; the slice's drop is still 0.18% against its 1%.
