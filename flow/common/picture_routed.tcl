@@ -8,5 +8,5 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 save_image -width $::env(PICTURE_WIDTH) \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/Fill cell false} -display_option {Misc/Instances/Pins false} \
+    -display_option [list "Instances/Physical/Fill cell" false] -display_option {Misc/Instances/Pins false} \
     $::env(PICTURE_PNG)
