@@ -231,3 +231,20 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/common/st
 cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
 final-top: $(TOP_DIR)/final.gds
+
+# The top's own abstract and timing views for the chip, written as the slice's are
+TOP_VIEWS := $(TOP_DIR)/views
+.PHONY: abstract-top
+
+$(TOP_VIEWS)/ce_top.lef: $(TOP_DIR)/final.def flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call layout,$(TOP_ENV) HANDOFF_VIEWS=1 CORNER=SS VIEW_DIR=$(TOP_VIEWS) WRITE_LEF=1,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract_SS.log)
+
+$(TOP_VIEWS)/ce_top_SS.lib: $(TOP_VIEWS)/ce_top.lef
+	@test -s $@
+
+$(TOP_VIEWS)/ce_top_%.lib: $(TOP_DIR)/final.def flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call layout,$(TOP_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(TOP_VIEWS) WRITE_LEF=0,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract_$*.log)
+
+abstract-top: $(TOP_VIEWS)/ce_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/ce_top_$(corner).lib)
