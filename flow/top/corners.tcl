@@ -68,3 +68,12 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
     set_dont_touch [get_nets -of_objects [get_ports fetch_*]]
 }
+
+# Electrical repair, with the scan enable's net buffered as well where the layout tool can
+proc repair_electrical {args} {
+    if {[info commands hook_repair_design] ne ""} {
+        hook_repair_design {*}$args
+    } else {
+        repair_design {*}$args
+    }
+}

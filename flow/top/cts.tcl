@@ -7,8 +7,10 @@ if {[info commands hook_timing_aim] ne ""} {
     hook_timing_aim
 }
 
-# Port buffers
+# Port buffers, and a buffer tree for the scan enable
 buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # SRAM clock pins off the clock while the tree is built

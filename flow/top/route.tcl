@@ -31,7 +31,7 @@ if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) eq "1"} {
 global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose {*}$route_congestion
 estimate_parasitics -global_routing
 timing_report $report "global route, before repair"
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose {*}$route_congestion
 estimate_parasitics -global_routing
@@ -65,7 +65,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/route_first.spef
 read_spef $::env(BUILD_DIR)/route_first.spef
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0
 repair_hold $hold_margin
 detailed_placement
