@@ -71,9 +71,8 @@ registers in the same cycle, so they are the block's most sensitive inputs.
 ``cmd_valid`` and ``cmd_op`` also pass one gate before the flops of
 ``cmd_ready`` and ``upd_ready``.
 
-The outline is 330.97 x 206.82 um in the latest top placement (run 11). It is
-sized from the measured cell areas and can still change until the layout is
-signed off.
+The outline is 330.75 x 206.82 um (top run 19, at RTL freeze), with the
+supply pins on the M9 straps.
 
 Clocks
 ------

@@ -568,38 +568,45 @@ the level's own standard cells plus its own macros, over the core area less
 the footprints of the hardened slices. Both levels keep a margin of 0.54 um
 between die and core, which keeps the edge rails inside the die. The slice is
 sized first for 52%, and the column and channel of the top are then solved for
-54%. The figures below are measured from the floorplans of slice run D
-(record "Power grids") and top run 11 (record "Top port registers in the edge
-strips"), and the floorplan check on those runs gives the utilizations.
+54%. The figures below are measured from the floorplans of the frozen RTL,
+slice run 10 (record "Slice SRAM clocks on their own leaf buffers") and top
+run 19 (record "First clock trees and routes of the top"), and the floorplan
+check on those runs gives the utilizations. The slice's floorplan is the same
+as that of run D (record "Power grids").
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Slice (run D)
-     - Top (run 11)
+     - Slice (run 10)
+     - Top (run 19)
    * - Cells at synthesis
-     - 18,528 (record "Merge-buffer depth", depth 24)
-     - about 31,500 of its own, with 8,559 register bits (trial synthesis of
-       the top)
+     - 18,185, with 7,003 register bits
+     - 31,628 of its own, with 8,619 register bits
    * - Standard-cell area with scan flops
      - 3,835 um2
-     - 5,342 um2
+     - 5,315 um2
    * - Macros
      - 4 x 16.72 x 42.00 = 2,809 um2
      - 2 x 33.25 x 46.80 = 3,112 um2
    * - Cells and macros
      - 6,644 um2
-     - 8,454 um2
+     - 8,427 um2
    * - Area needed at the target
      - 6,644 / 0.52 = 12,777 um2
-     - 8,454 / 0.54 = 15,656 um2
+     - 8,427 / 0.54 = 15,606 um2
    * - Core rows
      - 12,742 um2
-     - 67,782 um2, less four slices of 13,026 um2
+     - 67,738 um2, less four slices of 13,026 um2
    * - Die
-     - 133.27 x 97.74 um
-     - 330.97 x 206.82 um
+     - 133.27 x 97.74 um (13,026 um2)
+     - 330.75 x 206.82 um (68,406 um2)
+   * - Core
+     - 132.19 x 96.66 um (12,778 um2)
+     - 329.67 x 205.74 um (67,826 um2)
+   * - Row channel and column
+     - none
+     - 10.18 um and 57.08 um
    * - Utilization at the start of placement
      - 52.1%
      - 53.9%
@@ -617,20 +624,20 @@ margin the die is 133.27 x 97.74 um. Snapping to whole rows leaves 12,742 um2
 of rows, which gives the 52.1%.
 
 The top's outline follows from the slices. Its core must hold the four
-slices (52,104 um2) and the top's own 15,656 um2, 67,760 um2 in all. At 1.6:1
-that is 205.8 um tall, which leaves 205.8 - 2 x 97.74 = 10.3 um for the row
+slices (52,104 um2) and the top's own 15,606 um2, 67,710 um2 in all. At 1.6:1
+that is 205.7 um tall, which leaves 205.7 - 2 x 97.74 = 10.2 um for the row
 channel. The flow keeps the channel between 4.5 and 10 um, clear of the 12 um
 limit, so it is held at 10 um and the core is 205.5 um tall. The core width is
-then 67,760 / 205.5 = 329.8 um. Across it we have two slices, a 1 um halo and a
-2 um strip on each outer side, and the column, so the column is 329.8 - 2 x
-133.27 - 2 x 3 = 57.2 um wide. After the slices are placed on the routing
+then 67,710 / 205.5 = 329.5 um. Across it we have two slices, a 1 um halo and a
+2 um strip on each outer side, and the column, so the column is 329.5 - 2 x
+133.27 - 2 x 3 = 57.0 um wide. After the slices are placed on the routing
 tracks, the floorplan check measures a row channel of 10.18 um and a column of
-57.29 um. The die is 330.97 x 206.82 um, which is 1.60:1.
+57.08 um. The die is 330.75 x 206.82 um, which is 1.60:1.
 
 The plan had a 45 um column and a 4.5 um channel for its estimated areas. The
 channel has room to grow only because the top's own cells grew along with
 the slices. Note that the 54% target at the top assumed 2,200 um2 of cells,
-and with 5,342 um2 the column carries more than twice the logic the plan
+and with 5,315 um2 the column carries more than twice the logic the plan
 sized it for (record "Top congestion").
 
 Pins
@@ -991,6 +998,39 @@ with its default activity, gave 0.61% on VDD and 0.59% on VSS in slice run D,
 and 1.64% and 1.77% in top run 7, with each slice taken at 35 mW (record
 "Power grids"). These are estimates. Sign-off's own analysis, with the
 testbench's activity, has not been run.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README, after the last changes that
+the layout runs, the review table and failing tests called for. The last RTL change took the
+reset off the APB request's held fields and off the core's response, found by reading the
+RTL, so that a qualified crossing's data never changes while its qualifier can still be seen
+high (section "Register path"). Both levels were then built from that RTL to GDS and signed off as below.
+Any later change to the RTL needs a reason from a report, a review finding or a failing test,
+named in its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Slice
+     - Top
+   * - Die
+     - 133.27 x 97.74 um, 13,026 um2
+     - 330.75 x 206.82 um, 68,406 um2
+   * - Core
+     - 132.19 x 96.66 um, 12,778 um2
+     - 329.67 x 205.74 um, 67,826 um2
+   * - Starting utilization (target)
+     - 52.1% (52%)
+     - 53.9% (54%)
+   * - Channels
+     - none
+     - row channel 10.18 um (limit 12), column 57.08 um
+   * - Run
+     - 10
+     - 19
 
 Verification
 ------------

@@ -4,10 +4,10 @@ Runs
 Every run that decided something, in the order they were made. Timing is setup and hold at
 SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty. Up to placement it rests on
 placement wire estimates and ideal clocks, so those hold figures carry no clock tree, and
-overflow is the global placer's final density overflow. The slice's tree and routing runs
-use propagated clocks and give hold at FF, and their overflow is global routing's; after
+overflow is the global placer's final density overflow. The tree and routing runs of both
+levels use propagated clocks and give hold at FF, and their overflow is global routing's; after
 detailed routing the figures are extracted, and the DRC count is the router's own. Area is
-the level's standard cells, without macros and slices. The top is not routed yet.
+the level's standard cells, without macros and slices.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +236,83 @@ the level's standard cells, without macros and slices. The top is not routed yet
      - 0 (global route)
      - 0
      - 4,700
+   * - ``slice_sram_clock`` 9 (SRAMs on own leaf buffers)
+     - detailed route, extracted, fill and GDS
+     - +52.9
+     - 0
+     - +11.3
+     - 0 (global route)
+     - 0
+     - 4,738
+   * - ``slice_signoff_whole`` 10 (same layout as 9)
+     - whole sign-off run
+     - +51.4 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 0 (global route)
+     - 0
+     - 4,738 (sign-off)
+   * - ``top_route_first`` 13 (slice latency counted twice)
+     - detailed placement, stopped
+     - -145.6
+     - -1,028
+     - -182.2 (ideal)
+     - not routed
+     - not routed
+     - 6,503
+   * - ``top_route_first`` 13 (latency taken out)
+     - clock tree, repair, detailed placement
+     - +32.2
+     - 0
+     - -85.5 (fetch_in)
+     - not routed
+     - not routed
+     - not kept
+   * - ``top_route_first`` 14 (fetch inputs open to hold repair)
+     - global route, stopped
+     - -25.1
+     - not kept
+     - +8.1 after the tree
+     - 105 to 176
+     - not routed
+     - not kept
+   * - ``top_route_first`` 16 (no repair against crosstalk)
+     - detailed route, stopped
+     - +3.1 (global route)
+     - 0
+     - -1.9 (global route)
+     - 0
+     - 271
+     - not kept
+   * - ``top_route_first`` B (density 0.55, not kept)
+     - global route, stopped
+     - -0.4
+     - -0.4
+     - -13.2
+     - 0
+     - not routed
+     - not kept
+   * - ``top_route_first`` 17 (straps end at the core)
+     - global route, stopped
+     - -15.7
+     - -23.0
+     - +5.9
+     - 0
+     - not routed
+     - not kept
+   * - ``top_route_first`` 18 (threshold -25 ps, setup repair after extraction)
+     - detailed route, extracted, fill and GDS
+     - +7.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - not kept
+   * - ``top_signoff`` 19 (scan enable buffered)
+     - detailed route, extracted, fill and GDS
+     - +1.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - see record

@@ -104,3 +104,49 @@ pin at the die's edge and a power strap on the same layer that ran out to the di
 The straps on M5, M6 and M7 now end at the core, 0.54 um inside the die, and only M8 and M9 run
 out to the edge. The rest of run 16's violations, about 60, stood at the pin edge of the lower
 dump-buffer macro.
+
+Runs 17 to 19: to a routed top
+------------------------------
+
+With the straps ending at the core, run 17's placement and tree moved a little, and its last
+global route read -15.7 ps at SS (``axi_awaddr[6]``, whose port register's clock came 62 ps
+after the reference register's), under the stage's threshold of -10 ps, so it stopped before
+detailed routing. The slice's extracted setup had read 35 ps better than its last global route,
+so the top's threshold is now -25 ps, and the repair on the extracted wires also takes setup.
+Run 18 routed with no violation.
+
+Run 18's sign-off run (``--only`` every check but drc, bench, coverage and mutants) passed slack
+in both modes at all corners, grid, ir, power, lvs, equiv, rtl and crossings, and failed three
+checks: ``structure`` (only the pending rows, whose faults were gone), ``electrical`` (the scan
+enable, 493 ps of slew at SS on 91 pins against 320, since case analysis keeps repair off the
+net) and ``gatesim`` (the merge buffer's assertions in the RTL slices fired at the first clock
+edge on unreset state, a testbench fault now fixed). Electrical repair at the tree and at
+routing now also buffers the nets of ports under case analysis, and run 19 was built so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS, last global route (ps)
+     - Setup at SS, extracted (ps)
+     - Hold at FF, extracted (ps)
+     - Router DRC
+   * - 17
+     - -15.7
+     - not routed
+     - not routed
+     - not routed
+   * - 18
+     - -15.7
+     - +7.8
+     - +8.0
+     - 0
+   * - 19
+     - -10.2
+     - +1.9
+     - +8.8
+     - 0
+
+Run 19's tree, from the router's extraction at SS: the slices' clock pins at 159.7 to 161.7 ps, the
+top's registers at a mean of 512.6 ps (494.1 to 524.5), and its 2,166 port registers within
+18.5 ps of that mean.
