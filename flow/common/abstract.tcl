@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 set design_input $::env(BUILD_DIR)/final.odb
 source $::env(FLOW_DIR)/common/read.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(BUILD_DIR)/route.spef
+read_spef $::env(BUILD_DIR)/$::env(VIEW_SPEF)
 
 set view_dir $::env(VIEW_DIR)
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib

@@ -1,7 +1,7 @@
 # ce_top fill and final database, DEF and netlist
 # The GDS is streamed from the final DEF by flow/common/stream_gds.py.
 
-set design_input $::env(BUILD_DIR)/route.odb
+set design_input $::env(BUILD_DIR)/eco.odb
 source $::env(FLOW_DIR)/common/read.tcl
 set block [ord::get_db_block]
 

@@ -110,7 +110,10 @@ set hold_margin 8
 set setup_margin 10
 
 # Routing
-set slew_margin 10
+# Sign-off times the slow corner on its maximum RC, which read the scan enable's leaves at 400 ps
+# (limit 320) where electrical repair with a margin of 10% on the flow's extraction had stopped,
+# so the top keeps a wider margin on slew.
+set slew_margin 25
 set cap_margin 10
 # Detailed routing starts from a global route whose worst setup slack at SS is above this. On
 # the slice, extraction after detailed routing read 35 ps better than the last global route.
