@@ -104,14 +104,14 @@ $(eval $(call layout_rules,ce_top,top,$(TOP_ENV),$(TOP_SDC) $(wildcard constrain
 # without its driving cells
 $(SLICE_VIEWS)/ce_slice.lef: $(SLICE_DIR)/final.def flow/common/abstract.tcl
 	@mkdir -p $(@D)
-	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=SS VIEW_DIR=$(SLICE_VIEWS) WRITE_LEF=1,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_SS.log)
+	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=SS VIEW_DIR=$(SLICE_VIEWS) VIEW_SPEF=route.spef WRITE_LEF=1,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_SS.log)
 
 $(SLICE_VIEWS)/ce_slice_SS.lib: $(SLICE_VIEWS)/ce_slice.lef
 	@test -s $@
 
 $(SLICE_VIEWS)/ce_slice_%.lib: $(SLICE_DIR)/final.def flow/common/abstract.tcl
 	@mkdir -p $(@D)
-	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(SLICE_VIEWS) WRITE_LEF=0,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_$*.log)
+	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(SLICE_VIEWS) VIEW_SPEF=route.spef WRITE_LEF=0,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_$*.log)
 
 # Targets
 synth-slice: $(SLICE_DIR)/synth.v
@@ -197,7 +197,7 @@ route-slice: $(SLICE_DIR)/route.odb
 final-slice: $(SLICE_DIR)/final.gds
 
 # Clock tree, routing and the final layout of the top, with the routed slices' views
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 TOP_TIMING_FLOW := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_report.tcl flow/common/sram_clock.tcl \
 	$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(LAYOUT_HOOKS) $(TOP_HOOKS) $(SLICE_VIEWS)/ce_slice.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)
@@ -216,8 +216,17 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 	$(call layout,$(TOP_ENV),flow/top/route.tcl,$(TOP_DIR)/route.log)
 	@cat $(TOP_DIR)/route_report.txt
 
-$(TOP_DIR)/final.inputs: FORCE $(TOP_DIR)/route.odb flow/top/finish.tcl flow/top/settings.tcl $(COMMON_FLOW)
-	$(call stamp,$(TOP_DIR)/route.odb flow/top/finish.tcl flow/top/settings.tcl $(COMMON_FLOW))
+# ECO on the routed database: the last setup, slew and hold misses, with only the touched nets
+# routed again
+$(TOP_DIR)/eco.inputs: FORCE $(TOP_DIR)/route.odb flow/top/eco.tcl $(TOP_TIMING_FLOW)
+	$(call stamp,$(TOP_DIR)/route.odb flow/top/eco.tcl $(TOP_TIMING_FLOW))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
+	$(call layout,$(TOP_ENV),flow/top/eco.tcl,$(TOP_DIR)/eco.log)
+	@cat $(TOP_DIR)/eco_report.txt
+
+$(TOP_DIR)/final.inputs: FORCE $(TOP_DIR)/eco.odb flow/top/finish.tcl flow/top/settings.tcl $(COMMON_FLOW)
+	$(call stamp,$(TOP_DIR)/eco.odb flow/top/finish.tcl flow/top/settings.tcl $(COMMON_FLOW))
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.inputs
 	$(call layout,$(TOP_ENV),flow/top/finish.tcl,$(TOP_DIR)/final.log)
@@ -230,6 +239,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/common/st
 
 cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
+eco-top: $(TOP_DIR)/eco.odb
 final-top: $(TOP_DIR)/final.gds
 
 # The top's own abstract and timing views for the chip, written as the slice's are
@@ -238,13 +248,13 @@ TOP_VIEWS := $(TOP_DIR)/views
 
 $(TOP_VIEWS)/ce_top.lef: $(TOP_DIR)/final.def flow/common/abstract.tcl
 	@mkdir -p $(@D)
-	$(call layout,$(TOP_ENV) HANDOFF_VIEWS=1 CORNER=SS VIEW_DIR=$(TOP_VIEWS) WRITE_LEF=1,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract_SS.log)
+	$(call layout,$(TOP_ENV) HANDOFF_VIEWS=1 CORNER=SS VIEW_DIR=$(TOP_VIEWS) VIEW_SPEF=eco.spef WRITE_LEF=1,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract_SS.log)
 
 $(TOP_VIEWS)/ce_top_SS.lib: $(TOP_VIEWS)/ce_top.lef
 	@test -s $@
 
 $(TOP_VIEWS)/ce_top_%.lib: $(TOP_DIR)/final.def flow/common/abstract.tcl
 	@mkdir -p $(@D)
-	$(call layout,$(TOP_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(TOP_VIEWS) WRITE_LEF=0,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract_$*.log)
+	$(call layout,$(TOP_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(TOP_VIEWS) VIEW_SPEF=eco.spef WRITE_LEF=0,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract_$*.log)
 
 abstract-top: $(TOP_VIEWS)/ce_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/ce_top_$(corner).lib)
