@@ -34,7 +34,9 @@ endef
 
 list_files = $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(1)))
 setting = $(shell sed -n 's/^set $(2) {*\([^}]*\)}*$$/\1/p' flow/$(1)/settings.tcl)
-COMMON_FLOW := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl flow/common/picture_routed.tcl,$(wildcard flow/common/*.tcl)) \
+# The top's own tree step (clock_leaves.tcl) is an input of the top's timing stages alone.
+COMMON_FLOW := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl flow/common/picture_routed.tcl \
+	flow/common/clock_leaves.tcl,$(wildcard flow/common/*.tcl)) \
 	$(LAYOUT_HOOKS)
 
 # Pruned platform
@@ -199,6 +201,7 @@ final-slice: $(SLICE_DIR)/final.gds
 # Clock tree, routing and the final layout of the top, with the routed slices' views
 .PHONY: cts-top route-top eco-top final-top
 TOP_TIMING_FLOW := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_report.tcl flow/common/sram_clock.tcl \
+	flow/common/clock_leaves.tcl \
 	$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(LAYOUT_HOOKS) $(TOP_HOOKS) $(SLICE_VIEWS)/ce_slice.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)
 
