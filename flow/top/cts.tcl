@@ -34,6 +34,62 @@ report_cts
 
 # Dump buffer clock pins, each on a copy of the nearest ungated leaf buffer of the core clock
 sram_clock_attach $block $sram_pins $clock_buffers clk
+
+# Leaves along the edge strips, cut to a span that keeps their edges sharp
+source $::env(FLOW_DIR)/common/clock_leaves.tcl
+split_long_clock_leaves $block $clock_buffers $clock_leaf_span
+detailed_placement
+
+# Slices' clock pins, delayed to the top's registers less the slices' insertion delay
+# The tree builder balances a slice by the latest register of its view (349 ps at SS), which
+# left the slices' registers 56 ps ahead of the top's in run 19 (flat clock report). The view's
+# mean register, halfway between its earliest and latest, is the slice's insertion delay here,
+# and each slice's pin gets buffers until it arrives within the tolerance of the top's mean
+# register less that delay.
+estimate_parasitics -placement
+set view [open $::env(BLOCK_VIEWS)/ce_slice_SS.lib]
+set view_text [read $view]
+close $view
+if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $view_text -> early]
+    || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $view_text -> late]} {
+    error "clock tree: no clock tree path in the slice's SS view"
+}
+set slice_insertion [expr {($early + $late) / 2.0}]
+proc top_register_mean {corner} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell is_macro]} {
+            continue
+        }
+        lappend arrivals [clock_arrival $pin $corner]
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set slice_target [expr {[top_register_mean SS] - $slice_insertion}]
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} {
+        lappend slices [$inst getName]
+    }
+}
+foreach slice [lsort $slices] {
+    set pin [get_pins $slice/clk]
+    set added 0
+    while {[clock_arrival $pin SS] < $slice_target - $slice_clock_tolerance && $added < 8} {
+        insert_buffer -buffer_cell $slice_delay_buffer -load_pins $pin -buffer_name ${slice}_clock_delay \
+            -net_name ${slice}_clock_delay
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "clock tree: %s/clk at %.1f ps at SS after %d buffers, target %.1f ps (insertion %.1f ps)" \
+        $slice [clock_arrival $pin SS] $added $slice_target $slice_insertion]
+}
+foreach net [$block getNets] {
+    if {[string match u_slice*_clock_delay* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
 detailed_placement
 
 # Budgets follow the tree

@@ -103,6 +103,12 @@ set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_max_skew 25
 set clock_cluster_diameter 20
 set clock_max_sink_slew 65
+# Leaf nets whose registers span more than this are split after the tree is built.
+set clock_leaf_span 25
+# Each slice's clock pin is delayed by buffers of this kind until it is within the tolerance (ps
+# at SS) of the top's mean register less the slice's insertion delay.
+set slice_delay_buffer BUFx12f_ASAP7_75t_R
+set slice_clock_tolerance 8
 set clock_corners {SS FF}
 
 # Timing repair behind the tree
