@@ -316,3 +316,19 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - see record
+   * - ``top_signoff`` 20 (slew margin 25%, ECO stage)
+     - ECO on the routed database, fill and GDS
+     - +5.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - not kept
+   * - ``top_signoff`` 21 (slices' clock pins delayed to balance)
+     - ECO on the routed database, fill and GDS
+     - +13.0
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - see record
