@@ -770,6 +770,25 @@ balanced. The hold margin of top-to-slice paths depends on this balance.
 Flat timing of the whole hierarchy is run by a project script in every mode
 and corner. The ``pclk`` tree is small and stays in the top.
 
+The slice's tree is built from x12 buffers and up on M5 wire, with leaf
+clusters of at most 20 um and a sink slew aim of 65 ps at SS. Each staging
+macro's clock pin (25 fF) gets a copy of the nearest ungated leaf buffer of
+its own, fed from the same tree net, so it is clocked at the depth of the
+registers around it and loads no register's leaf. In slice run 10 the
+registers' mean insertion is 312 ps at SS, and the macros stand 11 to 14 ps
+after it.
+
+At the top the tree builder takes the slices as sinks with the insertion
+delay of their timing views. It balances a slice by the latest register of
+its view, so the tree stage then delays each slice's clock pin with buffers
+until the pin arrives within 8 ps of the top's mean register less the slice's
+insertion delay, which is the view's mean register, halfway between its
+earliest and latest (308.6 ps at SS). In top run 21 the slices' pins arrive at
+205 to 208 ps and the top's registers at a mean of 512.5 ps at SS. The dump
+buffer's macros get leaf buffers of their own, as in the slice, and leaves
+whose registers span more than 25 um, as along the edge strips, are split
+across copies of their buffer.
+
 All flops except those of the two reset synchronizers are scan flops, and all
 but the fetch-return registers have a synchronous reset. Wide registers that
 load under an enable are clock-gated through ``ce_clock_gate``, whose test
@@ -993,11 +1012,12 @@ Static IR drop is at most 3% per rail. The drops of the two levels add, so
 the budget is split as 1% inside a slice, from its M5 straps to its cells,
 and 2% at the top, from its supply pins to the slices' straps and its own
 cells. Each SRAM macro is taken at 3 mW, which gives 12 mW of macros in each
-slice and 6 mW at the top. The layout tool's grid analysis at placement, at SS
-with its default activity, gave 0.61% on VDD and 0.59% on VSS in slice run D,
-and 1.64% and 1.77% in top run 7, with each slice taken at 35 mW (record
-"Power grids"). These are estimates. Sign-off's own analysis, with the
-testbench's activity, has not been run.
+slice and 6 mW at the top. Sign-off's static analysis, with the testbench's
+activity and ideal supplies at each level's pins, gave 0.18% in slice run 10
+and 1.31% in top run 19, where the slice's own drop comes on top. The staging
+macros draw 24.0 mW of the slice's 29.4 mW, twice the 3 mW a macro that the
+budget assumed. The layout tool's estimates at placement are in the record
+"Power grids".
 
 RTL freeze
 ----------
@@ -1056,3 +1076,15 @@ pressure term and the idle count), when the engine leaves reset (the core
 reset synchronizer's first stage), or return read credits that the top's own
 limit of four unpaired lines per slice never needs. The ports show these
 only as timing that the interface leaves free.
+
+The bench also runs on the netlists. Sign-off's gate-level runs take every
+test from three random start states and one of all ones, with the slice's
+synthesized and routed netlists in the top's RTL, and with the top's netlists
+and the slices as RTL; both levels pass them (slice run 10, top run 19). The
+bench drops both resets just after time 0 and keeps the design's assertions
+off until the second clock edge, because a start state of all ones leaves
+every reset synchronizer and every local reset register released until the
+first edge. The project's own checks on the final netlists (document
+"Warminster-CE project checks") cover the scan shift through all 21 chains,
+the four-state reset, flat timing of the hierarchy, clock insertion, the SLVT
+share and the staging capacity.
