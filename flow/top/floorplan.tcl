@@ -297,10 +297,15 @@ set half [expr {$fetch_width / 2}]
 set west_end [expr {$column_x0 - $slice_halo}]
 set east_start [expr {$column_x1 + $slice_halo}]
 set die_x1 [microns [$die_box xMax]]
+# The fetch pins stay within reach of the column. Their nets cross the slices and get no
+# repeater, and in run 21 the farthest fetch_in pins, up to 137 um out, reached their
+# registers at 370 ps of slew at SS against 320.
+set west_start [expr {max($core_margin, $west_end - $fetch_pin_reach)}]
+set east_end [expr {min($die_x1 - $core_margin, $east_start + $fetch_pin_reach)}]
 foreach {bus edge} {fetch_in bottom fetch_out top} {
     set bits [bus_bits $bus $fetch_width]
-    place_spread [lrange $bits 0 [expr {$half - 1}]] $fetch_pin_layer $edge $core_margin $west_end
-    place_spread [lrange $bits $half end] $fetch_pin_layer $edge $east_start [expr {$die_x1 - $core_margin}]
+    place_spread [lrange $bits 0 [expr {$half - 1}]] $fetch_pin_layer $edge $west_start $west_end
+    place_spread [lrange $bits $half end] $fetch_pin_layer $edge $east_start $east_end
 }
 place_spread [port_names $north_ports] $north_pin_layer top $column_x0 $column_x1
 

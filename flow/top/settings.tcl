@@ -53,6 +53,8 @@ set axi_read_data {axi_rdata*}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set fetch_pin_layer M7
+# Fetch pins stand within this distance of the column on each side, in um.
+set fetch_pin_reach 70.0
 set north_pin_layer M5
 
 # Layers
