@@ -1,4 +1,4 @@
-Sign-off runs of the top (runs 18 to 21)
+Sign-off runs of the top (runs 18 to 22)
 =======================================
 
 Run 18: first sign-off of the routed top
@@ -91,4 +91,44 @@ Runs 20 and 21
      - 204.8 to 208.1
      - 512.5
 
-These figures are the router's own extraction; sign-off's for run 21 follow below.
+These figures are the router's own extraction.
+
+Run 21's sign-off run
+---------------------
+
+``signoff run signoff/ce_top.toml -j 4 --record`` on run 21 was stopped after 55 minutes, once
+it had passed every check but two and only drc, mutants, levels and record were left:
+
+::
+
+    FAIL  electrical   fail slew/func/SS: 6 pins over; worst hold22574/A 0.3695 ns (at most 0.32)
+    FAIL  clocks       fail slew/func/TT: 76.668 ps (at most 60),
+                       u_update_steer.upd_data_q[111]$_SDFF_PP0_/CLK; 34 of 8619 pins over
+    PASS  slack        42 of 42 items passed
+
+The scan enable now met its limit. The six slow pins were hold buffers in front of fetch_in
+registers, whose pins stood up to 137 um out along the south edge, on nets that cross a slice
+and take no repeater, driven by the port's BUFx2. Run 22 keeps the fetch pins within 70 um of
+the column on each side.
+
+The clock slew miss was not the long leaf that the split looks for. On sign-off's TT wires the
+34 pins sit on two leaves whose registers span only 15 um of the west edge strip, but whose
+buffers stand in the mouth of the row channel, 80 to 100 um away:
+
+::
+
+    clknet_leaf_5_clk  sinks 20, max 76.7 ps, BUFx24 clkbuf_leaf_5_clk at (6.3, 99.9),
+                       sinks x 0.72..1.15, y 4.9..20.0
+    clknet_leaf_6_pclk sinks 14, max 74.7 ps, BUFx16f clkbuf_leaf_6_pclk at (5.1, 106.9),
+                       sinks x 0.72..1.15, y 193.1..204.2
+
+The 2 um strip holds the west interface's port registers with their buffers and, since run
+14, their hold buffers, and the leaf buffers find no free site in it, so legalizing takes them
+to the nearest free rows, in the channel. The fix is room in the strip for the leaf buffers
+(a wider strip, or the hold buffers outside it), which has not been made.
+
+Flat timing of run 21 passed in both modes at every corner (register-to-register setup +33.7
+ps at SS and hold +11.6 ps at FF; the worst boundary paths +51.6 ps setup from a slice to the
+top and +49.6 ps hold at FF), and so did its clock report. The slices' registers now stand
+13 to 14 ps ahead of the top's own at SS and TT (56 and 39 ps in run 19), and every port
+register of either level is within 21 ps of the hierarchy's mean, against the bar of 47.2.

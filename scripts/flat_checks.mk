@@ -2,7 +2,7 @@
 
 FLAT_JOBS ?= 3
 FLAT_CHECK_DIR := $(BUILD)/checks
-FLAT_BROKEN_DIR := $(FLAT_CHECK_DIR)/broken_flat
+FLAT_BROKEN_DIR := $(abspath $(FLAT_CHECK_DIR))/broken_flat
 # Each level's netlist and parasitics as its sign-off run wrote them, one SPEF a corner
 FLAT_SIGNOFF := $(abspath $(BUILD))/signoff
 SLICE_FINAL_V := $(FLAT_SIGNOFF)/ce_slice/layout/final.v
