@@ -1,6 +1,7 @@
 # Scan stitching by location, after the first global placement
 # scan_chains lists {clock count first_port}: the flops of that clock are cut into count
-# chains from scan_in[first_port] onwards. A chain never ends on a synchronizer's first stage.
+# chains from scan_in[first_port] onwards. A chain never ends on a synchronizer's first stage, nor on
+# a register without reset (unreset_registers), whose output would leave scan_out unknown after reset.
 
 set block [ord::get_db_block]
 
@@ -181,6 +182,19 @@ foreach inst [$block getInsts] {
 }
 puts "scan stitch: [dict size $first_stages] synchronizer first stages kept off chain ends"
 
+proc chain_end_allowed {inst first_stages unreset_registers} {
+    set name [$inst getName]
+    if {[dict exists $first_stages $name]} {
+        return 0
+    }
+    foreach pattern $unreset_registers {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -227,14 +241,14 @@ foreach chain_spec $scan_chains {
             lappend order [lindex $item 2]
         }
 
-        # Keep the last link off a synchronizer's first stage
+        # Keep the last link off a synchronizer's first stage and off a register without reset
         set last [expr {[llength $order] - 1}]
         set swap_with $last
-        while {$swap_with >= 0 && [dict exists $first_stages [[lindex $order $swap_with] getName]]} {
+        while {$swap_with >= 0 && ![chain_end_allowed [lindex $order $swap_with] $first_stages $unreset_registers]} {
             incr swap_with -1
         }
         if {$swap_with < 0} {
-            error "scan stitch: chain [expr {$first_port + $chain}] holds only synchronizer first stages"
+            error "scan stitch: chain [expr {$first_port + $chain}] holds no register that may end it"
         }
         if {$swap_with != $last} {
             set moved [lindex $order $swap_with]

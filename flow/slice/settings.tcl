@@ -52,6 +52,8 @@ set tap_distance 25
 set scan_chains {{clk 4 0}}
 set unscanned_flops {}
 set sync_first_stages {}
+# Every slice register has a reset
+set unreset_registers {}
 set async_inputs {}
 set block_chains {}
 set block_chain_count 0

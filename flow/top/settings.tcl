@@ -86,6 +86,8 @@ set tap_distance 25
 set scan_chains {{clk 4 0} {pclk 1 4}}
 set unscanned_flops {u_core_reset_sync.* u_apb_reset_sync.*}
 set sync_first_stages {*_sync.stage1_q*}
+# Registers without reset (the APB request fields, the core's response and the fetch pipe), kept off chain ends
+set unreset_registers {u_apb_slave.address_q* u_apb_slave.data_q* u_apb_slave.write_q* u_regs.response_* u_fetch.*}
 set async_inputs {rst_n presetn}
 set block_chains {u_slice0 5 u_slice1 9 u_slice2 13 u_slice3 17}
 set block_chain_count 4
