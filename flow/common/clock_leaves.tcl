@@ -94,3 +94,55 @@ proc split_long_clock_leaves {block buffers max_span_um} {
     }
     puts [format "clock leaves: %d leaves over %.1f um split, %d buffer copies" $leaves $max_span_um $copies]
 }
+
+# Leaf buffers of fenced registers, into their fence
+# The legalizer keeps a cell that belongs to no group out of a group's region, so a leaf buffer
+# of the port registers in an edge strip was pushed to the nearest free rows, in the mouth of the
+# row channel, up to 100 um from its registers: 76.7 ps of clock slew at TT against 60 (top run
+# 21). A leaf buffer whose registers all belong to one group joins that group and stands at their
+# middle, so that legalizing keeps it beside them.
+proc join_clock_leaves_to_fences {block buffers} {
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $buffers || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set group ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+                set group ""
+                break
+            }
+            set sink_group [[$iterm getInst] getGroup]
+            if {$sink_group eq "NULL" || ($group ne "" && $sink_group ne $group)} {
+                set group ""
+                break
+            }
+            set group $sink_group
+            lappend sinks $iterm
+        }
+        if {$group eq "" || ![llength $sinks]} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $sinks {
+            set box [$iterm getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        $group addInst $inst
+        $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+        $inst setPlacementStatus PLACED
+        incr joined
+    }
+    puts "clock leaves: $joined leaf buffers joined the fence of their registers"
+}

@@ -35,9 +35,10 @@ report_cts
 # Dump buffer clock pins, each on a copy of the nearest ungated leaf buffer of the core clock
 sram_clock_attach $block $sram_pins $clock_buffers clk
 
-# Leaves along the edge strips, cut to a span that keeps their edges sharp
+# Leaves along the edge strips, cut to a span that keeps their edges sharp, their buffers in the strips
 source $::env(FLOW_DIR)/common/clock_leaves.tcl
 split_long_clock_leaves $block $clock_buffers $clock_leaf_span
+join_clock_leaves_to_fences $block $clock_buffers
 detailed_placement
 
 # Slices' clock pins, delayed to the top's registers less the slices' insertion delay
