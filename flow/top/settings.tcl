@@ -126,8 +126,10 @@ set setup_margin 10
 set slew_margin 25
 set cap_margin 10
 # Detailed routing starts from a global route whose worst setup slack at SS is above this. On
-# the slice, extraction after detailed routing read 35 ps better than the last global route.
-set least_slack_for_detail_route -25
+# the slice, extraction after detailed routing read 35 ps better than the last global route; at
+# the top 24 ps (run 18), 12 ps (run 19) and 54 ps (run 23, from -37.6 to +16.5, where the last
+# global route detoured the dump buffer's head loop around the congested middle of the column).
+set least_slack_for_detail_route -40
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
