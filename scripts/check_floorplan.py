@@ -420,7 +420,7 @@ def check_chains(settings, design, masters, block_names, report):
         for inst, pin in connections:
             net_of[(inst, pin)] = net
     port_net = {port: pin["net"] for port, pin in design["pins"].items()}
-    passing = re.compile(r"(BUF|INV|HB)")
+    passing = re.compile(r"(BUF|INV|HB|CKINV)")
 
     def clock_port(inst):
         net = net_of.get((inst, "CLK"))

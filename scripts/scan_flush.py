@@ -148,7 +148,8 @@ def is_flop(master):
 
 
 def passes(master):
-    return re.match(r"(BUF|HB|INV)", master) is not None
+    # Timing repair also uses the clock inverters (CKINVDC) on data nets, chains among them.
+    return re.match(r"(BUF|HB|INV|CKINV)", master) is not None
 
 
 class Level:
@@ -200,7 +201,7 @@ def next_loads(level, net, port_net, block_chains):
             elif passes(master) and pin == "A":
                 output = level.pin_net(name, "Y")
                 if output is not None:
-                    pending.append((output, inversions + master.startswith("INV")))
+                    pending.append((output, inversions + master.startswith(("INV", "CKINV"))))
     return found
 
 
