@@ -70,10 +70,21 @@ proc repair_hold {margin} {
 }
 
 # Electrical repair, with the scan enable's net buffered as well where the layout tool can
+# Under case analysis the timer gives the scan enable's nets the slews of a constant: 84 ps at
+# u_slice2/scan_en in run 23, where sign-off, which judges slew on every net whatever its mode,
+# read 353 ps against the slice view's limit of 272, and 83 scan-flop enables over 320 ps. The
+# case analysis is lifted for the repair, so that it sees those slews, and set again after it.
 proc repair_electrical {args} {
+    global case_held_ports
+    foreach {port value} $case_held_ports {
+        unset_case_analysis [get_ports $port]
+    }
     if {[info commands hook_repair_design] ne ""} {
         hook_repair_design {*}$args
     } else {
         repair_design {*}$args
+    }
+    foreach {port value} $case_held_ports {
+        set_case_analysis $value [get_ports $port]
     }
 }

@@ -124,6 +124,8 @@ set setup_margin 10
 # (limit 320) where electrical repair with a margin of 10% on the flow's extraction had stopped,
 # so the top keeps a wider margin on slew.
 set slew_margin 25
+# Ports that the flow's constraints hold by case analysis, lifted for electrical repair
+set case_held_ports {scan_en 0}
 set cap_margin 10
 # Detailed routing starts from a global route whose worst setup slack at SS is above this. On
 # the slice, extraction after detailed routing read 35 ps better than the last global route; at
