@@ -13,6 +13,30 @@ estimate_parasitics -placement
 repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
+# The port buffers stay as sized here. Setup repair had rebuilt five cmd_addr input buffers into
+# the gates behind them (run 24), and sign-off fails a port that meets logic with no buffer.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getName] in $clock_ports || [$net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [$inst getName] ni $port_buffers} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers] kept as they are"
+
 # SRAM clock pins off the clock while the tree is built
 source $::env(FLOW_DIR)/common/sram_clock.tcl
 set sram_pins [sram_clock_detach $block $macros clk]
