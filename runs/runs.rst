@@ -252,6 +252,22 @@ the level's standard cells, without macros and slices.
      - 0 (global route)
      - 0
      - 4,738 (sign-off)
+   * - ``slice_signoff_whole`` 11 (rebuilt on a new machine, same figures as 10)
+     - whole sign-off run
+     - +51.4 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 0 (global route)
+     - 0
+     - 4,738 (sign-off)
+   * - ``slice_signoff_whole`` 12 (vias kept inside M1 pins)
+     - whole sign-off run
+     - +45.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0 (global route)
+     - 0
+     - 4,738 (sign-off)
    * - ``top_route_first`` 13 (slice latency counted twice)
      - detailed placement, stopped
      - -145.6
@@ -329,6 +345,46 @@ the level's standard cells, without macros and slices.
      - +13.0
      - 0
      - +12.3
+     - 0
+     - 0
+     - see record
+   * - ``top_signoff`` 22 (fetch pins within 70 um of the column)
+     - ECO on the routed database, fill and GDS
+     - +11.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - not kept
+   * - ``top_signoff`` 23 (global route at -40 ps; chains end on reset registers; leaf buffers in the strips)
+     - global route, after two repair rounds
+     - -37.6
+     - -143.8
+     - -10.8
+     - 0
+     - not routed
+     - not kept
+   * - ``top_signoff`` 23
+     - ECO on the routed database, fill and GDS
+     - +16.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - see record
+   * - ``top_signoff`` 24 (scan enable repaired without case analysis; vias kept inside M1 pins; ECO to 15 ps)
+     - ECO on the routed database, fill and GDS
+     - +19.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - not kept
+   * - ``top_signoff`` 25 (port buffers kept)
+     - ECO on the routed database, fill and GDS
+     - +18.0
+     - 0
+     - +8.6
      - 0
      - 0
      - see record

@@ -3,15 +3,32 @@ ce_slice,bench_dump_gap_cycles,0
 ce_slice,bench_first_beat_cycles,12
 ce_slice,bench_snapshot_cycles,1035
 ce_slice,bench_update_stall_cycles,0
-ce_slice,cell_area_um2,4738.49
+ce_slice,cell_area_um2,4738.47
 ce_slice,core_area_um2,12777.7
 ce_slice,die_area_um2,13026
 ce_slice,excepted_endpoints,0
 ce_slice,exceptions,2
-ce_slice,hold_slack_ns,0.011585
+ce_slice,hold_slack_ns,0.0097
 ce_slice,period_ns,0.943
-ce_slice,power_mw,29.4192
-ce_slice,setup_slack_ns,0.051369
+ce_slice,power_mw,29.4214
+ce_slice,setup_slack_ns,0.0458
 ce_slice,synth_cells,18181
 ce_slice,timed_endpoints,29164
-ce_slice,wire_length_um,211689
+ce_slice,wire_length_um,212274
+ce_top,bench_dump_gap_cycles,0
+ce_top,bench_first_beat_cycles,12
+ce_top,bench_snapshot_cycles,1035
+ce_top,bench_update_stall_cycles,0
+ce_top,cell_area_um2,7063.89
+ce_top,core_area_um2,67859.6
+ce_top,die_area_um2,68439.2
+ce_top,excepted_endpoints,2724
+ce_top,exceptions,14
+ce_top,hold_slack_ns,0.004479
+ce_top,max_delays_ns,0.943
+ce_top,period_ns,0.943
+ce_top,power_mw,158.563
+ce_top,setup_slack_ns,0.024824
+ce_top,synth_cells,31810
+ce_top,timed_endpoints,38706
+ce_top,wire_length_um,861296

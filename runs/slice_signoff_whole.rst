@@ -1,5 +1,5 @@
-Whole sign-off run of the slice (run 10)
-=======================================
+Whole sign-off runs of the slice (runs 10 to 12)
+================================================
 
 ``signoff run signoff/ce_slice.toml -j 4`` ran to the end on the routed slice of run 10
 (``runs/slice_sram_clock.rst``) in 24 minutes and 50 seconds. It is the first whole run of
@@ -82,6 +82,43 @@ figures into ``runs/signoff.csv``:
      - 28.1
      - 29.4
      - 0.18%
+   * - 11
+     - PASS
+     - +51.4
+     - +11.6
+     - 28.1
+     - 29.4
+     - 0.18%
+   * - 12
+     - PASS
+     - +45.8
+     - +9.7
+     - 28.2
+     - 29.4
+     - 0.18%
 
 Of the 29.4 mW, the four staging macros draw 24.0 mW, twice the 3 mW a macro that the plan
 took for its IR budget; the slice's drop is still 0.18% against its 1%.
+
+Runs 11 and 12
+--------------
+
+Run 11 is the slice rebuilt from the committed flow on a new machine, with the chain-end rule
+of the scan stitch added (the slice has no register without reset, so its chains did not
+change). Its layout and its sign-off figures were those of run 10, to the last digit.
+
+Sign-off's DRC of top run 23 found two V0.M1.AUX.3 markers where the router had widened a
+cell's M1 pin by a patch to enclose a via at the pin's end, over the cell's V0 (record "Sign-off
+runs of the top"). The slice's route had 149 such widening patches; the DRC of runs 10 and 11,
+which reads 36 of the die's 140 windows, found no marker of that rule. Run 12 keeps the vias onto M1 pins inside the pins, which
+leaves no widening patch; ``signoff run signoff/ce_slice.toml -j 4 --record``:
+
+::
+
+    SIGNOFF PASS ce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+             faults, record
+    figures: setup_slack_ns=0.0458 hold_slack_ns=0.0097 power_mw=29.421 cell_area_um2=4738.5
+             wire_length_um=2.1227e+05
+    clocks: slew/func/TT 28.19 ps (at most 60); port_skew/func/SS/clk 0.011088 ns (at most 0.04715)
+    ir: drop/VDD 0.18457 % (at most 1); drop/VSS 0.16871 % (at most 1)
+    drc: the deck ran on 36 of the die's 140 windows

@@ -1,5 +1,5 @@
-Sign-off runs of the top (runs 18 to 22)
-=======================================
+Sign-off runs of the top (runs 18 to 25)
+========================================
 
 Run 18: first sign-off of the routed top
 ----------------------------------------
@@ -132,3 +132,134 @@ ps at SS and hold +11.6 ps at FF; the worst boundary paths +51.6 ps setup from a
 top and +49.6 ps hold at FF), and so did its clock report. The slices' registers now stand
 13 to 14 ps ahead of the top's own at SS and TT (56 and 39 ps in run 19), and every port
 register of either level is within 21 ps of the hierarchy's mean, against the bar of 47.2.
+
+Run 22: fetch pins near the column
+----------------------------------
+
+Run 22 kept the fetch pins within 70 um of the column on each side. It routed with no router
+violation, at +11.7 ps of setup at SS and +8.1 ps of hold at FF after the ECO (router's
+extraction), with the slices' clock pins 307.8 to 313.6 ps ahead of the top's mean register at
+SS against a slice insertion of 308.6 ps. Its whole sign-off run (``-j 4 --record``) had passed
+lock, size, placement, structure, grid, design, crossings, rtl, equiv, lvs, electrical (13 of
+13), slack, bench, routing and power when the machine it ran on was stopped; the run, its
+reports and the layout were lost with it, so none of its figures stands in the record. The
+four-state reset check of its final netlist had failed before the stop: ``scan_out[4]`` was
+unknown in 46 of 600 samples from cycle 199, since the pclk chain ended on
+``u_apb_slave.data_q[6]``, which has had no reset since the RTL freeze change.
+
+Run 23: chain ends, leaf buffers in the strips, the route threshold
+-------------------------------------------------------------------
+
+Three changes, each from a report of runs 21 and 22:
+
+- The scan stitch keeps registers without reset (the APB request fields, the core's response
+  and the fetch pipe) off chain ends, as it keeps synchronizer first stages; the pclk chain
+  now ends on a reset register and the reset check of the final netlist passes.
+- A leaf buffer whose registers all stand in one fence joins that fence and stands at their
+  middle. The legalizer had kept the strips' leaf buffers out of the strips' regions, which
+  are reserved for their group; 39 leaf buffers joined a fence, and the farthest register of
+  any leaf is now 20.8 um from its buffer (100 um in run 22's tree).
+- The last global route read -37.6 ps at SS, on the head loop between the write side's length
+  FIFO (y = 150 um) and the dump buffer's head logic (y = 42 um), whose global routes detoured
+  round the congested middle of the column (7.8% of the die over what detailed routing can
+  fill). Routed in a trial, the same database read +16.5 ps at SS after extraction, so detailed
+  routing now starts from -40 ps.
+
+The build repeated exactly: the trial's ``final.def`` and the main build's had the same
+checksum. Router's extraction after the ECO: +16.5 ps of setup at SS, +8.5 ps of hold at FF.
+
+``signoff run signoff/ce_top.toml -j 4 --record`` on run 23 took 42 minutes:
+
+::
+
+    PASS  lock, size, placement, structure, grid, design, crossings, rtl, equiv, lvs, routing,
+          bench, parasitics, slack (42 of 42), corners, coverage, power, ir, macros, gatesim,
+          clocks (16 of 16), constrained, exceptions, sdc, mutants, levels, goals
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 83 pins over; worst u_slice2/scan_en 0.3533 ns (at most 0.2723),
+          u_update_steer.u_skid.entry_q[0][49]$_SDFFE_PP0P_/SE 0.3609 ns (at most 0.32)
+          fail slew/shift/SS: the same 83 pins
+    FAIL  drc          3 of 4 items passed
+          fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the
+          direction perpendicular to the M1 length' at (157.76, 185.08) in ce_top,
+          (170.25, 182.38) in ce_top; stock blocks have none
+          note: the deck ran on 143 of the die's 714 windows; --seed draws others
+    figures: setup_slack_ns=0.007984 hold_slack_ns=0.006452 power_mw=158.34 cell_area_um2=7128.8
+    SIGNOFF FAIL ce_top (not signed off): 27 passed; failed: drc, electrical
+
+Sign-off's setup slack (+8.0 ps) was 8.5 ps under the router's extraction (+16.5 ps), on the
+port path from ``axi_wready`` to ``u_axi_write.wdata_q[252]``, whose budget counts from the
+mean clock arrival that sign-off measures.
+
+The clock slew miss of runs 19 to 21 is gone. The scan enable's tree had met its limits in
+run 21's sign-off, but not here, and the flow's own timer had not seen it: with scan_en held
+at 0 by the constraints' case analysis, it gave the enable's nets the slews of a constant, 84
+ps at ``u_slice2/scan_en`` on sign-off's own parasitics; with the case analysis lifted, the
+same timer read 353 ps, as sign-off did. The top's electrical repair now lifts the case
+analysis of the scan enable while it runs (run 24).
+
+The first DRC marker sat on M1 patches that the router had added where a via stood at the end
+of a cell's M1 pin (net ``_16570_`` on ``_39763_``): the patch widened the 18 nm pin to 27 nm
+over the cell's V0. The second lies on ``_54465_``, where net ``_15999_`` has a via at its pin's
+end; its patches were not read before the database was rebuilt. The routed database had 315 such widening
+patches. The ECO's detailed route had added another 10,147 patches, all of the pin's own width,
+on nets that it did not change.
+
+The scan flush of run 23's final netlist failed chain 3 (2,121 of its 2,122 flops traced,
+``u_ring.de_consumed_ring_q[1]`` on no chain): timing repair had put a ``CKINVDCx16`` between
+two of its flops, which the trace did not pass. The trace now passes clock inverters and counts
+them as inversions, and the flush passes (2,378 shifts). The four-state reset check of the same
+netlist passed, with ``scan_out[4]`` known in all 600 samples.
+
+The flat timing and clock reports of run 23 (``make flat-timing clock-insertion``) passed: at
+SS in the functional mode the worst register-to-register setup was +36.3 ps and hold +11.6 ps
+at FF; the slices' port registers stood within 21 ps of the hierarchy's mean and the top's
+within 40 ps, against the bar of 47.2.
+
+Runs 24 and 25
+--------------
+
+Run 24 lifted the scan enable's case analysis during electrical repair, kept the vias onto M1
+pins inside the pins (which left one widening patch in the top and none in the slice, rebuilt
+as slice run 12), and made the ECO repair setup to 15 ps, with another round if a round leaves
+a miss. After the ECO the router's extraction read +19.9 ps at SS and +8.7 ps of hold at FF, and
+with the case analysis lifted the slices' scan_en pins read 140 to 149 ps at SS. Its sign-off
+run was stopped after 20 checks, once electrical had failed on a new fault:
+
+::
+
+    FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 5 ports meet logic with no buffer or pad between: cmd_addr[29],
+          cmd_addr[30], cmd_addr[31], cmd_addr[32], cmd_addr[33]
+
+The tree stage's setup repair had rebuilt those five input buffers into the AND gates behind
+them (``remap22844`` and its neighbours). Run 25 keeps the 1,017 port buffers as the tree stage's
+electrical repair sized them (dont_touch). Its route read +18.0 ps at SS and +8.8 ps of hold at FF,
+and the ECO's one round left +18.0 ps and +8.6 ps; no M1 patch widens a pin, and every port of
+the routed netlist meets a buffer.
+
+``signoff run signoff/ce_top.toml -j 4 --record`` on run 25 took 49 minutes:
+
+::
+
+    PASS  lock, placement, size, structure, grid, design, crossings, rtl, lvs, macros, equiv,
+          power, electrical (13 of 13), parasitics, slack (42 of 42), corners, ir, bench,
+          coverage, gatesim, constrained, clocks (16 of 16), exceptions, sdc, drc, mutants,
+          levels, goals
+    slack      setup/func/SS 0.024824 ns, de_snap_ready to u_ring.snap_version_q[14]
+               hold/func/FF 0.004479 ns, fetch_in[71] to u_fetch.fetch_stage1_q[71]
+    clocks     slew/func/TT 32.989 ps (at most 60); port_skew/func/FF/clk 0.011613 ns
+               (at most 0.04715)
+    ir         drop/VDD 1.1504 % (at most 2); drop/VSS 1.1304 %
+    drc        the deck ran on 143 of the die's 714 windows; 119080 markers lie in 16 rules
+               that stock blocks break too, and are not judged
+    mutants    all 90 % (27 of 30), control 95 % (19 of 20)
+    levels     ce_slice: build/signoff/ce_slice/report.json says PASS
+    figures: setup_slack_ns=0.024824 hold_slack_ns=0.004479 power_mw=158.56
+             cell_area_um2=7063.9 die_area_um2=68439 core_area_um2=67860 synth_cells=31810
+    SIGNOFF PASS ce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks on run 25 and slice run 12 all passed (document "Warminster-CE
+project checks", section "Results on the signed-off layouts"): flat timing in both modes at
+every corner (register paths +30.7 ps of setup at SS and +8.6 ps of hold at FF), and every
+port register of the hierarchy within 23.7 ps of its mean clock arrival.
