@@ -108,3 +108,39 @@ hierarchy. For each slice the report also gives the arrival at its clock pin, it
 delay flat and alone, and the pin target, which is the mean arrival at the top's own registers
 less the slice's insertion delay alone. The top's tree reaches a slice early by its insertion
 delay when the pin arrival meets that target.
+
+Results on the signed-off layouts
+---------------------------------
+
+``make own-checks CHECK_STAGE=final`` on slice run 12 and top run 25 (flat timing and clock
+insertion with ``FLAT_JOBS=2``), with each level's sign-off output in ``build/signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan, slice and top
+     - pass: utilization 52.1% and 53.9%, row channel 10.18 um, column 57.24 um, every pin on
+       its edge and layer, 21 chains as specified
+   * - Scan flush
+     - pass: slice 4 chains in 2,007 shifts; top 21 chains in 2,378 shifts
+   * - Four-state reset
+     - pass: the top's RTL, the slice's final netlist and the top's final netlist with the
+       slices' final netlists; no control output, ``scan_out`` included, unknown after reset
+   * - SLVT share
+     - pass: 0 of 25,610 slice cells and 0 of 50,907 top cells
+   * - Capacity
+     - pass: no 256x128 instance; 4 x 8,192 = 32,768 bytes of staging RAM
+   * - Flat timing
+     - pass in both modes at SS, TT and FF: register paths +30.7 ps setup at SS and +8.6 ps
+       hold at FF; input-port hold read -4.5 ps at FF on seven fetch and command inputs,
+       reported and not judged (sign-off reads the same paths at +4.5 ps or more)
+   * - Clock insertion
+     - pass: every port register of the hierarchy within 23.7 ps of its mean (bar 47.2); the
+       slices' registers 4.8 to 25.4 ps ahead of the top's own at SS
+
+Top run 23 passed flat timing and clock insertion too (register paths +36.3 ps setup at SS,
++11.6 ps hold at FF). On run 23's final netlist the scan flush first failed chain 3: timing
+repair had put a ``CKINVDCx16`` in the chain, which the trace did not pass; the trace now
+passes clock inverters and counts them as inversions (record "Sign-off runs of the top").

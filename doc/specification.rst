@@ -759,6 +759,11 @@ The slice's strap pitch was cut from 5.4 to 4.32 um because the short rows at
 the bottom of the channel between a bank's macros reach only one strap of each
 net (record "Power grids").
 
+Signals route from M1, the cells' pin layer. A via onto an M1 pin is kept
+inside the pin: at a pin's end the router otherwise widened the pin by a patch
+over the cell's V0, which breaks the rule V0.M1.AUX.3 (record "Sign-off runs of
+the top", run 23).
+
 Clocks and scan
 ---------------
 
@@ -787,7 +792,13 @@ earliest and latest (308.6 ps at SS). In top run 21 the slices' pins arrive at
 205 to 208 ps and the top's registers at a mean of 512.5 ps at SS. The dump
 buffer's macros get leaf buffers of their own, as in the slice, and leaves
 whose registers span more than 25 um, as along the edge strips, are split
-across copies of their buffer.
+across copies of their buffer. The legalizer keeps a cell of no group out of a
+fence, so a leaf buffer whose registers all stand in one fence, such as an
+edge strip, joins that fence. In top run 25, on the router's extraction at SS,
+the top's registers arrive at a mean of 498.9 ps (489.5 to 508.4), the port
+registers within 9.4 ps of that mean, the dump buffer's macros 4.8 and 7.1 ps
+after it, and the slices' pins at 179.8 to 200.7 ps, against a target of
+189.9 ps (the slice's insertion delay is 309.0 ps).
 
 All flops except those of the two reset synchronizers are scan flops, and all
 but the fetch-return registers have a synchronous reset. Wide registers that
@@ -824,7 +835,9 @@ all), and in top run 11 the top's ``clk`` chains hold 2,121 or 2,122 and its
 ``pclk`` chain 130. A chain never mixes clocks, and a synchronizer's flops
 belong to the chains of their receiving clock. A chain never ends on a
 synchronizer's first stage, because that flop can go metastable in
-functional mode and would then drive the scan output directly. In ``shift``
+functional mode and would then drive the scan output directly, nor on a
+register without reset (the APB request fields, the core's response and the
+fetch pipe), whose output would leave the scan output unknown after reset. In ``shift``
 mode the fetch-return registers are in the top's chains, so ``fetch_out``
 carries scan data.
 
@@ -1014,7 +1027,8 @@ and 2% at the top, from its supply pins to the slices' straps and its own
 cells. Each SRAM macro is taken at 3 mW, which gives 12 mW of macros in each
 slice and 6 mW at the top. Sign-off's static analysis, with the testbench's
 activity and ideal supplies at each level's pins, gave 0.18% in slice run 10
-and 1.31% in top run 19, where the slice's own drop comes on top. The staging
+and 1.31% in top run 19, and 0.18% and 1.15% in the signed-off slice run 12
+and top run 25, where the slice's own drop comes on top. The staging
 macros draw 24.0 mW of the slice's 29.4 mW, twice the 3 mW a macro that the
 budget assumed. The layout tool's estimates at placement are in the record
 "Power grids".
@@ -1038,19 +1052,24 @@ named in its commit.
      - Top
    * - Die
      - 133.27 x 97.74 um, 13,026 um2
-     - 330.75 x 206.82 um, 68,406 um2
+     - 330.91 x 206.82 um, 68,439 um2
    * - Core
      - 132.19 x 96.66 um, 12,778 um2
-     - 329.67 x 205.74 um, 67,826 um2
+     - 329.83 x 205.74 um, 67,860 um2
    * - Starting utilization (target)
      - 52.1% (52%)
      - 53.9% (54%)
    * - Channels
      - none
-     - row channel 10.18 um (limit 12), column 57.08 um
-   * - Run
-     - 10
-     - 19
+     - row channel 10.18 um (limit 12), column 57.24 um
+   * - Run (sign-off)
+     - 12 (SIGNOFF PASS)
+     - 25 (SIGNOFF PASS)
+
+The top's column is solved again from its synthesized cells at each build, and
+the top's synthesis reads the routed slice's timing views, so the top's width
+moved by 0.16 um between run 19 (330.75 um, the sizes above) and run 25,
+when the slice's views changed with its route.
 
 Verification
 ------------
@@ -1080,7 +1099,8 @@ only as timing that the interface leaves free.
 The bench also runs on the netlists. Sign-off's gate-level runs take every
 test from three random start states and one of all ones, with the slice's
 synthesized and routed netlists in the top's RTL, and with the top's netlists
-and the slices as RTL; both levels pass them (slice run 10, top run 19). The
+and the slices as RTL; both levels pass them (slice runs 10 and 12, top runs
+19 and 25). The
 bench drops both resets just after time 0 and keeps the design's assertions
 off until the second clock edge, because a start state of all ones leaves
 every reset synchronizer and every local reset register released until the

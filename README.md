@@ -9,41 +9,67 @@ hardened slices (`ce_slice`) under a top (`ce_top`), on a copy of the ASAP7
 platform from which the withdrawn 256x128 SRAM is removed at build time. Each
 slice keeps its 8 KB on four 256x64 macros.
 
-![ce_top after placement](doc/images/ce_top_placed.png)
+![ce_top after routing](doc/images/ce_top_routed.png)
 
-The top after placement (run 12): four slices about a central column that holds
-the dump buffer's two 64x256 macros and the top's logic.
+The routed top (run 25): four slices about a central column that holds the
+dump buffer's two 64x256 macros and the top's logic, with the wires that cross
+the slices on M6 and M7. The routed slice is in
+`doc/images/ce_slice_routed.png`.
 
-**Status: not signed off.** Both levels are synthesized and placed at the 943 ps
-clock, and the slice is taken on through its clock tree, routing, fill and GDS.
-The top's tree and routing, the hand-off views from the routed slice and a whole
-sign-off run of each level are the next stage; what is known to fail is listed
-in `signoff/pending`.
+**Status: both levels signed off.** The slice (run 12) and the top with the
+four hardened slices (run 25) each reached GDS and a whole `signoff run` in both
+modes (`func`, `shift`) at SS, TT and FF, and each ended in `SIGNOFF PASS`
+(the recorded figures in `runs/signoff.csv`; records "Whole sign-off runs of the slice" and "Sign-off runs of the top").
+The project's own checks pass on the same netlists and layouts: scan flush of
+all 21 chains, the four-state reset check, flat timing of the whole hierarchy
+in both modes at every corner, clock insertion and balance, floorplan, SLVT
+share and capacity (document "Warminster-CE project checks"). `signoff/pending` is empty. What is open
+is listed at the end.
+
+## RTL freeze
+
+The RTL is frozen as of commit 9e58004 ("Keep the APB request fields and
+the core's response through a reset" is the last RTL change). Both levels were
+built from it to GDS and signed off: the slice in run 12, the top in run 25.
+Later RTL changes need a reason from a report, a review finding or a failing
+test, named in the commit.
+
+| Level | Die | Core | Starting utilization (target) | Channels |
+|---|---|---|---|---|
+| `ce_slice` (run 12) | 133.27 x 97.74 um, 13,026 um2 | 132.19 x 96.66 um, 12,778 um2 | 52.1% (52%) | none |
+| `ce_top` (run 25) | 330.91 x 206.82 um, 68,439 um2 | 329.83 x 205.74 um, 67,860 um2 | 53.9% (54%) | row channel 10.18 um (limit 12), column 57.24 um |
 
 ## Targets and measured results
 
-Figures are at the stage named in each row, from the run and commit given.
-Placement timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, on
-placement wire estimates with ideal clocks.
+Figures are from the runs given, built from commit 8dfb589 (the flow of both
+runs; later commits change only documents and records). Sign-off times SS
+(0.63 V, 100 C), TT and FF with 5% OCV, on its own extraction of each layout.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 after routing | slice +19.6 ps routed and extracted (sign-off's slack check, both modes, SS, TT and FF); top +46.6 ps after placement | slice run 8 (`runs/slice_signoff_first.rst`); top run 12 (`runs/top_command_copy.rst`), 88b28a3 |
-| Hold at SS and FF | slack >= 0 | slice +11.1 ps routed (sign-off, worst corner); top not measured, no tree yet | slice run 8 |
-| Slice clock tree | slew at most 60 ps at TT | 61.2 ps on 8 of 7,003 clock pins (missed) | slice run 8 |
-| Port budgets (micro-engine 380 ps, draw engine 425, AXI 520, fetch 470, APB 4 ns) | every port path meets | worst interface slack +60.9 ps (AXI inputs), all positive after placement | top 12; 88b28a3 |
-| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`; 88b28a3 |
-| W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload`; 88b28a3 |
-| Dump latency, uncontended | at most 8 cycles | the RTL assertion (beat on the port by cycle 8) holds in every run | all testbench runs; 88b28a3 |
-| SLVT share | at most 25% per level | 0% at both levels | placement reports, runs D and 12 |
-| Starting utilization | slice 52%, top 54% | 52.1% and 53.9% | `make check-floorplan-slice`, `check-floorplan-top`; 88b28a3 |
-| Channels between slices | at most 12 um | row channel 10.0 um, column 57.2 um | top 12; 88b28a3 |
-| Static IR drop | 3% per rail, as 1% slice and 2% top | estimate at placement: slice 0.61%, top 1.32% | layout tool's estimate, not sign-off's; runs D and 12 |
-| No 256x128 instance, 32 KB staging | none; 32 KB | none (the platform copy has no such view); 16 x 256x64 = 32 KB | `make platform`, floorplan check |
-| Outline | about 1.6:1, wide side horizontal | top 330.97 x 206.82 um (1.60:1); slice 133.27 x 97.74 um | top 12, slice D |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 95% (19 of 20) | `signoff run --only mutants`; c68a388 |
-| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | `signoff run --only coverage`; c68a388 |
-| Equivalence of the slice's placed netlist with its RTL | proved | proved | `make equivalence-slice`; 88b28a3 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | slice run 12 (record "Whole sign-off runs of the slice") |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the slices as their views | top run 25 (record "Sign-off runs of the top") |
+| Core clock, setup | 943 ps at SS, slack >= 0 | slice +45.8 ps, top +24.8 ps (sign-off, both modes, SS, TT and FF) | slice 12, top 25 |
+| Hold | slack >= 0 at every corner | slice +9.7 ps, top +4.5 ps (`fetch_in[71]` at FF) (sign-off) | slice 12, top 25 |
+| Clock-pin slew | at most 60 ps at TT | slice 28.2 ps, top 33.0 ps (sign-off) | slice 12, top 25 |
+| Port registers about the mean clock arrival | within 47 ps (5% of the period) | slice 11.1 ps, top 11.6 ps (sign-off); across the flat hierarchy 23.7 ps | slice 12, top 25; `make clock-insertion` |
+| Slices balanced with the top's tree | slice pins early by the slice's insertion delay | slices' registers 4.8 to 25.4 ps ahead of the top's own mean at SS, flat (pins 181.5 to 202.0 ps against a target of 200.3 ps) | top 25 (`make clock-insertion`) |
+| Flat timing of the hierarchy | every mode and corner met | met in both modes at SS, TT and FF: register paths +30.7 ps setup at SS, +8.6 ps hold at FF | top 25 (`make flat-timing`) |
+| Port budgets (micro-engine 380 ps, draw engine 425, AXI 520, fetch 470, APB 4 ns) | every port path meets | met in both modes at all corners (sign-off's slack and sdc checks) | top 25 |
+| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, RTL and gate-level |
+| W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload` |
+| Dump latency, uncontended | at most 8 cycles | the RTL assertion (beat on the port by cycle 8) holds in every run | all testbench runs |
+| SLVT share | at most 25% per level | 0% at both levels (25,610 slice cells, 50,907 top cells) | `make check-vt` on the final netlists |
+| Starting utilization | slice 52%, top 54% | 52.1% and 53.9% | `make check-floorplan-slice`, `check-floorplan-top` |
+| Channels between slices | at most 12 um | row channel 10.18 um (column 57.24 um) | top 25 |
+| Static IR drop | 3% per rail, as 1% slice and 2% top | slice 0.18%, top 1.15% (sign-off) | slice 12, top 25 |
+| Power at TT, workload | none set | slice 29.4 mW, top 158.6 mW with the four slices (sign-off) | slice 12, top 25 |
+| No 256x128 instance, 32 KB staging | none; 32 KB | none; 4 slices x 2 banks x 2 x 2,048 bytes = 32,768 bytes | `make check-capacity` |
+| Outline | about 1.6:1, wide side horizontal | top 330.91 x 206.82 um (1.60:1); slice 133.27 x 97.74 um | top 25, slice 12 |
+| Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%; slice 86.7% and 80% | sign-off, top 25 and slice 12 |
+| Coverage | 90% of lines and branches | 100% of lines (1,067) and 100% of branches (388) | top 25 sign-off |
+| Equivalence, DRC, LVS | proved, clean | proved, no judged DRC marker in the windows read, matched, at both levels | slice 12, top 25 sign-off |
+| Scan and reset | every chain flushes; no control output unknown after reset | 21 chains flush (slice 2,007 shifts, top 2,378); reset check passes on RTL and both final netlists | `make own-checks` on the final netlists of slice 12 and top 25 |
 
 ## Building and testing
 
@@ -51,45 +77,94 @@ The test command is `make ci` (run by `.ci/run`, step by step). It runs, in orde
 the lock comparison; the testbench, coverage and mutants through sign-off at the top and
 the testbench at the slice; the slice's synthesis, floorplan, power grid, scan,
 placement and floorplan check; the equivalence proof of the slice's placed
-netlist; and the early sign-off of both levels (the slice on its placed DEF, the
-top on its synthesized netlist).
+netlist; the scan flush and the four-state reset check; and the early sign-off of both
+levels (the slice on its placed DEF, the top on its synthesized netlist).
+
+`make signoff` builds both levels from a clean checkout to GDS (about 15
+minutes on 8 threads on the machine of runs 12 and 25), runs the sign-off
+command on the slice and then on the top (17 and 49 minutes at `-j 4` in those
+runs), and then the project's own checks on the final netlists (`make
+own-checks`: floorplan, scan flush, reset, flat timing, clock insertion, SLVT
+share, capacity). Every part runs even when an earlier one fails, and the
+target fails if any did. `make handoff` collects the GDS, netlists, SPEF,
+LEF and Liberty views of both levels in `build/handoff`.
 
 Other targets:
 
 - `make bench` runs the nine testbench runs in Verilator; `make cases`
   regenerates their inputs from the reference model.
 - `make model` checks the two Murphi models (outside CI; it installs rumur).
-- `make place-slice`, `make abstract-slice`, `make place-top` run the flow
-  through placement; each stage reruns only when the content of its inputs
-  changes. `make pictures` draws the placed levels.
+- `make final-slice`, `make abstract-slice`, `make final-top`, `make abstract-top`
+  run the flow to GDS and write the hand-off views; each stage reruns only when
+  the content of its inputs changes. `make pictures` draws the placed and
+  routed levels.
+- `make scan-flush-faults`, `reset-check-faults`, `count-checks-faults`,
+  `flat-timing-faults` and `clock-insertion-faults` run each project check on a
+  broken copy and pass only when the check fails.
 
 The project needs the machine's sign-off command (`signoff`), which judges what
 the project builds, and four tools for synthesis, layout, simulation and
-equivalence, described in `tools/README.rst`, with Verilator, OpenROAD, Python 3
-and the ASAP7 platform of OpenROAD-flow-scripts.
+equivalence, described in `tools/README.rst`, with Verilator, OpenROAD and
+OpenSTA, KLayout's Python module, Python 3 and the ASAP7 platform of
+OpenROAD-flow-scripts.
 
 ## Documents
 
-- `doc/specification.rst`: the design, floorplan, clocking and budgets.
+- `doc/specification.rst`: the design, floorplan, clocking, budgets and RTL freeze.
 - `doc/interface.rst`: ports, registers, and the outcome where requests meet.
 - `doc/memory_map.rst`: the rebanked memory map, beat and snapshot layout.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `doc/models.rst`: the protocol models and what they found.
-- `runs/runs.rst`: every run that decided something, with its record.
+- `doc/checks.rst`: the project's own checks beside sign-off.
+- `runs/runs.rst`: every run that decided something, with its record;
+  `runs/signoff.csv` holds the recorded sign-off figures.
 
 ## Open items
 
-- The top's clock tree, routing and GDS, the slice's views from its routed
-  layout, and a whole sign-off run of each level (with `make signoff`) are not
-  built yet.
-- The slice's clock tree misses the 60 ps slew limit at TT on 8 clock pins
-  (61.2 ps, run 8), and its scan enable has no buffer tree of its own (it
-  missed its slew limit by 3.8 ps in run 7 and met it in run 8).
-- Three mutants of the draw and one of the control draw survive: they change
-  only when merge-buffer entries retire or when the engine leaves reset, which
-  the ports show only as timing that the interface leaves free, or (a read
-  credit returned every cycle) are masked by the top's own limit of four
-  unpaired lines per slice.
+Nothing that sign-off judges is open: `signoff/pending` is empty. These were
+seen and left:
+
+- DRC is sampled. Sign-off's deck reads 143 of the top's 714 windows and 36 of
+  the slice's 140 (`--seed` draws others); the other windows were not read. Two
+  V0.M1.AUX.3 markers in top run 23 came from router patches that widened M1
+  pins; with the vias kept inside the pins no such patch is left in either
+  level, which was counted in the DEF, not by a DRC of every window.
+- The top's ECO stage adds about 8,000 M1 patches of the pin's own width on
+  nets it does not change (10,147 in run 23, 8,089 in run 25). Sign-off's DRC
+  judged none of them in the windows it read; why the router adds them was not
+  found.
+- Hold at the top is thin at the fetch inputs: +4.5 ps at FF on `fetch_in[71]`
+  (sign-off). Flat timing reads the same input paths at up to -4.5 ps at FF,
+  because read flat the port budget's reference takes the slices' registers
+  into its mean clock arrival; flat timing reports port paths and judges only
+  register paths (document "Warminster-CE project checks").
+- Slices 1 and 3 get one delay buffer on their clock pin and arrive 24.9 and
+  25.4 ps ahead of the top's own registers at SS (flat), slices 0 and 2 within
+  6.2 ps: a buffer step is about 19 ps against a tolerance of 8 ps.
+- Surviving mutants. In the top's draw 3 of 30 survive (and 1 of 20 control
+  mutants); in the slice's own draw 4 of 30 and 4 of 20 (`survivor` notes in
+  each sign-off report). The top's four are of the kinds that the
+  specification reads in section "Verification": the core reset
+  synchronizer's first stage never reset, the retire pressure inverted and an
+  idle count's top bit stuck (when merge-buffer entries retire), and a read
+  credit stuck at 1, which the top's limit of four unpaired lines never needs.
+  The slice's eight, all in the merge buffer's retire and idle logic and its
+  read offsets, were listed but not each analysed, and no test was added for
+  any survivor in this pass.
 - The four reset-synchronizer flops have asynchronous resets, which no ASAP7
   scan flop has, so they stay off the scan chains.
+- The fetch pins stand within 70 um of the column on each side, nearer than
+  the plan's spread along the whole south and north edges, so that the port's
+  buffer can drive the pin wire without repeaters (top run 22).
+- The staging macros draw 24.0 mW of the slice's 29.4 mW, twice the 3 mW a
+  macro that the IR budget assumed; the drop is still 0.18% of the slice's 1%.
+  The SRAM views are typical only, so paths through them and their power are
+  estimates.
+- The slice's scan enable has no tree designed for it; repair buffers its net,
+  and it meets its slew limits in sign-off.
+- The top's standard cells came out 2.4 times the plan's estimate, and the
+  slice's 47% larger; the outlines grew with them (specification, section
+  "Floorplan").
+- Stage stamps hold the files' paths as well as their content, so a build
+  folder under another name reruns every stage.
