@@ -144,3 +144,9 @@ Top run 23 passed flat timing and clock insertion too (register paths +36.3 ps s
 +11.6 ps hold at FF). On run 23's final netlist the scan flush first failed chain 3: timing
 repair had put a ``CKINVDCx16`` in the chain, which the trace did not pass; the trace now
 passes clock inverters and counts them as inversions (record "Sign-off runs of the top").
+
+``make flat-timing-faults clock-insertion-faults`` on the same data passed: flat timing failed
+on a slice SPEF cut to its first net (25,757 unannotated nets in ``u_slice2``), on the core clock
+tightened to 800 ps (register-to-register setup -112.3 ps) and on a netlist with an unknown
+cell, and the clock report failed on a slice SPEF whose late leaf wires were made slower (port
+registers of ``u_slice0`` and ``u_slice2`` 52.3 and 50.9 ps from the mean, beyond 47.2).
