@@ -148,5 +148,6 @@ passes clock inverters and counts them as inversions (record "Sign-off runs of t
 ``make flat-timing-faults clock-insertion-faults`` on the same data passed: flat timing failed
 on a slice SPEF cut to its first net (25,757 unannotated nets in ``u_slice2``), on the core clock
 tightened to 800 ps (register-to-register setup -112.3 ps) and on a netlist with an unknown
-cell, and the clock report failed on a slice SPEF whose late leaf wires were made slower (port
+cell, and the clock report failed on a slice SPEF in which one leaf clock net of the write-stream
+input registers has 100 times its resistance (port
 registers of ``u_slice0`` and ``u_slice2`` 52.3 and 50.9 ps from the mean, beyond 47.2).
