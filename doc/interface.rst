@@ -490,8 +490,10 @@ Resets
        as unspecified data until an update or a load writes it. An update
        with a partial mask leaves the other dwords unspecified.
    * - A transfer offered in the first cycle after ``rst_n`` rises
-     - It is taken when the port's ready first rises. When that happens is
-       free, but it is at least two ``clk`` cycles after ``rst_n`` rises.
+     - It is taken when the port's ready first rises. ``upd_ready`` and
+       ``cmd_ready`` rise together at the third ``clk`` edge after ``rst_n``
+       rises, because the core reset passes a two-stage synchronizer and the
+       readies come from flops.
    * - An APB access in progress when ``rst_n`` falls
      - It completes, with or without PSLVERR, and any effect it had is
        removed by the reset. The read data of a read are unspecified.
