@@ -1088,13 +1088,16 @@ draw (80%, against a bar of 85%). The ordering run then gained three
 sections: a read stream backed up behind a marker in every slice, dump reads
 swept against retiring entries until every bank has forwarded from each of
 its three waiting places, and lines one local address bit apart pending
-together in every slice for all nine bits. The check now catches 27 of 30
+together in every slice for all nine bits. The check then caught 27 of 30
 (90%) and 19 of 20 control mutants (95%), and coverage is 100% of lines and
-branches. The survivors change only when merge-buffer entries retire (the
-pressure term and the idle count), when the engine leaves reset (the core
-reset synchronizer's first stage), or return read credits that the top's own
-limit of four unpaired lines per slice never needs. The ports show these
-only as timing that the interface leaves free.
+branches. Since top run 25 the bench also checks that ``upd_ready`` and
+``cmd_ready`` rise together at the third ``clk`` edge after ``rst_n`` rises,
+which kills the mutant that leaves the core reset synchronizer's first stage
+unreset: 28 of 30 (93.3%). The survivors change only when merge-buffer entries
+retire (the pressure term and the idle count), which the ports show only as
+timing that the interface leaves free, or return read credits that the top's
+own limit of four unpaired lines per slice never needs, which shows only at
+the slice's ports.
 
 The bench also runs on the netlists. Sign-off's gate-level runs take every
 test from three random start states and one of all ones, with the slice's

@@ -96,6 +96,13 @@ figures into ``runs/signoff.csv``:
      - 28.2
      - 29.4
      - 0.18%
+   * - 12, again
+     - PASS
+     - +45.8
+     - +9.7
+     - 28.2
+     - 29.4
+     - 0.18%
 
 Of the 29.4 mW, the four staging macros draw 24.0 mW, twice the 3 mW a macro that the plan
 took for its IR budget; the slice's drop is still 0.18% against its 1%.
@@ -122,3 +129,8 @@ leaves no widening patch; ``signoff run signoff/ce_slice.toml -j 4 --record``:
     clocks: slew/func/TT 28.19 ps (at most 60); port_skew/func/SS/clk 0.011088 ns (at most 0.04715)
     ir: drop/VDD 0.18457 % (at most 1); drop/VSS 0.16871 % (at most 1)
     drc: the deck ran on 36 of the die's 140 windows
+
+Run 12 was signed off again, on the same layout, once the bench checked the exact cycle at
+which the readies rise after a core reset (record "Sign-off runs of the top", run 25): SIGNOFF
+PASS, 27 checks, with the same figures to the last digit. The slice's own mutant draw has no
+mutant of the reset synchronizer, so its 26 of 30 and 16 of 20 stand.

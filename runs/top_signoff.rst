@@ -263,3 +263,38 @@ The project's own checks on run 25 and slice run 12 all passed (document "Warmin
 project checks", section "Results on the signed-off layouts"): flat timing in both modes at
 every corner (register paths +30.7 ps of setup at SS and +8.6 ps of hold at FF), and every
 port register of the hierarchy within 23.7 ps of its mean clock arrival.
+
+Run 25 signed off again
+-----------------------
+
+The bench then checked that ``upd_ready`` and ``cmd_ready`` rise together at the third ``clk``
+edge after ``rst_n`` rises, which killed the mutant that leaves the core reset synchronizer's
+first stage unreset, and both levels were signed off again on the same layouts. The slice's
+run passed with the same figures. The top's first run again was started a minute after the
+slice's, while the slice's run had emptied its folder, and it found no slice run when it
+needed one:
+
+::
+
+    FAIL  levels       0 of 1 items passed
+          fail ce_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    figures: ... power_mw=40.877 ...   (the four slices' 117.7 mW left out)
+    SIGNOFF FAIL ce_top (not signed off): 28 passed; failed: levels
+
+Its other checks passed, mutants with 28 of 30 (93.3%) and 19 of 20; gatesim passed with the
+new check on the netlists. The top's run was then made once more, after the slice's had
+ended:
+
+::
+
+    PASS  lock, placement, size, structure, grid, design, crossings, rtl, lvs, equiv, routing,
+          electrical, parasitics, slack, corners, macros, power, coverage, bench, ir, gatesim,
+          clocks, exceptions, constrained, sdc, drc, mutants, levels, goals
+    power      note: each ce_slice counts with the 29.42 mW of its own run
+    mutants    all 93.333 % (28 of 30 caught), control 95 % (19 of 20 caught)
+    levels     ce_slice: build/signoff/ce_slice/report.json says PASS
+    figures: setup_slack_ns=0.024824 hold_slack_ns=0.004479 power_mw=158.56
+             die_area_um2=68439 core_area_um2=67860 cell_area_um2=7063.9
+    SIGNOFF PASS ce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are run 25's to the last digit, and they stand in ``runs/signoff.csv``.
