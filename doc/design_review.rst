@@ -7,8 +7,8 @@ fix in the table, except where a reason for none is given. The runs in the
 last column are the testbench runs (workload, random, ahead, ordering, rings,
 ranges, registers and core_reset) unless they are named as a model, a check
 or a record.
-R1 to R11 come from the first review, and D1 to D3 from a second review of
-commands, ranges and rings.
+R1 to R11 come from the first review, D1 to D3 from a second review of
+commands, ranges and rings, and C1 from the review of the signed-off layouts.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +170,18 @@ commands, ranges and rings.
      - ranges (a dump to a ring of size 0 released by a size commit),
        registers (every size value that must be refused), the ring protocol
        model
+   * - C1
+     - The four flops of the two reset synchronizers have asynchronous
+       resets. No scan flop of the kit has one, so they stay off the chains,
+       against full scan and synchronous resets everywhere.
+     - low
+     - The synchronizers are two flops without reset that sample the reset
+       pin as data. The reset is synchronous everywhere, it takes effect at
+       the third clock edge after the pin falls, and every flop is on a
+       chain. No interface needs the earlier assertion, because the outputs
+       come from flops with synchronous resets either way.
+     - core_reset (each reset alone mid-traffic, an access in the first cycle
+       after each reset), the reset check and the scan flush (checks)
 
 Two budgets were also corrected without a failing case. The port budgets now
 allow for the 5% derates on the path and the capture clock, and the dump

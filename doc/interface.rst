@@ -20,7 +20,7 @@ Clocks, resets and scan
      - Core clock, 1.06 GHz (943 ps).
    * - ``rst_n``
      - in
-     - Core reset, active low, asynchronous at the pin. It is also the
+     - Core reset, active low, sampled by a two-stage synchronizer. It is also the
        ARESETn of the fabric's port for this master and the reset of the draw
        engine's snapshot interface.
    * - ``pclk``
@@ -28,7 +28,7 @@ Clocks, resets and scan
      - APB clock, 100 MHz, asynchronous to ``clk``.
    * - ``presetn``
      - in
-     - APB reset, active low, asynchronous at the pin.
+     - APB reset, active low, sampled by a two-stage synchronizer.
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in functional mode.
@@ -38,8 +38,13 @@ Clocks, resets and scan
        is the top's ``pclk`` chain, and chain 5 + 4s + c is chain c of
        slice s. Outputs are tied low in the RTL and stitched in the layout.
 
-Both resets are held for at least 16 cycles of the slower clock (``pclk``).
-No ready or valid output is asserted while the logic behind it is in reset.
+Both resets are held for at least 16 cycles of the slower clock (``pclk``),
+and both clocks must run while they are held, because every flop takes its
+reset on a clock edge. Each reset pin may fall and rise at any time: it is
+sampled as data by two flops of its own clock, so the logic behind it enters
+reset at the third edge of that clock after the pin falls and leaves it at the
+third edge after the pin rises. No ready or valid output is asserted while the
+logic behind it is in reset.
 
 Micro-engine ports (west, ``clk``)
 ----------------------------------

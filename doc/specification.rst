@@ -59,9 +59,18 @@ models the read output holds while the macro is not enabled.
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins. Each goes through a
-reset synchronizer (``ce_reset_sync``, two stages) in its own clock domain,
-and every other flop uses a synchronous reset. The slices take the top's
+Both resets are active low and asynchronous at the pins. Each is sampled by a
+reset synchronizer (``ce_reset_sync``, two flops without reset) in its own
+clock domain, and every other flop uses a synchronous reset. The reset is
+therefore synchronous everywhere, assertion included, and every flop has a
+scan twin in the kit. The logic enters reset at the third edge of its clock
+after the pin falls, so a reset pulse must be held for at least 16 cycles of
+the slower clock with both clocks running. An asynchronously asserted reset
+would clear the outputs one or two cycles earlier, but the outputs come from
+flops with synchronous resets either way, so no interface gains a guarantee
+from it. The AXI fabric port and the draw engine's snapshot interface are reset
+by the same pin, and in reset they ignore the valids that the engine still
+shows in those two cycles. The slices take the top's
 synchronized core reset and register it once more inside, and the top holds
 off its streams until the slices are out of reset ("Warminster-CE
 interface", section "Slice ports"). No top-level flop sees both clocks
@@ -800,8 +809,10 @@ registers within 9.4 ps of that mean, the dump buffer's macros 4.8 and 7.1 ps
 after it, and the slices' pins at 179.8 to 200.7 ps, against a target of
 189.9 ps (the slice's insertion delay is 309.0 ps).
 
-All flops except those of the two reset synchronizers are scan flops, and all
-but the fetch-return registers have a synchronous reset. Wide registers that
+All flops are scan flops, and all but the fetch-return registers and the two
+reset synchronizers have a synchronous reset. The synchronizers have no reset
+at all, because no scan flop of the kit has an asynchronous reset, and so scan
+is full. Wide registers that
 load under an enable are clock-gated through ``ce_clock_gate``, whose test
 enable follows ``scan_en`` so that every flop shifts. In a slice these are
 the ingress entries, each merge-buffer entry's line and mask and each of its

@@ -142,7 +142,7 @@ reason = "the synchronized core reset, a level that changes only at a core reset
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asynchronous at the pins and each reaches only its own two-stage reset synchronizer"
+reason = "both resets are asynchronous at the pins, and each reaches only the data input of its own two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -84,7 +84,7 @@ set tap_distance 25
 
 # Scan
 set scan_chains {{clk 4 0} {pclk 1 4}}
-set unscanned_flops {u_core_reset_sync.* u_apb_reset_sync.*}
+set unscanned_flops {}
 set sync_first_stages {*_sync.stage1_q*}
 # Registers without reset (the APB request fields, the core's response and the fetch pipe), kept off chain ends
 set unreset_registers {u_apb_slave.address_q* u_apb_slave.data_q* u_apb_slave.write_q* u_regs.response_* u_fetch.*}

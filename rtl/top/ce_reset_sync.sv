@@ -1,4 +1,4 @@
-// Reset synchronizer, asserted asynchronously and released on the clock
+// Reset synchronizer built from two flops without reset
 module ce_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -8,15 +8,11 @@ module ce_reset_sync (
   logic stage1_q;
   logic stage2_q;
 
-  // These two flops are the only ones that see the raw reset pin.
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1_q <= 1'b0;
-      stage2_q <= 1'b0;
-    end else begin
-      stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
-    end
+  // The raw reset pin is sampled as data, so its assertion also waits for the clock. Every flop of
+  // the engine then has a synchronous reset and a scan twin, and the clock must run during reset.
+  always_ff @(posedge clk) begin
+    stage1_q <= rst_n_in;
+    stage2_q <= stage1_q;
   end
 
   assign rst_n_out = stage2_q;
