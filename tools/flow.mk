@@ -19,10 +19,10 @@ TOP_FILES ?= rtl/top/files.f
 	synth-top floorplan-top pdn-top place-top check-floorplan-slice check-floorplan-top \
 	ci-flow pictures FORCE
 
-# $(call stamp,files): hashes of the files into $@, touched only on a change
+# $(call stamp,files): hashes of the files' content into $@ (no paths, no dates), touched only on a change
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -104,14 +104,17 @@ $(eval $(call layout_rules,ce_top,top,$(TOP_ENV),$(TOP_SDC) $(wildcard constrain
 
 # Slice abstract and timing views, one session a corner, from the routed slice and the SDC
 # without its driving cells
-$(SLICE_VIEWS)/ce_slice.lef: $(SLICE_DIR)/final.def flow/common/abstract.tcl
+$(SLICE_VIEWS)/abstract.inputs: FORCE $(SLICE_DIR)/final.def flow/common/abstract.tcl $(SLICE_SDC) $(wildcard constraints/ce_slice_*.tcl)
+	$(call stamp,$(SLICE_DIR)/final.def flow/common/abstract.tcl $(SLICE_SDC) $(wildcard constraints/ce_slice_*.tcl) $(LAYOUT_HOOKS))
+
+$(SLICE_VIEWS)/ce_slice.lef: $(SLICE_VIEWS)/abstract.inputs
 	@mkdir -p $(@D)
 	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=SS VIEW_DIR=$(SLICE_VIEWS) VIEW_SPEF=route.spef WRITE_LEF=1,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_SS.log)
 
 $(SLICE_VIEWS)/ce_slice_SS.lib: $(SLICE_VIEWS)/ce_slice.lef
 	@test -s $@
 
-$(SLICE_VIEWS)/ce_slice_%.lib: $(SLICE_DIR)/final.def flow/common/abstract.tcl
+$(SLICE_VIEWS)/ce_slice_%.lib: $(SLICE_VIEWS)/abstract.inputs
 	@mkdir -p $(@D)
 	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(SLICE_VIEWS) VIEW_SPEF=route.spef WRITE_LEF=0,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_$*.log)
 
@@ -190,8 +193,11 @@ $(SLICE_DIR)/final.def: $(SLICE_DIR)/final.inputs
 	$(call layout,$(SLICE_ENV),flow/slice/finish.tcl,$(SLICE_DIR)/final.log)
 
 # The staging RAM has no layout in the kit and stays an empty cell, a black box.
-$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/common/stream_gds.py
-	$(STREAM_PYTHON) flow/common/stream_gds.py --def $< --platform $(PLATFORM_DIR) \
+$(SLICE_DIR)/gds.inputs: FORCE $(SLICE_DIR)/final.def flow/common/stream_gds.py
+	$(call stamp,$(SLICE_DIR)/final.def flow/common/stream_gds.py)
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/gds.inputs
+	$(STREAM_PYTHON) flow/common/stream_gds.py --def $(SLICE_DIR)/final.def --platform $(PLATFORM_DIR) \
 		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --allow-empty '^fakeram_256x64$$' --out $@
 
 cts-slice: $(SLICE_DIR)/cts.odb
@@ -235,8 +241,11 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/final.inputs
 	$(call layout,$(TOP_ENV),flow/top/finish.tcl,$(TOP_DIR)/final.log)
 
 # The slices' own GDS is merged in; the dump buffer has no layout in the kit and stays empty.
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/common/stream_gds.py
-	$(STREAM_PYTHON) flow/common/stream_gds.py --def $< --platform $(PLATFORM_DIR) \
+$(TOP_DIR)/gds.inputs: FORCE $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/common/stream_gds.py
+	$(call stamp,$(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_VIEWS)/ce_slice.lef flow/common/stream_gds.py)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.inputs
+	$(STREAM_PYTHON) flow/common/stream_gds.py --def $(TOP_DIR)/final.def --platform $(PLATFORM_DIR) \
 		--lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(SLICE_VIEWS)/ce_slice.lef \
 		--gds $(SLICE_DIR)/final.gds --allow-empty '^fakeram' --out $@
 
@@ -249,14 +258,17 @@ final-top: $(TOP_DIR)/final.gds
 TOP_VIEWS := $(TOP_DIR)/views
 .PHONY: abstract-top
 
-$(TOP_VIEWS)/ce_top.lef: $(TOP_DIR)/final.def flow/common/abstract.tcl
+$(TOP_VIEWS)/abstract.inputs: FORCE $(TOP_DIR)/final.def flow/common/abstract.tcl $(TOP_SDC) $(wildcard constraints/ce_top_*.tcl)
+	$(call stamp,$(TOP_DIR)/final.def flow/common/abstract.tcl $(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(TOP_HOOKS))
+
+$(TOP_VIEWS)/ce_top.lef: $(TOP_VIEWS)/abstract.inputs
 	@mkdir -p $(@D)
 	$(call layout,$(TOP_ENV) HANDOFF_VIEWS=1 CORNER=SS VIEW_DIR=$(TOP_VIEWS) VIEW_SPEF=eco.spef WRITE_LEF=1,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract_SS.log)
 
 $(TOP_VIEWS)/ce_top_SS.lib: $(TOP_VIEWS)/ce_top.lef
 	@test -s $@
 
-$(TOP_VIEWS)/ce_top_%.lib: $(TOP_DIR)/final.def flow/common/abstract.tcl
+$(TOP_VIEWS)/ce_top_%.lib: $(TOP_VIEWS)/abstract.inputs
 	@mkdir -p $(@D)
 	$(call layout,$(TOP_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(TOP_VIEWS) VIEW_SPEF=eco.spef WRITE_LEF=0,flow/common/abstract.tcl,$(TOP_VIEWS)/abstract_$*.log)
 
