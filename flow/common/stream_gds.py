@@ -91,7 +91,10 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-    layout.write(args.out)
+    # No time stamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"stream: wrote {args.out}, top cell {top.name}, {len(drawn)} drawn cells, "
           f"{len(used - drawn)} empty")
 
