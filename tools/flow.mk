@@ -164,7 +164,16 @@ doc/images/ce_slice_routed.png: $(SLICE_DIR)/final.def flow/common/picture_route
 doc/images/ce_top_routed.png: $(TOP_DIR)/final.def flow/common/picture_routed.tcl
 	$(call picture,$(TOP_DIR)/final.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ce_slice.lef,$(TOP_DIR)/picture_routed,2400,flow/common/picture_routed.tcl)
 
-pictures: doc/images/ce_slice_placed.png doc/images/ce_top_placed.png doc/images/ce_slice_routed.png doc/images/ce_top_routed.png
+# The README's floorplan: the placed top over its die, labelled from the DEF
+doc/images/ce_top_floorplan.png: $(TOP_DIR)/place.odb flow/common/picture_floorplan.tcl flow/common/picture_floorplan.py
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(STD_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ce_slice.lef" \
+		PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_PNG=$(TOP_DIR)/floorplan_picture.png PICTURE_WIDTH=760 \
+		$(OPENROAD) -no_splash -exit flow/common/picture_floorplan.tcl > $(TOP_DIR)/floorplan_picture.log 2>&1
+	$(PYTHON) flow/common/picture_floorplan.py --def $(TOP_DIR)/place.def --image $(TOP_DIR)/floorplan_picture.png \
+		--lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(SLICE_VIEWS)/ce_slice.lef --out $@ --comment "Drawn by make pictures from $(TOP_DIR)/place.def"
+
+pictures: doc/images/ce_top_floorplan.png doc/images/ce_slice_placed.png doc/images/ce_top_placed.png doc/images/ce_slice_routed.png doc/images/ce_top_routed.png
 
 # Clock tree, routing and the final layout of the slice, each stage from the one before
 .PHONY: cts-slice route-slice final-slice
