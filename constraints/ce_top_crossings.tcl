@@ -4,7 +4,10 @@
 # period from flop to flop, without clock latency.
 
 # Raw resets
-# rst_n and presetn are asynchronous at the pins and reach only the two flops of their own reset synchronizer.
+# rst_n and presetn are asynchronous at the pins and reach only the data input of the first flop of their own reset
+# synchronizer. The input delay of 0 only gives the path a start point, so that the bound below times it.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous edge has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
