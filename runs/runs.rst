@@ -388,3 +388,11 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - see record
+   * - ``repeatable_builds`` B, C, D (clean checkouts of run 25's sources)
+     - every stage to the final DEF
+     - as run 25
+     - as run 25
+     - as run 25
+     - as run 25
+     - as run 25
+     - identical DEFs
