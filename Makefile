@@ -4,7 +4,7 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test model signoff clean
+.PHONY: all test model signoff release clean
 
 all: test
 
@@ -53,11 +53,13 @@ OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-fl
 
 .PHONY: signoff-slice signoff-top own-checks
 
+SIGNOFF_FLAGS ?=
+
 signoff-slice: final-slice
-	$(SIGNOFF) run signoff/ce_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ce_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/ce_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ce_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=final
@@ -67,6 +69,14 @@ signoff: final-slice final-top
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Release: sign-off of both levels with the release bars and their figures recorded, the
+# project's own checks, and the hand-off views. Run it from a clean checkout.
+release: final-slice final-top
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # Hand-off views of both levels in one folder: GDS, LEF, Liberty at each corner, netlist, SPEF

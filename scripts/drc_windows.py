@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Which windows sign-off's DRC read over several runs of one level, and every marker it judged."""
+
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+DIE_LAYER = "235/0"
+
+
+class RecordError(Exception):
+    pass
+
+
+def window_place(path, columns, rows, pitch_x, pitch_y):
+    # A window's GDS holds the whole die outline, cells cut at the window's edge and wires clipped
+    # near it, so the centre of the layers no larger than a window and its margin gives its place.
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    box = db.DBox()
+    for layer in layout.layer_indexes():
+        extent = top.dbbox_per_layer(layer)
+        if extent.empty() or extent.width() > 1.3 * pitch_x or extent.height() > 1.3 * pitch_y:
+            continue
+        box += extent
+    if box.empty():
+        raise RecordError(f"no shape of window size in {path}")
+    centre = box.center()
+    column = min(columns - 1, int(centre.x // pitch_x))
+    row = min(rows - 1, int(centre.y // pitch_y))
+    return column, row
+
+
+def die_size(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    for layer in layout.layer_indexes():
+        if layout.get_info(layer).to_s() == DIE_LAYER:
+            box = top.dbbox_per_layer(layer)
+            return box.width(), box.height()
+    raise RecordError(f"no die outline ({DIE_LAYER}) in {path}")
+
+
+def read_run(folder):
+    report_path = os.path.join(folder, "report.json")
+    if not os.path.isfile(report_path):
+        raise RecordError(f"missing {report_path}")
+    with open(report_path) as handle:
+        report = json.load(handle)
+    drc = report.get("checks", {}).get("drc")
+    if drc is None:
+        raise RecordError(f"{report_path} has no drc check")
+    read_note = [note for note in drc.get("notes", []) if "windows" in note]
+    if len(read_note) != 1:
+        raise RecordError(f"{report_path}: no single note on the windows read")
+    match = re.search(r"ran on (\d+) of the die's (\d+) windows", read_note[0])
+    if not match:
+        raise RecordError(f"{report_path}: unparsed note: {read_note[0]}")
+    windows = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")),
+                     key=lambda path: int(re.search(r"window(\d+)\.gds$", path).group(1)))
+    if len(windows) != int(match.group(1)):
+        raise RecordError(f"{folder}: {len(windows)} window files, the note says {match.group(1)}")
+    figures = drc.get("figures", {})
+    if "drc_violations" not in figures:
+        raise RecordError(f"{report_path}: no drc_violations figure")
+    judged = [item for item in drc.get("items", []) if item.get("status") != "pass"]
+    return {
+        "status": drc.get("status"),
+        "total": int(match.group(2)),
+        "windows": windows,
+        "violations": figures["drc_violations"]["value"],
+        "judged": judged,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", action="append", required=True, metavar="LABEL=FOLDER",
+                        help="a sign-off out folder that holds drc/ and report.json")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        runs = []
+        for entry in args.run:
+            label, _, folder = entry.partition("=")
+            if not folder:
+                raise RecordError(f"--run wants LABEL=FOLDER, got {entry}")
+            runs.append((label, read_run(folder)))
+
+        width, height = die_size(runs[0][1]["windows"][0])
+        columns = math.ceil(width / WINDOW_UM - 1e-6)
+        rows = math.ceil(height / WINDOW_UM - 1e-6)
+        for label, run in runs:
+            if run["total"] != columns * rows:
+                raise RecordError(f"{label}: {run['total']} windows in the note, {columns} x {rows} from the die")
+
+        read = {}
+        lines = [f"die {width:.3f} x {height:.3f} um, {columns} x {rows} = {columns * rows} windows", ""]
+        lines.append(f"{'run':<12} {'status':<7} {'windows':>7} {'new':>5} {'judged':>6}")
+        for label, run in runs:
+            places = [window_place(path, columns, rows, width / columns, height / rows) for path in run["windows"]]
+            if len(set(places)) != len(places):
+                raise RecordError(f"{label}: two windows map to one place")
+            new = [place for place in places if place not in read]
+            for place in places:
+                read.setdefault(place, label)
+            lines.append(f"{label:<12} {run['status']:<7} {len(places):>7} {len(new):>5} {run['violations']:>6}")
+        share = 100.0 * len(read) / (columns * rows)
+        lines += ["", f"read in all: {len(read)} of {columns * rows} windows ({share:.1f}%)", ""]
+
+        # Map of the die, north up: the run that first read each window, '.' where none did
+        labels = {label: chr(ord("a") + index) for index, (label, _) in enumerate(runs)}
+        lines.append("map (" + ", ".join(f"{mark} = {label}" for label, mark in labels.items()) + ")")
+        for row in reversed(range(rows)):
+            lines.append("".join(labels[read[(column, row)]] if (column, row) in read else "."
+                                 for column in range(columns)))
+        lines.append("")
+        for label, run in runs:
+            for item in run["judged"]:
+                lines.append(f"judged {label}: {item.get('name')}: {item.get('text')}")
+        judged = sum(len(run["judged"]) for _, run in runs)
+        lines.append(f"judged markers over all runs: {judged}")
+    except RecordError as error:
+        print(f"drc windows: {error}", file=sys.stderr)
+        return 1
+
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines[:len(runs) + 5]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
