@@ -144,11 +144,9 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins, and each reaches only the data input of its own two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "the tester holds both resets high during shift, and the synchronized resets reach the other flops only through data inputs that scan_en deselects"
+# Shift mode has no entry of its own: sign-off searches no crossing in it, and the SDC gives both
+# pins an input delay, so a second entry would match nothing. The tester holds both resets high
+# during shift.
 
 [[allow]]
 what = "constant_output"
