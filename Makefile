@@ -68,22 +68,3 @@ signoff: final-slice final-top
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
-
-# Hand-off views of both levels in one folder: GDS, LEF, Liberty at each corner, netlist, SPEF
-# and the constraints of both modes
-HANDOFF_DIR := $(BUILD)/handoff
-.PHONY: handoff
-
-handoff: final-slice final-top abstract-slice abstract-top
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD)/ce_slice/final.gds $(BUILD)/ce_slice/final.v $(BUILD)/ce_slice/route.spef \
-		$(BUILD)/ce_slice/views/ce_slice.lef $(BUILD)/ce_slice/views/ce_slice_*.lib $(HANDOFF_DIR)/
-	cp $(BUILD)/ce_top/final.gds $(HANDOFF_DIR)/ce_top.gds
-	cp $(BUILD)/ce_top/final.v $(HANDOFF_DIR)/ce_top.v
-	cp $(BUILD)/ce_top/eco.spef $(HANDOFF_DIR)/ce_top.spef
-	cp $(BUILD)/ce_top/views/ce_top.lef $(BUILD)/ce_top/views/ce_top_*.lib $(HANDOFF_DIR)/
-	mv $(HANDOFF_DIR)/final.gds $(HANDOFF_DIR)/ce_slice.gds
-	mv $(HANDOFF_DIR)/final.v $(HANDOFF_DIR)/ce_slice.v
-	mv $(HANDOFF_DIR)/route.spef $(HANDOFF_DIR)/ce_slice.spef
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)

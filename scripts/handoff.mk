@@ -1,0 +1,102 @@
+# Hand-off views of both levels, each level in its own folder under build/handoff
+# Every stage reruns only when the content of its inputs changes, as the flow's stages do. The
+# stamps and logs stay in build/handoff_work, outside the folder that is handed over.
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func shift
+# The layout runs that the final databases come from, named in the generated files
+HANDOFF_SLICE_RUN ?= slice run 12
+HANDOFF_TOP_RUN ?= top run 25
+HANDOFF_SDC_HELPER ?= $(SDC_HELPERS)/sdc.tcl
+HANDOFF_SDC_FLOW := flow/common/handoff_sdc.tcl scripts/handoff_sdc.py $(HANDOFF_SDC_HELPER)
+HANDOFF_SCAN_FLOW := scripts/scan_description.py scripts/scan_flush.py
+
+.PHONY: handoff handoff-slice handoff-top
+
+# Parasitics, netlist, constraints and copied views of one level
+# $(1) level, $(2) settings folder, $(3) views folder, $(4) inputs and $(5) environment of the extraction
+# beyond the level's own
+define handoff_rules
+$(HANDOFF_WORK)/$(1)/netlist.inputs: FORCE $(BUILD)/$(1)/final.def flow/common/handoff_views.tcl flow/$(2)/settings.tcl
+	$$(call stamp,$(BUILD)/$(1)/final.odb flow/common/handoff_views.tcl flow/$(2)/settings.tcl)
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/netlist.inputs
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	$$(call layout,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) LEVEL_DIR=flow/$(2) VIEW_DIR=$(HANDOFF_DIR)/$(1),flow/common/handoff_views.tcl,$(HANDOFF_WORK)/$(1)/netlist.log)
+
+# Extraction by the open tool from the final DEF, as sign-off extracts
+$(HANDOFF_WORK)/$(1)/spef.inputs: FORCE $(BUILD)/$(1)/final.def flow/common/handoff_spef.tcl flow/$(2)/settings.tcl $(4)
+	$$(call stamp,$(BUILD)/$(1)/final.def flow/common/handoff_spef.tcl flow/$(2)/settings.tcl $(4))
+
+$(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_WORK)/$(1)/spef.inputs
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	@echo "extraction: $(1)"
+	@DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/$(2) VIEW_DIR=$(HANDOFF_DIR)/$(1) $(5) \
+		$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/handoff_spef.tcl > $(HANDOFF_WORK)/$(1)/spef.log 2>&1 \
+		|| (tail -40 $(HANDOFF_WORK)/$(1)/spef.log; exit 1)
+
+$(HANDOFF_WORK)/$(1)/copies.inputs: FORCE $(BUILD)/$(1)/final.gds $(3)/$(1).lef \
+		$(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) doc/memory_map.rst
+	$$(call stamp,$(BUILD)/$(1)/final.gds $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) \
+		doc/memory_map.rst)
+
+$(HANDOFF_WORK)/$(1)/copies: $(HANDOFF_WORK)/$(1)/copies.inputs
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) doc/memory_map.rst $(HANDOFF_DIR)/$(1)/
+	@touch $$@
+
+HANDOFF_FILES_$(1) := $(HANDOFF_DIR)/$(1)/$(1).spef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/copies \
+	$(HANDOFF_DIR)/$(1)/$(1)_scan.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+endef
+
+# Constraints of one mode, written from the final database and made self-contained
+# $(1) level, $(2) settings folder, $(3) mode, $(4) inputs and $(5) environment beyond the level's own, $(6) run
+define handoff_sdc_rules
+$(HANDOFF_WORK)/$(1)/sdc_$(3).inputs: FORCE $(BUILD)/$(1)/final.def $(HANDOFF_DIR)/$(1)/$(1).spef \
+		constraints/$(1)_$(3).sdc $(HANDOFF_SDC_FLOW) $(4)
+	$$(call stamp,$(BUILD)/$(1)/final.odb $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1)_$(3).sdc \
+		$(wildcard constraints/$(1)_*.tcl) flow/$(2)/settings.tcl $(HANDOFF_SDC_FLOW) $(4))
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc: $(HANDOFF_WORK)/$(1)/sdc_$(3).inputs
+	$$(call layout,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/$(2) $(5) \
+		VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC=constraints/$(1)_$(3).sdc \
+		SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1)_$(3).raw.sdc,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$(3).log)
+	$(PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)/$(1)_$(3).raw.sdc \
+		--arrivals $(HANDOFF_WORK)/$(1)/$(1)_$(3).raw.sdc.arrivals --level $(1) --mode $(3) \
+		--source constraints/$(1)_$(3).sdc --run "$(6)" --out $$@
+endef
+
+$(eval $(call handoff_rules,ce_slice,slice,$(SLICE_VIEWS)))
+$(eval $(call handoff_rules,ce_top,top,$(TOP_VIEWS),$(SLICE_VIEWS)/ce_slice.lef,BLOCK_VIEWS=$(SLICE_VIEWS)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,ce_slice,slice,$(mode),,,$(HANDOFF_SLICE_RUN))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,ce_top,top,$(mode),$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib),BLOCK_VIEWS=$(SLICE_VIEWS),$(HANDOFF_TOP_RUN))))
+
+# Scan chains traced from the hand-off netlists
+# The tester holds the resets inactive and scan_en high for the whole shift, at 100 MHz at most.
+$(HANDOFF_WORK)/ce_slice/scan.inputs: FORCE $(HANDOFF_DIR)/ce_slice/ce_slice.v $(HANDOFF_SCAN_FLOW)
+	$(call stamp,$(HANDOFF_DIR)/ce_slice/ce_slice.v $(HANDOFF_SCAN_FLOW))
+
+$(HANDOFF_DIR)/ce_slice/ce_slice_scan.txt: $(HANDOFF_WORK)/ce_slice/scan.inputs
+	$(PYTHON) scripts/scan_description.py --netlist $(HANDOFF_DIR)/ce_slice/ce_slice.v --top ce_slice \
+		--hold scan_en=1 --hold rst_n=1 --shift-period 10 --run "$(HANDOFF_SLICE_RUN)" --out $@
+
+$(HANDOFF_WORK)/ce_top/scan.inputs: FORCE $(HANDOFF_DIR)/ce_top/ce_top.v $(HANDOFF_DIR)/ce_slice/ce_slice.v $(HANDOFF_SCAN_FLOW)
+	$(call stamp,$(HANDOFF_DIR)/ce_top/ce_top.v $(HANDOFF_DIR)/ce_slice/ce_slice.v $(HANDOFF_SCAN_FLOW))
+
+$(HANDOFF_DIR)/ce_top/ce_top_scan.txt: $(HANDOFF_WORK)/ce_top/scan.inputs
+	$(PYTHON) scripts/scan_description.py --netlist $(HANDOFF_DIR)/ce_top/ce_top.v --top ce_top \
+		--block $(HANDOFF_DIR)/ce_slice/ce_slice.v --hold scan_en=1 --hold rst_n=1 --hold presetn=1 \
+		--shift-period 10 --run "$(HANDOFF_TOP_RUN), $(HANDOFF_SLICE_RUN)" --out $@
+
+# Checksums of every file handed over
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES_ce_slice) $(HANDOFF_FILES_ce_top)
+	cd $(HANDOFF_DIR) && find ce_slice ce_top -type f | sort | xargs sha256sum > SHA256SUMS
+
+handoff-slice: $(HANDOFF_FILES_ce_slice)
+handoff-top: $(HANDOFF_FILES_ce_top)
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+	@cat $(HANDOFF_DIR)/SHA256SUMS
+
