@@ -46,8 +46,9 @@ print-ci-steps:
 	@echo $(CI_STEPS)
 
 # Sign-off: both levels to GDS, the command on each (the slice first, whose run the top's
-# levels check reads), then the project's own checks on the final netlists. Every part runs
-# even when an earlier one fails, and the target fails if any did.
+# levels check reads), then the project's own checks on the final netlists, and the hand-off
+# views read back against the sign-off reports. Every part runs even when an earlier one fails,
+# and the target fails if any did.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
 	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity
 
@@ -67,4 +68,6 @@ signoff: final-slice final-top
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-readback || status=1; \
 	exit $$status

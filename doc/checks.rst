@@ -3,9 +3,9 @@ Warminster-CE project checks
 
 The sign-off command judges each level on its own. A few of the specification's targets lie
 outside what it measures, and we check those with short scripts of our own. Each runs on the
-final netlists and layouts, is part of ``make signoff`` (the ``own-checks`` target), and has a
-make target that runs it once on a broken copy and passes only when the check fails with the
-line that names the fault.
+final netlists and layouts, is part of ``make signoff`` (the ``own-checks`` target, and the
+read-back of the hand-off views after it), and has a make target that runs it once on a broken
+copy and passes only when the check fails with the line that names the fault.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +43,13 @@ line that names the fault.
      - ``clock-insertion``
      - ``scripts/clock_insertion.py``, ``scripts/clock_insertion.tcl``
      - ``clock-insertion-faults``
+   * - Hand-off views read back in a plain timer, slack held to sign-off's
+     - ``handoff-readback``
+     - ``scripts/handoff_readback.py``, ``scripts/handoff_readback.tcl``
+     - ``handoff-readback-faults``
 
-The scan flush and the reset check are described in the record "Scan and reset checks". The
-rest are described below.
+The scan flush and the reset check are described in the record "Scan and reset checks", and
+the read-back of the hand-off views in "Integration notes". The rest are described below.
 
 SLVT share
 ----------

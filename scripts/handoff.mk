@@ -100,3 +100,32 @@ handoff-top: $(HANDOFF_FILES_ce_top)
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 	@cat $(HANDOFF_DIR)/SHA256SUMS
 
+# Read-back of the hand-off views in fresh timing sessions, every level, mode and corner
+# Like the count checks, it names no layout file as a prerequisite: it reads the hand-off folder as it
+# stands and fails on a missing file. The hand-off SPEF is sign-off's own extraction, so the slack may
+# differ from sign-off's only through the reference register of the port budgets, which the SDC fixes
+# for all three corners where sign-off picks one at each. Both arrive within 0.6 ps of the mean, but
+# their derated early and late arrivals spread differently (1.6 ps of setup on slice run 12 at TT).
+HANDOFF_READBACK_DIR := $(BUILD)/checks/handoff_readback
+HANDOFF_TOLERANCE_PS ?= 2
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_READBACK := $(PYTHON) scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --platform $(PLATFORM_DIR) \
+	--signoff $(HANDOFF_SIGNOFF) --tolerance-ps $(HANDOFF_TOLERANCE_PS) --jobs $(CHECK_THREADS)
+
+.PHONY: handoff-readback handoff-readback-faults
+
+handoff-readback:
+	$(HANDOFF_READBACK) --out $(HANDOFF_READBACK_DIR)
+
+# The top's functional SDC with the APB clock's definition taken out must fail the read-back at the
+# slow corner.
+HANDOFF_BROKEN_DIR := $(HANDOFF_READBACK_DIR)/broken
+HANDOFF_NO_PCLK_LINE := FAIL  ce_top func SS: constraint message: Warning
+
+handoff-readback-faults:
+	@mkdir -p $(HANDOFF_BROKEN_DIR)
+	grep -v '^create_clock -name pclk ' $(HANDOFF_DIR)/ce_top/ce_top_func.sdc > $(HANDOFF_BROKEN_DIR)/ce_top_func_no_pclk.sdc
+	test $$(grep -c '^create_clock ' $(HANDOFF_BROKEN_DIR)/ce_top_func_no_pclk.sdc) -eq 1
+	$(call expect_fail,$(HANDOFF_READBACK) --levels ce_top --modes func --corners SS \
+		--sdc $(HANDOFF_BROKEN_DIR)/ce_top_func_no_pclk.sdc --out $(HANDOFF_BROKEN_DIR)/no_pclk,\
+		$(HANDOFF_BROKEN_DIR)/no_pclk.log,$(HANDOFF_NO_PCLK_LINE))
