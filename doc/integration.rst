@@ -2,113 +2,336 @@ Integration notes
 =================
 
 Warminster-CE is delivered as one hard macro, ``ce_top``, with its four
-``ce_slice`` partitions already placed inside it. Chip integration places
-it, connects its ports to the micro-engine, the draw engine, the memory
-fabric, the prefetcher and the APB bus, and feeds it two clocks, two resets
-and the scan signals. The ports, registers and rules are given in
-"Warminster-CE interface", and the placement of data in memory in "Memory
-map". This note covers what those documents leave to the chip.
+``ce_slice`` partitions already placed and routed inside it. Chip integration
+places it, connects its ports to the micro-engine, the draw engine, the memory
+fabric, the prefetcher and the APB bus, feeds it two clocks, two resets and
+the scan signals, and joins its supply straps. The ports, registers and rules
+are given in "Warminster-CE interface", and the placement of data in the
+staging RAM in "Memory map". This note covers what those documents leave to
+the chip, and the views that ``make handoff`` writes for it.
 
-Ports and edges
----------------
+The views and figures below are those of slice run 12 and top run 25
+(records "Whole sign-off runs of the slice" and "Sign-off runs of the top"),
+both signed off with SIGNOFF PASS. Those layouts were made before the reset
+synchronizers were rebuilt as flops without reset (see "Resets" below), so
+the release run rebuilds both levels. Figures that will come from the release
+run are marked [release run] here.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level's views into ``build/handoff/ce_top`` and
+``build/handoff/ce_slice``, and a list of their SHA-256 sums into
+``build/handoff/SHA256SUMS``. Every stage reruns only when the content of its
+inputs changes. The ``ce_top`` files are the ones the chip needs. The
+``ce_slice`` files describe the slice alone, for a flat run of the chip or for
+reuse of the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+     - Made by
+   * - ``LEVEL.gds``
+     - Layout, merged with the cells' own GDS on the platform's layer map. The
+       top's holds the slices' layout. The SRAM macros have no layout in the
+       kit and stay empty cells.
+     - The flow's GDS stream of the final DEF
+   * - ``LEVEL.lef``
+     - Abstract for placement and routing above the block: outline, pins and
+       obstructions
+     - The flow's abstract stage, from the final database
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing views, one a corner, each written in a session of its own from
+       the constraints without their driving cells, on extracted wires with
+       propagated clocks. The clock pins carry the level's insertion delay.
+     - The flow's abstract stage
+   * - ``LEVEL.v``
+     - Logical netlist of the final layout, scan stitched, without fill and
+       taps
+     - ``make handoff``, from the final database
+   * - ``LEVEL.spef``
+     - Parasitics of the final layout, one file for all three corners,
+       because the kit has one set of RC rules and sign-off times SS, TT and
+       FF on it
+     - ``make handoff``, extracted from the final DEF as sign-off extracts
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, self-contained, with every port budget as a
+       number against its clock (see "Port timing")
+     - ``make handoff``, written from the final database and its parasitics
+   * - ``LEVEL_scan.txt``
+     - Scan chains with their ports, clock, length, polarity and the order of
+       their flops, and the shift conditions
+     - ``make handoff``, traced from ``LEVEL.v``
+   * - ``memory_map.rst``
+     - The rebanked memory map, a copy of "Memory map"
+     - ``make handoff``
+
+No physical netlist is handed over. ASAP7 has no LVS deck, and sign-off's LVS
+traces the GDS's metal to the cells' pins against the database, so nothing
+here needs a netlist with supply pins.
+
+The SDC files read in a plain timer with the kit's Liberty and the files of
+the folder alone. ``make handoff-readback`` does that in a fresh OpenSTA
+session for each level, mode and corner, 12 in all (see "How the views were
+checked").
+
+Outline, pins and layers
+------------------------
+
+``ce_top`` is 330.912 x 206.82 um and ``ce_slice`` 133.272 x 97.74 um (top
+run 25 and slice run 12, from the LEF). The top's signal pins lie on M4 to
+M7, its supply pins on M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Stretch (um from the south-west corner)
+   * - south
+     - AXI4 master (``axi_``, 666 pins)
+     - M5, M7
+     - x 136.9 to 192.6, the column's south end
+   * - south
+     - ``fetch_in[528:0]``
+     - M7
+     - x 65.9 to 264.9, within 70 um of the column on each side
+   * - north
+     - ``fetch_out[528:0]``
+     - M7
+     - x 65.9 to 264.9
+   * - north
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
+     - M5
+     - x 137.4 to 193.4
+   * - west
+     - micro-engine (``upd_``, ``cmd_``)
+     - M4, M6
+     - y 0.7 to 205.5
+   * - west
+     - APB3 (``apb_``), ``pclk``, ``presetn``
+     - M4, M6
+     - y 104.9 to 206.1
+   * - east
+     - draw engine (``de_``)
+     - M4, M6
+     - y 100.2 to 152.5
+
+The exact places are in ``ce_top.lef``. The slice has all its signal pins on
+its east edge, on M4, which faces the top's column in every orientation.
+
+Keep-outs and halos
+-------------------
+
+The top's LEF obstructs the whole outline on M1 to M9 and on the Vt layers,
+so the chip routes nothing over the block, signal or supply. The pins are
+reached from outside the outline only. Inside the block, the slices and the
+dump-buffer macros keep a 1 um halo, and the standard-cell rows end 0.54 um
+inside the die edge. The block asks for no halo of its own in the chip
+beyond the spacing rules of the kit at its edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, ``func``
+     - Period, ``shift``
+     - Pin
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns (100 MHz) at most
+     - north, M5
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - 10 ns at most
+     - west, M4
+
+The two clocks are asynchronous, and the block needs no phase relation
+between them. The chip's timing should treat them as asynchronous.
+
+Each clock has its own tree inside the block, and the top's tree feeds each
+slice's clock pin early by that slice's own insertion delay. The port budgets
+count from the mean arrival of the clock at the block's registers, so the
+chip's tree must deliver the clock pin early by that mean, for the chip's
+registers at the other end of each port path to be balanced with the block's.
+Sign-off measured these means on top run 25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean at registers
+     - ``clk``, view's min to max
+     - ``pclk``, mean at registers
+     - ``pclk``, view's min to max
+   * - SS
+     - 501.8 ps
+     - 431.8 to 537.2 ps
+     - 284.6 ps
+     - 223.3 to 246.6 ps
+   * - TT
+     - 369.6 ps
+     - 319.2 to 406.0 ps
+     - 205.3 ps
+     - 168.5 to 187.6 ps
+   * - FF
+     - 293.1 ps
+     - 251.2 to 328.8 ps
+     - 160.3 ps
+     - 134.2 to 151.7 ps
+
+The min and max columns are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``ce_top_CORNER.lib`` at a clock-pin slew of
+20 ps, the earliest and latest register as the view states them. The arcs are
+tables over the slew at the pin, so a tree builder can take the block's
+insertion delay from the view. Sign-off timed the block with a BUFx2 driving
+each clock pin, and the hand-off SDC sets the same driver. The slice's own mean
+is 313.7 ps at SS, 228.1 ps at TT and 179.2 ps at FF (slice run 12).
+
+In scan shift both clocks run at 100 MHz at most with ``scan_en`` = 1.
+Capture cycles with ``scan_en`` = 0 are timed by the functional mode.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) domain and ``presetn`` the APB (``pclk``)
+domain. Both are active low and may fall and rise at any time. Each is
+sampled as data by a reset synchronizer of two flops without reset in its own
+domain, and every other flop has a synchronous reset, so the logic enters
+reset at the third edge of its clock after the pin falls and leaves it at the
+third edge after the pin rises. Both clocks must therefore run while a reset
+is held, and each reset must be held for at least 16 cycles of the slower
+clock, 160 ns of ``pclk``.
+
+Note that top run 25 still has the earlier synchronizers, whose four flops
+have an asynchronous reset and are on no scan chain. The release run has the
+flops without reset, which take the same three edges.
+
+A core reset goes in this order:
+
+1. ``rst_n`` falls. By the third ``clk`` edge every ready and valid output
+   of the ``clk`` ports is low, and every core register, ring and queue is
+   back at its reset value. The slices register the reset once more and
+   follow one cycle later.
+2. The chip holds ``rst_n`` low for 16 ``pclk`` cycles or more, with both
+   clocks running. Every APB access in that time completes with PSLVERR and
+   reads 0.
+3. ``rst_n`` rises. ``upd_ready`` and ``cmd_ready`` rise together at the
+   third ``clk`` edge after it, and a transfer offered earlier is taken then.
+   An APB access that starts in the first four ``pclk`` cycles may still be
+   refused as in reset.
+
+``rst_n`` must also drive two other resets, asserted and released with it:
+
+* The ARESETn of the fabric's port for this master. A core reset drops every
+  AXI burst and response in flight, and the port must drop its half at the
+  same time.
+* The reset of the draw engine's snapshot interface. The draw engine then
+  forgets every snapshot it holds, reported or not, because the rings that
+  held them start empty after the reset.
+
+The staging RAM is not reset, and a line reads as unspecified data after a
+core reset until it is written again.
+
+An APB reset alone leaves the engine's registers as they were. An access in
+the first two ``pclk`` cycles after ``presetn`` rises waits with
+``apb_pready`` low and is then served. The fetch-return pipeline has no reset
+and passes data through either reset.
+
+Port timing
+-----------
+
+Every budget is an external delay from 0 (``-min``) up to the figure given
+(``-max``), on inputs and outputs alike, with 5 fF on every output and a BUFx2
+driving every input. The budgets are the specification's and the same in both
+modes.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Prefix
-     - Edge
+     - Ports
      - Clock
-   * - micro-engine updates and commands
-     - ``upd_``, ``cmd_``
-     - west
+     - External delay
+   * - micro-engine
+     - ``upd_*``, ``cmd_*``
      - ``clk``
-   * - APB3 slave
-     - ``apb_``
-     - west
-     - ``pclk``
+     - 380 ps
    * - draw engine
-     - ``de_``
-     - east
+     - ``de_*``
      - ``clk``
+     - 425 ps
    * - AXI4 master
-     - ``axi_``
-     - south, at the centre
+     - ``axi_*``
      - ``clk``
-   * - fetch return in
-     - ``fetch_in``
-     - south, spread along both sides of the centre
+     - 520 ps
+   * - fetch return
+     - ``fetch_in``, ``fetch_out``
      - ``clk``
-   * - fetch return out
-     - ``fetch_out``
-     - north, spread along both sides of the centre
+     - 470 ps
+   * - APB3
+     - ``apb_*``
+     - ``pclk``
+     - 4.0 ns
+   * - scan, chain 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``pclk``
+     - 40% of the period
+   * - scan, other chains
+     - ``scan_in``, ``scan_out``
      - ``clk``
-   * - core clock and reset
-     - ``clk``, ``rst_n``
-     - north, at the centre
-     - ``rst_n`` asynchronous
-   * - scan
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - north, at the centre
-     - ``clk`` and ``pclk`` in shift
-   * - APB clock and reset
-     - ``pclk``, ``presetn``
-     - west
-     - ``presetn`` asynchronous
+     - 40% of the period
 
-The pin counts per edge, the layers and the external delays that the block
-is timed with are in "Warminster-CE specification", sections "Floorplan"
-and "Budgets".
-The external delays are counted from the mean clock arrival at the block's
-port registers, so the chip's clock must reach the neighbouring registers
-balanced with that arrival. The block's Liberty view gives its clock
-insertion delay to the port registers.
+The delays count from the mean arrival of the clock at the block's registers,
+as sign-off counts them. In the hand-off SDC each delay carries a
+``-reference_pin``, the clock pin of the one register whose arrival is
+nearest that mean at all three corners. Each SDC's header names the register
+and gives its arrival against the mean. On top run 25 they differ by 0.6 ps
+at most, and sign-off takes the mean itself at each corner.
 
 Every functional input is registered next to its pin, and every output comes
 from a flop. The exceptions are the ready inputs ``axi_awready``,
 ``axi_wready``, ``axi_arready`` and ``de_snap_ready``, which steer wide
-registers in the same cycle, so they are the block's most sensitive inputs.
+registers in the same cycle and are the block's most sensitive inputs. The
+worst setup path of top run 25 at SS starts at ``de_snap_ready`` (24.8 ps).
 ``cmd_valid`` and ``cmd_op`` also pass one gate before the flops of
 ``cmd_ready`` and ``upd_ready``.
 
-The outline is 330.75 x 206.82 um (top run 19, at RTL freeze), with the
-supply pins on the M9 straps.
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
 
-Clocks
-------
+Inside the block the two clock domains meet only in the APB handshake and in
+the reset level that tells the APB side that the core is in reset. The SDC
+bounds each of these paths to one core period (943 ps) from flop to flop
+without clock latency, and excludes it from hold, because the clocks have no
+fixed phase:
 
-``clk`` runs at 1.06 GHz (943 ps) and ``pclk`` at 100 MHz. The two are
-asynchronous, and the block needs no phase relation between them. The
-chip's timing should treat them as asynchronous. Inside the block the two
-domains meet only in a request and acknowledge handshake, whose two signals
-pass through two-flop synchronizers, and the block's own constraints bound
-every crossing path.
+* the request flop into the first stage of its synchronizer, and the
+  acknowledge flop likewise;
+* the held APB address, write data and direction into the core, which
+  captures them two ``clk`` edges after the first stage of the request's
+  synchronizer has taken the request, at the earliest;
+* the held response data and error into the ``pclk`` side, taken only on the
+  synchronized acknowledge;
+* the synchronized core reset into the ``pclk`` side's synchronizer;
+* ``rst_n`` and ``presetn`` from the pins, which reach only their own
+  synchronizers.
 
-In scan shift both clocks run at 100 MHz with ``scan_en`` = 1. Capture
-cycles with ``scan_en`` = 0 are timed by the functional mode.
+Fetch-return pass-through
+-------------------------
 
-Resets
-------
-
-``rst_n`` and ``presetn`` are active low and asynchronous at the pins, and
-each is synchronized inside the block. Each must be held for at least 16
-cycles of the slower clock, which is 160 ns of ``pclk``.
-
-``rst_n`` must also drive two other resets, asserted and released with it:
-
-* The ARESETn of the fabric's port for this master. A core reset drops
-  every AXI burst and response in flight, and the port must drop its half at
-  the same time.
-* The reset of the draw engine's snapshot interface. The draw engine then
-  forgets every snapshot it holds, reported or not, because the rings that
-  held them start empty after the reset.
-
-A core reset does not clear the staging RAM, but its content is unspecified
-after the reset until software writes it again. ``presetn`` alone leaves the
-engine's registers as they were, and an APB access in the first two ``pclk``
-cycles after it is released waits with ``apb_pready`` low before it is served.
-While the core is in reset, every APB access completes with PSLVERR and reads
-0. A read that is in progress when ``rst_n`` falls returns unspecified data.
+``fetch_in[528:0]`` appears on ``fetch_out[528:0]`` exactly two ``clk``
+cycles later, whatever the engine does. The bus has two register stages with
+no reset, one at each end of the block, and keeps running while either reset
+is low. Its input and output budgets are 470 ps at each end. In scan shift its
+registers are on the block's scan chains, so ``fetch_out`` carries scan data
+and must be ignored by the receiver.
 
 AXI4 master
 -----------
@@ -122,72 +345,241 @@ have at most 16 beats and never cross a 512-byte boundary. AW may run ahead
 of W, and W never runs ahead of its AW. Addresses are 40 bits, and a load
 whose range passes the top of that space goes on at address 0.
 
-Fetch-return pass-through
--------------------------
+Power
+-----
 
-``fetch_in[528:0]`` appears on ``fetch_out[528:0]`` two ``clk`` cycles
-later. The bus has two register stages with no reset, one at each end of the
-block, and keeps running while ``rst_n`` is low. In scan shift its registers
-are in the block's scan chains, so ``fetch_out`` carries scan data and must
-be ignored by the receiver.
+The top's grid ends in VDD and VSS straps on M8, running east to west, and on
+M9, running north to south, all 1.6 um wide at a 21.6 um pitch. The M9 straps
+are the supply pins and run the full height of the block. The chip joins them
+on M9, over the straps or at their ends on the north and south edges, and the
+LEF also offers the ends of the M8 straps on the west and east edges. Inside,
+each slice's supply pins are its M5 straps (0.12 um at a 4.32 um pitch), which
+the top joins from M6.
+
+The static IR-drop limit is 3% of the supply per rail, shared as 1% inside
+each slice and 2% in the top, counted from the top's M9 supply pins with the
+chip's grid taken as ideal there. The chip's own drop up to those pins is
+outside the block's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (TT, workload)
+     - Worst drop, VDD
+     - Worst drop, VSS
+     - Limit
+   * - ``ce_slice`` (run 12)
+     - 29.42 mW
+     - 0.18% (1.29 mV)
+     - 0.17% (1.18 mV)
+     - 1%
+   * - ``ce_top`` (run 25)
+     - 158.6 mW, each slice at 29.42 mW
+     - 1.15% (8.05 mV)
+     - 1.13% (7.91 mV)
+     - 2%
+
+The power is sign-off's, on the testbench's sustained workload at TT with
+``clk`` at 943 ps and ``pclk`` at 10 ns. Each SRAM macro is taken at 3 mW on
+top of what its Liberty states, 54 mW for the 18 macros.
 
 Scan
 ----
 
 The block has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``,
-with a shared ``scan_en``. Which chain is clocked by which clock, and which
-chains belong to the slices, is given in "Warminster-CE interface", section
-"Clocks, resets and scan". A tester must clock ``pclk`` as well as ``clk`` to
-shift every chain. Chain lengths come from the stitched netlist that is
-handed off. Every clock gate follows ``scan_en``, so every flop shifts.
-
-Power
------
-
-The top's power grid is on M8 and M9, and its supply pins are the VDD and
-VSS straps on M9. Inside, each slice's supply pins are its M5 straps, which
-the top joins from M6.
-
-The static IR-drop limit is 3% of the supply per rail, shared as 1% inside
-each slice and 2% in the top, and counted from the top's M9 supply pins. The
-chip's own drop up to those pins is outside the block's budget. Each SRAM
-macro is taken at 3 mW in the analysis, 54 mW for the 18 macros.
-
-Hand-off
---------
+with a shared ``scan_en``. Chains 0 to 3 are the top's own ``clk`` chains,
+chain 4 its ``pclk`` chain, and chain 5 + 4s + c is chain c of slice s. No
+chain mixes clocks. During shift the tester holds ``scan_en`` at 1 and both
+resets high, and pulses ``clk`` and ``pclk`` at 100 MHz at most. Every clock
+gate follows ``scan_en``, so every scan flop shifts. The scan flops of the kit
+have only an inverted output, so a chain may return its bits inverted.
+``ce_top_scan.txt`` lists each chain's flops in shift order and marks those
+that hold the complement of the bit that entered.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Levels
-     - Use
-   * - GDS
-     - ``ce_top`` with the slices merged, and ``ce_slice``
-     - layout
-   * - LEF
-     - ``ce_top``, and ``ce_slice`` as the slice abstract
-     - placement and routing above the block
-   * - Liberty
-     - ``ce_top`` and ``ce_slice``, at the slow and fast corners
-     - chip timing
-   * - Verilog netlist
-     - ``ce_top`` and ``ce_slice``, routed, with scan stitched
-     - simulation, equivalence and test
-   * - SPEF
-     - ``ce_top`` and ``ce_slice``
-     - flat timing of the chip
-   * - SDC
-     - both levels, modes ``func`` and ``shift``
-     - the constraints the block was closed with
+   * - Chains
+     - Clock
+     - Length (top run 25)
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 2
+     - ``clk``
+     - 2,121 each
+     - inverted
+   * - 3
+     - ``clk``
+     - 2,122
+     - true
+   * - 4
+     - ``pclk``
+     - 130
+     - true
+   * - 5, 9, 13, 17 (chain 0 of each slice)
+     - ``clk``
+     - 1,750 each
+     - true
+   * - the other slice chains
+     - ``clk``
+     - 1,751 each
+     - inverted
 
-The slice abstract is the LEF and Liberty of ``ce_slice``. The top is
-closed against it, and a flat timing run can replace it with the slice
-netlist and SPEF. ``make handoff`` builds both levels and collects these
-views in ``build/handoff``. Each Liberty view is written at one corner in a
-session of its own, from the constraints without their driving cells, on
-extracted wires with propagated clocks, so its clock arcs carry the level's
-insertion delay: for ``ce_top`` its registers sit about 499 ps behind the
-clock pin at SS (top run 25, 489 to 508 ps on the router's extraction), and the
-chip's tree should feed the pin early by that much. The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``
-for the mean clock arrival that the port budgets count from.
+That is 36,627 scan flops. The four flops of the reset synchronizers are on
+no chain in top run 25. In the release run they join the chains, and the
+lengths of chains 0 to 4 are [release run].
+
+The slice abstract
+------------------
+
+The slice abstract is ``ce_slice.lef`` with ``ce_slice_SS.lib``,
+``ce_slice_TT.lib`` and ``ce_slice_FF.lib``. The top was placed, routed and
+signed off against exactly these files, and its own Liberty views were
+written with them, so ``ce_top``'s timing leaves out the paths inside the
+slices. A flat run of the chip can replace each slice with ``ce_slice.v`` and
+``ce_slice.spef`` (read with ``-path u_sliceN``). The project's own flat
+timing of the whole hierarchy on these runs passed in both modes at every
+corner, with register paths at +30.7 ps of setup at SS and +8.6 ps of hold at
+FF (document "Warminster-CE project checks").
+
+The four slices are the same layout in four orientations: ``u_slice0`` R0 in
+the south-west, ``u_slice1`` MY in the south-east, ``u_slice2`` MX in the
+north-west and ``u_slice3`` R180 in the north-east.
+
+Memory map
+----------
+
+The staging RAM is rebanked onto four 256x64 macros per slice, two banks of
+two, with 32 KB in all. "Memory map" gives the placement of every line in the
+slices, banks and macros, and the layout of a dump beat on AXI. It is handed
+over as ``memory_map.rst`` beside the views.
+
+How the views were checked
+--------------------------
+
+``make handoff-readback`` reads each level's hand-off files in a fresh
+OpenSTA session per mode and corner: the kit's Liberty for the cells and
+macros, the slices' views at the top, ``LEVEL.v``, ``LEVEL.spef`` and
+``LEVEL_MODE.sdc``, and no script of the project. It fails on a cell that
+does not link, a loaded net without parasitics, any message while the SDC is
+read (a name that matches nothing among them), any unconstrained or
+unclocked endpoint in ``check_setup``, or a worst setup or hold slack more
+than 2 ps from sign-off's figure for that mode and corner. The SPEF is the
+same extraction that sign-off makes, net for net, so the 2 ps cover only the
+reference register. Sign-off picks its own at each corner, and although both
+arrive within a fraction of a picosecond of the mean, the derated early and
+late arrivals of two registers spread differently around it.
+
+The read-back of the views of slice run 12 and top run 25 passed. Every
+cell linked, every loaded net had parasitics, the SDC files read without a
+message, and ``check_setup`` found nothing. The slack, against sign-off's
+figures for the same runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Setup (ps)
+     - Sign-off
+     - Hold (ps)
+     - Sign-off
+   * - ``ce_slice``, func, SS
+     - 45.7
+     - 45.8
+     - 30.1
+     - 30.1
+   * - ``ce_slice``, func, TT
+     - 103.5
+     - 105.1
+     - 16.5
+     - 16.5
+   * - ``ce_slice``, func, FF
+     - 132.9
+     - 132.3
+     - 9.7
+     - 9.7
+   * - ``ce_slice``, shift, SS
+     - 3,215.6
+     - 3,215.7
+     - 30.1
+     - 30.1
+   * - ``ce_slice``, shift, TT
+     - 3,273.5
+     - 3,275.1
+     - 16.5
+     - 16.5
+   * - ``ce_slice``, shift, FF
+     - 3,302.8
+     - 3,302.2
+     - 9.7
+     - 9.7
+   * - ``ce_top``, func, SS
+     - 24.6
+     - 24.8
+     - 23.9
+     - 23.9
+   * - ``ce_top``, func, TT
+     - 137.8
+     - 138.0
+     - 13.4
+     - 13.5
+   * - ``ce_top``, func, FF
+     - 192.3
+     - 192.7
+     - 4.4
+     - 4.5
+   * - ``ce_top``, shift, SS
+     - 116.0
+     - 116.0
+     - 23.9
+     - 23.9
+   * - ``ce_top``, shift, TT
+     - 364.0
+     - 364.0
+     - 13.4
+     - 13.5
+   * - ``ce_top``, shift, FF
+     - 500.1
+     - 500.1
+     - 4.4
+     - 4.5
+
+The largest difference is 1.6 ps, in the slice's setup at TT, whose worst path
+starts at ``scan_in[0]`` and so counts from the reference register. The release run's read-back is [release run].
+
+``make handoff-readback-faults`` takes the ``create_clock`` of ``pclk`` out of
+a copy of the top's functional SDC and expects the read-back to fail on it at
+SS. It failed with 171 messages while the SDC was read (``clock 'pclk' not
+found``) and 430 lines from ``check_setup``, among them 132 unclocked register
+pins. Note that the worst slack did not move (24.6 and 23.9 ps), because the
+``pclk`` domain holds neither worst path, so the slack comparison alone would
+not have caught this fault.
+
+Note that the kit's Liberty gives each clock gate's CLK to GCLK arc a
+condition on ENA and SE, so that OpenSTA passes no clock through a gate whose
+enable is held at 1. In shift mode ``scan_en`` holds every gate's SE at 1, and
+the registers behind the gates would go untimed. Sign-off and the read-back
+drop that one condition in a copy of the sequential Liberty, and the chip's
+timing should do the same.
+
+Estimates and what was not checked
+----------------------------------
+
+* The SRAM macros have typical views only. Every path through a macro is
+  timed at SS and FF from that typical view with a 10% derate in place of
+  5%, so those paths are estimates. The macros' power is what their Liberty
+  states plus 3 mW each, so the power and IR-drop figures are estimates too.
+* The macros have no layout in the kit. Their GDS cells are empty, and DRC
+  and LVS took them as their LEF pins.
+* Sign-off's DRC ran the deck on 143 of the top's 714 windows (a drawn
+  sample). The other windows were not read.
+* ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
+  the cells' pins, found no short or open, and extracted no device. It
+  traced the slices to their pins and did not check inside them at the top.
+* The GDS files were streamed again from the same final DEFs after sign-off,
+  and the stream writes its time into the file, so their checksums differ
+  from those that sign-off recorded. A third stream of the slice's DEF gave
+  yet another checksum and, by KLayout's layout comparison, the same layout
+  as the hand-off's. The top's GDS was not compared in this way.
+* Glitch power is left out, because the workload's activity comes from a run
+  without cell delays.

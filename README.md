@@ -85,11 +85,15 @@ levels (the slice on its placed DEF, the top on its synthesized netlist).
 `make signoff` builds both levels from a clean checkout to GDS (about 15
 minutes on 8 threads on the machine of runs 12 and 25), runs the sign-off
 command on the slice and then on the top (17 and 49 minutes at `-j 4` in those
-runs), and then the project's own checks on the final netlists (`make
+runs), then the project's own checks on the final netlists (`make
 own-checks`: floorplan, scan flush, reset, flat timing, clock insertion, SLVT
-share, capacity). Every part runs even when an earlier one fails, and the
-target fails if any did. `make handoff` collects the GDS, netlists, SPEF,
-LEF and Liberty views of both levels in `build/handoff`.
+share, capacity), and then writes the hand-off views and reads them back.
+Every part runs even when an earlier one fails, and the
+target fails if any did. `make handoff` writes each level's views for chip
+integration into `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, the
+netlist, SPEF, self-contained SDC of both modes, the scan chains and the memory
+map. `make handoff-readback` reads them back in fresh OpenSTA sessions and holds
+their slack to sign-off's (`doc/integration.rst`).
 
 Other targets:
 
@@ -101,8 +105,8 @@ Other targets:
   the content of its inputs changes. `make pictures` draws the placed and
   routed levels.
 - `make scan-flush-faults`, `reset-check-faults`, `count-checks-faults`,
-  `flat-timing-faults` and `clock-insertion-faults` run each project check on a
-  broken copy and pass only when the check fails.
+  `flat-timing-faults`, `clock-insertion-faults` and `handoff-readback-faults`
+  run each project check on a broken copy and pass only when the check fails.
 
 The project needs the machine's sign-off command (`signoff`), which judges what
 the project builds, and four tools for synthesis, layout, simulation and
