@@ -1,5 +1,5 @@
 # Parasitics of the final layout for the hand-off, extracted by the open tool from the final DEF
-# The layout tool's own extraction gave nets up to 3 fF more than sign-off's and one path 13 ps
+# The layout tool's own extraction gave nets up to 4.5 fF more than sign-off's and one path 13 ps
 # longer (top run 25), so the hand-off takes the extraction that sign-off makes. The kit has one set
 # of RC rules, and sign-off times its slow, typical and fast corners on it, so one file serves all.
 
