@@ -2,10 +2,9 @@
 """Read the hand-off views back in fresh timing sessions and hold their slack to sign-off's figures."""
 
 import argparse
-import glob
+import concurrent.futures
 import json
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -157,8 +156,6 @@ def main():
         return 1
 
     # Sessions, at most jobs at a time
-    import concurrent.futures
-
     def one(session):
         label, environment, folder = session
         log = os.path.join(folder, "session.log")
