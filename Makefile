@@ -70,4 +70,5 @@ signoff: final-slice final-top
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-readback || status=1; \
+	$(MAKE) handoff-scan-flush || status=1; \
 	exit $$status

@@ -20,7 +20,8 @@ copy and passes only when the check fails with the line that names the fault.
      - ``scripts/check_floorplan.py``
      - ``tests/cases/check_floorplan_bad_slice_settings.tcl``
    * - Scan shift through every chain
-     - ``scan-flush-slice``, ``scan-flush-top``
+     - ``scan-flush-slice``, ``scan-flush-top``, and ``handoff-scan-flush`` on the hand-off
+       netlists
      - ``scripts/scan_flush.py``
      - ``scan-flush-faults``
    * - Four-state reset: no control output unknown after reset

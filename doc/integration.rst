@@ -547,6 +547,11 @@ figures for the same runs:
 The largest difference is 1.6 ps, in the slice's setup at TT, whose worst path
 starts at ``scan_in[0]`` and so counts from the reference register. The release run's read-back is [release run].
 
+``make handoff-scan-flush`` shifts a random pattern through every chain of the
+hand-off netlists in the simulator, the slice alone and the top with its
+slices. Every chain gave the pattern back after as many shifts as the scan
+description lists flops, with the polarity it lists, and no unknown bit.
+
 ``make handoff-readback-faults`` takes the ``create_clock`` of ``pclk`` out of
 a copy of the top's functional SDC and expects the read-back to fail on it at
 SS. It failed with 171 messages while the SDC was read (``clock 'pclk' not

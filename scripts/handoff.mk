@@ -90,6 +90,17 @@ $(HANDOFF_DIR)/ce_top/ce_top_scan.txt: $(HANDOFF_WORK)/ce_top/scan.inputs
 		--block $(HANDOFF_DIR)/ce_slice/ce_slice.v --hold scan_en=1 --hold rst_n=1 --hold presetn=1 \
 		--shift-period 10 --run "$(HANDOFF_TOP_RUN), $(HANDOFF_SLICE_RUN)" --out $@
 
+# Scan flush through every chain of the hand-off netlists, which shows each chain's length and
+# polarity in simulation as the scan description gives them
+.PHONY: handoff-scan-flush
+
+handoff-scan-flush:
+	$(PYTHON) scripts/scan_flush.py --netlist $(HANDOFF_DIR)/ce_slice/ce_slice.v --top ce_slice \
+		--models $(SLICE_MODELS) --out $(CHECK_DIR)/scan_slice_handoff --simulator "$(CHECK_SIM)"
+	$(PYTHON) scripts/scan_flush.py --netlist $(HANDOFF_DIR)/ce_top/ce_top.v --top ce_top \
+		--block $(HANDOFF_DIR)/ce_slice/ce_slice.v --block-first 5 --models $(TOP_MODELS) \
+		--out $(CHECK_DIR)/scan_top_handoff --simulator "$(CHECK_SIM)"
+
 # Checksums of every file handed over
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES_ce_slice) $(HANDOFF_FILES_ce_top)
 	cd $(HANDOFF_DIR) && find ce_slice ce_top -type f | sort | xargs sha256sum > SHA256SUMS

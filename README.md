@@ -93,7 +93,8 @@ target fails if any did. `make handoff` writes each level's views for chip
 integration into `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, the
 netlist, SPEF, self-contained SDC of both modes, the scan chains and the memory
 map. `make handoff-readback` reads them back in fresh OpenSTA sessions and holds
-their slack to sign-off's (`doc/integration.rst`).
+their slack to sign-off's, and `make handoff-scan-flush` shifts through every
+chain of the hand-off netlists (`doc/integration.rst`).
 
 Other targets:
 
