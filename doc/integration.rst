@@ -470,7 +470,8 @@ reference register. Sign-off picks its own at each corner, and although both
 arrive within a fraction of a picosecond of the mean, the derated early and
 late arrivals of two registers spread differently around it.
 
-The read-back of the views of slice run 12 and top run 25 passed. Every
+The read-back of the views of slice run 12 and top run 25 passed (record
+"Hand-off views of slice run 12 and top run 25"). Every
 cell linked, every loaded net had parasitics, the SDC files read without a
 message, and ``check_setup`` found nothing. The slack, against sign-off's
 figures for the same runs:

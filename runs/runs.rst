@@ -388,3 +388,11 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - see record
+   * - ``handoff_views`` (views of slice run 12 and top run 25, read back in OpenSTA)
+     - hand-off views
+     - +24.6
+     - 0
+     - +4.4
+     - no layout step
+     - no layout step
+     - as runs 12 and 25
