@@ -239,10 +239,23 @@ A core reset goes in this order:
 The staging RAM is not reset, and a line reads as unspecified data after a
 core reset until it is written again.
 
-An APB reset alone leaves the engine's registers as they were. An access in
-the first two ``pclk`` cycles after ``presetn`` rises waits with
-``apb_pready`` low and is then served. The fetch-return pipeline has no reset
-and passes data through either reset.
+An APB reset goes in this order:
+
+1. ``presetn`` falls. By the third ``pclk`` edge the APB slave, its half of
+   the handshake and the synchronizers of the ``pclk`` domain are reset. An
+   access in progress either takes effect whole or not at all. The engine's
+   registers keep their values.
+2. The chip holds ``presetn`` low for 16 ``pclk`` cycles or more, with
+   ``pclk`` running.
+3. ``presetn`` rises, and the slave leaves reset at the third ``pclk`` edge.
+   An access in the first two ``pclk`` cycles after that waits with
+   ``apb_pready`` low, while the slave learns the core's reset state again,
+   and is then served.
+
+At power-up both resets must be asserted, each for its 16 ``pclk`` cycles
+with both clocks running. They may be released in either order, because each
+reset pin may fall and rise at any time. The fetch-return pipeline has no reset and
+passes data through either reset.
 
 Port timing
 -----------
