@@ -210,8 +210,9 @@ is held, and each reset must be held for at least 16 cycles of the slower
 clock, 160 ns of ``pclk``.
 
 Note that top run 25 still has the earlier synchronizers, whose four flops
-have an asynchronous reset and are on no scan chain. The release run has the
-flops without reset, which take the same three edges.
+have an asynchronous reset and are on no scan chain. With them the logic
+entered reset one or two cycles sooner after the pin fell. The three edges
+above are those of the flops without reset, which the release run has.
 
 A core reset goes in this order:
 
@@ -220,8 +221,9 @@ A core reset goes in this order:
    back at its reset value. The slices register the reset once more and
    follow one cycle later.
 2. The chip holds ``rst_n`` low for 16 ``pclk`` cycles or more, with both
-   clocks running. Every APB access in that time completes with PSLVERR and
-   reads 0.
+   clocks running. Once the APB side has seen the core's reset, a few
+   ``pclk`` cycles after the pin fell, every APB access completes with
+   PSLVERR and reads 0.
 3. ``rst_n`` rises. ``upd_ready`` and ``cmd_ready`` rise together at the
    third ``clk`` edge after it, and a transfer offered earlier is taken then.
    An APB access that starts in the first four ``pclk`` cycles may still be
@@ -254,8 +256,8 @@ An APB reset goes in this order:
 
 At power-up both resets must be asserted, each for its 16 ``pclk`` cycles
 with both clocks running. They may be released in either order, because each
-reset pin may fall and rise at any time. The fetch-return pipeline has no reset and
-passes data through either reset.
+reset pin may fall and rise at any time. The fetch-return pipeline has no
+reset and passes data through either reset.
 
 Port timing
 -----------
