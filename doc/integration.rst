@@ -457,6 +457,10 @@ timing of the whole hierarchy on these runs passed in both modes at every
 corner, with register paths at +30.7 ps of setup at SS and +8.6 ps of hold at
 FF (document "Warminster-CE project checks").
 
+The slice's LEF obstructs M1 to M5 over its whole outline and leaves M6 and
+M7 free, so the top routes across the slices on those layers. The wires from
+the fetch pins to the column run there.
+
 The four slices are the same layout in four orientations: ``u_slice0`` R0 in
 the south-west, ``u_slice1`` MY in the south-east, ``u_slice2`` MX in the
 north-west and ``u_slice3`` R180 in the north-east.
@@ -486,9 +490,9 @@ arrive within a fraction of a picosecond of the mean, the derated early and
 late arrivals of two registers spread differently around it.
 
 The read-back of the views of slice run 12 and top run 25 passed (record
-"Hand-off views of slice run 12 and top run 25"). Every
-cell linked, every loaded net had parasitics, the SDC files read without a
-message, and ``check_setup`` found nothing. The slack, against sign-off's
+"Hand-off views of slice run 12 and top run 25"). Every cell linked, every
+loaded net had parasitics, the SDC files read without a message, and
+``check_setup`` found nothing. The slack, against sign-off's
 figures for the same runs:
 
 .. list-table::
