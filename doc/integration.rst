@@ -476,8 +476,9 @@ over as ``memory_map.rst`` beside the views.
 How the views were checked
 --------------------------
 
-``make handoff-readback`` reads each level's hand-off files in a fresh
-OpenSTA session per mode and corner: the kit's Liberty for the cells and
+``make handoff-readback`` first compares each level's ports across its LEF,
+its three Liberty views and its netlist, names and directions, and then reads
+the hand-off files in a fresh OpenSTA session per mode and corner: the kit's Liberty for the cells and
 macros, the slices' views at the top, ``LEVEL.v``, ``LEVEL.spef`` and
 ``LEVEL_MODE.sdc``, and no script of the project. It fails on a cell that
 does not link, a loaded net without parasitics, any message while the SDC is
@@ -490,8 +491,9 @@ arrive within a fraction of a picosecond of the mean, the derated early and
 late arrivals of two registers spread differently around it.
 
 The read-back of the views of slice run 12 and top run 25 passed (record
-"Hand-off views of slice run 12 and top run 25"). Every cell linked, every
-loaded net had parasitics, the SDC files read without a message, and
+"Hand-off views of slice run 12 and top run 25"). The 295 signal port bits of
+the slice and the 2,087 of the top were the same in every view. Every cell
+linked, every loaded net had parasitics, the SDC files read without a message, and
 ``check_setup`` found nothing. The slack, against sign-off's
 figures for the same runs:
 
@@ -578,7 +580,9 @@ SS. It failed with 171 messages while the SDC was read (``clock 'pclk' not
 found``) and 430 lines from ``check_setup``, among them 132 unclocked register
 pins. Note that the worst slack did not move (24.6 and 23.9 ps), because the
 ``pclk`` domain holds neither worst path, so the slack comparison alone would
-not have caught this fault.
+not have caught this fault. The same target also turns the output
+``req_credit`` into an input in a copy of the slice's LEF, and the port
+comparison failed on it.
 
 Note that the kit's Liberty gives each clock gate's CLK to GCLK arc a
 condition on ENA and SE, so that OpenSTA passes no clock through a gate whose

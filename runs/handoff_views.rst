@@ -64,9 +64,11 @@ of the port budgets can move. All 12 sessions passed:
      - 23.9, 13.4, 4.4
      - 23.9, 13.5, 4.5
 
-Each session took 23 to 51 s. ``make handoff-readback-faults`` failed the read-back as expected
+The ports of each level were the same in its LEF, its three Liberty views and its netlist (295
+signal bits in the slice, 2,087 in the top). Each session took 23 to 51 s. ``make handoff-readback-faults`` failed the read-back as expected
 on the top's functional SDC without ``pclk``'s clock, with 171 messages while the SDC was read and
-132 unclocked register pins, though its worst slack stayed at 24.6 and 23.9 ps.
+132 unclocked register pins, though its worst slack stayed at 24.6 and 23.9 ps, and on a copy
+of the slice's LEF with ``req_credit`` made an input.
 ``make handoff-scan-flush`` passed all 4 slice chains in 2,007 shifts and all 21 top chains in
 2,378.
 

@@ -111,7 +111,8 @@ handoff-top: $(HANDOFF_FILES_ce_top)
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 	@cat $(HANDOFF_DIR)/SHA256SUMS
 
-# Read-back of the hand-off views in fresh timing sessions, every level, mode and corner
+# Read-back of the hand-off views in fresh timing sessions, every level, mode and corner, after a
+# comparison of each level's ports across its LEF, Liberty views and netlist
 # Like the count checks, it names no layout file as a prerequisite: it reads the hand-off folder as it
 # stands and fails on a missing file. The hand-off SPEF is sign-off's own extraction, so the slack may
 # differ from sign-off's only through the reference register of the port budgets, which the SDC fixes
@@ -129,9 +130,11 @@ handoff-readback:
 	$(HANDOFF_READBACK) --out $(HANDOFF_READBACK_DIR)
 
 # The top's functional SDC with the APB clock's definition taken out must fail the read-back at the
-# slow corner.
+# slow corner, and so must a copy of the slice's views whose LEF turns the output req_credit into
+# an input.
 HANDOFF_BROKEN_DIR := $(HANDOFF_READBACK_DIR)/broken
 HANDOFF_NO_PCLK_LINE := FAIL  ce_top func SS: constraint message: Warning
+HANDOFF_PORT_LINE := FAIL  ce_slice: port req_credit is input in ce_slice.lef and output in ce_slice.v
 
 handoff-readback-faults:
 	@mkdir -p $(HANDOFF_BROKEN_DIR)
@@ -140,3 +143,14 @@ handoff-readback-faults:
 	$(call expect_fail,$(HANDOFF_READBACK) --levels ce_top --modes func --corners SS \
 		--sdc $(HANDOFF_BROKEN_DIR)/ce_top_func_no_pclk.sdc --out $(HANDOFF_BROKEN_DIR)/no_pclk,\
 		$(HANDOFF_BROKEN_DIR)/no_pclk.log,$(HANDOFF_NO_PCLK_LINE))
+	rm -rf $(HANDOFF_BROKEN_DIR)/views
+	mkdir -p $(HANDOFF_BROKEN_DIR)/views/ce_slice
+	for file in $(HANDOFF_DIR)/ce_slice/*; do ln -s $(abspath $(HANDOFF_DIR))/ce_slice/$$(basename $$file) \
+		$(HANDOFF_BROKEN_DIR)/views/ce_slice/; done
+	rm $(HANDOFF_BROKEN_DIR)/views/ce_slice/ce_slice.lef
+	sed '/^  PIN req_credit$$/,/^  END req_credit$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' $(HANDOFF_DIR)/ce_slice/ce_slice.lef \
+		> $(HANDOFF_BROKEN_DIR)/views/ce_slice/ce_slice.lef
+	! cmp -s $(HANDOFF_DIR)/ce_slice/ce_slice.lef $(HANDOFF_BROKEN_DIR)/views/ce_slice/ce_slice.lef
+	$(call expect_fail,$(PYTHON) scripts/handoff_readback.py --handoff $(HANDOFF_BROKEN_DIR)/views --platform $(PLATFORM_DIR) \
+		--signoff $(HANDOFF_SIGNOFF) --tolerance-ps $(HANDOFF_TOLERANCE_PS) --levels ce_slice --modes func --corners SS \
+		--out $(HANDOFF_BROKEN_DIR)/port,$(HANDOFF_BROKEN_DIR)/port.log,$(HANDOFF_PORT_LINE))

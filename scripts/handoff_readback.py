@@ -5,11 +5,13 @@ import argparse
 import concurrent.futures
 import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flat_timing import (CELL_FLAVOUR, FLAVOURS, CheckError, Netlist, liberty_files,  # noqa: E402
                          result_lines, run_session)
+from scan_flush import read_netlist  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 LEVELS = ("ce_slice", "ce_top")
@@ -51,6 +53,62 @@ def level_liberty(level, folder, platform, corner, work):
             raise CheckError(f"no Liberty view of {cell} at {corner} in {folder}")
         blocks.append(view)
     return liberty_files(platform, corner, flavours, macros, work) + blocks
+
+
+def lef_ports(path):
+    with open(path) as handle:
+        text = handle.read()
+    ports = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, flags=re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+)", body)
+        ports[name] = direction.group(1).lower() if direction else "none"
+    return ports
+
+
+def liberty_ports(path):
+    """Bit names and directions of the cell's pins; supply pins as inout."""
+    with open(path) as handle:
+        text = handle.read()
+    ports = {}
+    for name, direction in re.findall(r'^\s*pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)\s*;', text, flags=re.M):
+        ports[name] = direction
+    for name in re.findall(r'^\s*pg_pin\("([^"]+)"\)', text, flags=re.M):
+        ports[name] = "inout"
+    return ports
+
+
+def netlist_ports(path, top):
+    modules = read_netlist(path)
+    if top not in modules:
+        raise CheckError(f"{path} has no module {top}")
+    module = modules[top]
+    return {bit: module.direction[port] for port in module.ports for bit in module.bits(port)}
+
+
+def port_faults(level, folder):
+    """Ports whose name or direction differs between the level's LEF, Liberty views and netlist."""
+    views = {f"{level}.lef": lef_ports(os.path.join(folder, level, f"{level}.lef"))}
+    for corner in CORNERS:
+        name = f"{level}_{corner}.lib"
+        views[name] = liberty_ports(os.path.join(folder, level, name))
+    netlist = netlist_ports(os.path.join(folder, level, f"{level}.v"), level)
+    supplies = {name for name, direction in views[f"{level}.lef"].items() if direction == "inout"}
+    faults = []
+    for name, ports in views.items():
+        signals = {port: direction for port, direction in ports.items() if port not in supplies}
+        if not signals:
+            faults.append(f"{level}: {name} has no signal pin")
+        for port in sorted(set(signals) ^ set(netlist))[:5]:
+            where = name if port in signals else f"{level}.v"
+            faults.append(f"{level}: port {port} is in {where} alone, of {name} and {level}.v")
+        for port in sorted(set(signals) & set(netlist)):
+            if signals[port] != netlist[port]:
+                faults.append(f"{level}: port {port} is {signals[port]} in {name} and {netlist[port]} in {level}.v")
+                break
+        missing = supplies - set(ports)
+        if missing:
+            faults.append(f"{level}: {name} lacks the supply pins {' '.join(sorted(missing))}")
+    return faults, len(netlist)
 
 
 def parse(lines):
@@ -123,7 +181,14 @@ def main():
 
     failures = []
     rows = []
+    ports = []
     try:
+        # Ports of each level's abstract, timing views and netlist
+        for level in args.levels:
+            faults, count = port_faults(level, args.handoff)
+            failures += faults
+            ports.append(f"{level}: {count} signal port bits, {'the same' if not faults else 'not the same'} "
+                         f"in the LEF, the Liberty at {', '.join(CORNERS)} and the netlist")
         sessions = []
         expected = {}
         for level in args.levels:
@@ -193,6 +258,8 @@ def main():
     for label, setup, hold, signoff, seconds, verdict in rows:
         lines.append(f"{label:<22} {cell(setup):>8} {cell(signoff['setup']):>9} {cell(hold):>8} "
                      f"{cell(signoff['hold']):>9} {seconds:>8.0f}  {verdict}")
+    lines.append("")
+    lines += ports
     lines.append("")
     lines += [f"FAIL  {failure}" for failure in failures]
     lines.append("READBACK " + ("PASS" if not failures else f"FAIL ({len(failures)} failed)"))
