@@ -567,7 +567,8 @@ figures for the same runs:
      - 4.5
 
 The largest difference is 1.6 ps, in the slice's setup at TT, whose worst path
-starts at ``scan_in[0]`` and so counts from the reference register. The release run's read-back is [release run].
+starts at ``scan_in[0]`` and so counts from the reference register. The
+release run's read-back is [release run].
 
 ``make handoff-scan-flush`` shifts a random pattern through every chain of the
 hand-off netlists in the simulator, the slice alone and the top with its
