@@ -46,8 +46,9 @@ print-ci-steps:
 	@echo $(CI_STEPS)
 
 # Sign-off: both levels to GDS, the command on each (the slice first, whose run the top's
-# levels check reads), then the project's own checks on the final netlists. Every part runs
-# even when an earlier one fails, and the target fails if any did.
+# levels check reads), then the project's own checks on the final netlists, and the hand-off
+# views read back against the sign-off reports. Every part runs even when an earlier one fails,
+# and the target fails if any did.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
 	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity
 
@@ -69,31 +70,12 @@ signoff: final-slice final-top
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
-	exit $$status
-
-# Release: sign-off of both levels with the release bars and their figures recorded, the
-# project's own checks, and the hand-off views. Run it from a clean checkout.
-release: final-slice final-top
-	@status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record" || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-readback || status=1; \
+	$(MAKE) handoff-scan-flush || status=1; \
 	exit $$status
 
-# Hand-off views of both levels in one folder: GDS, LEF, Liberty at each corner, netlist, SPEF
-# and the constraints of both modes
-HANDOFF_DIR := $(BUILD)/handoff
-.PHONY: handoff
-
-handoff: final-slice final-top abstract-slice abstract-top
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD)/ce_slice/final.gds $(BUILD)/ce_slice/final.v $(BUILD)/ce_slice/route.spef \
-		$(BUILD)/ce_slice/views/ce_slice.lef $(BUILD)/ce_slice/views/ce_slice_*.lib $(HANDOFF_DIR)/
-	cp $(BUILD)/ce_top/final.gds $(HANDOFF_DIR)/ce_top.gds
-	cp $(BUILD)/ce_top/final.v $(HANDOFF_DIR)/ce_top.v
-	cp $(BUILD)/ce_top/eco.spef $(HANDOFF_DIR)/ce_top.spef
-	cp $(BUILD)/ce_top/views/ce_top.lef $(BUILD)/ce_top/views/ce_top_*.lib $(HANDOFF_DIR)/
-	mv $(HANDOFF_DIR)/final.gds $(HANDOFF_DIR)/ce_slice.gds
-	mv $(HANDOFF_DIR)/final.v $(HANDOFF_DIR)/ce_slice.v
-	mv $(HANDOFF_DIR)/route.spef $(HANDOFF_DIR)/ce_slice.spef
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+# Release: everything that signoff runs, with the release bars at both levels and their figures
+# recorded. Run it from a clean checkout into an empty build folder.
+release: final-slice final-top
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"

@@ -396,3 +396,11 @@ the level's standard cells, without macros and slices.
      - as run 25
      - as run 25
      - identical DEFs
+   * - ``handoff_views`` (views of slice run 12 and top run 25, read back in OpenSTA)
+     - hand-off views
+     - +24.6
+     - 0
+     - +4.4
+     - no layout step
+     - no layout step
+     - as runs 12 and 25
