@@ -177,7 +177,17 @@ module ce_axi_write (
 
   assign generator_idle = !active_q && !start;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step_q && aw_load));
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(step_q && aw_load));
   assign axi_awvalid = awvalid_q;
   assign axi_awaddr = awaddr_q;
   assign axi_awlen = {4'd0, awlen_q};
@@ -342,9 +352,9 @@ module ce_axi_write (
   assign response_error = response_error_q;
   assign write_idle = write_idle_q;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(b_accepted && burst_empty));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_taken && skid_valid_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start && active_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(aw_load && burst_beats == 5'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(b_accepted && burst_empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(head_taken && skid_valid_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(start && active_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(aw_load && burst_beats == 5'd0));
 
 endmodule

@@ -130,7 +130,17 @@ module ce_command (
   assign dump_open = dump_open_q;
   assign load_open = load_open_q;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dump_done && !dump_open_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_done && !load_open_q));
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(dump_done && !dump_open_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(load_done && !load_open_q));
 
 endmodule

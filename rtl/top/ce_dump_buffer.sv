@@ -117,10 +117,20 @@ module ce_dump_buffer (
 
   assign stored = write_ptr_q - read_ptr_q;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stored <= 8'd128);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (fetch_ptr_q - read_ptr_q) <= stored);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fetched_q && (fetched_ptr_q != read_ptr_q)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_next_q == read_ptr_q + 8'd1);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_from_beat && fetch_now));
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) stored <= 8'd128);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (fetch_ptr_q - read_ptr_q) <= stored);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(fetched_q && (fetched_ptr_q != read_ptr_q)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) read_next_q == read_ptr_q + 8'd1);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(head_from_beat && fetch_now));
 
 endmodule

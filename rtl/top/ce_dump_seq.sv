@@ -285,10 +285,20 @@ module ce_dump_seq (
   assign beat_data = beat_data_q;
   assign beat_clean = beat_clean_q;
 
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Bounds
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(form && reserve_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved_q <= BUFFER_BEATS[7:0]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dmp_valid != 4'd0 && !active_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dump_start && (pending_q || active_q)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(form && reserve_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) reserved_q <= BUFFER_BEATS[7:0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(dmp_valid != 4'd0 && !active_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(dump_start && (pending_q || active_q)));
 
 endmodule

@@ -572,9 +572,19 @@ module ce_top (
     end
   end
 
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // watch_cycle_q counts the cycles from cycle 0. In cycle 8 the beat must already
   // have been loaded into the W register, which drives axi_wdata.
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     (watch_q && watch_cycle_q == 4'd8) |-> (watch_lead != 16'd0) && !watch_lead[15]);
 
 endmodule

@@ -249,13 +249,23 @@ module ce_update_steer (
 
   assign upd_ready = upd_ready_q;
 
-  // Credit bounds
-  for (genvar s = 0; s < 4; s++) begin : gen_credit_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_q[s] <= 3'd4);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_used[s] && !credit_available[s]));
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(marker_request && marker_pending_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(marker_pending_q && ({1'b0, marker_ahead_q} > {1'b0, skid_count})));
+  // Credit bounds
+  for (genvar s = 0; s < 4; s++) begin : gen_credit_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) credit_q[s] <= 3'd4);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(credit_used[s] && !credit_available[s]));
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(marker_request && marker_pending_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(marker_pending_q && ({1'b0, marker_ahead_q} > {1'b0, skid_count})));
 
 endmodule
