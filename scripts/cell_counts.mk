@@ -1,0 +1,39 @@
+# Cell counts of both levels: synthesized cells by unit, and what layout added by kind
+
+CELL_COUNT_DIR := $(BUILD)/cell_counts
+CELL_COUNT_BROKEN_DIR := $(CELL_COUNT_DIR)/broken
+CELL_COUNT_LEF := $(BUILD)/platform/asap7/lef
+CELL_COUNT_STD_LEF := $(foreach vt,R L SL,--lef $(CELL_COUNT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_COUNT_SLICE := --level ce_slice --synth $(BUILD)/ce_slice/synth.v --final $(BUILD)/ce_slice/final.v \
+	$(CELL_COUNT_STD_LEF) --lef $(CELL_COUNT_LEF)/fakeram_256x64.lef
+CELL_COUNT_TOP := --level ce_top --synth $(BUILD)/ce_top/synth.v --final $(BUILD)/ce_top/final.v \
+	$(CELL_COUNT_STD_LEF) --lef $(CELL_COUNT_LEF)/fakeram7_64x256.lef --lef $(BUILD)/ce_slice/views/ce_slice.lef
+
+.PHONY: cell-counts cell-counts-faults
+
+# Like the other count checks, this names no layout file as a prerequisite: it reads the netlists
+# as they stand and fails when one is missing. Both netlists of a level must come from one run.
+cell-counts:
+	@mkdir -p $(CELL_COUNT_DIR)
+	$(PYTHON) scripts/cell_counts.py $(CELL_COUNT_SLICE) --report $(CELL_COUNT_DIR)/ce_slice.txt
+	$(PYTHON) scripts/cell_counts.py $(CELL_COUNT_TOP) --report $(CELL_COUNT_DIR)/ce_top.txt
+
+# $(call expect_cell_count_fail,arguments,log,text): the count must exit non-zero and print the
+# text after "FAIL  "
+define expect_cell_count_fail
+	@if $(PYTHON) scripts/cell_counts.py $(1) > $(2) 2>&1; then echo "count passed on a broken input: $(2)"; exit 1; fi
+	@grep -q "^FAIL  .*$(3)" $(2) || { tail -5 $(2); echo "count failed without \"$(3)\": $(2)"; exit 1; }
+	@echo "failed as expected: $(2)"
+	@grep "^FAIL" $(2)
+endef
+
+# A statement that a netlist must not hold, a missing netlist, and a cell of no known kind
+cell-counts-faults:
+	@mkdir -p $(CELL_COUNT_BROKEN_DIR)
+	sed 's/^endmodule/  always @(posedge clk) held <= clk;\nendmodule/' $(BUILD)/ce_slice/final.v \
+		> $(CELL_COUNT_BROKEN_DIR)/ce_slice_statement.v
+	$(call expect_cell_count_fail,$(CELL_COUNT_SLICE) --final $(CELL_COUNT_BROKEN_DIR)/ce_slice_statement.v,$(CELL_COUNT_BROKEN_DIR)/statement.txt,statement not understood: always)
+	$(call expect_cell_count_fail,$(CELL_COUNT_SLICE) --synth $(CELL_COUNT_BROKEN_DIR)/missing.v,$(CELL_COUNT_BROKEN_DIR)/missing.txt,cannot read netlist)
+	sed 's/^endmodule/  BUFx2_ASAP7_75t_R spare1 (.A(clk));\nendmodule/' $(BUILD)/ce_slice/final.v \
+		> $(CELL_COUNT_BROKEN_DIR)/ce_slice_unknown.v
+	$(call expect_cell_count_fail,$(CELL_COUNT_SLICE) --final $(CELL_COUNT_BROKEN_DIR)/ce_slice_unknown.v,$(CELL_COUNT_BROKEN_DIR)/unknown.txt,1 added cells of no known kind)
