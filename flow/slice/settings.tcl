@@ -5,6 +5,14 @@ set vt_list {RVT LVT}
 set macros {fakeram_256x64}
 set blocks {}
 
+# Cells barred from synthesis
+# DFFHQx4 has no scan twin, and the scan flops go in after the floorplan. The inverting gates of
+# drive xp5 and up are free, so that synthesis can take a register's inverted output into the gate
+# that reads it. Barring them left an inverter behind 1,235 of 7,003 registers, 576 of them on the
+# register's own enable term, and the placed slice 4% larger (record "Cell counts"). Layout keeps
+# its own list and adds none of these cells.
+set synthesis_dont_use {*x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* SDF* DFFHQx4*}
+
 # Floorplan
 # A 1.37:1 slice puts the top near 1.6:1.
 set target_utilization 0.52

@@ -5,6 +5,12 @@ set vt_list {RVT LVT}
 set macros {fakeram7_64x256}
 set blocks {ce_slice}
 
+# Cells barred from synthesis
+# DFFHQx4 has no scan twin, and the scan flops go in after the floorplan. The slice frees the
+# inverting gates of drive xp5 and up; here they cut 2,322 cells, but the column that the smaller
+# area solves for dropped 2.5% of static IR at placement, over the top's 2% (record "Cell counts").
+set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+
 # Floorplan
 # The column width is solved for the target utilization, and the row channel for the
 # aspect ratio, within its limits. The upper one stays clear of the 12 um channel limit.
