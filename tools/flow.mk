@@ -60,7 +60,8 @@ $(BUILD)/$(1)/synth.inputs: FORCE $(BUILD)/platform/pruned $(2) $(call list_file
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@echo "synthesis: $(1)"
 	@DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-		VT_LIST="$(call setting,$(4),vt_list)" MACROS="$(call setting,$(4),macros)" FILE_LIST=$(2) \
+		VT_LIST="$(call setting,$(4),vt_list)" MACROS="$(call setting,$(4),macros)" \
+		DONT_USE="$(call setting,$(4),synthesis_dont_use)" FILE_LIST=$(2) \
 		BLACKBOXES="$(5)" BOX_SOURCES="$(6)" EXTRA_LIBS="$(7)" SDC=$(3) SDC_DIR=$(SDC_HELPERS) \
 		$(SYNTHESIS) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || (tail -40 $(BUILD)/$(1)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack|total negative)" $(BUILD)/$(1)/synth.log

@@ -31,9 +31,11 @@ foreach file $::env(EXTRA_LIBS) {
     read_liberty $file
 }
 
-# Cells the flow can't use
-# DFFHQx4 has no scan twin, and the scan flops go in after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+# Cells the level's settings bar from synthesis
+if {[llength $::env(DONT_USE)] == 0} {
+    error "no synthesis_dont_use in the level's settings"
+}
+set_dont_use $::env(DONT_USE)
 
 # Sources from the level's file list
 set sources {}
