@@ -622,10 +622,12 @@ as that of run D (record "Power grids").
 
 The plan estimated 2,600 um2 of cells per slice and 2,200 um2 at the top. The
 slice came out 47% larger and the top 2.4 times larger, and the outlines grew
-with them. The top's trial synthesis gave about twice the cells planned,
-because ASAP7 flops have only an inverted output, which adds an inverter to
-each same-polarity register bit, and each bit with both a reset and an enable
-needs a mux.
+with them. The top's trial synthesis gave about twice the cells planned. Most
+of its register bits have an enable, which synthesis builds as a hold term in
+the gate before the flop, and that term needs the register's true value. An
+ASAP7 flop gives only the inverted one, and with all the kit's xp gates barred
+no inverting gate was left to take it, so an inverter followed the flop
+(section "Cell counts").
 
 The slice's aspect ratio is 1.368:1, chosen so that the die comes out near
 1.6:1. Its core is sized at 12,777 um2 (132.19 x 96.66 um), and with the
@@ -648,6 +650,318 @@ channel has room to grow only because the top's own cells grew along with
 the slices. Note that the 54% target at the top assumed 2,200 um2 of cells,
 and with 5,315 um2 the column carries more than twice the logic the plan
 sized it for (record "Top congestion").
+
+Cell counts
+~~~~~~~~~~~
+
+The block was estimated at 21,000 cells for a slice and 15,000 of the top's
+own, about 99,000 placed in all. ``make cell-counts`` counts each level from
+its synthesized and final netlists (``scripts/cell_counts.py``). The slice
+figures come from slice run 26, which maps to the inverting gates of drive
+xp5 and up (record "Cell counts"), and for comparison from the signed-off
+slice run 12. The top figures come from the signed-off top run 25. Areas are
+the cells' own, from the LEF views, without macros and slices.
+
+A register, a clock gate or a macro keeps its unit's name through synthesis,
+as in ``u_merge.g_entry[3].line_q[0]``, but logic cells get plain numbers. The
+count gives a logic cell to the unit whose registers, macros or output ports
+its output reaches. Where that is more than one unit, the cell goes to the
+unit whose registers feed it, and where that too is more than one it is
+counted as shared. Cells that reach only output ports, such as the inverters
+in front of ``dmp_data``, have a row of their own.
+
+.. list-table:: Synthesized standard cells of the slice (run 26)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Other cells
+     - Cells
+     - Area (um2)
+   * - ``u_merge``
+     - 4,173
+     - 4,055
+     - 8,228
+     - 1,591.9
+   * - ``u_bank0``
+     - 852
+     - 3,476
+     - 4,328
+     - 560.3
+   * - ``u_bank1``
+     - 852
+     - 3,478
+     - 4,330
+     - 560.6
+   * - ``u_ingress``
+     - 867
+     - 638
+     - 1,505
+     - 308.0
+   * - ``u_dump_output``
+     - 258
+     - 266
+     - 524
+     - 98.9
+   * - ``ce_slice`` itself
+     - 1
+     - 12
+     - 13
+     - 1.5
+   * - Shared by several units
+     - 0
+     - 184
+     - 184
+     - 18.7
+   * - Output ports only
+     - 0
+     - 136
+     - 136
+     - 6.6
+   * - Slice (run 26)
+     - 7,003
+     - 12,245
+     - 19,248
+     - 3,146.5
+   * - Slice (run 12)
+     - 7,003
+     - 11,178
+     - 18,181
+     - 3,324.3
+
+.. list-table:: Synthesized standard cells of the top's own (run 25)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Other cells
+     - Cells
+     - Area (um2)
+   * - ``u_dump_seq``
+     - 2,475
+     - 6,880
+     - 9,355
+     - 1,347.6
+   * - ``u_ring``
+     - 1,692
+     - 6,201
+     - 7,893
+     - 1,124.6
+   * - ``u_update_steer``
+     - 1,350
+     - 3,761
+     - 5,111
+     - 728.7
+   * - ``u_axi_write``
+     - 867
+     - 2,746
+     - 3,613
+     - 541.8
+   * - ``u_axi_read``
+     - 899
+     - 1,267
+     - 2,166
+     - 405.4
+   * - ``u_fetch``
+     - 1,058
+     - 529
+     - 1,587
+     - 331.7
+   * - ``u_regs``
+     - 37
+     - 426
+     - 463
+     - 60.6
+   * - ``u_apb_slave``
+     - 126
+     - 317
+     - 443
+     - 60.5
+   * - ``u_dump_buffer``
+     - 41
+     - 164
+     - 205
+     - 27.3
+   * - ``u_command``
+     - 64
+     - 102
+     - 166
+     - 26.8
+   * - Reset and handshake synchronizers (five)
+     - 10
+     - 34
+     - 44
+     - 6.7
+   * - ``ce_top`` itself
+     - 0
+     - 8
+     - 8
+     - 0.3
+   * - Shared by several units
+     - 0
+     - 152
+     - 152
+     - 17.6
+   * - Output ports only
+     - 0
+     - 604
+     - 604
+     - 28.1
+   * - Top
+     - 8,619
+     - 23,191
+     - 31,810
+     - 4,707.6
+
+Layout adds cells at every stage. The count tells their kinds apart by the
+names that the flow's steps give them: ``input`` and ``output`` for port
+buffers, ``clkbuf`` and the slices' ``clock_delay`` buffers for the tree,
+``rebuffer``, ``split`` and ``remap`` for setup repair, ``hold`` for hold
+repair, and ``load_slew``, ``max_length``, ``max_cap``, ``fanout`` and
+``wire`` for electrical repair. Tie cells are known by their kind of cell,
+and taps and fill likewise. We checked these names against the stage at
+which each cell first appears in the DEF of runs 12 and 25. Scan adds no
+cell, because the swap gives each flop its scan twin under the same name and
+the chains are wires. Setup repair also rebuilds some cones of synthesized
+logic (``remap``), so its count includes cells that replace synthesized ones,
+and the synthesized cells that layout removed are not subtracted from it. A
+cell that fits no name fails the count.
+
+.. list-table:: Standard cells of the final netlists by kind, without taps and fill
+   :header-rows: 1
+
+   * - Kind
+     - Slice (run 12)
+     - Slice (run 26)
+     - Top (run 25)
+   * - Synthesized cells kept
+     - 18,007
+     - 19,118
+     - 30,678
+   * - Port buffers
+     - 292
+     - 290
+     - 905
+   * - Clock tree
+     - 1,147
+     - 700
+     - 325
+   * - Setup repair
+     - 1,440
+     - 1,543
+     - 10,595
+   * - Hold repair
+     - 4,668
+     - 4,150
+     - 7,655
+   * - Electrical repair
+     - 56
+     - 132
+     - 741
+   * - Scan
+     - 0
+     - 0
+     - 0
+   * - Tie cells
+     - 0
+     - 0
+     - 8
+   * - Other
+     - 0
+     - 0
+     - 0
+   * - Added after synthesis
+     - 7,603
+     - 6,815
+     - 20,229
+   * - Final standard cells
+     - 25,610
+     - 25,933
+     - 50,907
+   * - Their area (um2)
+     - 4,738.5
+     - 4,421.7
+     - 7,063.9
+
+Hold buffers are the largest kind added in the slice. The count follows each
+one along its chain of buffers to the pins it serves. On a scan path it ends
+at a scan input, or at a slice's scan input or a ``scan_out`` port. On a port
+path it starts at an input port or ends at an output port. A register path
+runs between registers, and a macro or slice path into or out of a staging
+macro, a dump-buffer macro or a slice.
+
+.. list-table:: Hold buffers by the path they sit on
+   :header-rows: 1
+
+   * - Path
+     - Slice (run 12)
+     - Slice (run 26)
+     - Top (run 25)
+   * - Scan path
+     - 3,320
+     - 2,948
+     - 923
+   * - Port path
+     - 6
+     - 15
+     - 2,355
+   * - Register path
+     - 1,276
+     - 1,153
+     - 3,478
+   * - Macro or slice path
+     - 44
+     - 34
+     - 881
+   * - More than one of these
+     - 22
+     - 0
+     - 18
+   * - All
+     - 4,668
+     - 4,150
+     - 7,655
+
+Apart from a few behind the scan input ports and the slices' scan outputs,
+every scan-path hold buffer sits on a link between two flops on different
+leaves of the clock tree. In slice run 12, none of the 991 links within one
+leaf has a hold buffer, while 2,867 of the 5,986 links between leaves have
+one or more. At the top the figures are 5,063 links within leaves, none
+buffered, and 640 of 3,481 links between leaves. The chains are stitched by
+location after the first placement, before the tree exists, so the order does
+not know the leaves.
+
+The estimate of 21,000 cells a slice stands at synthesis (19,248) but not once
+the slice is laid out (25,933). The estimate of 15,000 at the top does not
+stand, because the top's own register bits alone (8,619) take more than half
+of it, and layout adds 20,229 cells to the 31,810 of synthesis. We plan the sizes in the
+table below from these counts. They are not figures to aim at, and no logic is
+added or removed to reach them.
+
+.. list-table:: Planned size
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Planned at synthesis
+     - Planned once laid out
+   * - Slice
+     - 21,000
+     - 19,300
+     - 26,000
+   * - Top's own cells
+     - 15,000
+     - 31,800
+     - 51,000
+   * - Block placed in all (four slices and the top)
+     - 99,000
+     - 109,000
+     - 155,000
+
+Run 26 maps the slice to the inverting gates of drive xp5 and up, so its
+cells take 3,657 um2 with scan flops, against 3,835 um2 in run 10, and its
+die comes out at 131.54 x 96.39 um. The top keeps every xp gate barred
+(record "Cell counts").
 
 Pins
 ~~~~

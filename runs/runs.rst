@@ -404,3 +404,43 @@ the level's standard cells, without macros and slices.
      - no layout step
      - no layout step
      - as runs 12 and 25
+   * - ``cell_counts`` 26 (slice: xp5 gates free in synthesis)
+     - detailed placement
+     - +72.2
+     - 0
+     - +8.0
+     - 0.099
+     - not routed
+     - 3,812
+   * - ``cell_counts`` 26
+     - detailed route, extracted, fill
+     - +51.6
+     - 0
+     - +11.1
+     - 0 (global route)
+     - 0
+     - 4,422
+   * - ``cell_counts`` 26
+     - sign-off of size, logic, slack, electrical and clocks (gatesim failed, as it does on the netlists of run 12 with this RTL)
+     - +47.1 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0 (global route)
+     - 0
+     - 4,422
+   * - ``cell_counts`` top trial, as built (untimed endpoints reported, not stopped on)
+     - detailed placement
+     - +31.6
+     - 0
+     - -2.0
+     - 0.091
+     - not routed
+     - 6,420
+   * - ``cell_counts`` top trial, xp5 gates free in synthesis
+     - detailed placement
+     - +43.5
+     - 0
+     - -4.2
+     - 0.094
+     - not routed
+     - 6,085

@@ -1,0 +1,193 @@
+Cell counts, and the inverters behind registers (slice run 26)
+==============================================================
+
+The requirements estimate 21,000 cells a slice and 15,000 of the top's own, about 99,000
+placed in all. Synthesis gave 18,181 and 31,810 standard cells (slice run 12, top run 25), and
+the final netlists 25,610 and 50,907. ``make cell-counts`` now counts each level by RTL unit
+and counts what layout added by kind, and the tables are in the specification (section "Cell
+counts"). ``make cell-counts-faults`` feeds the count a netlist with a statement it can't
+read, a missing netlist and an added cell of no known kind, and each one fails it::
+
+    FAIL  build/cell_counts/broken/ce_slice_statement.v:302764: statement not understood: always @ ( posedge clk ) held <
+    FAIL  cannot read netlist build/cell_counts/broken/missing.v: [Errno 2] No such file or directory: 'build/cell_counts/broken/missing.v'
+    FAIL  ce_slice: 1 added cells of no known kind
+
+We then looked for cells that serve no function, starting from two suspects: an inverter
+behind every register, and hold buffers.
+
+Inverters behind registers
+--------------------------
+
+An inverter follows 1,235 of the slice's 7,003 registers and 6,661 of the top's 8,619. For
+4,980 of the top's and 576 of the slice's, the inverter feeds the register's own enable term
+(the gate that holds the old value), which needs the true value, while an ASAP7 flop and its
+scan twin give only the inverted one. The rest feed macro pins, output ports, other registers
+(the fetch pipeline) or other logic.
+
+We tried the suspected causes by synthesis alone, on the RTL of this branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Slice cells
+     - Top cells
+     - Result
+   * - As built
+     - 18,181
+     - 31,963
+     - an inverter behind 1,235 and 6,661 registers
+   * - A flop with a true output (``DFFHQx4``) allowed
+     - 18,168
+     - 31,886
+     - synthesis takes no such flop
+   * - Registers free to hold their complement
+     - 18,181
+     - 31,963
+     - the same netlists, since the register policy already keeps polarity
+   * - Clock gates inferred by synthesis
+     - not tried
+     - 31,963
+     - no enable taken, also with the register policy freed
+   * - Inverting gates of drive xp5 and up allowed
+     - 19,248
+     - 29,641
+     - inverters behind 676 and 3,432 registers
+   * - Every xp gate allowed
+     - 18,878
+     - 29,341
+     - inverters behind 616 and 3,235 registers
+
+The cause is the set of cells that synthesis may use, not the flops. The bar on ``*xp*`` that
+the flow took from the platform removes nearly every inverting complex gate of the kit:
+only AOI21, AOI22, AOI211, AOI221, OAI21 and OAI22 have an x1 form. Synthesis therefore builds
+the enable term as an AND-OR gate (``AO32``), which needs the true value, and puts an inverter
+in front of it. With ``OAI22xp5`` and its kin allowed, it takes the inverted output straight
+into an inverting gate.
+
+Fix
+---
+
+Each level's settings now hold the cells barred from synthesis (``synthesis_dont_use``). The
+slice frees the gates of drive xp5 and up, and still bars xp33, xp25 and xp2, the x1p5 sizes,
+the scan flops and ``DFFHQx4``. Layout keeps its own list, so its repairs, the tree and hold
+repair use the same cells as before. Run 26 rebuilt the slice from synthesis to fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Run 12 (before)
+     - Run 26 (after)
+   * - Cells at synthesis, area
+     - 18,181, 3,324.3 um2
+     - 19,248, 3,146.5 um2
+   * - Registers with an inverter behind them
+     - 1,235
+     - 676
+   * - Die
+     - 133.27 x 97.74 um
+     - 131.54 x 96.39 um
+   * - Placement: cells, area
+     - 19,495, 3,967.7 um2
+     - 20,756, 3,812.3 um2
+   * - Placement: setup, hold (ideal clocks)
+     - +61.1 ps, +2.5 ps
+     - +72.2 ps, +8.0 ps
+   * - Tree: clock buffers, hold buffers
+     - 1,147, 2,736
+     - 700, 2,641
+   * - Tree: mean insertion at SS
+     - 322.5 ps
+     - 301.1 ps
+   * - Routed, extracted: setup at SS, hold at FF
+     - +49.0 ps, +10.3 ps
+     - +51.6 ps, +11.1 ps
+   * - Router's DRC count
+     - 0
+     - 0
+   * - Final cells, area
+     - 25,610, 4,738.5 um2
+     - 25,933, 4,421.7 um2
+   * - Hold buffers in the final netlist
+     - 4,668
+     - 4,150
+
+The slice has 323 more cells, but 6.7% less cell area, more setup slack at every stage, and 518
+fewer hold buffers. Synthesis maps the bank multiplexers into more and smaller gates, so the
+logic cells grow while the inverters behind registers halve. The tree builder made 696 clock
+buffers for the same 7,003 sinks, against 1,143, and the registers' arrivals at SS spread
+over 29 ps (292 to 321 ps) against 21 ps. We did not look into why the tree is smaller.
+
+The placed netlist of run 26 is proved equal to the RTL with scan held off, and sign-off,
+run on run 26 with ``--only size,structure,equiv,rtl,electrical,slack,clocks,gatesim``,
+passed size, structure, equiv, rtl (the registers keep their names and polarity), electrical,
+slack and clocks. Its setup slack is +47.1 ps and its hold slack +10.9 ps, against +45.8 ps and
++9.7 ps in the sign-off of run 12::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+    PASS  size         2 of 2 items passed, 22 s
+            note: the design has 19243 of the 42000 cells planned
+    PASS  equiv        6 of 6 items passed, 84 s
+    PASS  rtl          6 of 6 items passed, 207 s
+    PASS  electrical   13 of 13 items passed, 215 s
+    PASS  slack        36 of 36 items passed, 216 s
+    PASS  clocks       10 of 10 items passed, 443 s
+    figures: synth_cells=19248 period_ns=0.943 setup_slack_ns=0.047069 hold_slack_ns=0.010857
+
+The top keeps every xp gate barred. Freed there, they cut its synthesized cells from 31,963 to
+29,641 and the inverters behind registers from 6,661 to 3,432. At placement it had 42,479
+cells against 43,209, 6,084.5 um2 against 6,419.6 um2 and +43.5 ps of setup slack against
++31.6 ps. But the top's column is solved for 54% from its cell area, and it narrowed from
+57.45 to 54.49 um, and the placement report's static drop rose from 1.51% and 1.42% to 2.15%
+and 2.54%, over the top's 2%. Built from the slice of run 26 with its own list unchanged, the
+top placed with 1.48% and 1.60%.
+
+Hold buffers
+------------
+
+We counted hold buffers by the path they sit on and changed nothing for them. In slice run 12,
+3,320 of the 4,668 are on scan paths, 1,276 on register paths, 44 at the staging macros and 6
+on port paths. At the top (run 25), 3,478 of the 7,655 are on register paths, 2,355 on port
+paths, 923 on scan paths and 881 at the dump-buffer macros and the slices. Every scan-path hold
+buffer sits on a link between flops on different leaves of the clock tree, apart from a few
+behind the scan input ports and the slices' scan outputs. In slice run 12
+none of the 991 links within one leaf has one, and 2,867 of the 5,986 links between leaves
+have one or more. At the top no link within a leaf (5,063) has one, and 640 of the 3,481
+between leaves have. The chains are stitched by location before the tree exists. A chain order
+that keeps each leaf's flops together could remove many of the slice's scan-path hold buffers,
+but we did not try it, and leave it to the work on the tree and the chains.
+
+Found and left
+--------------
+
+- Synthesis keeps 41 top registers that are constant, unread or equal to another register,
+  109 cells in all, because sign-off's rtl check pairs registers by name. They are the low
+  five bits of the AW and AR address registers (constant, since bursts are aligned), the two
+  low bits of the APB address register (unread), and copies among the dump sequencer's read
+  lines, the steering's marker lines and the AXI write unit's flags. Removing them is an RTL
+  change, after the freeze.
+- The top drives its 50 constant AXI outputs (the high burst-length bits, size, burst type
+  and the write strobes) through one buffer each from a shared tie cell. A tie cell for each
+  port would take their place one for one, so nothing is gained.
+- Setup repair added 10,595 cells at the top, most of them buffers at placement. We did not
+  look into them.
+
+What went unchecked
+-------------------
+
+- Sign-off's gatesim failed on run 26: all 18 of its items stop at the steering's credit
+  assertion (``ce_update_steer.sv`` line 254) when the bench starts from a random state or from
+  all ones. The same check on the netlists of slice run 12 with this branch's RTL fails the
+  same 18 items at the same assertion, so the cause lies outside the slice's netlist. The
+  reset synchronizers of the last RTL commit, which now start from whatever state the flops
+  power up in, are the first suspect.
+- The rest of sign-off (clocks, routing, antenna, grid, ir, power, drc, lvs and the function
+  checks) was not run on run 26, and the top was not rebuilt on its views.
+- The top's placement at this branch's RTL stops on two endpoints that the constraints leave
+  untimed, the first stages of the two reset synchronizers
+  (``u_apb_reset_sync.stage1_q$_DFF_P_/D``, ``u_core_reset_sync.stage1_q$_DFF_P_/D``). The top
+  figures above come from a copy of the flow whose placement reports that check instead of
+  stopping. It was not committed.
+- The synthesis trials, the top placements and the count of links by leaf were run by hand
+  and are not make targets.
