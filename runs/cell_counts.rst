@@ -6,7 +6,8 @@ placed in all. Synthesis gave 18,181 and 31,810 standard cells (slice run 12, to
 the final netlists 25,610 and 50,907. ``make cell-counts`` now counts each level by RTL unit
 and counts what layout added by kind, and the tables are in the specification (section "Cell
 counts"). ``make cell-counts-faults`` feeds the count a netlist with a statement it can't
-read, a missing netlist and an added cell of no known kind, and each one fails it::
+read, a missing netlist and an added cell of no known kind, each made from the final slice
+netlist of run 12, and each one fails it::
 
     FAIL  build/cell_counts/broken/ce_slice_statement.v:302764: statement not understood: always @ ( posedge clk ) held <
     FAIL  cannot read netlist build/cell_counts/broken/missing.v: [Errno 2] No such file or directory: 'build/cell_counts/broken/missing.v'

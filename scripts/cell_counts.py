@@ -206,7 +206,6 @@ class Netlist:
         if tokens[-1] != ")":
             self.fail(line, f"instance {name}: connections not closed")
         pins = {}
-        position = 3
         body = tokens[3:-1]
         position = 0
         while position < len(body):
@@ -334,7 +333,7 @@ def units_by_cone(netlist, graph, directions, level):
                     on_path.discard(name)
                     found = set()
                     for neighbour in neighbours(name, forward):
-                        found |= sink_units(neighbour, forward) if neighbour[0] == "sink" else memo[neighbour[1]]
+                        found |= sink_units(neighbour) if neighbour[0] == "sink" else memo[neighbour[1]]
                     memo[name] = frozenset(found)
                     continue
                 if name in memo:
@@ -367,7 +366,7 @@ def units_by_cone(netlist, graph, directions, level):
                     found.append(("cell", other))
         return found
 
-    def sink_units(sink, forward):
+    def sink_units(sink):
         kind, item = sink[1]
         if kind == "port":
             return {"(ports)"}
