@@ -816,7 +816,7 @@ in front of ``dmp_data``, have a row of their own.
 Layout adds cells at every stage. The count tells their kinds apart by the
 names that the flow's steps give them: ``input`` and ``output`` for port
 buffers, ``clkbuf`` and the slices' ``clock_delay`` buffers for the tree,
-``rebuffer``, ``split`` and ``remap`` for setup repair, ``hold`` for hold
+``rebuffer``, ``split``, ``clone`` and ``remap`` for setup repair, ``hold`` for hold
 repair, and ``load_slew``, ``max_length``, ``max_cap``, ``fanout`` and
 ``wire`` for electrical repair. Tie cells are known by their kind of cell,
 and taps and fill likewise. We checked these names against the stage at

@@ -1,7 +1,7 @@
 Cell counts, and the inverters behind registers (slice run 26)
 ==============================================================
 
-The requirements estimate 21,000 cells a slice and 15,000 of the top's own, about 99,000
+The block was estimated at 21,000 cells a slice and 15,000 of the top's own, about 99,000
 placed in all. Synthesis gave 18,181 and 31,810 standard cells (slice run 12, top run 25), and
 the final netlists 25,610 and 50,907. ``make cell-counts`` now counts each level by RTL unit
 and counts what layout added by kind, and the tables are in the specification (section "Cell
@@ -25,7 +25,8 @@ An inverter follows 1,235 of the slice's 7,003 registers and 6,661 of the top's 
 scan twin give only the inverted one. The rest feed macro pins, output ports, other registers
 (the fetch pipeline) or other logic.
 
-We tried the suspected causes by synthesis alone, on the RTL of this branch:
+We tried the suspected causes by synthesis alone, on the current RTL, with the top read against
+the slice views of run 12:
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +137,21 @@ slack and clocks. Its setup slack is +47.1 ps and its hold slack +10.9 ps, again
     PASS  clocks       10 of 10 items passed, 443 s
     figures: synth_cells=19248 period_ns=0.943 setup_slack_ns=0.047069 hold_slack_ns=0.010857
 
+A second sign-off run on run 26 passed placement, grid, lvs, crossings, routing, macros,
+parasitics, corners, power, ir, exceptions, constrained, sdc and drc (antenna had nothing to
+judge)::
+
+    figures: die_area_um2=12680 core_area_um2=12435 cell_area_um2=4421.7 wire_length_um=2.0343e+05 power_mw=29.198
+    SIGNOFF PARTIAL ce_slice (not signed off): 14 passed; not applicable: antenna
+
+A third run of size, placement, routing, slack, power, constrained and exceptions passed
+again and wrote the slice's moved figures into ``runs/signoff.csv`` (sign-off's ``--record``),
+so that the next whole run compares against run 26: cell area 4,421.75 um2, die 12,679.5 um2,
+setup slack +47.1 ps, hold slack +10.9 ps, power 29.20 mW and 19,248 synthesized cells.
+
+The project's own slice checks passed too: the floorplan check, the scan flush through all four
+chains on the placed and the final netlist, and the four-state reset check.
+
 The top keeps every xp gate barred. Freed there, they cut its synthesized cells from 31,963 to
 29,641 and the inverters behind registers from 6,661 to 3,432. At placement it had 42,479
 cells against 43,209, 6,084.5 um2 against 6,419.6 um2 and +43.5 ps of setup slack against
@@ -179,13 +195,15 @@ What went unchecked
 
 - Sign-off's gatesim failed on run 26: all 18 of its items stop at the steering's credit
   assertion (``ce_update_steer.sv`` line 254) when the bench starts from a random state or from
-  all ones. The same check on the netlists of slice run 12 with this branch's RTL fails the
+  all ones. The same check on the netlists of slice run 12 with the current RTL fails the
   same 18 items at the same assertion, so the cause lies outside the slice's netlist. The
   reset synchronizers of the last RTL commit, which now start from whatever state the flops
   power up in, are the first suspect.
-- The rest of sign-off (clocks, routing, antenna, grid, ir, power, drc, lvs and the function
-  checks) was not run on run 26, and the top was not rebuilt on its views.
-- The top's placement at this branch's RTL stops on two endpoints that the constraints leave
+- The function checks of sign-off (lock, design, bench, coverage, mutants) were not run on run
+  26, since neither the RTL nor the bench changed, and nor were frozen, rebuilt, levels, goals
+  and faults. The top was not rebuilt on the slice views of run 26 beyond the placement trial
+  above.
+- The top's placement at the current RTL stops on two endpoints that the constraints leave
   untimed, the first stages of the two reset synchronizers
   (``u_apb_reset_sync.stage1_q$_DFF_P_/D``, ``u_core_reset_sync.stage1_q$_DFF_P_/D``). The top
   figures above come from a copy of the flow whose placement reports that check instead of
