@@ -150,15 +150,54 @@ so that the next whole run compares against run 26: cell area 4,421.75 um2, die 
 setup slack +47.1 ps, hold slack +10.9 ps, power 29.20 mW and 19,248 synthesized cells.
 
 The project's own slice checks passed too: the floorplan check, the scan flush through all four
-chains on the placed and the final netlist, and the four-state reset check.
+chains on the placed and the final netlist, and the four-state reset check, and so did CI's
+early sign-off run on the placed slice.
 
-The top keeps every xp gate barred. Freed there, they cut its synthesized cells from 31,963 to
-29,641 and the inverters behind registers from 6,661 to 3,432. At placement it had 42,479
-cells against 43,209, 6,084.5 um2 against 6,419.6 um2 and +43.5 ps of setup slack against
-+31.6 ps. But the top's column is solved for 54% from its cell area, and it narrowed from
-57.45 to 54.49 um, and the placement report's static drop rose from 1.51% and 1.42% to 2.15%
-and 2.54%, over the top's 2%. Built from the slice of run 26 with its own list unchanged, the
-top placed with 1.48% and 1.60%.
+The top keeps every xp gate barred. We placed it twice with them freed. The first trial read
+the slice views of run 12, on the RTL and constraints before the raw resets got their input
+delay, in a copy of the flow whose placement reported the two untimed endpoints of that
+version instead of stopping. The second read the slice views of run 26 and ran the flow as
+committed here, with only the top's list changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Trial 1, as built
+     - Trial 1, xp5 free
+     - Trial 2, as built
+     - Trial 2, xp5 free
+   * - Cells at synthesis
+     - 31,963
+     - 29,641
+     - 31,746
+     - 29,594
+   * - Column
+     - 57.45 um
+     - 54.49 um
+     - 58.17 um
+     - 54.53 um
+   * - Placement: cells, area
+     - 43,209, 6,419.6 um2
+     - 42,479, 6,084.5 um2
+     - 43,523, 6,435.3 um2
+     - 42,031, 6,030.9 um2
+   * - Placement: setup slack
+     - +31.6 ps
+     - +43.5 ps
+     - +57.3 ps
+     - +40.2 ps
+   * - Static drop at placement, VDD and VSS (budget 2%)
+     - 1.51%, 1.42%
+     - 2.15%, 2.54%
+     - 1.48%, 1.60%
+     - 1.97%, 1.91%
+
+Freed at the top, the xp5 gates take the inverters behind registers from 6,661 to 3,432 and
+about 2,150 cells off synthesis. But the column is solved for 54% from the top's cell area,
+so it narrows by about 3.6 um, and the static drop at placement went over the top's 2% in the
+first trial and came within 0.03% of it in the second, where setup slack also fell by 17 ps.
+We leave the top's list as it is until its grid has the margin for a narrower column.
 
 Hold buffers
 ------------
@@ -203,10 +242,6 @@ What went unchecked
   26, since neither the RTL nor the bench changed, and nor were frozen, rebuilt, levels, goals
   and faults. The top was not rebuilt on the slice views of run 26 beyond the placement trial
   above.
-- The top's placement at the current RTL stops on two endpoints that the constraints leave
-  untimed, the first stages of the two reset synchronizers
-  (``u_apb_reset_sync.stage1_q$_DFF_P_/D``, ``u_core_reset_sync.stage1_q$_DFF_P_/D``). The top
-  figures above come from a copy of the flow whose placement reports that check instead of
-  stopping. It was not committed.
+- The top was not routed in either trial, and its sign-off was not run.
 - The synthesis trials, the top placements and the count of links by leaf were run by hand
   and are not make targets.

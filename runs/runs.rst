@@ -428,19 +428,19 @@ the level's standard cells, without macros and slices.
      - 0 (global route)
      - 0
      - 4,422
-   * - ``cell_counts`` top trial, as built (untimed endpoints reported, not stopped on)
+   * - ``cell_counts`` top trial 2, as built (slice views of run 26)
      - detailed placement
-     - +31.6
+     - +57.3
      - 0
-     - -2.0
-     - 0.091
+     - -3.1
+     - 0.093
      - not routed
-     - 6,420
-   * - ``cell_counts`` top trial, xp5 gates free in synthesis
+     - 6,435
+   * - ``cell_counts`` top trial 2, xp5 gates free in synthesis (static drop 1.97% of 2%)
      - detailed placement
-     - +43.5
+     - +40.2
      - 0
-     - -4.2
+     - -2.9
      - 0.094
      - not routed
-     - 6,085
+     - 6,031
