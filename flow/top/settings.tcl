@@ -7,8 +7,9 @@ set blocks {ce_slice}
 
 # Cells barred from synthesis
 # DFFHQx4 has no scan twin, and the scan flops go in after the floorplan. The slice frees the
-# inverting gates of drive xp5 and up; here they cut 2,322 cells, but the column that the smaller
-# area solves for dropped 2.5% of static IR at placement, over the top's 2% (record "Cell counts").
+# inverting gates of drive xp5 and up. Here they took about 2,150 cells off synthesis, but the
+# column that the smaller area solves for narrowed by 3.6 um, and the static drop at placement
+# came to 1.97% and, in a trial on the slice's older views, 2.54% of the top's 2%.
 set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
 
 # Floorplan
