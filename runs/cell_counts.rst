@@ -71,7 +71,7 @@ Fix
 ---
 
 Each level's settings now hold the cells barred from synthesis (``synthesis_dont_use``). The
-slice frees the gates of drive xp5 and up, and still bars xp33, xp25 and xp2, the x1p5 sizes,
+slice frees the gates of drive xp5 and up, and still bars xp33, xp25 and xp2, the x1p sizes,
 the scan flops and ``DFFHQx4``. Layout keeps its own list, so its repairs, the tree and hold
 repair use the same cells as before. Run 26 rebuilt the slice from synthesis to fill.
 
@@ -121,13 +121,13 @@ logic cells grow while the inverters behind registers halve. The tree builder ma
 buffers for the same 7,003 sinks, against 1,143, and the registers' arrivals at SS spread
 over 29 ps (292 to 321 ps) against 21 ps. We did not look into why the tree is smaller.
 
-The placed netlist of run 26 is proved equal to the RTL with scan held off, and sign-off,
+The placed netlist of run 26 is proved equal to the RTL with scan held off (the script behind ``make
+equivalence-slice``, run by hand at three threads), and sign-off,
 run on run 26 with ``--only size,structure,equiv,rtl,electrical,slack,clocks,gatesim``,
 passed size, structure, equiv, rtl (the registers keep their names and polarity), electrical,
 slack and clocks. Its setup slack is +47.1 ps and its hold slack +10.9 ps, against +45.8 ps and
 +9.7 ps in the sign-off of run 12::
 
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
     PASS  size         2 of 2 items passed, 22 s
             note: the design has 19243 of the 42000 cells planned
     PASS  equiv        6 of 6 items passed, 84 s
