@@ -404,3 +404,43 @@ the level's standard cells, without macros and slices.
      - no layout step
      - no layout step
      - as runs 12 and 25
+   * - ``cell_counts`` 26 (slice: xp5 gates free in synthesis)
+     - detailed placement
+     - +72.2
+     - 0
+     - +8.0
+     - 0.099
+     - not routed
+     - 3,812
+   * - ``cell_counts`` 26
+     - detailed route, extracted, fill
+     - +51.6
+     - 0
+     - +11.1
+     - 0 (global route)
+     - 0
+     - 4,422
+   * - ``cell_counts`` 26
+     - sign-off of size, logic, slack, electrical and clocks (gatesim failed, as it does on the netlists of run 12 with this RTL)
+     - +47.1 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0 (global route)
+     - 0
+     - 4,422
+   * - ``cell_counts`` top trial 2, as built (slice views of run 26)
+     - detailed placement
+     - +57.3
+     - 0
+     - -3.1
+     - 0.093
+     - not routed
+     - 6,435
+   * - ``cell_counts`` top trial 2, xp5 gates free in synthesis (static drop 1.97% of 2%)
+     - detailed placement
+     - +40.2
+     - 0
+     - -2.9
+     - 0.094
+     - not routed
+     - 6,031

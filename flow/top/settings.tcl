@@ -5,6 +5,13 @@ set vt_list {RVT LVT}
 set macros {fakeram7_64x256}
 set blocks {ce_slice}
 
+# Cells barred from synthesis
+# DFFHQx4 has no scan twin, and the scan flops go in after the floorplan. The slice frees the
+# inverting gates of drive xp5 and up. Here they took about 2,150 cells off synthesis, but the
+# column that the smaller area solves for narrowed by 3.6 um, and the static drop at placement
+# came to 1.97% and, in a trial on the slice's older views, 2.54% of the top's 2%.
+set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+
 # Floorplan
 # The column width is solved for the target utilization, and the row channel for the
 # aspect ratio, within its limits. The upper one stays clear of the 12 um channel limit.
