@@ -49,7 +49,7 @@ print-ci-steps:
 # levels check reads), then the project's own checks on the final netlists. Every part runs
 # even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
-	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity
+	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity check-eco-routes
 
 .PHONY: signoff-slice signoff-top own-checks
 
