@@ -43,6 +43,10 @@ line that names the fault.
      - ``clock-insertion``
      - ``scripts/clock_insertion.py``, ``scripts/clock_insertion.tcl``
      - ``clock-insertion-faults``
+   * - Wires of untouched nets and the fetch bus's layers through the top's ECO
+     - ``check-eco-routes``, and the ECO stage itself
+     - ``scripts/compare_routes.py``
+     - ``eco-routes-faults``
 
 The scan flush and the reset check are described in the record "Scan and reset checks". The
 rest are described below.
@@ -108,6 +112,23 @@ hierarchy. For each slice the report also gives the arrival at its clock pin, it
 delay flat and alone, and the pin target, which is the mean arrival at the top's own registers
 less the slice's insertion delay alone. The top's tree reaches a slice early by its insertion
 delay when the pin arrival meets that target.
+
+ECO wiring
+----------
+
+The top's ECO changes a few cells on the routed database and must route only the nets whose
+pins changed. ``scripts/compare_routes.py`` reads the routed DEF and the ECO's DEF and counts a
+net as touched when its connections differ or when a cell on it was added, removed, resized or
+moved. Every other net must keep its wires exactly, statement by statement, apart from the
+nets that the ECO lists in ``eco_released.txt`` (held nets that stood in the way of a new
+route and were routed again). The fetch nets must not gain wire off M6 and M7. The report
+counts the M1 patches of touched and untouched nets before and after. The ECO stage runs the
+comparison on its own output and stops when it fails; ``make check-eco-routes`` runs it again
+on the files in the build.
+
+``make eco-routes-faults`` compares the routed DEF with itself, which must pass, and with three
+broken copies, which must fail: one with an M1 patch added to an untouched net, one with an M7
+segment of ``fetch_in[200]`` moved to M5, and one cut in the middle of its nets.
 
 Results on the signed-off layouts
 ---------------------------------

@@ -26,18 +26,124 @@ set eco_setup_margin 15
 # fetch_in register's hold went from +5.6 to -2.5 ps at FF. A round that leaves a miss on the
 # new extraction is followed by another, up to three.
 set eco_rounds 3
+
+# Untouched nets keep their wires exactly
+# Repair takes the wires off every net that it tries a change on (838 nets in run 25, for 13
+# changed cells), and the router, once it has nets to route in a fresh session, moves neighbours
+# and adds M1 patches at pins all over the die (8,146 in run 25). So every wire is taken off its
+# net for the repair, and the nets whose pins have not changed are then held as special wires of
+# the same shapes, which the router treats as fixed. A held net that the router names in a
+# violation it can't clear gets its wire back and is routed with the new nets. In the end every
+# held net gets its own wire back.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    lsort $pins
+}
+
+proc release_net {net wire} {
+    foreach special_wire [$net getSWires] {
+        odb::dbSWire_destroy $special_wire
+    }
+    $net clearSpecial
+    $wire attach $net
+}
+
+set eco_released {}
 proc eco_round {round} {
-    global slew_margin cap_margin eco_setup_margin hold_margin
+    global slew_margin cap_margin eco_setup_margin hold_margin eco_released
+    set block [ord::get_db_block]
     global_route -start_incremental
+
+    # Wires off, with each net's pins as they were
+    set saved {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && ![$net isSpecial]} {
+            dict set saved [$net getName] [list [net_pins $net] $wire]
+            $wire detach
+        }
+    }
+
     repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_hold $hold_margin
     detailed_placement
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -via_in_pin_bottom_layer M1 \
-        -via_in_pin_top_layer M1 -output_drc $::env(BUILD_DIR)/eco_drc.rpt -verbose 1
-    drt::check_drc -output_file $::env(BUILD_DIR)/eco_drc.rpt
-    if {[file size $::env(BUILD_DIR)/eco_drc.rpt] > 0} {
+
+    # Nets with unchanged pins held as special wires, the others left to the router
+    set held {}
+    set rebuilt 0
+    set shape [odb::dbShape]
+    dict for {name entry} $saved {
+        lassign $entry pins wire
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [net_pins $net] ne $pins} {
+            odb::dbWire_destroy $wire
+            incr rebuilt
+            continue
+        }
+        $wire attach $net
+        set special_wire [odb::dbSWire_create $net ROUTED]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $special_wire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        dict set held $name $wire
+    }
+    puts "eco: round $round holds the wires of [dict size $held] nets and routes $rebuilt changed nets\
+        and the new ones"
+
+    # Routing, with held nets in the way of a violation given back to the router
+    set drc_report $::env(BUILD_DIR)/eco_drc.rpt
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -via_in_pin_bottom_layer M1 \
+            -via_in_pin_top_layer M1 -output_drc $drc_report -verbose 1
+        set handle [open $drc_report]
+        set violations [read $handle]
+        close $handle
+        set blocking {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $violations] {
+            if {[dict exists $held $name]} {
+                dict set blocking $name 1
+            }
+        }
+        if {![dict size $blocking]} {
+            break
+        }
+        puts "eco: round $round pass $pass routes held nets again: [dict keys $blocking]"
+        foreach name [dict keys $blocking] {
+            release_net [$block findNet $name] [dict get $held $name]
+            dict unset held $name
+            lappend eco_released $name
+        }
+    }
+    dict for {name wire} $held {
+        release_net [$block findNet $name] $wire
+    }
+
+    drt::check_drc -output_file $drc_report
+    if {[file size $drc_report] > 0} {
         error "eco: violations left after round $round, see eco_drc.rpt"
     }
     define_process_corner -ext_model_index 0 X
@@ -69,6 +175,18 @@ source $::env(FLOW_DIR)/common/check_supply.tcl
 write_db $::env(BUILD_DIR)/eco.odb
 write_def $::env(BUILD_DIR)/eco.def
 
+# Wires of the routed and the patched design compared net by net
+set released_file $::env(BUILD_DIR)/eco_released.txt
+set handle [open $released_file w]
+puts $handle [join [lsort -unique $eco_released] "\n"]
+close $handle
+set compare_status [catch {exec python3 scripts/compare_routes.py $::env(BUILD_DIR)/route.def \
+    $::env(BUILD_DIR)/eco.def --held-nets fetch_* --held-layers $fetch_layers \
+    --released $released_file --check} compare_text]
+set handle [open $report a]
+puts $handle $compare_text
+close $handle
+
 # Reports on extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -79,3 +197,6 @@ clock_report $::env(BUILD_DIR)/eco_clock.txt
 path_report $::env(BUILD_DIR)/eco_paths.txt
 report_design_area >> $report
 puts [exec cat $report]
+if {$compare_status} {
+    error "eco: the wires of untouched nets changed, see eco_report.txt"
+}
