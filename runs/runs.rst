@@ -388,3 +388,11 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - see record
+   * - ``top_eco_untouched`` 26 (run 25's route; ECO holds the wires of untouched nets)
+     - ECO on the routed database, fill and GDS
+     - +18.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,063.9
