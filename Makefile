@@ -50,7 +50,7 @@ print-ci-steps:
 # views read back against the sign-off reports. Every part runs even when an earlier one fails,
 # and the target fails if any did.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
-	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity
+	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity check-eco-routes
 
 .PHONY: signoff-slice signoff-top own-checks
 
