@@ -444,7 +444,7 @@ the level's standard cells, without macros and slices.
      - 0.094
      - not routed
      - 6,031
-   * - ``top_eco_untouched`` 26 (run 25's route; ECO holds the wires of untouched nets)
+   * - ``top_eco_untouched`` 27 (run 25's route; ECO holds the wires of untouched nets)
      - ECO on the routed database, fill and GDS
      - +18.1
      - 0

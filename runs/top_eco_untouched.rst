@@ -1,4 +1,4 @@
-Top ECO: untouched nets keep their wires (run 26)
+Top ECO: untouched nets keep their wires (run 27)
 =================================================
 
 The top's ECO stage repairs the last setup, slew and hold misses on the routed database and
@@ -11,7 +11,7 @@ from +8.8 to +8.6 ps), but the repair had judged the extracted wires of the rout
 and the ECO then changed thousands of wires that it had not judged. Every patch on a pin is
 also a chance of the V0.M1.AUX.3 fault that run 23 met.
 
-Run 26 is the same ECO on the same routed database (run 25's ``route.odb``, built before the
+Run 27 is the same ECO on the same routed database (run 25's ``route.odb``, built before the
 reset synchronizer change), with the fix below.
 
 Cause
@@ -19,7 +19,7 @@ Cause
 
 We compared ``route.def`` and ``eco.def`` net by net with a new script,
 ``scripts/compare_routes.py``, and ran the ECO's steps one at a time with the number of wired
-nets counted after each (log lines in ``tools/logs/top_eco_run26.txt``). There were two causes:
+nets counted after each (log lines in ``tools/logs/top_eco_run27.txt``). There were two causes:
 
 - Hold repair took the wires off 838 nets, although it kept changes on only 13 cells (17 of
   the existing nets). It appears to take the wires off the nets of every cell that it tries,
@@ -53,7 +53,7 @@ router names in a violation that it can't clear gets its own wire back and is ro
 the new nets, for up to three passes. Then every held net gets its own wire back, the rule
 check runs on the whole die, and the database is extracted as before.
 
-Run 26 routed the 17 changed nets and 9 new ones in 9 s. While the nets are held, the router's
+Run 27 routed the 17 changed nets and 9 new ones in 9 s. While the nets are held, the router's
 own layer report counts them as off their layers (427 nets), since they have no wire of their
 own then. On the saved database its list is the routed database's, the same 35 nets with the
 same lengths. The router left three end-of-line violations on M2 between the new net of
@@ -74,7 +74,7 @@ failed too:
 
     compare_routes: FAIL, 5420 untouched nets changed their wires; 28 held nets left their layers
 
-From run 26's ``eco_report.txt``:
+From run 27's ``eco_report.txt``:
 
 ::
 
@@ -101,7 +101,7 @@ timing is the router's extraction from ``eco_report.txt``.
 
    * - Figure
      - Run 25's ECO
-     - Run 26's ECO
+     - Run 27's ECO
    * - Cells changed (new hold buffers, resized)
      - 13 (9, 4)
      - 13 (9, 4)
@@ -137,7 +137,7 @@ timing is the router's extraction from ``eco_report.txt``.
      - +8.8 ps
 
 After ``make final-top``, ``signoff run signoff/ce_top.toml --only slack,electrical -j 4`` on
-run 26 passed:
+run 27 passed:
 
 ::
 
@@ -155,11 +155,11 @@ Not checked
 -----------
 
 Only slack and electrical were run at sign-off, so drc, lvs, antenna, routing and the rest of
-run 26's layout are unchecked there. The router's own rule check found no violation after
+run 27's layout are unchecked there. The router's own rule check found no violation after
 the ECO and after fill. The ECO's repair found no setup or hold miss on run 25 (the 13 cells
 pad narrow hold margins), so a round that must repair a real miss, or a second round, has not
 been run with the held wires. Whether the special wires keep new routes exactly as far from
 the held nets as their own wires would was judged only by the router's rule check after the
 wires went back, not by the sign-off deck. The routed database
-predates the reset synchronizer change, so run 26 is not a layout of the current RTL. The
-flat timing and clock checks and the project's other checks were not run on run 26.
+predates the reset synchronizer change, so run 27 is not a layout of the current RTL. The
+flat timing and clock checks and the project's other checks were not run on run 27.
