@@ -30,11 +30,15 @@ set eco_rounds 3
 # Untouched nets keep their wires exactly
 # Repair takes the wires off every net that it tries a change on (838 nets in run 25, for 13
 # changed cells), and the router, once it has nets to route in a fresh session, moves neighbours
-# and adds M1 patches at pins all over the die (8,146 in run 25). So every wire is taken off its
-# net for the repair, and the nets whose pins have not changed are then held as special wires of
-# the same shapes, which the router treats as fixed. A held net that the router names in a
-# violation it can't clear gets its wire back and is routed with the new nets. In the end every
-# held net gets its own wire back.
+# and adds M1 patches at pins all over the die (8,146 in run 25). So a copy of every wire is kept
+# through the repair, and the nets whose pins have not changed then get their copy back and are
+# held as special wires of the same shapes, which the router treats as fixed. A held net that
+# the router names in a violation it can't clear gets its wire back and is routed with the new
+# nets. In the end every held net gets its own wire back.
+# The wires stay on their nets during the repair, which goes further without them: in a trial
+# with 40 ps of setup margin it inserted 305 buffers where it resized 8 cells with the wires on.
+# Each copy is made on a net of its own, because a net takes no new wire once one has been
+# detached from it, and that net is removed once the copy is back on its net or dropped.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -62,13 +66,16 @@ proc eco_round {round} {
     set block [ord::get_db_block]
     global_route -start_incremental
 
-    # Wires off, with each net's pins as they were
+    # A copy of each wire, with the net's pins as they were
     set saved {}
+    set count 0
     foreach net [$block getNets] {
         set wire [$net getWire]
         if {$wire ne "NULL" && ![$net isSpecial]} {
-            dict set saved [$net getName] [list [net_pins $net] $wire]
-            $wire detach
+            set copy_net [odb::dbNet_create $block eco_wire_copy_[incr count]]
+            dict set saved [$net getName] [list [net_pins $net] $copy_net [odb::dbWire_create $copy_net]]
+            [lindex [dict get $saved [$net getName]] 2] append $wire
+            [lindex [dict get $saved [$net getName]] 2] detach
         }
     }
 
@@ -83,14 +90,20 @@ proc eco_round {round} {
     set rebuilt 0
     set shape [odb::dbShape]
     dict for {name entry} $saved {
-        lassign $entry pins wire
+        lassign $entry pins copy_net wire
         set net [$block findNet $name]
         if {$net eq "NULL" || [net_pins $net] ne $pins} {
             odb::dbWire_destroy $wire
+            odb::dbNet_destroy $copy_net
             incr rebuilt
             continue
         }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         $wire attach $net
+        odb::dbNet_destroy $copy_net
+        set wire [$net getWire]
         set special_wire [odb::dbSWire_create $net ROUTED]
         set shapes [odb::dbWireShapeItr]
         $shapes begin $wire
