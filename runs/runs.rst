@@ -390,7 +390,7 @@ the level's standard cells, without macros and slices.
      - see record
    * - ``top_eco_untouched`` 26 (run 25's route; ECO holds the wires of untouched nets)
      - ECO on the routed database, fill and GDS
-     - +18.1
+     - +18.0
      - 0
      - +8.8
      - 0

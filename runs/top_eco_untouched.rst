@@ -45,22 +45,33 @@ six fetch nets left the list and six joined it.
 Fix
 ---
 
-``flow/top/eco.tcl`` now takes every wire off its net before the repair and records each net's
-pins (cell, pin, master, place and orientation). After the repair and the incremental global
-route, a net whose pins are as they were gets its wire back as special wires of the same shapes,
-which the router leaves alone, and the changed and new nets are routed. A held net that the
-router names in a violation that it can't clear gets its own wire back and is routed again with
-the new nets, for up to three passes. Then every held net gets its own wire back, the rule
-check runs on the whole die, and the database is extracted as before.
+``flow/top/eco.tcl`` now keeps a copy of every wire through the repair, each made on a scratch
+net of its own, and records each net's pins (cell, pin, master, place and orientation). After
+the repair and the incremental global route, a net whose pins are as they were gets its copy
+back in place of whatever the repair left of its wire, and is held as special wires of the same
+shapes, which the router leaves alone. The changed and new nets are routed, and go on from what
+the repair left of their wires, as before. A held net that the router names in a violation that
+it can't clear gets its own wire back and is routed again with the new nets, for up to three
+passes. Then every held net gets its own wire back, the rule check runs on the whole die, and
+the database is extracted as before.
 
-Run 26 routed the 17 changed nets and 9 new ones in 9 s. While the nets are held, the router's
-own layer report counts them as off their layers (427 nets), since they have no wire of their
-own then. On the saved database its list is the routed database's, the same 35 nets with the
-same lengths. The router left three end-of-line violations on M2 between the new net of
-``hold37489`` and the held net ``_30544_``. In the second pass ``_30544_`` was routed again
-with the new nets, and the route closed with no violation (4 s). The stage took about 70 s,
-against about 90 s before, both with 4 threads. Run again from the same database, it gave the
-same ``eco.def`` and ``final.def`` to the byte.
+Run 26 routed the 17 changed nets and 9 new ones. While the nets are held, the router's own
+layer report counts 135 nets as off their layers, since held nets have no wire of their own
+then. The router left three end-of-line violations on M2 between the new net of ``hold37489``
+and the held net ``_30544_``. In the second pass ``_30544_`` was routed again with the new
+nets, and the route closed with no violation. The stage took about 55 s, against about 90 s
+before, both with 4 threads, and run again from the same database it wrote the same
+``eco.def`` to the byte.
+
+A first version took the wires off their nets for the repair instead of copying them. On run 25
+it changed the same cells and kept the same untouched wires, because the repair had no miss to
+mend there. In a trial with the ECO's setup margin raised to 40 ps (a copy of the script), the
+setup repair without wires inserted 305 buffers and resized 45 cells, where with the wires on
+it resizes 8, and with the other 47,790 nets held the router left 62 violations in the middle
+of the column. Giving back the held nets within 1 and 2 um of a violation as well did not clear
+them. With copies, the same trial resized 8 cells, routed 42 changed nets and the new ones,
+gave ``_30544_`` back, and closed with no violation, at +20.4 ps of setup at SS and +8.8 ps of
+hold at FF. The old ECO read +21.9 and +8.2 ps on that trial and rewrote 1,363 untouched nets.
 
 The ECO then compares ``route.def`` with ``eco.def`` and writes the result into
 ``eco_report.txt``. It stops with an error when an untouched net other than those the ECO
@@ -81,14 +92,14 @@ From run 26's ``eco_report.txt``:
     routed, before the ECO SS setup wns 18.0 ps, hold wns 22.1 ps
     routed, before the ECO FF setup wns 189.6 ps, hold wns 8.8 ps
     nets                     count wires changed M1 patches before      after
-    touched                     26            24          0          0
+    touched                     26            24          0          2
     untouched                53555             1          0          0
-    all                      53581            25          0          0
+    all                      53581            25          0          2
     untouched nets routed again on purpose: 1 _30544_
     held nets fetch_*: 1058, wires changed 2, with more wire off M6-M7 than before 0
     compare_routes: PASS, untouched nets keep their wires and held nets their layers
-    ECO, extracted SS setup wns 18.1 ps, hold wns 22.1 ps
-    ECO, extracted FF setup wns 189.7 ps, hold wns 8.8 ps
+    ECO, extracted SS setup wns 18.0 ps, hold wns 22.1 ps
+    ECO, extracted FF setup wns 189.6 ps, hold wns 8.8 ps
 
 Before and after
 ----------------
@@ -113,7 +124,7 @@ timing is the router's extraction from ``eco_report.txt``.
      - 1 (``_30544_``, routed again on purpose)
    * - M1 patches, touched nets
      - 0
-     - 0
+     - 2
    * - M1 patches, untouched nets (0 in ``route.def``)
      - 8,146
      - 0
@@ -131,7 +142,7 @@ timing is the router's extraction from ``eco_report.txt``.
      - 0
    * - Setup at SS
      - +18.0 ps
-     - +18.1 ps
+     - +18.0 ps
    * - Hold at FF
      - +8.6 ps
      - +8.8 ps
@@ -141,25 +152,27 @@ run 26 passed:
 
 ::
 
-    PASS  electrical   13 of 13 items passed, 343 s
-    PASS  slack        42 of 42 items passed, 344 s
-    slack      setup/func/SS 0.024965 ns, de_snap_ready to u_ring.snap_version_q[14]$_SDFFE_PP0P_/D
-               hold/func/FF 0.004468 ns, fetch_in[71] to u_fetch.fetch_stage1_q[71]$_DFF_P_/D
-    figures: period_ns=0.943 setup_slack_ns=0.024965 hold_slack_ns=0.004468
+    PASS  electrical   13 of 13 items passed, 276 s
+    PASS  slack        42 of 42 items passed, 276 s
+    slack      setup/func/SS 0.025069 ns, de_snap_ready to u_ring.snap_version_q[14]$_SDFFE_PP0P_/D
+               hold/func/FF 0.004404 ns, fetch_in[71] to u_fetch.fetch_stage1_q[71]$_DFF_P_/D
+    figures: period_ns=0.943 setup_slack_ns=0.025069 hold_slack_ns=0.004404
 
-Run 25's sign-off read the same two paths at +24.8 ps and +4.479 ps. The hold path's input net
-``fetch_in[71]`` is untouched: it now keeps the route stage's wire, which the old ECO had
-rewritten, and reads 0.011 ps less.
+Run 25's sign-off read the same two paths at +24.8 ps and +4.479 ps. The input net of the hold
+path, ``fetch_in[71]``, is untouched and now keeps the route stage's wire, which the old ECO had
+rewritten, and the path reads 0.075 ps less. The first version of the fix (wires taken off for
+the repair) read +24.965 and +4.468 ps at sign-off on the same paths.
 
 Not checked
 -----------
 
 Only slack and electrical were run at sign-off, so drc, lvs, antenna, routing and the rest of
-run 26's layout are unchecked there. The router's own rule check found no violation after
-the ECO and after fill. The ECO's repair found no setup or hold miss on run 25 (the 13 cells
-pad narrow hold margins), so a round that must repair a real miss, or a second round, has not
-been run with the held wires. Whether the special wires keep new routes exactly as far from
-the held nets as their own wires would was judged only by the router's rule check after the
-wires went back, not by the sign-off deck. The routed database
-predates the reset synchronizer change, so run 26 is not a layout of the current RTL. The
-flat timing and clock checks and the project's other checks were not run on run 26.
+run 26's layout are unchecked there. The router's own rule check found no violation after the
+ECO and after fill. On run 25 the ECO's repair found no setup or hold miss (its 13 cells pad
+narrow hold margins), so only the 40 ps trial has had a repair that mends misses with the
+held wires, and no run has had a second round. Whether the special wires keep new routes
+exactly as far from the held nets as their own wires would was judged only by the router's
+rule check after the wires went back, not by the sign-off deck. The two M1 patches of run 26
+lie on touched nets, which the router built anew. The routed database predates the reset
+synchronizer change, so run 26 is not a layout of the current RTL. The flat timing and clock
+checks and the project's other checks were not run on run 26.
