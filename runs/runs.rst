@@ -428,7 +428,7 @@ the level's standard cells, without macros and slices.
      - 0 (global route)
      - 0
      - 4,422
-   * - ``cell_counts`` top trial 2, as built (slice views of run 26)
+   * - ``cell_counts`` top trial 2, as built (slice views of run 27)
      - detailed placement
      - +57.3
      - 0
@@ -446,7 +446,7 @@ the level's standard cells, without macros and slices.
      - 6,031
    * - ``top_eco_untouched`` 27 (run 25's route; ECO holds the wires of untouched nets)
      - ECO on the routed database, fill and GDS
-     - +18.1
+     - +18.0
      - 0
      - +8.8
      - 0
