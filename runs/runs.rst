@@ -428,7 +428,7 @@ the level's standard cells, without macros and slices.
      - 0 (global route)
      - 0
      - 4,422
-   * - ``cell_counts`` top trial 2, as built (slice views of run 27)
+   * - ``cell_counts`` top trial 2, as built (slice views of run 26)
      - detailed placement
      - +57.3
      - 0
