@@ -304,13 +304,23 @@ module ce_bank_pipe (
     assign queue_line[place] = line_q;
   end
 
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Queue checks
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reserve |-> (queue_used & queue_tail) == 3'd0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) written |-> (queue_used & merge_place) != 3'd0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) reserve |-> (queue_used & queue_tail) == 3'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) written |-> (queue_used & merge_place) != 3'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     queue_count == 2'(queue_used[0]) + 2'(queue_used[1]) + 2'(queue_used[2]));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) issue_valid && issue_dump |-> read_place);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) issue_valid && issue_dump |-> read_place);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     issue_valid && !issue_dump |-> retire_place && issue_write_back);
 
 endmodule

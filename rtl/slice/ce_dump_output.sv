@@ -58,6 +58,16 @@ module ce_dump_output (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) merge_dump != 2'b11);
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) merge_dump != 2'b11);
 
 endmodule

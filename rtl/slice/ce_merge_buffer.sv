@@ -454,37 +454,47 @@ module ce_merge_buffer #(
     end
   end
 
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Invariants
   for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
       entry_valid[e] |-> entry_held[e] == (entry_post[e]
         && line_unread(entry_line[e], dump_open, dump_first, dump_served, dump_count)));
     for (genvar j = e + 1; j < MERGE_DEPTH; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
         entry_valid[e] && entry_valid[j] && entry_line[e] == entry_line[j] |-> entry_held[e] != entry_held[j]);
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (entry_issue & entry_held) == '0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (issue_vector[0] & issue_vector[1]) == '0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (entry_issue & entry_apply) == '0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (head_match & (head_match - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (take & (take - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_pick |-> dump_open);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) (entry_issue & entry_held) == '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) (issue_vector[0] & issue_vector[1]) == '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) (entry_issue & entry_apply) == '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) (head_match & (head_match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) (take & (take - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) read_pick |-> dump_open);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     read_pick |-> read_line == dump_first + dump_served[8:0]);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_marker |-> !dump_open && !apply_post);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) head_marker |-> !dump_open && !apply_post);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     head_write && head_bypass |-> head_match == '0 || head_match == apply_target);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !dump_open |-> entry_held == '0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_write |-> head_bypass == (apply_valid && apply_line == write_line));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !dump_open |-> entry_held == '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) head_write |-> head_bypass == (apply_valid && apply_line == write_line));
   for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_match_check
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
       head_write |-> write_line_match[e] == (entry_line[e] == write_line));
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
       read_valid |-> read_line_match[e] == (entry_line[e] == read_line));
   end
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     head_write && dump_open && write_in_dump && {1'b0, write_offset} >= dump_served |-> head_unread);
 
 endmodule

@@ -241,17 +241,27 @@ module ce_slice_ingress (
   assign read_valid = read_head_valid;
   assign read_line = read_head_line;
 
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Head register checks
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid == (write_count != 3'd0));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) head_valid == (write_count != 3'd0));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     head_valid |-> head_tag == write_entry[write_head][TAG_WIDTH-1:0]);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     read_head_valid |-> read_head_line == read_entry[read_head]);
 
   // Credit checks
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) write_count + 3'(req_valid_q) <= 3'd4);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_count + 3'(rd_valid_q) <= 3'd4);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) write_pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_pop |-> read_head_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) write_count + 3'(req_valid_q) <= 3'd4);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) read_count + 3'(rd_valid_q) <= 3'd4);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) write_pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) read_pop |-> read_head_valid);
 
 endmodule

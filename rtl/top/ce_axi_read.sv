@@ -207,7 +207,17 @@ module ce_axi_read (
 
   assign load_done = done_q;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(r_accepted && !open_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_start && open_q));
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(r_accepted && !open_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(load_start && open_q));
 
 endmodule

@@ -44,8 +44,18 @@ module ce_fifo #(
   assign count = write_ptr_q - read_ptr_q;
   assign empty = (write_ptr_q == read_ptr_q);
 
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Overflow and underflow
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == DEPTH[PTR:0]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && !pop && count == DEPTH[PTR:0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pop && empty));
 
 endmodule

@@ -250,6 +250,16 @@ module ce_ring (
 
   assign consumed_error = consumed_error_q;
 
+  // Assertions wait for the first reset, because the registers hold their power-up values until
+  // the synchronized reset has been low once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Offsets, counts and queues
   for (genvar r = 0; r < 4; r++) begin : gen_ring
     logic        reserve_here;
@@ -351,9 +361,9 @@ module ce_ring (
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_q[r] <= 4'd8);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(reserve_here && !room_q[r]));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reported_q[r] <= held_q[r]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) held_q[r] <= 4'd8);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(reserve_here && !room_q[r]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) reported_q[r] <= held_q[r]);
   end
 
   // Status read
