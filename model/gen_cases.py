@@ -920,6 +920,9 @@ def core_reset():
     case.read_all()
     case.reset(250)
     case.wait_reset()
+    # A command alone, offered from the first cycle after the reset
+    case.load(rng.randrange(BEATS), 8, LOAD_REGION + 0x5000)
+    case.barrier()
     case.delay(20)
     case.consume(2)
     case.apb_read(ERROR)
