@@ -484,9 +484,33 @@ def ordering():
         case.dump(step % 4, first, 28, delay=step % 4)
     case.barrier()
 
+    one_bank_retirements(case)
     one_bit_neighbours(case)
     case.read_all()
     return case
+
+
+def one_bank_retirements(case):
+    """Many partial entries of one bank ready to retire at once, in every slice.
+
+    Partial writes to new lines of one slice arrive faster than its banks
+    retire them, so the merge buffer stays above its high-water mark and every
+    entry is ready. Three writes in four go to one bank, so 14 or more of the
+    24 entries belong to it, and each bank retires its oldest entry first. The
+    writes to the other bank free entries out of order, which mixes the ages
+    of the waiting entries. A full dump then shows every line once all have
+    retired."""
+    rng = case.rng
+    for number in range(4):
+        rows = [rng.sample(range(256), 256) for bank in range(2)]
+        for main in range(2):
+            for index in range(150):
+                bank = main if rng.random() < 0.75 else 1 - main
+                row = rows[bank].pop()
+                case.upd(4 * (2 * row + bank) + number, rng.randrange(1, 15))
+    case.delay(300)
+    case.dump(2, 0, BEATS)
+    case.barrier()
 
 
 def one_bit_neighbours(case):
