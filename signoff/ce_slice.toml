@@ -71,6 +71,13 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# The slice at its own ports, with the bench in the top's place. An extra bench counts for
+# the coverage and mutant checks only while the design is open, never at a release.
+[[extra_bench]]
+top = "ce_slice_tb"
+files = ["tb/ce_slice_tb.sv"]
+plusargs = ["+test=slice_directed", "+test=slice_random +seed=1", "+test=slice_random +seed=4"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
