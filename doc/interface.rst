@@ -567,17 +567,37 @@ Rules:
 * A dump read is served only after its dump's marker has left the write
   stream. Its data holds every write that came before the marker in the write
   stream and none that came after it.
-* Dump reads are answered in order. A read gives ``dmp_valid`` 6 cycles
-  after its ``rd_valid`` or 5 cycles after its marker has left the write
-  stream, whichever is later. The first read of a dump, sent in the same
-  cycle as its marker, therefore takes 7. Beyond that a read waits only while
-  all three waiting places of its bank are in use.
+* Dump reads are answered in order, one line a cycle. A read gives
+  ``dmp_valid`` 6 cycles after its ``rd_valid``, 5 cycles after its marker
+  has left the write stream, or one cycle after the line of the read before
+  it, whichever is latest. The first read of a dump, sent in the same cycle
+  as its marker, therefore takes 7, and a second read sent one cycle later
+  also takes 7. Beyond that a read waits only while all three waiting places
+  of its bank are in use. A place is in use from the issue of a retirement,
+  or of a dump read that takes an entry, until its line is written to the
+  macros, so a read that finds no entry of its line uses none.
+* A write or marker at the pins in cycle t is at the head of the write
+  stream at t + 2 and leaves it in that cycle, with its credit pulse at
+  t + 3, unless it waits there. A marker never waits at the head. A write
+  waits there only while none of the 24 merge-buffer entries is free, unless
+  its mask is empty. Anything behind it waits with it.
+* An entry that is not held retires at the latest once it has been idle for
+  32 cycles and the older ready entries of its bank have retired, which
+  takes at most two cycles each while the slice sees no other traffic. A
+  write is in its entry 4 cycles after it reaches the pins, so even 24
+  entries of one bank are gone within 4 + 32 + 2 x 24, about 90 cycles, of
+  the last write. When neither stream has carried anything for 128 cycles
+  and every line of the last marker has been returned, the merge buffer is
+  therefore empty: the next 24 writes leave the write stream without
+  waiting, and a dump read then finds no entry.
 * The top sends a marker to all four slices in one cycle, once every update
   accepted before or with the dump has been sent, and no second marker before
   every slice has returned all n lines of the first. A dump of 0 beats sends
   no marker.
 * The slice registers its reset once more, so it leaves reset one cycle after
-  the top. The top sends nothing on either stream in the first two ``clk``
+  the top. ``req_credit``, ``rd_credit`` and ``dmp_valid`` are low from the
+  second ``clk`` edge after ``rst_n`` falls to the second edge after it
+  rises. The top sends nothing on either stream in the first two ``clk``
   cycles after its own synchronized reset ends.
 * Markers with n = 0 occur in normal use, for a slice that holds no line of
   a short dump (a 1-beat dump has none in two slices). Such a marker opens no
