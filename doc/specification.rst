@@ -1087,8 +1087,12 @@ Verification
 
 The testbench is self-checking against the reference model and has nine runs:
 workload, random with two seeds, ahead, ordering, rings, ranges, registers
-and core_reset. The fetch pass-through is checked in every run. All nine
-passed in the simulator, in 31.8 s of run time. The document "Design review"
+and core_reset. The fetch pass-through is checked in every run. A second
+bench, ``ce_slice_tb``, drives one slice at its own ports in the top's place,
+with a directed run and random runs with seeds 1 and 4, and sign-off runs it
+as an extra bench of the slice. All twelve runs passed in the simulator, in
+17.8 s of run time (``make bench`` on the commit of the record "Mutant
+closure"). The document "Design review"
 lists which run covers each finding. Both protocol models ran without an
 error and reached every cover property ("Protocol models", section
 "Results"), and the traces of their broken copies are directed cases in the
@@ -1108,7 +1112,13 @@ unreset: 28 of 30 (93.3%). The survivors change only when merge-buffer entries
 retire (the pressure term and the idle count), which the ports show only as
 timing that the interface leaves free, or return read credits that the top's
 own limit of four unpaired lines per slice never needs, which shows only at
-the slice's ports.
+the slice's ports. After the reset synchronizers changed, both draws were run
+again and did not move. With the slice bench and a one-bank section in the
+ordering run the slice's draw catches 29 of 30 (96.7%) and 19 of 20 (95%),
+and 27 of 30 and 16 of 20 by the top's bench alone, which is what counts at
+a release. The top's stays at 28 of 30 and 19 of 20, and coverage stays at
+100% at both levels. The record "Mutant closure" gives the argument for
+each survivor.
 
 The bench also runs on the netlists. Sign-off's gate-level runs take every
 test from three random start states and one of all ones, with the slice's

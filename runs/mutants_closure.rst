@@ -1,0 +1,174 @@
+Mutant closure after the reset synchronizer change
+==================================================
+
+The reset synchronizers became two flops without reset that sample the pin as data, so a reset
+now takes effect at the third clock edge after the pin falls. We ran both mutant draws again on
+that RTL, tightened the reset checks of the bench, gave every survivor a better test where one
+could be found, and ran both draws once more. Each draw ran with ``signoff run ... --only
+mutants -j 4`` from an export of its commit, so that later edits could not reach a draw that
+was still running (the first slice draw of this change was run in the work tree, picked up
+edited case files halfway and was thrown away).
+
+Reset checks
+------------
+
+The interface says that the logic behind a port enters reset at the third edge of its clock
+after the pin falls, leaves it at the third edge after the pin rises, and that no port accepts
+a transfer in between. The bench checked ``upd_ready`` and ``cmd_ready`` in both directions,
+but the AXI valids and readies and ``de_snap_valid`` only while the pin was low, and it offered
+nothing in the cycles between the pin falling and the reset taking effect. It now checks all
+eight ready and valid outputs of the ``clk`` ports over the whole window, offers random updates
+and commands from the cycle the pin falls (8 such transfers are taken in the core_reset run, and
+all must be lost), checks ``apb_pready`` low at the first five ``pclk`` edges after ``presetn``
+rises (three in reset, two while the port learns the core's state), and offers a load alone in
+the first cycle after a core reset. Both new checks failed once on a scratch copy of the RTL,
+outside the repository, that drove ``axi_bready`` or ``apb_pready`` high while its logic was
+still in reset::
+
+   ERROR 190000 cycle 201: a clk port shows a ready or valid while its logic is in reset (00001000)
+   ERROR 239000 register port: pready is high at the edge 1 after presetn rises
+
+The slice bench below checks the slice's credit and dump outputs over its own reset window, one
+cycle later than the top's, and sends on both streams in the first cycle the top may.
+
+New tests
+---------
+
+The ordering run gained a section in which partial writes to new lines of one slice, three in
+four to one bank, arrive faster than the bank retires them, so 14 or more entries of that bank
+are ready together, in every bank of every slice, followed by a full dump. Before, the run's
+one-bank section reached only bank 0, which is why slice mutant 21 (the age of entries 1 and 10
+reversed in the oldest-first choice of one bank) survived. Fault scans on a scratch copy of the
+merge buffer show the section catching that reversal in either bank and either direction, and
+catching an entry that is ignored as an older competitor in 22 of the 46 (bank, entry) places.
+
+``tb/ce_slice_tb.sv`` tests one slice at its own ports, with the bench in the top's place. It is
+an ``[[extra_bench]]`` of the slice's sign-off with three runs (directed, and random with seeds 1
+and 4), 1.4 s together, and ``make bench`` runs it after the top's nine runs. It checks every
+credit against an entry outstanding, the data and order of every dump line, the dump-read
+latency exactly where the merge buffer is known to be empty, the write credit exactly three
+cycles after each write into an empty buffer, every pair of the first 21 entries of a bank
+becoming ready in the same cycle, and the outputs in reset. The rules it relies on were added
+to the interface ("Slice ports"): a write leaves the write stream two cycles after the pins
+unless no entry is free, and a slice that has been quiet for 128 cycles holds no entry, which
+follows from the specification's 32 idle cycles and one retirement per bank every two cycles.
+Writing them down showed that the dump-read rule was incomplete: reads are answered one line a
+cycle, so a read sent right behind the first read of a dump takes 7 cycles, not 6. The bench
+measured 7, and the rule now says so.
+
+The directed run places the two entries of each pair by writing the other bank's lines between
+them, which works for places 0 to 20 only, since a 22nd entry passes the high-water mark before
+it is written. The random seeds were picked by the same fault scan: seeds 1 and 4 together
+catch an ignored competitor at place 13 for every younger place from 21 to 23 in both banks,
+and seeds 2, 3 and 5 miss at least one. Extra benches count for coverage and mutants only while
+the design is open. At a release the slice is judged by the top's bench alone, which with the
+new cases catches slice mutant 21 and none of the other slice survivors in the runs tried
+(ordering and core_reset for each).
+
+Results
+-------
+
+The before figures come from the draws on an export of bf18198, the after figures from the
+draws on an export of 402bca9, which has every change of this record but the record itself.
+Coverage ran on that export too (``--only coverage -j 4``). Some lines of the after reports::
+
+   PASS  mutants      2 of 2 items passed, 563 s        (top)
+   PASS  mutants      2 of 2 items passed, 229 s        (slice)
+         note: all: 90.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 10 (all): ... u_ingress.next_offset[1] stuck at 1 ...
+         note: survivor 99 (control): ... 'queue_count < 2'd2' stuck at 1 ...
+   PASS  coverage     3 of 3 items passed, 52 s         (top)
+   PASS  coverage     3 of 3 items passed, 139 s        (slice)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (bf18198)
+     - After
+     - Survivors after
+   * - top, all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+     - 22, 27
+   * - top, control
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+     - 97
+   * - slice, all
+     - 26 of 30 (86.7%)
+     - 29 of 30 (96.7%); 27 of 30 (90%) by the top's bench alone
+     - 10
+   * - slice, control
+     - 16 of 20 (80%)
+     - 19 of 20 (95%); 16 of 20 (80%) by the top's bench alone
+     - 99
+
+The draws did not move with the RTL change: the top's survivors before were 22, 27 and 97 and
+the slice's 8, 10, 16, 21, 97, 99, 107 and 109, as in the last signed-off runs. The slice bench,
+built from the before draw's mutated netlist, catches slice mutants 8, 16, 21, 97, 107 and 109;
+the top's bench catches 21 in the ordering run. Mutant 109 is described as the value given to
+the idle counter under reset inverted, which would be equivalent, because a counter is cleared
+whenever its entry is written. In the mutated netlist it inverts the enable of entry 1's
+counter step instead, so that entry never becomes idle, and the slice bench sees a write credit
+one cycle late after a quiet time. Coverage after the change is 100% of lines and branches at both
+levels (top 1,063 lines and 386 branches, slice 385 and 122, the slice's also by the top's
+bench alone).
+
+Survivors
+---------
+
+The arguments below come from reading the RTL of the units named, in full. None is a proof by
+a tool: sign-off's prover left each of them undecided within its time.
+
+Top 22, ``pressure`` inverted in the retire test of slice 2's merge buffer. With 20 entries or
+fewer, every entry that is not held is ready at once, and above 20 only full or idle ones are.
+Readiness decides only when an entry issues. Held entries are excluded by a term of their own,
+a write whose entry has issued takes a new one, and the bank pipeline forwards the newest
+waiting line of a row, so the order and time of retirements are free for correctness, as the
+specification says. The buffer still drains, because a stalled write stream stops writing and
+every entry is idle 32 cycles later. The ports show only how long the write stream stalls, so
+``upd_ready`` and the spacing of a snapshot's beats, which the interface leaves free. The
+mutant also meets the slice rules added here, since a quiet slice still empties and an empty
+buffer is not affected. A bench would need a cycle-exact model of the merge buffer to see it.
+
+Top 27, ``rd_credit`` of slice 1 stuck at 1. The dump sequencer sends a read to a slice only
+while it holds a credit or receives one in that cycle, and while fewer than four lines of the
+slice are unpaired after this cycle's pairing. A read's credit comes back at the slice's pins
+three cycles before its line, so at every cycle the credits returned are at least the lines
+paired, with the line paired in that cycle counted as well. The credit count is then at least
+four less the unpaired lines, and at least one whenever the unpaired limit lets a read go. The
+credit term never decides, so a credit that is always high changes nothing that the top's
+ports show, and the counter it overflows feeds nothing else. At the slice's own ports the same
+change fails at once in the slice bench (a scratch copy of the slice with the credit stuck
+high reports a credit with no read outstanding), but the slice's draw has no such mutant.
+
+Top 97, bit 5 of ``entry_idle`` stuck at 0 at the adder's input, in slice 3. The sum is stored
+only while bit 5 is 0, and then the stuck bit changes nothing. This is equivalent by a two-line
+case split.
+
+Slice 10, bit 1 of the offset of the write behind the head stuck at 1 in the registered unread
+test. The offset only grows, so the test can change from read to unread, and only for a line
+that the dump read in the last three reads. A head that counts as unread matches only an entry
+written after the marker. A line that the dump has read has no entry from before the marker,
+because its read took that entry along and every entry allocated while the dump is open is
+marked as written after it, so the match is the same. The held flag comes from the apply
+stage's own test, which the mutant does not touch. This rests also on two of the RTL's
+assertions (no entry issues and is written in one cycle, and an entry is held exactly when it
+was written after the marker to a line still unread), which pass in every run but are not
+part of the mutant runs.
+
+Slice 99, ``queue_count < 2`` stuck at 1 in the retire test of bank 0. A retirement may then
+take the third waiting place. A fourth reservation cannot follow, because three reservations
+need three issue cycles and the oldest has finished its merge by the cycle after the third, so
+the head is ready and blocks the retirement. Every issue is compared with all three places, so
+the data do not change. A dump read may now wait for a place, which the interface allows: a
+read waits only while all three places of its bank are in use. The mutant keeps that rule.
+
+Left unchecked
+--------------
+
+The top's bench does not reach the slices' ports, so top mutant 27 stays, and the slice bench's
+gain does not count at a release. The ordering section catches the ignored-competitor fault in
+only 22 of 46 places at the top. No bench checks the exact cycle at which ``upd_ready`` falls
+and rises, so mutants that only move stalls (top 22) stay as argued above.
