@@ -20,13 +20,16 @@ nothing in the cycles between the pin falling and the reset taking effect. It no
 eight ready and valid outputs of the ``clk`` ports over the whole window, offers random updates
 and commands from the cycle the pin falls (8 such transfers are taken in the core_reset run, and
 all must be lost), checks ``apb_pready`` low at the first five ``pclk`` edges after ``presetn``
-rises (three in reset, two while the port learns the core's state), and offers a load alone in
-the first cycle after a core reset. Both new checks failed once on a scratch copy of the RTL,
-outside the repository, that drove ``axi_bready`` or ``apb_pready`` high while its logic was
-still in reset::
+rises (three in reset, two while the port learns the core's state), offers a load alone in
+the first cycle after a core reset, and excuses a PSLVERR after a core reset only for an access
+that starts in the first four ``pclk`` cycles, as the interface says, where it had excused five. Each new check failed once on a scratch copy of the RTL,
+outside the repository: one drove ``axi_bready`` or ``apb_pready`` high while its logic was
+still in reset, and one let the core-ready synchronizer lag six more ``pclk`` cycles after a
+core reset, which the old tolerance passed::
 
    ERROR 190000 cycle 201: a clk port shows a ready or valid while its logic is in reset (00001000)
    ERROR 239000 register port: pready is high at the edge 1 after presetn rises
+   ERROR 3939000 register port: write 000: pslverr 1, expected 0
 
 The slice bench below checks the slice's credit and dump outputs over its own reset window, one
 cycle later than the top's, and sends on both streams in the first cycle the top may.
