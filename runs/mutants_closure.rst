@@ -73,7 +73,10 @@ Results
 
 The before figures come from the draws on an export of bf18198, the after figures from the
 draws on an export of 402bca9, which has every change of this record but the record itself.
-Coverage ran on that export too (``--only coverage -j 4``). Some lines of the after reports::
+Coverage ran on that export too (``--only coverage -j 4``). After the PSLVERR tolerance was
+tightened, both levels ran ``--only design,bench,mutants,coverage -j 4`` on an export of d8aa476
+and gave the same figures and survivors, with every bench run passing (13 items at the top, 12
+at the slice). Some lines of the after reports::
 
    PASS  mutants      2 of 2 items passed, 563 s        (top)
    PASS  mutants      2 of 2 items passed, 229 s        (slice)

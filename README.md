@@ -68,7 +68,7 @@ the other later commits change documents and records. Sign-off times SS
 | Power at TT, workload | none set | slice 29.4 mW, top 158.6 mW with the four slices (sign-off) | slice 12, top 25 |
 | No 256x128 instance, 32 KB staging | none; 32 KB | none; 4 slices x 2 banks x 2 x 2,048 bytes = 32,768 bytes | `make check-capacity` |
 | Outline | about 1.6:1, wide side horizontal | top 330.91 x 206.82 um (1.60:1); slice 133.27 x 97.74 um | top 25, slice 12 |
-| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 86.7% and 80% | sign-off, top 25 and slice 12, again with the tightened bench |
+| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% with the slice bench (90% and 80% by the top's bench alone) | `--only mutants` draws of the record "Mutant closure" |
 | Coverage | 90% of lines and branches | 100% of lines (1,067) and 100% of branches (388) | top 25 sign-off |
 | Equivalence, DRC, LVS | proved, clean | proved, no judged DRC marker in the windows read, matched, at both levels | slice 12, top 25 sign-off |
 | Scan and reset | every chain flushes; no control output unknown after reset | 21 chains flush (slice 2,007 shifts, top 2,378); reset check passes on RTL and both final netlists | `make own-checks` on the final netlists of slice 12 and top 25 |
@@ -93,8 +93,9 @@ LEF and Liberty views of both levels in `build/handoff`.
 
 Other targets:
 
-- `make bench` runs the nine testbench runs in Verilator; `make cases`
-  regenerates their inputs from the reference model.
+- `make bench` runs the nine testbench runs of the top and the three runs of
+  the slice's own bench in Verilator; `make cases` regenerates the top's
+  inputs from the reference model.
 - `make model` checks the two Murphi models (outside CI; it installs rumur).
 - `make final-slice`, `make abstract-slice`, `make final-top`, `make abstract-top`
   run the flow to GDS and write the hand-off views; each stage reruns only when
@@ -144,21 +145,16 @@ seen and left:
 - Slices 1 and 3 get one delay buffer on their clock pin and arrive 24.9 and
   25.4 ps ahead of the top's own registers at SS (flat), slices 0 and 2 within
   6.2 ps: a buffer step is about 19 ps against a tolerance of 8 ps.
-- Surviving mutants. The bench now checks that `upd_ready` and `cmd_ready`
-  rise together at the third `clk` edge after `rst_n` rises, which kills the
-  mutant that leaves the core reset synchronizer's first stage unreset. In the
-  top's draw 2 of 30 survive (and 1 of 20 control mutants); in the slice's own
-  draw 4 of 30 and 4 of 20 (`survivor` notes in each sign-off report). Read from
-  the RTL, not run: the top's retire-pressure and idle-count survivors (and the
-  slice's survivors 8, 97, 107 and 109) change only when merge-buffer entries
-  retire to the RAM, whose order and timing the interface leaves free; the
+- Surviving mutants. In the top's draw 2 of 30 survive (and 1 of 20 control
+  mutants), in the slice's 1 of 30 and 1 of 20 with the slice's own bench,
+  which counts only while the design is open; by the top's bench alone, as at
+  a release, 3 of 30 and 4 of 20 survive there (record "Mutant closure").
+  Read from the RTL, not proved: the top's retire-pressure survivor changes
+  only when merge-buffer entries retire, which the interface leaves free; the
   top's read credit stuck at 1 is masked by the top's own limit of four
-  unpaired lines per slice and shows only at the slice's ports, which the bench
-  may not reach (a slice-level bench would); the slice's survivors 10 and 99
-  look equivalent at the ports. The slice's survivors 16 and 21 (retire
-  selection among entries 13 and 1 to 10 of one bank) can be killed, but only by
-  a new directed case that fills 14 or more entries of one bank in one slice
-  before a dump; the case generator does not make one yet.
+  unpaired lines per slice and fails the slice bench at the slice's ports; the
+  top's idle-count survivor and the slice's survivors 10 and 99 look
+  equivalent at the ports.
 - The four reset-synchronizer flops have asynchronous resets, which no ASAP7
   scan flop has, so they stay off the scan chains.
 - The fetch pins stand within 70 um of the column on each side, nearer than
