@@ -211,6 +211,18 @@ class Case:
         self.item(APB_RESET, field(cycles, 0, 16) | field(after, 16, 16)
                   | field(victim, 32, 12))
 
+    def apb_reset_write(self, cycles, after, address, value):
+        """Resets the register port after pclk cycles into a write of value
+        to address, which may or may not take effect."""
+        self.item(APB_RESET, field(cycles, 0, 16) | field(after, 16, 16)
+                  | field(address, 32, 12) | field(1, 44, 1) | field(value, 45, 32))
+
+    def read_either(self, address, before, after):
+        """A read that shows the register before or after a write cut short
+        by an APB reset, the same choice for every such read."""
+        self.item(APB_READ, field(address, 0, 12) | field(before, 12, 32)
+                  | field(1, 45, 1) | field(after, 48, 32))
+
     def wait_axi(self):
         self.item(WAIT_AXI, 0)
 
@@ -894,6 +906,21 @@ def registers():
     case.upd(77, 0xF, pair=True)
     case.dump(1, 38, 2)
     case.barrier()
+
+    # An APB reset during a RING_SIZE write commits the whole group or nothing.
+    # Cut one pclk cycle into the access the write has no effect, and two
+    # cycles in it takes effect.
+    for after in (1, 2):
+        case.dump(3, rng.randrange(BEATS), 9)
+        case.barrier()
+        ring = case.model.rings[3]
+        before = (ring.size, ring.write_offset, ring.read_offset)
+        size = 0x30_0000
+        case.apb_write(0x60 + BASE_LO, 0x7700_0000)
+        case.apb_reset_write(24, after, 0x60 + SIZE, size)
+        for offset, old, new in zip((SIZE, WRITE_OFFSET, READ_OFFSET), before, (size, 0, 0)):
+            case.read_either(0x60 + offset, old, new)
+        case.program(3, *RING_SETUP[3])
     case.read_all()
     return case
 
