@@ -22,14 +22,19 @@ and commands from the cycle the pin falls (8 such transfers are taken in the cor
 all must be lost), checks ``apb_pready`` low at the first five ``pclk`` edges after ``presetn``
 rises (three in reset, two while the port learns the core's state), offers a load alone in
 the first cycle after a core reset, and excuses a PSLVERR after a core reset only for an access
-that starts in the first four ``pclk`` cycles, as the interface says, where it had excused five. Each new check failed once on a scratch copy of the RTL,
+that starts in the first four ``pclk`` cycles, as the interface says, where it had excused five.
+The APB reset used to cut only reads short. The registers run now also cuts a ``RING_SIZE``
+write, once one cycle into the access (it had no effect) and once two cycles in (it took
+effect), and the following reads of size and both offsets must all show the state before the
+write or all the state after it. Each new check failed once on a scratch copy of the RTL,
 outside the repository: one drove ``axi_bready`` or ``apb_pready`` high while its logic was
-still in reset, and one let the core-ready synchronizer lag six more ``pclk`` cycles after a
-core reset, which the old tolerance passed::
+still in reset, one let the core-ready synchronizer lag six more ``pclk`` cycles after a core
+reset, which the old tolerance passed, and one left the read offset alone at a size commit::
 
    ERROR 190000 cycle 201: a clk port shows a ready or valid while its logic is in reset (00001000)
    ERROR 239000 register port: pready is high at the edge 1 after presetn rises
    ERROR 3939000 register port: write 000: pslverr 1, expected 0
+   ERROR 20569000 register port: read 070 returned 00005680, neither 00000280 before the cut access nor 00000000 after it
 
 The slice bench below checks the slice's credit and dump outputs over its own reset window, one
 cycle later than the top's, and sends on both streams in the first cycle the top may.
@@ -76,7 +81,9 @@ draws on an export of 402bca9, which has every change of this record but the rec
 Coverage ran on that export too (``--only coverage -j 4``). After the PSLVERR tolerance was
 tightened, both levels ran ``--only design,bench,mutants,coverage -j 4`` on an export of d8aa476
 and gave the same figures and survivors, with every bench run passing (13 items at the top, 12
-at the slice). Some lines of the after reports::
+at the slice).
+The same checks ran once more on ab8d2d3, after the cut ``RING_SIZE`` write was added, with the
+same figures, survivors and coverage. Some lines of the after reports::
 
    PASS  mutants      2 of 2 items passed, 563 s        (top)
    PASS  mutants      2 of 2 items passed, 229 s        (slice)
