@@ -45,8 +45,8 @@ New tests
 The ordering run gained a section in which partial writes to new lines of one slice, three in
 four to one bank, arrive faster than the bank retires them, so 14 or more entries of that bank
 are ready together, in every bank of every slice, followed by a full dump. Before, the run's
-one-bank section reached only bank 0, which is why slice mutant 21 (the age of entries 1 and 10
-reversed in the oldest-first choice of one bank) survived. Fault scans on a scratch copy of the
+one-bank section reached only bank 0, and slice mutant 21 (the age of entries 1 and 10 reversed
+in the oldest-first choice of one bank) survived the bench; the new section catches it. Fault scans on a scratch copy of the
 merge buffer show the section catching that reversal in either bank and either direction, and
 catching an entry that is ignored as an older competitor in 22 of the 46 (bank, entry) places.
 
