@@ -2,6 +2,7 @@
   "top": "ce_slice",
   "files": [
     "rtl/common/ce_clock_gate.sv",
+    "rtl/common/ce_reset_watch.sv",
     "rtl/common/ce_sram_256x64.sv",
     "rtl/slice/ce_slice_ingress.sv",
     "rtl/slice/ce_merge_buffer.sv",

@@ -454,15 +454,14 @@ module ce_merge_buffer #(
     end
   end
 
-  // Assertions wait for the first reset, because the registers hold their power-up values until
-  // the synchronized reset has been low once.
-  logic reset_seen = 1'b0;
+  // Assertions wait until the reset has acted
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  ce_reset_watch u_reset_watch (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .checking (reset_seen)
+  );
 
   // Invariants
   for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_check

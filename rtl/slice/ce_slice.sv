@@ -178,15 +178,14 @@ module ce_slice #(
     .dmp_data   (dmp_data)
   );
 
-  // Assertions wait for the first reset, because the registers hold their power-up values until
-  // the synchronized reset has been low once.
-  logic reset_seen = 1'b0;
+  // Assertions wait until the reset has acted
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!slice_reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  ce_reset_watch u_reset_watch (
+    .clk      (clk),
+    .rst_n    (slice_reset_n),
+    .checking (reset_seen)
+  );
 
   // Dump latency: dmp_valid follows each macro access of a dump read by exactly three cycles.
   assert property (@(posedge clk) disable iff (slice_reset_n !== 1'b1 || !reset_seen) dmp_valid == $past(access_dump != 2'd0, 3));

@@ -130,15 +130,14 @@ module ce_command (
   assign dump_open = dump_open_q;
   assign load_open = load_open_q;
 
-  // Assertions wait for the first reset, because the registers hold their power-up values until
-  // the synchronized reset has been low once.
-  logic reset_seen = 1'b0;
+  // Assertions wait until the reset has acted
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  ce_reset_watch u_reset_watch (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (reset_seen)
+  );
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(dump_done && !dump_open_q));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(load_done && !load_open_q));

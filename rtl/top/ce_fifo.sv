@@ -44,15 +44,14 @@ module ce_fifo #(
   assign count = write_ptr_q - read_ptr_q;
   assign empty = (write_ptr_q == read_ptr_q);
 
-  // Assertions wait for the first reset, because the registers hold their power-up values until
-  // the synchronized reset has been low once.
-  logic reset_seen = 1'b0;
+  // Assertions wait until the reset has acted
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  ce_reset_watch u_reset_watch (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (reset_seen)
+  );
 
   // Overflow and underflow
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && !pop && count == DEPTH[PTR:0]));

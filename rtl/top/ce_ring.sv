@@ -250,15 +250,14 @@ module ce_ring (
 
   assign consumed_error = consumed_error_q;
 
-  // Assertions wait for the first reset, because the registers hold their power-up values until
-  // the synchronized reset has been low once.
-  logic reset_seen = 1'b0;
+  // Assertions wait until the reset has acted
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  ce_reset_watch u_reset_watch (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (reset_seen)
+  );
 
   // Offsets, counts and queues
   for (genvar r = 0; r < 4; r++) begin : gen_ring

@@ -572,15 +572,14 @@ module ce_top (
     end
   end
 
-  // Assertions wait for the first reset, because the registers hold their power-up values until
-  // the synchronized reset has been low once.
-  logic reset_seen = 1'b0;
+  // Assertions wait until the reset has acted
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  ce_reset_watch u_reset_watch (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .checking (reset_seen)
+  );
 
   // watch_cycle_q counts the cycles from cycle 0. In cycle 8 the beat must already
   // have been loaded into the W register, which drives axi_wdata.

@@ -249,15 +249,14 @@ module ce_update_steer (
 
   assign upd_ready = upd_ready_q;
 
-  // Assertions wait for the first reset, because the registers hold their power-up values until
-  // the synchronized reset has been low once.
-  logic reset_seen = 1'b0;
+  // Assertions wait until the reset has acted
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  ce_reset_watch u_reset_watch (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (reset_seen)
+  );
 
   // Credit bounds
   for (genvar s = 0; s < 4; s++) begin : gen_credit_check

@@ -1,4 +1,5 @@
 rtl/common/ce_clock_gate.sv
+rtl/common/ce_reset_watch.sv
 rtl/common/ce_sync.sv
 rtl/common/ce_sram_64x256.sv
 rtl/top/ce_reset_sync.sv
