@@ -41,6 +41,15 @@ puts "port buffers: [llength $port_buffers] kept as they are"
 source $::env(FLOW_DIR)/common/sram_clock.tcl
 set sram_pins [sram_clock_detach $block $macros clk]
 
+# Fetch R1 registers ahead of the mean register
+# The tree is balanced at SS, and R1 stands at the far end of the longest wires from the clock pin
+# on the north edge, so at FF it came 11.5 ps after the mean register (sign-off of run 25). The
+# fetch inputs' budget counts from that mean with a least delay of 0, so their hold rested on
+# two or three hold buffers a bit and read 4.5 ps at sign-off. The tree builder builds these
+# pins' latency as skew.
+set fetch_stage1_clocks [get_pins -of_objects [get_cells $fetch_stage1] -filter "name == CLK"]
+set_clock_latency [expr {-$fetch_stage1_clock_lead}] $fetch_stage1_clocks
+
 # Tree
 # The slices are sinks with the insertion delay of their timing views (max_clock_tree_path), so
 # the tree reaches each slice's clock pin early by that delay and balances the slices' registers
@@ -55,6 +64,7 @@ if {[llength [info procs hook_clock_tree]]} {
         -sink_clustering_max_diameter $clock_cluster_diameter -max_sink_slew $clock_max_sink_slew
 }
 report_cts
+unset_clock_latency $fetch_stage1_clocks
 
 # Dump buffer clock pins, each on a copy of the nearest ungated leaf buffer of the core clock
 sram_clock_attach $block $sram_pins $clock_buffers clk
@@ -65,56 +75,11 @@ split_long_clock_leaves $block $clock_buffers $clock_leaf_span
 join_clock_leaves_to_fences $block $clock_buffers
 detailed_placement
 
-# Slices' clock pins, delayed to the top's registers less the slices' insertion delay
-# The tree builder balances a slice by the latest register of its view (349 ps at SS), which
-# left the slices' registers 56 ps ahead of the top's in run 19 (flat clock report). The view's
-# mean register, halfway between its earliest and latest, is the slice's insertion delay here,
-# and each slice's pin gets buffers until it arrives within the tolerance of the top's mean
-# register less that delay.
+# Slices' clock pins, delayed so that each slice's mean register meets the top's mean register
 estimate_parasitics -placement
-set view [open $::env(BLOCK_VIEWS)/ce_slice_SS.lib]
-set view_text [read $view]
-close $view
-if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $view_text -> early]
-    || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $view_text -> late]} {
-    error "clock tree: no clock tree path in the slice's SS view"
-}
-set slice_insertion [expr {($early + $late) / 2.0}]
-proc top_register_mean {corner} {
-    set arrivals {}
-    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell is_macro]} {
-            continue
-        }
-        lappend arrivals [clock_arrival $pin $corner]
-    }
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
-}
-set slice_target [expr {[top_register_mean SS] - $slice_insertion}]
-set slices {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $blocks} {
-        lappend slices [$inst getName]
-    }
-}
-foreach slice [lsort $slices] {
-    set pin [get_pins $slice/clk]
-    set added 0
-    while {[clock_arrival $pin SS] < $slice_target - $slice_clock_tolerance && $added < 8} {
-        insert_buffer -buffer_cell $slice_delay_buffer -load_pins $pin -buffer_name ${slice}_clock_delay \
-            -net_name ${slice}_clock_delay
-        estimate_parasitics -placement
-        incr added
-    }
-    puts [format "clock tree: %s/clk at %.1f ps at SS after %d buffers, target %.1f ps (insertion %.1f ps)" \
-        $slice [clock_arrival $pin SS] $added $slice_target $slice_insertion]
-}
-foreach net [$block getNets] {
-    if {[string match u_slice*_clock_delay* [$net getName]]} {
-        $net setSigType CLOCK
-    }
-}
+set slice_clock_estimate 1
+source $::env(LEVEL_DIR)/slice_clock.tcl
+balance_slice_clocks tree
 detailed_placement
 
 # Budgets follow the tree

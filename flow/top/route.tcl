@@ -69,6 +69,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/route_first.spef
 read_spef $::env(BUILD_DIR)/route_first.spef
 global_route -start_incremental
+
+# Slices' clock pins balanced again on the extracted wires
+# The tree stage balances on estimated wires. Routing then made the top's registers 11 ps later
+# at SS and the slices' pins 3 ps later (top run 26), so the last cell of each chain is chosen
+# again here.
+set slice_clock_estimate 0
+source $::env(LEVEL_DIR)/slice_clock.tcl
+balance_slice_clocks route
 repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0
 repair_hold $hold_margin

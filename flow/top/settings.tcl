@@ -109,10 +109,22 @@ set clock_cluster_diameter 20
 set clock_max_sink_slew 65
 # Leaf nets whose registers span more than this are split after the tree is built.
 set clock_leaf_span 25
-# Each slice's clock pin is delayed by buffers of this kind until it is within the tolerance (ps
-# at SS) of the top's mean register less the slice's insertion delay.
+# Each slice's clock pin is delayed by a chain of buffers of the first kind, whose last buffer
+# takes whichever of the other cells brings the slice's mean register nearest the top's. The
+# tree stage aims within the tolerance (ps at SS), the sign-off layout within 8 ps.
 set slice_delay_buffer BUFx12f_ASAP7_75t_R
-set slice_clock_tolerance 8
+set slice_delay_cells {
+    BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
+    BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
+    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx3_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set slice_clock_tolerance 2
+# The fetch R1 registers are clocked ahead of the mean register by this much (ps at SS), which
+# routing and the FF corner bring to a few ps ahead.
+set fetch_stage1_clock_lead 20
 set clock_corners {SS FF}
 
 # Timing repair behind the tree
