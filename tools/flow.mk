@@ -35,8 +35,8 @@ endef
 list_files = $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(1)))
 setting = $(shell sed -n 's/^set $(2) {*\([^}]*\)}*$$/\1/p' flow/$(1)/settings.tcl)
 # The top's own tree step (clock_leaves.tcl) is an input of the top's timing stages alone.
-COMMON_FLOW := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl flow/common/picture_routed.tcl \
-	flow/common/clock_leaves.tcl,$(wildcard flow/common/*.tcl)) \
+COMMON_FLOW := $(filter-out flow/common/abstract.tcl flow/common/block_insertion.tcl flow/common/picture.tcl \
+	flow/common/picture_routed.tcl flow/common/clock_leaves.tcl,$(wildcard flow/common/*.tcl)) \
 	$(LAYOUT_HOOKS)
 
 # Pruned platform
@@ -115,12 +115,20 @@ $(SLICE_VIEWS)/ce_slice_%.lib: $(SLICE_DIR)/final.def flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(SLICE_VIEWS) VIEW_SPEF=route.spef WRITE_LEF=0,flow/common/abstract.tcl,$(SLICE_VIEWS)/abstract_$*.log)
 
+# The slice's mean clock insertion at each corner, which the top's tree balances against, from the
+# same layout and wires as the views
+$(SLICE_VIEWS)/ce_slice_%_insertion.txt: $(SLICE_DIR)/final.def flow/common/block_insertion.tcl
+	@mkdir -p $(@D)
+	$(call layout,$(SLICE_ENV) HANDOFF_VIEWS=1 CORNER=$* VIEW_DIR=$(SLICE_VIEWS) VIEW_SPEF=route.spef,flow/common/block_insertion.tcl,$(SLICE_VIEWS)/insertion_$*.log)
+	@cat $@
+
 # Targets
 synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
 pdn-slice: $(SLICE_DIR)/pdn.odb
 place-slice: $(SLICE_DIR)/place.odb
-abstract-slice: $(SLICE_VIEWS)/ce_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)
+abstract-slice: $(SLICE_VIEWS)/ce_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib \
+	$(SLICE_VIEWS)/ce_slice_$(corner)_insertion.txt)
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
 pdn-top: $(TOP_DIR)/pdn.odb
@@ -200,10 +208,11 @@ final-slice: $(SLICE_DIR)/final.gds
 
 # Clock tree, routing and the final layout of the top, with the routed slices' views
 .PHONY: cts-top route-top eco-top final-top
-TOP_TIMING_FLOW := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_report.tcl flow/common/sram_clock.tcl \
+TOP_TIMING_FLOW := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_report.tcl flow/top/slice_clock.tcl \
+	flow/common/sram_clock.tcl \
 	flow/common/clock_leaves.tcl \
 	$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(LAYOUT_HOOKS) $(TOP_HOOKS) $(SLICE_VIEWS)/ce_slice.lef \
-	$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)
+	$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib) $(SLICE_VIEWS)/ce_slice_SS_insertion.txt
 
 $(TOP_DIR)/cts.inputs: FORCE $(TOP_DIR)/place.odb flow/top/cts.tcl $(TOP_TIMING_FLOW)
 	$(call stamp,$(TOP_DIR)/place.odb flow/top/cts.tcl $(TOP_TIMING_FLOW))
