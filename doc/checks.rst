@@ -81,15 +81,26 @@ SPEF a corner, as the sign-off command's extraction wrote them. The top's SDC is
 
 A session fails on a missing input, an unlinked cell, an error while reading the SDC, a driver
 whose net reaches a load and is not annotated, a ``check_setup`` finding, a crash or a
-time-out, a result line that the parser does not recognise, and negative setup or hold slack
-on any register-to-register path, across a slice boundary or inside a level. Paths from input
-ports and to output ports are reported and not judged here. Their budgets count from the mean
-clock arrival at the level's own registers, which the level's sign-off reproduces; read flat,
-the SDC's reference takes the slices' registers into that mean as well (4 x 7,003 registers
-against the top's 8,489), which moved the top's port hold slack by up to 18 ps in the first
-flat run. The report gives, for each session, the worst slack over all paths and over
-register-to-register paths, the five worst paths of each kind, and the worst setup and hold
-path in each direction across a slice boundary.
+time-out, a result line that the parser does not recognise, negative setup or hold slack on
+any register-to-register path, across a slice boundary or inside a level, and negative setup
+or hold slack on any path from an input port or to an output port.
+
+Port paths need their own reference. The SDC counts each port budget from the register nearest
+the mean clock arrival at the registers, and the level's sign-off takes that mean over its own
+registers, with the slices as macros. Read flat, the mean also takes in the slices' registers
+(4 x 7,003 against the top's 8,489), so the register that the SDC picks moves with the slices'
+balance: in top run 25 it stood 9 ps early at FF, and the fetch inputs' hold read -4.5 ps flat
+against +4.5 ps at sign-off. The session therefore finds the register nearest the mean over the
+top's own registers (standard cells outside the slices) and moves each port path's slack by
+the difference between the two registers' clock arrivals, late where the path launches at the
+reference for setup or captures at it for hold, and early otherwise. The timer credits a
+reference register with no common clock path, so the move is exact. A bound without a clock
+(the raw resets) is judged as read.
+
+The report gives, for each session, the worst slack over all paths, over register-to-register
+paths and over port paths against the level's own reference, both reference registers, the
+five worst paths of each kind, the worst port path in each direction, and the worst setup and
+hold path in each direction across a slice boundary.
 
 Clock insertion
 ---------------

@@ -41,10 +41,11 @@ FLAT_SLICE_SPEFS := $(FLAT_BROKEN_DIR)/spef/{instance}.spef
 FLAT_NO_SPEF_LINE := FAIL  func SS: [1-9][0-9]* unannotated and [0-9]* partially unannotated nets$(comma) such as u_slice2/
 FLAT_PERIOD_LINE := FAIL  func SS: register-to-register setup slack -
 FLAT_UNKNOWN_LINE := FAIL  func SS: unlinked cell: .*NOSUCHx2_ASAP7_75t_R
+FLAT_PORT_LINE := FAIL  func SS: input-port setup slack -[0-9.]* ps against the level's own reference
 CLOCK_LATE_LINE := FAIL  ce_top SS: clk u_slice[0-3] port registers: .* ps from the mean
 
 flat-timing-faults: $(FLAT_FILES)
-	rm -rf $(FLAT_BROKEN_DIR)/spef $(FLAT_BROKEN_DIR)/constraints
+	rm -rf $(FLAT_BROKEN_DIR)/spef $(FLAT_BROKEN_DIR)/constraints $(FLAT_BROKEN_DIR)/constraints_port
 	mkdir -p $(FLAT_BROKEN_DIR)/spef
 # The nets of u_slice2 left out: its SPEF keeps the header and the first net alone, since the reader takes no file
 # without a net.
@@ -66,6 +67,15 @@ flat-timing-faults: $(FLAT_FILES)
 	$(call flat_expect_fail,$(FLAT_ONE) --top-netlist $(FLAT_BROKEN_DIR)/ce_top_unknown.v --top-spef $(TOP_FINAL_SPEF) \
 		--block-netlist $(SLICE_FINAL_V) --block-spef $(SLICE_FINAL_SPEF) --out $(FLAT_BROKEN_DIR)/flat_unknown.txt,\
 		$(FLAT_BROKEN_DIR)/flat_unknown.log,$(FLAT_UNKNOWN_LINE))
+
+# The fetch bus's outside delay raised from 470 to 900 ps in a copy of the constraints, which only the port paths see
+	cp -r constraints $(FLAT_BROKEN_DIR)/constraints_port
+	sed -i 's/^port_budget $$core 470 {fetch_in\*} {fetch_out\*}$$/port_budget $$core 900 {fetch_in*} {fetch_out*}/' \
+		$(FLAT_BROKEN_DIR)/constraints_port/ce_top_ports.tcl
+	grep -q '^port_budget $$core 900 {fetch_in\*} {fetch_out\*}$$' $(FLAT_BROKEN_DIR)/constraints_port/ce_top_ports.tcl
+	$(call flat_expect_fail,$(FLAT_ONE) --top-netlist $(TOP_FINAL_V) --top-spef $(TOP_FINAL_SPEF) \
+		--block-netlist $(SLICE_FINAL_V) --block-spef $(SLICE_FINAL_SPEF) --sdc-dir $(FLAT_BROKEN_DIR)/constraints_port \
+		--out $(FLAT_BROKEN_DIR)/flat_port.txt,$(FLAT_BROKEN_DIR)/flat_port.log,$(FLAT_PORT_LINE))
 
 # The leaf clock net of one register on the write-stream input gets 100 times its resistance, which makes the port
 # registers on that leaf late.

@@ -314,11 +314,12 @@ def run_all(sessions, jobs, timeout, sta, script, prefix, parse):
 # Flat timing results
 
 def parse_flat(label, lines, prefix="FLAT"):
-    parsed = {"paths": [], "unlinked": [], "sdc": [], "drivers": [], "check_setup": [], "blocks": [], "seconds": {}}
+    parsed = {"paths": [], "unlinked": [], "sdc": [], "drivers": [], "check_setup": [], "blocks": [], "seconds": {},
+              "references": []}
     failures = []
     shapes = {"session": 5, "seconds": 3, "cells": 2, "block": 3, "unlinked": 2, "error": 3, "sdc_message": 2,
               "annotation": 3, "unannotated_driver": 2, "check_setup": 2, "check_setup_lines": 2, "slack": 5,
-              "internal": 4, "path": 6}
+              "internal": 4, "path": 6, "port": 6, "reference": 7}
     for line in lines:
         fields = line.split("\t")
         kind = fields[1] if len(fields) > 1 and fields[0] == prefix else ""
@@ -351,6 +352,11 @@ def parse_flat(label, lines, prefix="FLAT"):
                 parsed[values[0]] = (number(values[1]), number(values[2]), int(values[3]))
             elif kind == "internal":
                 parsed["internal_" + values[0]] = (number(values[1]), int(values[2]))
+            elif kind == "port":
+                parsed[f"port_{values[0]}_{values[1]}"] = (number(values[2]), int(values[3]), number(values[4]))
+            elif kind == "reference":
+                parsed["references"].append((values[0], values[1], float(values[2]), values[3], float(values[4]),
+                                             float(values[5])))
             elif kind == "path":
                 parsed["paths"].append((values[0], values[1], number(values[2]), values[3], values[4]))
             elif kind == "session":
@@ -380,14 +386,25 @@ def judge_flat(parsed, failures, hierarchical):
         failures.append(f"{unannotated} unannotated and {partial} partially unannotated nets{example}")
     if parsed["check_setup_lines"]:
         failures.append(f"check_setup: {parsed['check_setup'][0]} ({parsed['check_setup_lines']} lines)")
-    # Port paths are judged by each level's own sign-off (their budgets count from that level's
-    # own mean clock arrival); register-to-register paths are judged here.
     for kind in ("setup", "hold"):
         worst, violators = parsed["internal_" + kind]
         if worst is None or worst > NO_PATH:
             failures.append(f"no constrained register-to-register {kind} path")
         elif worst < 0:
             failures.append(f"register-to-register {kind} slack {worst:.3f} ps, {violators} violating endpoints")
+    # Port paths, each against the register nearest the mean clock arrival at the level's own registers
+    for kind in ("setup", "hold"):
+        for direction in ("input", "output"):
+            key = f"port_{kind}_{direction}"
+            if key not in parsed:
+                failures.append(f"no {direction}-port {kind} result")
+                continue
+            worst, violators, _ = parsed[key]
+            if worst is None:
+                failures.append(f"no constrained {direction}-port {kind} path")
+            elif worst < 0:
+                failures.append(f"{direction}-port {kind} slack {worst:.3f} ps against the level's own reference, "
+                                f"{violators} violating endpoints")
     if hierarchical:
         for kind in ("boundary_setup", "boundary_hold"):
             for direction in ("top_to_block", "block_to_top"):
@@ -395,6 +412,12 @@ def judge_flat(parsed, failures, hierarchical):
                 if not found or found[0][2] is None:
                     failures.append(f"no {kind.split('_')[1]} path {direction.replace('_', ' ')}")
     return failures
+
+
+def port_worst(parsed, kind):
+    values = [parsed[key][0] for key in (f"port_{kind}_input", f"port_{kind}_output")
+              if key in parsed and parsed[key][0] is not None]
+    return min(values) if values else None
 
 
 def slack_cell(value):
@@ -410,7 +433,7 @@ def write_flat_table(path, design, results, estimate, elapsed):
     lines.append(f"Flat timing of {scope}; slack in ps")
     lines.append("")
     header = ("mode", "corner", "setup WNS", "setup TNS", "setup ends", "hold WNS", "hold TNS", "hold ends",
-              "reg-reg setup", "reg-reg hold", "cells",
+              "reg-reg setup", "reg-reg hold", "port setup", "port hold", "cells",
               "seconds", "result")
     rows = [header]
     order = sorted(results, key=lambda label: (MODES.index(label[0]) if label[0] in MODES else len(MODES),
@@ -423,6 +446,7 @@ def write_flat_table(path, design, results, estimate, elapsed):
                      slack_cell(hold[1]), str(hold[2]),
                      slack_cell(parsed.get("internal_setup", (None, 0))[0]),
                      slack_cell(parsed.get("internal_hold", (None, 0))[0]),
+                     slack_cell(port_worst(parsed, "setup")), slack_cell(port_worst(parsed, "hold")),
                      str(parsed.get("cells", "-")), f"{seconds:.0f}",
                      "FAIL" if failures else ("estimate" if estimate else "pass")))
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
@@ -434,6 +458,14 @@ def write_flat_table(path, design, results, estimate, elapsed):
         lines.append(f"{mode} {corner} ({log})")
         for name, count in parsed.get("blocks", []):
             lines.append(f"  block {name}: {count} cells")
+        for clock, sdc_pin, sdc_arrival, own_pin, own_arrival, own_mean in parsed.get("references", []):
+            lines.append(f"  reference {clock}: the SDC's {sdc_pin} at {sdc_arrival:.1f}; the level's own mean "
+                         f"{own_mean:.1f}, nearest {own_pin} at {own_arrival:.1f}")
+        for kind in ("setup", "hold"):
+            for direction in ("input", "output"):
+                worst, violators, as_read = parsed.get(f"port_{kind}_{direction}", (None, 0, None))
+                lines.append(f"  {direction}-port {kind}: {slack_cell(worst)} against the level's own reference "
+                             f"({slack_cell(as_read)} as the SDC reads flat), {violators} violating endpoints")
         for kind, label, slack, start, end in parsed.get("paths", []):
             name = kind.replace("boundary_", "") + " " + label.replace("_", " ") if kind.startswith("boundary") \
                 else f"{kind} {label}"

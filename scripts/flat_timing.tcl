@@ -237,9 +237,6 @@ foreach {kind side} {setup max hold min} {
 stamp slack
 
 # Register to register, which is what the hierarchy adds to each level's own timing
-# A port's budget counts from the mean clock arrival at its level's own registers. Flat, the SDC's
-# reference takes the slices' registers into that mean as well, so paths from and to ports are
-# reported above and judged by each level's sign-off, not here.
 set registers [all_registers]
 foreach {kind side} {setup max hold min} {
     set worst ""
@@ -266,6 +263,117 @@ foreach {kind side} {setup max hold min} {
     result internal $kind [slack_text $worst] $violators
 }
 stamp internal
+
+# Port paths, against the level's own reference
+# The SDC counts each port budget from the register nearest the mean clock arrival at the
+# registers (at_mean_arrival). Flat, that mean takes in the slices' registers as well, so the
+# register that it picks moves with the slices' balance: in top run 25 it moved the fetch inputs'
+# hold by 9 ps. The level's own sign-off takes the mean over the level's own registers alone, the
+# slices being macros there. Each port path is judged here against the register nearest that
+# mean, by moving its slack by the difference between the two registers' clock arrivals, late
+# where the path launches at the reference for setup or captures at it for hold, early otherwise.
+# The timer gives a reference pin no common path with the register at the other end, so the move
+# is exact.
+proc rise_arrival {pin clock} {
+    lassign [captured [list report_arrival -digits 6 $pin] 0] code message text
+    set name [get_name $clock]
+    foreach line [split $text \n] {
+        if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f } $line -> found early late] && $found eq $name
+            && [string is double -strict $early] && [string is double -strict $late]} {
+            set origin [sta::time_sta_ui [lindex [$clock waveform] 0]]
+            return [list [expr {$early - $origin}] [expr {$late - $origin}]]
+        }
+    }
+    return ""
+}
+if {![array exists ::clock_arrival::chosen]} {
+    stop reference "the SDC chose no reference register by at_mean_arrival"
+}
+set shifts {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set reference $::clock_arrival::chosen($key)
+    set clock [get_clocks [lindex [split $key ,] 0]]
+    set name [get_name $clock]
+    # The level's own registers of this clock: standard cells outside the blocks
+    set own {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[in_block [get_full_name $pin]] || ![string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+            continue
+        }
+        set times [rise_arrival $pin $clock]
+        if {$times ne ""} {
+            lappend own [list $pin [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]]
+        }
+    }
+    if {![llength $own]} {
+        stop reference "no register of the level's own on $name"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $own {lindex $entry 1}]] / [llength $own]}]
+    set nearest [lindex [lsort -real -index 1 [lmap entry $own {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]] 0 0]
+    set sdc_times [rise_arrival $reference $clock]
+    set own_times [rise_arrival $nearest $clock]
+    if {$sdc_times eq "" || $own_times eq ""} {
+        stop reference "no rising arrival of $name at a reference register"
+    }
+    dict set shifts $name early [expr {[lindex $own_times 0] - [lindex $sdc_times 0]}]
+    dict set shifts $name late [expr {[lindex $own_times 1] - [lindex $sdc_times 1]}]
+    result reference $name [get_full_name $reference] [format %.3f [expr {([lindex $sdc_times 0] + [lindex $sdc_times 1]) / 2.0}]] \
+        [get_full_name $nearest] [format %.3f [expr {([lindex $own_times 0] + [lindex $own_times 1]) / 2.0}]] [format %.3f $mean]
+}
+foreach {kind side} {setup max hold min} {
+    foreach direction {input output} {
+        if {$direction eq "input"} {
+            set paths [find_timing_paths -path_delay $side -from [all_inputs] -group_path_count 10000000 -endpoint_path_count 1]
+        } else {
+            set paths [find_timing_paths -path_delay $side -to [all_outputs] -group_path_count 10000000 -endpoint_path_count 1]
+        }
+        set worst ""
+        set as_read ""
+        set violators {}
+        set worst_path ""
+        foreach path $paths {
+            set slack [get_property $path slack]
+            if {![string is double -strict $slack] || $slack > 1e20} {
+                continue
+            }
+            set moved $slack
+            # A port budget counts from its reference register; a bound without a clock stays as it is.
+            foreach end {input output} property {startpoint_clock endpoint_clock} {
+                set clock [get_property $path $property]
+                if {$clock in {"" NULL} || ![dict exists $shifts [get_name $clock]]} {
+                    continue
+                }
+                set port [get_property $path [expr {$end eq "input" ? "startpoint" : "endpoint"}]]
+                if {![llength [get_ports -quiet [get_full_name $port]]]} {
+                    continue
+                }
+                set shift [dict get $shifts [get_name $clock]]
+                if {$end eq "input"} {
+                    set moved [expr {$side eq "max" ? $moved - [dict get $shift late] : $moved + [dict get $shift early]}]
+                } else {
+                    set moved [expr {$side eq "max" ? $moved + [dict get $shift early] : $moved - [dict get $shift late]}]
+                }
+            }
+            if {$moved < 0} {
+                dict set violators [get_full_name [get_property $path endpoint]] 1
+            }
+            if {$worst eq "" || $moved < $worst} {
+                set worst $moved
+                set worst_path $path
+            }
+            if {$as_read eq "" || $slack < $as_read} {
+                set as_read $slack
+            }
+        }
+        result port $kind $direction [slack_text $worst] [dict size $violators] [slack_text $as_read]
+        if {$worst_path ne ""} {
+            result path port_$kind $direction [slack_text $worst] [get_full_name [get_property $worst_path startpoint]] \
+                [get_full_name [get_property $worst_path endpoint]]
+        }
+    }
+}
+stamp ports
 
 # Paths across a block's boundary, between its gates and the top's own registers
 # Each search runs from the registers that drive the blocks' pins to the endpoints that those pins reach. A search
