@@ -41,15 +41,6 @@ puts "port buffers: [llength $port_buffers] kept as they are"
 source $::env(FLOW_DIR)/common/sram_clock.tcl
 set sram_pins [sram_clock_detach $block $macros clk]
 
-# Fetch R1 registers ahead of the mean register
-# The tree is balanced at SS, and R1 stands at the far end of the longest wires from the clock pin
-# on the north edge, so at FF it came 11.5 ps after the mean register (sign-off of run 25). The
-# fetch inputs' budget counts from that mean with a least delay of 0, so their hold rested on
-# two or three hold buffers a bit and read 4.5 ps at sign-off. The tree builder builds these
-# pins' latency as skew.
-set fetch_stage1_clocks [get_pins -of_objects [get_cells $fetch_stage1] -filter "name == CLK"]
-set_clock_latency [expr {-$fetch_stage1_clock_lead}] $fetch_stage1_clocks
-
 # Tree
 # The slices are sinks with the insertion delay of their timing views (max_clock_tree_path), so
 # the tree reaches each slice's clock pin early by that delay and balances the slices' registers
@@ -64,7 +55,6 @@ if {[llength [info procs hook_clock_tree]]} {
         -sink_clustering_max_diameter $clock_cluster_diameter -max_sink_slew $clock_max_sink_slew
 }
 report_cts
-unset_clock_latency $fetch_stage1_clocks
 
 # Dump buffer clock pins, each on a copy of the nearest ungated leaf buffer of the core clock
 sram_clock_attach $block $sram_pins $clock_buffers clk

@@ -122,13 +122,13 @@ set slice_delay_cells {
     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
 set slice_clock_tolerance 2
-# The fetch R1 registers are clocked ahead of the mean register by this much (ps at SS), which
-# routing and the FF corner bring to a few ps ahead.
-set fetch_stage1_clock_lead 20
 set clock_corners {SS FF}
 
 # Timing repair behind the tree
 set hold_margin 8
+# Hold margin of the fetch R1 registers' inputs, whose sign-off reading fell 4 to 16 ps below the
+# flow's (runs 25 and 26)
+set fetch_hold_margin 16
 set setup_margin 10
 
 # Routing
