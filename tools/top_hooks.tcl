@@ -16,10 +16,3 @@ proc hook_timing_aim {} {
 proc hook_repair_design {args} {
     repair_design -case_ports {*}$args
 }
-
-# Clock tree with a bound on skew, in which a latency set on a register's clock pin is built as
-# skew (the fetch R1 registers lead the rest)
-proc hook_clock_tree {root buffers max_skew diameter max_sink_slew} {
-    clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew \
-        -sink_clustering_max_diameter $diameter -max_sink_slew $max_sink_slew -latency_as_skew
-}
