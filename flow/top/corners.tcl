@@ -62,31 +62,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The fetch pin nets are kept free of repeaters, which legalization would carry far over a
 # slice. Their registers need hold delay like every port register, so the nets are opened for
 # hold repair alone, whose buffers stand at the register end, and closed again after it.
-# The fetch R1 registers' clock pins also take a wider hold margin, as clock uncertainty on the
-# pins while the repair runs. Their budget counts from the mean register with a least outside
-# delay of 0 and no common clock path, and they stand at the far end of the longest clock wires,
-# which sign-off's extraction read later than the flow's: +8.6 ps here and +4.5 ps at sign-off
-# in top run 25.
 proc repair_hold {margin} {
-    global fetch_stage1 fetch_hold_margin
     set fetch_inputs [get_nets -of_objects [get_ports fetch_in*]]
-    set fetch_clocks [get_pins -of_objects [get_cells $fetch_stage1] -filter "name == CLK"]
     unset_dont_touch $fetch_inputs
-    set_clock_uncertainty -hold [expr {[hold_uncertainty] + $fetch_hold_margin - $margin}] $fetch_clocks
     repair_timing -hold -hold_margin $margin
-    unset_clock_uncertainty -hold $fetch_clocks
     set_dont_touch [get_nets -of_objects [get_ports fetch_*]]
-}
-
-# The hold uncertainty that the constraints set on the clocks
-proc hold_uncertainty {} {
-    set handle [open $::env(SDC)]
-    set text [read $handle]
-    close $handle
-    if {![regexp {set_clock_uncertainty -hold ([0-9.]+)} $text -> uncertainty]} {
-        error "hold repair: no hold uncertainty in $::env(SDC)"
-    }
-    return $uncertainty
 }
 
 # Electrical repair, with the scan enable's net buffered as well where the layout tool can

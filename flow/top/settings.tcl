@@ -126,9 +126,6 @@ set clock_corners {SS FF}
 
 # Timing repair behind the tree
 set hold_margin 8
-# Hold margin of the fetch R1 registers' inputs, whose sign-off reading fell 4 to 16 ps below the
-# flow's (runs 25 and 26)
-set fetch_hold_margin 16
 set setup_margin 10
 
 # Routing
