@@ -156,9 +156,17 @@ Top run 23 passed flat timing and clock insertion too (register paths +36.3 ps s
 repair had put a ``CKINVDCx16`` in the chain, which the trace did not pass; the trace now
 passes clock inverters and counts them as inversions (record "Sign-off runs of the top").
 
+Port paths have been judged since top run 26. The functional session at FF on run 25's data
+then picks sign-off's own reference register and reads the fetch inputs' hold at +4.5 ps,
+sign-off's figure, where the SDC read flat gives -4.5 ps (record "Top run 26").
+
 ``make flat-timing-faults clock-insertion-faults`` on the same data passed: flat timing failed
 on a slice SPEF cut to its first net (25,757 unannotated nets in ``u_slice2``), on the core clock
 tightened to 800 ps (register-to-register setup -112.3 ps) and on a netlist with an unknown
 cell, and the clock report failed on a slice SPEF in which one leaf clock net of the write-stream
 input registers has 100 times its resistance (port
 registers of ``u_slice0`` and ``u_slice2`` 52.3 and 50.9 ps from the mean, beyond 47.2).
+The fourth flat timing case, a copy of the constraints with the fetch bus's outside delay at
+900 ps, was added with the port paths and run alone on run 25's data. It failed on ``input-port setup slack -346.790 ps against the
+level's own reference, 529 violating endpoints``; the three older cases were not run again
+with the changed script.

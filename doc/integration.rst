@@ -187,7 +187,10 @@ netlist and SPEF. ``make handoff`` builds both levels and collects these
 views in ``build/handoff``. Each Liberty view is written at one corner in a
 session of its own, from the constraints without their driving cells, on
 extracted wires with propagated clocks, so its clock arcs carry the level's
-insertion delay: for ``ce_top`` its registers sit about 499 ps behind the
-clock pin at SS (top run 25, 489 to 508 ps on the router's extraction), and the
-chip's tree should feed the pin early by that much. The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``
+insertion delay: for ``ce_top`` its registers sit about 505 ps behind the
+clock pin at SS (top run 26, 469 to 525 ps on the router's extraction), and the
+chip's tree should feed the pin early by that much. The view's clock arcs give
+the earliest and latest register only; the slice's mean register, which the
+top's tree balances against, is written beside its views
+(``ce_slice_CORNER_insertion.txt``). The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``
 for the mean clock arrival that the port budgets count from.

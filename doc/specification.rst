@@ -794,20 +794,39 @@ after it.
 
 At the top the tree builder takes the slices as sinks with the insertion
 delay of their timing views. It balances a slice by the latest register of
-its view, so the tree stage then delays each slice's clock pin with buffers
-until the pin arrives within 8 ps of the top's mean register less the slice's
-insertion delay, which is the view's mean register, halfway between its
-earliest and latest (308.6 ps at SS). In top run 21 the slices' pins arrive at
-205 to 208 ps and the top's registers at a mean of 512.5 ps at SS. The dump
-buffer's macros get leaf buffers of their own, as in the slice, and leaves
-whose registers span more than 25 um, as along the edge strips, are split
-across copies of their buffer. The legalizer keeps a cell of no group out of a
-fence, so a leaf buffer whose registers all stand in one fence, such as an
-edge strip, joins that fence. In top run 25, on the router's extraction at SS,
-the top's registers arrive at a mean of 498.9 ps (489.5 to 508.4), the port
-registers within 9.4 ps of that mean, the dump buffer's macros 4.8 and 7.1 ps
-after it, and the slices' pins at 179.8 to 200.7 ps, against a target of
-189.9 ps (the slice's insertion delay is 309.0 ps).
+its view, which stands about 53 ps behind the slice's mean register, so the
+slices' pins are then delayed by the tree stage itself. The slice's insertion
+delay is its mean register, measured on the routed slice beside its views
+(291.5 ps at SS with an ideal edge at the pin), plus what the pin's slew adds,
+which comes from the view's clock tree path. Each pin gets a chain of
+``BUFx12f`` buffers, and the last buffer of the chain takes whichever of 22
+cells, ``BUFx3`` to ``BUFx24`` in both flavours, brings the slice's mean
+register nearest the top's. A whole buffer is a step of 19 ps, and the choice
+of the last cell gives steps of 1 to 3 ps. The route stage makes the choice
+again on the first extracted wires, because routing moves the top's deep
+registers by 3 to 11 ps and the slices' pins, high in the tree, by 1 to 3 ps.
+In top run 26 the route stage found the slices' registers within 1.1 ps of
+the top's mean register at SS.
+
+The fetch R1 registers stand at the far end of the longest wires from the
+clock pin. On a tree balanced at SS they come about 11 ps after the mean
+register at FF (top run 25), where the fetch inputs' hold is checked against a
+least outside delay of 0 from that mean, with no common clock path. Their hold
+therefore rests on hold buffers repaired to the flow's margin of 8 ps, which
+sign-off reads about 4 ps lower. A clock lead for R1 and a wider hold margin
+for its inputs were both tried in top run 26 and dropped (record "Top run
+26").
+
+The dump buffer's macros get leaf buffers of their own, as in the slice, and leaves whose registers span more
+than 25 um, as along the edge strips, are split across copies of their
+buffer. The legalizer keeps a cell of no group out of a fence, so a leaf
+buffer whose registers all stand in one fence, such as an edge strip, joins
+that fence. In top run 26, on the router's extraction at SS, the top's
+registers arrive at a mean of 505.5 ps (496.0 to 512.3), the port registers
+within 9.5 ps of that mean, the dump buffer's macros 5.6 and 3.3 ps after it,
+and the slices' pins at 207.1 to 209.1 ps. In flat timing of that run the
+slices' registers stand within 0.7 ps of the top's own mean at SS and within
+4.3 ps at FF.
 
 All flops are scan flops, and all but the fetch-return registers and the two
 reset synchronizers have a synchronous reset. The synchronizers have no reset

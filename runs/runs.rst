@@ -388,3 +388,11 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - see record
+   * - ``top_clock_balance`` 26 (slices balanced by the last delay cell, at the tree and the route)
+     - ECO on the routed database, fill and GDS
+     - +15.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - see record

@@ -55,7 +55,7 @@ the other later commits change documents and records. Sign-off times SS
 | Hold | slack >= 0 at every corner | slice +9.7 ps, top +4.5 ps (`fetch_in[71]` at FF) (sign-off) | slice 12, top 25 |
 | Clock-pin slew | at most 60 ps at TT | slice 28.2 ps, top 33.0 ps (sign-off) | slice 12, top 25 |
 | Port registers about the mean clock arrival | within 47 ps (5% of the period) | slice 11.1 ps, top 11.6 ps (sign-off); across the flat hierarchy 23.7 ps | slice 12, top 25; `make clock-insertion` |
-| Slices balanced with the top's tree | slice pins early by the slice's insertion delay | slices' registers 4.8 to 25.4 ps ahead of the top's own mean at SS, flat (pins 181.5 to 202.0 ps against a target of 200.3 ps) | top 25 (`make clock-insertion`) |
+| Slices balanced with the top's tree | slice pins early by the slice's insertion delay | slices' registers within 0.7 ps of the top's own mean at SS and 4.3 ps at FF, flat on the router's extraction (4.8 to 25.4 ps ahead in top run 25) | top 26 (`make clock-insertion`; record "Top run 26") |
 | Flat timing of the hierarchy | every mode and corner met | met in both modes at SS, TT and FF: register paths +30.7 ps setup at SS, +8.6 ps hold at FF | top 25 (`make flat-timing`) |
 | Port budgets (micro-engine 380 ps, draw engine 425, AXI 520, fetch 470, APB 4 ns) | every port path meets | met in both modes at all corners (sign-off's slack and sdc checks) | top 25 |
 | Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, RTL and gate-level |
