@@ -86,7 +86,7 @@ early, the register that ``at_mean_arrival`` picked was a slice register 9.4 ps 
 the top's own reference at FF, which took the hold to -4.5 ps.
 
 We tried first to raise the hold at the clock. The R1 registers' clock pins got a latency of
--10 or -20 ps before the tree was built, and laypnr's tree builder built it as skew. That
+-10 or -20 ps before the tree was built, and the tree builder built it as skew. That
 rebuilt the whole tree: the top's registers spread over 489.7 to 539.1 ps at SS (10 ps lead),
 against 489.5 to 508.4 ps in run 25, and setup at the route fell to +0.9 and +1.9 ps. With the
 20 ps lead the flow read R1 up to 36.7 ps ahead of the mean at SS and the worst fetch hold at
