@@ -192,7 +192,10 @@ The min and max columns are the ``min_clock_tree_path`` and
 tables over the slew at the pin, so a tree builder can take the block's
 insertion delay from the view. Sign-off timed the block with a BUFx2 driving
 each clock pin, and the hand-off SDC sets the same driver. The slice's own mean
-is 313.7 ps at SS, 228.1 ps at TT and 179.2 ps at FF (slice run 12).
+is 313.7 ps at SS, 228.1 ps at TT and 179.2 ps at FF (slice run 12). The slice's
+mean at each corner is also written beside its views as
+``ce_slice_CORNER_insertion.txt``, and the top's tree balances each slice's
+registers against the top's own mean with it (run record "Top clock balance").
 
 In scan shift both clocks run at 100 MHz at most with ``scan_en`` = 1.
 Capture cycles with ``scan_en`` = 0 are timed by the functional mode.
