@@ -6,8 +6,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 # The layout runs that the final databases come from, named in the generated files
-HANDOFF_SLICE_RUN ?= slice run 12
-HANDOFF_TOP_RUN ?= top run 25
+HANDOFF_SLICE_RUN ?= slice run 27
+HANDOFF_TOP_RUN ?= top run 28
 HANDOFF_SDC_HELPER ?= $(SDC_HELPERS)/sdc.tcl
 HANDOFF_SDC_FLOW := flow/common/handoff_sdc.tcl scripts/handoff_sdc.py $(HANDOFF_SDC_HELPER)
 HANDOFF_SCAN_FLOW := scripts/scan_description.py scripts/scan_flush.py
