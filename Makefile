@@ -75,7 +75,13 @@ signoff: final-slice final-top
 	$(MAKE) handoff-scan-flush || status=1; \
 	exit $$status
 
-# Release: everything that signoff runs, with the release bars at both levels and their figures
-# recorded. Run it from a clean checkout into an empty build folder.
+# Release: everything that signoff runs, with the figures recorded in runs/signoff.csv, and then
+# sign-off's release bars at both levels, each in a run of its own (the command compares a
+# release with the record, so the two can't share a run). Run it from a clean checkout into an
+# empty build folder.
 release: final-slice final-top
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS="--record" || status=1; \
+	$(SIGNOFF) run signoff/ce_slice.toml -j $(THREADS) --release --out $(CI_OUT)/ce_slice.release || status=1; \
+	$(SIGNOFF) run signoff/ce_top.toml -j $(THREADS) --release --out $(CI_OUT)/ce_top.release || status=1; \
+	exit $$status
