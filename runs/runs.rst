@@ -460,3 +460,11 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - see record
+   * - ``release_1_0`` slice 27, top 28 (clean checkout, 8 threads, commit 618844f)
+     - both levels to GDS, sign-off with --record and --release
+     - +47.1 / +22.3
+     - 0
+     - +10.9 / +10.4
+     - 0
+     - 0
+     - 7,083.1 (top)

@@ -19,16 +19,16 @@ ce_top,bench_dump_gap_cycles,0
 ce_top,bench_first_beat_cycles,12
 ce_top,bench_snapshot_cycles,1035
 ce_top,bench_update_stall_cycles,0
-ce_top,cell_area_um2,7063.89
-ce_top,core_area_um2,67859.6
-ce_top,die_area_um2,68439.2
-ce_top,excepted_endpoints,2724
+ce_top,cell_area_um2,7083.07
+ce_top,core_area_um2,66475.7
+ce_top,die_area_um2,67049.7
+ce_top,excepted_endpoints,2716
 ce_top,exceptions,14
-ce_top,hold_slack_ns,0.004479
+ce_top,hold_slack_ns,0.010371
 ce_top,max_delays_ns,0.943
 ce_top,period_ns,0.943
-ce_top,power_mw,158.563
-ce_top,setup_slack_ns,0.024824
-ce_top,synth_cells,31810
-ce_top,timed_endpoints,38706
-ce_top,wire_length_um,861296
+ce_top,power_mw,157.61
+ce_top,setup_slack_ns,0.022264
+ce_top,synth_cells,31746
+ce_top,timed_endpoints,38710
+ce_top,wire_length_um,885068
