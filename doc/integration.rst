@@ -212,11 +212,6 @@ third edge after the pin rises. Both clocks must therefore run while a reset
 is held, and each reset must be held for at least 16 cycles of the slower
 clock, 160 ns of ``pclk``.
 
-Note that top run 25 still has the earlier synchronizers, whose four flops
-have an asynchronous reset and are on no scan chain. With them the logic
-entered reset one or two cycles sooner after the pin fell. The three edges
-above are those of the flops without reset, which the release run has.
-
 A core reset goes in this order:
 
 1. ``rst_n`` falls. By the third ``clk`` edge every ready and valid output
@@ -420,19 +415,19 @@ that hold the complement of the bit that entered.
 
    * - Chains
      - Clock
-     - Length (top run 25)
+     - Length (top run 28, slice run 27)
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 2
+   * - 0
      - ``clk``
-     - 2,121 each
+     - 2,121
      - inverted
-   * - 3
+   * - 1, 2, 3
      - ``clk``
-     - 2,122
+     - 2,122 each
      - true
    * - 4
      - ``pclk``
-     - 130
+     - 132
      - true
    * - 5, 9, 13, 17 (chain 0 of each slice)
      - ``clk``
@@ -443,9 +438,8 @@ that hold the complement of the bit that entered.
      - 1,751 each
      - inverted
 
-That is 36,627 scan flops. The four flops of the reset synchronizers are on
-no chain in top run 25. In the release run they join the chains, and the
-lengths of chains 0 to 4 are [release run].
+That is 36,631 scan flops, 8,619 of the top's own and 7,003 in each slice:
+every flop of the block, the reset synchronizers' four included.
 
 The slice abstract
 ------------------

@@ -9,69 +9,61 @@ hardened slices (`ce_slice`) under a top (`ce_top`), on a copy of the ASAP7
 platform from which the withdrawn 256x128 SRAM is removed at build time. Each
 slice keeps its 8 KB on four 256x64 macros.
 
-![ce_top after routing](doc/images/ce_top_routed.png)
+![ce_top floorplan](doc/images/ce_top_floorplan.png)
 
-The routed top (run 25): four slices about a central column that holds the
-dump buffer's two 64x256 macros and the top's logic, with the wires that cross
-the slices on M6 and M7. The routed slice is in
+The top's floorplan (top run 28): four slices about a central column that
+holds the dump buffer's two 64x256 macros and the top's logic, with the pin
+sides. The routed layouts are in `doc/images/ce_top_routed.png` and
 `doc/images/ce_slice_routed.png`.
 
-**Status: both levels signed off.** The slice (run 12) and the top with the
-four hardened slices (run 25) each reached GDS and a whole `signoff run` in both
-modes (`func`, `shift`) at SS, TT and FF, and each ended in `SIGNOFF PASS`
-(the recorded figures in `runs/signoff.csv`; records "Whole sign-off runs of the slice" and "Sign-off runs of the top").
-The project's own checks pass on the same netlists and layouts: scan flush of
-all 21 chains, the four-state reset check, flat timing of the whole hierarchy
-in both modes at every corner, clock insertion and balance, floorplan, SLVT
-share and capacity (document "Warminster-CE project checks"). `signoff/pending` is empty. What is open
-is listed at the end.
-
-## RTL freeze
-
-The RTL is frozen as of commit 9e58004 ("Keep the APB request fields and
-the core's response through a reset" is the last RTL change). Both levels were
-built from it to GDS and signed off: the slice in run 12, the top in run 25.
-Later RTL changes need a reason from a report, a review finding or a failing
-test, named in the commit.
-
-| Level | Die | Core | Starting utilization (target) | Channels |
-|---|---|---|---|---|
-| `ce_slice` (run 12) | 133.27 x 97.74 um, 13,026 um2 | 132.19 x 96.66 um, 12,778 um2 | 52.1% (52%) | none |
-| `ce_top` (run 25) | 330.91 x 206.82 um, 68,439 um2 | 329.83 x 205.74 um, 67,860 um2 | 53.9% (54%) | row channel 10.18 um (limit 12), column 57.24 um |
+**Status: release 1.0, both levels signed off.** Slice run 27 and top run 28
+were built from a clean checkout into an empty build folder at 8 threads, and
+each level ended in `SIGNOFF PASS` in a whole run with `--record` and again
+with `--release` (record "Release 1.0: slice run 27 and top run 28"). The project's own checks passed on the
+same layouts. The hand-off read-back missed its 2 ps tolerance at one corner
+(slice at SS, 3.3 ps); that and the other open items are listed below.
+`signoff/pending` is empty.
 
 ## Targets and measured results
 
-Figures are from the runs given, built from commit 8dfb589 (the flow of both
-runs). A later commit tightened the bench's check of the readies after a core
-reset, and both layouts were signed off again with it, with the same figures;
-the other later commits change documents and records. Sign-off times SS
-(0.63 V, 100 C), TT and FF with 5% OCV, on its own extraction of each layout.
+Figures are from the release run: slice run 27 and top run 28, built from
+commit 15769c2 and signed off from commit 618844f (the Makefile's release
+target is the only difference). Sign-off times SS (0.63 V, 100 C), TT and FF
+with 5% OCV, on its own extraction of each layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | slice run 12 (record "Whole sign-off runs of the slice") |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the slices as their views | top run 25 (record "Sign-off runs of the top") |
-| Core clock, setup | 943 ps at SS, slack >= 0 | slice +45.8 ps, top +24.8 ps (sign-off, both modes, SS, TT and FF) | slice 12, top 25 |
-| Hold | slack >= 0 at every corner | slice +9.7 ps, top +4.5 ps (`fetch_in[71]` at FF) (sign-off) | slice 12, top 25 |
-| Clock-pin slew | at most 60 ps at TT | slice 28.2 ps, top 33.0 ps (sign-off) | slice 12, top 25 |
-| Port registers about the mean clock arrival | within 47 ps (5% of the period) | slice 11.1 ps, top 11.6 ps (sign-off); across the flat hierarchy 23.7 ps | slice 12, top 25; `make clock-insertion` |
-| Slices balanced with the top's tree | slice pins early by the slice's insertion delay | slices' registers within 0.7 ps of the top's own mean at SS and 4.3 ps at FF, flat on the router's extraction (4.8 to 25.4 ps ahead in top run 25) | top 26 (`make clock-insertion`; record "Top run 26") |
-| Flat timing of the hierarchy | every mode and corner met | met in both modes at SS, TT and FF: register paths +30.7 ps setup at SS, +8.6 ps hold at FF | top 25 (`make flat-timing`) |
-| Port budgets (micro-engine 380 ps, draw engine 425, AXI 520, fetch 470, APB 4 ns) | every port path meets | met in both modes at all corners (sign-off's slack and sdc checks) | top 25 |
-| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, RTL and gate-level |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | slice 27 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release`, the slices as their views | top 28 |
+| Core clock, setup | 943 ps at SS, slack >= 0 | slice +47.1 ps, top +22.3 ps (sign-off, both modes, all corners) | slice 27, top 28 |
+| Hold | slack >= 0 at every corner | slice +10.9 ps, top +10.4 ps (sign-off) | slice 27, top 28 |
+| Clock-pin slew | at most 60 ps at TT | top 29.3 ps (sign-off) | top 28 |
+| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 479.6 to 484.4 ps against the top's own 481.2 ps at SS, flat | top 28, `make clock-insertion` |
+| Port registers about the mean clock arrival | within 47.2 ps | top 36.5 ps, each slice 11.0 ps, flat at SS | top 28, `make clock-insertion` |
+| Flat timing of the hierarchy | every mode and corner met | met: register paths +31.5 ps setup at SS, +10.4 ps hold at FF; input ports +14.6 ps hold at FF | top 28, `make flat-timing` |
+| Die area (outline at RTL freeze) | slice at most 13,050 um2, top at most 68,500 um2 | 12,679.5 and 67,049.7 um2 | slice 27, top 28 |
+| Placed cells of the engine | about 99,000 (specification's first estimate) | 155,249 = 4 x 25,933 + 51,517 (sign-off's count); the specification's planned size is now about 155,000, with the reason in the table "Planned size" | slice 27, top 28 |
+| Macros | 18 | 18: four 256x64 in each slice, two 64x256 in the top | `make check-capacity` |
+| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, top 28 sign-off |
 | W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload` |
-| Dump latency, uncontended | at most 8 cycles | the RTL assertion (beat on the port by cycle 8) holds in every run | all testbench runs |
-| SLVT share | at most 25% per level | 0% at both levels (25,610 slice cells, 50,907 top cells) | `make check-vt` on the final netlists |
-| Starting utilization | slice 52%, top 54% | 52.1% and 53.9% | `make check-floorplan-slice`, `check-floorplan-top` |
-| Channels between slices | at most 12 um | row channel 10.18 um (column 57.24 um) | top 25 |
-| Static IR drop | 3% per rail, as 1% slice and 2% top | slice 0.18%, top 1.15% (sign-off) | slice 12, top 25 |
-| Power at TT, workload | none set | slice 29.4 mW, top 158.6 mW with the four slices (sign-off) | slice 12, top 25 |
-| No 256x128 instance, 32 KB staging | none; 32 KB | none; 4 slices x 2 banks x 2 x 2,048 bytes = 32,768 bytes | `make check-capacity` |
-| Outline | about 1.6:1, wide side horizontal | top 330.91 x 206.82 um (1.60:1); slice 133.27 x 97.74 um | top 25, slice 12 |
-| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% with the slice bench (90% and 80% by the top's bench alone) | `--only mutants` draws of the record "Mutant closure" |
-| Coverage | 90% of lines and branches | 100% of lines (1,067) and 100% of branches (388) | top 25 sign-off |
-| Equivalence, DRC, LVS | proved, clean | proved, no judged DRC marker in the windows read, matched, at both levels | slice 12, top 25 sign-off |
-| Scan and reset | every chain flushes; no control output unknown after reset | 21 chains flush (slice 2,007 shifts, top 2,378); reset check passes on RTL and both final netlists | `make own-checks` on the final netlists of slice 12 and top 25 |
+| Dump latency, uncontended | at most 8 cycles | 7 cycles by design; the RTL assertions hold in every run; first data beat 12 cycles after the dump handshake | all testbench runs |
+| SLVT share | at most 25% per level | 0% at both levels | `make check-vt`, release run |
+| Static IR drop | 1% slice, 2% top | top 1.07% (sign-off) | top 28 |
+| Power at TT, workload | none set | slice 29.2 mW, top 157.6 mW with the four slices | slice 27, top 28 |
+| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% | slice 27, top 28 sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | top 28 sign-off |
+| Equivalence, DRC, LVS | proved, clean | proved, no judged marker, matched at both levels | slice 27, top 28 |
+| Scan and reset | full scan, synchronous resets | every flop on a chain (36,631 in 21 chains), all chains flush; reset check passes on RTL and both netlists | release run own checks |
+
+## Release 1.0
+
+- Commit: 618844f (layouts from 15769c2, the same sources).
+- Delivered by `make handoff` into `build/handoff`: for each level GDS, LEF,
+  Liberty at SS, TT and FF (each written in a session of its own), the final
+  netlist, SPEF of each corner, self-contained SDC of `func` and `shift`, the
+  scan description, and the memory map (`doc/integration.rst`).
+- Signed off: `SIGNOFF PASS` at both levels, with and without `--release`.
+- Open: the items below.
 
 ## Building and testing
 
@@ -130,49 +122,35 @@ OpenROAD-flow-scripts.
 
 ## Open items
 
-Nothing that sign-off judges is open: `signoff/pending` is empty. These were
-seen and left:
+Closed in this release, each with its run record: repeatable builds with
+content-only stamps ("Repeatable builds"); the slices balanced with the top's
+tree and flat timing that judges port paths ("Top run 26: slices balanced with the top's tree"); an ECO that
+keeps the wires of untouched nets ("Top ECO: untouched nets keep their wires"); reset synchronizers
+from flops without reset, so that every flop is on a chain; better tests for
+the surviving mutants ("Mutant closure after the reset synchronizer change"); cell counts per unit and kind
+("Cell counts, and the inverters behind registers").
 
-- DRC is sampled. Sign-off's deck reads 143 of the top's 714 windows and 36 of
-  the slice's 140 (`--seed` draws others); the other windows were not read. Two
-  V0.M1.AUX.3 markers in top run 23 came from router patches that widened M1
-  pins; with the vias kept inside the pins no such patch is left in either
-  level, which was counted in the DEF, not by a DRC of every window.
-- The top's ECO stage adds about 8,000 M1 patches of the pin's own width on
-  nets it does not change (10,147 in run 23, 8,089 in run 25). Sign-off's DRC
-  judged none of them in the windows it read; why the router adds them was not
-  found.
-- Hold at the top is thin at the fetch inputs: +4.5 ps at FF on `fetch_in[71]`
-  (sign-off). Flat timing reads the same input paths at up to -4.5 ps at FF,
-  because read flat the port budget's reference takes the slices' registers
-  into its mean clock arrival; flat timing reports port paths and judges only
-  register paths (document "Warminster-CE project checks").
-- Slices 1 and 3 get one delay buffer on their clock pin and arrive 24.9 and
-  25.4 ps ahead of the top's own registers at SS (flat), slices 0 and 2 within
-  6.2 ps: a buffer step is about 19 ps against a tolerance of 8 ps.
-- Surviving mutants. In the top's draw 2 of 30 survive (and 1 of 20 control
-  mutants), in the slice's 1 of 30 and 1 of 20 with the slice's own bench,
-  which counts only while the design is open; by the top's bench alone, as at
-  a release, 3 of 30 and 4 of 20 survive there (record "Mutant closure").
-  Read from the RTL, not proved: the top's retire-pressure survivor changes
-  only when merge-buffer entries retire, which the interface leaves free; the
-  top's read credit stuck at 1 is masked by the top's own limit of four
-  unpaired lines per slice and fails the slice bench at the slice's ports; the
-  top's idle-count survivor and the slice's survivors 10 and 99 look
-  equivalent at the ports.
-- The four reset-synchronizer flops have asynchronous resets, which no ASAP7
-  scan flop has, so they stay off the scan chains.
-- The fetch pins stand within 70 um of the column on each side, nearer than
-  the plan's spread along the whole south and north edges, so that the port's
-  buffer can drive the pin wire without repeaters (top run 22).
-- The staging macros draw 24.0 mW of the slice's 29.4 mW, twice the 3 mW a
-  macro that the IR budget assumed; the drop is still 0.18% of the slice's 1%.
-  The SRAM views are typical only, so paths through them and their power are
-  estimates.
-- The slice's scan enable has no tree designed for it; repair buffers its net,
-  and it meets its slew limits in sign-off.
-- The top's standard cells came out 2.4 times the plan's estimate, and the
-  slice's 47% larger; the outlines grew with them (specification, section
-  "Floorplan").
-- Stage stamps hold the files' paths as well as their content, so a build
-  folder under another name reruns every stage.
+Open, with figure and cause:
+
+- Hand-off read-back: the slice at SS reads setup and hold 3.3 ps above
+  sign-off's (+50.3 against +47.1 ps, +29.1 against +25.9 ps), against a
+  tolerance of 2 ps, on paths from `scan_in[0]` and `scan_in[1]`, which count
+  from the reference register. Every other level, mode and corner was within
+  2 ps. The cause was not found.
+- Hold at the fetch inputs: the reference register that the port budgets
+  count from has no common clock path with the fetch registers, which costs
+  about 29 ps at FF; two tries at the cause did not raise it ("Top clock
+  balance"). It has a margin in both readings in the release run (sign-off
+  hold +10.4 ps, flat input-port hold +14.6 ps at FF).
+- DRC is sampled. The release layouts had the whole runs' draw and further
+  seeds (slice 2 to 5, top 2 to 4, all passed; top seed 5 unfinished), but
+  which windows these read in all was not collected (`make drc-windows` was
+  not run on them), so the share of windows read is not stated.
+- Surviving mutants (record "Mutant closure after the reset synchronizer change"): top 22, 27 and 97, slice 10
+  and 99, with a written argument each; the slice's own bench counts only
+  while the design is open, not at a release.
+- The engine's placed cells are 1.57 times the first estimate of 99,000; the
+  specification's planned size was corrected with the reason, and no function
+  was cut.
+- The SRAM views are typical only, so paths through the macros and their
+  power are estimates.
