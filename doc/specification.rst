@@ -68,13 +68,12 @@ after the pin falls, so a reset pulse must be held for at least 16 cycles of
 the slower clock with both clocks running. An asynchronously asserted reset
 would clear the outputs one or two cycles earlier, but the outputs come from
 flops with synchronous resets either way, so no interface gains a guarantee
-from it. The AXI fabric port and the draw engine's snapshot interface are reset
-by the same pin, and in reset they ignore the valids that the engine still
-shows in those two cycles. The slices take the top's
-synchronized core reset and register it once more inside, and the top holds
-off its streams until the slices are out of reset ("Warminster-CE
-interface", section "Slice ports"). No top-level flop sees both clocks
-except in the synchronizers.
+from it. The AXI fabric port and the draw engine's snapshot interface are
+reset by the same pin, and in reset they ignore the valids that the engine
+still shows in those two cycles. The slices take the top's synchronized core
+reset and register it once more inside, and the top holds off its streams
+until the slices are out of reset ("Warminster-CE interface", section "Slice
+ports"). No top-level flop sees both clocks except in the synchronizers.
 
 A reset of the core domain alone returns every core register, ring, queue,
 credit counter and merge-buffer entry to its reset value and drops all
@@ -445,9 +444,8 @@ next version and a queue of up to 8 snapshot sizes. A snapshot holds its ring
 from its space grant to its consumed pulse, and counts against the limit of 8
 over that whole time, reported or not. A ring is busy while it holds a
 snapshot, which for a size commit starts in the cycle of the grant. The space
-check passes
-when the ring has a non-zero size, fewer than 8 snapshots and at least
-(1 + beats) x 32 free bytes.
+check passes when the ring has a non-zero size, fewer than 8 snapshots and at
+least (1 + beats) x 32 free bytes.
 
 A size commit and a space grant of one ring never take effect in the same
 cycle. A ``RING_SIZE`` write in the cycle of a grant to that ring, or in the
@@ -523,11 +521,10 @@ rules.
 
 The document "Protocol models" records what the ring and slice models check,
 the sizes at which they ran and what they leave out. The twelve points that
-its writer had to decide are stated above as rules, in the sections on the
+the models had to settle are stated above as rules, in the sections on the
 ingress, the merge buffer, the bank pipeline, the loads and the rings. The
-RTL follows
-each of them, except that a dump read asks for a free waiting place even
-without an entry, which the section "Bank pipeline" describes.
+RTL follows each of them, except that a dump read asks for a free waiting
+place even without an entry, which the section "Bank pipeline" describes.
 
 Floorplan
 ---------
@@ -620,8 +617,8 @@ as that of run D (record "Power grids").
      - 52.1%
      - 53.9%
 
-The plan estimated 2,600 um2 of cells per slice and 2,200 um2 at the top. The
-slice came out 47% larger and the top 2.4 times larger, and the outlines grew
+The first estimates were 2,600 um2 of cells per slice and 2,200 um2 at the
+top. The slice came out 47% larger and the top 2.4 times larger, and the outlines grew
 with them. The top's trial synthesis gave about twice the cells planned. Most
 of its register bits have an enable, which synthesis builds as a hold term in
 the gate before the flop, and that term needs the register's true value. An
@@ -645,11 +642,11 @@ then 67,710 / 205.5 = 329.5 um. Across it we have two slices, a 1 um halo and a
 tracks, the floorplan check measures a row channel of 10.18 um and a column of
 57.08 um. The die is 330.75 x 206.82 um, which is 1.60:1.
 
-The plan had a 45 um column and a 4.5 um channel for its estimated areas. The
-channel has room to grow only because the top's own cells grew along with
-the slices. Note that the 54% target at the top assumed 2,200 um2 of cells,
-and with 5,315 um2 the column carries more than twice the logic the plan
-sized it for (record "Top congestion").
+The first estimates gave a 45 um column and a 4.5 um channel. The channel
+has room to grow only because the top's own cells grew along with the slices.
+Note that the 54% target at the top assumed 2,200 um2 of cells, and with
+5,315 um2 the column carries more than twice the logic it was first sized for
+(record "Top congestion").
 
 Cell counts
 ~~~~~~~~~~~
@@ -934,9 +931,9 @@ not know the leaves.
 The estimate of 21,000 cells a slice stands at synthesis (19,248) but not once
 the slice is laid out (25,933). The estimate of 15,000 at the top does not
 stand, because the top's own register bits alone (8,619) take more than half
-of it, and layout adds 20,229 cells to the 31,810 of synthesis. We plan the sizes in the
-table below from these counts. They are not figures to aim at, and no logic is
-added or removed to reach them.
+of it, and layout adds 20,229 cells to the 31,810 of synthesis. We plan the
+sizes in the table below from these counts. They are not figures to aim at,
+and no logic is added or removed to reach them.
 
 .. list-table:: Planned size
    :header-rows: 1
@@ -1131,9 +1128,9 @@ sign-off reads about 4 ps lower. A clock lead for R1 and a wider hold margin
 for its inputs were both tried in top run 26 and dropped (record "Top run
 26").
 
-The dump buffer's macros get leaf buffers of their own, as in the slice, and leaves whose registers span more
-than 25 um, as along the edge strips, are split across copies of their
-buffer. The legalizer keeps a cell of no group out of a fence, so a leaf
+The dump buffer's macros get leaf buffers of their own, as in the slice, and
+leaves whose registers span more than 25 um, as along the edge strips, are
+split across copies of their buffer. The legalizer keeps a cell of no group out of a fence, so a leaf
 buffer whose registers all stand in one fence, such as an edge strip, joins
 that fence. In top run 26, on the router's extraction at SS, the top's
 registers arrive at a mean of 505.5 ps (496.0 to 512.3), the port registers
@@ -1144,10 +1141,10 @@ slices' registers stand within 0.7 ps of the top's own mean at SS and within
 
 All flops are scan flops, and all but the fetch-return registers and the two
 reset synchronizers have a synchronous reset. The synchronizers have no reset
-at all, because no scan flop of the kit has an asynchronous reset, and so scan
-is full. Wide registers that
-load under an enable are clock-gated through ``ce_clock_gate``, whose test
-enable follows ``scan_en`` so that every flop shifts. In a slice these are
+at all, because no scan flop of the kit has an asynchronous reset, and so
+scan is full. Wide registers that load under an enable are clock-gated
+through ``ce_clock_gate``, whose test enable follows ``scan_en`` so that every
+flop shifts. In a slice these are
 the ingress entries, each merge-buffer entry's line and mask and each of its
 dwords, the apply stage, each bank's access, write-data and merge registers
 and its waiting places, and the dump line and output port registers. That
@@ -1181,9 +1178,9 @@ belong to the chains of their receiving clock. A chain never ends on a
 synchronizer's first stage, because that flop can go metastable in
 functional mode and would then drive the scan output directly, nor on a
 register without reset (the APB request fields, the core's response and the
-fetch pipe), whose output would leave the scan output unknown after reset. In ``shift``
-mode the fetch-return registers are in the top's chains, so ``fetch_out``
-carries scan data.
+fetch pipe), whose output would leave the scan output unknown after reset. In
+``shift`` mode the fetch-return registers are in the top's chains, so
+``fetch_out`` carries scan data.
 
 Budgets
 -------
@@ -1357,7 +1354,7 @@ The workload run of the testbench measured these figures.
      - 0
      - 0
 
-The plan aimed at about 1,030 and expected 1,032. The three cycles above that
+The design aimed at about 1,030 and expected 1,032. The three cycles above that
 are the reservation cycle in the top before the first read, the head register
 of the slice's read queue, and the cycle that the first read waits for its
 marker.
@@ -1380,13 +1377,14 @@ budget assumed. The layout tool's estimates at placement are in the record
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that declares it in the README, after the last changes that
-the layout runs, the review table and failing tests called for. The last RTL change took the
-reset off the APB request's held fields and off the core's response, found by reading the
-RTL, so that a qualified crossing's data never changes while its qualifier can still be seen
-high (section "Register path"). Both levels were then built from that RTL to GDS and signed off as below.
-Any later change to the RTL needs a reason from a report, a review finding or a failing test,
-named in its commit.
+The RTL is frozen at the commit that declares it in the README, after the last
+changes that the layout runs, the review table and failing tests called for.
+The last RTL change took the reset off the APB request's held fields and off
+the core's response, found by reading the RTL, so that a qualified crossing's
+data never changes while its qualifier can still be seen high (section
+"Register path"). Both levels were then built from that RTL to GDS and signed
+off as below. Any later change to the RTL needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -1425,8 +1423,7 @@ bench, ``ce_slice_tb``, drives one slice at its own ports in the top's place,
 with a directed run and random runs with seeds 1 and 4, and sign-off runs it
 as an extra bench of the slice. All twelve runs passed in the simulator, in
 17.8 s of run time (``make bench`` on the commit of the record "Mutant
-closure"). The document "Design review"
-lists which run covers each finding. Both protocol models ran without an
+closure"). The document "Design review" lists which run covers each finding. Both protocol models ran without an
 error and reached every cover property ("Protocol models", section
 "Results"), and the traces of their broken copies are directed cases in the
 ordering, rings and ranges runs.
@@ -1455,10 +1452,9 @@ each survivor.
 
 The bench also runs on the netlists. Sign-off's gate-level runs take every
 test from three random start states and one of all ones, with the slice's
-synthesized and routed netlists in the top's RTL, and with the top's netlists
-and the slices as RTL; both levels pass them (slice runs 10 and 12, top runs
-19 and 25). The
-bench drops both resets just after time 0 and keeps the design's assertions
+synthesized and routed netlists in the top's RTL, and with the top's
+netlists and the slices as RTL. Both levels pass them (slice runs 10 and 12,
+top runs 19 and 25). The bench drops both resets just after time 0 and keeps the design's assertions
 off until the second clock edge, because a start state of all ones leaves
 every reset synchronizer and every local reset register released until the
 first edge. The project's own checks on the final netlists (document
