@@ -1296,9 +1296,8 @@ Two assertions in the RTL check the latency in every run. The slice's
 assertion checks that ``dmp_valid`` follows every macro access of a dump read
 by exactly three cycles. The top's assertion follows one beat at a time, a
 beat whose two lines came through the bypass with nothing ahead of it and
-``axi_wready`` high. Its count puts the beat register at cycle 3 rather than
-4, so it would let such a beat reach ``axi_wdata`` at cycle 9 without failing.
-That check is one cycle too loose and is open.
+``axi_wready`` high. It counts the beat register at cycle 4, as in the table,
+and fails when such a beat is not on ``axi_wdata`` by cycle 8.
 
 Snapshot time
 ~~~~~~~~~~~~~
@@ -1331,7 +1330,8 @@ the start-up and the latency. Cycle 0 is the command handshake.
    * - 1,035
      - beat 1,023 on ``axi_wdata``
 
-The workload run of the testbench measured these figures.
+The workload run of the testbench measured these figures in the sign-off of
+top run 28.
 
 .. list-table::
    :header-rows: 1
