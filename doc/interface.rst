@@ -40,7 +40,7 @@ Clocks, resets and scan
 
 Both resets are held for at least 16 cycles of the slower clock (``pclk``),
 and both clocks must run while they are held, because every flop takes its
-reset on a clock edge. Each reset pin may fall and rise at any time: it is
+reset on a clock edge. Each reset pin may fall and rise at any time. It is
 sampled as data by two flops of its own clock, so the logic behind it enters
 reset at the third edge of that clock after the pin falls and leaves it at the
 third edge after the pin rises. No ready or valid output is asserted while the
@@ -83,11 +83,11 @@ Micro-engine ports (west, ``clk``)
    * - ``cmd_beats[10:0]``
      - in
      - Number of beats. Ranges wrap modulo 1,024 beats. 0 is a command that
-       does nothing; values above 1,024 are taken as 1,024.
+       does nothing, and values above 1,024 are taken as 1,024.
    * - ``cmd_addr[39:0]``
      - in
-     - Source byte address of a load (bits 4:0 are ignored; ignored for a
-       dump).
+     - Source byte address of a load, ignored for a dump. Bits 4:0 are
+       ignored.
 
 Rules:
 
@@ -136,8 +136,8 @@ Draw-engine ports (east, ``clk``)
      - At least one write response of the snapshot was SLVERR or DECERR.
    * - ``de_consumed``, ``de_consumed_ring[1:0]``
      - in
-     - One-cycle pulse: the draw engine has finished with the oldest reported
-       snapshot of that ring, whose space is then freed.
+     - One-cycle pulse when the draw engine has finished with the oldest
+       reported snapshot of that ring, whose space is then freed.
 
 Rules:
 
@@ -189,16 +189,16 @@ Rules:
 * Every burst has at most 16 beats and never crosses a 512-byte boundary of
   the address. A snapshot's bursts are also split at the ring's end, where
   the snapshot wraps to the ring's base.
-* W beats follow their AW in order; AW may run ahead of W.
+* W beats follow their AW in order, and AW may run ahead of W.
 * A snapshot at write offset O occupies (1 + beats) x 32 bytes: the header
   beat at base + O, then data beat i at base + ((O + 32 (1 + i)) mod size).
   The write offset then advances by (1 + beats) x 32, modulo the size.
 * A load reads beats x 32 bytes from ``cmd_addr`` upward, without the ring
   wrap, and R beat i is written to staging beat (first + i) mod 1,024 as two
   full lines. A range that passes the top of the 40-bit address space goes
-  on at address 0.
-  An error response still writes the beat's data and sets ``ERROR.READ``.
-* A core reset alone drops all outstanding AXI work; the fabric's port is
+  on at address 0. An error response still writes the beat's data and sets
+  ``ERROR.READ``.
+* A core reset alone drops all outstanding AXI work, and the fabric's port is
   reset with it.
 
 Snapshot header beat
@@ -292,7 +292,7 @@ Global registers:
 
 Reset values are 0. A snapshot is held from the dump that writes it until
 its consumed pulse. A ring is idle when it holds no snapshot and has no
-writes in flight; a dump that waits for space does not make it busy.
+writes in flight. A dump that waits for space does not make it busy.
 
 Accesses that complete with PSLVERR, read 0 and change nothing:
 
@@ -539,10 +539,10 @@ sees local line numbers k = ``line[10:2]``: bank k[0], row k[8:1].
        ``req_data[127:0]``
      - in
      - Write stream. With ``req_marker`` = 0, a masked line write of local
-       line ``req_line``. With ``req_marker`` = 1, the dump-start marker:
-       ``req_line`` is the dump's first local line k0 and ``req_data[9:0]``
-       its local line count n (0 to 512); local lines (k0 + i) mod 512 for i
-       below n are in the dump, read in that order. ``req_mask`` and
+       line ``req_line``. With ``req_marker`` = 1, the dump-start marker,
+       in which ``req_line`` is the dump's first local line k0 and
+       ``req_data[9:0]`` its local line count n (0 to 512). Local lines
+       (k0 + i) mod 512 for i below n are in the dump, read in that order. ``req_mask`` and
        ``req_data[127:10]`` are ignored with a marker.
    * - ``req_credit``
      - out
@@ -588,8 +588,8 @@ Rules:
   entries of one bank are gone within 4 + 32 + 2 x 24, about 90 cycles, of
   the last write. When neither stream has carried anything for 128 cycles
   and every line of the last marker has been returned, the merge buffer is
-  therefore empty: the next 24 writes leave the write stream without
-  waiting, and a dump read then finds no entry.
+  therefore empty. The next 24 writes then leave the write stream without
+  waiting, and a dump read finds no entry.
 * The top sends a marker to all four slices in one cycle, once every update
   accepted before or with the dump has been sent, and no second marker before
   every slice has returned all n lines of the first. A dump of 0 beats sends
