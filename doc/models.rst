@@ -232,8 +232,8 @@ copy without the marker wait did so, and both of its reports are given.
 Rules the models fix
 --------------------
 
-The ordering rules as planned do not settle these points. The models assume
-the rules below, and the specification must state them.
+The ordering rules alone do not settle these points. The models assume the
+rules below, and the specification states each of them as a rule.
 
 Ring and command units:
 
