@@ -6,8 +6,7 @@ failing case worked through the design step by step. The design holds every
 fix in the table, except where a reason for none is given. The runs in the
 last column are the testbench runs (workload, random, ahead, ordering, rings,
 ranges, registers and core_reset) unless they are named as a model, a check
-or a record.
-R1 to R11 come from the first review, D1 to D3 from a second review of
+or a record. R1 to R11 come from the first review, D1 to D3 from a second review of
 commands, ranges and rings, and C1 from the review of the signed-off layouts.
 
 .. list-table::
@@ -96,7 +95,7 @@ commands, ranges and rings, and C1 from the review of the signed-off layouts.
        reaches only about 46 to 48% against its 54%.
      - high
      - The row channel is sized from the measured areas for the top's 54%,
-       within the 12 um limit. The plan's estimates gave 4.5 um. With the
+       within the 12 um limit. The first estimates gave 4.5 um. With the
        measured cells it is 10.18 um, with slices of 133.27 x 97.74 um and a
        die of 330.97 x 206.82 um, as derived in "Warminster-CE
        specification", section "Floorplan".
