@@ -1,5 +1,6 @@
 Warminster-CE project checks
-=====================
+============================
+
 The sign-off command judges each level on its own. A few of the specification's targets lie
 outside what it measures, and we check those with short scripts of our own. Each runs on the
 final netlists and layouts, is part of ``make signoff`` (the ``own-checks`` target, and the
@@ -97,7 +98,7 @@ Port paths need their own reference. The SDC counts each port budget from the re
 the mean clock arrival at the registers, and the level's sign-off takes that mean over its own
 registers, with the slices as macros. Read flat, the mean also takes in the slices' registers
 (4 x 7,003 against the top's 8,489), so the register that the SDC picks moves with the slices'
-balance: in top run 25 it stood 9 ps early at FF, and the fetch inputs' hold read -4.5 ps flat
+balance. In top run 25 it stood 9 ps early at FF, and the fetch inputs' hold read -4.5 ps flat
 against +4.5 ps at sign-off. The session therefore finds the register nearest the mean over the
 top's own registers (standard cells outside the slices) and moves each port path's slack by
 the difference between the two registers' clock arrivals, late where the path launches at the
@@ -138,8 +139,8 @@ moved. Every other net must keep its wires exactly, statement by statement, apar
 nets that the ECO lists in ``eco_released.txt`` (held nets that stood in the way of a new
 route and were routed again). The fetch nets must not gain wire off M6 and M7. The report
 counts the M1 patches of touched and untouched nets before and after. The ECO stage runs the
-comparison on its own output and stops when it fails; ``make check-eco-routes`` runs it again
-on the files in the build.
+comparison on its own output and stops when it fails, and ``make check-eco-routes`` runs it
+again on the files in the build.
 
 ``make eco-routes-faults`` compares the routed DEF with itself, which must pass, and with three
 broken copies, which must fail: one with an M1 patch added to an untouched net, one with an M7
@@ -177,21 +178,22 @@ insertion with ``FLAT_JOBS=2``), with each level's sign-off output in ``build/si
        slices' registers 4.8 to 25.4 ps ahead of the top's own at SS
 
 Top run 23 passed flat timing and clock insertion too (register paths +36.3 ps setup at SS,
-+11.6 ps hold at FF). On run 23's final netlist the scan flush first failed chain 3: timing
-repair had put a ``CKINVDCx16`` in the chain, which the trace did not pass; the trace now
-passes clock inverters and counts them as inversions (record "Sign-off runs of the top").
++11.6 ps hold at FF). On run 23's final netlist the scan flush first failed chain 3, because
+timing repair had put a ``CKINVDCx16`` in the chain and the trace did not pass it. The trace
+now passes clock inverters and counts them as inversions (record "Sign-off runs of the top").
 
 Port paths have been judged since top run 26. The functional session at FF on run 25's data
 then picks sign-off's own reference register and reads the fetch inputs' hold at +4.5 ps,
 sign-off's figure, where the SDC read flat gives -4.5 ps (record "Top run 26").
 
-``make flat-timing-faults clock-insertion-faults`` on the same data passed: flat timing failed
-on a slice SPEF cut to its first net (25,757 unannotated nets in ``u_slice2``), on the core clock
-tightened to 800 ps (register-to-register setup -112.3 ps) and on a netlist with an unknown
-cell, and the clock report failed on a slice SPEF in which one leaf clock net of the write-stream
-input registers has 100 times its resistance (port
-registers of ``u_slice0`` and ``u_slice2`` 52.3 and 50.9 ps from the mean, beyond 47.2).
+``make flat-timing-faults clock-insertion-faults`` passed on the same data. Flat timing failed
+on a slice SPEF cut to its first net (25,757 unannotated nets in ``u_slice2``), on the core
+clock tightened to 800 ps (register-to-register setup -112.3 ps) and on a netlist with an
+unknown cell. The clock report failed on a slice SPEF in which one leaf clock net of the
+write-stream input registers has 100 times its resistance (port registers of ``u_slice0`` and
+``u_slice2`` 52.3 and 50.9 ps from the mean, beyond 47.2).
+
 The fourth flat timing case, a copy of the constraints with the fetch bus's outside delay at
-900 ps, was added with the port paths and run alone on run 25's data. It failed on ``input-port setup slack -346.790 ps against the
-level's own reference, 529 violating endpoints``; the three older cases were not run again
-with the changed script.
+900 ps, was added with the port paths and run alone on run 25's data. It failed on
+``input-port setup slack -346.790 ps against the level's own reference, 529 violating
+endpoints``. The three older cases were not run again with the changed script.
