@@ -17,7 +17,7 @@ ce_slice_pipe_DEADLOCK := stuttering
 
 model: $(addprefix model-,$(MODELS))
 
-# rumur comes from Debian's packages; install it when it is missing.
+# rumur is installed from the Debian packages when it is missing
 model-tools:
 	@command -v rumur >/dev/null 2>&1 || { apt-get update -qq && apt-get install -y -qq rumur >/dev/null; } || true
 	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur is not installed (apt-get install rumur)" >&2; exit 1; }

@@ -11,7 +11,7 @@ CELL_COUNT_TOP := --level ce_top --synth $(BUILD)/ce_top/synth.v --final $(BUILD
 
 .PHONY: cell-counts cell-counts-faults
 
-# Like the other count checks, this names no layout file as a prerequisite: it reads the netlists
+# Like the other count checks, this names no layout file as a prerequisite. It reads the netlists
 # as they stand and fails when one is missing. Both netlists of a level must come from one run.
 cell-counts:
 	@mkdir -p $(CELL_COUNT_DIR)

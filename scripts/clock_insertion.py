@@ -102,7 +102,7 @@ class Level:
                 self.row(clock, "top's own registers", own, mean)
             ports = [(pin[4], pin[5]) for pin in pins if pin[1] == "register" and "port" in pin[3]]
             # A level's own port registers against its own mean are sign-off's clocks check, so
-            # they are only reported here; the bar applies across the flat hierarchy.
+            # they are only reported here. The bar applies across the flat hierarchy.
             self.row(clock, "port registers", ports, mean, bar if owners else None)
             self.row(clock, "SRAM clock pins", [(pin[4], pin[5]) for pin in pins if pin[1] == "sram"], mean)
             if owners:

@@ -113,7 +113,7 @@ handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 # Read-back of the hand-off views in fresh timing sessions, every level, mode and corner, after a
 # comparison of each level's ports across its LEF, Liberty views and netlist
-# Like the count checks, it names no layout file as a prerequisite: it reads the hand-off folder as it
+# Like the count checks, it names no layout file as a prerequisite. It reads the hand-off folder as it
 # stands and fails on a missing file. The hand-off SPEF is sign-off's own extraction, so the slack may
 # differ from sign-off's only through the reference register of the port budgets, which the SDC fixes
 # for all three corners where sign-off picks one at each. Both arrive within 0.6 ps of the mean, but
