@@ -1371,8 +1371,8 @@ activity and ideal supplies at each level's pins, gave 0.18% in slice run 10
 and 1.31% in top run 19, and 0.18% and 1.15% in the signed-off slice run 12
 and top run 25, where the slice's own drop comes on top. The staging
 macros draw 24.0 mW of the slice's 29.4 mW, twice the 3 mW a macro that the
-budget assumed. The layout tool's estimates at placement are in the record
-"Power grids".
+budget assumed (record "Whole sign-off runs of the slice"). The layout tool's
+estimates at placement are in the record "Power grids".
 
 RTL freeze
 ----------
