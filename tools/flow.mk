@@ -34,9 +34,10 @@ endef
 
 list_files = $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(1)))
 setting = $(shell sed -n 's/^set $(2) {*\([^}]*\)}*$$/\1/p' flow/$(1)/settings.tcl)
-# The top's own tree step (clock_leaves.tcl) is an input of the top's timing stages alone.
+# The top's own tree step (clock_leaves.tcl) is an input of the top's timing stages alone, and the
+# hand-off scripts of the hand-off stages alone.
 COMMON_FLOW := $(filter-out flow/common/abstract.tcl flow/common/block_insertion.tcl flow/common/picture.tcl \
-	flow/common/picture_routed.tcl flow/common/clock_leaves.tcl,$(wildcard flow/common/*.tcl)) \
+	flow/common/picture_routed.tcl flow/common/clock_leaves.tcl flow/common/handoff_%.tcl,$(wildcard flow/common/*.tcl)) \
 	$(LAYOUT_HOOKS)
 
 # Pruned platform
