@@ -36,7 +36,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--raw", required=True, help="the SDC that write_sdc gave")
     parser.add_argument("--arrivals", required=True,
-                        help="lines 'clock pin corner arrival mean' for each reference register, in ps")
+                        help="lines 'clock pin corner early late mean sign-off's-pin its-early its-late' "
+                             "for each reference register, in ps")
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
     parser.add_argument("--source", required=True, help="the mode's constraints in the repository")
@@ -74,8 +75,9 @@ def main():
     references = {}
     with open(args.arrivals) as handle:
         for line in handle:
-            clock, pin, corner, arrival, mean = line.split()
-            references.setdefault((clock, pin), []).append((corner, float(arrival), float(mean)))
+            clock, pin, corner, early, late, mean, target, target_early, target_late = line.split()
+            references.setdefault((clock, pin), []).append(
+                (corner, float(early), float(late), float(mean), target, float(target_early), float(target_late)))
     used = set(re.findall(r"-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^}]+)\}\]",
                           "\n".join(body)))
     missing = used - set(references)
@@ -87,16 +89,18 @@ def main():
         f"# Written by make handoff from the final database of {args.run}, with {args.source}",
         "# read on its extracted parasitics at SS, TT and FF, clocks propagated. Times in ps, loads in fF.",
         "#",
-        "# Each port budget counts from the clock pin of one register, whose arrival is nearest the",
-        "# mean arrival of its clock over the level's registers at all three corners. Sign-off takes",
-        "# the mean itself at each corner.",
+        "# Each port budget counts from the clock pin of one register. Sign-off counts at each corner",
+        "# from the register whose arrival, midway between early and late, is nearest the mean over the",
+        "# level's registers. The register below is the one whose early and late arrivals come nearest",
+        "# those of sign-off's register at all three corners.",
     ]
     for (clock, pin), rows in sorted(references.items()):
         if (clock, pin) not in used:
             continue
         header.append(f"#   {clock}: {pin}")
-        for corner, arrival, mean in rows:
-            header.append(f"#     {corner}: arrives at {arrival:.1f}, mean {mean:.1f}")
+        for corner, early, late, mean, target, target_early, target_late in rows:
+            header.append(f"#     {corner}: early {early:.1f}, late {late:.1f}; sign-off's {target}: "
+                          f"early {target_early:.1f}, late {target_late:.1f}; mean {mean:.1f}")
     if any(line.startswith(("set_max_delay", "set_false_path")) for line in body):
         header += [
             "#",

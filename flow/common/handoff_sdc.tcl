@@ -1,6 +1,5 @@
 # Constraints of one mode, written out from the final layout for the hand-off
-# The port budgets count from the register nearest the mean clock arrival, which the SDC finds on
-# the extracted layout. All three corners are loaded, so that one register serves them all.
+# The port budgets count from one register's clock pin, which must serve all three corners.
 
 set design $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
@@ -48,24 +47,80 @@ foreach line [split $sdc_text "\n"] {
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 4 $::env(SDC_OUT)
 
-# Each reference register's clock arrival against the mean, for the header of the written file
-set written [open $::env(SDC_OUT)]
-set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $written]]]
-close $written
-set notes [open $::env(SDC_OUT).arrivals w]
-foreach reference $references {
-    regexp {\{([^\}]+)\}} $reference -> name
-    set pin [get_pins $name]
-    foreach clock [all_clocks] {
-        set head "([get_name $clock] ^) r "
+# Reference register of each clock
+# Sign-off takes, at each corner alone, the register whose arrival midway between early and late is
+# nearest the mean, and times setup from its late arrival and hold from its early one. Registers with
+# the same midpoint spread their early and late arrivals differently, so the hand-off counts from the
+# register whose early and late arrivals come nearest those of sign-off's register at every corner.
+proc register_arrivals {clock corners} {
+    set head "([get_name $clock] ^) r "
+    set found {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
         foreach corner $corners {
             with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
             set at [string first $head $text]
-            if {$at < 0} continue
-            scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
-            set mean [mean_clock_arrival [get_name $clock] $corner]
-            puts $notes [format "%s %s %s %.1f %.1f" [get_name $clock] $name $corner [expr {($early + $late) / 2}] $mean]
+            if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+                dict set found [get_full_name $pin] $corner [list $early $late]
+            }
         }
+    }
+    return $found
+}
+
+set written [open $::env(SDC_OUT)]
+set sdc_text [read $written]
+close $written
+set notes [open $::env(SDC_OUT).arrivals w]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pattern [format {-clock \[get_clocks \{%s\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $name]
+    if {![regexp -- $pattern $sdc_text -> written_pin]} continue
+    set arrivals [register_arrivals $clock $corners]
+    set complete [dict filter $arrivals script {pin times} { expr {[dict size $times] == [llength $corners]} }]
+    if {![dict size $complete]} {
+        error "reference: no register of $name has an arrival at every corner"
+    }
+
+    # Sign-off's register at each corner
+    set targets {}
+    foreach corner $corners {
+        set total 0.0
+        dict for {pin times} $complete {
+            set total [expr {$total + [tcl::mathop::+ {*}[dict get $times $corner]] / 2}]
+        }
+        set mean [expr {$total / [dict size $complete]}]
+        set ranked {}
+        dict for {pin times} $complete {
+            lappend ranked [list [expr {abs([tcl::mathop::+ {*}[dict get $times $corner]] / 2 - $mean)}] $pin]
+        }
+        set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+        dict set targets $corner [list $pin $mean {*}[dict get $complete $pin $corner]]
+    }
+
+    # Register nearest all three
+    set ranked {}
+    dict for {pin times} $complete {
+        set off 0.0
+        foreach corner $corners {
+            lassign [dict get $times $corner] early late
+            lassign [dict get $targets $corner] target mean target_early target_late
+            set off [expr {max($off, abs($early - $target_early), abs($late - $target_late))}]
+        }
+        lappend ranked [list $off $pin]
+    }
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    set sdc_text [string map [list "\[get_pins \{$written_pin\}\]" "\[get_pins \{$chosen\}\]"] $sdc_text]
+    foreach corner $corners {
+        lassign [dict get $complete $chosen $corner] early late
+        lassign [dict get $targets $corner] target mean target_early target_late
+        puts $notes [format "%s %s %s %.1f %.1f %.1f %s %.1f %.1f" $name $chosen $corner $early $late $mean \
+            $target $target_early $target_late]
     }
 }
 close $notes
+set written [open $::env(SDC_OUT) w]
+puts -nonewline $written $sdc_text
+close $written
