@@ -116,8 +116,8 @@ handoff: $(HANDOFF_DIR)/SHA256SUMS
 # Like the count checks, it names no layout file as a prerequisite. It reads the hand-off folder as it
 # stands and fails on a missing file. The hand-off SPEF is sign-off's own extraction, so the slack may
 # differ from sign-off's only through the reference register of the port budgets, which the SDC fixes
-# for all three corners where sign-off picks one at each. Both arrive within 0.6 ps of the mean, but
-# their derated early and late arrivals spread differently (1.6 ps of setup on slice run 12 at TT).
+# for all three corners where sign-off picks one at each. The SDC's header gives how far the two
+# registers' early and late arrivals lie apart at each corner.
 HANDOFF_READBACK_DIR := $(BUILD)/checks/handoff_readback
 HANDOFF_TOLERANCE_PS ?= 2
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
