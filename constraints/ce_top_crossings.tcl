@@ -1,7 +1,7 @@
 # ce_top clock-domain crossings and asynchronous inputs, shared by both modes
 
 # Every path between clk and pclk belongs to the APB handshake or to the core reset's level below. Each is bounded to one core
-# period from flop to flop, without clock latency.
+# period from flop to flop, without clock latency, and has no hold check, because the two clocks have no fixed phase.
 
 # Raw resets
 # rst_n and presetn are asynchronous at the pins and reach only the data input of the first flop of their own reset
@@ -18,7 +18,6 @@ set request_sync [get_pins {u_request_sync.stage1_q*/D}]
 # request_q rises in the pclk cycle that loads the address, data and direction flops, and falls once the acknowledge has come
 # back or the core is found in reset. It is sampled by u_request_sync alone.
 set_max_delay 943 -ignore_clock_latency -from $request_flop -to $request_sync
-# No hold check between clocks of no fixed phase
 set_false_path -hold -from $request_flop -to $request_sync
 
 # APB address, write data and direction
@@ -27,7 +26,6 @@ set request_fields [get_cells {u_apb_slave.address_q* u_apb_slave.data_q* u_apb_
 # after the first stage of u_request_sync has taken the request at the earliest, so a bound of one core period leaves a full
 # cycle in hand.
 set_max_delay 943 -ignore_clock_latency -from $request_fields -to [get_clocks clk]
-# No hold check between clocks of no fixed phase
 set_false_path -hold -from $request_fields -to [get_clocks clk]
 
 # APB acknowledge back to pclk
@@ -36,7 +34,6 @@ set acknowledge_sync [get_pins {u_acknowledge_sync.stage1_q*/D}]
 # acknowledge_q rises in the cycle the response flops are loaded and falls after the request has gone. It is sampled by
 # u_acknowledge_sync alone.
 set_max_delay 943 -ignore_clock_latency -from $acknowledge_flop -to $acknowledge_sync
-# No hold check between clocks of no fixed phase
 set_false_path -hold -from $acknowledge_flop -to $acknowledge_sync
 
 # APB read data and error
@@ -44,7 +41,6 @@ set response_fields [get_cells {u_regs.response_data_q* u_regs.response_error_q*
 # The response flops are loaded with the acknowledge and hold until the next request, which the pclk side can only raise
 # after it has seen the acknowledge and captured them.
 set_max_delay 943 -ignore_clock_latency -from $response_fields -to [get_clocks pclk]
-# No hold check between clocks of no fixed phase
 set_false_path -hold -from $response_fields -to [get_clocks pclk]
 
 # Core reset level into pclk
@@ -53,5 +49,4 @@ set core_ready_sync [get_pins {u_core_ready_sync.stage1_q*/D}]
 # The synchronized core reset changes only at a core reset. The APB side reads it through u_core_ready_sync to refuse
 # accesses while the core is in reset.
 set_max_delay 943 -ignore_clock_latency -from $core_reset_flop -to $core_ready_sync
-# No hold check between clocks of no fixed phase
 set_false_path -hold -from $core_reset_flop -to $core_ready_sync

@@ -30,7 +30,7 @@ proc output_net {iterm} {
 }
 
 # Drive an output port from this net, dropping the constant that the RTL tied it to
-# Synthesis may have put buffers between the tie cell and the port: a net left with no load is
+# Synthesis may have put buffers between the tie cell and the port. A net left with no load is
 # removed with its driver, back through such buffers to the tie cell.
 proc drive_port {port_name net} {
     set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 # Scan flop swap, after the floorplan and before the power grid
 # Every rising-edge flop becomes its SDFH twin, which also has only QN, so the chains invert.
-# No ASAP7 scan flop has an asynchronous reset: such flops must be listed in unscanned_flops.
+# No ASAP7 scan flop has an asynchronous reset, so such flops must be listed in unscanned_flops.
 
 set block [ord::get_db_block]
 set db_lib [ord::get_db]

@@ -5,7 +5,7 @@ source $::env(LEVEL_DIR)/corners.tcl
 source $::env(LEVEL_DIR)/stage_report.tcl
 
 # Port buffers
-# Every port that switches must meet a buffer, not logic: the synchronous reset puts an AND gate
+# Every port that switches must meet a buffer, not logic. The synchronous reset puts an AND gate
 # straight behind many inputs, and outputs come straight from flops.
 buffer_ports -inputs -outputs
 detailed_placement

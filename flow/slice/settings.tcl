@@ -81,7 +81,7 @@ set clock_max_skew 25
 # A leaf cluster that spanned a macro's foot left two of its flops 21 um away on the far side,
 # and their clock slew broke the limit at the typical corner, so clusters are kept to 20 um.
 set clock_cluster_diameter 20
-# Clock-pin slew is held to 60 ps at TT; the tree is built at SS, where edges are slower, and
+# Clock-pin slew is held to 60 ps at TT. The tree is built at SS, where edges are slower, and
 # aims at 4/5 of this.
 set clock_max_sink_slew 65
 set clock_corners {SS FF}

@@ -22,8 +22,8 @@ timing_report $report "routed, before the ECO"
 # SS on the router's extraction. In run 23 sign-off read the worst port path 8.5 ps worse than
 # this extraction (+8.0 against +16.5 ps), so the ECO keeps 15 ps of setup in hand.
 set eco_setup_margin 15
-# Rerouting the touched nets moves wires that the round did not judge: in a trial of run 24 a
-# fetch_in register's hold went from +5.6 to -2.5 ps at FF. A round that leaves a miss on the
+# Rerouting the touched nets moves wires that the round did not judge. In a trial of run 24 a
+# fetch_in register's hold went from +5.6 to -2.5 ps at FF, so a round that leaves a miss on the
 # new extraction is followed by another, up to three.
 set eco_rounds 3
 
@@ -35,7 +35,7 @@ set eco_rounds 3
 # held as special wires of the same shapes, which the router treats as fixed. A held net that
 # the router names in a violation it can't clear gets its wire back and is routed with the new
 # nets. In the end every held net gets its own wire back.
-# The wires stay on their nets during the repair, which goes further without them: in a trial
+# The wires stay on their nets during the repair, which goes further without them. In a trial
 # with 40 ps of setup margin it inserted 305 buffers where it resized 8 cells with the wires on.
 # Each copy is made on a net of its own, because a net takes no new wire once one has been
 # detached from it, and that net is removed once the copy is back on its net or dropped.

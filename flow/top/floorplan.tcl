@@ -53,8 +53,9 @@ initialize_floorplan -site $site -die_area [list 0 0 [expr {$core_x1 + $core_mar
     -core_area [list $core_margin $core_margin $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
-# Slice array; place_macro puts each slice's pins on the tracks and may move it up to one
-# track pitch, so the east and north slices start a pitch inside the core.
+# Slice array
+# place_macro puts each slice's pins on the tracks and may move it up to one track pitch, so the
+# east and north slices start a pitch inside the core.
 set track_pitch 0.048
 set west_x [expr {$core_margin + $edge_strip + $slice_halo}]
 set east_x [expr {$core_x1 - $edge_strip - $slice_halo - $slice_width - $track_pitch}]

@@ -55,10 +55,10 @@ set slack [corner_slack SS max]
 if {$slack < $least_slack_for_detail_route} {
     error "route: setup slack $slack ps at global route, under $least_slack_for_detail_route ps"
 }
-# Vias onto the cells' M1 pins stay inside the pins. Where a via stood at a pin's end, the router
-# widened the pin's M1 by a patch, and over the cell's V0 that breaks V0.M1.AUX.3 (two markers in
-# top run 23's sign-off, a rule in which sign-off finds no marker in stock blocks): the top's
-# route then had 315 such patches, and 2 with the vias kept in the pins.
+# Vias onto the cells' M1 pins stay inside the pins. At a pin's end the router otherwise widened
+# the pin's M1 by a patch over the cell's V0, which breaks V0.M1.AUX.3 (two markers in top run
+# 23's sign-off, a rule in which stock blocks show none). The top's route had 315 such patches,
+# and 2 with the vias kept in the pins.
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc $::env(BUILD_DIR)/route_drc.rpt -verbose 1
 
 # Electrical, setup and hold repair on the extracted wires, and the nets it touched routed again

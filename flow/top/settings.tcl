@@ -144,8 +144,8 @@ set slew_margin 25
 set case_held_ports {scan_en 0}
 set cap_margin 10
 # Detailed routing starts from a global route whose worst setup slack at SS is above this. On
-# the slice, extraction after detailed routing read 35 ps better than the last global route; at
-# the top 24 ps (run 18), 12 ps (run 19) and 54 ps (run 23, from -37.6 to +16.5, where the last
+# the slice, extraction after detailed routing read 35 ps better than the last global route. At
+# the top it read 24 ps (run 18), 12 ps (run 19) and 54 ps better (run 23, from -37.6 to +16.5, where the last
 # global route detoured the dump buffer's head loop around the congested middle of the column).
 set least_slack_for_detail_route -40
 

@@ -5,7 +5,7 @@
 # beside the views), plus what the pin's slew adds, read from the view's clock tree path. Each
 # pin is then delayed by a chain of buffers whose last cell is chosen among several sizes and
 # both flavours. One BUFx12f is a step of 19 ps, and whole steps left two slices 25 ps ahead of
-# the top's registers in run 25; the choice of the last cell brings each within a few ps.
+# the top's registers in run 25. The choice of the last cell brings each within a few ps.
 
 proc view_clock_tree_rise {text kind} {
     set path [format {timing_type : %s_clock_tree_path;\s*cell_rise\(([^)]*)\) \{\s*values\("([^"]*)"} $kind]

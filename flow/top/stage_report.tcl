@@ -58,7 +58,7 @@ proc clock_report {file} {
     foreach corner $clock_corners {
         set registers {}
         set ports {}
-        # The core clock's registers; the APB registers run on pclk.
+        # The core clock's registers only, because the APB registers run on pclk
         foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
             if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell is_macro]} {

@@ -1,4 +1,4 @@
-// 64 x 256 single-port SRAM
+// Single-port 64x256 dump-buffer SRAM
 module ce_sram_64x256 (
   input  logic         clk,
   input  logic         enable,

@@ -1,4 +1,4 @@
-// Load reads on AXI: once every write response of earlier dumps has returned, the
+// Load reads on AXI. Once every write response of earlier dumps has returned, the
 // load's range is read in bursts of at most 16 beats that stay inside a 512-byte
 // block. Each R beat is handed to the update steering as two full lines of staging
 // beat (first + i) mod 1,024.

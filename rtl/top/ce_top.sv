@@ -1,6 +1,7 @@
-// Warminster-CE constant engine: four staging-RAM slices, the command and update
-// steering that feeds them, the dump path to AXI through the dump buffer, the load
-// path from AXI, four snapshot rings and the APB register port.
+// Warminster-CE constant engine. Updates and commands are steered into four
+// staging-RAM slices, dumps leave through the dump buffer to the AXI master, and
+// loads come back from it. Four snapshot rings and the APB register port complete
+// the top.
 module ce_top (
   input  logic         clk,
   input  logic         rst_n,
