@@ -9,6 +9,8 @@ HANDOFF_MODES := func shift
 HANDOFF_SLICE_RUN ?= slice run 27
 HANDOFF_TOP_RUN ?= top run 28
 HANDOFF_SDC_HELPER ?= $(SDC_HELPERS)/sdc.tcl
+# Sign-off's run folders, whose constraints name the reference registers that the hand-off SDC follows
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_SDC_FLOW := flow/common/handoff_sdc.tcl scripts/handoff_sdc.py $(HANDOFF_SDC_HELPER)
 HANDOFF_SCAN_FLOW := scripts/scan_description.py scripts/scan_flush.py
 
@@ -57,11 +59,12 @@ define handoff_sdc_rules
 $(HANDOFF_WORK)/$(1)/sdc_$(3).inputs: FORCE $(BUILD)/$(1)/final.def $(HANDOFF_DIR)/$(1)/$(1).spef \
 		constraints/$(1)_$(3).sdc $(HANDOFF_SDC_FLOW) $(4)
 	$$(call stamp,$(BUILD)/$(1)/final.odb $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1)_$(3).sdc \
-		$(wildcard constraints/$(1)_*.tcl) flow/$(2)/settings.tcl $(HANDOFF_SDC_FLOW) $(4))
+		$(wildcard constraints/$(1)_*.tcl) flow/$(2)/settings.tcl $(HANDOFF_SDC_FLOW) $(4) \
+		$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/timing/$(3)/$(corner)/effective.sdc))
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc: $(HANDOFF_WORK)/$(1)/sdc_$(3).inputs
 	$$(call layout,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/$(2) $(5) \
-		VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC=constraints/$(1)_$(3).sdc \
+		VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC=constraints/$(1)_$(3).sdc SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(1)/timing/$(3) \
 		SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1)_$(3).raw.sdc,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$(3).log)
 	$(PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)/$(1)_$(3).raw.sdc \
 		--arrivals $(HANDOFF_WORK)/$(1)/$(1)_$(3).raw.sdc.arrivals --level $(1) --mode $(3) \
@@ -120,7 +123,6 @@ handoff: $(HANDOFF_DIR)/SHA256SUMS
 # registers' early and late arrivals lie apart at each corner.
 HANDOFF_READBACK_DIR := $(BUILD)/checks/handoff_readback
 HANDOFF_TOLERANCE_PS ?= 2
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_READBACK := $(PYTHON) scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --platform $(PLATFORM_DIR) \
 	--signoff $(HANDOFF_SIGNOFF) --tolerance-ps $(HANDOFF_TOLERANCE_PS) --jobs $(CHECK_THREADS)
 

@@ -50,8 +50,9 @@ write_sdc -no_timestamp -digits 4 $::env(SDC_OUT)
 # Reference register of each clock
 # Sign-off takes, at each corner alone, the register whose arrival midway between early and late is
 # nearest the mean, and times setup from its late arrival and hold from its early one. Registers with
-# the same midpoint spread their early and late arrivals differently, so the hand-off counts from the
-# register whose early and late arrivals come nearest those of sign-off's register at every corner.
+# nearly the same midpoint spread their early and late arrivals differently, so the hand-off counts
+# from the register whose early and late arrivals come nearest those of sign-off's register at every
+# corner. Sign-off's registers are read from the constraints that it ran with.
 proc register_arrivals {clock corners} {
     set head "([get_name $clock] ^) r "
     set found {}
@@ -70,6 +71,22 @@ proc register_arrivals {clock corners} {
     return $found
 }
 
+proc signoff_reference {clock corner} {
+    set path [file join $::env(SIGNOFF_TIMING) $corner effective.sdc]
+    if {![file exists $path]} {
+        error "reference: no sign-off constraints $path"
+    }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set pattern [format {-clock \[get_clocks \{%s\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline -- $pattern $text] { set pin }]]
+    if {[llength $pins] != 1} {
+        error "reference: $path names [llength $pins] reference registers of $clock"
+    }
+    return [lindex $pins 0]
+}
+
 set written [open $::env(SDC_OUT)]
 set sdc_text [read $written]
 close $written
@@ -80,11 +97,8 @@ foreach clock [all_clocks] {
     if {![regexp -- $pattern $sdc_text -> written_pin]} continue
     set arrivals [register_arrivals $clock $corners]
     set complete [dict filter $arrivals script {pin times} { expr {[dict size $times] == [llength $corners]} }]
-    if {![dict size $complete]} {
-        error "reference: no register of $name has an arrival at every corner"
-    }
 
-    # Sign-off's register at each corner
+    # Sign-off's register and the mean at each corner
     set targets {}
     foreach corner $corners {
         set total 0.0
@@ -92,11 +106,10 @@ foreach clock [all_clocks] {
             set total [expr {$total + [tcl::mathop::+ {*}[dict get $times $corner]] / 2}]
         }
         set mean [expr {$total / [dict size $complete]}]
-        set ranked {}
-        dict for {pin times} $complete {
-            lappend ranked [list [expr {abs([tcl::mathop::+ {*}[dict get $times $corner]] / 2 - $mean)}] $pin]
+        set pin [signoff_reference $name $corner]
+        if {![dict exists $complete $pin]} {
+            error "reference: sign-off's register $pin of $name has no arrival at every corner here"
         }
-        set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
         dict set targets $corner [list $pin $mean {*}[dict get $complete $pin $corner]]
     }
 
