@@ -10,12 +10,8 @@ are given in "Warminster-CE interface", and the placement of data in the
 staging RAM in "Memory map". This note covers what those documents leave to
 the chip, and the views that ``make handoff`` writes for it.
 
-The views and figures below are those of slice run 12 and top run 25
-(records "Whole sign-off runs of the slice" and "Sign-off runs of the top"),
-both signed off with SIGNOFF PASS. Those layouts were made before the reset
-synchronizers were rebuilt as flops without reset (see "Resets" below), so
-the release run rebuilds both levels. Figures that will come from the release
-run are marked [release run] here.
+The views and figures below are those of release 1.0, slice run 27 and top
+run 28 (record "Release 1.0"), both signed off with SIGNOFF PASS.
 
 Hand-off views
 --------------
@@ -80,8 +76,8 @@ checked").
 Outline, pins and layers
 ------------------------
 
-``ce_top`` is 330.912 x 206.82 um and ``ce_slice`` 133.272 x 97.74 um (top
-run 25 and slice run 12, from the LEF). The top's signal pins lie on M4 to
+``ce_top`` is 328.482 x 204.12 um and ``ce_slice`` 131.544 x 96.39 um (top
+run 28 and slice run 27, from the LEF). The top's signal pins lie on M4 to
 M7, its supply pins on M8 and M9.
 
 .. list-table::
@@ -94,33 +90,33 @@ M7, its supply pins on M8 and M9.
    * - south
      - AXI4 master (``axi_``, 666 pins)
      - M5, M7
-     - x 136.9 to 192.6, the column's south end
+     - x 135.1 to 191.0, the column's south end
    * - south
      - ``fetch_in[528:0]``
      - M7
-     - x 65.9 to 264.9, within 70 um of the column on each side
+     - x 64.2 to 264.2, within 70 um of the column on each side
    * - north
      - ``fetch_out[528:0]``
      - M7
-     - x 65.9 to 264.9
+     - x 64.2 to 264.2
    * - north
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
      - M5
-     - x 137.4 to 193.4
+     - x 135.7 to 192.7
    * - west
      - micro-engine (``upd_``, ``cmd_``)
      - M4, M6
-     - y 0.7 to 205.5
+     - y 0.7 to 202.9
    * - west
      - APB3 (``apb_``), ``pclk``, ``presetn``
      - M4, M6
-     - y 104.9 to 206.1
+     - y 98.5 to 203.0
    * - east
      - draw engine (``de_``)
      - M4, M6
-     - y 100.2 to 152.5
+     - y 100.2 to 168.4
 
-The exact places are in ``ce_top.lef``. The slice has all its signal pins on
+The stretches are those of the pins' centres. The exact places are in ``ce_top.lef``. The slice has all its signal pins on
 its east edge, on M4, which faces the top's column in every orientation.
 
 Keep-outs and halos
@@ -160,7 +156,7 @@ slice's clock pin early by that slice's own insertion delay. The port budgets
 count from the mean arrival of the clock at the block's registers, so the
 chip's tree must deliver the clock pin early by that mean, for the chip's
 registers at the other end of each port path to be balanced with the block's.
-Sign-off measured these means on top run 25:
+Sign-off measured these means on top run 28:
 
 .. list-table::
    :header-rows: 1
@@ -171,20 +167,20 @@ Sign-off measured these means on top run 25:
      - ``pclk``, mean at registers
      - ``pclk``, view's min to max
    * - SS
-     - 501.8 ps
-     - 431.8 to 537.2 ps
-     - 284.6 ps
-     - 223.3 to 246.6 ps
+     - 481.2 ps
+     - 428.0 to 507.2 ps
+     - 280.1 ps
+     - 210.2 to 246.8 ps
    * - TT
-     - 369.6 ps
-     - 319.2 to 406.0 ps
-     - 205.3 ps
-     - 168.5 to 187.6 ps
+     - 353.5 ps
+     - 315.7 to 382.4 ps
+     - 201.7 ps
+     - 158.9 to 190.8 ps
    * - FF
-     - 293.1 ps
-     - 251.2 to 328.8 ps
-     - 160.3 ps
-     - 134.2 to 151.7 ps
+     - 279.8 ps
+     - 250.3 to 309.1 ps
+     - 157.0 ps
+     - 127.5 to 156.5 ps
 
 The min and max columns are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``ce_top_CORNER.lib`` at a clock-pin slew of
@@ -192,7 +188,7 @@ The min and max columns are the ``min_clock_tree_path`` and
 tables over the slew at the pin, so a tree builder can take the block's
 insertion delay from the view. Sign-off timed the block with a BUFx2 driving
 each clock pin, and the hand-off SDC sets the same driver. The slice's own mean
-is 313.7 ps at SS, 228.1 ps at TT and 179.2 ps at FF (slice run 12). The slice's
+is 288.5 ps at SS, 209.8 ps at TT and 164.7 ps at FF (slice run 27). The slice's
 mean at each corner is also written beside its views as
 ``ce_slice_CORNER_insertion.txt``, and the top's tree balances each slice's
 registers against the top's own mean with it (run record "Top clock balance").
@@ -302,17 +298,22 @@ modes.
      - 40% of the period
 
 The delays count from the mean arrival of the clock at the block's registers,
-as sign-off counts them. In the hand-off SDC each delay carries a
-``-reference_pin``, the clock pin of the one register whose arrival is
-nearest that mean at all three corners. Each SDC's header names the register
-and gives its arrival against the mean. On top run 25 they differ by 0.6 ps
-at most, and sign-off takes the mean itself at each corner.
+as sign-off counts them. At each corner sign-off takes the register whose
+arrival, midway between early and late, is nearest that mean, and counts
+setup from its late arrival and hold from its early one. The hand-off SDC has
+to serve all three corners with one register, so each delay carries a
+``-reference_pin`` on the register whose early and late arrivals come nearest
+those of sign-off's register at every corner. Each SDC's header names both
+registers and gives their arrivals. On top run 28 they differ by 0.3 ps at
+most for ``clk`` and not at all for ``pclk``, where both are the same
+register.
 
 Every functional input is registered next to its pin, and every output comes
 from a flop. The exceptions are the ready inputs ``axi_awready``,
 ``axi_wready``, ``axi_arready`` and ``de_snap_ready``, which steer wide
 registers in the same cycle and are the block's most sensitive inputs. The
-worst setup path of top run 25 at SS starts at ``de_snap_ready`` (24.8 ps).
+worst setup path of top run 28 at SS runs from ``axi_rdata[130]`` to its port
+register (22.3 ps).
 ``cmd_valid`` and ``cmd_op`` also pass one gate before the flops of
 ``cmd_ready`` and ``upd_ready``.
 
@@ -382,15 +383,15 @@ outside the block's budget.
      - Worst drop, VDD
      - Worst drop, VSS
      - Limit
-   * - ``ce_slice`` (run 12)
-     - 29.42 mW
-     - 0.18% (1.29 mV)
-     - 0.17% (1.18 mV)
+   * - ``ce_slice`` (run 27)
+     - 29.2 mW
+     - 0.32% (2.24 mV)
+     - 0.29% (2.03 mV)
      - 1%
-   * - ``ce_top`` (run 25)
-     - 158.6 mW, each slice at 29.42 mW
-     - 1.15% (8.05 mV)
-     - 1.13% (7.91 mV)
+   * - ``ce_top`` (run 28)
+     - 157.6 mW, each slice at 29.2 mW
+     - 1.07% (7.48 mV)
+     - 1.03% (7.20 mV)
      - 2%
 
 The power is sign-off's, on the testbench's sustained workload at TT with
