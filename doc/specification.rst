@@ -1117,7 +1117,9 @@ of the last cell gives steps of 1 to 3 ps. The route stage makes the choice
 again on the first extracted wires, because routing moves the top's deep
 registers by 3 to 11 ps and the slices' pins, high in the tree, by 1 to 3 ps.
 In top run 26 the route stage found the slices' registers within 1.1 ps of
-the top's mean register at SS.
+the top's mean register at SS. In flat timing of the release layouts (top run
+28) the slices' register means are 479.6 to 484.4 ps against the top's own
+481.2 ps at SS.
 
 The fetch R1 registers stand at the far end of the longest wires from the
 clock pin. On a tree balanced at SS they come about 11 ps after the mean
@@ -1126,7 +1128,9 @@ least outside delay of 0 from that mean, with no common clock path. Their hold
 therefore rests on hold buffers repaired to the flow's margin of 8 ps, which
 sign-off reads about 4 ps lower. A clock lead for R1 and a wider hold margin
 for its inputs were both tried in top run 26 and dropped (record "Top run
-26").
+26"). In flat timing of the release layouts (top run 28) the worst
+input-port hold at FF is +14.6 ps, on ``upd_data[43]``, so every fetch input
+holds at least that.
 
 The dump buffer's macros get leaf buffers of their own, as in the slice, and
 leaves whose registers span more than 25 um, as along the edge strips, are
@@ -1368,8 +1372,8 @@ and 2% at the top, from its supply pins to the slices' straps and its own
 cells. Each SRAM macro is taken at 3 mW, which gives 12 mW of macros in each
 slice and 6 mW at the top. Sign-off's static analysis, with the testbench's
 activity and ideal supplies at each level's pins, gave 0.18% in slice run 10
-and 1.31% in top run 19, and 0.18% and 1.15% in the signed-off slice run 12
-and top run 25, where the slice's own drop comes on top. The staging
+and 1.31% in top run 19, and 0.32% and 1.07% in the release layouts, slice
+run 27 and top run 28, where the slice's own drop comes on top. The staging
 macros draw 24.0 mW of the slice's 29.4 mW, twice the 3 mW a macro that the
 budget assumed (record "Whole sign-off runs of the slice"). The layout tool's
 estimates at placement are in the record "Power grids".
