@@ -20,23 +20,38 @@ class RecordError(Exception):
 
 
 def window_place(path, columns, rows, pitch_x, pitch_y):
-    # A window's GDS holds the whole die outline, cells cut at the window's edge and wires clipped
-    # near it, so the centre of the layers no larger than a window and its margin gives its place.
+    # A window's GDS holds the die outline, the cells near the window whole and the wires clipped
+    # near it. The extents of the layers no wider (or taller) than a window and its margin give
+    # its place: the column and row that they overlap most. A window whose runner-up overlaps more
+    # than half as much has no clear place and is returned as None.
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    box = db.DBox()
+    across = db.DBox()
+    upright = db.DBox()
     for layer in layout.layer_indexes():
         extent = top.dbbox_per_layer(layer)
-        if extent.empty() or extent.width() > 1.3 * pitch_x or extent.height() > 1.3 * pitch_y:
+        if extent.empty():
             continue
-        box += extent
-    if box.empty():
+        if extent.width() <= 1.3 * pitch_x:
+            across += extent
+        if extent.height() <= 1.3 * pitch_y:
+            upright += extent
+    if across.empty() or upright.empty():
         raise RecordError(f"no shape of window size in {path}")
-    centre = box.center()
-    column = min(columns - 1, int(centre.x // pitch_x))
-    row = min(rows - 1, int(centre.y // pitch_y))
+    column = clearest(across.left, across.right, pitch_x, columns)
+    row = clearest(upright.bottom, upright.top, pitch_y, rows)
+    if column is None or row is None:
+        return None
     return column, row
+
+
+def clearest(low, high, pitch, count):
+    overlaps = sorted(((min(high, (index + 1) * pitch) - max(low, index * pitch), index) for index in range(count)),
+                      reverse=True)
+    if len(overlaps) > 1 and overlaps[1][0] > 0.5 * overlaps[0][0]:
+        return None
+    return overlaps[0][1]
 
 
 def die_size(path):
@@ -104,19 +119,25 @@ def main():
             if run["total"] != columns * rows:
                 raise RecordError(f"{label}: {run['total']} windows in the note, {columns} x {rows} from the die")
 
+        # Windows without a clear place, and any two of one run that land on one place, count as
+        # read but unplaced, so the share of the die below is a lower bound.
         read = {}
+        unplaced = 0
         lines = [f"die {width:.3f} x {height:.3f} um, {columns} x {rows} = {columns * rows} windows", ""]
-        lines.append(f"{'run':<12} {'status':<7} {'windows':>7} {'new':>5} {'judged':>6}")
+        lines.append(f"{'run':<12} {'status':<7} {'windows':>7} {'placed':>6} {'new':>5} {'judged':>6}")
         for label, run in runs:
             places = [window_place(path, columns, rows, width / columns, height / rows) for path in run["windows"]]
-            if len(set(places)) != len(places):
-                raise RecordError(f"{label}: two windows map to one place")
-            new = [place for place in places if place not in read]
-            for place in places:
+            counts = {place: places.count(place) for place in places if place is not None}
+            placed = [place for place in places if place is not None and counts[place] == 1]
+            unplaced += len(places) - len(placed)
+            new = [place for place in placed if place not in read]
+            for place in placed:
                 read.setdefault(place, label)
-            lines.append(f"{label:<12} {run['status']:<7} {len(places):>7} {len(new):>5} {run['violations']:>6}")
+            lines.append(f"{label:<12} {run['status']:<7} {len(places):>7} {len(placed):>6} {len(new):>5} "
+                         f"{run['violations']:>6}")
         share = 100.0 * len(read) / (columns * rows)
-        lines += ["", f"read in all: {len(read)} of {columns * rows} windows ({share:.1f}%)", ""]
+        lines += ["", f"read in all: {len(read)} of {columns * rows} windows ({share:.1f}%) placed, "
+                  f"and {unplaced} window reads without a clear place", ""]
 
         # Map of the die, north up: the run that first read each window, '.' where none did
         labels = {label: chr(ord("a") + index) for index, (label, _) in enumerate(runs)}
