@@ -19,7 +19,9 @@ Hand-off views
 ``make handoff`` writes each level's views into ``build/handoff/ce_top`` and
 ``build/handoff/ce_slice``, and a list of their SHA-256 sums into
 ``build/handoff/SHA256SUMS``. Every stage reruns only when the content of its
-inputs changes. The ``ce_top`` files are the ones the chip needs. The
+inputs changes. It runs after both levels' sign-off, because the SDC
+files count the port budgets from the registers that sign-off's own
+constraints name (see "Port timing"). The ``ce_top`` files are the ones the chip needs. The
 ``ce_slice`` files describe the slice alone, for a flat run of the chip or for
 reuse of the slice.
 
@@ -484,16 +486,15 @@ read (a name that matches nothing among them), any unconstrained or
 unclocked endpoint in ``check_setup``, or a worst setup or hold slack more
 than 2 ps from sign-off's figure for that mode and corner. The SPEF is the
 same extraction that sign-off makes, net for net, so the 2 ps cover only the
-reference register. Sign-off picks its own at each corner, and although both
-arrive within a fraction of a picosecond of the mean, the derated early and
-late arrivals of two registers spread differently around it.
+reference register. The hand-off SDC counts from one register at all three
+corners, where sign-off has a register of its own at each, and the SDC's
+header gives how far apart their arrivals lie.
 
-The read-back of the views of slice run 12 and top run 25 passed (record
-"Hand-off views of slice run 12 and top run 25"). The 295 signal port bits of
-the slice and the 2,087 of the top were the same in every view. Every cell
-linked, every loaded net had parasitics, the SDC files read without a message, and
-``check_setup`` found nothing. The slack, against sign-off's
-figures for the same runs:
+The read-back of the release views (slice run 27 and top run 28, record
+"Release 1.0") passed. The 295 signal port bits of the slice and the 2,087 of
+the top were the same in every view. Every cell linked, every loaded net had
+parasitics, the SDC files read without a message, and ``check_setup`` found
+nothing. The slack, against sign-off's figures for the same runs:
 
 .. list-table::
    :header-rows: 1
@@ -504,69 +505,71 @@ figures for the same runs:
      - Hold (ps)
      - Sign-off
    * - ``ce_slice``, func, SS
-     - 45.7
-     - 45.8
-     - 30.1
-     - 30.1
+     - 48.2
+     - 47.1
+     - 26.4
+     - 25.9
    * - ``ce_slice``, func, TT
-     - 103.5
-     - 105.1
-     - 16.5
-     - 16.5
+     - 129.5
+     - 128.9
+     - 18.8
+     - 18.8
    * - ``ce_slice``, func, FF
-     - 132.9
-     - 132.3
-     - 9.7
-     - 9.7
+     - 175.4
+     - 176.2
+     - 10.9
+     - 10.9
    * - ``ce_slice``, shift, SS
-     - 3,215.6
-     - 3,215.7
-     - 30.1
-     - 30.1
+     - 3,218.1
+     - 3,217.0
+     - 26.4
+     - 25.9
    * - ``ce_slice``, shift, TT
-     - 3,273.5
-     - 3,275.1
-     - 16.5
-     - 16.5
+     - 3,299.4
+     - 3,298.9
+     - 18.8
+     - 18.8
    * - ``ce_slice``, shift, FF
-     - 3,302.8
-     - 3,302.2
-     - 9.7
-     - 9.7
+     - 3,345.3
+     - 3,346.1
+     - 10.9
+     - 10.9
    * - ``ce_top``, func, SS
-     - 24.6
-     - 24.8
-     - 23.9
-     - 23.9
+     - 22.6
+     - 22.3
+     - 31.5
+     - 31.5
    * - ``ce_top``, func, TT
-     - 137.8
-     - 138.0
-     - 13.4
-     - 13.5
+     - 144.1
+     - 143.5
+     - 18.2
+     - 18.2
    * - ``ce_top``, func, FF
-     - 192.3
-     - 192.7
-     - 4.4
-     - 4.5
+     - 202.5
+     - 202.1
+     - 10.4
+     - 10.4
    * - ``ce_top``, shift, SS
-     - 116.0
-     - 116.0
-     - 23.9
-     - 23.9
+     - 62.1
+     - 62.1
+     - 31.5
+     - 31.5
    * - ``ce_top``, shift, TT
-     - 364.0
-     - 364.0
-     - 13.4
-     - 13.5
+     - 329.2
+     - 329.2
+     - 18.2
+     - 18.2
    * - ``ce_top``, shift, FF
-     - 500.1
-     - 500.1
-     - 4.4
-     - 4.5
+     - 478.6
+     - 478.6
+     - 10.4
+     - 10.4
 
-The largest difference is 1.6 ps, in the slice's setup at TT, whose worst path
-starts at ``scan_in[0]`` and so counts from the reference register. The
-release run's read-back is [release run].
+The largest difference is 1.1 ps, in the slice's setup at SS, whose worst
+path starts at ``scan_in[1]`` and so counts from the reference register.
+Before the hand-off SDC followed sign-off's own registers, the same views read
+3.3 ps off there (record "Hand-off read-back: the reference register of the
+port budgets").
 
 ``make handoff-scan-flush`` shifts a random pattern through every chain of the
 hand-off netlists in the simulator, the slice alone and the top with its
