@@ -4,15 +4,25 @@ Release 1.0: slice run 27 and top run 28
 What was run
 ------------
 
-A clean clone of commit 618844f ("Release target records the figures in the
-sign-off run and applies the release bars in runs of their own") in a folder
-beside the lock, with an empty build folder, at 8 threads. The layouts were
-built in a clone of commit 15769c2 into that same build folder; the two commits
-differ in the Makefile's release target only, and every stage's stamp (content
-only) matched, so no layout stage ran again. ``make release`` then ran
-``make signoff`` with ``--record`` (both sign-off runs, the project's own
-checks, the hand-off views, their read-back and scan flush) and
-``signoff run ... --release`` at each level in runs of their own.
+A clean clone of commit 9eadda3 ("Comments of the constraints, layout
+scripts and three RTL headers ...") in a folder beside the lock, with an
+empty build folder, at 8 threads: ``make release``. It builds both levels to
+GDS, runs ``make signoff`` with ``--record`` (both sign-off runs, the
+project's own checks, the hand-off views, their read-back and scan flush),
+and then ``signoff run ... --release`` at each level in runs of their own.
+
+While the top's sign-off ran, the clone was moved on to commit f40f746, which
+changes only the hand-off SDC script, its make rules and a run record (record
+"Hand-off read-back: the reference register of the port budgets"). The own
+checks, the hand-off views and everything after them ran from f40f746. No
+file that the layouts or sign-off read differs between the two commits.
+
+The layouts are those of slice run 27 and top run 28 of the first release run
+(commit 618844f), byte for byte: the final DEF and the synthesized netlist of
+each level are identical in that run's build, in this one and in a third
+build of commit 9eadda3 in a scratch folder. The first release run is
+superseded by this one. Its read-back missed the 2 ps tolerance at the
+slice's SS corner (3.3 ps), and its DRC windows were not recorded.
 
 Verdicts
 --------
@@ -24,17 +34,21 @@ Verdicts
     SIGNOFF PASS ce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
     SIGNOFF PASS ce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults             (--release)
 
-Own checks on the final netlists: floorplan (both levels), scan flush (slice
-2,007 shifts, top 2,378, all 21 chains), reset check (RTL, slice and top
-netlists), flat timing (both modes, SS/TT/FF), clock insertion, SLVT share,
-capacity and the ECO route comparison passed. The hand-off scan flush passed.
+The recorded figures equal those of the first release run, so
+``runs/signoff.csv`` did not change.
 
-The hand-off read-back failed at one corner: the slice at SS reads setup
-+50.3 ps and hold +29.1 ps against sign-off's +47.1 and +25.9 ps, 3.3 ps
-apart against a tolerance of 2 ps, on paths from ``scan_in[0]`` and
-``scan_in[1]``, which count from the reference register. TT and FF and every
-top corner were within the tolerance. The cause was not found in this session;
-the read-back stays a listed miss.
+Own checks on the final netlists passed: floorplan (slice utilization 52.1%,
+top 53.9%, row channels 10.19 um, column 58.27 um), scan flush (slice 2,007
+shifts, top 2,378, all 21 chains), reset check (RTL, slice and top
+netlists), flat timing (both modes, SS/TT/FF, 728 s), clock insertion, SLVT
+share (0 at both levels), capacity and the ECO route comparison. The hand-off
+read-back passed at every level, mode and corner, within 1.1 ps of sign-off,
+and the hand-off scan flush passed::
+
+    ce_slice func SS           48.2      47.1     26.4      25.9       15  pass
+    ce_top func SS             22.6      22.3     31.5      31.5       38  pass
+    ce_top func FF            202.5     202.1     10.4      10.4       39  pass
+    READBACK PASS
 
 Figures
 -------
@@ -60,26 +74,28 @@ Figures
    * - power at TT, workload
      - 29.4 / 158.6 mW
      - 29.2 / 157.6 mW
-   * - top static IR drop
-     - 1.15%
-     - 1.07%
+   * - static IR drop
+     - 0.18% / 1.15%
+     - 0.32% / 1.07%
    * - top clock-pin slew at TT
      - 33.0 ps
      - 29.3 ps
    * - top wire length
      - 861,296 um
      - 885,068 um
+   * - hand-off read-back, largest difference from sign-off
+     - 1.6 ps
+     - 1.1 ps
 
-Slice 12's figures are as that run recorded them in the runs table; the slice
-column of run 27 equals the record of slice run 26, from the same sources.
+Slice 12's figures are as that run recorded them in the runs table.
 
 Clock balance (``make clock-insertion``, flat at SS): the slices' registers
 have means of 479.7, 484.4, 479.6 and 481.0 ps against the top's own 481.2 ps,
-within 3.2 ps (top run 25: up to 25.4 ps ahead). Flat timing: register paths
-+31.5 ps setup at SS and +10.4 ps hold at FF; input-port hold +14.6 ps at FF
-against the level's own reference.
+within 3.3 ps (top run 25: up to 25.4 ps ahead). The top's port registers lie
+within 36.5 ps of their mean and each slice's within 11.0 ps, against 47.2.
+Flat timing: register paths +31.5 ps setup at SS and +10.4 ps hold at FF;
+input-port hold +14.6 ps at FF against the level's own reference, on
+``upd_data[43]``.
 
-DRC seeds on these layouts (``make drc-seeds``, ``--only drc`` with their own
-``--out``): slice seeds 2 to 5 passed; top seeds 2, 3 and 4 passed, and seed 5
-had not ended when this record was written. Which windows they read was not
-collected into a record (``make drc-windows`` was not run).
+DRC beyond the sign-off runs' draw is in the record "DRC windows of the
+release layouts".

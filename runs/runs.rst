@@ -460,7 +460,7 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - see record
-   * - ``release_1_0`` slice 27, top 28 (clean checkout, 8 threads, commit 618844f)
+   * - ``release_1_0`` slice 27, top 28 (clean checkout, 8 threads, commit 9eadda3, hand-off from f40f746; the first release run from 618844f gave the same layouts)
      - both levels to GDS, sign-off with --record and --release
      - +47.1 / +22.3
      - 0
