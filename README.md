@@ -19,16 +19,17 @@ sides. The routed layouts are in `doc/images/ce_top_routed.png` and
 **Status: release 1.0, both levels signed off.** Slice run 27 and top run 28
 were built from a clean checkout into an empty build folder at 8 threads, and
 each level ended in `SIGNOFF PASS` in a whole run with `--record` and again
-with `--release` (record "Release 1.0: slice run 27 and top run 28"). The project's own checks passed on the
-same layouts. The hand-off read-back missed its 2 ps tolerance at one corner
-(slice at SS, 3.3 ps); that and the other open items are listed below.
-`signoff/pending` is empty.
+with `--release` (record "Release 1.0: slice run 27 and top run 28"). The
+project's own checks passed on the same layouts, and the hand-off views read
+back within 1.1 ps of sign-off. `signoff/pending` is empty. What stays open
+is listed below.
 
 ## Targets and measured results
 
-Figures are from the release run: slice run 27 and top run 28, built from
-commit 15769c2 and signed off from commit 618844f (the Makefile's release
-target is the only difference). Sign-off times SS (0.63 V, 100 C), TT and FF
+Figures are from the release run: slice run 27 and top run 28, built and
+signed off from commit 9eadda3, with the hand-off views from commit f40f746
+(the hand-off SDC script is the only difference). Two earlier builds gave
+the same layouts byte for byte. Sign-off times SS (0.63 V, 100 C), TT and FF
 with 5% OCV, on its own extraction of each layout.
 
 | Target | Specification | Measured | Run |
@@ -57,12 +58,14 @@ with 5% OCV, on its own extraction of each layout.
 
 ## Release 1.0
 
-- Commit: 618844f (layouts from 15769c2, the same sources).
+- Commit: 9eadda3 for the layouts and sign-off, f40f746 for the hand-off views.
 - Delivered by `make handoff` into `build/handoff`: for each level GDS, LEF,
   Liberty at SS, TT and FF (each written in a session of its own), the final
   netlist, SPEF of each corner, self-contained SDC of `func` and `shift`, the
   scan description, and the memory map (`doc/integration.rst`).
 - Signed off: `SIGNOFF PASS` at both levels, with and without `--release`.
+- Hand-off views read back in fresh timing sessions within 1.1 ps of sign-off
+  at every level, mode and corner (tolerance 2 ps).
 - Open: the items below.
 
 ## Building and testing
@@ -74,19 +77,22 @@ placement and floorplan check; the equivalence proof of the slice's placed
 netlist; the scan flush and the four-state reset check; and the early sign-off of both
 levels (the slice on its placed DEF, the top on its synthesized netlist).
 
-`make signoff` builds both levels from a clean checkout to GDS (about 15
-minutes on 8 threads on the machine of runs 12 and 25), runs the sign-off
-command on the slice and then on the top (17 and 49 minutes at `-j 4` in those
-runs), then the project's own checks on the final netlists (`make
-own-checks`: floorplan, scan flush, reset, flat timing, clock insertion, SLVT
-share, capacity), and then writes the hand-off views and reads them back.
-Every part runs even when an earlier one fails, and the
-target fails if any did. `make handoff` writes each level's views for chip
-integration into `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, the
-netlist, SPEF, self-contained SDC of both modes, the scan chains and the memory
-map. `make handoff-readback` reads them back in fresh OpenSTA sessions and holds
-their slack to sign-off's, and `make handoff-scan-flush` shifts through every
-chain of the hand-off netlists (`doc/integration.rst`).
+`make signoff` builds both levels from a clean checkout to GDS, runs the
+sign-off command on the slice and then on the top, then the project's own
+checks on the final netlists (`make own-checks`: floorplan, scan flush, reset,
+flat timing, clock insertion, SLVT share, capacity, ECO routes), and then
+writes the hand-off views and reads them back. Every part runs even when an
+earlier one fails, and the target fails if any did. In the release run, on 15
+cores at 8 threads, the layouts took 10 minutes, the slice's sign-off 11 and
+the top's 28, the own checks 17 and the hand-off with its read-back 10.
+`make handoff` writes each level's views for chip integration into
+`build/handoff`: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF,
+self-contained SDC of both modes, the scan chains and the memory map. It needs
+both sign-off runs, whose constraints name the registers that the port
+budgets count from. `make handoff-readback` reads the views back in fresh
+OpenSTA sessions and holds their slack to sign-off's, and `make
+handoff-scan-flush` shifts through every chain of the hand-off netlists
+(`doc/integration.rst`).
 
 Other targets:
 
