@@ -149,8 +149,8 @@ segment of ``fetch_in[200]`` moved to M5, and one cut in the middle of its nets.
 Results on the signed-off layouts
 ---------------------------------
 
-``make own-checks CHECK_STAGE=final`` on slice run 12 and top run 25 (flat timing and clock
-insertion with ``FLAT_JOBS=2``), with each level's sign-off output in ``build/signoff``:
+``make own-checks CHECK_STAGE=final`` in the release run, on slice run 27 and top run 28, with
+each level's sign-off output in ``build/signoff`` (record "Release 1.0"):
 
 .. list-table::
    :header-rows: 1
@@ -158,24 +158,31 @@ insertion with ``FLAT_JOBS=2``), with each level's sign-off output in ``build/si
    * - Check
      - Result
    * - Floorplan, slice and top
-     - pass: utilization 52.1% and 53.9%, row channel 10.18 um, column 57.24 um, every pin on
+     - pass: utilization 52.1% and 53.9%, row channels 10.19 um, column 58.27 um, every pin on
        its edge and layer, 21 chains as specified
    * - Scan flush
-     - pass: slice 4 chains in 2,007 shifts; top 21 chains in 2,378 shifts
+     - pass: slice 4 chains in 2,007 shifts, top 21 chains in 2,378 shifts
    * - Four-state reset
      - pass: the top's RTL, the slice's final netlist and the top's final netlist with the
-       slices' final netlists; no control output, ``scan_out`` included, unknown after reset
+       slices' final netlists. No control output, ``scan_out`` included, is unknown after reset.
    * - SLVT share
-     - pass: 0 of 25,610 slice cells and 0 of 50,907 top cells
+     - pass: 0 of 25,933 slice cells and 0 of 51,517 top cells
    * - Capacity
-     - pass: no 256x128 instance; 4 x 8,192 = 32,768 bytes of staging RAM
+     - pass: no 256x128 instance, and 4 x 8,192 = 32,768 bytes of staging RAM
    * - Flat timing
-     - pass in both modes at SS, TT and FF: register paths +30.7 ps setup at SS and +8.6 ps
-       hold at FF; input-port hold read -4.5 ps at FF on seven fetch and command inputs,
-       reported and not judged (sign-off reads the same paths at +4.5 ps or more)
+     - pass in both modes at SS, TT and FF. Register paths read +31.5 ps setup at SS and
+       +10.4 ps hold at FF, and input ports +14.6 ps hold at FF against the level's own
+       reference.
    * - Clock insertion
-     - pass: every port register of the hierarchy within 23.7 ps of its mean (bar 47.2); the
-       slices' registers 4.8 to 25.4 ps ahead of the top's own at SS
+     - pass: the top's port registers within 36.5 ps of their mean and each slice's within
+       11.0 ps (bar 47.2). The slices' register means lie within 3.3 ps of the top's own at SS.
+   * - ECO routes
+     - pass: the top's ECO changed the wires of 30 of its 33 touched nets and of none of the
+       54,152 untouched nets, added no M1 patch, and moved no wire of the 1,058 fetch nets off
+       M6 and M7
+
+The figures of slice run 12 and top run 25, the earlier signed-off layouts, are in the record
+"Sign-off runs of the top".
 
 Top run 23 passed flat timing and clock insertion too (register paths +36.3 ps setup at SS,
 +11.6 ps hold at FF). On run 23's final netlist the scan flush first failed chain 3, because
