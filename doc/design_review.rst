@@ -97,7 +97,7 @@ commands, ranges and rings, and C1 from the review of the signed-off layouts.
      - The row channel is sized from the measured areas for the top's 54%,
        within the 12 um limit. The first estimates gave 4.5 um. With the
        measured cells it is 10.18 um, with slices of 133.27 x 97.74 um and a
-       die of 330.97 x 206.82 um, as derived in "Warminster-CE
+       die of 330.75 x 206.82 um, as derived in "Warminster-CE
        specification", section "Floorplan".
      - the floorplan check in CI, which reports both utilizations and every
        channel width (52.1% and 53.9% on slice run D and top run 11)

@@ -642,6 +642,11 @@ then 67,710 / 205.5 = 329.5 um. Across it we have two slices, a 1 um halo and a
 tracks, the floorplan check measures a row channel of 10.18 um and a column of
 57.08 um. The die is 330.75 x 206.82 um, which is 1.60:1.
 
+The same derivation on the cells of the release layouts (slice run 27 and top
+run 28) gives a slice of 131.54 x 96.39 um (12,679.5 um2) and a die of
+328.48 x 204.12 um (67,049.7 um2), 1.61:1, with row channels of 10.19 um and
+a column of 58.27 um.
+
 The first estimates gave a 45 um column and a 4.5 um channel. The channel
 has room to grow only because the top's own cells grew along with the slices.
 Note that the 54% target at the top assumed 2,200 um2 of cells, and with
