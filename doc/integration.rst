@@ -578,9 +578,10 @@ description lists flops, with the polarity it lists, and no unknown bit.
 
 ``make handoff-readback-faults`` takes the ``create_clock`` of ``pclk`` out of
 a copy of the top's functional SDC and expects the read-back to fail on it at
-SS. It failed with 171 messages while the SDC was read (``clock 'pclk' not
-found``) and 430 lines from ``check_setup``, among them 132 unclocked register
-pins. Note that the worst slack did not move (24.6 and 23.9 ps), because the
+SS. On the release views it failed with 172 messages while the SDC was read
+(``clock 'pclk' not found``) and 433 unconstrained or unclocked endpoints from
+``check_setup``, among them 132 register clock pins. Note that the worst slack
+did not move (22.6 and 31.5 ps), because the
 ``pclk`` domain holds neither worst path, so the slack comparison alone would
 not have caught this fault. The same target also turns the output
 ``req_credit`` into an input in a copy of the slice's LEF, and the port
