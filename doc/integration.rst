@@ -608,10 +608,8 @@ Estimates and what was not checked
 * ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
   the cells' pins, found no short or open, and extracted no device. It
   traced the slices to their pins and did not check inside them at the top.
-* The GDS files were streamed again from the same final DEFs after sign-off,
-  and the stream writes its time into the file, so their checksums differ
-  from those that sign-off recorded. A third stream of the slice's DEF gave
-  yet another checksum and, by KLayout's layout comparison, the same layout
-  as the hand-off's. The top's GDS was not compared in this way.
+* The hand-off GDS of each level is a copy of the file that sign-off read.
+  The release run and the first release run, from two clean checkouts, wrote
+  byte-identical GDS files at both levels.
 * Glitch power is left out, because the workload's activity comes from a run
   without cell delays.
