@@ -97,10 +97,50 @@ def read_run(folder):
     }
 
 
+def macro_boxes(def_path, lef_paths):
+    """Boxes in um of every instance whose master is one of the LEF files' macros."""
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, width, height in re.findall(r"^MACRO (\S+)\n.*?^\s*SIZE (\S+) BY (\S+) ;", text, flags=re.M | re.S):
+            sizes[name] = (float(width), float(height))
+    with open(def_path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise RecordError(f"{def_path}: no distance units")
+    scale = float(units.group(1))
+    boxes = []
+    for master, x, y, orient in re.findall(r"^\s*- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;",
+                                          text, flags=re.M):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = int(x) / scale, int(y) / scale
+        boxes.append((left, bottom, left + width, bottom + height))
+    if not boxes:
+        raise RecordError(f"{def_path}: no instance of the macros in {', '.join(lef_paths)}")
+    return boxes
+
+
+def covered(column, row, pitch_x, pitch_y, boxes):
+    """Share of a window's area under the macros."""
+    left, bottom = column * pitch_x, row * pitch_y
+    area = 0.0
+    for x1, y1, x2, y2 in boxes:
+        area += max(0.0, min(x2, left + pitch_x) - max(x1, left)) * max(0.0, min(y2, bottom + pitch_y) - max(y1, bottom))
+    return area / (pitch_x * pitch_y)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", action="append", required=True, metavar="LABEL=FOLDER",
                         help="a sign-off out folder that holds drc/ and report.json")
+    parser.add_argument("--def", dest="def_path", help="the level's final DEF, to mark windows over macros")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the macros and hardened blocks")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -139,11 +179,24 @@ def main():
         lines += ["", f"read in all: {len(read)} of {columns * rows} windows ({share:.1f}%) placed, "
                   f"and {unplaced} window reads without a clear place", ""]
 
-        # Map of the die, north up: the run that first read each window, '.' where none did
+        # Windows that lie half or more under macros or hardened blocks
+        over_macros = set()
+        if args.def_path:
+            boxes = macro_boxes(args.def_path, args.lef)
+            over_macros = {(column, row) for column in range(columns) for row in range(rows)
+                           if covered(column, row, width / columns, height / rows, boxes) >= 0.5}
+            unread = columns * rows - len(read)
+            unread_macros = len(over_macros - set(read))
+            lines += [f"windows half or more under macros: {len(over_macros)}, of them read {len(over_macros & set(read))}",
+                      f"unread windows: {unread}, of them {unread_macros} under macros and {unread - unread_macros} not",
+                      ""]
+
+        # Map of the die, north up: the run that first read each window, '.' where none did ('#' over macros)
         labels = {label: chr(ord("a") + index) for index, (label, _) in enumerate(runs)}
         lines.append("map (" + ", ".join(f"{mark} = {label}" for label, mark in labels.items()) + ")")
         for row in reversed(range(rows)):
-            lines.append("".join(labels[read[(column, row)]] if (column, row) in read else "."
+            lines.append("".join(labels[read[(column, row)]] if (column, row) in read
+                                 else "#" if (column, row) in over_macros else "."
                                  for column in range(columns)))
         lines.append("")
         for label, run in runs:
