@@ -193,7 +193,8 @@ Port paths have been judged since top run 26. The functional session at FF on ru
 then picks sign-off's own reference register and reads the fetch inputs' hold at +4.5 ps,
 sign-off's figure, where the SDC read flat gives -4.5 ps (record "Top run 26").
 
-``make flat-timing-faults clock-insertion-faults`` passed on the same data. Flat timing failed
+``make flat-timing-faults clock-insertion-faults`` passed on the data of slice run 12 and top
+run 25, and was not run on the release layouts. Flat timing failed
 on a slice SPEF cut to its first net (25,757 unannotated nets in ``u_slice2``), on the core
 clock tightened to 800 ps (register-to-register setup -112.3 ps) and on a netlist with an
 unknown cell. The clock report failed on a slice SPEF in which one leaf clock net of the

@@ -129,34 +129,37 @@ OpenROAD-flow-scripts.
 ## Open items
 
 Closed in this release, each with its run record: repeatable builds with
-content-only stamps ("Repeatable builds"); the slices balanced with the top's
-tree and flat timing that judges port paths ("Top run 26: slices balanced with the top's tree"); an ECO that
-keeps the wires of untouched nets ("Top ECO: untouched nets keep their wires"); reset synchronizers
-from flops without reset, so that every flop is on a chain; better tests for
-the surviving mutants ("Mutant closure after the reset synchronizer change"); cell counts per unit and kind
-("Cell counts, and the inverters behind registers").
+content-only stamps ("Repeatable builds", and byte-identical layouts from
+three builds of the release sources); the slices balanced with the top's tree
+and flat timing that judges port paths ("Top run 26: slices balanced with the
+top's tree"); an ECO that keeps the wires of untouched nets ("Top ECO:
+untouched nets keep their wires"); reset synchronizers from flops without
+reset, so that every flop is on a chain; better tests for the surviving
+mutants ("Mutant closure after the reset synchronizer change"); cell counts
+per unit and kind ("Cell counts, and the inverters behind registers"); the
+hand-off read-back within its tolerance ("Hand-off read-back: the reference
+register of the port budgets"); DRC on further draws of windows ("DRC windows
+of the release layouts").
 
 Open, with figure and cause:
 
-- Hand-off read-back: the slice at SS reads setup and hold 3.3 ps above
-  sign-off's (+50.3 against +47.1 ps, +29.1 against +25.9 ps), against a
-  tolerance of 2 ps, on paths from `scan_in[0]` and `scan_in[1]`, which count
-  from the reference register. Every other level, mode and corner was within
-  2 ps. The cause was not found.
-- Hold at the fetch inputs: the reference register that the port budgets
-  count from has no common clock path with the fetch registers, which costs
-  about 29 ps at FF; two tries at the cause did not raise it ("Top clock
-  balance"). It has a margin in both readings in the release run (sign-off
-  hold +10.4 ps, flat input-port hold +14.6 ps at FF).
-- DRC is sampled. The release layouts had the whole runs' draw and further
-  seeds (slice 2 to 5, top 2 to 4, all passed; top seed 5 unfinished), but
-  which windows these read in all was not collected (`make drc-windows` was
-  not run on them), so the share of windows read is not stated.
-- Surviving mutants (record "Mutant closure after the reset synchronizer change"): top 22, 27 and 97, slice 10
-  and 99, with a written argument each; the slice's own bench counts only
-  while the design is open, not at a release.
-- The engine's placed cells are 1.57 times the first estimate of 99,000; the
+- DRC is sampled. DRC_SUMMARY
+- Hold at the fetch inputs: the fetch R1 registers share no clock path with
+  the reference register that the port budgets count from, which costs their
+  inputs about 29 ps of hold at FF, and two tries at the cause did not raise
+  it ("Top clock balance"). The margin holds in both readings of the release:
+  sign-off's worst hold at the top is +10.4 ps, and flat timing reads every
+  input port at +14.6 ps or more at FF.
+- Surviving mutants (record "Mutant closure after the reset synchronizer
+  change"): top 22, 27 and 97, slice 10 and 99, with a written argument each.
+  The slice's own bench counts only while the design is open, not at a
+  release.
+- The engine's placed cells are 1.57 times the first estimate of 99,000. The
   specification's planned size was corrected with the reason, and no function
   was cut.
 - The SRAM views are typical only, so paths through the macros and their
   power are estimates.
+- The release's hand-off views were made after the clone had moved from
+  commit 9eadda3 to f40f746 during the top's sign-off. The two commits differ
+  in the hand-off SDC script alone, and no file that the layouts or sign-off
+  read changed.
