@@ -603,8 +603,11 @@ Estimates and what was not checked
   states plus 3 mW each, so the power and IR-drop figures are estimates too.
 * The macros have no layout in the kit. Their GDS cells are empty, and DRC
   and LVS took them as their LEF pins.
-* Sign-off's DRC ran the deck on 143 of the top's 714 windows (a drawn
-  sample). The other windows were not read.
+* Sign-off's DRC runs the deck on a drawn sample of windows. With further
+  draws on the release layouts, at least 86 of the slice's 140 windows and
+  355 of the top's 693 were read, with no judged marker (record "DRC windows
+  of the release layouts"). The other windows were not read, most of them
+  over the slices and the SRAM macros.
 * ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
   the cells' pins, found no short or open, and extracted no device. It
   traced the slices to their pins and did not check inside them at the top.

@@ -468,3 +468,11 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - 7,083.1 (top)
+   * - ``drc_windows`` slice 27, top 28 (sign-off's drc check, slice seeds 2 to 10, top seeds 2 to 12)
+     - DRC on the release GDS
+     - +47.1 / +22.3 (release run)
+     - 0
+     - +10.9 / +10.4 (release run)
+     - 0
+     - 0 judged; windows read 61.4% / 51.2%
+     - 7,083.1 (top)

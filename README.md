@@ -54,6 +54,7 @@ with 5% OCV, on its own extraction of each layout.
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% | slice 27, top 28 sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | top 28 sign-off |
 | Equivalence, DRC, LVS | proved, clean | proved, no judged marker, matched at both levels | slice 27, top 28 |
+| DRC windows read | the whole die (sign-off draws a sample) | at least 61.4% of the slice and 51.2% of the top, no judged marker | slice 27, top 28, `make drc-windows` |
 | Scan and reset | full scan, synchronous resets | every flop on a chain (36,631 in 21 chains), all chains flush; reset check passes on RTL and both netlists | release run own checks |
 
 ## Release 1.0
@@ -143,7 +144,13 @@ of the release layouts").
 
 Open, with figure and cause:
 
-- DRC is sampled. DRC_SUMMARY
+- DRC is sampled. Eleven runs of sign-off's drc check at the slice and
+  thirteen at the top (the two whole runs and further seeds) read at least 61.4% of the slice's windows and
+  51.2% of the top's, with no judged marker ("DRC windows of the release
+  layouts"). Outside macros and slices the top's reads cover 97 of 100
+  windows and the slice's 85 of 108. The windows over the SRAM macros, whose
+  kit cells are empty, are almost never drawn, and 335 of the top's 593
+  windows over its slices and macros were not read.
 - Hold at the fetch inputs: the fetch R1 registers share no clock path with
   the reference register that the port budgets count from, which costs their
   inputs about 29 ps of hold at FF, and two tries at the cause did not raise
