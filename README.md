@@ -2,9 +2,9 @@
 
 Warminster-CE is the constant engine of the GPU command processor. The
 micro-engine writes masked 128-bit constant lines into a 32 KB staging RAM and
-asks for dumps; each dump is written over a 256-bit AXI4 master into one of four
-memory rings as a versioned snapshot, reported to the draw engine once all its
-write responses are back. It is built in ASAP7 at 1.06 GHz as four identical
+asks for dumps. Each dump is written over a 256-bit AXI4 master into one of
+four memory rings as a versioned snapshot, and the draw engine is told once all
+its write responses are back. It is built in ASAP7 at 1.06 GHz as four identical
 hardened slices (`ce_slice`) under a top (`ce_top`), on a copy of the ASAP7
 platform from which the withdrawn 256x128 SRAM is removed at build time. Each
 slice keeps its 8 KB on four 256x64 macros.
@@ -54,7 +54,7 @@ with 5% OCV, on its own extraction of each layout.
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% | slice 27, top 28 sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | top 28 sign-off |
 | Equivalence, DRC, LVS | proved, clean | proved, no judged marker, matched at both levels | slice 27, top 28 |
-| DRC windows read | the whole die (sign-off draws a sample) | at least 61.4% of the slice and 51.2% of the top, no judged marker | slice 27, top 28, `make drc-windows` |
+| DRC windows read | clean (sign-off reads a drawn sample) | at least 61.4% of the slice and 51.2% of the top, no judged marker | slice 27, top 28, `make drc-windows` |
 | Scan and reset | full scan, synchronous resets | every flop on a chain (36,631 in 21 chains), all chains flush; reset check passes on RTL and both netlists | release run own checks |
 
 ## Release 1.0
@@ -62,7 +62,8 @@ with 5% OCV, on its own extraction of each layout.
 - Commit: 9eadda3 for the layouts and sign-off, f40f746 for the hand-off views.
 - Delivered by `make handoff` into `build/handoff`: for each level GDS, LEF,
   Liberty at SS, TT and FF (each written in a session of its own), the final
-  netlist, SPEF of each corner, self-contained SDC of `func` and `shift`, the
+  netlist, SPEF (one file for SS, TT and FF, since the kit has one set of RC
+  rules), self-contained SDC of `func` and `shift`, the
   scan description, and the memory map (`doc/integration.rst`).
 - Signed off: `SIGNOFF PASS` at both levels, with and without `--release`.
 - Hand-off views read back in fresh timing sessions within 1.1 ps of sign-off
@@ -105,9 +106,13 @@ Other targets:
   run the flow to GDS and write the hand-off views; each stage reruns only when
   the content of its inputs changes. `make pictures` draws the placed and
   routed levels.
+- `make drc-seeds` runs sign-off's drc check on the final layouts with further
+  seeds, each into its own folder, and `make drc-windows` records which
+  windows all those runs read and every marker they judged.
 - `make scan-flush-faults`, `reset-check-faults`, `count-checks-faults`,
-  `flat-timing-faults`, `clock-insertion-faults` and `handoff-readback-faults`
-  run each project check on a broken copy and pass only when the check fails.
+  `flat-timing-faults`, `clock-insertion-faults`, `handoff-readback-faults`
+  and `drc-windows-faults` run each project check on a broken copy and pass
+  only when the check fails.
 
 The project needs the machine's sign-off command (`signoff`), which judges what
 the project builds, and four tools for synthesis, layout, simulation and
