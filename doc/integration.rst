@@ -19,11 +19,11 @@ Hand-off views
 ``make handoff`` writes each level's views into ``build/handoff/ce_top`` and
 ``build/handoff/ce_slice``, and a list of their SHA-256 sums into
 ``build/handoff/SHA256SUMS``. Every stage reruns only when the content of its
-inputs changes. It runs after both levels' sign-off, because the SDC
-files count the port budgets from the registers that sign-off's own
-constraints name (see "Port timing"). The ``ce_top`` files are the ones the chip needs. The
-``ce_slice`` files describe the slice alone, for a flat run of the chip or for
-reuse of the slice.
+inputs changes. It runs after both levels' sign-off, because the SDC files
+count the port budgets from the registers that sign-off's own constraints
+name (see "Port timing"). The ``ce_top`` files are the ones the chip needs.
+The ``ce_slice`` files describe the slice alone, for a flat run of the chip
+or for reuse of the slice.
 
 .. list-table::
    :header-rows: 1
@@ -306,17 +306,16 @@ setup from its late arrival and hold from its early one. The hand-off SDC has
 to serve all three corners with one register, so each delay carries a
 ``-reference_pin`` on the register whose early and late arrivals come nearest
 those of sign-off's register at every corner. Each SDC's header names both
-registers and gives their arrivals. On top run 28 they differ by 0.3 ps at
+registers and gives their arrivals. On top run 28 they differ by 0.6 ps at
 most for ``clk`` and not at all for ``pclk``, where both are the same
-register.
+register. On slice run 27 they differ by 1.1 ps at most.
 
 Every functional input is registered next to its pin, and every output comes
 from a flop. The exceptions are the ready inputs ``axi_awready``,
 ``axi_wready``, ``axi_arready`` and ``de_snap_ready``, which steer wide
 registers in the same cycle and are the block's most sensitive inputs. The
 worst setup path of top run 28 at SS runs from ``axi_rdata[130]`` to its port
-register (22.3 ps).
-``cmd_valid`` and ``cmd_op`` also pass one gate before the flops of
+register (22.3 ps). ``cmd_valid`` and ``cmd_op`` also pass one gate before the flops of
 ``cmd_ready`` and ``upd_ready``.
 
 Clock-domain crossings
