@@ -193,15 +193,12 @@ Port paths have been judged since top run 26. The functional session at FF on ru
 then picks sign-off's own reference register and reads the fetch inputs' hold at +4.5 ps,
 sign-off's figure, where the SDC read flat gives -4.5 ps (record "Top run 26").
 
-``make flat-timing-faults clock-insertion-faults`` passed on the data of slice run 12 and top
-run 25, and was not run on the release layouts. Flat timing failed
-on a slice SPEF cut to its first net (25,757 unannotated nets in ``u_slice2``), on the core
-clock tightened to 800 ps (register-to-register setup -112.3 ps) and on a netlist with an
-unknown cell. The clock report failed on a slice SPEF in which one leaf clock net of the
-write-stream input registers has 100 times its resistance (port registers of ``u_slice0`` and
-``u_slice2`` 52.3 and 50.9 ps from the mean, beyond 47.2).
-
-The fourth flat timing case, a copy of the constraints with the fetch bus's outside delay at
-900 ps, was added with the port paths and run alone on run 25's data. It failed on
-``input-port setup slack -346.790 ps against the level's own reference, 529 violating
-endpoints``. The three older cases were not run again with the changed script.
+``make flat-timing-faults clock-insertion-faults`` passed on the release layouts (slice run 27
+and top run 28, 24 minutes). Flat timing failed on a slice SPEF cut to its first net (26,076
+unannotated nets in ``u_slice2``), on the core clock tightened to 800 ps (register-to-register
+setup -111.5 ps), on a netlist with an unknown cell (``ce_top did not link``) and on the fetch
+bus's outside delay raised to 900 ps (input-port setup -355.5 ps against the level's own
+reference, 529 violating endpoints). The clock report failed on a slice SPEF in which one leaf
+clock net of the write-stream input registers has 100 times its resistance (each slice's port
+registers about 141 to 146 ps from the mean, beyond 47.2). On run 25's data the same cases had
+failed likewise, the fetch case at -346.8 ps.
