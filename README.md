@@ -73,7 +73,9 @@ with 5% OCV, on its own extraction of each layout.
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`, step by step). It runs, in order:
-the lock comparison; the testbench, coverage and mutants through sign-off at the top and
+the lock comparison (sign-off's limits and the testbench in `tb/`, both the
+specification's, compared with its locked copy; `signoff/pending` is the one
+list of open items); the testbench, coverage and mutants through sign-off at the top and
 the testbench at the slice; the slice's synthesis, floorplan, power grid, scan,
 placement and floorplan check; the equivalence proof of the slice's placed
 netlist; the scan flush and the four-state reset check; and the early sign-off of both
