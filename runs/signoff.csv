@@ -11,7 +11,13 @@ ce_slice,exceptions,2
 ce_slice,hold_slack_ns,0.010857
 ce_slice,period_ns,0.943
 ce_slice,power_mw,29.1981
+ce_slice,record_clock_power_mw,2.1967
+ce_slice,record_combinational_power_mw,0.762267
+ce_slice,record_macro_power_mw,23.9678
+ce_slice,record_placed_cells,25933
+ce_slice,record_sequential_power_mw,2.27136
 ce_slice,setup_slack_ns,0.047069
+ce_slice,standard_cell_power_mw,5.23032
 ce_slice,synth_cells,19248
 ce_slice,timed_endpoints,29164
 ce_slice,wire_length_um,203427
@@ -28,7 +34,13 @@ ce_top,hold_slack_ns,0.010371
 ce_top,max_delays_ns,0.943
 ce_top,period_ns,0.943
 ce_top,power_mw,157.61
+ce_top,record_clock_power_mw,5.3304
+ce_top,record_combinational_power_mw,11.3554
+ce_top,record_macro_power_mw,128.827
+ce_top,record_placed_cells,51517
+ce_top,record_sequential_power_mw,12.097
 ce_top,setup_slack_ns,0.022264
+ce_top,standard_cell_power_mw,28.7828
 ce_top,synth_cells,31746
 ce_top,timed_endpoints,38710
 ce_top,wire_length_um,885068

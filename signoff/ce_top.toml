@@ -170,3 +170,31 @@ reason = "with a single ID and no exclusive access only bit 1 of a response tell
 
 [power]
 workload = "test=workload"
+
+# Release 1.1's own targets on cells and power have no bound here and are held by
+# `make job-targets`, which reads them from runs/signoff.csv. The record keeps only the main
+# figures and each goal's formula under the goal's own name, so the figures that it lacks are
+# copied under a name of their own.
+[[goal]]
+figure = "record_placed_cells"
+value = "placed_cells"
+
+[[goal]]
+figure = "record_macro_power_mw"
+value = "macro_power_mw"
+
+[[goal]]
+figure = "record_clock_power_mw"
+value = "clock_power_mw"
+
+[[goal]]
+figure = "record_sequential_power_mw"
+value = "sequential_power_mw"
+
+[[goal]]
+figure = "record_combinational_power_mw"
+value = "combinational_power_mw"
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
