@@ -48,7 +48,8 @@ print-ci-steps:
 # Sign-off: both levels to GDS, the command on each (the slice first, whose run the top's
 # levels check reads), then the project's own checks on the final netlists, and the hand-off
 # views read back against the sign-off reports. Every part runs even when an earlier one fails,
-# and the target fails if any did.
+# and the target fails if any did. Release 1.1's targets are checked only in a run with
+# --record, since they are read from runs/signoff.csv, which holds this build's figures only then.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
 	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity check-eco-routes
 
@@ -70,6 +71,7 @@ signoff: final-slice final-top
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(if $(findstring --record,$(SIGNOFF_FLAGS)),$(MAKE) cell-counts job-targets || status=1;) \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-readback || status=1; \
 	$(MAKE) handoff-scan-flush || status=1; \
