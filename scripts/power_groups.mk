@@ -1,0 +1,41 @@
+# Power of each level at TT on the workload, split by kind of cell
+
+POWER_DIR := $(BUILD)/power_groups
+POWER_BROKEN_DIR := $(POWER_DIR)/broken
+POWER_SIGNOFF := $(BUILD)/signoff
+POWER_PLATFORM := $(BUILD)/platform/asap7
+# The final netlist, parasitics and activity of each level's sign-off run, and the synthesized
+# netlist, which tells the cells that layout added
+POWER_SLICE := --level ce_slice --synth $(BUILD)/ce_slice/synth.v --netlist $(POWER_SIGNOFF)/ce_slice/layout/final.v \
+	--spef $(POWER_SIGNOFF)/ce_slice/parasitics/TT.spef --activity $(POWER_SIGNOFF)/ce_slice/activity/activity.tcl \
+	--sdc constraints/ce_slice_func.sdc --config signoff/ce_slice.toml --platform $(POWER_PLATFORM) \
+	--liberty $(POWER_PLATFORM)/lib/NLDM/fakeram_256x64.lib --work $(POWER_DIR)
+POWER_TOP := --level ce_top --synth $(BUILD)/ce_top/synth.v --netlist $(POWER_SIGNOFF)/ce_top/layout/final.v \
+	--spef $(POWER_SIGNOFF)/ce_top/parasitics/TT.spef --activity $(POWER_SIGNOFF)/ce_top/activity/activity.tcl \
+	--sdc constraints/ce_top_func.sdc --config signoff/ce_top.toml --platform $(POWER_PLATFORM) \
+	--liberty $(POWER_PLATFORM)/lib/NLDM/fakeram7_64x256.lib --liberty $(BUILD)/ce_slice/views/ce_slice_TT.lib \
+	--block ce_slice=$(POWER_DIR)/ce_slice.txt --work $(POWER_DIR)
+
+.PHONY: power-groups power-groups-faults
+
+# Like the count checks, this names no layout file as a prerequisite and needs both sign-off runs.
+# The top counts each slice at the slice's own total.
+power-groups:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_groups.py $(POWER_SLICE) --report $(POWER_DIR)/ce_slice.txt
+	$(PYTHON) scripts/power_groups.py $(POWER_TOP) --report $(POWER_DIR)/ce_top.txt
+
+# The slice's activity cut to its first quarter, which leaves most output pins at the timer's default
+power-groups-faults:
+	@mkdir -p $(POWER_BROKEN_DIR)
+	lines=$$(wc -l < $(POWER_SIGNOFF)/ce_slice/activity/activity.tcl); \
+	head -n $$((lines / 4)) $(POWER_SIGNOFF)/ce_slice/activity/activity.tcl > $(POWER_BROKEN_DIR)/activity_quarter.tcl; \
+	tail -n 6 $(POWER_SIGNOFF)/ce_slice/activity/activity.tcl | grep -v '^set "::so::activity' >> $(POWER_BROKEN_DIR)/activity_quarter.tcl
+	@if $(PYTHON) scripts/power_groups.py $(POWER_SLICE) --activity $(POWER_BROKEN_DIR)/activity_quarter.tcl \
+		--work $(POWER_BROKEN_DIR) > $(POWER_BROKEN_DIR)/activity_quarter.txt 2>&1; then \
+		echo "split passed on a broken input: $(POWER_BROKEN_DIR)/activity_quarter.txt"; exit 1; fi
+	@grep -q "^FAIL  ce_slice: only [0-9.]*% of the standard-cell output pins have the workload's activity" \
+		$(POWER_BROKEN_DIR)/activity_quarter.txt \
+		|| { tail -5 $(POWER_BROKEN_DIR)/activity_quarter.txt; echo "split failed for another reason"; exit 1; }
+	@echo "failed as expected: $(POWER_BROKEN_DIR)/activity_quarter.txt"
+	@grep "^FAIL" $(POWER_BROKEN_DIR)/activity_quarter.txt
