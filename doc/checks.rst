@@ -4,8 +4,10 @@ Warminster-CE project checks
 The sign-off command judges each level on its own. A few of the specification's targets lie
 outside what it measures, and we check those with short scripts of our own. Each runs on the
 final netlists and layouts, is part of ``make signoff`` (the ``own-checks`` target, and the
-read-back of the hand-off views after it), and has a make target that runs it once on a broken
-copy and passes only when the check fails with the line that names the fault.
+read-back of the hand-off views after it) unless the table says otherwise, and has a make
+target that runs it once on a broken copy and passes only when the check fails with the line
+that names the fault. Release 1.1's own targets and the power split by kind of cell are
+described after the specification's checks.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +54,16 @@ copy and passes only when the check fails with the line that names the fault.
      - ``check-eco-routes``, and the ECO stage itself
      - ``scripts/compare_routes.py``
      - ``eco-routes-faults``
+   * - Release 1.1's own targets: placed cells of the engine, hold buffers on
+       scan paths, power of the engine
+     - ``job-targets``, in ``make signoff`` only with ``--record``
+     - ``scripts/job_targets.py``
+     - ``job-targets-faults``
+   * - Power at TT on the workload by kind of cell (a report with no bound,
+       outside ``make signoff``)
+     - ``power-groups``
+     - ``scripts/power_groups.py``, ``scripts/power_groups.tcl``
+     - ``power-groups-faults``
 
 The scan flush and the reset check are described in the record "Scan and reset checks", and
 the read-back of the hand-off views in "Integration notes". The rest are described below.
@@ -145,6 +157,157 @@ again on the files in the build.
 ``make eco-routes-faults`` compares the routed DEF with itself, which must pass, and with three
 broken copies, which must fail: one with an M1 patch added to an untouched net, one with an M7
 segment of ``fetch_in[200]`` moved to M5, and one cut in the middle of its nets.
+
+Release 1.1 targets
+-------------------
+
+Release 1.1 recovers area and power at the same clock and the same specification. Its own
+targets are not the specification's, so sign-off records their figures through goals without
+a bound, and ``make job-targets`` holds them to these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Read from
+   * - Placed cells of the engine, four slices and the top
+     - at most 140,000
+     - ``record_placed_cells`` of both levels, sign-off's count, and the
+       number of ``ce_slice`` blocks in the top's cell count
+   * - Hold buffers on scan paths, at each level
+     - at most 737 in the slice and 258 in the top, a quarter of release 1.0's
+     - the table "hold buffers by the path they sit on" of ``make cell-counts``
+   * - Power of the engine at TT on the workload
+     - at most 157.6 mW, release 1.0's
+     - the top's ``power_mw``, which counts each slice at its own level's figure
+
+The record keeps sign-off's main figures and each goal's formula under the goal's own name, so
+the configurations copy ``placed_cells`` and the power groups into ``record_placed_cells``,
+``record_macro_power_mw``, ``record_clock_power_mw``, ``record_sequential_power_mw`` and
+``record_combinational_power_mw``, and add ``standard_cell_power_mw`` (``power_mw`` less
+``macro_power_mw``). The check fails on a missing record, report or figure, on a line of the
+record or of the hold table that it does not parse, on a hold table whose rows do not add up
+to its total, and when a level's recorded placed cells differ from the final standard cells of
+its cell count, since the two must come from the same layouts. The cell count lists only the
+paths that have a hold buffer, so a hold table without a scan-path row counts none. The
+report also gives each level's power groups as recorded and the standard cells' share of the
+engine.
+
+The figures are those of the last ``--record`` run, which is why ``make signoff`` runs the check
+only when it records (``make release`` does). Without ``--record`` the record still holds an
+earlier build's figures, and the check would judge those.
+
+On release 1.0 (slice run 27 and top run 28) the figures were recorded by ``signoff run
+--only placement,power,goals --record`` at each level on a copy of the release build, with
+the same placement and power figures as the release run (the top's goals check of that run
+reported the testbench goals as unmeasured, since ``--only`` left the testbench out). The
+check then fails, as it must before release 1.1:
+
+.. code-block:: text
+
+   FAIL  placed cells of the engine: 4 x 25,933 + 51,517 = 155,249 (at most 140,000)
+   FAIL  ce_slice: 2,948 hold buffers on scan paths (at most 737)
+   FAIL  ce_top: 1,033 hold buffers on scan paths (at most 258)
+   FAIL  power of the engine at TT on the workload: 157.61 mW (at most 157.6)
+
+The power bound is release 1.0's figure as the target states it, 157.6 mW, while the record
+holds 157.61 mW (sign-off's 157.60998 mW to six figures), so release 1.0 itself reads
+0.01 mW above it.
+
+``make job-targets-faults`` runs the check on five broken inputs and passes only when each
+fails with the line that names its fault: the record without the top's placed cells, the
+record with its fifth line cut short, the record with the top's power raised to 170 mW, a top
+cell count without its hold table, and a count folder without the slice's report.
+
+Power by kind of cell
+---------------------
+
+``make power-groups`` splits each level's power at TT on the workload into macros, clock tree
+(clock buffers and clock gates), registers, hold buffers, setup and electrical repair
+(``rebuffer``, ``split``, ``remap``, ``clone`` and the slew, length, capacitance and fanout
+buffers), port buffers and other logic, by the instance kinds of ``make cell-counts``. A cell
+of the synthesized netlist is a register, a clock gate or other logic by its master, and a
+cell that layout added takes the kind of its name. OpenSTA reads the final netlist of the
+level's sign-off run, its TT parasitics, the TT Liberty of the kit, the macros and the slice
+view, the functional SDC, and the activity that sign-off's power check took from the
+workload on that netlist (``build/signoff/NAME/activity/activity.tcl``). Each macro counts
+the configuration's 3.0 mW besides its Liberty power, as sign-off's power check does, and the
+top counts each slice at the slice's own total from the same target.
+
+The split fails on a missing input, an error of the timer, a cell without a power row, and
+when fewer than 95% of the standard cells' output pins take their activity from the workload
+or from the clock. The timer treats the read data of a macro and the outputs of the slice
+view as register outputs, whose activity it derives from the clock arcs, so the buffers
+behind them are counted as not annotated (none in the slice, 1,737 of 52,064 pins in the
+top). ``make power-groups-faults`` runs the slice with its activity cut to the first quarter of
+the file, and the split fails with 23.0% of the output pins annotated.
+
+Release 1.0 (slice run 27 and top run 28), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slice cells
+     - Slice
+     - Top cells
+     - Top
+   * - Macros
+     - 4
+     - 23.947
+     - 2
+     - 11.972
+   * - Slices
+     -
+     -
+     - 4
+     - 117.080
+   * - Clock tree
+     - 845
+     - 2.230
+     - 298
+     - 5.406
+   * - Registers
+     - 7,003
+     - 2.330
+     - 8,619
+     - 12.498
+   * - Hold buffers
+     - 4,150
+     - 0.108
+     - 6,878
+     - 1.894
+   * - Setup and electrical repair
+     - 1,675
+     - 0.281
+     - 12,411
+     - 5.899
+   * - Port buffers
+     - 290
+     - 0.025
+     - 859
+     - 0.486
+   * - Other logic
+     - 11,970
+     - 0.348
+     - 22,452
+     - 2.900
+   * - Total
+     - 25,937
+     - 29.270
+     - 51,523
+     - 158.136
+
+The totals lie within 0.072 mW (0.25%) of the slice's sign-off figure of 29.198 mW and within
+0.526 mW (0.33%) of the top's 157.610 mW, of which 0.29 mW is the four slices. Compared
+instance by instance with sign-off's power table of the slice, the difference sits in the
+scan flops (+0.059 mW) and the clock buffers (+0.037 mW), and the macros read 0.021 mW less.
+The split reads the SDC's clock, from which the timer takes the clock network's activity,
+while sign-off's power check reads only the SDC's drivers and loads. The standard cells of
+the engine draw 4 x 5.32 + 29.08 = 50.4 mW, and the hold buffers and repair buffers that
+layout added draw 4 x 0.389 + 7.793 = 9.3 mW of that. This is the most that removing them can
+save, before the wires and loads that go with them.
 
 Results on the signed-off layouts
 ---------------------------------
