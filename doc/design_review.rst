@@ -7,7 +7,8 @@ fix in the table, except where a reason for none is given. The runs in the
 last column are the testbench runs (workload, random, ahead, ordering, rings,
 ranges, registers and core_reset) unless they are named as a model, a check
 or a record. R1 to R11 come from the first review, D1 to D3 from a second review of
-commands, ranges and rings, and C1 from the review of the signed-off layouts.
+commands, ranges and rings, C1 from the review of the signed-off layouts, and J1 to J5
+from the review of the plan for release 1.1 (area and power recovery).
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +182,60 @@ commands, ranges and rings, and C1 from the review of the signed-off layouts.
        come from flops with synchronous resets either way.
      - core_reset (each reset alone mid-traffic, an access in the first cycle
        after each reset), the reset check and the scan flush (checks)
+   * - J1
+     - Release 1.1's own bounds (at most 140,000 placed cells and 150 mW)
+       written as sign-off goals leave a level OPEN on a miss, and
+       ``--release`` then fails on the pending row. The 150 mW is also out of
+       reach, because the staging macros draw 24.0 of a slice's 29.4 mW and
+       the standard cells that the release removes carry only a few mW.
+     - high
+     - The goals in the sign-off configurations have no bound and only
+       record the figures. A project check holds them to their bounds, and
+       the power bound is release 1.0's 157.6 mW, with the saving reported
+       by group.
+     - the check of release 1.1's targets (``make job-targets``, checks), the
+       release 1.1 run
+   * - J2
+     - Chains stitched only after the clock tree leave the placed netlist,
+       which CI's floorplan check and the placed slice's scan flush read,
+       without any chain.
+     - medium
+     - Either the chains are stitched at placement by the groups that the
+       tree will use as its leaves, or the placed stitch stays for CI and the
+       chains are reordered after the tree, with the ``[[inserted]]`` reasons
+       saying where the order is made.
+     - the floorplan check and the scan flush in CI at every landing, and
+       the scan flush of the final netlists in ``make signoff`` (checks)
+   * - J3
+     - Fixing the top's port hold in the clock can push port registers
+       beyond the 47.2 ps spread about their mean and cost port setup. The
+       top already stands at 36.5 ps, most of the port-hold cost is the
+       budget method's own (about 29 ps of derate at FF with no common path
+       to the reference register, plus 8 ps), and a 20 ps lead on the fetch
+       R1 registers cost setup and sign-off hold before.
+     - medium
+     - The port-path hold buffers are counted by port, what the budget
+       requires is accepted, and only the excess is aimed at. The 47.2 ps
+       spread and port setup are stop conditions.
+     - sign-off's clocks check, and the count of port-path hold buffers by
+       port
+   * - J4
+     - The counts by kind came from slice run 26 and top run 25, while
+       release 1.0 is slice run 27 and top run 28, so every "before" figure
+       would be of another layout.
+     - low
+     - Release 1.0 is counted again (``make cell-counts``), and every
+       "before" figure is taken from that count.
+     - the cell counts of slice run 27 and top run 28 (``make cell-counts``),
+       which the check of release 1.1's targets reads (checks)
+   * - J5
+     - Utilization is taken at the start of placement from the synthesized
+       cells, so removing cells that layout adds shrinks no die. Only the
+       top's synthesis cell set changes an outline.
+     - low
+     - The slice's outline and pins stay as released, and the integration
+       notes say which outline changes.
+     - the floorplan check, and the integration notes
 
 Two budgets were also corrected without a failing case. The port budgets now
 allow for the 5% derates on the path and the capture clock, and the dump
