@@ -49,8 +49,8 @@ with 5% OCV, on its own extraction of each layout.
 | W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload` |
 | Dump latency, uncontended | at most 8 cycles | 7 cycles by design; the RTL assertions hold in every run; first data beat 12 cycles after the dump handshake | all testbench runs |
 | SLVT share | at most 25% per level | 0% at both levels | `make check-vt`, release run |
-| Static IR drop | 1% slice, 2% top | top 1.07% (sign-off) | top 28 |
-| Power at TT, workload | none set | slice 29.2 mW, top 157.6 mW with the four slices | slice 27, top 28 |
+| Static IR drop | 1% slice, 2% top | slice 0.32%, top 1.07% (sign-off) | slice 27, top 28 |
+| Power at TT, workload | none set | slice 29.2 mW, top 157.6 mW with the four slices; split by kind of cell in `doc/checks.rst` | slice 27, top 28, `make power-groups` |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% | slice 27, top 28 sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | top 28 sign-off |
 | Equivalence, DRC, LVS | proved, clean | proved, no judged marker, matched at both levels | slice 27, top 28 |
@@ -60,6 +60,11 @@ with 5% OCV, on its own extraction of each layout.
 ## Release 1.0
 
 - Commit: 9eadda3 for the layouts and sign-off, f40f746 for the hand-off views.
+  A checkout of 9eadda3 builds the released layouts with `make release` from
+  an empty build folder at 8 threads, and a checkout of f40f746 writes the
+  hand-off views as they were delivered.
+- Layouts: slice run 27 and top run 28 (record "Release 1.0: slice run 27 and
+  top run 28").
 - Delivered by `make handoff` into `build/handoff`: for each level GDS, LEF,
   Liberty at SS, TT and FF (each written in a session of its own), the final
   netlist, SPEF (one file for SS, TT and FF, since the kit has one set of RC
@@ -69,6 +74,18 @@ with 5% OCV, on its own extraction of each layout.
 - Hand-off views read back in fresh timing sessions within 1.1 ps of sign-off
   at every level, mode and corner (tolerance 2 ps).
 - Open: the items below.
+
+| Figure | Slice run 27 | Top run 28 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| Setup slack, worst of all modes and corners | +47.1 ps | +22.3 ps |
+| Hold slack, worst of all modes and corners | +10.9 ps | +10.4 ps |
+| Die area | 12,679.5 um2 | 67,049.7 um2 |
+| Placed cells (sign-off's count) | 25,933 | 51,517; the engine 155,249 |
+| Hold buffers on scan paths (`make cell-counts`) | 2,948 of 4,150 | 1,033 of 6,878 |
+| Static IR drop | 0.32% | 1.07% |
+| Power at TT on the workload | 29.2 mW | 157.6 mW with the four slices |
+| Snapshot of 1,024 beats | | 1,035 cycles, no W gap, no update stall |
 
 ## Building and testing
 
@@ -111,10 +128,17 @@ Other targets:
 - `make drc-seeds` runs sign-off's drc check on the final layouts with further
   seeds, each into its own folder, and `make drc-windows` records which
   windows all those runs read and every marker they judged.
+- `make cell-counts` counts each level's cells by unit and by kind, and
+  `make power-groups` splits each level's power at TT on the workload by
+  kind of cell, from the final netlist, parasitics and activity of its
+  sign-off run.
+- `make job-targets` holds release 1.1's own targets (placed cells, hold
+  buffers on scan paths, power) to their bounds, from `runs/signoff.csv` and
+  the cell counts. `make signoff` runs it when it records.
 - `make scan-flush-faults`, `reset-check-faults`, `count-checks-faults`,
-  `flat-timing-faults`, `clock-insertion-faults`, `handoff-readback-faults`
-  and `drc-windows-faults` run each project check on a broken copy and pass
-  only when the check fails.
+  `flat-timing-faults`, `clock-insertion-faults`, `handoff-readback-faults`,
+  `drc-windows-faults`, `job-targets-faults` and `power-groups-faults` run
+  each project check on a broken copy and pass only when the check fails.
 
 The project needs the machine's sign-off command (`signoff`), which judges what
 the project builds, and four tools for synthesis, layout, simulation and
