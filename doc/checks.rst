@@ -187,8 +187,8 @@ the configurations copy ``placed_cells`` and the power groups into ``record_plac
 ``record_macro_power_mw``, ``record_clock_power_mw``, ``record_sequential_power_mw`` and
 ``record_combinational_power_mw``, and add ``standard_cell_power_mw`` (``power_mw`` less
 ``macro_power_mw``). A run without ``--record`` compares these with the record like the main
-figures, and fails when the record lacks one, so the record must hold them (the slice's whole
-run with ``--release`` on slice run 27 passed with them compared). The check fails on a missing record, report or figure, on a line of the
+figures, and its item ``listed`` counts those that the record lacks, so the record should hold
+them (the slice's whole run with ``--release`` on slice run 27 passed with them compared). The check fails on a missing record, report or figure, on a line of the
 record or of the hold table that it does not parse, on a hold table whose rows do not add up
 to its total, and when a level's recorded placed cells differ from the final standard cells of
 its cell count, since the two must come from the same layouts. The cell count lists only the
