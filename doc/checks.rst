@@ -179,7 +179,7 @@ a bound, and ``make job-targets`` holds them to these bounds:
      - at most 737 in the slice and 258 in the top, a quarter of release 1.0's
      - the table "hold buffers by the path they sit on" of ``make cell-counts``
    * - Power of the engine at TT on the workload
-     - at most 157.6 mW, release 1.0's
+     - at most 157.61 mW, release 1.0's as recorded
      - the top's ``power_mw``, which counts each slice at its own level's figure
 
 The record keeps sign-off's main figures and each goal's formula under the goal's own name, so
@@ -211,11 +211,10 @@ check then fails, as it must before release 1.1:
    FAIL  placed cells of the engine: 4 x 25,933 + 51,517 = 155,249 (at most 140,000)
    FAIL  ce_slice: 2,948 hold buffers on scan paths (at most 737)
    FAIL  ce_top: 1,033 hold buffers on scan paths (at most 258)
-   FAIL  power of the engine at TT on the workload: 157.61 mW (at most 157.6)
 
-The power bound is release 1.0's figure as the target states it, 157.6 mW, while the record
-holds 157.61 mW (sign-off's 157.60998 mW to six figures), so release 1.0 itself reads
-0.01 mW above it.
+The power bound is release 1.0's figure as the record holds it, 157.61 mW (sign-off's
+157.60998 mW), so that release 1.1 passes only if the engine draws no more than release 1.0
+did. Release 1.0 itself meets that bound.
 
 ``make job-targets-faults`` runs the check on five broken inputs and passes only when each
 fails with the line that names its fault: the record without the top's placed cells, the

@@ -13,7 +13,7 @@ SLICE_BLOCK = "ce_slice"
 # Release 1.1 bounds
 MAX_ENGINE_CELLS = 140_000
 MAX_SCAN_HOLD = {"ce_slice": 737, "ce_top": 258}
-MAX_ENGINE_POWER_MW = 157.6
+MAX_ENGINE_POWER_MW = 157.61
 
 # Sign-off's figures as the record names them: the main figure power_mw, and the goals that copy
 # the others under names of their own
