@@ -12,6 +12,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
+# M5 straps aligned to the dump buffer
+# The rows beside the dump buffer end at its halo. A strap that falls just inside the halo
+# leaves those rails fed from their far end alone, 5 um away in the first grid of the narrower
+# column, so the set is shifted until a strap stands on the rails' ends east of the buffer.
+set block [ord::get_db_block]
+set buffer_east 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macros} {
+        set buffer_east [expr {max($buffer_east, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+    }
+}
+if {$buffer_east == 0} {
+    error "pdn: no dump-buffer macro placed"
+}
+lassign $strap_m5 width spacing pitch
+set rail_end [expr {$buffer_east + max($macro_halo, $slice_halo)}]
+set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set offset [expr {fmod($rail_end + $width / 2 + $strap_m5_inset - $core_x0, $pitch)}]
+lappend strap_m5 [format %.3f $offset]
+puts [format "pdn: M5 straps from %.3f um, every %.3f um" [expr {$core_x0 + $offset}] $pitch]
+
 # The straps on the signal pins' layers (M5 to M7) end at the core, 0.54 um inside the die, so
 # that no pin at the die's edge stands beside a strap's end. Run 16 left 197 end-of-line and
 # short violations there after detailed routing.

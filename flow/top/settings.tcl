@@ -73,10 +73,16 @@ set power_layers {M1 M2 M5 M6 M7 M8 M9}
 # Rails on M1 and M2, M5 straps in the top's own rows, M6 straps across the slices' M5 pins,
 # and a mesh on M7, M8 and M9, whose M9 straps are the supply pins.
 set rail_width 0.018
-set strap_m5 {0.120 0.072 5.400 1.000}
+# Width, spacing, pitch and offset of each strap set, in um. The M5 set has no offset of its own,
+# because it is aligned to the dump buffer (see the grid script), its first strap this far inside
+# the rails' ends.
+set strap_m5 {0.120 0.072 5.400}
+set strap_m5_inset 0.050
 set strap_m6 {0.288 0.096 5.400 1.500}
 set strap_m7 {0.544 0.160 10.800 2.000}
-set strap_m8 {1.600 1.000 21.600 4.000}
+# M8 carries no signals, so it takes twice the straps of M9. The drop at the south end of the
+# narrower column came mostly through M7, whose straps run up to 10.8 um to an M8 strap.
+set strap_m8 {1.600 1.000 10.800 4.000}
 set strap_m9 {1.600 1.000 21.600 4.000}
 # pdngen's default via arrays break the cut spacing above M6.
 set cut_pitch_m6_m7 0.078
