@@ -6,11 +6,11 @@ set macros {fakeram7_64x256}
 set blocks {ce_slice}
 
 # Cells barred from synthesis
-# DFFHQx4 has no scan twin, and the scan flops go in after the floorplan. The slice frees the
-# inverting gates of drive xp5 and up. Here they took about 2,150 cells off synthesis, but the
-# column that the smaller area solves for narrowed by 3.6 um, and the static drop at placement
-# came to 1.97% and, in a trial on the slice's older views, 2.54% of the top's 2%.
-set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+# DFFHQx4 has no scan twin, and the scan flops go in after the floorplan. The inverting gates of
+# drive xp5 and up are free, as in the slice, so that synthesis can take a register's inverted
+# output into the gate that reads it. They take about 2,150 cells off synthesis and narrow the
+# column by 3.6 um, which the grid below was strengthened for (record "Inverting gates at the top").
+set synthesis_dont_use {*x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* SDF* DFFHQx4*}
 
 # Floorplan
 # The column width is solved for the target utilization, and the row channel for the
