@@ -476,3 +476,11 @@ the level's standard cells, without macros and slices.
      - 0
      - 0 judged; windows read 61.4% / 51.2%
      - 7,083.1 (top)
+   * - ``top_xp_gates`` A (xp5 gates free in the top's synthesis, M5 straps aligned to the dump buffer, M8 straps at 10.8 um; static drop 1.37% and 1.42% of 2% at placement)
+     - ECO on the routed database, fill and GDS
+     - +23.0
+     - 0
+     - +8.7
+     - 2 tracks at the last global route
+     - 0
+     - 6,740.4
