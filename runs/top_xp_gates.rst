@@ -74,6 +74,10 @@ supply") and leave the signal layers' strap pitches as they were.
   power straps. That took the drop to 1.37% and 1.42%, below release 1.0's 1.48% and 1.60%.
 
 Placement was the same cell for cell with and without the M8 change (42,417 cells, +45.9 ps).
+As a control we placed release 1.0's cell set (every xp gate barred, 31,746 cells, column
+58.17 um) on the new grid in a build of its own. Its drop at placement read 1.06% and 1.22%
+against 1.48% and 1.60% on the old grid, with 43,097 cells and +51.4 ps of setup, so the new
+grid gives about 0.4% back on either column.
 The placement report of run A reads::
 
     setup wns 45.9 ps
@@ -191,7 +195,8 @@ What went unchecked
   with slice run 27's sign-off run copied beside it. Every other check, the project's own checks
   on the final netlist (scan flush, flat timing, clock insertion, reset) and the equivalence of
   the new netlist with the RTL were not run. The floorplan check passed on the placement.
-- The grid change was not placed on release 1.0's cell set, so its effect there is unknown.
+- The control placement of release 1.0's cell set on the new grid went no further than
+  placement.
 - The drop map and the layer halving were run by hand with the flow's own analysis, outside
   make, and are not kept.
 - The hand-off views, the integration notes and the README were not rebuilt or updated for the
