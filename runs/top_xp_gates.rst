@@ -6,9 +6,9 @@ register's inverted output straight into the gate that reads it (record "Cell co
 inverters behind registers"). The top still barred every xp gate. In release 1.0 (top run 28)
 an inverter follows 7,321 of its 8,619 registers, 5,677 of them on the register's own enable
 term. Freeing the gates at the top takes about 2,150 cells off synthesis, and the column, which
-the floorplan solves for 54% from the synthesized area, narrows by 3.6 um. In the placement
-trials of that record the static drop then read 1.97% (VDD) and 1.91% (VSS) of the top's 2%
-share. Run A frees the gates and strengthens the grid where the narrower column's drop rose.
+the floorplan solves for 54% from the synthesized area, narrows by 3.6 um. In the second
+placement trial of that record the static drop then read 1.97% (VDD) and 1.91% (VSS) of the
+top's 2% share. Run A frees the gates and strengthens the grid where the narrower column's drop rose.
 The slice and its views are those of slice run 27, unchanged.
 
 Where the drop was
@@ -57,7 +57,7 @@ turn on that placement and read the drop again:
      - 1.77% or more
      - 1.69% or more
 
-M9 is where the analysis feeds the grid, so it has no part. M7 carries most of the drop: its
+M9 is where the analysis feeds the grid, so it has no part. M7 moves the drop most, because its
 straps run north and south for up to 10.8 um to reach an M8 strap.
 
 Fix
@@ -74,8 +74,8 @@ supply") and leave the signal layers' strap pitches as they were.
   power straps. That took the drop to 1.37% and 1.42%, below release 1.0's 1.48% and 1.60%.
 
 Placement was the same cell for cell with and without the M8 change (42,417 cells, +45.9 ps).
-As a control we placed release 1.0's cell set (every xp gate barred, 31,746 cells, column
-58.17 um) on the new grid in a build of its own. Its drop at placement read 1.06% and 1.22%
+As a control we placed release 1.0's cell set (every xp gate barred, 31,746 cells, the wider
+column) on the new grid in a build of its own. Its drop at placement read 1.06% and 1.22%
 against 1.48% and 1.60% on the old grid, with 43,097 cells and +51.4 ps of setup, so the new
 grid gives about 0.4% back on either column.
 The placement report of run A reads::
