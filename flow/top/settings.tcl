@@ -6,11 +6,11 @@ set macros {fakeram7_64x256}
 set blocks {ce_slice}
 
 # Cells barred from synthesis
-# DFFHQx4 has no scan twin, and the scan flops go in after the floorplan. The slice frees the
-# inverting gates of drive xp5 and up. Here they took about 2,150 cells off synthesis, but the
-# column that the smaller area solves for narrowed by 3.6 um, and the static drop at placement
-# came to 1.97% and, in a trial on the slice's older views, 2.54% of the top's 2%.
-set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+# DFFHQx4 has no scan twin, and the scan flops go in after the floorplan. The inverting gates of
+# drive xp5 and up are free, as in the slice, so that synthesis can take a register's inverted
+# output into the gate that reads it. They take about 2,150 cells off synthesis and narrow the
+# column by 3.6 um, which the grid below was strengthened for (record "Inverting gates at the top").
+set synthesis_dont_use {*x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* SDF* DFFHQx4*}
 
 # Floorplan
 # The column width is solved for the target utilization, and the row channel for the
@@ -73,10 +73,16 @@ set power_layers {M1 M2 M5 M6 M7 M8 M9}
 # Rails on M1 and M2, M5 straps in the top's own rows, M6 straps across the slices' M5 pins,
 # and a mesh on M7, M8 and M9, whose M9 straps are the supply pins.
 set rail_width 0.018
-set strap_m5 {0.120 0.072 5.400 1.000}
+# Width, spacing, pitch and offset of each strap set, in um. The M5 set has no offset of its own,
+# because it is aligned to the dump buffer (see the grid script), its first strap this far inside
+# the rails' ends.
+set strap_m5 {0.120 0.072 5.400}
+set strap_m5_inset 0.050
 set strap_m6 {0.288 0.096 5.400 1.500}
 set strap_m7 {0.544 0.160 10.800 2.000}
-set strap_m8 {1.600 1.000 21.600 4.000}
+# M8 carries no signals, so it takes twice the straps of M9. The drop at the south end of the
+# narrower column came mostly through M7, whose straps run up to 10.8 um to an M8 strap.
+set strap_m8 {1.600 1.000 10.800 4.000}
 set strap_m9 {1.600 1.000 21.600 4.000}
 # pdngen's default via arrays break the cut spacing above M6.
 set cut_pitch_m6_m7 0.078
