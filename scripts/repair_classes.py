@@ -227,6 +227,56 @@ class Design:
                 return f"{cell}/{pin}"
         raise ClassError(f"{cell} ({master}) has no input pin")
 
+    def register_holds(self):
+        """Hold buffers of register paths, each with the data pins of the registers it serves."""
+        found = []
+        for name in self.masters:
+            if not HOLD_REPAIR.match(name):
+                continue
+            source = name
+            while self.is_buffer(source):
+                inputs = self.graph.input_nets(source, self.directions)
+                if not inputs or inputs[0] not in self.graph.driver or inputs[0] in self.graph.inputs:
+                    source = None
+                    break
+                source = self.graph.driver[inputs[0]][0]
+            if source is None or counts.is_block(self.masters[source]):
+                continue
+            ends = []
+            stack = [name]
+            seen = set()
+            while stack:
+                cell = stack.pop()
+                if cell in seen:
+                    continue
+                seen.add(cell)
+                for net in self.graph.output_nets(cell, self.directions):
+                    if net in self.graph.outputs:
+                        ends = None
+                        break
+                    for load, pin in self.graph.loads.get(net, []):
+                        if self.is_buffer(load):
+                            stack.append(load)
+                        elif counts.FLOP.match(self.masters[load]) and pin != "SI":
+                            ends.append(f"{load}/{pin}")
+                        else:
+                            ends = None
+                            break
+                    if ends is None:
+                        break
+                if ends is None:
+                    break
+            if ends:
+                found.append((name, ends))
+        return found
+
+    def clock_pin(self, register):
+        return f"{register}/CLK"
+
+    def clock_net(self, register):
+        bits = self.netlist.instances[register].get("CLK", [])
+        return bits[0] if bits else "(none)"
+
     def hold_chains(self):
         """Each port bit's paths through hold buffers: (port bit, endpoint, hold buffers in order)."""
         chains = []
@@ -266,7 +316,7 @@ class Design:
 
 # Timing session
 
-def run_timing(args, design, pins, work):
+def run_timing(args, design, pins, endpoints, work):
     flavours = set()
     for master in design.masters.values():
         found = flat.CELL_FLAVOUR.search(master)
@@ -289,7 +339,11 @@ def run_timing(args, design, pins, work):
     pin_file = os.path.join(work, "pins.txt")
     with open(pin_file, "w") as handle:
         handle.write("\n".join(sorted(pins)) + "\n")
+    endpoint_file = os.path.join(work, "endpoints.txt")
+    with open(endpoint_file, "w") as handle:
+        handle.write("\n".join(sorted(endpoints)) + "\n")
     environment.update({
+        "CLASSES_ENDPOINTS": endpoint_file,
         "CLASSES_NETLIST": os.path.abspath(args.final),
         "CLASSES_TOP": args.level,
         "CLASSES_SDC": os.path.abspath(args.sdc),
@@ -303,6 +357,7 @@ def run_timing(args, design, pins, work):
         except subprocess.TimeoutExpired:
             raise ClassError(f"timing session ran past {args.timeout} s, see {log}")
     values = {}
+    paths = {}
     ended = False
     with open(log) as handle:
         for line in handle:
@@ -313,17 +368,24 @@ def run_timing(args, design, pins, work):
                 raise ClassError(f"timing session: {fields[2]}")
             if fields[1] == "missing":
                 raise ClassError(f"timing session has no pin {fields[2]}")
-            if fields[1] == "end":
+            if fields[1] == "done":
                 ended = True
+            if fields[1] in ("nopath", "noclock"):
+                paths[fields[2]] = None
+            if fields[1] == "path":
+                if len(fields) != 6:
+                    raise ClassError(f"line not understood in {log}: {line.strip()}")
+                paths[fields[2]] = (fields[3], number(fields[4]), number(fields[5]))
             if fields[1] == "pin":
                 if len(fields) != 7:
                     raise ClassError(f"line not understood in {log}: {line.strip()}")
                 values[fields[2]] = [number(field) for field in fields[3:]]
     if code != 0 or not ended:
         raise ClassError(f"timing session ended with {code} before its last line, see {log}")
-    absent = [pin for pin in pins if pin not in values]
+    absent = [pin for pin in pins if pin not in values] + [pin for pin in endpoints if pin not in paths]
     if absent:
         raise ClassError(f"no timing for {len(absent)} pins, such as {absent[0]}")
+    values["paths"] = paths
     return values
 
 
@@ -396,17 +458,42 @@ def report(args, design, values):
         row = rows[name]
         if values:
             supplied = row["supplied"]
+            slacks = [slack for slack in row["slack"] if slack is not None]
+            mean = f"{sum(slacks) / len(slacks):.1f}" if slacks else "no path"
             body.append([name, len(row["bits"]), len(row["buffers"]), f"{sum(supplied) / len(supplied):.1f}",
-                         f"{max(supplied):.1f}", slack_text(worst(row["slack"])), slack_text(worst(row["without"]))])
+                         f"{max(supplied):.1f}", slack_text(worst(row["slack"])), mean, slack_text(worst(row["without"]))])
         else:
-            body.append([name, len(row["bits"]), len(row["buffers"]), "", "", "", ""])
+            body.append([name, len(row["bits"]), len(row["buffers"]), "", "", "", "", ""])
     total = set().union(*(row["buffers"] for row in rows.values())) if rows else set()
-    body.append(["port paths", sum(len(row["bits"]) for row in rows.values()), len(total), "", "", "", ""])
+    body.append(["port paths", sum(len(row["bits"]) for row in rows.values()), len(total), "", "", "", "", ""])
     out.append(f"{args.level}: hold buffers on port paths by port")
     out.append(counts.table(["port", "bits", "hold buffers", "chain mean ps", "chain most ps", "hold slack ps",
-                             "without chain ps"], body))
+                             "mean slack ps", "without chain ps"], body))
     out.append("chain: the hold buffers' own delay at FF between the port and one register; hold slack: the worst "
-               "of the port's registers over SS and FF; without chain: that slack less the chain's delay, worst of the port")
+               "of the port's registers over SS and FF, and its mean over the chains; without chain: that slack less the chain's delay, worst of the port")
+    out.append("")
+
+    holds = design.register_holds()
+    paths = values.get("paths", {}) if values else {}
+    leads = {}
+    for buffer, ends in holds:
+        found = [paths.get(end) for end in ends]
+        found = [item for item in found if item and item[1] is not None and item[2] is not None]
+        leads[buffer] = max((capture - start for _, start, capture in found), default=None)
+    bins = ((None, 0), (0, 10), (10, 20), (20, 30), (30, None))
+    body = []
+    for low, high in bins:
+        label = f"under {high}" if low is None else f"{low} and up" if high is None else f"{low} to {high}"
+        count = sum(1 for lead in leads.values() if lead is not None
+                    and (low is None or lead >= low) and (high is None or lead < high))
+        body.append([label, count if values else "not timed"])
+    if values:
+        body.append(["a port or slice pin at the start", sum(1 for lead in leads.values() if lead is None)])
+    body.append(["register paths", len(holds)])
+    out.append(f"{args.level}: hold buffers between registers by the capturing clock's lead over the launching one")
+    out.append(counts.table(["capture less launch ps", "hold buffers"], body))
+    out.append("lead: clock arrival at the capturing register less that at the start of its earliest path, "
+               "earliest over SS and FF; a buffer that serves several registers counts at the largest lead")
     return "\n".join(out) + "\n"
 
 
@@ -466,9 +553,10 @@ def main():
                     pins.add(design.output_pin(name))
             for _, end, _ in design.hold_chains():
                 pins.add(end)
+            endpoints = {end for _, ends in design.register_holds() for end in ends}
             work = args.work or tempfile.mkdtemp(prefix="repair_classes_")
             os.makedirs(work, exist_ok=True)
-            values = run_timing(args, design, pins, work)
+            values = run_timing(args, design, pins, endpoints, work)
         text = report(args, design, values)
     except (ClassError, counts.CountError, flat.CheckError) as error:
         print(f"FAIL  {error}", file=sys.stderr)

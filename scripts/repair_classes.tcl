@@ -73,3 +73,30 @@ while {[gets $handle name] >= 0} {
 }
 close $handle
 puts "CLASSES\tend\t$missing"
+
+# Early paths into the given endpoints: where each starts, and the clock arrivals at both ends
+set handle [open [setting CLASSES_ENDPOINTS]]
+while {[gets $handle name] >= 0} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        puts "CLASSES\tmissing\t$name"
+        continue
+    }
+    set paths [find_timing_paths -path_delay min -to $pin]
+    if {![llength $paths]} {
+        puts "CLASSES\tnopath\t$name"
+        continue
+    }
+    # A path from a register starts at its output, and its clock is read at the register's clock pin.
+    set start [get_full_name [get_property [lindex $paths 0] startpoint]]
+    set launch [get_pins -quiet [file dirname $start]/CLK]
+    set capture [get_pins -quiet [file dirname $name]/CLK]
+    if {![llength $launch] || ![llength $capture]} {
+        puts "CLASSES\tnoclock\t$name\t$start"
+        continue
+    }
+    puts "CLASSES\tpath\t$name\t$start\t[get_property $launch arrival_min_rise]\t[get_property $capture arrival_min_rise]"
+}
+close $handle
+puts "CLASSES\tdone"
+
