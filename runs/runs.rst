@@ -476,3 +476,43 @@ the level's standard cells, without macros and slices.
      - 0
      - 0 judged; windows read 61.4% / 51.2%
      - 7,083.1 (top)
+   * - ``top_setup_repair_classes`` A (placement keeps none of its own repairs; release 1.0's synthesis and slice views)
+     - routed, before the ECO
+     - +22.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,049.1
+   * - ``top_setup_repair_classes`` B (A, and the fetch bus between its stages and the dump paths on M6 and M7)
+     - detailed placement; forecast: will not route
+     - +26.8
+     - 0
+     - -2.9
+     - not kept
+     - not routed
+     - 6,173.7
+   * - ``top_setup_repair_classes`` C (A, the fetch bus half into R2 kept whole, both halves on M6 and M7)
+     - global route; detailed routing stopped at 24,950 violations
+     - +18.0
+     - 0
+     - -11.8
+     - 0
+     - stopped
+     - 6,915.3
+   * - ``top_setup_repair_classes`` D (A, the fetch bus half into R2 kept whole)
+     - global route; stopped under the flow's -40 ps bar
+     - -40.4
+     - -40.4
+     - -4.6
+     - 0
+     - not routed
+     - 6,909.5
+   * - ``top_port_hold`` E (A, the fetch inputs' hold repaired from global routing on)
+     - global route; stopped under the flow's -40 ps bar
+     - -47.5
+     - -61.0
+     - +2.0
+     - 0
+     - not routed
+     - 6,979.3
