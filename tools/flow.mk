@@ -34,11 +34,13 @@ endef
 
 list_files = $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(1)))
 setting = $(shell sed -n 's/^set $(2) {*\([^}]*\)}*$$/\1/p' flow/$(1)/settings.tcl)
-# The top's own tree step (clock_leaves.tcl) is an input of the top's timing stages alone, and the
-# hand-off scripts of the hand-off stages alone.
+# The top's own tree step (clock_leaves.tcl) is an input of the top's timing stages alone, the scan
+# order after the tree (scan_order.tcl) of both levels' timing stages alone, and the hand-off scripts
+# of the hand-off stages alone.
 COMMON_FLOW := $(filter-out flow/common/abstract.tcl flow/common/block_insertion.tcl flow/common/picture.tcl \
-	flow/common/picture_routed.tcl flow/common/clock_leaves.tcl flow/common/handoff_%.tcl,$(wildcard flow/common/*.tcl)) \
+	flow/common/picture_routed.tcl flow/common/clock_leaves.tcl flow/common/scan_order.tcl flow/common/handoff_%.tcl,$(wildcard flow/common/*.tcl)) \
 	$(LAYOUT_HOOKS)
+SCAN_ORDER_FLOW := flow/common/scan_order.tcl flow/common/scan_nets.tcl
 
 # Pruned platform
 platform: $(BUILD)/platform/pruned
@@ -189,7 +191,7 @@ pictures: doc/images/ce_top_floorplan.png doc/images/ce_slice_placed.png doc/ima
 .PHONY: cts-slice route-slice final-slice
 STREAM_PYTHON ?= $(PYTHON_EXE)
 SLICE_TIMING_FLOW := flow/slice/settings.tcl flow/slice/corners.tcl flow/slice/stage_report.tcl $(SLICE_SDC) $(wildcard constraints/ce_slice_*.tcl) \
-	$(LAYOUT_HOOKS)
+	$(SCAN_ORDER_FLOW) $(LAYOUT_HOOKS)
 
 $(SLICE_DIR)/cts.inputs: FORCE $(SLICE_DIR)/place.odb flow/slice/cts.tcl $(SLICE_TIMING_FLOW)
 	$(call stamp,$(SLICE_DIR)/place.odb flow/slice/cts.tcl $(SLICE_TIMING_FLOW))
@@ -227,7 +229,7 @@ final-slice: $(SLICE_DIR)/final.gds
 .PHONY: cts-top route-top eco-top final-top
 TOP_TIMING_FLOW := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_report.tcl flow/top/slice_clock.tcl \
 	flow/common/sram_clock.tcl \
-	flow/common/clock_leaves.tcl \
+	flow/common/clock_leaves.tcl $(SCAN_ORDER_FLOW) \
 	$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(LAYOUT_HOOKS) $(TOP_HOOKS) $(SLICE_VIEWS)/ce_slice.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib) $(SLICE_VIEWS)/ce_slice_SS_insertion.txt
 
