@@ -36,6 +36,11 @@ read_constraints
 estimate_parasitics -placement
 clock_report $::env(BUILD_DIR)/cts_clock_built.txt
 
+# Scan chains in the tree's order
+# The placed chains cross between leaves wherever location led them, and a link into a later leaf
+# needs hold buffers. Each chain now runs from its latest leaves to its earliest (record "Scan order").
+source $::env(FLOW_DIR)/common/scan_order.tcl
+
 # Setup, then hold at both corners, then legal sites
 # Legalizing moves the new buffers, so both repairs run once more from the legal places.
 repair_timing -setup -setup_margin $setup_margin
