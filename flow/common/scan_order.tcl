@@ -39,16 +39,25 @@ proc scan_chain_flops {block port next_of first_of} {
         set inst [dict get $next_of [$inst getName]]
     }
 
-    # Back from scan_out through buffers and inverters to the last flop. The tail is the input that
-    # the last flop drives, or none where it drives the port itself.
+    # Back from scan_out through buffers and inverters to the last flop. The tail is the input
+    # nearest the flop whose cells on to the port serve scan_out alone, or none where the port's own
+    # net has other loads. Repair after placement can drive the port through a functional inverter
+    # of the flop's output, and that inverter must keep its input.
     set tail ""
+    set shared 0
     set net [[$block findBTerm "scan_out\[$port\]"] getNet]
     while {1} {
         set driver ""
+        set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
+            } else {
+                incr loads
             }
+        }
+        if {$loads > 1} {
+            set shared 1
         }
         if {$driver eq ""} {
             error "scan order: scan_out\[$port\] has no driver"
@@ -61,8 +70,10 @@ proc scan_chain_flops {block port next_of first_of} {
         if {![regexp {^(BUF|INV|HB)} $master]} {
             error "scan order: scan_out\[$port\] is driven through $master [$cell getName]"
         }
-        set tail [$cell findITerm A]
-        set net [$tail getNet]
+        if {!$shared} {
+            set tail [$cell findITerm A]
+        }
+        set net [[$cell findITerm A] getNet]
     }
     if {$cell ne [lindex $flops end]} {
         error "scan order: chain $port ends on [$cell getName], not on [[lindex $flops end] getName]"
