@@ -266,9 +266,14 @@ foreach chain_spec $scan_chains {
         if {$tail eq ""} {
             drive_port "scan_out\[$port\]" $net
         } elseif {[$tail getNet] ne $net} {
+            # The top keeps its port buffers as sized, so a port buffer is released only while its input moves.
+            set tail_cell [$tail getInst]
+            set kept [$tail_cell isDoNotTouch]
+            $tail_cell setDoNotTouch 0
             lappend old_nets [$tail getNet]
             $tail disconnect
             $tail connect $net
+            $tail_cell setDoNotTouch $kept
         }
 
         # Repair buffers left without a load go, back to the flop or port that fed them.
