@@ -931,7 +931,8 @@ leaf has a hold buffer, while 2,867 of the 5,986 links between leaves have
 one or more. At the top the figures are 5,063 links within leaves, none
 buffered, and 640 of 3,481 links between leaves. The chains are stitched by
 location after the first placement, before the tree exists, so the order does
-not know the leaves.
+not know the leaves. The tree stage now puts the chains in clock-tree order
+(section "Clocks and scan").
 
 The estimate of 21,000 cells a slice stands at synthesis (19,248) but not once
 the slice is laid out (25,933). The estimate of 15,000 at the top does not
@@ -1161,7 +1162,8 @@ makes 145 gates per slice at depth 24. The top has one gate, on the ring
 configuration registers. Every gate is enabled while its reset is asserted,
 because the reset is synchronous and must reach the gated flops.
 
-The chains are stitched by location after the first global placement.
+The chains are stitched by location after the first global placement, and
+the tree stage puts each one in clock-tree order before timing repair.
 
 .. list-table::
    :header-rows: 1
@@ -1190,6 +1192,31 @@ register without reset (the APB request fields, the core's response and the
 fetch pipe), whose output would leave the scan output unknown after reset. In
 ``shift`` mode the fetch-return registers are in the top's chains, so
 ``fetch_out`` carries scan data.
+
+The placed stitch cuts each clock's flops into bands that run away from the
+chains' pins and back. It is made before the tree exists, so its links cross
+between leaves of the tree in both directions, and a link into a leaf that the
+clock reaches later needs hold buffers. Once the tree is built, the tree stage
+(``flow/common/scan_order.tcl``) keeps each chain's flops, ports and clock and
+changes only their order. The flops of one leaf net stay together, and the
+leaves follow one another from the latest clock arrival at FF to the earliest,
+as the tree's estimated wires give them. Of the leaves within 2 ps of the
+latest one left, the nearest comes next. This keeps the slice's links about as
+long as the placed ones, and makes the top's far shorter, because the placed
+stitch sorts each lane along one axis only and its chains zigzag across the
+lane's width. A link between leaves then
+runs into a leaf that the clock reaches no later, and it holds on the flop's
+clock-to-output delay, except for some links between leaves of nearly equal
+arrival, where the 5% derates on the unshared clock paths count. The chain-end rules above apply to the new last flop as well.
+
+CI checks the placed chains, which this leaves as they were. The scan flush
+of ``make signoff``, the hand-off scan description and its flush read the
+final netlists, so they follow the new order, and test patterns must be made
+from the final netlist. In slice run A the tree stage found 1,240 scan inputs
+short of the 8 ps hold margin in the placed order and 59 in the new one, and
+the final slice has 385 scan-path hold buffers against 2,948 in release 1.0.
+The top, in top run C (release 1.0's top placement), has 73 against 1,033
+(record "Scan order").
 
 Budgets
 -------

@@ -476,3 +476,35 @@ the level's standard cells, without macros and slices.
      - 0
      - 0 judged; windows read 61.4% / 51.2%
      - 7,083.1 (top)
+   * - ``scan_order`` slice A1 (chains put in clock-tree order after the tree; the first order moved a functional inverter's input)
+     - to GDS, sign-off's equivalence failed on 64 registers
+     - +60.9
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 4,244.3
+   * - ``scan_order`` slice A (a chain's end moved only where its cells serve the scan output alone)
+     - to GDS, sign-off's equiv, slack and electrical checks
+     - +55.1 (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - 0
+     - 0
+     - 4,242.1
+   * - ``scan_order`` top B (synthesized and placed again from slice A's views)
+     - detailed routing, stopped on 7 violations at the dump-buffer macros' pins
+     - +14.7 (global route)
+     - 0
+     - -6.2 (global route, before the routed repair)
+     - 0
+     - 7
+     - not counted
+   * - ``scan_order`` top C (release 1.0's synthesis, placement and slice views, tree stage onward)
+     - ECO on the routed database and fill, no GDS
+     - +21.6
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 6,913.8

@@ -82,7 +82,7 @@ plusargs = ["+test=slice_directed", "+test=slice_random +seed=1", "+test=slice_r
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, the chains are stitched by location after global placement, and the tree stage puts each chain in clock-tree order before timing repair"
 
 [power]
 workload = "test=workload"

@@ -113,7 +113,7 @@ lib = { slow = "build/ce_slice/views/ce_slice_SS.lib", typical = "build/ce_slice
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, the chains are stitched by location after global placement, and the tree stage puts each chain in clock-tree order before timing repair"
 
 # APB handshake
 [[crossing]]
