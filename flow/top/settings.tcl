@@ -108,10 +108,7 @@ set block_chain_count 4
 # Placement
 set place_density 0.62
 # The column carries the wide buses of the AXI ports, the dump buffer and the slice streams.
-# Timing-driven placement times but keeps no buffers. It had kept those of its early passes, on
-# wires of cells still far from their places (about 9,000 cells in release 1.0), and the repairs
-# after placement buffer what the placed wires need.
-set place_options {-routability_driven -keep_resize_below_overflow 0}
+set place_options {-routability_driven}
 set place_seed 1
 
 # Clock tree
