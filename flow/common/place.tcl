@@ -4,34 +4,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # First placement, then the chains by location
-# A level may hold nets from global placement's own repair (placement_held_nets). They are let go
-# while the chains are stitched and once global placement is done.
-if {![info exists placement_held_nets]} {
-    set placement_held_nets {}
-}
-if {[llength $placement_held_nets]} {
-    foreach net $placement_held_nets {
-        $net setDoNotTouch 1
-    }
-}
 global_placement -timing_driven {*}$place_options -density $place_density -random_seed $place_seed
-if {[llength $placement_held_nets]} {
-    foreach net $placement_held_nets {
-        $net setDoNotTouch 0
-    }
-}
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
-if {[llength $placement_held_nets]} {
-    foreach net $placement_held_nets {
-        $net setDoNotTouch 1
-    }
-}
 global_placement -incremental -timing_driven {*}$place_options -density $place_density -random_seed $place_seed
-if {[llength $placement_held_nets]} {
-    foreach net $placement_held_nets {
-        $net setDoNotTouch 0
-    }
-}
 
 # Electrical and setup repair on placement wires, then legal sites
 estimate_parasitics -placement

@@ -12,32 +12,4 @@ if {[info commands hook_net_layers] ne ""} {
 }
 set_dont_touch $fetch_nets
 
-# The fetch bus from R1 through the inverter behind it to R2 is held from placement's own repair.
-# Each half is about 95 um, under the 185 um spacing at which M7 repeaters give the least delay,
-# yet timing-driven placement put a repeater every 34 um on it while its cells were still far
-# from their places (release 1.0: 1,960 cells, 178 ps of setup slack left). The repairs after
-# global placement buffer what the placed wire needs.
-set block [ord::get_db_block]
-set bus_nets {}
-foreach inst [$block getInsts] {
-    if {![string match $fetch_stage1 [$inst getName]]} {
-        continue
-    }
-    foreach output [$inst getITerms] {
-        set net [$output getNet]
-        if {![$output isOutputSignal] || $net eq "NULL"} {
-            continue
-        }
-        lappend bus_nets $net
-        foreach load [$net getITerms] {
-            set cell [$load getInst]
-            if {[$load isInputSignal] && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
-                lappend bus_nets [[$cell findITerm Y] getNet]
-            }
-        }
-    }
-}
-set placement_held_nets [lsort -unique $bus_nets]
-puts "fetch bus: [llength $placement_held_nets] nets held from placement's repair"
-
 source $::env(FLOW_DIR)/common/place.tcl
