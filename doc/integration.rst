@@ -13,6 +13,31 @@ the chip, and the views that ``make handoff`` writes for it.
 The views and figures below are those of release 1.0, slice run 27 and top
 run 28 (record "Release 1.0"), both signed off with SIGNOFF PASS.
 
+Changes from release 1.0
+------------------------
+
+Release 1.1 (top run 29 with slice run 28) recovers area and power at the same
+clock and targets. For the chip it changes the following.
+
+- Outline. ``ce_top`` is 324.81 x 203.58 um (66,124.8 um2) against 328.482 x
+  204.12 um. The top's synthesis now uses the inverting gates of drive xp5
+  and up, as the slice's does, so its cells take less area and the central
+  column, which the floorplan sizes for 54% utilization, is 54.51 um wide
+  instead of 58.27 um. ``ce_slice`` keeps its outline (131.544 x 96.39 um) and
+  its pins.
+- Pins. Every port keeps its edge and layer. The pins move with the narrower
+  column and die, and their places are in ``ce_top.lef``.
+- Supply. The M9 supply straps keep their width and 21.6 um pitch. The M8
+  straps inside the block now stand at a 10.8 um pitch.
+- Clock insertion. The top's tree was built again, so the insertion delays
+  of ``clk`` and ``pclk`` differ from release 1.0's. The Liberty views give
+  them, and the section "Clocks" lists the means that sign-off measured.
+- Scan. The 21 chains keep their ports, clocks, flops and lengths, but the
+  order of the flops along each chain now follows the clock tree, so that
+  links between leaves need few hold buffers. A chain's polarity can differ
+  from release 1.0's. Test patterns must be made from release 1.1's
+  ``ce_top_scan.txt``.
+
 Hand-off views
 --------------
 

@@ -6,8 +6,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 # The layout runs that the final databases come from, named in the generated files
-HANDOFF_SLICE_RUN ?= slice run 27
-HANDOFF_TOP_RUN ?= top run 28
+HANDOFF_SLICE_RUN ?= slice run 28
+HANDOFF_TOP_RUN ?= top run 29
 HANDOFF_SDC_HELPER ?= $(SDC_HELPERS)/sdc.tcl
 # Sign-off's run folders, whose constraints name the reference registers that the hand-off SDC follows
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -111,7 +111,17 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES_ce_slice) $(HANDOFF_FILES_ce_top)
 handoff-slice: $(HANDOFF_FILES_ce_slice)
 handoff-top: $(HANDOFF_FILES_ce_top)
 
-handoff: $(HANDOFF_DIR)/SHA256SUMS
+# Manifest: release, commit, layout runs, what changed for integration (from the integration
+# notes) and every file's sum
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_CHANGES ?= Changes from release 1.0
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/SHA256SUMS doc/integration.rst scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
+		--runs "$(HANDOFF_TOP_RUN), $(HANDOFF_SLICE_RUN)" --notes doc/integration.rst \
+		--section "$(HANDOFF_CHANGES)" --out $@
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/SHA256SUMS
 
 # Read-back of the hand-off views in fresh timing sessions, every level, mode and corner, after a
