@@ -556,3 +556,35 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - 6,913.8
+   * - ``release_1_1_integration`` I1 (scan order, xp5 gates and grid, placement without its own repairs)
+     - detailed routing, 76 violations after the first call
+     - +2.1 (global route)
+     - 0
+     - +5.2 (global route, FF)
+     - forecast 171%
+     - 76
+     - not counted
+   * - ``release_1_1_integration`` I2 (scan order, xp5 gates and grid; the release's sources)
+     - ECO on the routed database, fill and GDS
+     - +21.3
+     - 0
+     - +10.2
+     - forecast 134%
+     - 0
+     - 6,513.1
+   * - ``release_1_1_integration`` I3 (I2, fetch bus held from global placement's repair)
+     - ECO, stopped on a violation left after its first round
+     - +3.2
+     - 0
+     - +9.7
+     - forecast 138%
+     - 1 (ECO)
+     - not counted
+   * - ``release_1_1_integration`` S1 (slice placement without its own repairs)
+     - global route, stopped under the slice's -10 ps bar
+     - -21.9
+     - 0
+     - +5.9 (FF)
+     - 0
+     - not routed
+     - not counted
