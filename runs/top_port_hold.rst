@@ -252,3 +252,7 @@ R1's lateness at FF was not taken on. It needs the tree to reach R1's leaves ear
 without rebuilding the rest, for instance a trunk to the column's south end on a layer or with
 cells that scale alike at SS and FF, which is a change of the clock structure and would first
 need the plan's review. The 60 buffers on ports that meet hold without them were only counted.
+
+Release 1.1 keeps the placer's own repairs (record "Release 1.1 integration: the three layout
+changes together"), so trial A's port chains are not what was released. The release's own
+counts by path and by port are in the record "Release 1.1".

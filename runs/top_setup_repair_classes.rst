@@ -267,10 +267,16 @@ hold"). Why the global route's estimate asked for them in A and D and not in run
 What is kept
 ------------
 
-The top's placement options now keep none of the placer's own repairs (A). The change to the
-flow is that one line in ``flow/top/settings.tcl`` (``place_options``) and its comment. C and D are left out of the flow:
-C did not route, and D stopped at the flow's bar for detailed routing, though its fetch bus
-carried 685 cells against 1,991.
+A was committed as the top's placement option (``-keep_resize_below_overflow 0``) and then taken
+out again for release 1.1. On the narrower column of the top's freed xp5 gates, and with the
+chains in clock-tree order, the three changes together crowded the west slices' port edge in
+front of the dump buffer (global routing's forecast 171%, against 132% for A alone), and
+detailed routing left 76 violations there (record "Release 1.1 integration: the three layout
+changes together", trial I1). Release 1.1 keeps the placer's own repairs, so the fetch bus and
+the other classes carry about as many repair cells as in release 1.0. C and D are left out of
+the flow: C did not route, and D stopped at the flow's bar for detailed routing, though its
+fetch bus carried 685 cells against 1,991. A third way at the fetch bus, holding it from the
+placer's repair alone, is trial I3 of the integration record, which failed on timing.
 
 Sign-off on trial A
 -------------------
