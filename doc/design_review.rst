@@ -191,7 +191,7 @@ from the review of the plan for release 1.1 (area and power recovery).
      - high
      - The goals in the sign-off configurations have no bound and only
        record the figures. A project check holds them to their bounds, and
-       the power bound is release 1.0's 157.6 mW, with the saving reported
+       the power bound is release 1.0's 157.61 mW as recorded, with the saving reported
        by group.
      - the check of release 1.1's targets (``make job-targets``, checks), the
        release 1.1 run

@@ -1072,9 +1072,9 @@ Layers and supply
      - the M5 straps
    * - ``ce_top``
      - M1 to M7
-     - rails on M1 and M2, M5 straps in the top's own rows, M6 straps across
-       the slices' M5 pins (5.4 um pitch), a mesh on M7 (10.8 um), M8 and M9
-       (21.6 um)
+     - rails on M1 and M2, M5 straps in the top's own rows (5.4 um pitch,
+       aligned to the dump buffer's east edge), M6 straps across the slices'
+       M5 pins (5.4 um), a mesh on M7 (10.8 um), M8 (10.8 um) and M9 (21.6 um)
      - the M9 straps
 
 The top joins each slice's M5 straps from the M6 straps laid across them,
@@ -1084,6 +1084,13 @@ macros block M1 to M4, so the column's signals cross them on M5 and above.
 The slice's strap pitch was cut from 5.4 to 4.32 um because the short rows at
 the bottom of the channel between a bank's macros reach only one strap of each
 net (record "Power grids").
+
+Release 1.1 narrowed the top's column by 3.8 um when the top's synthesis took
+the xp5 gates. Two changes keep its drop in its share. The M5 straps are
+placed so that a pair stands on the ends of the rails east of the dump
+buffer, whose nearest straps had fallen into the macro's halo. And M8, which
+carries no signals, takes its straps at 10.8 um, so that an M7 strap reaches
+an M8 strap within 5.4 um (record "Inverting gates at the top").
 
 Signals route from M1, the cells' pin layer. A via onto an M1 pin is kept
 inside the pin: at a pin's end the router otherwise widened the pin by a patch
