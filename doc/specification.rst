@@ -647,6 +647,12 @@ run 28) gives a slice of 131.54 x 96.39 um (12,679.5 um2) and a die of
 328.48 x 204.12 um (67,049.7 um2), 1.61:1, with row channels of 10.19 um and
 a column of 58.27 um.
 
+Release 1.1 (slice run 28 and top run 29) keeps the slice's outline. The top's
+synthesis now takes the inverting gates of drive xp5 and up, so its cells
+with scan flops need 4,841 um2 at the start of placement, against 5,336 um2 in
+release 1.0. The same derivation then gives a column of 54.51 um, a row
+channel of 9.47 um and a die of 324.81 x 203.58 um (66,124.8 um2), 1.60:1.
+
 The first estimates gave a 45 um column and a 4.5 um channel. The channel
 has room to grow only because the top's own cells grew along with the slices.
 Note that the 54% target at the top assumed 2,200 um2 of cells, and with
@@ -963,8 +969,76 @@ and no logic is added or removed to reach them.
 
 Run 26 maps the slice to the inverting gates of drive xp5 and up, so its
 cells take 3,657 um2 with scan flops, against 3,835 um2 in run 10, and its
-die comes out at 131.54 x 96.39 um. The top keeps every xp gate barred
-(record "Cell counts").
+die comes out at 131.54 x 96.39 um. Release 1.1 does the same at the top
+(record "Inverting gates at the top"). An inverter then follows 3,405 of the
+top's 8,619 registers instead of 7,321, and the top synthesizes to 29,508
+cells instead of 31,746.
+
+Release 1.1 also puts the chains in clock-tree order (section "Clocks and
+scan"). The final netlists of release 1.0 and release 1.1 compare as follows
+(``make cell-counts``).
+
+.. list-table:: Final standard cells, release 1.0 and release 1.1
+   :header-rows: 1
+
+   * - Kind
+     - Slice run 27
+     - Slice run 28
+     - Top run 28
+     - Top run 29
+   * - Synthesized cells kept
+     - 19,118
+     - 19,126
+     - 31,072
+     - 28,889
+   * - Port buffers
+     - 290
+     - 290
+     - 859
+     - 897
+   * - Clock tree
+     - 700
+     - 700
+     - 297
+     - 372
+   * - Setup repair
+     - 1,543
+     - 1,489
+     - 11,787
+     - 11,210
+   * - Hold repair
+     - 4,150
+     - 1,876
+     - 6,878
+     - 5,306
+   * - of which on scan paths
+     - 2,948
+     - 385
+     - 1,033
+     - 127
+   * - Electrical repair
+     - 132
+     - 138
+     - 624
+     - 530
+   * - Tie cells
+     - 0
+     - 0
+     - 0
+     - 2
+   * - Final standard cells
+     - 25,933
+     - 23,619
+     - 51,517
+     - 47,206
+   * - Their area (um2)
+     - 4,421.7
+     - 4,242.1
+     - 7,083.1
+     - 6,513.1
+
+The engine places 4 x 23,619 + 47,206 = 141,682 cells in release 1.1, against
+155,249 in release 1.0.
 
 Pins
 ~~~~
