@@ -160,6 +160,15 @@ earlier top build with the first order, synthesized from slice run A1's views, r
 violations and had 57 scan-path hold buffers, but its netlist carried the fault at the chain's
 end described above.
 
+Release 1.1
+-----------
+
+Release 1.1's slice run 28 is slice run A byte for byte (the same final DEF), and its top run 29
+is trial I2 of the record "Release 1.1 integration: the three layout changes together", whose
+top also takes the xp5 gates. The release counts 385 scan-path hold buffers in the slice and
+127 at the top (bounds 737 and 258), against 2,948 and 1,033 in release 1.0. The top's 127 are
+more than run C's 73 because run 29 is placed and synthesized again, so its leaves differ.
+
 Checks
 ------
 
