@@ -310,6 +310,70 @@ the engine draw 4 x 5.32 + 29.08 = 50.4 mW, and the hold buffers and repair buff
 layout added draw 4 x 0.389 + 7.793 = 9.3 mW of that. This is the most that removing them can
 save, before the wires and loads that go with them.
 
+Release 1.1 (slice run 28 and top run 29) beside release 1.0, in mW, from ``make power-groups``
+on the release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slice, 1.0
+     - Slice, 1.1
+     - Top, 1.0
+     - Top, 1.1
+   * - Macros
+     - 23.947
+     - 23.947
+     - 11.972
+     - 11.972
+   * - Slices
+     -
+     -
+     - 117.080
+     - 116.984
+   * - Clock tree
+     - 2.230
+     - 2.230
+     - 5.406
+     - 5.646
+   * - Registers
+     - 2.330
+     - 2.336
+     - 12.498
+     - 12.506
+   * - Hold buffers
+     - 0.108
+     - 0.083
+     - 1.894
+     - 2.095
+   * - Setup and electrical repair
+     - 0.281
+     - 0.271
+     - 5.899
+     - 5.963
+   * - Port buffers
+     - 0.025
+     - 0.027
+     - 0.486
+     - 0.493
+   * - Other logic
+     - 0.348
+     - 0.353
+     - 2.900
+     - 2.528
+   * - Total
+     - 29.270
+     - 29.246
+     - 158.136
+     - 158.188
+
+The slice's 2,274 fewer hold buffers sit on scan paths, which do not switch on the functional
+workload, so they save only 0.025 mW. At the top the xp5 gates take 0.372 mW off the other
+logic, but the top's tree (373 cells against 298) draws 0.240 mW more and its hold buffers
+0.201 mW more, although there are 1,572 fewer of them. We did not split the hold buffers'
+power by path, so which of them switch more on the workload is not known. Sign-off's own
+figure for the engine rose from 157.61 to 157.65 mW, 0.04 mW over release 1.1's bound.
+
 Results on the signed-off layouts
 ---------------------------------
 
@@ -366,3 +430,44 @@ reference, 529 violating endpoints). The clock report failed on a slice SPEF in 
 clock net of the write-stream input registers has 100 times its resistance (each slice's port
 registers about 141 to 146 ps from the mean, beyond 47.2). On run 25's data the same cases had
 failed likewise, the fetch case at -346.8 ps.
+
+Release 1.1
+~~~~~~~~~~~
+
+``make signoff`` with ``--record`` in the release 1.1 run, on slice run 28 and top run 29
+(record "Release 1.1"), ran the same checks, and all passed but the check of release 1.1's
+targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan, slice and top
+     - pass: utilization 52.1% and 53.9%, row channels 9.66 um, column 54.59 um
+   * - Scan flush
+     - pass: all 4 slice chains and 21 top chains on the final netlists, and on the hand-off
+       netlists
+   * - Four-state reset
+     - pass: the top's RTL and both final netlists
+   * - SLVT share, capacity, ECO routes
+     - pass
+   * - Flat timing
+     - pass in both modes at SS, TT and FF. Register paths read +34.1 ps setup at SS and
+       +9.9 ps hold at FF, and input ports +12.3 ps hold at FF against the level's own
+       reference.
+   * - Clock insertion
+     - pass: the top's port registers within 16.5 ps of their mean and each slice's within
+       9.5 ps (bar 47.2). The slices' register means lie within 1.8 ps of the top's own at SS
+       (472.7 to 473.9 ps against 472.1 ps).
+   * - Release 1.1 targets
+     - fail on two of four
+
+::
+
+    FAIL  placed cells of the engine: 4 x 23,619 + 47,206 = 141,682 (at most 140,000)
+    PASS  ce_slice: 385 hold buffers on scan paths (at most 737)
+    PASS  ce_top: 127 hold buffers on scan paths (at most 258)
+    FAIL  power of the engine at TT on the workload: 157.65 mW (at most 157.61)
+
+The fault cases were not run again on release 1.1's layouts.
