@@ -11,51 +11,86 @@ slice keeps its 8 KB on four 256x64 macros.
 
 ![ce_top floorplan](doc/images/ce_top_floorplan.png)
 
-The top's floorplan (top run 28): four slices about a central column that
+The top's floorplan (top run 29): four slices about a central column that
 holds the dump buffer's two 64x256 macros and the top's logic, with the pin
 sides. The routed layouts are in `doc/images/ce_top_routed.png` and
 `doc/images/ce_slice_routed.png`.
 
-**Status: release 1.0, both levels signed off.** Slice run 27 and top run 28
-were built from a clean checkout into an empty build folder at 8 threads, and
-each level ended in `SIGNOFF PASS` in a whole run with `--record` and again
-with `--release` (record "Release 1.0: slice run 27 and top run 28"). The
-project's own checks passed on the same layouts, and the hand-off views read
-back within 1.1 ps of sign-off. `signoff/pending` is empty. What stays open
-is listed below.
+**Status: release 1.1, both levels signed off.** Slice run 28 and top run 29
+were built from a clean checkout of commit 591e1ba into an empty build folder
+at 8 threads with `make release`, and each level ended in `SIGNOFF PASS` in a
+whole run with `--record` and again with `--release` (record "Release 1.1").
+The project's own checks passed on the same layouts and the hand-off views
+read back within 1.2 ps of sign-off. Release 1.1 recovers area at the same
+clock and targets: the engine places 141,682 cells against release 1.0's
+155,249. Two of its own targets are missed, the engine's cells (bound
+140,000) and its power (157.65 mW against release 1.0's 157.61 mW), and are
+listed with their causes below. `signoff/pending` is empty.
 
 ## Targets and measured results
 
-Figures are from the release run: slice run 27 and top run 28, built and
-signed off from commit 9eadda3, with the hand-off views from commit f40f746
-(the hand-off SDC script is the only difference). Two earlier builds gave
-the same layouts byte for byte. Sign-off times SS (0.63 V, 100 C), TT and FF
-with 5% OCV, on its own extraction of each layout.
+Figures are from the release 1.1 run: slice run 28 and top run 29, built and
+signed off from commit 591e1ba (record "Release 1.1"). Sign-off times SS
+(0.63 V, 100 C), TT and FF with 5% OCV, on its own extraction of each layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | slice 27 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release`, the slices as their views | top 28 |
-| Core clock, setup | 943 ps at SS, slack >= 0 | slice +47.1 ps, top +22.3 ps (sign-off, both modes, all corners) | slice 27, top 28 |
-| Hold | slack >= 0 at every corner | slice +10.9 ps, top +10.4 ps (sign-off) | slice 27, top 28 |
-| Clock-pin slew | at most 60 ps at TT | top 29.3 ps (sign-off) | top 28 |
-| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 479.6 to 484.4 ps against the top's own 481.2 ps at SS, flat | top 28, `make clock-insertion` |
-| Port registers about the mean clock arrival | within 47.2 ps | top 36.5 ps, each slice 11.0 ps, flat at SS | top 28, `make clock-insertion` |
-| Flat timing of the hierarchy | every mode and corner met | met: register paths +31.5 ps setup at SS, +10.4 ps hold at FF; input ports +14.6 ps hold at FF | top 28, `make flat-timing` |
-| Die area (outline at RTL freeze) | slice at most 13,050 um2, top at most 68,500 um2 | 12,679.5 and 67,049.7 um2 | slice 27, top 28 |
-| Placed cells of the engine | about 99,000 (specification's first estimate) | 155,249 = 4 x 25,933 + 51,517 (sign-off's count); the specification's planned size is now about 155,000, with the reason in the table "Planned size" | slice 27, top 28 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | slice 28 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release`, the slices as their views | top 29 |
+| Core clock, setup | 943 ps at SS, slack >= 0 | slice +55.1 ps, top +34.1 ps (sign-off, both modes, all corners) | slice 28, top 29 |
+| Hold | slack >= 0 at every corner | slice +13.8 ps, top +9.9 ps (sign-off) | slice 28, top 29 |
+| Clock-pin slew | at most 60 ps at TT | top 27.7 ps (sign-off) | top 29 |
+| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 472.7 to 473.9 ps against the top's own 472.1 ps at SS, flat | top 29, `make clock-insertion` |
+| Port registers about the mean clock arrival | within 47.2 ps | top 16.5 ps, each slice 9.5 ps, flat, worst corner | top 29, `make clock-insertion` |
+| Flat timing of the hierarchy | every mode and corner met | met: register paths +34.1 ps setup at SS, +9.9 ps hold at FF; input ports +12.3 ps hold at FF | top 29, `make flat-timing` |
+| Die area (outline at RTL freeze) | slice at most 13,050 um2, top at most 68,500 um2 | 12,679.5 and 66,124.8 um2 | slice 28, top 29 |
+| Utilization at the start of placement, channels | 52% and 54%; channels at most 12 um | 52.1% and 53.9%; row channels 9.66 um | `make check-floorplan-*`, release run |
+| Placed cells of the engine | about 99,000 (specification's first estimate) | 141,682 = 4 x 23,619 + 47,206 (sign-off's count); the specification's planned size is about 155,000, with the reason in the table "Planned size" | slice 28, top 29 |
 | Macros | 18 | 18: four 256x64 in each slice, two 64x256 in the top | `make check-capacity` |
-| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, top 28 sign-off |
+| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, top 29 sign-off |
 | W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload` |
 | Dump latency, uncontended | at most 8 cycles | 7 cycles by design; the RTL assertions hold in every run; first data beat 12 cycles after the dump handshake | all testbench runs |
 | SLVT share | at most 25% per level | 0% at both levels | `make check-vt`, release run |
-| Static IR drop | 1% slice, 2% top | slice 0.32%, top 1.07% (sign-off) | slice 27, top 28 |
-| Power at TT, workload | none set | slice 29.2 mW, top 157.6 mW with the four slices; split by kind of cell in `doc/checks.rst` | slice 27, top 28, `make power-groups` |
-| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% | slice 27, top 28 sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% | top 28 sign-off |
-| Equivalence, DRC, LVS | proved, clean | proved, no judged marker, matched at both levels | slice 27, top 28 |
-| DRC windows read | clean (sign-off reads a drawn sample) | at least 61.4% of the slice and 51.2% of the top, no judged marker | slice 27, top 28, `make drc-windows` |
+| Static IR drop | 1% slice, 2% top | slice 0.32%, top 0.88% (sign-off, worst rail) | slice 28, top 29 |
+| Power at TT, workload | none set | slice 29.2 mW, top 157.65 mW with the four slices; split by kind of cell in `doc/checks.rst` | slice 28, top 29, `make power-groups` |
+| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% | slice 28, top 29 sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | top 29 sign-off |
+| Equivalence, DRC, LVS | proved, clean | proved, no judged marker, matched at both levels | slice 28, top 29 |
 | Scan and reset | full scan, synchronous resets | every flop on a chain (36,631 in 21 chains), all chains flush; reset check passes on RTL and both netlists | release run own checks |
+
+## Release 1.1
+
+- Commit: 591e1ba for the layouts, sign-off and hand-off views. Later commits
+  change documents and records only.
+- Layouts: slice run 28 and top run 29 (record "Release 1.1").
+- What changed: the chains are put in clock-tree order in the tree stage
+  (record "Scan order"); the top's synthesis takes the inverting gates of drive
+  xp5 and up, on a strengthened grid (record "Inverting gates at the top");
+  the top's repair cells are classified and the port-path hold buffers counted
+  by port (records "Top setup repair by class, and its cause" and "Top port
+  hold"). How the three were put together is in the record "Release 1.1
+  integration: the three layout changes together".
+- For integration: a smaller top outline, moved pins, new insertion delays and
+  a new scan order; the slice's outline and pins are unchanged
+  (`doc/integration.rst`, section "Changes from release 1.0", which the
+  hand-off manifest `build/handoff/MANIFEST.txt` repeats).
+
+| Figure | Release 1.0 (slice 27 / top 28) | Release 1.1 (slice 28 / top 29) | Bound of release 1.1 |
+|---|---|---|---|
+| Placed cells, slice / top | 25,933 / 51,517 | 23,619 / 47,206 | |
+| Placed cells of the engine | 155,249 | 141,682 | at most 140,000: missed |
+| Hold buffers on scan paths, slice / top | 2,948 / 1,033 | 385 / 127 | at most 737 / 258: met |
+| All hold buffers, slice / top | 4,150 / 6,878 | 1,876 / 5,306 | |
+| Setup-repair cells at the top | 11,787 | 11,210 | |
+| Power of the engine at TT on the workload | 157.61 mW | 157.65 mW | at most 157.61 mW: missed |
+| Standard cells' power, slice / top's own | 5.23 / 28.78 mW | 5.21 / 28.92 mW | |
+| Setup / hold slack, slice | +47.1 / +10.9 ps | +55.1 / +13.8 ps | at least 0 |
+| Setup / hold slack, top | +22.3 / +10.4 ps | +34.1 / +9.9 ps | at least 0 |
+| Top die | 328.482 x 204.12 um (67,049.7 um2) | 324.81 x 203.58 um (66,124.8 um2) | at most 68,500 um2 |
+| Top column, row channel | 58.27 um, 10.19 um | 54.59 um, 9.66 um | channel at most 12 um |
+| Static IR drop, slice / top | 0.32% / 1.07% | 0.32% / 0.88% | 1% / 2% |
+| Top's port registers about their mean | 36.5 ps | 16.5 ps | 47.2 ps |
+| Hand-off read-back, largest difference | 1.1 ps | 1.2 ps | 2 ps |
 
 ## Release 1.0
 
@@ -73,7 +108,8 @@ with 5% OCV, on its own extraction of each layout.
 - Signed off: `SIGNOFF PASS` at both levels, with and without `--release`.
 - Hand-off views read back in fresh timing sessions within 1.1 ps of sign-off
   at every level, mode and corner (tolerance 2 ps).
-- Open: the items below.
+- Open at its release: DRC sampled, fetch-input hold without a common clock
+  path, five surviving mutants, typical-only SRAM views.
 
 | Figure | Slice run 27 | Top run 28 |
 |---|---|---|
@@ -103,7 +139,7 @@ sign-off command on the slice and then on the top, then the project's own
 checks on the final netlists (`make own-checks`: floorplan, scan flush, reset,
 flat timing, clock insertion, SLVT share, capacity, ECO routes), and then
 writes the hand-off views and reads them back. Every part runs even when an
-earlier one fails, and the target fails if any did. In the release run, on 15
+earlier one fails, and the target fails if any did. In the release 1.0 run, on 15
 cores at 8 threads, the layouts took 10 minutes, the slice's sign-off 11 and
 the top's 28, the own checks 17 and the hand-off with its read-back 10.
 `make handoff` writes each level's views for chip integration into
@@ -160,44 +196,54 @@ OpenROAD-flow-scripts.
 
 ## Open items
 
-Closed in this release, each with its run record: repeatable builds with
-content-only stamps ("Repeatable builds", and byte-identical layouts from
-three builds of the release sources); the slices balanced with the top's tree
-and flat timing that judges port paths ("Top run 26: slices balanced with the
-top's tree"); an ECO that keeps the wires of untouched nets ("Top ECO:
-untouched nets keep their wires"); reset synchronizers from flops without
-reset, so that every flop is on a chain; better tests for the surviving
-mutants ("Mutant closure after the reset synchronizer change"); cell counts
-per unit and kind ("Cell counts, and the inverters behind registers"); the
-hand-off read-back within its tolerance ("Hand-off read-back: the reference
-register of the port budgets"); DRC on further draws of windows ("DRC windows
-of the release layouts").
+Closed in release 1.1, each with its run record: scan chains in clock-tree
+order, with the scan-path hold buffers cut from 2,948 to 385 in the slice and
+from 1,033 to 127 at the top ("Scan order"); the top's xp5 gates freed on a
+grid strengthened for the narrower column ("Inverting gates at the top"); the
+top's setup repair classified and the port-path hold buffers counted by port
+("Top setup repair by class, and its cause", "Top port hold"); the power split
+by kind of cell (`doc/checks.rst`). Closed before, in release 1.0: repeatable
+builds, the slices balanced with the top's tree, an ECO that keeps untouched
+wires, every flop on a chain, cell counts by unit and kind, the hand-off
+read-back, DRC on further draws (record "Release 1.0").
 
 Open, with figure and cause:
 
-- DRC is sampled. Eleven runs of sign-off's drc check at the slice and
-  thirteen at the top (the two whole runs and further seeds) read at least 61.4% of the slice's windows and
-  51.2% of the top's, with no judged marker ("DRC windows of the release
-  layouts"). Outside macros and slices the top's reads cover 97 of 100
-  windows and the slice's 85 of 108. The windows over the SRAM macros, whose
-  kit cells are empty, are almost never drawn, and 335 of the top's 593
-  windows over its slices and macros were not read.
+- Placed cells of the engine: 141,682 against release 1.1's bound of 140,000
+  (1.2% over). Three further cuts failed (record "Release 1.1 integration: the
+  three layout changes together"): the top's placement without its own early
+  repairs overflowed at the west slices' port edge in front of the dump
+  buffer once the column was narrower (76 router violations); holding the
+  fetch bus from the placer's repair cost 18 ps of setup and left an ECO
+  violation; the slice's placement without its own repairs missed global
+  route by 21.9 ps. The largest excess left is 967 hold buffers on the
+  `fetch_out` paths, which keep +31.8 ps of hold without them once routed,
+  and about 22 ps more hold than needed on each `fetch_in` bit on average
+  ("Top port hold"); the hold repair puts them in on global-route wires.
+- Power of the engine at TT on the workload: 157.65 mW against release 1.0's
+  157.61 mW. The top's tree (+0.24 mW, 373 cells against 298) and its hold
+  buffers (+0.20 mW) outweigh what the xp5 gates save in its logic
+  (-0.37 mW) and the slices (-0.10 mW); the standard cells' share of the
+  engine is 49.75 mW against 49.70 mW (`doc/checks.rst`). No attempt aimed
+  at power alone was made.
+- The top's port-hold excess: R1's 14 ps lateness against the reference
+  register at FF was not taken on, since it needs a change to the clock
+  structure and its review ("Top port hold").
+- DRC is sampled. Release 1.1's layouts were read only by the draws of the
+  two whole sign-off runs at each level, with no judged marker; the further
+  seeds of `make drc-seeds` were run on release 1.0's layouts only ("DRC
+  windows of the release layouts").
 - Hold at the fetch inputs: the fetch R1 registers share no clock path with
   the reference register that the port budgets count from, which costs their
-  inputs about 29 ps of hold at FF, and two tries at the cause did not raise
-  it ("Top clock balance"). The margin holds in both readings of the release:
-  sign-off's worst hold at the top is +10.4 ps, and flat timing reads every
-  input port at +14.6 ps or more at FF.
+  inputs about 27 ps of derate at FF. The margin holds: sign-off's worst hold
+  at the top is +9.9 ps, and flat timing reads every input port at +12.3 ps
+  or more at FF.
 - Surviving mutants (record "Mutant closure after the reset synchronizer
   change"): top 22, 27 and 97, slice 10 and 99, with a written argument each.
   The slice's own bench counts only while the design is open, not at a
   release.
-- The engine's placed cells are 1.57 times the first estimate of 99,000. The
+- The engine's placed cells are 1.43 times the first estimate of 99,000. The
   specification's planned size was corrected with the reason, and no function
   was cut.
 - The SRAM views are typical only, so paths through the macros and their
   power are estimates.
-- The release's hand-off views were made after the clone had moved from
-  commit 9eadda3 to f40f746 during the top's sign-off. The two commits differ
-  in the hand-off SDC script alone, and no file that the layouts or sign-off
-  read changed.
