@@ -650,8 +650,8 @@ a column of 58.27 um.
 Release 1.1 (slice run 28 and top run 29) keeps the slice's outline. The top's
 synthesis now takes the inverting gates of drive xp5 and up, so its cells
 with scan flops need 4,841 um2 at the start of placement, against 5,336 um2 in
-release 1.0. The same derivation then gives a column of 54.51 um, a row
-channel of 9.47 um and a die of 324.81 x 203.58 um (66,124.8 um2), 1.60:1.
+release 1.0. The same derivation then gives a column of 54.59 um, a row
+channel of 9.66 um and a die of 324.81 x 203.58 um (66,124.8 um2), 1.60:1.
 
 The first estimates gave a 45 um column and a 4.5 um channel. The channel
 has room to grow only because the top's own cells grew along with the slices.
@@ -1159,7 +1159,7 @@ The slice's strap pitch was cut from 5.4 to 4.32 um because the short rows at
 the bottom of the channel between a bank's macros reach only one strap of each
 net (record "Power grids").
 
-Release 1.1 narrowed the top's column by 3.8 um when the top's synthesis took
+Release 1.1 narrowed the top's column by 3.7 um when the top's synthesis took
 the xp5 gates. Two changes keep its drop in its share. The M5 straps are
 placed so that a pair stands on the ends of the rails east of the dump
 buffer, whose nearest straps had fallen into the macro's halo. And M8, which
