@@ -1215,9 +1215,9 @@ least outside delay of 0 from that mean, with no common clock path. Their hold
 therefore rests on hold buffers repaired to the flow's margin of 8 ps, which
 sign-off reads about 4 ps lower. A clock lead for R1 and a wider hold margin
 for its inputs were both tried in top run 26 and dropped (record "Top run
-26"). In flat timing of the release layouts (top run 28) the worst
-input-port hold at FF is +14.6 ps, on ``upd_data[43]``, so every fetch input
-holds at least that.
+26"). In flat timing of release 1.0 (top run 28) the worst input-port hold
+at FF is +14.6 ps, on ``upd_data[43]``, and in release 1.1 (top run 29) it is
++12.3 ps, so every fetch input holds at least that.
 
 The dump buffer's macros get leaf buffers of their own, as in the slice, and
 leaves whose registers span more than 25 um, as along the edge strips, are
@@ -1448,7 +1448,7 @@ the start-up and the latency. Cycle 0 is the command handshake.
      - beat 1,023 on ``axi_wdata``
 
 The workload run of the testbench measured these figures in the sign-off of
-top run 28.
+top run 28, and again in that of top run 29.
 
 .. list-table::
    :header-rows: 1
@@ -1485,8 +1485,9 @@ and 2% at the top, from its supply pins to the slices' straps and its own
 cells. Each SRAM macro is taken at 3 mW, which gives 12 mW of macros in each
 slice and 6 mW at the top. Sign-off's static analysis, with the testbench's
 activity and ideal supplies at each level's pins, gave 0.18% in slice run 10
-and 1.31% in top run 19, and 0.32% and 1.07% in the release layouts, slice
-run 27 and top run 28, where the slice's own drop comes on top. The staging
+and 1.31% in top run 19, 0.32% and 1.07% in release 1.0 (slice run 27 and
+top run 28), and 0.32% and 0.88% in release 1.1 (slice run 28 and top run
+29), where the slice's own drop comes on top. The staging
 macros draw 24.0 mW of the slice's 29.4 mW, twice the 3 mW a macro that the
 budget assumed (record "Whole sign-off runs of the slice"). The layout tool's
 estimates at placement are in the record "Power grids".

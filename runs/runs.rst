@@ -588,3 +588,19 @@ the level's standard cells, without macros and slices.
      - 0
      - not routed
      - not counted
+   * - ``release_1_1`` slice 28 (clean checkout, 8 threads, commit 591e1ba; slice run A of ``scan_order``, byte for byte)
+     - GDS and sign-off, SIGNOFF PASS with and without ``--release``
+     - +55.1
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 4,242.1
+   * - ``release_1_1`` top 29 (clean checkout, 8 threads, commit 591e1ba; trial I2 of ``release_1_1_integration``, byte for byte)
+     - GDS and sign-off, SIGNOFF PASS with ``--record``
+     - +34.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,513.1
