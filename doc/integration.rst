@@ -10,8 +10,10 @@ are given in "Warminster-CE interface", and the placement of data in the
 staging RAM in "Memory map". This note covers what those documents leave to
 the chip, and the views that ``make handoff`` writes for it.
 
-The views and figures below are those of release 1.0, slice run 27 and top
-run 28 (record "Release 1.0"), both signed off with SIGNOFF PASS.
+The views and figures below are those of release 1.1, slice run 28 and top
+run 29, from commit 591e1ba, both signed off with SIGNOFF PASS by ``make
+signoff`` (README, section "Release 1.1"). A figure of release 1.0 (slice
+run 27 and top run 28) is marked as such.
 
 Changes from release 1.0
 ------------------------
@@ -22,21 +24,23 @@ clock and targets. For the chip it changes the following.
 - Outline. ``ce_top`` is 324.81 x 203.58 um (66,124.8 um2) against 328.482 x
   204.12 um. The top's synthesis now uses the inverting gates of drive xp5
   and up, as the slice's does, so its cells take less area and the central
-  column, which the floorplan sizes for 54% utilization, is 54.51 um wide
-  instead of 58.27 um. ``ce_slice`` keeps its outline (131.544 x 96.39 um) and
-  its pins.
+  column, which the floorplan sizes for 54% utilization, is 54.59 um wide
+  instead of 58.27 um. ``ce_slice`` keeps its outline (131.544 x 96.39 um)
+  and its pins, and its LEF is byte for byte release 1.0's. The Liberty views
+  of both levels keep their pins and arcs, with new figures.
 - Pins. Every port keeps its edge and layer. The pins move with the narrower
-  column and die, and their places are in ``ce_top.lef``.
-- Supply. The M9 supply straps keep their width and 21.6 um pitch. The M8
-  straps inside the block now stand at a 10.8 um pitch.
+  column and die (see "Outline, pins and layers").
+- Supply. The M9 straps keep their width and 21.6 um pitch. The M8 straps
+  of each rail now stand at a 10.8 um pitch, so the LEF offers 19 M8 ends of
+  each rail on the west and east edges instead of 10.
 - Clock insertion. The top's tree was built again, so the insertion delays
-  of ``clk`` and ``pclk`` differ from release 1.0's. The Liberty views give
-  them, and the section "Clocks" lists the means that sign-off measured.
-- Scan. The 21 chains keep their ports, clocks, flops and lengths, but the
-  order of the flops along each chain now follows the clock tree, so that
-  links between leaves need few hold buffers. A chain's polarity can differ
-  from release 1.0's. Test patterns must be made from release 1.1's
-  ``ce_top_scan.txt``.
+  of ``clk`` and ``pclk`` differ from release 1.0's (see "Clocks").
+- Scan. The 21 chains keep their ports, clocks and lengths, and each slice
+  chain keeps its flops. The order along every chain now follows the clock
+  tree, and the top's four ``clk`` chains have exchanged flops among
+  themselves. Chains 7, 11, 15 and 19 (chain 2 of each slice) now return
+  their bits true instead of inverted. Test patterns must be made from
+  release 1.1's ``ce_top_scan.txt``.
 
 Hand-off views
 --------------
@@ -103,8 +107,8 @@ checked").
 Outline, pins and layers
 ------------------------
 
-``ce_top`` is 328.482 x 204.12 um and ``ce_slice`` 131.544 x 96.39 um (top
-run 28 and slice run 27, from the LEF). The top's signal pins lie on M4 to
+``ce_top`` is 324.81 x 203.58 um and ``ce_slice`` 131.544 x 96.39 um (top
+run 29 and slice run 28, from the LEF). The top's signal pins lie on M4 to
 M7, its supply pins on M8 and M9.
 
 .. list-table::
@@ -117,34 +121,37 @@ M7, its supply pins on M8 and M9.
    * - south
      - AXI4 master (``axi_``, 666 pins)
      - M5, M7
-     - x 135.1 to 191.0, the column's south end
+     - x 135.1 to 188.4, the column's south end
    * - south
      - ``fetch_in[528:0]``
      - M7
-     - x 64.2 to 264.2, within 70 um of the column on each side
+     - x 64.2 to 260.6, within 71 um of the column on each side
    * - north
      - ``fetch_out[528:0]``
      - M7
-     - x 64.2 to 264.2
+     - x 64.2 to 260.6
    * - north
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
      - M5
-     - x 135.7 to 192.7
+     - x 135.7 to 189.1
    * - west
      - micro-engine (``upd_``, ``cmd_``)
      - M4, M6
-     - y 0.7 to 202.9
+     - y 0.7 to 144.2
    * - west
      - APB3 (``apb_``), ``pclk``, ``presetn``
      - M4, M6
-     - y 98.5 to 203.0
+     - y 111.2 to 202.6, and ``apb_paddr[1]`` alone at y 1.1
    * - east
      - draw engine (``de_``)
      - M4, M6
-     - y 100.2 to 168.4
+     - y 98.6 to 154.6
 
-The stretches are those of the pins' centres. The exact places are in ``ce_top.lef``. The slice has all its signal pins on
-its east edge, on M4, which faces the top's column in every orientation.
+The stretches are those of the pins' centres in top run 29, and the column
+runs from x 135.08 to 189.68 um. In release 1.0 the micro-engine pins took
+the whole west edge and the APB pins y 98.5 to 203.0. The exact places are in
+``ce_top.lef``. The slice has all its signal pins on its east edge, on M4,
+which faces the top's column in every orientation.
 
 Keep-outs and halos
 -------------------
@@ -183,7 +190,7 @@ slice's clock pin early by that slice's own insertion delay. The port budgets
 count from the mean arrival of the clock at the block's registers, so the
 chip's tree must deliver the clock pin early by that mean, for the chip's
 registers at the other end of each port path to be balanced with the block's.
-Sign-off measured these means on top run 28:
+Sign-off measured these means on top run 29:
 
 .. list-table::
    :header-rows: 1
@@ -194,31 +201,37 @@ Sign-off measured these means on top run 28:
      - ``pclk``, mean at registers
      - ``pclk``, view's min to max
    * - SS
-     - 481.2 ps
-     - 428.0 to 507.2 ps
-     - 280.1 ps
-     - 210.2 to 246.8 ps
+     - 472.1 ps
+     - 425.1 to 504.3 ps
+     - 314.0 ps
+     - 222.4 to 255.2 ps
    * - TT
-     - 353.5 ps
-     - 315.7 to 382.4 ps
-     - 201.7 ps
-     - 158.9 to 190.8 ps
+     - 344.4 ps
+     - 313.9 to 380.2 ps
+     - 224.4 ps
+     - 165.8 to 194.7 ps
    * - FF
-     - 279.8 ps
-     - 250.3 to 309.1 ps
-     - 157.0 ps
-     - 127.5 to 156.5 ps
+     - 270.6 ps
+     - 248.2 to 307.1 ps
+     - 172.2 ps
+     - 131.6 to 157.8 ps
 
 The min and max columns are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``ce_top_CORNER.lib`` at a clock-pin slew of
 20 ps, the earliest and latest register as the view states them. The arcs are
 tables over the slew at the pin, so a tree builder can take the block's
 insertion delay from the view. Sign-off timed the block with a BUFx2 driving
-each clock pin, and the hand-off SDC sets the same driver. The slice's own mean
-is 288.5 ps at SS, 209.8 ps at TT and 164.7 ps at FF (slice run 27). The slice's
-mean at each corner is also written beside its views as
-``ce_slice_CORNER_insertion.txt``, and the top's tree balances each slice's
-registers against the top's own mean with it (run record "Top clock balance").
+each clock pin, and the hand-off SDC sets the same driver. In release 1.0
+(top run 28) the ``clk`` means were 481.2, 353.5 and 279.8 ps and the
+``pclk`` means 280.1, 201.7 and 157.0 ps at SS, TT and FF.
+
+The slice's own mean is 287.0 ps at SS, 208.8 ps at TT and 163.9 ps at FF
+(slice run 28, against 288.5, 209.8 and 164.7 ps in slice run 27). The top's
+tree balances each slice's registers against the top's own mean with the
+slice's insertion delay at SS, which the flow writes beside the slice's views
+as ``ce_slice_SS_insertion.txt`` (run record "Top clock balance"). In top run
+29 each slice's registers arrive within 2.0 ps of the top's own mean at every
+corner (the clock insertion check).
 
 In scan shift both clocks run at 100 MHz at most with ``scan_en`` = 1.
 Capture cycles with ``scan_en`` = 0 are timed by the functional mode.
@@ -331,16 +344,19 @@ setup from its late arrival and hold from its early one. The hand-off SDC has
 to serve all three corners with one register, so each delay carries a
 ``-reference_pin`` on the register whose early and late arrivals come nearest
 those of sign-off's register at every corner. Each SDC's header names both
-registers and gives their arrivals. On top run 28 they differ by 0.6 ps at
-most for ``clk`` and not at all for ``pclk``, where both are the same
-register. On slice run 27 they differ by 1.1 ps at most.
+registers and gives their arrivals. On top run 29 they differ by 0.2 ps at
+most for ``clk`` and 1.1 ps for ``pclk``, where sign-off takes another
+register than the SDC at SS and FF. On slice run 28 they differ by 1.2 ps
+at most.
 
 Every functional input is registered next to its pin, and every output comes
 from a flop. The exceptions are the ready inputs ``axi_awready``,
 ``axi_wready``, ``axi_arready`` and ``de_snap_ready``, which steer wide
 registers in the same cycle and are the block's most sensitive inputs. The
-worst setup path of top run 28 at SS runs from ``axi_rdata[130]`` to its port
-register (22.3 ps). ``cmd_valid`` and ``cmd_op`` also pass one gate before the flops of
+worst input path of top run 29 at SS runs from ``axi_wready`` to
+``u_axi_write.wdata_q[91]`` (38.3 ps of setup slack). In release 1.0 it ran
+from ``axi_rdata[130]`` to its port register (22.3 ps, top run 28).
+``cmd_valid`` and ``cmd_op`` also pass one gate before the flops of
 ``cmd_ready`` and ``upd_ready``.
 
 Clock-domain crossings
@@ -389,7 +405,8 @@ Power
 -----
 
 The top's grid ends in VDD and VSS straps on M8, running east to west, and on
-M9, running north to south, all 1.6 um wide at a 21.6 um pitch. The M9 straps
+M9, running north to south, all 1.6 um wide. Each rail's M9 straps stand at
+a 21.6 um pitch and its M8 straps at 10.8 um. The M9 straps
 are the supply pins and run the full height of the block. The chip joins them
 on M9, over the straps or at their ends on the north and south edges, and the
 LEF also offers the ends of the M8 straps on the west and east edges. Inside,
@@ -409,20 +426,22 @@ outside the block's budget.
      - Worst drop, VDD
      - Worst drop, VSS
      - Limit
-   * - ``ce_slice`` (run 27)
+   * - ``ce_slice`` (run 28)
      - 29.2 mW
-     - 0.32% (2.24 mV)
-     - 0.29% (2.03 mV)
+     - 0.28% (1.95 mV)
+     - 0.32% (2.22 mV)
      - 1%
-   * - ``ce_top`` (run 28)
-     - 157.6 mW, each slice at 29.2 mW
-     - 1.07% (7.48 mV)
-     - 1.03% (7.20 mV)
+   * - ``ce_top`` (run 29)
+     - 157.7 mW, each slice at 29.2 mW
+     - 0.88% (6.14 mV)
+     - 0.86% (6.01 mV)
      - 2%
 
 The power is sign-off's, on the testbench's sustained workload at TT with
 ``clk`` at 943 ps and ``pclk`` at 10 ns. Each SRAM macro is taken at 3 mW on
-top of what its Liberty states, 54 mW for the 18 macros.
+top of what its Liberty states, 54 mW for the 18 macros. Release 1.0 drew
+157.6 mW (top run 28), with drops of 1.07% on VDD and 1.03% on VSS at the top
+and 0.32% and 0.29% in the slice.
 
 Scan
 ----
@@ -442,7 +461,7 @@ that hold the complement of the bit that entered.
 
    * - Chains
      - Clock
-     - Length (top run 28, slice run 27)
+     - Length (top run 29, slice run 28)
      - ``scan_out`` against ``scan_in``
    * - 0
      - ``clk``
@@ -460,7 +479,15 @@ that hold the complement of the bit that entered.
      - ``clk``
      - 1,750 each
      - true
-   * - the other slice chains
+   * - 6, 10, 14, 18 (chain 1 of each slice)
+     - ``clk``
+     - 1,751 each
+     - inverted
+   * - 7, 11, 15, 19 (chain 2 of each slice)
+     - ``clk``
+     - 1,751 each
+     - true (inverted in release 1.0)
+   * - 8, 12, 16, 20 (chain 3 of each slice)
      - ``clk``
      - 1,751 each
      - inverted
@@ -478,8 +505,9 @@ written with them, so ``ce_top``'s timing leaves out the paths inside the
 slices. A flat run of the chip can replace each slice with ``ce_slice.v`` and
 ``ce_slice.spef`` (read with ``-path u_sliceN``). The project's own flat
 timing of the whole hierarchy on these runs passed in both modes at every
-corner, with register paths at +30.7 ps of setup at SS and +8.6 ps of hold at
-FF (document "Warminster-CE project checks").
+corner, with register paths at +34.1 ps of setup at SS and +9.9 ps of hold at
+FF (document "Warminster-CE project checks"). On release 1.0 they stood at
++30.7 and +8.6 ps.
 
 The slice's LEF obstructs M1 to M5 over its whole outline and leaves M6 and
 M7 free, so the top routes across the slices on those layers. The wires from
@@ -514,8 +542,8 @@ reference register. The hand-off SDC counts from one register at all three
 corners, where sign-off has a register of its own at each, and the SDC's
 header gives how far apart their arrivals lie.
 
-The read-back of the release views (slice run 27 and top run 28, record
-"Release 1.0") passed. The 295 signal port bits of the slice and the 2,087 of
+The read-back of the release 1.1 views (slice run 28 and top run 29)
+passed. The 295 signal port bits of the slice and the 2,087 of
 the top were the same in every view. Every cell linked, every loaded net had
 parasitics, the SDC files read without a message, and ``check_setup`` found
 nothing. The slack, against sign-off's figures for the same runs:
@@ -529,80 +557,82 @@ nothing. The slack, against sign-off's figures for the same runs:
      - Hold (ps)
      - Sign-off
    * - ``ce_slice``, func, SS
-     - 48.2
-     - 47.1
-     - 26.4
-     - 25.9
+     - 56.2
+     - 55.1
+     - 38.8
+     - 38.8
    * - ``ce_slice``, func, TT
-     - 129.5
-     - 128.9
-     - 18.8
-     - 18.8
+     - 133.3
+     - 132.1
+     - 22.8
+     - 22.8
    * - ``ce_slice``, func, FF
-     - 175.4
-     - 176.2
-     - 10.9
-     - 10.9
+     - 173.4
+     - 173.0
+     - 13.8
+     - 13.8
    * - ``ce_slice``, shift, SS
-     - 3,218.1
-     - 3,217.0
-     - 26.4
-     - 25.9
+     - 3,226.1
+     - 3,225.1
+     - 38.8
+     - 38.8
    * - ``ce_slice``, shift, TT
-     - 3,299.4
-     - 3,298.9
-     - 18.8
-     - 18.8
+     - 3,303.2
+     - 3,302.0
+     - 22.8
+     - 22.8
    * - ``ce_slice``, shift, FF
-     - 3,345.3
-     - 3,346.1
-     - 10.9
-     - 10.9
+     - 3,343.4
+     - 3,343.0
+     - 13.8
+     - 13.8
    * - ``ce_top``, func, SS
-     - 22.6
-     - 22.3
-     - 31.5
-     - 31.5
+     - 34.1
+     - 34.1
+     - 30.8
+     - 30.8
    * - ``ce_top``, func, TT
-     - 144.1
-     - 143.5
-     - 18.2
-     - 18.2
+     - 141.8
+     - 141.7
+     - 17.2
+     - 17.2
    * - ``ce_top``, func, FF
-     - 202.5
-     - 202.1
-     - 10.4
-     - 10.4
+     - 197.3
+     - 197.1
+     - 9.9
+     - 9.9
    * - ``ce_top``, shift, SS
-     - 62.1
-     - 62.1
-     - 31.5
-     - 31.5
+     - 109.7
+     - 109.7
+     - 30.8
+     - 30.8
    * - ``ce_top``, shift, TT
-     - 329.2
-     - 329.2
-     - 18.2
-     - 18.2
+     - 362.6
+     - 362.6
+     - 17.2
+     - 17.2
    * - ``ce_top``, shift, FF
-     - 478.6
-     - 478.6
-     - 10.4
-     - 10.4
+     - 496.7
+     - 496.7
+     - 9.9
+     - 9.9
 
-The largest difference is 1.1 ps, in the slice's setup at SS, whose worst
-path starts at ``scan_in[1]`` and so counts from the reference register.
-Before the hand-off SDC followed sign-off's own registers, the same views read
-3.3 ps off there (record "Hand-off read-back: the reference register of the
-port budgets").
+The largest difference is 1.2 ps, in the slice's setup at TT, whose worst
+path starts at ``req_data[53]`` and so counts from the reference register.
+Before the hand-off SDC followed sign-off's own registers, release 1.0's views
+read 3.3 ps off in the slice's setup at SS (record "Hand-off read-back: the
+reference register of the port budgets").
 
 ``make handoff-scan-flush`` shifts a random pattern through every chain of the
 hand-off netlists in the simulator, the slice alone and the top with its
-slices. Every chain gave the pattern back after as many shifts as the scan
-description lists flops, with the polarity it lists, and no unknown bit.
+slices. On the release 1.1 views every chain gave the pattern back after as
+many shifts as the scan description lists flops, with the polarity it lists,
+and no unknown bit.
 
 ``make handoff-readback-faults`` takes the ``create_clock`` of ``pclk`` out of
 a copy of the top's functional SDC and expects the read-back to fail on it at
-SS. On the release views it failed with 172 messages while the SDC was read
+SS. It was not run on the release 1.1 views. On release 1.0's views (top run
+28) it failed with 172 messages while the SDC was read
 (``clock 'pclk' not found``) and 433 unconstrained or unclocked endpoints from
 ``check_setup``, among them 132 register clock pins. Note that the worst slack
 did not move (22.6 and 31.5 ps), because the
@@ -627,16 +657,16 @@ Estimates and what was not checked
   states plus 3 mW each, so the power and IR-drop figures are estimates too.
 * The macros have no layout in the kit. Their GDS cells are empty, and DRC
   and LVS took them as their LEF pins.
-* Sign-off's DRC runs the deck on a drawn sample of windows. With further
-  draws on the release layouts, at least 86 of the slice's 140 windows and
-  355 of the top's 693 were read, with no judged marker (record "DRC windows
-  of the release layouts"). The other windows were not read, most of them
-  over the slices and the SRAM macros.
+* Sign-off's DRC runs the deck on a drawn sample of windows. On the release
+  1.1 layouts it read 36 of the slice's 140 windows and 139 of the top's 693,
+  with no judged marker, and no further draws were made. The other windows
+  were not read. On release 1.0's layouts further draws read at least 86 and
+  355 windows (record "DRC windows of the release layouts").
 * ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
   the cells' pins, found no short or open, and extracted no device. It
   traced the slices to their pins and did not check inside them at the top.
-* The hand-off GDS of each level is a copy of the file that sign-off read.
-  The release run and the first release run, from two clean checkouts, wrote
-  byte-identical GDS files at both levels.
+* The hand-off GDS of each level is a copy of the final GDS of its run, with
+  the same SHA-256 sum. Release 1.1 was built once, so its GDS was not
+  compared with a second clean build, as release 1.0's was.
 * Glitch power is left out, because the workload's activity comes from a run
   without cell delays.
