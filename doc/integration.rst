@@ -11,8 +11,8 @@ staging RAM in "Memory map". This note covers what those documents leave to
 the chip, and the views that ``make handoff`` writes for it.
 
 The views and figures below are those of release 1.1, slice run 28 and top
-run 29, from commit 591e1ba, both signed off with SIGNOFF PASS by ``make
-signoff`` (README, section "Release 1.1"). A figure of release 1.0 (slice
+run 29, from commit 591e1ba, both signed off with SIGNOFF PASS with and
+without ``--release`` (record "Release 1.1"). A figure of release 1.0 (slice
 run 27 and top run 28) is marked as such.
 
 Changes from release 1.0

@@ -25,7 +25,7 @@ Verdicts
     SIGNOFF PASS ce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS ce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
-    TOP_RELEASE_VERDICT
+    SIGNOFF PASS ce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults             (--release)
 
 The ``--record`` runs wrote release 1.1's figures into ``runs/signoff.csv``. Sign-off's report
 lines of the top::
@@ -43,7 +43,8 @@ both netlists), flat timing (both modes, SS, TT and FF; register paths +34.1 ps 
 within 1.8 ps of the top's own at SS, the top's port registers within 16.5 ps of their mean),
 SLVT share (0 at both levels), capacity and the ECO route comparison. The hand-off read-back
 passed at every level, mode and corner within 1.2 ps of sign-off, and the hand-off scan flush
-passed. The check of release 1.1's targets failed, so ``make release`` ended with an error::
+passed. The check of release 1.1's targets failed, so ``make signoff`` and ``make release``
+ended with an error (the whole run took 97 minutes)::
 
     FAIL  placed cells of the engine: 4 x 23,619 + 47,206 = 141,682 (at most 140,000)
     PASS  ce_slice: 385 hold buffers on scan paths (at most 737)

@@ -597,7 +597,7 @@ the level's standard cells, without macros and slices.
      - 0
      - 4,242.1
    * - ``release_1_1`` top 29 (clean checkout, 8 threads, commit 591e1ba; trial I2 of ``release_1_1_integration``, byte for byte)
-     - GDS and sign-off, SIGNOFF PASS with ``--record``
+     - GDS and sign-off, SIGNOFF PASS with and without ``--release``
      - +34.1
      - 0
      - +9.9

@@ -43,7 +43,9 @@ def main():
     if commit.returncode != 0:
         print("FAIL  cannot read the commit: " + commit.stderr.strip())
         return 1
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    # The record and the pictures are written by the release run itself, after the layouts.
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                            ":(exclude)runs/signoff.csv", ":(exclude)doc/images"], capture_output=True, text=True)
 
     root = pathlib.Path(args.handoff)
     files = sorted(path for level in ("ce_slice", "ce_top") for path in (root / level).glob("*") if path.is_file())

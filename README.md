@@ -247,3 +247,8 @@ Open, with figure and cause:
   was cut.
 - The SRAM views are typical only, so paths through the macros and their
   power are estimates.
+- Noticed and left: the unread input `apb_paddr[1]` has its pin at y 1.1 um
+  on the west edge, about 110 um south of the other APB pins; and the top's
+  `pclk` view arcs (222.4 to 255.2 ps at SS) lie below sign-off's mean
+  `pclk` arrival at the registers (314.0 ps), as in release 1.0 (246.8
+  against 280.1 ps). Neither was traced (`doc/integration.rst`).
