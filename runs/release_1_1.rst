@@ -51,6 +51,16 @@ ended with an error (the whole run took 97 minutes)::
     PASS  ce_top: 127 hold buffers on scan paths (at most 258)
     FAIL  power of the engine at TT on the workload: 157.65 mW (at most 157.61)
 
+The hand-off manifest that this run wrote (``build/handoff/MANIFEST.txt``) carried commit
+591e1ba's notes on what changed, which gave the column as 54.51 um (the floorplan's own
+figure, where the floorplan check measures 54.59 um) and said that every chain keeps its
+flops, while the top's four ``clk`` chains exchanged flops with the new placement. The notes
+were corrected, and the manifest alone was written again in the release clone from commit
+e7ad899 with ``make build/handoff/MANIFEST.txt``. No other hand-off file changed: the 22 files'
+sums are those of the release run. The manifest's check for uncommitted changes now leaves out
+the record and the pictures, which the release run writes itself, and still flags any other
+change (seen with a line added to ``doc/memory_map.rst``).
+
 Figures
 -------
 
