@@ -61,7 +61,9 @@ signed off from commit 591e1ba (record "Release 1.1"). Sign-off times SS
 ## Release 1.1
 
 - Commit: 591e1ba for the layouts, sign-off and hand-off views. Later commits
-  change documents and records only.
+  change documents, records and the hand-off manifest's script. The manifest
+  alone was written again from commit e7ad899, whose integration notes correct
+  two of 591e1ba's statements on what changed (record "Release 1.1").
 - Layouts: slice run 28 and top run 29 (record "Release 1.1").
 - What changed: the chains are put in clock-tree order in the tree stage
   (record "Scan order"); the top's synthesis takes the inverting gates of drive
