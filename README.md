@@ -170,12 +170,17 @@ Other targets:
   `make power-groups` splits each level's power at TT on the workload by
   kind of cell, from the final netlist, parasitics and activity of its
   sign-off run.
+- `make repair-classes` sorts the top's setup-repair cells by the path they
+  serve and counts its port-path hold buffers by port, with the slack at
+  stake (records "Top setup repair by class, and its cause" and "Top port
+  hold").
 - `make job-targets` holds release 1.1's own targets (placed cells, hold
   buffers on scan paths, power) to their bounds, from `runs/signoff.csv` and
   the cell counts. `make signoff` runs it when it records.
 - `make scan-flush-faults`, `reset-check-faults`, `count-checks-faults`,
   `flat-timing-faults`, `clock-insertion-faults`, `handoff-readback-faults`,
-  `drc-windows-faults`, `job-targets-faults` and `power-groups-faults` run
+  `drc-windows-faults`, `job-targets-faults`, `power-groups-faults` and
+  `repair-classes-faults` run
   each project check on a broken copy and pass only when the check fails.
 
 The project needs the machine's sign-off command (`signoff`), which judges what
