@@ -113,3 +113,20 @@ The top's 335 unread windows over the slices and the dump buffer's macros,
 the slice's 54 unread windows, and whatever the 84 unplaced reads covered
 beyond the placed ones. The deck itself is sign-off's, and the windows'
 margins were taken as sign-off drew them.
+
+Release 1.1
+-----------
+
+On release 1.1's layouts (slice run 28 and top run 29) ``make drc-seeds`` ran slice seeds 2 to
+10 and top seeds 2 to 4 (``DRC_SEEDS="2 3 4"``, the time left for the release allowing no
+more), each in its own folder of the release build, and ``make drc-windows`` recorded them
+with the whole and ``--release`` runs. No run judged a marker::
+
+    ce_slice: read in all: 86 of 140 windows (61.4%) placed, and 13 window reads without a clear place
+              unread windows: 54, of them 31 under macros and 23 not
+    ce_top:   read in all: 236 of 693 windows (34.1%) placed, and 31 window reads without a clear place
+              unread windows: 457, of them 455 under macros and 2 not
+
+Outside macros and slices the top's reads cover 98 of 100 windows and the slice's 85 of 108.
+The top's share is lower than release 1.0's 51.2% because eight fewer seeds ran, and 455 of its
+windows over the slices and the dump buffer were not read.

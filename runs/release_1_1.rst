@@ -171,7 +171,7 @@ setup-repair record, and the cause was not found.
 What went unchecked
 -------------------
 
-- The further DRC seeds of ``make drc-seeds`` and ``make drc-windows`` were not run on release
-  1.1's layouts.
+- DRC beyond the two whole runs' draws: slice seeds 2 to 10 and top seeds 2 to 4 only (record
+  "DRC windows of the release layouts").
 - The fault cases of the project's checks were not run again on these layouts.
 - The power split's hold-buffer power was not broken down by path.

@@ -604,3 +604,11 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - 6,513.1
+   * - ``drc_windows`` slice 28, top 29 (sign-off's drc check, slice seeds 2 to 10, top seeds 2 to 4)
+     - DRC on the release 1.1 GDS
+     - +55.1 / +34.1 (release run)
+     - 0
+     - +13.8 / +9.9 (release run)
+     - 0
+     - 0 judged; windows read 61.4% / 34.1%
+     - 6,513.1 (top)
