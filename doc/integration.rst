@@ -658,10 +658,11 @@ Estimates and what was not checked
 * The macros have no layout in the kit. Their GDS cells are empty, and DRC
   and LVS took them as their LEF pins.
 * Sign-off's DRC runs the deck on a drawn sample of windows. On the release
-  1.1 layouts it read 36 of the slice's 140 windows and 139 of the top's 693,
-  with no judged marker, and no further draws were made. The other windows
-  were not read. On release 1.0's layouts further draws read at least 86 and
-  355 windows (record "DRC windows of the release layouts").
+  1.1 layouts the whole runs and further draws (slice seeds 2 to 10, top
+  seeds 2 to 4) read at least 86 of the slice's 140 windows and 236 of the
+  top's 693, with no judged marker. The other windows, most of them over the
+  slices and macros, were not read (record "DRC windows of the release
+  layouts").
 * ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
   the cells' pins, found no short or open, and extracted no device. It
   traced the slices to their pins and did not check inside them at the top.
