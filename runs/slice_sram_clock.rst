@@ -1,5 +1,5 @@
 Slice SRAM clocks on their own leaf buffers (runs 9 and 10)
-==========================================================
+===========================================================
 
 Run 8 missed the clock-pin slew limit at TT (60 ps) on eight registers, all on two leaf nets,
 ``clknet_leaf_50_clk`` and ``clknet_leaf_55_clk``. We read the nets back from sign-off's TT

@@ -1,5 +1,5 @@
 First clock trees and routes of the top (runs 13 to 17)
-======================================================
+=======================================================
 
 These runs took the top from placement through its clock tree and into routing for the first
 time, on the views of the routed slice (run 10), whose clock arcs now carry the slice's own

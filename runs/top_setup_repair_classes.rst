@@ -1,5 +1,5 @@
 Top setup repair by class, and its cause (release 1.1)
-=====================================================
+======================================================
 
 Release 1.0's top (top run 28) holds 11,787 setup-repair cells (``rebuffer`` and ``remap``) of
 51,517, which had not been sorted by what they serve. ``make repair-classes`` now sorts them by
