@@ -3,6 +3,9 @@
 
 BUILD ?= build
 THREADS ?= 8
+# Release 1.2's patched copy of the sources and its ECO'd top
+ECO_SRC := $(BUILD)/eco/src
+ECO_DIR := $(BUILD)/ce_top_eco
 
 .PHONY: all test model signoff release clean
 
@@ -12,6 +15,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
 include tb/bench.mk
 include model/model.mk
+include $(wildcard eco/*.mk)
 
 clean:
 	rm -rf $(BUILD)/*
@@ -20,9 +24,10 @@ clean:
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-lock ci-function-top ci-function-slice ci-early-slice ci-early-top
+.PHONY: ci ci-lock ci-function-top ci-function-slice ci-early-slice ci-early-top ci-function-eco ci-early-eco
 
-CI_STEPS := ci-lock ci-function-top ci-function-slice ci-flow equivalence-slice scan-flush-slice reset-check ci-early-slice ci-early-top
+CI_STEPS := ci-lock ci-function-top ci-function-slice ci-flow equivalence-slice scan-flush-slice reset-check ci-early-slice ci-early-top \
+	check-eco-cases ci-function-eco ci-early-eco
 
 ci: $(CI_STEPS)
 
@@ -41,6 +46,14 @@ ci-early-slice: $(BUILD)/ce_slice/place.odb
 
 ci-early-top: $(BUILD)/ce_top/synth.v abstract-slice
 	$(SIGNOFF) run signoff/ce_top.toml --early $(BUILD)/ce_top/synth.v -j $(THREADS) --out $(CI_OUT)/ce_top.early
+
+# Release 1.2's top: the patched copy's design, bench runs, coverage and mutants, and the early
+# check on its resynthesis. The bench's code is the project's tb/, which ci-lock compares.
+ci-function-eco: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/ce_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ce_top_eco.function
+
+ci-early-eco: $(ECO_DIR)/synth.v abstract-slice
+	$(SIGNOFF) run signoff/ce_top_eco.toml --early $(ECO_DIR)/synth.v -j $(THREADS) --out $(CI_OUT)/ce_top_eco.early
 
 print-ci-steps:
 	@echo $(CI_STEPS)
