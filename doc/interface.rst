@@ -289,6 +289,12 @@ Global registers:
      - ENGINE_STATUS
      - RO
      - [0] a command is open; [1] a dump is open; [2] a load is open
+   * - 0x88
+     - ERROR_SNAPSHOT
+     - RO, RW1C
+     - From release 1.2: ring and version of the first failing snapshot
+       report, described below. In release 1.1 no register uses 0x88, so an
+       access to it completes with PSLVERR and reads 0.
 
 Reset values are 0. A snapshot is held from the dump that writes it until
 its consumed pulse. A ring is idle when it holds no snapshot and has no
@@ -297,7 +303,7 @@ writes in flight. A dump that waits for space does not make it busy.
 Accesses that complete with PSLVERR, read 0 and change nothing:
 
 * any access while the core domain is in reset;
-* an address that no register uses;
+* an address that no register uses (0x88 among them in release 1.1);
 * a write to a read-only register;
 * a RING_SIZE write while the ring is not idle;
 * a RING_SIZE write with bits [4:0] not zero, or below 32,800 bytes (one
@@ -310,6 +316,55 @@ the ring busy, that commit is accepted and releases the dump.
 A reset of the APB domain alone leaves every register untouched and restarts
 the handshake to the core domain. An access in progress when ``presetn``
 falls may or may not take effect.
+
+ERROR_SNAPSHOT (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ERROR.WRITE`` tells software that a snapshot failed but not which one,
+since only the draw engine sees ``de_snap_error``. ERROR_SNAPSHOT keeps the
+ring and version of the first failing report until software clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Description
+   * - [15:0]
+     - VERSION
+     - RO
+     - version of the captured snapshot
+   * - [17:16]
+     - RING
+     - RO
+     - ring of the captured snapshot
+   * - [30:18]
+     -
+     - RO
+     - read 0
+   * - [31]
+     - VALID
+     - RW1C
+     - a failing report has been captured
+
+A report handshake (``de_snap_valid`` and ``de_snap_ready`` both high) with
+``de_snap_error`` set is a capture. When VALID is clear, or is cleared by a
+write in that same cycle, the capture loads RING and VERSION from the report
+and sets VALID. Otherwise the register is unchanged, so later failing reports
+are ignored until software clears VALID. As one rule, the next VALID is
+capture or (VALID and not clear), and the fields load on a capture.
+
+VALID rises at the failing snapshot's report. A report waits for every write
+response of its snapshot, so ``ERROR.WRITE`` is already set by then, and
+while ``de_snap_ready`` is low the capture waits with the report. A write
+with bit 31 set clears VALID, and RING and VERSION keep their values. The
+other bits of a write are ignored, and outside a core reset no access to
+ERROR_SNAPSHOT completes with PSLVERR.
+
+For example, with VALID clear, failing snapshots of ring 1 version 3 and then
+ring 2 version 0 leave 0x8001_0003. A write of 0x8000_0000 then leaves
+0x0001_0003, and the next failing report is captured again.
 
 Ordering and collisions
 -----------------------
@@ -432,6 +487,21 @@ size a few cycles after each consumed pulse that frees one.
        set, and ``ERROR.WRITE`` is set.
    * - A new error and a write of 1 to the same ``ERROR`` bit in one cycle
      - The bit stays set.
+   * - A failing report while ``ERROR_SNAPSHOT.VALID`` is set and no clearing
+       write is under way (release 1.2)
+     - Not captured. The register keeps the report it holds.
+   * - A failing report and a write that clears ``ERROR_SNAPSHOT.VALID`` in
+       one cycle (release 1.2)
+     - The capture wins: VALID stays set and the fields take the new report,
+       as for ``ERROR``. The ports cannot tell this apart from the write
+       taking effect a cycle earlier or later, because the cycle in which an
+       access takes effect is free. Its outcome therefore rests on the RTL's
+       expression and the reference model's rule. The testbench checks the
+       two cases the ports can show: a failing report whose handshake follows
+       the completion of the clearing write is captured, and one while VALID
+       is set with no clear under way is not.
+   * - A write to ``ERROR_SNAPSHOT`` with bit 31 clear (release 1.2)
+     - Completes without PSLVERR and changes nothing.
 
 Registers during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,6 +540,11 @@ or after any event of that interval.
        being written
      - The write offset already points past that snapshot, and the snapshot
        counts as held with writes in flight.
+   * - Reading ``ERROR_SNAPSHOT`` while a failing snapshot is being written
+       or reported (release 1.2)
+     - With VALID set the read returns the captured report, because only a
+       clearing write changes the register then. With VALID clear it returns
+       the register from before or after the capture, and which is free.
 
 Resets
 ~~~~~~
@@ -513,6 +588,15 @@ Resets
      - It waits, with ``apb_pready`` low, until the block has seen the core's
        reset state again, which takes two ``pclk`` cycles, and is then served
        as usual.
+   * - ``rst_n`` with ``ERROR_SNAPSHOT.VALID`` set (release 1.2)
+     - The register returns to 0 with the other core registers, and a
+       failing report dropped by the reset is never captured. An access to
+       it once the core domain is out of reset reads 0 until the next failing
+       report.
+   * - ``presetn`` alone with ``ERROR_SNAPSHOT.VALID`` set (release 1.2)
+     - The register keeps its value. A clearing write in progress when
+       ``presetn`` falls either clears VALID or does nothing, and RING and
+       VERSION keep their values either way.
    * - ``fetch_in`` during either reset
      - Passed through unchanged, two cycles later.
 
