@@ -126,7 +126,9 @@ def read_def(path):
         match = re.match(r"- (\S+)(.*)", entry, re.S)
         if not match:
             raise CheckError(f"DEF {path}: unreadable net: {entry[:80]}")
-        connections = [(unescape(a), unescape(b)) for a, b in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+        # A routed DEF follows the connections with wires, whose points look like connections.
+        pins = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+        connections = [(unescape(a), unescape(b)) for a, b in re.findall(r"\( (\S+) (\S+) \)", pins)]
         design["nets"][unescape(match.group(1))] = connections
 
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
