@@ -3,7 +3,7 @@
 COUNT_DIR := $(BUILD)/checks_count
 COUNT_BROKEN_DIR := $(COUNT_DIR)/broken
 COUNT_SLICE := $(BUILD)/ce_slice/final
-COUNT_TOP := $(BUILD)/ce_top/final
+COUNT_TOP := $(RELEASE_TOP_DIR)/final
 COUNT_PLATFORM := $(BUILD)/platform/asap7
 
 .PHONY: check-vt check-capacity count-checks-faults

@@ -8,9 +8,9 @@ FLAT_SIGNOFF := $(abspath $(BUILD))/signoff
 SLICE_FINAL_V := $(FLAT_SIGNOFF)/ce_slice/layout/final.v
 SLICE_FINAL_SPEF := $(FLAT_SIGNOFF)/ce_slice/parasitics/SS.spef
 SLICE_CORNER_SPEF := $(FLAT_SIGNOFF)/ce_slice/parasitics/{corner}.spef
-TOP_FINAL_V := $(FLAT_SIGNOFF)/ce_top/layout/final.v
-TOP_FINAL_SPEF := $(FLAT_SIGNOFF)/ce_top/parasitics/SS.spef
-TOP_CORNER_SPEF := $(FLAT_SIGNOFF)/ce_top/parasitics/{corner}.spef
+TOP_FINAL_V := $(FLAT_SIGNOFF)/$(RELEASE_TOP_SIGNOFF)/layout/final.v
+TOP_FINAL_SPEF := $(FLAT_SIGNOFF)/$(RELEASE_TOP_SIGNOFF)/parasitics/SS.spef
+TOP_CORNER_SPEF := $(FLAT_SIGNOFF)/$(RELEASE_TOP_SIGNOFF)/parasitics/{corner}.spef
 FLAT_FILES := $(SLICE_FINAL_V) $(SLICE_FINAL_SPEF) $(TOP_FINAL_V) $(TOP_FINAL_SPEF) $(BUILD)/platform/pruned
 FLAT_PLATFORM := --platform $(abspath $(BUILD))/platform/asap7 --jobs $(FLAT_JOBS)
 
