@@ -6,7 +6,10 @@ CELL_COUNT_LEF := $(BUILD)/platform/asap7/lef
 CELL_COUNT_STD_LEF := $(foreach vt,R L SL,--lef $(CELL_COUNT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_COUNT_SLICE := --level ce_slice --synth $(BUILD)/ce_slice/synth.v --final $(BUILD)/ce_slice/final.v \
 	$(CELL_COUNT_STD_LEF) --lef $(CELL_COUNT_LEF)/fakeram_256x64.lef
-CELL_COUNT_TOP := --level ce_top --synth $(BUILD)/ce_top/synth.v --final $(BUILD)/ce_top/final.v \
+# The released top descends from release 1.1's synthesis through its layout and the ECO. A cell that
+# release 1.1's final netlist lacks, and whose name gives no layout kind, counts as the ECO's.
+CELL_COUNT_TOP := --level ce_top --synth $(TOP_DIR)/synth.v --final $(RELEASE_TOP_DIR)/final.v \
+	--start $(TOP_DIR)/final.v \
 	$(CELL_COUNT_STD_LEF) --lef $(CELL_COUNT_LEF)/fakeram7_64x256.lef --lef $(BUILD)/ce_slice/views/ce_slice.lef
 
 .PHONY: cell-counts cell-counts-faults

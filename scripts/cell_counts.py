@@ -23,7 +23,7 @@ INSERTED_KINDS = (
     ("electrical repair", re.compile(r"^(load_slew|max_length|max_cap|fanout|wire)\d+$")),
 )
 KIND_ORDER = ("port buffers", "clock tree", "setup repair", "hold repair", "electrical repair", "scan",
-              "tie", "other")
+              "tie", "ECO cells", "other")
 
 DECLARATION = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
@@ -418,7 +418,9 @@ def synthesized_table(netlist, graph, directions, areas, level):
 
 # Cells added after synthesis
 
-def kind_of(name, master, synthesized):
+def kind_of(name, master, synthesized, start=None):
+    """Kind of a final cell. With the netlist that an ECO started from, a cell of no other kind that
+    the start lacks is the ECO's."""
     if PHYSICAL.match(master):
         return "taps and fill"
     if name in synthesized:
@@ -428,18 +430,21 @@ def kind_of(name, master, synthesized):
     for kind, pattern in INSERTED_KINDS:
         if pattern.match(name):
             return kind
+    if start is not None and name not in start:
+        return "ECO cells"
     return "other"
 
 
-def added_table(synth, final, areas):
+def added_table(synth, final, areas, start=None):
     synthesized = set(synth.masters)
+    started = set(start.masters) if start is not None else None
     kinds = defaultdict(lambda: [0, 0.0])
     others = []
     scan_swapped = 0
     for name, master in final.masters.items():
         if is_block(master):
             continue
-        kind = kind_of(name, master, synthesized)
+        kind = kind_of(name, master, synthesized, started)
         kinds[kind][0] += 1
         kinds[kind][1] += areas.get(master, 0.0)
         if kind == "other":
@@ -579,7 +584,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def report(level, synth, final, directions, areas):
+def report(level, synth, final, directions, areas, start=None):
     synth_graph = Graph(synth, directions)
     final_graph = Graph(final, directions)
     out = []
@@ -598,13 +603,15 @@ def report(level, synth, final, directions, areas):
     out.append("macros and blocks: " + (", ".join(f"{count} {master}" for master, count in sorted(blocks.items())) or "none"))
     out.append("")
 
-    kinds, others, scan_swapped, removed = added_table(synth, final, areas)
+    kinds, others, scan_swapped, removed = added_table(synth, final, areas, start)
     body = [["synthesized cells kept", kinds["synthesized"][0], f"{kinds['synthesized'][1]:.1f}"]]
     added = 0
     added_area = 0.0
     for kind in KIND_ORDER:
         if kind == "scan":
             body.append(["scan (flops swapped in place, no cell added)", 0, "0.0"])
+            continue
+        if kind == "ECO cells" and start is None:
             continue
         count, area = kinds.get(kind, [0, 0.0])
         added += count
@@ -616,7 +623,8 @@ def report(level, synth, final, directions, areas):
                  f"{kinds['synthesized'][1] + added_area:.1f}"])
     count, area = kinds.get("taps and fill", [0, 0.0])
     body.append(["taps, end caps and fill", count, f"{area:.1f}"])
-    out.append(f"{level}: final netlist by kind ({final.path})")
+    out.append(f"{level}: final netlist by kind ({final.path})" +
+               (f", the ECO's cells told from {start.path}" if start is not None else ""))
     out.append(table(["kind", "cells", "area um2"], body))
     out.append(f"synthesized cells removed or rebuilt by layout: {len(removed)}; flops swapped to scan flops: {scan_swapped}")
     if others:
@@ -646,6 +654,7 @@ def main():
     parser.add_argument("--level", required=True, help="level name, such as ce_slice")
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--final", required=True, help="final netlist")
+    parser.add_argument("--start", help="netlist that an ECO changed into the final one, to tell the ECO's cells")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the masters' pins (repeat)")
     parser.add_argument("--report", help="file for the tables, beside standard output")
     parser.add_argument("--allow-other", action="store_true", help="pass although some added cells are of no known kind")
@@ -655,9 +664,12 @@ def main():
         directions, areas = read_lef(args.lef)
         synth = Netlist(args.synth)
         final = Netlist(args.final)
+        start = Netlist(args.start) if args.start else None
         if synth.module != args.level or final.module != args.level:
             raise CountError(f"modules {synth.module} and {final.module}, not {args.level}")
-        text, others = report(args.level, synth, final, directions, areas)
+        if start is not None and start.module != args.level:
+            raise CountError(f"module {start.module} of the ECO's start, not {args.level}")
+        text, others = report(args.level, synth, final, directions, areas, start)
     except CountError as error:
         print(f"FAIL  {error}", file=sys.stderr)
         return 1

@@ -10,9 +10,12 @@ POWER_SLICE := --level ce_slice --synth $(BUILD)/ce_slice/synth.v --netlist $(PO
 	--spef $(POWER_SIGNOFF)/ce_slice/parasitics/TT.spef --activity $(POWER_SIGNOFF)/ce_slice/activity/activity.tcl \
 	--sdc constraints/ce_slice_func.sdc --config signoff/ce_slice.toml --platform $(POWER_PLATFORM) \
 	--liberty $(POWER_PLATFORM)/lib/NLDM/fakeram_256x64.lib --work $(POWER_DIR)
-POWER_TOP := --level ce_top --synth $(BUILD)/ce_top/synth.v --netlist $(POWER_SIGNOFF)/ce_top/layout/final.v \
-	--spef $(POWER_SIGNOFF)/ce_top/parasitics/TT.spef --activity $(POWER_SIGNOFF)/ce_top/activity/activity.tcl \
-	--sdc constraints/ce_top_func.sdc --config signoff/ce_top.toml --platform $(POWER_PLATFORM) \
+# The released top's run and configuration; cells of its ECO count as other logic.
+POWER_TOP_RUN := $(POWER_SIGNOFF)/$(RELEASE_TOP_SIGNOFF)
+POWER_TOP_CONFIG ?= signoff/$(RELEASE_TOP_SIGNOFF).toml
+POWER_TOP := --level ce_top --synth $(TOP_DIR)/synth.v --netlist $(POWER_TOP_RUN)/layout/final.v \
+	--spef $(POWER_TOP_RUN)/parasitics/TT.spef --activity $(POWER_TOP_RUN)/activity/activity.tcl \
+	--sdc constraints/ce_top_func.sdc --config $(POWER_TOP_CONFIG) --platform $(POWER_PLATFORM) \
 	--liberty $(POWER_PLATFORM)/lib/NLDM/fakeram7_64x256.lib --liberty $(BUILD)/ce_slice/views/ce_slice_TT.lib \
 	--block ce_slice=$(POWER_DIR)/ce_slice.txt --work $(POWER_DIR)
 
