@@ -3,6 +3,10 @@
 JOB_TARGETS_DIR := $(BUILD)/checks_job
 JOB_TARGETS_BROKEN_DIR := $(JOB_TARGETS_DIR)/broken
 JOB_TARGETS_RECORD := runs/signoff.csv
+# The record holds each sign-off configuration's figures under the configuration's name, so the
+# released top's stand under ce_top_eco from release 1.2 on, and release 1.1's under ce_top.
+JOB_TARGETS_TOP_RECORD ?= $(RELEASE_TOP_SIGNOFF)
+JOB_TARGETS := $(PYTHON) scripts/job_targets.py --top-record $(JOB_TARGETS_TOP_RECORD)
 
 .PHONY: job-targets job-targets-faults
 
@@ -10,13 +14,12 @@ JOB_TARGETS_RECORD := runs/signoff.csv
 # fails when the two disagree on a level's placed cells.
 job-targets:
 	@mkdir -p $(JOB_TARGETS_DIR)
-	$(PYTHON) scripts/job_targets.py --figures $(JOB_TARGETS_RECORD) --counts $(CELL_COUNT_DIR) \
-		--report $(JOB_TARGETS_DIR)/job_targets.txt
+	$(JOB_TARGETS) --figures $(JOB_TARGETS_RECORD) --counts $(CELL_COUNT_DIR) --report $(JOB_TARGETS_DIR)/job_targets.txt
 
 # $(call expect_job_fail,record,counts,log,line): the check must exit non-zero and print a line that
 # matches "FAIL  line"
 define expect_job_fail
-	@if $(PYTHON) scripts/job_targets.py --figures $(1) --counts $(2) > $(3) 2>&1; then \
+	@if $(JOB_TARGETS) --figures $(1) --counts $(2) > $(3) 2>&1; then \
 		echo "check passed on a broken input: $(3)"; exit 1; fi
 	@grep -q "^FAIL  $(4)" $(3) || { cat $(3); echo "check failed without \"$(4)\": $(3)"; exit 1; }
 	@echo "failed as expected: $(3)"
@@ -28,12 +31,13 @@ job-targets-faults:
 	mkdir -p $(JOB_TARGETS_BROKEN_DIR)/counts_no_hold $(JOB_TARGETS_BROKEN_DIR)/counts_no_slice
 
 # A record without the top's placed cells, one with a line cut short, and one with the top's power raised
-	grep -v '^ce_top,record_placed_cells,' $(JOB_TARGETS_RECORD) > $(JOB_TARGETS_BROKEN_DIR)/no_placed.csv
-	$(call expect_job_fail,$(JOB_TARGETS_BROKEN_DIR)/no_placed.csv,$(CELL_COUNT_DIR),$(JOB_TARGETS_BROKEN_DIR)/no_placed.txt,ce_top: no figure record_placed_cells in the record)
+	grep -v '^$(JOB_TARGETS_TOP_RECORD),record_placed_cells,' $(JOB_TARGETS_RECORD) > $(JOB_TARGETS_BROKEN_DIR)/no_placed.csv
+	$(call expect_job_fail,$(JOB_TARGETS_BROKEN_DIR)/no_placed.csv,$(CELL_COUNT_DIR),$(JOB_TARGETS_BROKEN_DIR)/no_placed.txt,$(JOB_TARGETS_TOP_RECORD): no figure record_placed_cells in the record)
 	sed '5s/,[^,]*$$//' $(JOB_TARGETS_RECORD) > $(JOB_TARGETS_BROKEN_DIR)/cut_line.csv
 	$(call expect_job_fail,$(JOB_TARGETS_BROKEN_DIR)/cut_line.csv,$(CELL_COUNT_DIR),$(JOB_TARGETS_BROKEN_DIR)/cut_line.txt,.*cut_line.csv:5: line not understood)
-	sed 's/^ce_top,power_mw,.*/ce_top,power_mw,170/' $(JOB_TARGETS_RECORD) > $(JOB_TARGETS_BROKEN_DIR)/high_power.csv
-	grep -q '^ce_top,power_mw,170$$' $(JOB_TARGETS_BROKEN_DIR)/high_power.csv
+	sed 's/^$(JOB_TARGETS_TOP_RECORD),power_mw,.*/$(JOB_TARGETS_TOP_RECORD),power_mw,170/' $(JOB_TARGETS_RECORD) \
+		> $(JOB_TARGETS_BROKEN_DIR)/high_power.csv
+	grep -q '^$(JOB_TARGETS_TOP_RECORD),power_mw,170$$' $(JOB_TARGETS_BROKEN_DIR)/high_power.csv
 	$(call expect_job_fail,$(JOB_TARGETS_BROKEN_DIR)/high_power.csv,$(CELL_COUNT_DIR),$(JOB_TARGETS_BROKEN_DIR)/high_power.txt,power of the engine at TT on the workload: 170.00 mW)
 
 # A top count without its hold table, and no slice count at all

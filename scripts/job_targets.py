@@ -30,13 +30,13 @@ class TargetError(Exception):
 
 # Recorded figures
 
-def read_figures(path):
-    """Figures by level from the sign-off record, with every line parsed."""
+def read_figures(path, names):
+    """Figures under each of the names from the sign-off record, with every line parsed."""
     try:
         text = Path(path).read_text()
     except OSError as error:
         raise TargetError(f"cannot read the record {path}: {error}")
-    figures = {level: {} for level in LEVELS}
+    figures = {name: {} for name in names}
     rows = list(csv.reader(text.splitlines()))
     if not rows or rows[0] != ["name", "figure", "value"]:
         raise TargetError(f"{path}:1: header is not name,figure,value")
@@ -56,10 +56,10 @@ def read_figures(path):
     return figures
 
 
-def figure(figures, level, name):
-    if name not in figures[level]:
-        raise TargetError(f"{level}: no figure {name} in the record")
-    return figures[level][name]
+def figure(figures, record, name):
+    if name not in figures[record]:
+        raise TargetError(f"{record}: no figure {name} in the record")
+    return figures[record][name]
 
 
 # Cell-count reports
@@ -129,7 +129,7 @@ def read_counts(path, level):
 
 # Report
 
-def check(figures_path, counts_dir):
+def check(figures_path, counts_dir, records):
     lines = []
     failed = False
 
@@ -138,15 +138,16 @@ def check(figures_path, counts_dir):
         failed |= not passed
         lines.append(f"{'PASS' if passed else 'FAIL'}  {text}")
 
-    figures = read_figures(figures_path)
+    figures = read_figures(figures_path, records.values())
     counts = {level: read_counts(Path(counts_dir) / f"{level}.txt", level) for level in LEVELS}
-    recorded = {level: {name: figure(figures, level, column) for name, column in FIGURES.items()} for level in LEVELS}
+    recorded = {level: {name: figure(figures, records[level], column) for name, column in FIGURES.items()}
+                for level in LEVELS}
 
     for level in LEVELS:
         placed = int(recorded[level]["placed_cells"])
         if counts[level][0] != placed:
             raise TargetError(f"{level}: the cell count has {counts[level][0]} final standard cells and the record "
-                              f"{placed} placed cells, so they come from different layouts")
+                              f"{placed} placed cells under {records[level]}, so they come from different layouts")
 
     slices = counts["ce_top"][2].get(SLICE_BLOCK, 0)
     if slices == 0:
@@ -168,7 +169,8 @@ def check(figures_path, counts_dir):
           f"power of the engine at TT on the workload: {engine_power:.2f} mW (at most {MAX_ENGINE_POWER_MW})")
 
     lines.append("")
-    lines.append("power at TT on the workload, mW, as recorded (the top's macros include its slices)")
+    lines.append("power at TT on the workload, mW, as recorded under "
+                 f"{', '.join(records[level] for level in LEVELS)} (the top's macros include its slices)")
     header = ("level", "total", "macros", "clock", "sequential", "combinational", "standard cells")
     rows = []
     for level in LEVELS:
@@ -191,11 +193,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--figures", default="runs/signoff.csv", help="sign-off's recorded figures")
     parser.add_argument("--counts", default="build/cell_counts", help="folder of the cell-count reports")
+    parser.add_argument("--top-record", default="ce_top",
+                        help="name of the top's sign-off configuration, under which the record holds its figures")
     parser.add_argument("--report", help="file for the report, beside standard output")
     args = parser.parse_args()
 
     try:
-        lines, failed = check(args.figures, args.counts)
+        lines, failed = check(args.figures, args.counts, {"ce_slice": "ce_slice", "ce_top": args.top_record})
     except TargetError as error:
         lines, failed = [f"FAIL  {error}"], True
     text = "\n".join(lines) + "\n"
