@@ -7,10 +7,16 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 # The layout runs that the final databases come from, named in the generated files
 HANDOFF_SLICE_RUN ?= slice run 28
-HANDOFF_TOP_RUN ?= top run 29
+HANDOFF_TOP_RUN ?= top ECO run 1
 HANDOFF_SDC_HELPER ?= $(SDC_HELPERS)/sdc.tcl
 # Sign-off's run folders, whose constraints name the reference registers that the hand-off SDC follows
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+# Each level's final layout, views and sign-off run. The top is handed over as ce_top from the
+# released top's folder, which is the ECO's since release 1.2.
+HANDOFF_BUILD_ce_slice := $(SLICE_DIR)
+HANDOFF_BUILD_ce_top := $(RELEASE_TOP_DIR)
+HANDOFF_RUN_ce_slice := ce_slice
+HANDOFF_RUN_ce_top := $(RELEASE_TOP_SIGNOFF)
 HANDOFF_SDC_FLOW := flow/common/handoff_sdc.tcl scripts/handoff_sdc.py $(HANDOFF_SDC_HELPER)
 HANDOFF_SCAN_FLOW := scripts/scan_description.py scripts/scan_flush.py
 
@@ -20,32 +26,32 @@ HANDOFF_SCAN_FLOW := scripts/scan_description.py scripts/scan_flush.py
 # $(1) level, $(2) settings folder, $(3) views folder, $(4) inputs and $(5) environment of the extraction
 # beyond the level's own
 define handoff_rules
-$(HANDOFF_WORK)/$(1)/netlist.inputs: FORCE $(BUILD)/$(1)/final.def flow/common/handoff_views.tcl flow/$(2)/settings.tcl
-	$$(call stamp,$(BUILD)/$(1)/final.odb flow/common/handoff_views.tcl flow/$(2)/settings.tcl)
+$(HANDOFF_WORK)/$(1)/netlist.inputs: FORCE $(HANDOFF_BUILD_$(1))/final.def flow/common/handoff_views.tcl flow/$(2)/settings.tcl
+	$$(call stamp,$(HANDOFF_BUILD_$(1))/final.odb flow/common/handoff_views.tcl flow/$(2)/settings.tcl)
 
 $(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/netlist.inputs
 	@mkdir -p $(HANDOFF_DIR)/$(1)
-	$$(call layout,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) LEVEL_DIR=flow/$(2) VIEW_DIR=$(HANDOFF_DIR)/$(1),flow/common/handoff_views.tcl,$(HANDOFF_WORK)/$(1)/netlist.log)
+	$$(call layout,DESIGN=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) LEVEL_DIR=flow/$(2) VIEW_DIR=$(HANDOFF_DIR)/$(1),flow/common/handoff_views.tcl,$(HANDOFF_WORK)/$(1)/netlist.log)
 
 # Extraction by the open tool from the final DEF, as sign-off extracts
-$(HANDOFF_WORK)/$(1)/spef.inputs: FORCE $(BUILD)/$(1)/final.def flow/common/handoff_spef.tcl flow/$(2)/settings.tcl $(4)
-	$$(call stamp,$(BUILD)/$(1)/final.def flow/common/handoff_spef.tcl flow/$(2)/settings.tcl $(4))
+$(HANDOFF_WORK)/$(1)/spef.inputs: FORCE $(HANDOFF_BUILD_$(1))/final.def flow/common/handoff_spef.tcl flow/$(2)/settings.tcl $(4)
+	$$(call stamp,$(HANDOFF_BUILD_$(1))/final.def flow/common/handoff_spef.tcl flow/$(2)/settings.tcl $(4))
 
 $(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_WORK)/$(1)/spef.inputs
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	@echo "extraction: $(1)"
-	@DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/$(2) VIEW_DIR=$(HANDOFF_DIR)/$(1) $(5) \
+	@DESIGN=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/$(2) VIEW_DIR=$(HANDOFF_DIR)/$(1) $(5) \
 		$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/handoff_spef.tcl > $(HANDOFF_WORK)/$(1)/spef.log 2>&1 \
 		|| (tail -40 $(HANDOFF_WORK)/$(1)/spef.log; exit 1)
 
-$(HANDOFF_WORK)/$(1)/copies.inputs: FORCE $(BUILD)/$(1)/final.gds $(3)/$(1).lef \
+$(HANDOFF_WORK)/$(1)/copies.inputs: FORCE $(HANDOFF_BUILD_$(1))/final.gds $(3)/$(1).lef \
 		$(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) doc/memory_map.rst
-	$$(call stamp,$(BUILD)/$(1)/final.gds $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) \
+	$$(call stamp,$(HANDOFF_BUILD_$(1))/final.gds $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) \
 		doc/memory_map.rst)
 
 $(HANDOFF_WORK)/$(1)/copies: $(HANDOFF_WORK)/$(1)/copies.inputs
 	@mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(HANDOFF_BUILD_$(1))/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) doc/memory_map.rst $(HANDOFF_DIR)/$(1)/
 	@touch $$@
 
@@ -56,15 +62,15 @@ endef
 # Constraints of one mode, written from the final database and made self-contained
 # $(1) level, $(2) settings folder, $(3) mode, $(4) inputs and $(5) environment beyond the level's own, $(6) run
 define handoff_sdc_rules
-$(HANDOFF_WORK)/$(1)/sdc_$(3).inputs: FORCE $(BUILD)/$(1)/final.def $(HANDOFF_DIR)/$(1)/$(1).spef \
+$(HANDOFF_WORK)/$(1)/sdc_$(3).inputs: FORCE $(HANDOFF_BUILD_$(1))/final.def $(HANDOFF_DIR)/$(1)/$(1).spef \
 		constraints/$(1)_$(3).sdc $(HANDOFF_SDC_FLOW) $(4)
-	$$(call stamp,$(BUILD)/$(1)/final.odb $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1)_$(3).sdc \
+	$$(call stamp,$(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1)_$(3).sdc \
 		$(wildcard constraints/$(1)_*.tcl) flow/$(2)/settings.tcl $(HANDOFF_SDC_FLOW) $(4) \
-		$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/timing/$(3)/$(corner)/effective.sdc))
+		$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(1))/timing/$(3)/$(corner)/effective.sdc))
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc: $(HANDOFF_WORK)/$(1)/sdc_$(3).inputs
-	$$(call layout,DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/$(2) $(5) \
-		VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC=constraints/$(1)_$(3).sdc SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(1)/timing/$(3) \
+	$$(call layout,DESIGN=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/$(2) $(5) \
+		VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC=constraints/$(1)_$(3).sdc SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(1))/timing/$(3) \
 		SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1)_$(3).raw.sdc,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$(3).log)
 	$(PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)/$(1)_$(3).raw.sdc \
 		--arrivals $(HANDOFF_WORK)/$(1)/$(1)_$(3).raw.sdc.arrivals --level $(1) --mode $(3) \
@@ -72,7 +78,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc: $(HANDOFF_WORK)/$(1)/sdc_$(3).inputs
 endef
 
 $(eval $(call handoff_rules,ce_slice,slice,$(SLICE_VIEWS)))
-$(eval $(call handoff_rules,ce_top,top,$(TOP_VIEWS),$(SLICE_VIEWS)/ce_slice.lef,BLOCK_VIEWS=$(SLICE_VIEWS)))
+$(eval $(call handoff_rules,ce_top,top,$(RELEASE_TOP_DIR)/views,$(SLICE_VIEWS)/ce_slice.lef,BLOCK_VIEWS=$(SLICE_VIEWS)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,ce_slice,slice,$(mode),,,$(HANDOFF_SLICE_RUN))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,ce_top,top,$(mode),$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib),BLOCK_VIEWS=$(SLICE_VIEWS),$(HANDOFF_TOP_RUN))))
 
@@ -113,8 +119,8 @@ handoff-top: $(HANDOFF_FILES_ce_top)
 
 # Manifest: release, commit, layout runs, what changed for integration (from the integration
 # notes) and every file's sum
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_CHANGES ?= Changes from release 1.0
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_CHANGES ?= Changes from release 1.1
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/SHA256SUMS doc/integration.rst scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
@@ -133,8 +139,9 @@ handoff: $(HANDOFF_DIR)/MANIFEST.txt
 # registers' early and late arrivals lie apart at each corner.
 HANDOFF_READBACK_DIR := $(BUILD)/checks/handoff_readback
 HANDOFF_TOLERANCE_PS ?= 2
+HANDOFF_RUNS := $(foreach level,ce_slice ce_top,--run $(level)=$(HANDOFF_RUN_$(level)))
 HANDOFF_READBACK := $(PYTHON) scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --platform $(PLATFORM_DIR) \
-	--signoff $(HANDOFF_SIGNOFF) --tolerance-ps $(HANDOFF_TOLERANCE_PS) --jobs $(CHECK_THREADS)
+	--signoff $(HANDOFF_SIGNOFF) $(HANDOFF_RUNS) --tolerance-ps $(HANDOFF_TOLERANCE_PS) --jobs $(CHECK_THREADS)
 
 .PHONY: handoff-readback handoff-readback-faults
 
@@ -164,5 +171,5 @@ handoff-readback-faults:
 		> $(HANDOFF_BROKEN_DIR)/views/ce_slice/ce_slice.lef
 	! cmp -s $(HANDOFF_DIR)/ce_slice/ce_slice.lef $(HANDOFF_BROKEN_DIR)/views/ce_slice/ce_slice.lef
 	$(call expect_fail,$(PYTHON) scripts/handoff_readback.py --handoff $(HANDOFF_BROKEN_DIR)/views --platform $(PLATFORM_DIR) \
-		--signoff $(HANDOFF_SIGNOFF) --tolerance-ps $(HANDOFF_TOLERANCE_PS) --levels ce_slice --modes func --corners SS \
+		--signoff $(HANDOFF_SIGNOFF) $(HANDOFF_RUNS) --tolerance-ps $(HANDOFF_TOLERANCE_PS) --levels ce_slice --modes func --corners SS \
 		--out $(HANDOFF_BROKEN_DIR)/port,$(HANDOFF_BROKEN_DIR)/port.log,$(HANDOFF_PORT_LINE))

@@ -166,6 +166,8 @@ def main():
     parser.add_argument("--handoff", required=True, help="the hand-off folder, one subfolder a level")
     parser.add_argument("--platform", required=True, help="the kit's platform folder, for the cells' Liberty")
     parser.add_argument("--signoff", required=True, help="the folder with each level's sign-off report.json")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off run folder of a level, where it is not the level's own name (repeat)")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS))
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -178,6 +180,12 @@ def main():
     args = parser.parse_args()
     if args.sdc and (len(args.levels) != 1 or len(args.modes) != 1):
         sys.exit("handoff_readback: --sdc needs exactly one level and one mode")
+    runs = {level: level for level in LEVELS}
+    for item in args.run:
+        level, _, name = item.partition("=")
+        if level not in runs or not name:
+            sys.exit(f"handoff_readback: --run {item} is not LEVEL=NAME with a level of {', '.join(LEVELS)}")
+        runs[level] = name
 
     failures = []
     rows = []
@@ -192,7 +200,7 @@ def main():
         sessions = []
         expected = {}
         for level in args.levels:
-            with open(os.path.join(args.signoff, level, "report.json")) as handle:
+            with open(os.path.join(args.signoff, runs[level], "report.json")) as handle:
                 report = json.load(handle)
             for mode in args.modes:
                 sdc = args.sdc or os.path.join(args.handoff, level, f"{level}_{mode}.sdc")
@@ -252,7 +260,8 @@ def main():
         return "-" if value is None else f"{value:.1f}"
 
     lines = [f"Read-back of {os.path.abspath(args.handoff)} against sign-off's reports in "
-             f"{os.path.abspath(args.signoff)}, tolerance {args.tolerance_ps:g} ps",
+             f"{os.path.abspath(args.signoff)} ({', '.join(runs[level] for level in args.levels)}), "
+             f"tolerance {args.tolerance_ps:g} ps",
              "",
              f"{'level mode corner':<22} {'setup':>8} {'sign-off':>9} {'hold':>8} {'sign-off':>9} {'seconds':>8}  result"]
     for label, setup, hold, signoff, seconds, verdict in rows:
