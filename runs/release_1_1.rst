@@ -168,6 +168,17 @@ The ``fetch_out`` chains are the largest excess left: without them those ports k
 of hold once routed. The hold repair put them in on global-route wires, as in trial A of the
 setup-repair record, and the cause was not found.
 
+Slice files
+-----------
+
+Release 1.2 changes only the top, so the slice it builds must be this release's slice byte for
+byte. These are the SHA-256 sums of the slice's final GDS and netlist in this run's build
+folder (the clean clone of commit 591e1ba), which ``make check-slice-identity`` compares with
+a build's own files::
+
+    ef113e6243101db8c3dd87ab787d7ae49e75240210b80c5656e7f4e3f17ba331  ce_slice/final.gds
+    02983b39a9301a49d100f7f9fe35c146d0950170ed97a4c464ac2f21dc957485  ce_slice/final.v
+
 What went unchecked
 -------------------
 
