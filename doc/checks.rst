@@ -54,6 +54,10 @@ described after the specification's checks.
      - ``check-eco-routes``, and the ECO stage itself
      - ``scripts/compare_routes.py``
      - ``eco-routes-faults``
+   * - The slice's final GDS and netlist equal release 1.1's byte for byte
+     - ``check-slice-identity``
+     - ``scripts/slice_identity.py``
+     - ``check-slice-identity-faults``
    * - Release 1.1's own targets: placed cells of the engine, hold buffers on
        scan paths, power of the engine
      - ``job-targets``, in ``make signoff`` only with ``--record``
@@ -67,6 +71,27 @@ described after the specification's checks.
 
 The scan flush and the reset check are described in the record "Scan and reset checks", and
 the read-back of the hand-off views in "Integration notes". The rest are described below.
+
+Which top is checked
+--------------------
+
+From release 1.2 the released top is the functional ECO on release 1.1's routed top. It is
+built in ``build/ce_top_eco`` and signed off under its own configuration, ``ce_top_eco``, so
+its sign-off run is ``build/signoff/ce_top_eco``. Release 1.1's top stays in ``build/ce_top``
+as the ECO's start. The checks of the top read the released top through two make variables,
+``RELEASE_TOP_DIR`` (default ``build/ce_top_eco``) and ``RELEASE_TOP_SIGNOFF`` (default
+``ce_top_eco``), which ``scripts/builds.mk`` sets: the SLVT share and the capacity read its final
+netlist and DEF, flat timing and clock insertion its sign-off run's netlist and parasitics, and
+the cell counts, the power split, the repair classes, the check of release 1.1's targets and the
+hand-off read it too. The slice's checks read ``build/ce_slice``. Setting
+``RELEASE_TOP_DIR=build/ce_top RELEASE_TOP_SIGNOFF=ce_top`` runs them on release 1.1's top.
+
+The top's cell count still takes release 1.1's synthesized netlist, from which the released top
+descends. A final cell that release 1.1's final netlist lacks, and whose name gives no layout
+kind, is counted as the ECO's. The power split counts the ECO's cells as other logic.
+
+The ECO route comparison below stays on release 1.1's own timing ECO, which the released top
+starts from. The functional ECO compares its own wires in its own stage.
 
 SLVT share
 ----------
@@ -158,6 +183,18 @@ again on the files in the build.
 broken copies, which must fail: one with an M1 patch added to an untouched net, one with an M7
 segment of ``fetch_in[200]`` moved to M5, and one cut in the middle of its nets.
 
+Slice identity
+--------------
+
+Release 1.2 changes only the top, so the slice that it builds must be release 1.1's byte for
+byte. ``make check-slice-identity`` computes the SHA-256 sums of ``build/ce_slice/final.gds``
+and ``build/ce_slice/final.v`` and compares them with the sums in the section "Slice files" of
+the record "Release 1.1", which come from that release run's build. It fails on a missing file,
+a record without that section or its block of sums, a line of the block that it does not
+parse, a file without a sum, and a sum that differs. ``make check-slice-identity-faults`` runs
+it on a build whose netlist differs in its first byte and on a record without the netlist's
+sum, and passes only when each fails with the line that names its fault.
+
 Release 1.1 targets
 -------------------
 
@@ -182,10 +219,12 @@ a bound, and ``make job-targets`` holds them to these bounds:
      - at most 157.61 mW, release 1.0's as recorded
      - the top's ``power_mw``, which counts each slice at its own level's figure
 
-The record keeps sign-off's main figures and each goal's formula under the goal's own name, so
-the configurations copy ``placed_cells`` and the power groups into ``record_placed_cells``,
-``record_macro_power_mw``, ``record_clock_power_mw``, ``record_sequential_power_mw`` and
-``record_combinational_power_mw``, and add ``standard_cell_power_mw`` (``power_mw`` less
+The record keeps each configuration's figures under the configuration's name, so the check reads
+the top's under the released top's configuration (``ce_top_eco`` from release 1.2, set by
+``JOB_TARGETS_TOP_RECORD``). It keeps sign-off's main figures and each goal's formula under the
+goal's own name, so the configurations copy ``placed_cells`` and the power groups into
+``record_placed_cells``, ``record_macro_power_mw``, ``record_clock_power_mw``,
+``record_sequential_power_mw`` and ``record_combinational_power_mw``, and add ``standard_cell_power_mw`` (``power_mw`` less
 ``macro_power_mw``). A run without ``--record`` compares these with the record like the main
 figures, and its item ``listed`` counts those that the record lacks, so the record should hold
 them (the slice's whole run with ``--release`` on slice run 27 passed with them compared). The check fails on a missing record, report or figure, on a line of the
