@@ -9,12 +9,13 @@ TOP_MODELS := $(wildcard rtl/models/*.sv)
 
 .PHONY: scan-flush-slice scan-flush-top reset-check reset-check-top-netlist scan-flush-faults reset-check-faults
 
-# Netlists of the placed levels by default; sign-off runs the checks on the final ones.
+# Netlists of the placed levels by default; sign-off runs the checks on the final ones, which for the
+# top are the released top's.
 CHECK_STAGE ?= place
 CHECK_SLICE := $(BUILD)/ce_slice/$(CHECK_STAGE).v
-CHECK_TOP := $(BUILD)/ce_top/$(CHECK_STAGE).v
+CHECK_TOP := $(if $(filter final,$(CHECK_STAGE)),$(RELEASE_TOP_DIR),$(BUILD)/ce_top)/$(CHECK_STAGE).v
 CHECK_SLICE_DONE := $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/ce_slice/final.def,$(BUILD)/ce_slice/place.odb)
-CHECK_TOP_DONE := $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/ce_top/final.def,$(BUILD)/ce_top/place.odb)
+CHECK_TOP_DONE := $(if $(filter final,$(CHECK_STAGE)),$(RELEASE_TOP_DIR)/final.def,$(BUILD)/ce_top/place.odb)
 
 # Scan flush of every chain of a placed netlist
 scan-flush-slice: $(CHECK_SLICE_DONE)

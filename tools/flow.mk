@@ -145,9 +145,11 @@ check-floorplan-slice: $(SLICE_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --level ce_slice --settings flow/slice/settings.tcl \
 		--start $(SLICE_DIR)/pdn.def --placed $(SLICE_DIR)/place.def --lef-dir $(PLATFORM_DIR)/lef
 
-check-floorplan-top: $(TOP_DIR)/place.odb
+# With CHECK_STAGE=final the placed design is the released top's final DEF, which keeps the
+# outline, pins and start cells of release 1.1's placement, so utilization is still taken at that start.
+check-floorplan-top: $(TOP_DIR)/pdn.odb $(CHECK_TOP_DONE)
 	$(PYTHON) scripts/check_floorplan.py --level ce_top --settings flow/top/settings.tcl \
-		--start $(TOP_DIR)/pdn.def --placed $(TOP_DIR)/place.def --lef-dir $(PLATFORM_DIR)/lef \
+		--start $(TOP_DIR)/pdn.def --placed $(basename $(CHECK_TOP_DONE)).def --lef-dir $(PLATFORM_DIR)/lef \
 		--lef $(SLICE_VIEWS)/ce_slice.lef
 
 # CI: the slice through placement, its netlist for the equivalence check, and the floorplan check
