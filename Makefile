@@ -7,6 +7,13 @@ THREADS ?= 8
 ECO_SRC := $(BUILD)/eco/src
 ECO_DIR := $(BUILD)/ce_top_eco
 
+# The top that is released, whose final layout the project's checks and the hand-off read: since
+# release 1.2 the ECO'd top, signed off under its own configuration. Release 1.1's top stays in
+# build/ce_top as the ECO's start. RELEASE_TOP_DIR=build/ce_top RELEASE_TOP_SIGNOFF=ce_top runs the
+# checks on release 1.1's top instead.
+RELEASE_TOP_DIR ?= $(ECO_DIR)
+RELEASE_TOP_SIGNOFF ?= ce_top_eco
+
 .PHONY: all test model signoff release clean
 
 all: test
@@ -58,31 +65,38 @@ ci-early-eco: $(ECO_DIR)/synth.v abstract-slice
 print-ci-steps:
 	@echo $(CI_STEPS)
 
-# Sign-off: both levels to GDS, the command on each (the slice first, whose run the top's
-# levels check reads), then the project's own checks on the final netlists, and the hand-off
-# views read back against the sign-off reports. Every part runs even when an earlier one fails,
-# and the target fails if any did. Release 1.1's targets are checked only in a run with
-# --record, since they are read from runs/signoff.csv, which holds this build's figures only then.
+# Sign-off of release 1.2: the slice, release 1.1's top as the ECO's start, and the ECO'd top,
+# which is the top that release 1.2 hands over. The command runs on the slice first, whose run the
+# top's levels check reads, and then on the ECO'd top. The project's own checks then run on the
+# final netlists, the ECO'd top's among them, and the hand-off views are read back against the
+# sign-off reports. Every part runs even when an earlier one fails, and the target fails if any
+# did. Release 1.1's targets are checked only in a run with --record, since they are read from
+# runs/signoff.csv, which holds this build's figures only then.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
-	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity check-eco-routes
+	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity check-eco-routes \
+	check-eco-cases check-slice-identity check-release-eco-routes
 
-.PHONY: signoff-slice signoff-top own-checks
+.PHONY: signoff-slice signoff-top signoff-eco own-checks
 
 SIGNOFF_FLAGS ?=
 
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/ce_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# Release 1.1's top alone, which release 1.2 no longer signs off
 signoff-top: final-top
 	$(SIGNOFF) run signoff/ce_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-eco: eco-final eco-src
+	$(SIGNOFF) run signoff/ce_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=final
 
-signoff: final-slice final-top
+signoff: final-slice final-top eco-final
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(if $(findstring --record,$(SIGNOFF_FLAGS)),$(MAKE) cell-counts job-targets || status=1;) \
 	$(MAKE) handoff || status=1; \
@@ -91,12 +105,12 @@ signoff: final-slice final-top
 	exit $$status
 
 # Release: everything that signoff runs, with the figures recorded in runs/signoff.csv, and then
-# sign-off's release bars at both levels, each in a run of its own (the command compares a
-# release with the record, so the two can't share a run). Run it from a clean checkout into an
-# empty build folder.
-release: final-slice final-top
+# sign-off's release bars on the slice and the ECO'd top, each in a run of its own (the command
+# compares a release with the record, so the two can't share a run). Run it from a clean checkout
+# into an empty build folder.
+release: final-slice final-top eco-final
 	@status=0; \
 	$(MAKE) signoff SIGNOFF_FLAGS="--record" || status=1; \
 	$(SIGNOFF) run signoff/ce_slice.toml -j $(THREADS) --release --out $(CI_OUT)/ce_slice.release || status=1; \
-	$(SIGNOFF) run signoff/ce_top.toml -j $(THREADS) --release --out $(CI_OUT)/ce_top.release || status=1; \
+	$(SIGNOFF) run signoff/ce_top_eco.toml -j $(THREADS) --release --out $(CI_OUT)/ce_top_eco.release || status=1; \
 	exit $$status

@@ -80,7 +80,7 @@ built in ``build/ce_top_eco`` and signed off under its own configuration, ``ce_t
 its sign-off run is ``build/signoff/ce_top_eco``. Release 1.1's top stays in ``build/ce_top``
 as the ECO's start. The checks of the top read the released top through two make variables,
 ``RELEASE_TOP_DIR`` (default ``build/ce_top_eco``) and ``RELEASE_TOP_SIGNOFF`` (default
-``ce_top_eco``), which ``scripts/builds.mk`` sets: the SLVT share and the capacity read its final
+``ce_top_eco``), which the Makefile sets: the SLVT share and the capacity read its final
 netlist and DEF, flat timing and clock insertion its sign-off run's netlist and parasitics, and
 the cell counts, the power split, the repair classes, the check of release 1.1's targets and the
 hand-off read it too. The slice's checks read ``build/ce_slice``. Setting
