@@ -67,3 +67,37 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
 
 eco-repair: $(ECO_DIR)/eco_repair.odb
 eco-final: $(ECO_DIR)/final.gds
+
+# Wires of release 1.1's final top against the ECO'd top's, net by net: every net whose pins the
+# ECO did not change keeps its wires exactly, apart from the held nets that the router was given
+# back. No layout file is a prerequisite, so that the check never starts a layout run.
+.PHONY: check-release-eco-routes
+check-release-eco-routes:
+	@mkdir -p $(BUILD)/checks_route
+	@cat $(ECO_DIR)/eco_route_released.txt $(ECO_DIR)/eco_repair_released.txt > $(BUILD)/checks_route/release_eco_released.txt
+	@$(PYTHON) scripts/compare_routes.py $(TOP_DIR)/final.def $(ECO_DIR)/final.def --held-nets 'fetch_*' \
+		--held-layers $(call setting,top,fetch_layers) --released $(BUILD)/checks_route/release_eco_released.txt \
+		--check > $(BUILD)/checks_route/release_eco_routes.txt || { cat $(BUILD)/checks_route/release_eco_routes.txt; exit 1; }
+	@cat $(BUILD)/checks_route/release_eco_routes.txt
+
+# The ECO'd top's abstract and timing views for the chip, one corner a session, written by the same
+# script as release 1.1's from the ECO's final DEF and its extraction
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_VIEW_ENV := $(TOP_ENV) BUILD_DIR=$(ECO_DIR) HANDOFF_VIEWS=1 VIEW_DIR=$(ECO_VIEWS) VIEW_SPEF=final.spef
+.PHONY: abstract-eco
+
+$(ECO_VIEWS)/abstract.inputs: FORCE $(ECO_DIR)/final.def flow/common/abstract.tcl $(TOP_SDC) $(wildcard constraints/ce_top_*.tcl)
+	$(call stamp,$(ECO_DIR)/final.def $(ECO_DIR)/final.spef flow/common/abstract.tcl $(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(TOP_HOOKS))
+
+$(ECO_VIEWS)/ce_top.lef: $(ECO_VIEWS)/abstract.inputs
+	@mkdir -p $(@D)
+	$(call layout,$(ECO_VIEW_ENV) CORNER=SS WRITE_LEF=1,flow/common/abstract.tcl,$(ECO_VIEWS)/abstract_SS.log)
+
+$(ECO_VIEWS)/ce_top_SS.lib: $(ECO_VIEWS)/ce_top.lef
+	@test -s $@
+
+$(ECO_VIEWS)/ce_top_%.lib: $(ECO_VIEWS)/abstract.inputs
+	@mkdir -p $(@D)
+	$(call layout,$(ECO_VIEW_ENV) CORNER=$* WRITE_LEF=0,flow/common/abstract.tcl,$(ECO_VIEWS)/abstract_$*.log)
+
+abstract-eco: $(ECO_VIEWS)/ce_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/ce_top_$(corner).lib)
