@@ -7,8 +7,9 @@ fix in the table, except where a reason for none is given. The runs in the
 last column are the testbench runs (workload, random, ahead, ordering, rings,
 ranges, registers and core_reset) unless they are named as a model, a check
 or a record. R1 to R11 come from the first review, D1 to D3 from a second review of
-commands, ranges and rings, C1 from the review of the signed-off layouts, and J1 to J5
-from the review of the plan for release 1.1 (area and power recovery).
+commands, ranges and rings, C1 from the review of the signed-off layouts, J1 to J5
+from the review of the plan for release 1.1 (area and power recovery), and E1 to E5 from the
+review of the plan for release 1.2 (the ERROR_SNAPSHOT register, added by an ECO).
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +237,62 @@ from the review of the plan for release 1.1 (area and power recovery).
      - The slice's outline and pins stay as released, and the integration
        notes say which outline changes.
      - the floorplan check, and the integration notes
+   * - E1
+     - Bounded goals in the ECO's sign-off configuration leave the ECO'd top
+       OPEN on a miss, so ``--release`` fails, for example when the closing
+       repair adds a few hold buffers beyond the bound on added cells. And
+       "the slice unchanged" has no sign-off figure and no committed
+       reference.
+     - high
+     - The bounds stay in the ECO's configuration, since the requirements
+       give an ECO its own targets there, and are derived from the counted
+       logical difference with room for the repair. A miss after three
+       attempts is listed as any other. The slice's identity is a project
+       check against SHA-256 sums committed in release 1.1's record from a
+       rebuild of its commit.
+     - the ECO's sign-off runs (``frozen`` and ``goals``), and
+       ``make check-slice-identity`` (checks)
+   * - E2
+     - With VALID set by snapshot A, a clearing write that takes effect in
+       the cycle of failing snapshot B's handshake leaves VALID 0 with A
+       under "capture while VALID is clear", and VALID 1 with B under "the
+       capture wins". At the ports either outcome looks like the write
+       landing a cycle later or earlier, since the cycle of an access is free.
+     - medium
+     - The rule is next VALID = capture or (VALID and not clear), and the
+       fields load on capture. The tests are the two cases that the ports
+       can show: a failing report after the clearing write has completed is
+       captured, and one while VALID is set with no clear under way is not.
+       The same-cycle case rests on the RTL and the reference model, and the
+       interface document says so.
+     - the error_snapshot run
+   * - E3
+     - A bench that lives in a patch is outside the lock: ``signoff lock``
+       compares only the project's ``tb/``, so a patch that dropped a
+       comparison would pass unseen.
+     - medium
+     - The bench's code stays the locked ``tb/``. The change's tests are
+       cases written by the patched reference model, and a project check
+       holds the existing runs' cases to release 1.1's apart from accesses
+       to 0x88. A test that needs new bench code would be listed as pending.
+     - ``signoff lock``, and ``make check-eco-cases`` (checks)
+   * - E4
+     - The released timing ECO repairs by resizing and then legalizes with no
+       cell fixed, so a resized start cell that no longer fits its site moves,
+       and the ``frozen`` placement check fails.
+     - medium
+     - The release 1.2 ECO has a timing repair of its own, which leaves
+       every start cell untouched (no resize, no removal) and locked in place,
+       and works by added buffers and by sizing new cells.
+     - the ``frozen`` check of every ECO run
+   * - E5
+     - New flops on their clock leaf's chain cannot keep the chains exactly
+       balanced without rewiring untouched flops: about 19 new flops make one
+       of the top's ``clk`` chains longer than the others.
+     - low
+     - That chain grows by the new flops, no existing flop changes chain, and
+       the scan description and the integration notes give the new lengths.
+     - the scan flush of the ECO's netlist, and the hand-off scan description
 
 Two budgets were also corrected without a failing case. The port budgets now
 allow for the 5% derates on the path and the capture clock, and the dump

@@ -221,7 +221,33 @@ The min and max columns are the ``min_clock_tree_path`` and
 20 ps, the earliest and latest register as the view states them. The arcs are
 tables over the slew at the pin, so a tree builder can take the block's
 insertion delay from the view. Sign-off timed the block with a BUFx2 driving
-each clock pin, and the hand-off SDC sets the same driver. In release 1.0
+each clock pin, and the hand-off SDC sets the same driver.
+
+The view's ``pclk`` arcs lie below sign-off's mean, and this is expected. We
+traced it on release 1.1's SS view. Sign-off's mean counts from the clock's
+edge ahead of that BUFx2, and the ``pclk`` pin reaches its root buffer through
+about 57 um of wire (14.4 fF), so at SS the driver adds 75.3 ps, 51.5 ps of its
+own delay and 23.8 ps in the tree from its 118 ps edge. The views are written
+without the driver, from the pin, on the layout flow's own extraction, which
+reads the tree another 8.5 ps shorter (mean 230.2 ps). Their arcs give the
+earliest and latest register without OCV, 215.1 and 247.8 ps for a sharp edge.
+Read at the 118 ps edge of a BUFx2, with the driver's delay added, the SS view
+gives 298.5 to 338.3 ps, around sign-off's register arrivals of 300.9 to
+327.5 ps. For ``clk`` the driver adds only 26.0 ps at SS. So the chip should
+take the block's insertion from the view, at its own clock edge, rather than
+from the means in the table.
+
+The clock-to-output and clock-tree arcs of each view are nominal delays, while
+its setup, hold, pulse-width and period arcs already hold the block's 5% OCV.
+The chip must therefore derate the block's cell delays as it derates its own
+cells, and must not derate the block's checks again. A view written from the
+constraints with every derate set to 1.0 gave the same clock-to-output and
+clock-tree arcs, and setup and hold arcs up to 25.7 ps apart. Timed as one
+instance with sign-off's drivers, loads, derates and budgets, the SS view's
+APB slacks were within 19.7 ps of sign-off's, and its smallest APB hold slack
+was 37.1 ps at FF against sign-off's 32.7 ps; without the instance's derate
+the view read the APB outputs up to 35.5 ps better than sign-off. TT and
+shift mode were not traced. In release 1.0
 (top run 28) the ``clk`` means were 481.2, 353.5 and 279.8 ps and the
 ``pclk`` means 280.1, 201.7 and 157.0 ps at SS, TT and FF.
 

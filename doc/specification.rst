@@ -490,6 +490,15 @@ two cycles before it sees the request fall still takes effect whole. A core
 reset likewise drops the acknowledge and leaves the response for the APB side
 to read.
 
+From release 1.2 ``ce_regs`` also holds ``ERROR_SNAPSHOT`` at 0x88 (fields and
+outcomes in "Warminster-CE interface"). It watches the report handshake on
+the draw-engine port, ``de_snap_valid`` and ``de_snap_error`` from
+``ce_ring``'s output registers and ``de_snap_ready`` from its pin. A failing
+report's ring and version load while VALID is clear or is being cleared in the
+same cycle, so VALID's next value is capture or (VALID and not clear). The
+register has 19 flops with synchronous resets on the core reset, and 0x88
+joins the decode of reads and writes that complete without PSLVERR.
+
 Ordering
 --------
 
@@ -1492,6 +1501,70 @@ macros draw 24.0 mW of the slice's 29.4 mW, twice the 3 mW a macro that the
 budget assumed (record "Whole sign-off runs of the slice"). The layout tool's
 estimates at placement are in the record "Power grids".
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``ERROR_SNAPSHOT`` as an ECO on release 1.1's routed top,
+so that the closed layout keeps what it has and only the new logic is placed
+and routed. The slices do not change. ``rtl/``, ``constraints/``, the flow's
+scripts and settings and ``tb/`` stay as they were at release 1.1, so that
+make rebuilds release 1.1's final top as the ECO's start. The change is a
+pair of patches in ``eco/``: ``rtl.patch`` for ``ce_regs`` and the wiring in
+``ce_top``, and ``model.patch`` for the reference model and its case
+generator. ``make eco-src`` applies them to a copy of ``rtl/``, ``model/`` and
+``designs/`` under ``build/eco/src``. The bench is the locked ``tb/``, and the
+ECO's tests are cases that the patched model writes into
+``tests/cases/release_1_2`` (the ten runs of ``eco/runs.txt``).
+
+The patched RTL is synthesized with release 1.1's settings into
+``build/ce_top_eco/synth.v``. That netlist is the reference for equivalence
+and the source of the logical difference. Synthesis maps the whole flat top
+again (17,566 of the 20,909 gates of the new netlist have no twin of the same
+structure in the old one), so ``eco/difference.py`` counts the difference in
+the register file alone: 19 registers and 36 more gates that feed only the
+register file's registers, 55 cells, touching 107 nets. The ECO's bounds are
+twice those, 110 cells added and 214 nets rerouted.
+
+The ECO itself is written in ``eco/place.tcl`` as cells and connections, not
+copied from the new netlist, because the new netlist's read path shares no
+gates with the routed one. Each response bit that changes (VERSION, RING and
+VALID) takes the old next value OR the field in a read of 0x88, since release
+1.1 reads 0 there, and the error flag takes the old next value AND NOT an
+access to 0x88, which keeps every start cell in use. Equivalence with the
+resynthesized netlist proves the result. The stages each save a database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - place
+     - ``eco/place.tcl``
+     - adds 95 cells from release 1.1's final database, places each next to
+       the register or cell that it serves or at the mean of its partners,
+       and legalizes them with every start cell locked; clocks the 19 flops
+       from the nearest ``clk`` leaf and puts them on that leaf's chain
+       segment
+   * - route
+     - ``eco/route.tcl``
+     - routes the new nets and the nets whose pins changed, with every other
+       wire held in place as special wires; a held net in a violation it
+       can't clear is given back to the router
+   * - repair
+     - ``eco/repair.tcl``
+     - timing repair on the extracted wires with every start cell untouched
+       and locked, by buffers and by sizing new cells, and routing of the
+       nets it changed
+   * - finish
+     - ``eco/finish.tcl``
+     - fill, the final database, DEF, netlist and parasitics
+
+The flops' D logic stands at the draw-engine end of the channel between the
+slice rows, next to ``ce_ring``'s report registers, and the OR and AND gates
+at the APB end, next to the response registers, about 290 um away. Each
+field's read gate stands at its flop and drives that wire.
+
 RTL freeze
 ----------
 
@@ -1536,7 +1609,10 @@ Verification
 
 The testbench is self-checking against the reference model and has nine runs:
 workload, random with two seeds, ahead, ordering, rings, ranges, registers
-and core_reset. The fetch pass-through is checked in every run. A second
+and core_reset. Release 1.2 runs the same bench on cases from the patched
+model: the nine again, with the registers run's two accesses to 0x88 now
+expecting the register (``make check-eco-cases`` holds every other item to
+release 1.1's), and an error_snapshot run for the new register. The fetch pass-through is checked in every run. A second
 bench, ``ce_slice_tb``, drives one slice at its own ports in the top's place,
 with a directed run and random runs with seeds 1 and 4, and sign-off runs it
 as an extra bench of the slice. All twelve runs passed in the simulator, in
