@@ -10,10 +10,42 @@ are given in "Warminster-CE interface", and the placement of data in the
 staging RAM in "Memory map". This note covers what those documents leave to
 the chip, and the views that ``make handoff`` writes for it.
 
-The views and figures below are those of release 1.1, slice run 28 and top
-run 29, from commit 591e1ba, both signed off with SIGNOFF PASS with and
-without ``--release`` (record "Release 1.1"). A figure of release 1.0 (slice
-run 27 and top run 28) is marked as such.
+Release 1.2 adds one register, ``ERROR_SNAPSHOT`` at 0x88, by an ECO on
+release 1.1's routed top (record "Release 1.2 ECO"), and hands over the ECO'd
+top with release 1.1's slices. The figures below are those of release 1.1,
+slice run 28 and top run 29, from commit 591e1ba, both signed off with SIGNOFF
+PASS with and without ``--release`` (record "Release 1.1"), unless they are
+marked as release 1.2's or release 1.0's (slice run 27 and top run 28).
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 changes the top's function by one register and leaves its
+outline, pins and every placed cell of release 1.1 where they were. For the
+chip it changes the following.
+
+- Register map. ``ERROR_SNAPSHOT`` at 0x88 holds the ring and version of the
+  first snapshot reported with ``de_snap_error`` since VALID was last cleared
+  ("Warminster-CE interface"). In release 1.1, 0x88 completes with PSLVERR and
+  reads 0; from release 1.2 it reads the register, and a write with bit 31 set
+  clears VALID.
+- Outline, pins and layers. Unchanged: ``ce_top`` is 324.81 x 203.58 um with
+  the same pins in the same places, and ``ce_slice``'s GDS and netlist are byte
+  for byte release 1.1's (``make check-slice-identity``). The top's LEF
+  describes the same outline and pins.
+- Timing views. The new logic sits inside the block, between the
+  draw-engine report registers and the APB response registers, and no port's
+  path changes cells. The top's Liberty views are written again from the
+  ECO'd layout, so their figures move by the wires that the ECO routed again
+  and the loads it added; the record "Release 1.2" gives the largest
+  differences against release 1.1's views.
+- Scan. The 19 new flops are on chain 3, behind
+  ``u_ring.u_reports.entry_q[24][1]`` (release 1.1's position 880), the last flop
+  of their clock leaf's stretch, so chain 3 grows from 2,122 to 2,141 flops and
+  returns its bits inverted instead of true, and every flop behind them moves
+  19 places. No other chain changes, and no existing flop changes chain. The
+  total is 36,650 flops. Test patterns must be made from release 1.2's
+  ``ce_top_scan.txt``.
 
 Changes from release 1.0
 ------------------------
