@@ -54,6 +54,16 @@ described after the specification's checks.
      - ``check-eco-routes``, and the ECO stage itself
      - ``scripts/compare_routes.py``
      - ``eco-routes-faults``
+   * - Wires of untouched nets and the fetch bus's layers through release 1.2's ECO, against
+       release 1.1's final top
+     - ``check-release-eco-routes``
+     - ``scripts/compare_routes.py``
+     - ``eco-routes-faults``
+   * - Release 1.2's cases: the patched model writes them as committed, and the nine runs of
+       release 1.1 differ from release 1.1's cases only in accesses to 0x88
+     - ``check-eco-cases``, also in CI
+     - ``scripts/eco_cases_check.py``
+     - ``check-eco-cases-faults``
    * - The slice's final GDS and netlist equal release 1.1's byte for byte
      - ``check-slice-identity``
      - ``scripts/slice_identity.py``
