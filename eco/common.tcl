@@ -139,11 +139,22 @@ proc eco_insert_gate {register master term output} {
     $d connect [eco_net $output]
     eco_anchor $gate [[$d getInst] getName] $::eco_answer_offset
 }
+# A register's next value ORed with A1 AND A2 in an AO21, the register's D net on B
+proc eco_insert_ao21 {register a1 a2 output} {
+    set block [ord::get_db_block]
+    set d [[$block findInst $register] findITerm D]
+    set old [$d getNet]
+    $d disconnect
+    set gate [string map {eco_ eco_gate_} $output]
+    eco_cell $gate AO21x2_ASAP7_75t_R [list A1 $a1 A2 $a2 B $old Y $output]
+    $d connect [eco_net $output]
+    eco_anchor $gate [[$d getInst] getName] $::eco_answer_offset
+}
 proc eco_insert_or {register term output} {
     eco_insert_gate $register OR2x2_ASAP7_75t_R $term $output
 }
 proc eco_insert_and {register term output} {
-    eco_insert_gate $register AND2x2_ASAP7_75t_R $term $output
+    eco_insert_gate $register AND2x4_ASAP7_75t_R $term $output
 }
 
 # Centre of an instance pin in DBU
@@ -177,6 +188,10 @@ proc eco_place_near_partners {passes} {
                     error "eco: no anchor $anchor for $name"
                 }
                 lassign [$anchor_inst getLocation] x y
+                if {[string match "at *" $dx]} {
+                    set x [expr {round([lindex $dx 1] * [$block getDbUnitsPerMicron])}]
+                    set dx 0
+                }
                 $inst setLocation [expr {$x + round($dx * [$block getDbUnitsPerMicron])}] $y
                 $inst setPlacementStatus PLACED
                 dict set placed $name 1
@@ -235,9 +250,9 @@ proc eco_legalize {start_cells} {
         dict set status $name [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
-    # Two sites free on each side of a new cell leave its pins room for access past the wires that
-    # stay in place.
-    set_placement_padding -instances [get_cells {eco_* u_regs.snapshot_*}] -left 2 -right 2
+    # Three sites free on each side of a new cell leave its pins room for access past the wires that
+    # stay in place: with two, the router found no clean access to some AO21 and flop pins.
+    set_placement_padding -instances [get_cells {eco_* u_regs.snapshot_*}] -left 3 -right 3
     detailed_placement
     dict for {name value} $status {
         [$block findInst $name] setPlacementStatus $value
@@ -410,7 +425,7 @@ proc eco_route_nets {nets drc_report} {
     # is routed again, so the router's later iterations would spend their time on it in vain.
     global_route -allow_congestion
     set released {}
-    set passes 4
+    set passes 6
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set iterations [expr {$pass < $passes ? 12 : 64}]
         detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -via_in_pin_bottom_layer M1 \
@@ -432,7 +447,7 @@ proc eco_route_nets {nets drc_report} {
             }
         }
         # A violation between two routed nets that outlasts a fresh start sits at a pin crowded by
-        # held wires, and clears only when the wires around it can move too. In the third pass,
+        # held wires, and clears only when the wires around it can move too. From the second pass,
         # when few violations are left, held nets within 0.3 um of one are routed again as well.
         set boxes {}
         set units [$block getDbUnitsPerMicron]
@@ -440,7 +455,7 @@ proc eco_route_nets {nets drc_report} {
             lappend boxes [list [expr {round(($x0 - 0.3) * $units)}] [expr {round(($y0 - 0.3) * $units)}] \
                 [expr {round(($x1 + 0.3) * $units)}] [expr {round(($y1 + 0.3) * $units)}]]
         }
-        if {$pass == $passes - 1 && [llength $boxes] <= 20} {
+        if {$pass >= 2 && [llength $boxes] <= 40} {
             dict for {name wire} $held {
                 foreach special_wire [[$block findNet $name] getSWires] {
                     foreach box [$special_wire getWires] {
@@ -497,3 +512,59 @@ proc eco_reports {stage} {
     path_report $build/${stage}_paths.txt
     report_design_area >> $build/${stage}_report.txt
 }
+
+# The net of a start register's buffer and inverter tree whose driver is nearest to an instance,
+# with the number of inversions from the register's own output, so that a new load far from the
+# register taps the tree near itself instead of loading the register.
+proc eco_tree_tap {root near} {
+    set block [ord::get_db_block]
+    lassign [[$block findInst $near] getLocation] nx ny
+    set best [list $root 0]
+    set best_distance {}
+    set frontier [list [list $root 0]]
+    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net parity
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver ne ""} {
+                lassign [eco_pin_centre $driver] x y
+                set distance [expr {abs($x - $nx) + abs($y - $ny)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best [list $net $parity]
+                    set best_distance $distance
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[string match BUF* $master]} {
+                    lappend next [list [[[$iterm getInst] findITerm Y] getNet] $parity]
+                } elseif {[string match INV* $master]} {
+                    lappend next [list [[[$iterm getInst] findITerm Y] getNet] [expr {1 - $parity}]]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $best
+}
+
+# The long wires of the ECO on the upper signal layers, in each session that estimates, repairs
+# or routes them
+proc eco_long_net_layers {} {
+    global eco_long_layers
+    if {[info commands hook_net_layers] eq ""} {
+        error "eco: no way to keep the long nets' layers"
+    }
+    set nets [get_nets [eco_read_list $::env(BUILD_DIR)/eco_long_nets.txt]]
+    hook_net_layers $nets $eco_long_layers
+}
+set eco_long_layers M6-M7

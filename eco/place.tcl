@@ -44,7 +44,6 @@ set request_n [qn [register_name {u_request_sync.stage2_q$*}]]
 set acknowledge_n [qn [register_name {u_regs.acknowledge_q$*}]]
 set write_n [qn [register_name {u_apb_slave.write_q$*}]]
 set data31_n [qn [register_name {u_apb_slave.data_q\[31\]$*}]]
-set reset [qn [register_name {u_core_reset_sync.stage2_q$*}]]
 foreach bit {2 3 4 5 6 7 8 9 10 11} {
     set address_n($bit) [qn [register_name "u_apb_slave.address_q\\\[$bit\\\]\$*"]]
 }
@@ -72,16 +71,39 @@ eco_cell eco_address_low AND4x1_ASAP7_75t_R [list A $address_n(2) B $address_n(4
 eco_cell eco_address_high AND4x1_ASAP7_75t_R [list A $address_n(8) B $address_n(9) C $address_n(10) D $address_n(11) Y eco_address_high]
 eco_cell eco_address_set NOR2xp67_ASAP7_75t_R [list A $address_n(3) B $address_n(7) Y eco_address_set]
 eco_cell eco_snapshot_address AND3x4_ASAP7_75t_R {A eco_address_low B eco_address_high C eco_address_set Y eco_snapshot_address}
+# The decode stands by the APB slave's held fields in the column, and the access term by the
+# request's synchronizer at the west edge, so that every register it reads drives only a short
+# wire.
 set address_register [[[$address_n(3) getFirstOutput] getInst] getName]
-foreach name {eco_address_low eco_address_high eco_address_set eco_snapshot_address} {
+foreach name {eco_address_low eco_address_high eco_address_set eco_snapshot_address eco_write_31 eco_read \
+        eco_hit_n eco_clear} {
     eco_anchor $name $address_register
+}
+set request_register [[[$request_n getFirstOutput] getInst] getName]
+foreach name {eco_request eco_access} {
+    eco_anchor $name $request_register
 }
 eco_cell eco_request INVx1_ASAP7_75t_R [list A $request_n Y eco_request]
 eco_cell eco_access AND2x4_ASAP7_75t_R [list A eco_request B $acknowledge_n Y eco_access]
-eco_cell eco_hit_n NAND2x1_ASAP7_75t_R {A eco_access B eco_snapshot_address Y eco_hit_n}
-eco_cell eco_read_n NAND3x2_ASAP7_75t_R [list A eco_access B eco_snapshot_address C $write_n Y eco_read_n]
+eco_cell eco_hit_n NAND2x2_ASAP7_75t_R {A eco_access B eco_snapshot_address Y eco_hit_n}
+eco_cell eco_read AND3x4_ASAP7_75t_R [list A eco_access B eco_snapshot_address C $write_n Y eco_read]
 eco_cell eco_write_31 NOR2xp67_ASAP7_75t_R [list A $write_n B $data31_n Y eco_write_31]
 eco_cell eco_clear AND3x2_ASAP7_75t_R {A eco_access B eco_snapshot_address C eco_write_31 Y eco_clear}
+
+# The core reset, active high, from the reset tree where it passes nearest to the report
+# registers: the synchronizer's own output drives the whole tree and would not carry a load
+# 150 um away.
+set reset_register [register_name {u_core_reset_sync.stage2_q$*}]
+lassign [eco_tree_tap [qn $reset_register] [[[$report_valid_n getFirstOutput] getInst] getName]] reset_tap inverted
+if {$inverted} {
+    eco_cell eco_reset INVx2_ASAP7_75t_R [list A $reset_tap Y eco_reset]
+    set reset eco_reset
+    set reset_n $reset_tap
+} else {
+    set reset $reset_tap
+    eco_cell eco_reset_n INVx1_ASAP7_75t_R [list A $reset Y eco_reset_n]
+    set reset_n eco_reset_n
+}
 
 # Capture: next VALID = capture or (VALID and not clear); the fields load on capture
 set valid_name [eco_register_name u_regs.snapshot_valid_q]
@@ -91,8 +113,7 @@ eco_cell eco_capture AND3x2_ASAP7_75t_R [list A $ready B eco_open C eco_failed Y
 eco_cell eco_keep NOR2xp67_ASAP7_75t_R {A eco_valid_n B eco_clear Y eco_keep}
 eco_cell eco_valid_hold_n NOR2xp67_ASAP7_75t_R {A eco_capture B eco_keep Y eco_valid_hold_n}
 eco_cell eco_valid_next NOR2xp67_ASAP7_75t_R [list A eco_valid_hold_n B $reset Y eco_valid_next]
-eco_cell eco_reset_n INVx1_ASAP7_75t_R [list A $reset Y eco_reset_n]
-eco_cell eco_load_n NAND2x2_ASAP7_75t_R {A eco_capture B eco_reset_n Y eco_load_n}
+eco_cell eco_load_n NAND2x2_ASAP7_75t_R [list A eco_capture B $reset_n Y eco_load_n]
 eco_cell eco_load_or_reset OR2x4_ASAP7_75t_R [list A eco_capture B $reset Y eco_load_or_reset]
 eco_register $valid_name eco_valid_next eco_valid_n SDFHx4_ASAP7_75t_R
 eco_anchor $valid_name eco_capture
@@ -117,24 +138,54 @@ foreach {tag register source response_bit} $fields {
 lappend fields valid u_regs.snapshot_valid_q {} 31
 
 # The response registers stand at the die's west edge among the APB port cells, where the router
-# found no access to an OR gate's pins in a trial, so the gates stand 8 um further in.
-set eco_answer_offset 8.0
+# found no access to the pins of gates right beside them in two trials, so the gates stand 5 um
+# further in. At 20 um the wire there and back cost an existing response path 60 ps in a trial.
+set eco_answer_offset 5.0
 
 # Read data: an access to 0x88 now answers with the register and no error. Release 1.1's read
 # value at 0x88 is 0 with PSLVERR, so each changed response bit becomes the old next value OR the
 # field in a read of 0x88, and the error bit the old next value AND NOT an access to 0x88.
 # The register sits at the draw-engine end of the channel between the slice rows, next to the
 # report registers that it loads from, and the response registers at its APB end, about 290 um
-# away. Its flops are of the strongest drive, so that each drives that wire to its read gate
-# beside the response register without repeaters.
+# away, too far for one wire's edge at the slew limit. Each field's wire is therefore cut by an
+# inverter near its middle, which also gives the field's true value for an AO21 beside the
+# response register.
+# The middle of that wire lies in the column, where the dump buffer's macros stand, so the
+# inverters go into the column's strip west of them, about 160 um from the flops and 120 um from
+# the AO21s.
+set macro_west {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        set x [expr {[[$inst getBBox] xMin] / double([$block getDbUnitsPerMicron])}]
+        if {$macro_west eq "" || $x < $macro_west} {
+            set macro_west $x
+        }
+    }
+}
+if {$macro_west eq ""} {
+    error "eco: no dump-buffer macro"
+}
 foreach {tag register source response_bit} $fields {
     set response [register_name "u_regs.response_data_q\\\[$response_bit\\\]\$*"]
-    eco_cell eco_${tag}_read NOR2xp67_ASAP7_75t_R [list A eco_read_n B eco_${tag}_n Y eco_${tag}_read]
-    eco_insert_or $response eco_${tag}_read eco_${tag}_answer
-    eco_anchor eco_${tag}_read eco_gate_${tag}_answer
+    eco_cell eco_${tag}_repeat INVx4_ASAP7_75t_R [list A eco_${tag}_n Y eco_${tag}_field]
+    eco_insert_ao21 $response eco_read eco_${tag}_field eco_${tag}_answer
+    if {$tag eq "valid"} {
+        eco_anchor eco_${tag}_repeat $valid_name [list at [expr {$macro_west - 6.0}]]
+    } else {
+        eco_anchor eco_${tag}_repeat [eco_register_name $register] [list at [expr {$macro_west - 6.0}]]
+    }
 }
 set error_register [register_name {u_regs.response_error_q$*}]
 eco_insert_and $error_register eco_hit_n eco_error_answer
+
+# Wires that cross the channel between the slice rows, from one end of the column or the die to
+# another, about 130 to 290 um: the routing stages keep them on M6 and M7, whose low resistance
+# keeps their edges within the slew limit without repeaters.
+set long_nets {eco_read eco_clear eco_access eco_hit_n}
+foreach {tag register source response_bit} $fields {
+    lappend long_nets eco_${tag}_n eco_${tag}_field
+}
+eco_write_list $::env(BUILD_DIR)/eco_long_nets.txt $long_nets
 
 # Places: each new cell at the mean of its partners' pins, new partners from the last pass
 eco_place_near_partners 8

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source $::env(LEVEL_DIR)/corners.tcl
 source $::env(LEVEL_DIR)/stage_report.tcl
 source $::env(ECO_DIR_SCRIPTS)/common.tcl
+eco_long_net_layers
 if {[info commands hook_timing_aim] ne ""} {
     hook_timing_aim
 }
@@ -45,13 +46,23 @@ foreach net [$block getNets] {
     }
 }
 
-# The routing stage's slack came from the same extraction as sign-off's within a few ps at release
-# 1.1, so repair keeps the margins of release 1.1's own ECO.
-set eco_setup_margin 15
+# Every buffer counts against the ECO's bound on added cells, so the margins are smaller than the
+# flow's. The router's extraction read setup within a few ps of sign-off's at release 1.1. Hold is
+# repaired only where it is short of its margin: the repair otherwise also pads every endpoint that
+# meets hold narrowly, 26 buffers in a trial with no hold miss.
+set eco_slew_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 3
 remove_fillers
-repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $eco_slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold $hold_margin
+set hold_worst [tcl::mathfunc::min {*}[lmap corner $clock_corners {corner_slack $corner min}]]
+set handle [open $report a]
+puts $handle [format "worst hold slack before hold repair %.1f ps" $hold_worst]
+close $handle
+if {$hold_worst < $eco_hold_margin} {
+    repair_hold $eco_hold_margin
+}
 detailed_placement
 dict for {name value} $start_status {
     set inst [$block findInst $name]
@@ -59,7 +70,12 @@ dict for {name value} $start_status {
     $inst setDoNotTouch [lindex $value 1]
 }
 
-set changed [eco_changed_nets $block $start_nets]
+set changed {}
+foreach name [eco_changed_nets $block $start_nets] {
+    if {![string match eco_wire_copy_* $name]} {
+        lappend changed $name
+    }
+}
 eco_write_list $build/eco_repair_nets.txt $changed
 set is_changed [dict create]
 foreach name $changed {

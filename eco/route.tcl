@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source $::env(LEVEL_DIR)/corners.tcl
 source $::env(LEVEL_DIR)/stage_report.tcl
 source $::env(ECO_DIR_SCRIPTS)/common.tcl
+eco_long_net_layers
 set build $::env(BUILD_DIR)
 file delete $build/eco_route_report.txt
 

@@ -1,0 +1,118 @@
+Release 1.2 ECO: the ERROR_SNAPSHOT register on release 1.1's final top
+=========================================================================
+
+Release 1.2 adds the ``ERROR_SNAPSHOT`` register at 0x88 to the top's register file as an ECO
+on release 1.1's final top database (top run 29, commit 591e1ba), so that the closed layout
+keeps what it has and only the new logic is placed and routed. The slices do not change. This
+record gives the patch, its logical difference, the bounds derived from it, and each ECO run
+with the figures that decided the next one.
+
+The patch and its logical difference
+------------------------------------
+
+``eco/rtl.patch`` changes ``ce_regs`` (the register, its decode, its read value and the refusal
+of 0x88) and the wiring of the draw-engine report into it in ``ce_top``. ``eco/model.patch``
+changes the reference model and its case generator. The patched RTL, synthesized with release
+1.1's settings (``make synth-eco``), has 29,554 cells and 8,638 registers against release 1.1's
+29,514 and 8,619.
+
+Synthesis maps the whole flat top again, so the two netlists share few gates by structure:
+17,566 of the 20,909 gates of the new netlist have no twin of the same cell and inputs in the
+old one. A count of the difference by kind over the whole top is therefore mostly re-mapping.
+``eco/difference.py`` counts instead, in each netlist, the registers of the changed module
+(``u_regs``) and the gates whose every load is one of them:
+
+::
+
+    registers added: 19 (u_regs.snapshot_valid_q, snapshot_ring_q[1:0], snapshot_version_q[15:0])
+    u_regs: 37 registers before, 56 after
+    u_regs logic (gates that feed only its registers): 451 before, 487 after
+    cells added: 55 (19 registers, +36 gates)
+    gates that feed only the added registers: 24
+    nets touched: 107 (pins of the added registers and of the gates that feed only them,
+    and the next-value nets of the module's 37 other registers)
+
+By kind, the 55 are 19 DFFHQNx1 and, among others, +27 AOI221xp5, +19 OAI211xp5, +15
+OAI221xp5, +14 AOI22xp5, +9 OR2x2 against -35 OAI22xp5 and -21 OR5x1 (the full table is
+``build/ce_top_eco/difference.txt``). The ECO's bounds, in ``signoff/ce_top_eco.toml``, are twice
+these: at most 110 cells added and 214 nets rerouted.
+
+How the ECO is built
+--------------------
+
+The new netlist's read path shares no gates with the routed one, so the ECO is written as cells
+and connections in ``eco/place.tcl`` rather than copied from it. The 19 flops take the report's
+ring and version through one OAI22 each (load on capture, hold otherwise, clear in reset), and a
+short capture and VALID term. Release 1.1 reads 0 at 0x88 with PSLVERR, so each changed response
+bit (VERSION, RING, VALID) becomes its old next value OR the field in a read of 0x88, and the
+error flag its old next value AND NOT an access to 0x88. Every start cell stays in use, and
+sign-off's equivalence with the resynthesized netlist is the proof. That is 95 cells before any
+repair.
+
+The report registers that the flops load from stand at the draw-engine end of the channel
+between the slice rows (x about 322 um) and the response registers at its APB end (x about
+12 um), so 19 read wires cross the die, about 290 um each.
+
+ECO runs
+--------
+
+Each run starts again from release 1.1's final database (``build/ce_top/final.odb``). The
+routing stage holds every other wire and gives back to the router a held net that it names in a
+violation it can't clear; the nets that it gives back are counted under "released". Timing is
+the routing stage's own extraction at SS before any repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Routing
+     - Released
+     - Setup at SS before repair
+   * - ECO 1
+     - each new cell at the mean of its partners' pins, every gate of the smallest drive
+     - stopped by hand in the last pass at 6 violations; the cells had gone into the channel
+       between the slice rows, crowded among held wires
+     - 45 in the first pass
+     - not reached
+   * - ECO 2
+     - each gate next to the register it serves (the OR gates at the response registers, the
+       field logic at the report registers), one free site beside each new cell, NOR2x2 read
+       gates at the flops
+     - 3 violations left after three passes, at an OAI22's pins and an OR gate's pin at the
+       die's west edge
+     - 23
+     - not reached
+   * - ECO 3
+     - two free sites beside each new cell, and held nets within 1 um of a violation given back
+       in every pass
+     - clean
+     - about 1,300
+     - -840.1 ps: the read gates' 290 um wires, 560 to 720 ps edges
+   * - ECO 4
+     - flops of drive 4 driving the read wires to NOR gates at the response registers; held
+       nets within 0.3 um of a violation given back from the second pass
+     - 9 violations left at the decode's AND3, in the channel, and at an OR gate at the die's
+       west edge
+     - not counted
+     - not reached
+   * - ECO 5
+     - the decode next to the APB slave's held fields, the access term next to the request's
+       synchronizer, the OR gates 8 um in from the west edge
+     - clean
+     - 81
+     - -566.8 ps: the core reset taken from its synchronizer's own output, which then drove a
+       150 um wire as well as the whole reset tree (565 ps edge), and ``u_apb_slave.write_q``
+       driving the decode 30 um away
+   * - ECO 6
+     - gates of the decode and capture of drive 2 and up, the reset taken from its tree next to
+       the report registers, the neighbours of a violation given back only in the third pass
+     - clean
+     - 46
+     - -78.4 ps; the repair then needed 38 buffers on 25 nets for slew, mostly the read wires
+   * - ECO 7
+     - the long wires kept on M6 and M7
+     - clean
+     - 46
+     - -69.1 ps; 24 slew violations left, the read wires at 400 to 670 ps (a 290 um wire on
+       M6 reads 81 fF and about 6 kohm)
