@@ -190,6 +190,9 @@ proc eco_place_near_partners {passes} {
                 lassign [$anchor_inst getLocation] x y
                 if {[string match "at *" $dx]} {
                     set x [expr {round([lindex $dx 1] * [$block getDbUnitsPerMicron])}]
+                    if {[llength $dx] > 2} {
+                        set y [expr {round([lindex $dx 2] * [$block getDbUnitsPerMicron])}]
+                    }
                     set dx 0
                 }
                 $inst setLocation [expr {$x + round($dx * [$block getDbUnitsPerMicron])}] $y
@@ -425,9 +428,9 @@ proc eco_route_nets {nets drc_report} {
     # is routed again, so the router's later iterations would spend their time on it in vain.
     global_route -allow_congestion
     set released {}
-    set passes 6
+    set passes 7
     for {set pass 1} {$pass <= $passes} {incr pass} {
-        set iterations [expr {$pass < $passes ? 12 : 64}]
+        set iterations [expr {$pass < $passes - 1 ? 12 : 64}]
         detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -via_in_pin_bottom_layer M1 \
             -via_in_pin_top_layer M1 -droute_end_iter $iterations -output_drc $drc_report -verbose 1
         set handle [open $drc_report]
@@ -448,12 +451,14 @@ proc eco_route_nets {nets drc_report} {
         }
         # A violation between two routed nets that outlasts a fresh start sits at a pin crowded by
         # held wires, and clears only when the wires around it can move too. From the second pass,
-        # when few violations are left, held nets within 0.3 um of one are routed again as well.
+        # when few violations are left, held nets within 0.3 um of one are routed again as well, and
+        # within 1 um of one that outlasts the long sixth pass.
         set boxes {}
         set units [$block getDbUnitsPerMicron]
+        set reach [expr {$pass < $passes - 1 ? 0.3 : 1.0}]
         foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $violations] {
-            lappend boxes [list [expr {round(($x0 - 0.3) * $units)}] [expr {round(($y0 - 0.3) * $units)}] \
-                [expr {round(($x1 + 0.3) * $units)}] [expr {round(($y1 + 0.3) * $units)}]]
+            lappend boxes [list [expr {round(($x0 - $reach) * $units)}] [expr {round(($y0 - $reach) * $units)}] \
+                [expr {round(($x1 + $reach) * $units)}] [expr {round(($y1 + $reach) * $units)}]]
         }
         if {$pass >= 2 && [llength $boxes] <= 40} {
             dict for {name wire} $held {
@@ -567,4 +572,4 @@ proc eco_long_net_layers {} {
     set nets [get_nets [eco_read_list $::env(BUILD_DIR)/eco_long_nets.txt]]
     hook_net_layers $nets $eco_long_layers
 }
-set eco_long_layers M6-M7
+set eco_long_layers M4-M7

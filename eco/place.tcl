@@ -152,7 +152,8 @@ set eco_answer_offset 5.0
 # response register.
 # The middle of that wire lies in the column, where the dump buffer's macros stand, so the
 # inverters go into the column's strip west of them, about 160 um from the flops and 120 um from
-# the AO21s.
+# the AO21s. They are spread 1.08 um apart in height about the channel between the slice rows:
+# stacked on its rows, their 19 wires met in a few um2 and left a short in a trial.
 set macro_west {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -165,15 +166,16 @@ foreach inst [$block getInsts] {
 if {$macro_west eq ""} {
     error "eco: no dump-buffer macro"
 }
+set channel_middle [expr {(([[[$block findInst u_slice0] getBBox] yMax] + [[[$block findInst u_slice2] getBBox] yMin]) / 2.0) \
+    / [$block getDbUnitsPerMicron]}]
+set index 0
 foreach {tag register source response_bit} $fields {
     set response [register_name "u_regs.response_data_q\\\[$response_bit\\\]\$*"]
     eco_cell eco_${tag}_repeat INVx4_ASAP7_75t_R [list A eco_${tag}_n Y eco_${tag}_field]
     eco_insert_ao21 $response eco_read eco_${tag}_field eco_${tag}_answer
-    if {$tag eq "valid"} {
-        eco_anchor eco_${tag}_repeat $valid_name [list at [expr {$macro_west - 6.0}]]
-    } else {
-        eco_anchor eco_${tag}_repeat [eco_register_name $register] [list at [expr {$macro_west - 6.0}]]
-    }
+    set y [expr {$channel_middle + 1.08 * ($index - 9)}]
+    eco_anchor eco_${tag}_repeat $response [list at [expr {$macro_west - 6.0}] $y]
+    incr index
 }
 set error_register [register_name {u_regs.response_error_q$*}]
 eco_insert_and $error_register eco_hit_n eco_error_answer

@@ -116,3 +116,22 @@ the routing stage's own extraction at SS before any repair.
      - 46
      - -69.1 ps; 24 slew violations left, the read wires at 400 to 670 ps (a 290 um wire on
        M6 reads 81 fF and about 6 kohm)
+   * - ECO 8
+     - each read wire cut by an inverter, which also gives the field's true value for an AO21
+       (D_old OR read AND field) beside the response register, 20 um in from the west edge;
+       three free sites beside each new cell; held nets near a violation given back from the
+       second pass
+     - clean
+     - 186
+     - -54.8 ps. The repair then added 20 buffers for slew: the legalizer had put the inverters
+       75 um from the flops (the column is the dump buffer's at that height), leaving 200 um
+       for the second stretch. It resized 9 new cells and stopped at -23.2 ps on
+       ``u_regs.response_error_q``, an existing path that the AND gate 20 um away lengthened
+   * - ECO 9
+     - the inverters placed in the column's strip west of the dump buffer (about 160 um from
+       the flops, 120 um from the AO21s), the AO21s 5 um in, the error flag's AND gate of
+       drive 4
+     - 1 violation left after four passes, a short between one inverter's own input and
+       output on M2
+     - not counted
+     - not reached

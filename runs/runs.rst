@@ -612,3 +612,75 @@ the level's standard cells, without macros and slices.
      - 0
      - 0 judged; windows read 61.4% / 34.1%
      - 6,513.1 (top)
+   * - ``release_1_2_eco`` ECO 1 (new cells at their partners' mean)
+     - ECO routing, stopped by hand
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 6 in the last pass
+     - 6,513.1 + 95 cells
+   * - ``release_1_2_eco`` ECO 2 (cells next to what they serve, one free site)
+     - ECO routing, failed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 3
+     - 6,513.1 + 95 cells
+   * - ``release_1_2_eco`` ECO 3 (two free sites, neighbours of violations routed again)
+     - ECO routing
+     - -840.1
+     - not recorded
+     - +10.2 (FF)
+     - 0
+     - 0; about 1,300 held nets given back
+     - 6,513.1 + 95 cells
+   * - ``release_1_2_eco`` ECO 4 (flops of drive 4, read gates at the response registers)
+     - ECO routing, failed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 9
+     - 6,513.1 + 95 cells
+   * - ``release_1_2_eco`` ECO 5 (decode and access at their registers)
+     - ECO routing
+     - -566.8
+     - not recorded
+     - +10.2 (FF)
+     - 0
+     - 0; 81 held nets given back
+     - 6,513.1 + 95 cells
+   * - ``release_1_2_eco`` ECO 6 (stronger gates, reset from its tree)
+     - ECO routing, then repair stopped
+     - -78.4
+     - -582.4
+     - +10.2 (FF)
+     - 0
+     - 0; 46 given back
+     - 6,513.1 + 95 cells
+   * - ``release_1_2_eco`` ECO 7 (long wires on M6 and M7)
+     - ECO routing, then repair stopped
+     - -69.1
+     - -194.8
+     - +10.2 (FF)
+     - 0
+     - 0; 46 given back
+     - 6,513.1 + 95 cells
+   * - ``release_1_2_eco`` ECO 8 (read wires cut by inverters, AO21 at the response registers 20 um in)
+     - ECO routing, then repair stopped
+     - -54.8; after repair -23.2
+     - -217.9
+     - +10.2 (FF)
+     - 0
+     - 0; 186 given back; repair added 20 buffers for slew
+     - 6,513.1 + 95 cells
+   * - ``release_1_2_eco`` ECO 9 (inverters in the column, AO21 5 um in)
+     - ECO routing, failed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 1 (a repeater's own input and output on M2)
+     - 6,513.1 + 95 cells
