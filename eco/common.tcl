@@ -66,11 +66,14 @@ proc eco_new_registers {} {
     return $::eco_registers
 }
 
+# A new net takes its name with _net added, so that no net shares its name with the cell that
+# drives it, which a Verilog netlist can't hold.
 proc eco_net {name} {
     set block [ord::get_db_block]
     if {[string match "*dbNet*" $name]} {
         return $name
     }
+    set name ${name}_net
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]

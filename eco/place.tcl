@@ -187,7 +187,7 @@ set long_nets {eco_read eco_clear eco_access eco_hit_n}
 foreach {tag register source response_bit} $fields {
     lappend long_nets eco_${tag}_n eco_${tag}_field
 }
-eco_write_list $::env(BUILD_DIR)/eco_long_nets.txt $long_nets
+eco_write_list $::env(BUILD_DIR)/eco_long_nets.txt [lmap name $long_nets {[eco_net $name] getName}]
 
 # Places: each new cell at the mean of its partners' pins, new partners from the last pass
 eco_place_near_partners 8
