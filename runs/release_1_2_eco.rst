@@ -135,3 +135,19 @@ the routing stage's own extraction at SS before any repair.
        output on M2
      - not counted
      - not reached
+   * - ECO 10
+     - the first attempt of the release run, with ECO 9's layout and up to six passes
+     - 1 violation left, a short on M6 between two inverters' output wires: stacked on the
+       channel's few rows, the 19 wires met in a few um2
+     - not counted
+     - -85.0 ps (same placement as ECO 9)
+   * - ECO 11
+     - the inverters spread 1.08 um apart in height, the long wires on M4 to M7, a seventh
+       pass that gives back held nets within 1 um of a violation
+     - clean after three passes
+     - 170, and 10 more in the repair's routing
+     - -85.0 ps; the repair added 10 buffers for slew on 10 nets and resized 3 new cells, and
+       left +4.6 ps of setup at SS and +10.2 ps of hold at FF on its own extraction, with 105
+       cells added. Sign-off could not read the final netlist: a new cell and its output net
+       had the same name (``eco_access``), which a Verilog netlist can't hold. New nets now
+       end in ``_net``.

@@ -684,3 +684,19 @@ the level's standard cells, without macros and slices.
      - 0
      - 1 (a repeater's own input and output on M2)
      - 6,513.1 + 95 cells
+   * - ``release_1_2_eco`` ECO 10 (first release attempt, ECO 9's layout, six passes)
+     - ECO routing, failed
+     - -85.0
+     - -701.1
+     - +10.2 (FF)
+     - 0
+     - 1 (two inverters' wires shorted on M6)
+     - 6,513.1 + 95 cells
+   * - ``release_1_2_eco`` ECO 11 (inverters spread, long wires on M4 to M7)
+     - ECO final; sign-off could not read the netlist (a cell and a net of one name)
+     - +4.6 after repair (router's extraction)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0; 170 + 10 held nets given back
+     - 6,513.1 + 105 cells
