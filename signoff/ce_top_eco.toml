@@ -14,8 +14,6 @@ gds = "build/ce_top_eco/final.gds"
 [frozen]
 start = "build/ce_top/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "fill is taken out for the new cells to be placed and put back around them"
 
 [[mode]]
 name = "func"
