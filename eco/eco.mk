@@ -101,3 +101,10 @@ $(ECO_VIEWS)/ce_top_%.lib: $(ECO_VIEWS)/abstract.inputs
 	$(call layout,$(ECO_VIEW_ENV) CORNER=$* WRITE_LEF=0,flow/common/abstract.tcl,$(ECO_VIEWS)/abstract_$*.log)
 
 abstract-eco: $(ECO_VIEWS)/ce_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/ce_top_$(corner).lib)
+
+# The ECO'd top, routed, for the documents
+doc/images/ce_top_eco_routed.png: $(ECO_DIR)/final.def flow/common/picture_routed.tcl
+	$(call picture,$(ECO_DIR)/final.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ce_slice.lef,$(ECO_DIR)/picture_routed,2400,flow/common/picture_routed.tcl)
+
+pictures-eco: doc/images/ce_top_eco_routed.png
+.PHONY: pictures-eco
