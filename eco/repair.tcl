@@ -46,12 +46,13 @@ foreach net [$block getNets] {
     }
 }
 
-# Every buffer counts against the ECO's bound on added cells, so the margins are smaller than the
-# flow's. The router's extraction read setup within a few ps of sign-off's at release 1.1. Hold is
-# repaired only where it is short of its margin: the repair otherwise also pads every endpoint that
-# meets hold narrowly, 26 buffers in a trial with no hold miss.
-set eco_slew_margin 10
-set eco_setup_margin 5
+# Sign-off's extraction reads the ECO's long wires worse than the router's: in ECO run 12 a read
+# wire repaired to 10% under the slew limit read 368.5 ps against 320, and a path repaired to
+# +4.6 ps read -5.1 ps. The repair therefore keeps the flow's own slew margin and 20 ps of setup.
+# Hold is repaired only where it is short of its margin: the repair otherwise also pads every
+# endpoint that meets hold narrowly, 26 buffers in a trial with no hold miss.
+set eco_slew_margin $slew_margin
+set eco_setup_margin 20
 set eco_hold_margin 3
 remove_fillers
 repair_electrical -slew_margin $eco_slew_margin -cap_margin $cap_margin

@@ -151,3 +151,34 @@ the routing stage's own extraction at SS before any repair.
        cells added. Sign-off could not read the final netlist: a new cell and its output net
        had the same name (``eco_access``), which a Verilog netlist can't hold. New nets now
        end in ``_net``.
+   * - ECO 12, top run 30 (release)
+     - ECO 11 with new nets named apart from their cells, from a clean checkout of commit
+       86b33c1 at 8 threads
+     - clean after three passes (18 + 27, 139 + 14 and 16 + 1 held nets given back or started
+       afresh)
+     - 170, and 10 more in the repair's routing
+     - -85.0 ps; the repair added 10 buffers on 10 nets for slew and resized 3 new cells,
+       leaving +4.6 ps of setup at SS and +10.2 ps of hold at FF (router's extraction)
+
+The released ECO
+----------------
+
+Top run 30 is the ECO of the release run. It adds 105 cells: the 95 of the ECO and the
+repair's 10 buffers. Sign-off's ``frozen`` check, run on its layout before the release's
+sign-off, read::
+
+    pass pins: 0 changes
+    pass pin_order: 0 changes
+    pass outline: 0 changes
+    pass placement: 0 changes
+    figures: cells_added=105 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=324
+
+That probe also failed the configuration's exception for fill (``FILLER*``), which matched no
+change, so the exception was taken out. 105 cells meet the bound of 110. 324 nets rerouted
+miss the bound of 214 and stand in ``signoff/pending``: 154 nets whose pins the ECO changes
+(against the difference's 107, because the ECO's decode, capture and read path share no gate
+with release 1.1's netlist), 170 held nets that the router was given back, 139 of them at the
+second pass within 0.3 um of violations at new cells' pins, and the repair's 19 changed and 10
+given-back nets (these sets overlap, which sign-off's count of 324 takes out). In ECO runs 5 to 11 the count of given-back nets went from 81 to 186 as the
+routing was made to close. Fewer would need the new cells out of the crowded channel and column
+strips, which would lengthen the read path that already uses its slack.
