@@ -33,12 +33,19 @@ chip it changes the following.
   the same pins in the same places, and ``ce_slice``'s GDS and netlist are byte
   for byte release 1.1's (``make check-slice-identity``). The top's LEF
   describes the same outline and pins.
-- Timing views. The new logic sits inside the block, between the
-  draw-engine report registers and the APB response registers, and no port's
-  path changes cells. The top's Liberty views are written again from the
-  ECO'd layout, so their figures move by the wires that the ECO routed again
-  and the loads it added; the record "Release 1.2" gives the largest
-  differences against release 1.1's views.
+- Timing views and clocks. The new logic sits inside the block, between the
+  draw-engine report registers and the APB response registers. The top's
+  Liberty views are written again from the ECO'd layout. The 19 new flops
+  load one ``clk`` leaf, and the ECO routed four ``clk`` tree nets again, so
+  the clock arrivals moved: in top run 30 the top's own ``clk`` registers
+  arrive on average at 476.1, 347.3 and 272.9 ps at SS, TT and FF (release
+  1.1: 472.1, 344.4 and 270.6 ps) and the ``pclk`` registers at 336.6, 240.9
+  and 185.3 ps (314.0, 224.4 and 172.2 ps), measured by ``make
+  clock-insertion``. The ``pclk`` tree's wires are release 1.1's (the route
+  comparison), and the cause of its later arrival was not traced. The port
+  registers lie within 31.8 ps of the mean (limit 47.2 ps), and the slices'
+  registers within 2.6 ps of the top's own mean at SS. The input port
+  ``de_snap_ready`` now also loads the new register's capture term.
 - Scan. The 19 new flops are on chain 3, behind
   ``u_ring.u_reports.entry_q[24][1]`` (release 1.1's position 880), the last flop
   of their clock leaf's stretch, so chain 3 grows from 2,122 to 2,141 flops and

@@ -151,34 +151,51 @@ the routing stage's own extraction at SS before any repair.
        cells added. Sign-off could not read the final netlist: a new cell and its output net
        had the same name (``eco_access``), which a Verilog netlist can't hold. New nets now
        end in ``_net``.
-   * - ECO 12, top run 30 (release)
-     - ECO 11 with new nets named apart from their cells, from a clean checkout of commit
-       86b33c1 at 8 threads
+   * - ECO 12
+     - ECO 11 with new nets named apart from their cells; the second attempt of the release
+       run, from a clean checkout of commit 86b33c1 at 8 threads
      - clean after three passes (18 + 27, 139 + 14 and 16 + 1 held nets given back or started
        afresh)
      - 170, and 10 more in the repair's routing
-     - -85.0 ps; the repair added 10 buffers on 10 nets for slew and resized 3 new cells,
-       leaving +4.6 ps of setup at SS and +10.2 ps of hold at FF (router's extraction)
+     - -85.0 ps; the repair added 10 buffers for slew and left +4.6 ps of setup at SS and
+       +10.2 ps of hold at FF on the router's extraction, 105 cells added. Sign-off read
+       -5.1 ps of setup (``u_request_sync.stage2_q`` to ``u_regs.snapshot_version_q[3]``) and
+       two slews over 320 ps (368.5 ps at ``eco_version_5_repeat/A``, 331.3 ps at a repair
+       buffer's output). Its ``frozen`` check read 105 cells added and 324 nets rerouted, and
+       failed the configuration's exception for fill, which matched no change.
+   * - ECO 13, top run 30 (release)
+     - the repair with the flow's slew margin (25%) and 20 ps of setup, from a clean checkout
+       of commit 0ce98e4 at 8 threads (ECO 12's placement and routing, byte for byte)
+     - clean, as ECO 12
+     - 170, and the repair's own
+     - -85.0 ps; the repair added 28 buffers on 27 nets for slew and resized 13 new cells,
+       leaving +13.3 ps of setup at SS on the router's extraction
 
 The released ECO
 ----------------
 
-Top run 30 is the ECO of the release run. It adds 105 cells: the 95 of the ECO and the
-repair's 10 buffers. Sign-off's ``frozen`` check, run on its layout before the release's
-sign-off, read::
+Top run 30 is the ECO of the release run. Sign-off read +31.4 ps of setup at SS and +9.9 ps
+of hold at FF, against release 1.1's +34.1 and +9.9 ps, and its ``frozen`` check read::
 
     pass pins: 0 changes
     pass pin_order: 0 changes
     pass outline: 0 changes
     pass placement: 0 changes
-    figures: cells_added=105 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=324
+    figures: cells_added=123 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=346
 
-That probe also failed the configuration's exception for fill (``FILLER*``), which matched no
-change, so the exception was taken out. 105 cells meet the bound of 110. 324 nets rerouted
-miss the bound of 214 and stand in ``signoff/pending``: 154 nets whose pins the ECO changes
-(against the difference's 107, because the ECO's decode, capture and read path share no gate
-with release 1.1's netlist), 170 held nets that the router was given back, 139 of them at the
-second pass within 0.3 um of violations at new cells' pins, and the repair's 19 changed and 10
-given-back nets (these sets overlap, which sign-off's count of 324 takes out). In ECO runs 5 to 11 the count of given-back nets went from 81 to 186 as the
-routing was made to close. Fewer would need the new cells out of the crowded channel and column
-strips, which would lengthen the read path that already uses its slack.
+No start cell moved, was resized or was removed, and the pins, their order and the outline are
+release 1.1's. The two bounds are missed and stand in ``signoff/pending``, so the ECO'd top's
+sign-off is OPEN on its goals and not signed off:
+
+- 123 cells added against 110: the ECO's 95 and 28 buffers that the repair put on the read
+  path's long wires for slew. The difference's count (55) does not see that the read path
+  crosses the die twice, from the report registers at the east end of the channel between the
+  slice rows to the response registers at its west end. With a 10% slew margin the repair
+  added 10 buffers (105 cells), and sign-off read two slews over the limit (ECO 12).
+- 346 nets rerouted against 214: the 154 nets whose pins the ECO changes (against the
+  difference's 107, because the ECO's decode, capture and read path share no gate with release
+  1.1's netlist), 170 held nets that the router was given back, 139 of them in the second pass
+  within 0.3 um of violations at new cells' pins, and the repair's 52 changed nets (these sets
+  overlap). Over ECO runs 5 to 13 the given-back nets went from 46 to 186 as the routing was
+  made to close. Fewer would need the new cells out of the crowded channel and column strips,
+  which would lengthen the read path that uses its slack already.

@@ -700,3 +700,19 @@ the level's standard cells, without macros and slices.
      - 0
      - 0; 170 + 10 held nets given back
      - 6,513.1 + 105 cells
+   * - ``release_1_2_eco`` ECO 12 (new nets named apart; second release attempt, commit 86b33c1)
+     - GDS and sign-off, FAIL (slack, electrical, frozen's unused exception)
+     - -5.1 (sign-off); +4.6 (router's extraction)
+     - -5.1
+     - +10.2 (FF)
+     - 0
+     - 0; 170 + 10 held nets given back
+     - 6,513.1 + 105 cells
+   * - ``release_1_2`` top 30 = ``release_1_2_eco`` ECO 13 (clean checkout, 8 threads, commit 0ce98e4; the repair at the flow's slew margin and 20 ps)
+     - GDS and sign-off, SIGNOFF OPEN on the ECO's two bounds (123 cells added, 346 nets rerouted)
+     - +31.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,531.1

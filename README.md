@@ -16,47 +16,104 @@ holds the dump buffer's two 64x256 macros and the top's logic, with the pin
 sides. The routed layouts are in `doc/images/ce_top_routed.png` and
 `doc/images/ce_slice_routed.png`.
 
-**Status: release 1.1, both levels signed off.** Slice run 28 and top run 29
-were built from a clean checkout of commit 591e1ba into an empty build folder
-at 8 threads with `make release`, and each level ended in `SIGNOFF PASS` in a
-whole run with `--record` and again with `--release` (record "Release 1.1").
-The project's own checks passed on the same layouts and the hand-off views
-read back within 1.2 ps of sign-off. Release 1.1 recovers area at the same
-clock and targets: the engine places 141,682 cells against release 1.0's
-155,249. Two of its own targets are missed, the engine's cells (bound
-140,000) and its power (157.65 mW against release 1.0's 157.61 mW), and are
-listed with their causes below. `signoff/pending` is empty.
+**Status: release 1.2, the slice signed off, the top OPEN on the ECO's own
+bounds.** Release 1.2 adds the `ERROR_SNAPSHOT` register (0x88) by an ECO on
+release 1.1's final top, and hands over the ECO'd top (top run 30) with
+release 1.1's slice (slice run 28, byte for byte). Both were built from a clean
+checkout into an empty build folder at 8 threads with `make release` (record
+"Release 1.2"). The slice ended in `SIGNOFF PASS`. The ECO'd top passed 29 of
+sign-off's checks, timing included (+31.4 ps setup, +9.9 ps hold), with no start
+cell moved, resized or removed and pins and outline unchanged, and is `SIGNOFF
+OPEN` on the two bounds of the ECO's own configuration: 123 cells added against
+110 and 346 nets rerouted against 214 (`signoff/pending`, record "Release 1.2
+ECO"), so the top of release 1.2 is not signed off. Release 1.1 (slice run 28,
+top run 29, commit 591e1ba) stays signed off at both levels and buildable from
+its commit.
 
 ## Targets and measured results
 
-Figures are from the release 1.1 run: slice run 28 and top run 29, built and
-signed off from commit 591e1ba (record "Release 1.1"). Sign-off times SS
-(0.63 V, 100 C), TT and FF with 5% OCV, on its own extraction of each layout.
+Figures are from the release 1.2 run: slice run 28, rebuilt byte for byte,
+and top run 30, the ECO'd top, built and signed off from commit 0ce98e4
+(record "Release 1.2"); release 1.1's figures are in its section below. Sign-off
+times SS (0.63 V, 100 C), TT and FF with 5% OCV, on its own extraction of each
+layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | slice 28 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release`, the slices as their views | top 29 |
-| Core clock, setup | 943 ps at SS, slack >= 0 | slice +55.1 ps, top +34.1 ps (sign-off, both modes, all corners) | slice 28, top 29 |
-| Hold | slack >= 0 at every corner | slice +13.8 ps, top +9.9 ps (sign-off) | slice 28, top 29 |
-| Clock-pin slew | at most 60 ps at TT | top 27.7 ps (sign-off) | top 29 |
-| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 472.7 to 473.9 ps against the top's own 472.1 ps at SS, flat | top 29, `make clock-insertion` |
-| Port registers about the mean clock arrival | within 47.2 ps | top 16.5 ps, each slice 9.5 ps, flat, worst corner | top 29, `make clock-insertion` |
-| Flat timing of the hierarchy | every mode and corner met | met: register paths +34.1 ps setup at SS, +9.9 ps hold at FF; input ports +12.3 ps hold at FF | top 29, `make flat-timing` |
-| Die area (outline at RTL freeze) | slice at most 13,050 um2, top at most 68,500 um2 | 12,679.5 and 66,124.8 um2 | slice 28, top 29 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice 28 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the ECO's own bounds on cells added (123, at most 110) and nets rerouted (346, at most 214) open; the slices as their views | top 30 |
+| Core clock, setup | 943 ps at SS, slack >= 0 | slice +55.1 ps, top +31.4 ps (sign-off, both modes, all corners) | slice 28, top 30 |
+| Hold | slack >= 0 at every corner | slice +13.8 ps, top +9.9 ps (sign-off) | slice 28, top 30 |
+| Clock-pin slew | at most 60 ps at TT | top 45.2 ps (sign-off) | top 30 |
+| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 473.5 to 474.5 ps against the top's own 476.1 ps at SS, flat | top 30, `make clock-insertion` |
+| Port registers about the mean clock arrival | within 47.2 ps | top 31.8 ps (16.5 ps in release 1.1), each slice 10.0 ps, flat, worst corner | top 30, `make clock-insertion` |
+| Flat timing of the hierarchy | every mode and corner met | met: register paths +31.4 ps setup at SS, +9.9 ps hold at FF; input ports +10.6 ps hold at FF | top 30, `make flat-timing` |
+| Die area (outline at RTL freeze) | slice at most 13,050 um2, top at most 68,500 um2 | 12,679.5 and 66,124.8 um2 | slice 28, top 30 |
 | Utilization at the start of placement, channels | 52% and 54%; channels at most 12 um | 52.1% and 53.9%; row channels 9.66 um | `make check-floorplan-*`, release run |
-| Placed cells of the engine | about 99,000 (specification's first estimate) | 141,682 = 4 x 23,619 + 47,206 (sign-off's count); the specification's planned size is about 155,000, with the reason in the table "Planned size" | slice 28, top 29 |
+| Placed cells of the engine | about 99,000 (specification's first estimate) | 141,805 = 4 x 23,619 + 47,329 (sign-off's count); the specification's planned size is about 155,000, with the reason in the table "Planned size" | slice 28, top 30 |
 | Macros | 18 | 18: four 256x64 in each slice, two 64x256 in the top | `make check-capacity` |
-| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, top 29 sign-off |
+| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, top 30 sign-off |
 | W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload` |
 | Dump latency, uncontended | at most 8 cycles | 7 cycles by design; the RTL assertions hold in every run; first data beat 12 cycles after the dump handshake | all testbench runs |
 | SLVT share | at most 25% per level | 0% at both levels | `make check-vt`, release run |
-| Static IR drop | 1% slice, 2% top | slice 0.32%, top 0.88% (sign-off, worst rail) | slice 28, top 29 |
-| Power at TT, workload | none set | slice 29.2 mW, top 157.65 mW with the four slices; split by kind of cell in `doc/checks.rst` | slice 28, top 29, `make power-groups` |
-| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% | slice 28, top 29 sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% | top 29 sign-off |
-| Equivalence, DRC, LVS | proved, clean | proved, no judged marker, matched at both levels | slice 28, top 29 |
-| Scan and reset | full scan, synchronous resets | every flop on a chain (36,631 in 21 chains), all chains flush; reset check passes on RTL and both netlists | release run own checks |
+| Static IR drop | 1% slice, 2% top | slice 0.32%, top 0.88% (sign-off, worst rail) | slice 28, top 30 |
+| Power at TT, workload | none set | slice 29.2 mW, top 157.74 mW with the four slices | slice 28, top 30 |
+| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95% (patched RTL); slice 96.7% and 95% | slice 28, top 30 sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | top 30 sign-off (patched RTL) |
+| Equivalence, DRC, LVS | proved, clean | proved (the ECO'd top against the patched RTL and its synthesis), no judged marker, matched at both levels | slice 28, top 30 |
+| Scan and reset | full scan, synchronous resets | every flop on a chain (36,650 in 21 chains), all chains flush; reset check passes on RTL and both netlists | release run own checks |
+
+## Release 1.2
+
+- What it adds: the `ERROR_SNAPSHOT` register at 0x88, which holds the ring
+  and version of the first snapshot reported with `de_snap_error` until
+  software clears it (`doc/interface.rst`). It is made as an ECO on release
+  1.1's final top, so that release 1.1's layout keeps every cell and wire
+  that the change does not touch; the slices are release 1.1's, byte for
+  byte.
+- Sources: `rtl/` is release 1.1's RTL. Release 1.2's RTL is `rtl/` with
+  `eco/rtl.patch` applied, and its reference model `model/` with
+  `eco/model.patch`; `make eco-src` writes both into `build/eco/src`. The
+  testbench is the locked `tb/`, run on the cases that the patched model
+  writes into `tests/cases/release_1_2` (ten runs, `eco/runs.txt`).
+- Layout: `make eco-final` builds release 1.1's final top and then the ECO's
+  four stages on it (`eco/place.tcl`, `eco/route.tcl`, `eco/repair.tcl`,
+  `eco/finish.tcl`, record "Release 1.2 ECO"). The ECO'd top is signed off
+  under `signoff/ce_top_eco.toml`, with the same limits as release 1.1's
+  top, a `[frozen]` table that keeps release 1.1's pins, pin order, outline
+  and placed cells, and its own bounds on cells added and nets rerouted.
+- Commit: 0ce98e4 for the layouts and sign-off; the run pulled ee9478c,
+  which adds only the `cells_added` row of `signoff/pending`, before the ECO'd
+  top's sign-off (record "Release 1.2").
+- How each release is built: release 1.0 from commit 9eadda3 (hand-off views
+  from f40f746), release 1.1 from commit 591e1ba, release 1.2 from 0ce98e4 or
+  later, each with `make release` from a clean checkout into an empty build
+  folder at 8 threads. A checkout of release 1.1's commit still builds release
+  1.1.
+- For integration: the register at 0x88, the same outline, pins and slice, new
+  timing views of the top, and chain 3 longer by 19 flops (`doc/integration.rst`,
+  section "Changes from release 1.1", which the hand-off manifest repeats).
+- Not signed off: the ECO'd top's own bounds on cells added and nets rerouted
+  (below). The testbench figures, equivalence with the patched RTL, DRC, LVS,
+  IR and every timing check passed on the ECO'd top.
+
+| Figure | Release 1.1 (slice 28 / top 29) | Release 1.2 (slice 28 / top 30) | Bound |
+|---|---|---|---|
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (rebuilt byte for byte) | SIGNOFF PASS |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, goals open | SIGNOFF PASS |
+| Cells added by the ECO | | 123 (95 of the ECO, 28 repair buffers) | at most 110: missed |
+| Nets rerouted by the ECO | | 346 | at most 214: missed |
+| Start cells moved, resized, removed; pins, pin order, outline | | 0, 0, 0; unchanged | none |
+| Setup / hold slack, top | +34.1 / +9.9 ps | +31.4 / +9.9 ps | at least 0 |
+| Clock-pin slew, top, TT | 27.7 ps | 45.2 ps | at most 60 ps |
+| Placed cells, top / engine | 47,206 / 141,682 | 47,329 / 141,805 | |
+| Power of the engine at TT on the workload | 157.65 mW | 157.74 mW | |
+| Static IR drop, top | 0.88% | 0.88% | 2% |
+| Snapshot of 1,024 beats, W gap, update stalls | 1,035 cycles, 0, 0 | 1,035 cycles, 0, 0 | 1,040, 0, 0 |
+| Testbench runs of the top | 9 | 10 (the nine on the patched model's cases, and error_snapshot) | |
+| Mutants, top | 93.3% and 95% | 93.3% and 95% (patched RTL) | 85% and 70% |
+| Scan flops, chains | 36,631 in 21 | 36,650 in 21; chain 3 2,141 long | |
+
 
 ## Release 1.1
 
@@ -214,6 +271,28 @@ OpenROAD-flow-scripts.
 
 ## Open items
 
+Release 1.2, open with figure and cause (record "Release 1.2 ECO"):
+
+- The ECO'd top is not signed off: its own bounds are missed, 123 cells added
+  against 110 and 346 nets rerouted against 214 (`signoff/pending`). The
+  bounds are twice the counted logical difference (55 cells, 107 nets), which
+  counts only the register file's logic. The ECO's read path crosses the die
+  twice, from the report registers at the east end of the channel between the
+  slice rows to the response registers at its west end, so its long wires
+  took 28 buffers for slew, and its decode and read gates share nothing with
+  release 1.1's netlist (154 nets with changed pins). The router had to be
+  given back 170 held nets to clear violations at the new cells' pins. ECO
+  runs 1 to 13 tried other placements, drives, layers and routing passes.
+- The clock leaf that takes the 19 new flops drives them at drive 4, and the
+  top's clock-pin slew at TT rose from 27.7 to 45.2 ps (limit 60 ps).
+- A capture and a clearing write of `ERROR_SNAPSHOT` in one cycle can't be
+  told apart at the ports from the write landing a cycle earlier or later,
+  so that case rests on the RTL's expression and the reference model's rule
+  (`doc/interface.rst`); the error_snapshot run tests the two cases that the
+  ports can show.
+- Release 1.1's own targets stay missed at release 1.2 (`make job-targets`):
+  the engine's placed cells (141,805) and its power (157.74 mW).
+
 Closed in release 1.1, each with its run record: scan chains in clock-tree
 order, with the scan-path hold buffers cut from 2,948 to 385 in the slice and
 from 1,033 to 127 at the top ("Scan order"); the top's xp5 gates freed on a
@@ -268,7 +347,8 @@ Open, with figure and cause:
 - The SRAM views are typical only, so paths through the macros and their
   power are estimates.
 - Noticed and left: the unread input `apb_paddr[1]` has its pin at y 1.1 um
-  on the west edge, about 110 um south of the other APB pins; and the top's
-  `pclk` view arcs (222.4 to 255.2 ps at SS) lie below sign-off's mean
-  `pclk` arrival at the registers (314.0 ps), as in release 1.0 (246.8
-  against 280.1 ps). Neither was traced (`doc/integration.rst`).
+  on the west edge, about 110 um south of the other APB pins. The top's
+  `pclk` view arcs, which lie below sign-off's mean `pclk` arrival, were
+  traced for release 1.2 and are explained in `doc/integration.rst`
+  (sign-off's BUFx2 on the pin adds 75.3 ps at SS); TT and shift mode were
+  not traced.
