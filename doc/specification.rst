@@ -1541,7 +1541,7 @@ resynthesized netlist proves the result. The stages each save a database:
      - Work
    * - place
      - ``eco/place.tcl``
-     - adds 95 cells from release 1.1's final database, places each next to
+     - adds 95 cells to release 1.1's final database, places each next to
        the register or cell that it serves or at the mean of its partners,
        and legalizes them with every start cell locked; clocks the 19 flops
        from the nearest ``clk`` leaf and puts them on that leaf's chain
@@ -1560,10 +1560,15 @@ resynthesized netlist proves the result. The stages each save a database:
      - ``eco/finish.tcl``
      - fill, the final database, DEF, netlist and parasitics
 
-The flops' D logic stands at the draw-engine end of the channel between the
-slice rows, next to ``ce_ring``'s report registers, and the OR and AND gates
-at the APB end, next to the response registers, about 290 um away. Each
-field's read gate stands at its flop and drives that wire.
+The flops and their D logic stand at the draw-engine end of the channel
+between the slice rows, next to ``ce_ring``'s report registers, and the read
+path's AO21 and AND gates at the APB end, next to the response registers,
+about 290 um away. Each field's wire runs on M4 to M7 and is cut in the
+column, west of the dump buffer, by an inverter that also gives the AO21 the
+field's true value. The decode stands by the APB slave's held fields, and the
+core reset is taken from its tree next to the report registers. The timing
+repair then added 28 buffers for slew, so the ECO adds 123 cells (record
+"Release 1.2 ECO").
 
 RTL freeze
 ----------
