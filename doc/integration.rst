@@ -46,6 +46,15 @@ chip it changes the following.
   registers lie within 31.8 ps of the mean (limit 47.2 ps), and the slices'
   registers within 2.6 ps of the top's own mean at SS. The input port
   ``de_snap_ready`` now also loads the new register's capture term.
+- View arcs. Against release 1.1's hand-off views (first entry of each table,
+  the same 3,098 tables at each corner), the largest change is in the
+  clock-to-output of ``de_snap_version`` and ``de_snap_ring``, up to 51.4 ps
+  later at SS, because their registers now also drive the new register's
+  inputs; at TT and FF the largest is 36.0 ps on ``axi_wdata[234]``. The
+  ``pclk`` clock-tree arcs are up to 16.8 ps later at SS, 11.8 ps at TT and
+  9.8 ps at FF. Sign-off's port budgets still hold every port path, and the
+  hand-off read-back matched sign-off within 1.2 ps at every level, mode and
+  corner.
 - Scan. The 19 new flops are on chain 3, behind
   ``u_ring.u_reports.entry_q[24][1]`` (release 1.1's position 880), the last flop
   of their clock leaf's stretch, so chain 3 grows from 2,122 to 2,141 flops and

@@ -80,3 +80,20 @@ the patched RTL, bench (ten runs), coverage, mutants (93.3% and 95%), gatesim, c
    * - Snapshot of 1,024 beats
      -
      - 1,035 cycles, no W gap, no update stall, first beat at 12 cycles
+
+Own checks, hand-off and release bars
+-------------------------------------
+
+The own checks passed on the release build: floorplan of both levels (the top's on the ECO's
+final DEF, 53.9% at release 1.1's start of placement), scan flush (2,007 and 2,397 shifts), reset
+checks on RTL and both netlists, flat timing (register paths +31.4 ps setup at SS and +9.9 ps
+hold at FF, input ports +10.6 ps hold at FF), clock insertion (port registers within 31.8 ps of
+the mean, limit 47.2 ps; slices within 2.6 ps of the top's own mean), SLVT share (0%), capacity,
+both route comparisons (untouched nets keep their wires; 163 untouched nets routed again on
+purpose), release 1.2's cases and the slice's identity with release 1.1. ``make job-targets``
+failed, as listed: the engine's placed cells, 141,805 against 140,000, and its power, 157.74 mW
+against 157.61 mW; the scan-path hold buffers pass (385 and 127).
+
+The hand-off was written from the release build (``build/handoff/MANIFEST.txt``, 22 files,
+release 1.2), read back within 1.2 ps of sign-off at every level, mode and corner, and its
+netlists flushed through every chain. ``--release`` on the slice gave SIGNOFF PASS (29 checks).
