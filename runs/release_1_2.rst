@@ -96,4 +96,8 @@ against 157.61 mW; the scan-path hold buffers pass (385 and 127).
 
 The hand-off was written from the release build (``build/handoff/MANIFEST.txt``, 22 files,
 release 1.2), read back within 1.2 ps of sign-off at every level, mode and corner, and its
-netlists flushed through every chain. ``--release`` on the slice gave SIGNOFF PASS (29 checks).
+netlists flushed through every chain. ``--release`` on the slice gave SIGNOFF PASS (29 checks). ``--release`` on the ECO'd top ended in SIGNOFF FAIL with
+30 checks passed and its goals failed: the release bars admit no open row, and the two bounds of
+the ECO stand in ``signoff/pending``. ``make release`` therefore exited with an error, as did its
+``make job-targets`` step. The attempt's log and build folder were not kept in the repository.
+

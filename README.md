@@ -40,8 +40,8 @@ layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice 28 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the ECO's own bounds on cells added (123, at most 110) and nets rerouted (346, at most 214) open; the slices as their views | top 30 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | slice 28 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the ECO's own bounds on cells added (123, at most 110) and nets rerouted (346, at most 214) open; with `--release` 30 pass and the goals fail, since the release bars admit no open row; the slices as their views | top 30 |
 | Core clock, setup | 943 ps at SS, slack >= 0 | slice +55.1 ps, top +31.4 ps (sign-off, both modes, all corners) | slice 28, top 30 |
 | Hold | slack >= 0 at every corner | slice +13.8 ps, top +9.9 ps (sign-off) | slice 28, top 30 |
 | Clock-pin slew | at most 60 ps at TT | top 45.2 ps (sign-off) | top 30 |
