@@ -16,6 +16,8 @@ ERROR_WRITE = 1
 ERROR_READ = 2
 ERROR_CONSUMED = 4
 
+SNAPSHOT_VALID = 1 << 31
+
 
 class ModelError(Exception):
     pass
@@ -120,6 +122,9 @@ class CeModel:
         self.rings = [Ring() for _ in range(4)]
         self.error = 0
         self.error_certain = True
+        self.error_snapshot = 0
+        self.failing_open = 0       # failing snapshots not yet known to be reported
+        self.capture_open = False
         self.pending = None         # dump accepted and waiting for space
         self.hold = False           # draw engine holds its consumed pulses
         self.command_open = False
@@ -206,7 +211,18 @@ class CeModel:
             self.memory_write(snap.address(1 + i) >> 5, data, known)
         if snap.error is not None:
             self.error |= ERROR_WRITE
+            self.capture(snap)
         return snap
+
+    def capture(self, snap):
+        """ERROR_SNAPSHOT takes the first failing report while VALID is
+        clear. Reports come in dump order, so taking it when the snapshot
+        starts gives the same value once the report is known to be done."""
+        self.failing_open += 1
+        if self.error_snapshot & SNAPSHOT_VALID:
+            return
+        self.error_snapshot = SNAPSHOT_VALID | (snap.ring << 16) | snap.version
+        self.capture_open = True
 
     def free_oldest(self, ring):
         r = self.rings[ring]
@@ -278,6 +294,8 @@ class CeModel:
         if command_done:
             self.settled_snapshots = len(self.snapshots)
             self.error_certain = True
+        self.failing_open = 0
+        self.capture_open = False
         for index, r in enumerate(self.rings):
             if consume_all:
                 while r.held:
@@ -297,7 +315,7 @@ class CeModel:
             if offset <= 0x14:
                 return ring, offset
             return None, None
-        if address in (0x80, 0x84):
+        if address in (0x80, 0x84, 0x88):
             return -1, address
         return None, None
 
@@ -319,6 +337,10 @@ class CeModel:
                 if not self.error_certain:
                     raise ModelError("ERROR read depends on timing")
                 return self.error, 0
+            if offset == 0x88:
+                if self.capture_open:
+                    raise ModelError("ERROR_SNAPSHOT read depends on timing")
+                return self.error_snapshot, 0
             if self.pending is not None:
                 return 0b011, 0
             if self.command_open:
@@ -350,6 +372,15 @@ class CeModel:
         if ring == -1:
             if offset == 0x80:
                 self.error &= ~(value & 7)
+                return 0
+            if offset == 0x88:
+                if value & SNAPSHOT_VALID:
+                    # Whether a failing report lands before or after the
+                    # clear would decide what the register holds.
+                    if self.failing_open:
+                        raise ModelError("ERROR_SNAPSHOT cleared while a "
+                                         "failing report may be under way")
+                    self.error_snapshot &= ~SNAPSHOT_VALID
                 return 0
             return 1
         r = self.rings[ring]
