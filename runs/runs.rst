@@ -716,3 +716,11 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - 6,531.1
+   * - ``release_1_3_sources`` (``rtl/`` and ``model/`` of ae11b97 against d17db9b with release 1.2's two patches)
+     - sources compared: identical, file lists unchanged
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
