@@ -53,7 +53,8 @@
       "+test=rings",
       "+test=ranges",
       "+test=registers",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=error_snapshot"
     ]
   },
   "spec": "doc/specification.rst",
