@@ -1,6 +1,6 @@
 # ce_slice clock tree, and timing repair behind it
 
-set design_input $::env(BUILD_DIR)/place.odb
+set design_input $::env(BUILD_DIR)/spares.odb
 source $::env(LEVEL_DIR)/corners.tcl
 source $::env(LEVEL_DIR)/stage_report.tcl
 
@@ -25,6 +25,13 @@ if {[llength [info procs hook_clock_tree]]} {
         -sink_clustering_max_diameter $clock_cluster_diameter -max_sink_slew $clock_max_sink_slew
 }
 report_cts
+
+# The spare flops were left free for the tree; from here on no repair may resize or remove them.
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g[0-9]+_flop[0-9]+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # SRAM clock pins, each on a copy of the nearest ungated leaf buffer
 sram_clock_attach $block $sram_pins $clock_buffers clk

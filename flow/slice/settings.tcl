@@ -60,11 +60,35 @@ set tap_distance 25
 set scan_chains {{clk 4 0}}
 set unscanned_flops {}
 set sync_first_stages {}
-# Every slice register has a reset
-set unreset_registers {}
+# Every functional slice register has a reset, the spare flops none
+set unreset_registers {spare_*}
 set async_inputs {}
 set block_chains {}
 set block_chain_count 0
+
+# Spare cells
+# Groups on a square grid, and a second group where a square holds control registers. Each group
+# holds the cells that a metal-only fix of decode, muxing or a register takes (AO22 with an inverter
+# makes a 2-input mux), and both tie cells. The pitch and reach are derived in the specification.
+set spare_pitch 30.0
+set spare_reach 40.0
+set spare_control {u_merge.entry_* u_merge.pair_older* u_merge.retire_choice* u_merge.*_line_match* u_bank*.select_* u_bank*.macro_row* u_bank*.access_mask* u_bank*.queue_written*}
+set spare_control_least 100
+set spare_groups 20
+set spare_mix {
+    inv  INVx2_ASAP7_75t_R   2
+    buf  BUFx2_ASAP7_75t_R   1
+    nand NAND2x1_ASAP7_75t_R 2
+    nor  NOR2x1_ASAP7_75t_R  2
+    aoi  AOI22x1_ASAP7_75t_R 1
+    oai  OAI22x1_ASAP7_75t_R 1
+    ao   AO22x1_ASAP7_75t_R  1
+    xor  XOR2x1_ASAP7_75t_R  1
+    flop SDFHx1_ASAP7_75t_R  2
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_high_kinds {nand aoi xor}
 
 # Placement
 set place_density 0.60

@@ -47,6 +47,13 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, slice %.3f x %.3f um, 
 set core_width [expr {2 * $slice_width + $column + 2 * ($edge_strip + $slice_halo)}]
 set rows [expr {int(ceil(($core_height + 0.1) / $row_height))}]
 set sites [expr {int(ceil(($core_width + 0.1) / $site_width))}]
+puts "floorplan: the utilization target solves a core of $sites sites by $rows rows"
+
+# Chip integration has placed the block at release 1.1's outline, so the core keeps that size, and
+# with it the die, the slices' places, the column's edges and every pin.
+set sites $held_core_sites
+set rows $held_core_rows
+puts "floorplan: core held at $sites sites by $rows rows"
 set core_x1 [expr {$core_margin + $sites * $site_width}]
 set core_y1 [expr {$core_margin + $rows * $row_height}]
 initialize_floorplan -site $site -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \

@@ -26,6 +26,9 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set core_margin 0.540
+# Release 1.1's core, which its utilization solved (324.81 x 203.58 um die), held from release 1.3 on
+set held_core_sites 5995
+set held_core_rows 750
 
 # Slices: instance, orientation and corner of the array
 # The east slices are mirrored so that their port edges face the column, and the north ones
@@ -99,11 +102,35 @@ set tap_distance 25
 set scan_chains {{clk 4 0} {pclk 1 4}}
 set unscanned_flops {}
 set sync_first_stages {*_sync.stage1_q*}
-# Registers without reset (the APB request fields, the core's response and the fetch pipe), kept off chain ends
-set unreset_registers {u_apb_slave.address_q* u_apb_slave.data_q* u_apb_slave.write_q* u_regs.response_* u_fetch.*}
+# Registers without reset (the spares, the APB request fields, the core's response and the fetch pipe), kept off chain ends
+set unreset_registers {spare_* u_apb_slave.address_q* u_apb_slave.data_q* u_apb_slave.write_q* u_regs.response_* u_fetch.*}
 set async_inputs {rst_n presetn}
 set block_chains {u_slice0 5 u_slice1 9 u_slice2 13 u_slice3 17}
 set block_chain_count 4
+
+# Spare cells
+# Groups on a square grid, and a second group where a square holds control registers. Each group
+# holds the cells that a metal-only fix of decode, muxing or a register takes (AO22 with an inverter
+# makes a 2-input mux), and both tie cells. The pitch and reach are derived in the specification.
+set spare_pitch 30.0
+set spare_reach 40.0
+set spare_control {u_regs.* u_command.* u_ring.* u_update_steer.* u_apb_slave.*}
+set spare_control_least 8
+set spare_groups 0
+set spare_mix {
+    inv  INVx2_ASAP7_75t_R   2
+    buf  BUFx2_ASAP7_75t_R   1
+    nand NAND2x1_ASAP7_75t_R 2
+    nor  NOR2x1_ASAP7_75t_R  2
+    aoi  AOI22x1_ASAP7_75t_R 1
+    oai  OAI22x1_ASAP7_75t_R 1
+    ao   AO22x1_ASAP7_75t_R  1
+    xor  XOR2x1_ASAP7_75t_R  1
+    flop SDFHx1_ASAP7_75t_R  2
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_high_kinds {nand aoi xor}
 
 # Placement
 set place_density 0.62
