@@ -16,7 +16,7 @@ SLICE_FILES ?= rtl/slice/files.f
 TOP_FILES ?= rtl/top/files.f
 
 .PHONY: platform synth-slice floorplan-slice pdn-slice place-slice abstract-slice \
-	synth-top floorplan-top pdn-top place-top check-floorplan-slice check-floorplan-top \
+	synth-top floorplan-top pdn-top place-top spares-slice spares-top check-floorplan-slice check-floorplan-top \
 	ci-flow pictures FORCE
 
 # $(call stamp,files): hashes of the files' content into $@ (no paths, no dates), touched only on a change
@@ -38,7 +38,7 @@ setting = $(shell sed -n 's/^set $(2) {*\([^}]*\)}*$$/\1/p' flow/$(1)/settings.t
 # order after the tree (scan_order.tcl) of both levels' timing stages alone, and the hand-off scripts
 # of the hand-off stages alone.
 COMMON_FLOW := $(filter-out flow/common/abstract.tcl flow/common/block_insertion.tcl flow/common/picture.tcl \
-	flow/common/picture_routed.tcl flow/common/clock_leaves.tcl flow/common/scan_order.tcl flow/common/handoff_%.tcl,$(wildcard flow/common/*.tcl)) \
+	flow/common/picture_routed.tcl flow/common/clock_leaves.tcl flow/common/scan_order.tcl flow/common/spares.tcl flow/common/handoff_%.tcl,$(wildcard flow/common/*.tcl)) \
 	$(LAYOUT_HOOKS)
 SCAN_ORDER_FLOW := flow/common/scan_order.tcl flow/common/scan_nets.tcl
 
@@ -91,6 +91,14 @@ $(BUILD)/$(1)/place.inputs: FORCE $(BUILD)/$(1)/pdn.odb flow/$(2)/place.tcl
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	$$(call layout,$(3),flow/$(2)/place.tcl,$(BUILD)/$(1)/place.log)
 	@cat $(BUILD)/$(1)/place_report.txt
+
+# Spare cells, a stage of their own after placement
+$(BUILD)/$(1)/spares.inputs: FORCE $(BUILD)/$(1)/place.odb flow/common/spares.tcl
+	$$(call stamp,$(BUILD)/$(1)/place.odb flow/common/spares.tcl flow/$(2)/settings.tcl $(COMMON_FLOW) $(4))
+
+$(BUILD)/$(1)/spares.odb: $(BUILD)/$(1)/spares.inputs
+	$$(call layout,$(3),flow/common/spares.tcl,$(BUILD)/$(1)/spares.log)
+	@head -1 $(BUILD)/$(1)/spares_report.txt
 endef
 
 SLICE_ENV := DESIGN=ce_slice BUILD_DIR=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=flow/slice \
@@ -134,12 +142,14 @@ synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
 pdn-slice: $(SLICE_DIR)/pdn.odb
 place-slice: $(SLICE_DIR)/place.odb
+spares-slice: $(SLICE_DIR)/spares.odb
 abstract-slice: $(SLICE_VIEWS)/ce_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib \
 	$(SLICE_VIEWS)/ce_slice_$(corner)_insertion.txt)
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
 pdn-top: $(TOP_DIR)/pdn.odb
 place-top: $(TOP_DIR)/place.odb
+spares-top: $(TOP_DIR)/spares.odb
 
 check-floorplan-slice: $(SLICE_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --level ce_slice --settings flow/slice/settings.tcl \
@@ -195,8 +205,8 @@ STREAM_PYTHON ?= $(PYTHON_EXE)
 SLICE_TIMING_FLOW := flow/slice/settings.tcl flow/slice/corners.tcl flow/slice/stage_report.tcl $(SLICE_SDC) $(wildcard constraints/ce_slice_*.tcl) \
 	$(SCAN_ORDER_FLOW) $(LAYOUT_HOOKS)
 
-$(SLICE_DIR)/cts.inputs: FORCE $(SLICE_DIR)/place.odb flow/slice/cts.tcl $(SLICE_TIMING_FLOW)
-	$(call stamp,$(SLICE_DIR)/place.odb flow/slice/cts.tcl $(SLICE_TIMING_FLOW))
+$(SLICE_DIR)/cts.inputs: FORCE $(SLICE_DIR)/spares.odb flow/slice/cts.tcl $(SLICE_TIMING_FLOW)
+	$(call stamp,$(SLICE_DIR)/spares.odb flow/slice/cts.tcl $(SLICE_TIMING_FLOW))
 
 $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.inputs
 	$(call layout,$(SLICE_ENV),flow/slice/cts.tcl,$(SLICE_DIR)/cts.log)
@@ -235,8 +245,8 @@ TOP_TIMING_FLOW := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_rep
 	$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(LAYOUT_HOOKS) $(TOP_HOOKS) $(SLICE_VIEWS)/ce_slice.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib) $(SLICE_VIEWS)/ce_slice_SS_insertion.txt
 
-$(TOP_DIR)/cts.inputs: FORCE $(TOP_DIR)/place.odb flow/top/cts.tcl $(TOP_TIMING_FLOW)
-	$(call stamp,$(TOP_DIR)/place.odb flow/top/cts.tcl $(TOP_TIMING_FLOW))
+$(TOP_DIR)/cts.inputs: FORCE $(TOP_DIR)/spares.odb flow/top/cts.tcl $(TOP_TIMING_FLOW)
+	$(call stamp,$(TOP_DIR)/spares.odb flow/top/cts.tcl $(TOP_TIMING_FLOW))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
 	$(call layout,$(TOP_ENV),flow/top/cts.tcl,$(TOP_DIR)/cts.log)
