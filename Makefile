@@ -34,7 +34,7 @@ CI_OUT := $(BUILD)/signoff
 .PHONY: ci ci-lock ci-function-top ci-function-slice ci-early-slice ci-early-top ci-function-eco ci-early-eco
 
 CI_STEPS := ci-lock ci-function-top ci-function-slice ci-flow equivalence-slice scan-flush-slice reset-check ci-early-slice ci-early-top \
-	check-eco-cases ci-function-eco ci-early-eco
+	check-cases ci-function-eco ci-early-eco
 
 ci: $(CI_STEPS)
 
@@ -74,7 +74,7 @@ print-ci-steps:
 # runs/signoff.csv, which holds this build's figures only then.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
 	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity check-eco-routes \
-	check-eco-cases check-slice-identity check-release-eco-routes
+	check-cases check-slice-identity check-release-eco-routes
 
 .PHONY: signoff-slice signoff-top signoff-eco own-checks
 

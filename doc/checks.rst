@@ -59,11 +59,11 @@ described after the specification's checks.
      - ``check-release-eco-routes``
      - ``scripts/compare_routes.py``
      - ``eco-routes-faults``
-   * - Release 1.2's cases: the patched model writes them as committed, and the nine runs of
-       release 1.1 differ from release 1.1's cases only in accesses to 0x88
-     - ``check-eco-cases``, also in CI
-     - ``scripts/eco_cases_check.py``
-     - ``check-eco-cases-faults``
+   * - The top's testbench cases: the model writes them as committed, they equal release 1.2's
+       byte for byte, and every run of the top's bench has its files
+     - ``check-cases``, also in CI
+     - ``scripts/cases_check.py``
+     - ``check-cases-faults``
    * - The slice's final GDS and netlist equal release 1.1's byte for byte
      - ``check-slice-identity``
      - ``scripts/slice_identity.py``
@@ -204,6 +204,20 @@ a record without that section or its block of sums, a line of the block that it 
 parse, a file without a sum, and a sum that differs. ``make check-slice-identity-faults`` runs
 it on a build whose netlist differs in its first byte and on a record without the netlist's
 sum, and passes only when each fails with the line that names its fault.
+
+Testbench cases
+---------------
+
+Since release 1.3 the reference model holds release 1.2's register itself, and the cases that it
+writes into ``tests/cases`` must be release 1.2's. ``make check-cases`` runs
+``model/gen_cases.py`` into a scratch folder and holds the ``.hex`` files of ``tests/cases`` to
+its output and to ``tests/cases/release_1_2``, byte for byte. It also reads the bench runs of
+``designs/ce_top.json`` and needs the items, snapshot and beat files of each. It fails when the
+model exits with an error, on a folder without case files, a file that is missing on one side,
+a file that differs (reported at its first differing line), and a design description that it
+cannot read. ``make check-cases-faults`` runs it on a copy of the cases in which the registers
+run's read of 0x8C expects no PSLVERR and on a copy without ``rings_snaps.hex``, and passes only
+when each fails with the line that names its fault.
 
 Release 1.1 targets
 -------------------
