@@ -6,8 +6,9 @@ CELL_COUNT_LEF := $(BUILD)/platform/asap7/lef
 CELL_COUNT_STD_LEF := $(foreach vt,R L SL,--lef $(CELL_COUNT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_COUNT_SLICE := --level ce_slice --synth $(BUILD)/ce_slice/synth.v --final $(BUILD)/ce_slice/final.v \
 	$(CELL_COUNT_STD_LEF) --lef $(CELL_COUNT_LEF)/fakeram_256x64.lef
-# The released top descends from release 1.1's synthesis through its layout and the ECO. A cell that
-# release 1.1's final netlist lacks, and whose name gives no layout kind, counts as the ECO's.
+# The released top descends from the top's synthesis through its layout, and through an ECO when
+# RELEASE_TOP_DIR is the ECO's folder. A cell that the top's own final netlist lacks, and whose name
+# gives no layout kind, counts as the ECO's, so none does when the top is released as laid out.
 CELL_COUNT_TOP := --level ce_top --synth $(TOP_DIR)/synth.v --final $(RELEASE_TOP_DIR)/final.v \
 	--start $(TOP_DIR)/final.v \
 	$(CELL_COUNT_STD_LEF) --lef $(CELL_COUNT_LEF)/fakeram7_64x256.lef --lef $(BUILD)/ce_slice/views/ce_slice.lef

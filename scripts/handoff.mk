@@ -12,7 +12,7 @@ HANDOFF_SDC_HELPER ?= $(SDC_HELPERS)/sdc.tcl
 # Sign-off's run folders, whose constraints name the reference registers that the hand-off SDC follows
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 # Each level's final layout, views and sign-off run. The top is handed over as ce_top from the
-# released top's folder, which is the ECO's since release 1.2.
+# released top's folder.
 HANDOFF_BUILD_ce_slice := $(SLICE_DIR)
 HANDOFF_BUILD_ce_top := $(RELEASE_TOP_DIR)
 HANDOFF_RUN_ce_slice := ce_slice

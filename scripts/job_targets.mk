@@ -4,7 +4,7 @@ JOB_TARGETS_DIR := $(BUILD)/checks_job
 JOB_TARGETS_BROKEN_DIR := $(JOB_TARGETS_DIR)/broken
 JOB_TARGETS_RECORD := runs/signoff.csv
 # The record holds each sign-off configuration's figures under the configuration's name, so the
-# released top's stand under ce_top_eco from release 1.2 on, and release 1.1's under ce_top.
+# released top's stand under the released top's configuration.
 JOB_TARGETS_TOP_RECORD ?= $(RELEASE_TOP_SIGNOFF)
 JOB_TARGETS := $(PYTHON) scripts/job_targets.py --top-record $(JOB_TARGETS_TOP_RECORD)
 

@@ -10,7 +10,7 @@ POWER_SLICE := --level ce_slice --synth $(BUILD)/ce_slice/synth.v --netlist $(PO
 	--spef $(POWER_SIGNOFF)/ce_slice/parasitics/TT.spef --activity $(POWER_SIGNOFF)/ce_slice/activity/activity.tcl \
 	--sdc constraints/ce_slice_func.sdc --config signoff/ce_slice.toml --platform $(POWER_PLATFORM) \
 	--liberty $(POWER_PLATFORM)/lib/NLDM/fakeram_256x64.lib --work $(POWER_DIR)
-# The released top's run and configuration; cells of its ECO count as other logic.
+# The released top's run and configuration; cells of an ECO on it count as other logic.
 POWER_TOP_RUN := $(POWER_SIGNOFF)/$(RELEASE_TOP_SIGNOFF)
 POWER_TOP_CONFIG ?= signoff/$(RELEASE_TOP_SIGNOFF).toml
 POWER_TOP := --level ce_top --synth $(TOP_DIR)/synth.v --netlist $(POWER_TOP_RUN)/layout/final.v \

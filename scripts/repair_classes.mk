@@ -2,9 +2,9 @@
 
 REPAIR_CLASS_DIR := $(BUILD)/repair_classes
 REPAIR_CLASS_BROKEN_DIR := $(REPAIR_CLASS_DIR)/broken
-# The released top's final netlist and its extraction (release 1.1's top keeps it in eco.spef)
+# The released top's final netlist and its extraction, which the top's own flow keeps in eco.spef
 REPAIR_CLASS_NETLIST ?= $(RELEASE_TOP_DIR)/final.v
-REPAIR_CLASS_SPEF ?= $(RELEASE_TOP_DIR)/final.spef
+REPAIR_CLASS_SPEF ?= $(RELEASE_TOP_DIR)/eco.spef
 REPAIR_CLASS_LEF := $(BUILD)/platform/asap7/lef
 REPAIR_CLASS_ARGS := $(foreach vt,R L SL,--lef $(REPAIR_CLASS_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	--lef $(REPAIR_CLASS_LEF)/fakeram7_64x256.lef --lef $(BUILD)/ce_slice/views/ce_slice.lef \

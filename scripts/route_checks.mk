@@ -1,6 +1,6 @@
 # Wires of the top before and after its ECO, net by net
-# This is release 1.1's timing ECO, which stays the released top's start. The functional ECO made
-# on it compares its own wires in its own stage.
+# This is the ECO stage of the top's own flow (flow/top/eco.tcl), the timing repair on its routed
+# database.
 
 ROUTE_CHECK_DIR := $(BUILD)/checks_route
 ROUTE_BROKEN_DIR := $(ROUTE_CHECK_DIR)/broken
