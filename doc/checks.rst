@@ -54,20 +54,11 @@ described after the specification's checks.
      - ``check-eco-routes``, and the ECO stage itself
      - ``scripts/compare_routes.py``
      - ``eco-routes-faults``
-   * - Wires of untouched nets and the fetch bus's layers through release 1.2's ECO, against
-       release 1.1's final top
-     - ``check-release-eco-routes``
-     - ``scripts/compare_routes.py``
-     - ``eco-routes-faults``
    * - The top's testbench cases: the model writes them as committed, they equal release 1.2's
        byte for byte, and every run of the top's bench has its files
      - ``check-cases``, also in CI
      - ``scripts/cases_check.py``
      - ``check-cases-faults``
-   * - The slice's final GDS and netlist equal release 1.1's byte for byte
-     - ``check-slice-identity``
-     - ``scripts/slice_identity.py``
-     - ``check-slice-identity-faults``
    * - Release 1.1's own targets: placed cells of the engine, hold buffers on
        scan paths, power of the engine
      - ``job-targets``, in ``make signoff`` only with ``--record``
@@ -85,23 +76,23 @@ the read-back of the hand-off views in "Integration notes". The rest are describ
 Which top is checked
 --------------------
 
-From release 1.2 the released top is the functional ECO on release 1.1's routed top. It is
-built in ``build/ce_top_eco`` and signed off under its own configuration, ``ce_top_eco``, so
-its sign-off run is ``build/signoff/ce_top_eco``. Release 1.1's top stays in ``build/ce_top``
-as the ECO's start. The checks of the top read the released top through two make variables,
-``RELEASE_TOP_DIR`` (default ``build/ce_top_eco``) and ``RELEASE_TOP_SIGNOFF`` (default
-``ce_top_eco``), which the Makefile sets: the SLVT share and the capacity read its final
-netlist and DEF, flat timing and clock insertion its sign-off run's netlist and parasitics, and
-the cell counts, the power split, the repair classes, the check of release 1.1's targets and the
-hand-off read it too. The slice's checks read ``build/ce_slice``. Setting
-``RELEASE_TOP_DIR=build/ce_top RELEASE_TOP_SIGNOFF=ce_top`` runs them on release 1.1's top.
+The checks of the top read the released top through two make variables, ``RELEASE_TOP_DIR``
+(default ``build/ce_top``) and ``RELEASE_TOP_SIGNOFF`` (default ``ce_top``), which the Makefile
+sets: the SLVT share and the capacity read its final netlist and DEF, flat timing and clock
+insertion its sign-off run's netlist and parasitics, and the cell counts, the power split, the
+repair classes, the check of release 1.1's targets and the hand-off read it too. The slice's
+checks read ``build/ce_slice``. Release 1.3 releases the top as the flow lays it out, so the
+defaults serve. Release 1.2 released a functional ECO on release 1.1's top, built in
+``build/ce_top_eco`` and signed off under ``ce_top_eco``, and its checks run from its own commit.
+A later ECO that is laid out in a folder of its own sets both variables to that folder and its
+configuration.
 
-The top's cell count still takes release 1.1's synthesized netlist, from which the released top
-descends. A final cell that release 1.1's final netlist lacks, and whose name gives no layout
-kind, is counted as the ECO's. The power split counts the ECO's cells as other logic.
+The top's cell count takes the synthesized netlist in ``build/ce_top``. When the released top
+is an ECO in another folder, a final cell that the final netlist in ``build/ce_top`` lacks, and
+whose name gives no layout kind, is counted as the ECO's, and the power split counts such cells
+as other logic.
 
-The ECO route comparison below stays on release 1.1's own timing ECO, which the released top
-starts from. The functional ECO compares its own wires in its own stage.
+The ECO route comparison below is that of the ECO stage in the top's own flow.
 
 SLVT share
 ----------
@@ -193,18 +184,6 @@ again on the files in the build.
 broken copies, which must fail: one with an M1 patch added to an untouched net, one with an M7
 segment of ``fetch_in[200]`` moved to M5, and one cut in the middle of its nets.
 
-Slice identity
---------------
-
-Release 1.2 changes only the top, so the slice that it builds must be release 1.1's byte for
-byte. ``make check-slice-identity`` computes the SHA-256 sums of ``build/ce_slice/final.gds``
-and ``build/ce_slice/final.v`` and compares them with the sums in the section "Slice files" of
-the record "Release 1.1", which come from that release run's build. It fails on a missing file,
-a record without that section or its block of sums, a line of the block that it does not
-parse, a file without a sum, and a sum that differs. ``make check-slice-identity-faults`` runs
-it on a build whose netlist differs in its first byte and on a record without the netlist's
-sum, and passes only when each fails with the line that names its fault.
-
 Testbench cases
 ---------------
 
@@ -244,8 +223,8 @@ a bound, and ``make job-targets`` holds them to these bounds:
      - the top's ``power_mw``, which counts each slice at its own level's figure
 
 The record keeps each configuration's figures under the configuration's name, so the check reads
-the top's under the released top's configuration (``ce_top_eco`` from release 1.2, set by
-``JOB_TARGETS_TOP_RECORD``). It keeps sign-off's main figures and each goal's formula under the
+the top's under the released top's configuration (``RELEASE_TOP_SIGNOFF``, which
+``JOB_TARGETS_TOP_RECORD`` follows). It keeps sign-off's main figures and each goal's formula under the
 goal's own name, so the configurations copy ``placed_cells`` and the power groups into
 ``record_placed_cells``, ``record_macro_power_mw``, ``record_clock_power_mw``,
 ``record_sequential_power_mw`` and ``record_combinational_power_mw``, and add ``standard_cell_power_mw`` (``power_mw`` less
