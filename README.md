@@ -182,6 +182,23 @@ layout.
 | Power at TT on the workload | 29.2 mW | 157.6 mW with the four slices |
 | Snapshot of 1,024 beats | | 1,035 cycles, no W gap, no update stall |
 
+## How each release is built
+
+Each release is built from its own commit with `make release`, from a clean
+checkout into an empty build folder at 8 threads. The head builds release 1.3
+only.
+
+| Release | Commit | Build |
+|---|---|---|
+| 1.1 | 591e1ba | `git checkout 591e1ba`, then `make release` |
+| 1.2 | d17db9b | `git checkout d17db9b`, then `make release`: release 1.1's top and the ECO on it |
+| 1.3 | the head | `make release` |
+
+Release 1.2's register is part of `rtl/` and `model/` at the head (record
+"Release 1.3 sources"), so the head holds none of release 1.2's ECO stages.
+`eco/route.tcl` keeps only its routing of the changed nets with every other
+wire held, for a metal-only ECO of a later release.
+
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`, step by step). It runs, in order:
