@@ -192,6 +192,7 @@ def main():
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pin-reference", help="die and pins that the placed level must keep, from scripts/pin_reference.py")
     args = parser.parse_args()
 
     report = Report()
@@ -354,6 +355,9 @@ def run(args, report):
     report.item(not wrong, "pin sides", "every pin on its edge and layer" if not wrong else
                 f"{len(wrong)} misplaced, such as {wrong[0]}")
 
+    if args.pin_reference:
+        check_pin_reference(args.pin_reference, placed, report)
+
     # Scan chains
     check_chains(settings, placed, masters, block_names, report)
 
@@ -375,6 +379,39 @@ def run(args, report):
                  and any(int(shape[0][1:]) > level_top for shape in pin["shapes"])]
     report.item(not high_pins, "pin layers", f"no signal pin above {SIGNAL_TOP[args.level]}" if not high_pins else
                 f"{len(high_pins)} above, such as {high_pins[0]}")
+
+
+def check_pin_reference(path, placed, report):
+    """Die and every signal pin's layer and shapes against a released hand-off LEF."""
+    reference_die = None
+    reference = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "die" and len(fields) == 3:
+                reference_die = (float(fields[1]), float(fields[2]))
+            elif fields[0] == "pin" and len(fields) == 7:
+                reference.setdefault(fields[1], []).append((fields[2], *(round(float(v), 3) for v in fields[3:])))
+            else:
+                raise CheckError(f"{path}:{number}: unreadable line: {line.strip()}")
+    if reference_die is None or not reference:
+        raise CheckError(f"{path}: no die or no pins")
+    die = placed["die"]
+    size = (round(die[2] - die[0], 3), round(die[3] - die[1], 3))
+    report.item(size == reference_die, "die as released", f"{size[0]:.3f} x {size[1]:.3f} um, "
+                f"reference {reference_die[0]:.3f} x {reference_die[1]:.3f} um")
+    placed_pins = {port: sorted((shape[0], *(round(v, 3) for v in shape[1:])) for shape in pin["shapes"])
+                   for port, pin in placed["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    moved = [port for port in sorted(reference) if port in placed_pins and placed_pins[port] != sorted(reference[port])]
+    missing = sorted(set(reference) - set(placed_pins))
+    extra = sorted(set(placed_pins) - set(reference))
+    problems = [f"{port} at {placed_pins[port][0]}, reference {sorted(reference[port])[0]}" for port in moved[:1]]
+    problems += [f"{port} missing" for port in missing[:1]] + [f"{port} not in the reference" for port in extra[:1]]
+    report.item(not (moved or missing or extra), "pins as released",
+                f"{len(reference)} pins on their released layer and place" if not problems else
+                f"{len(moved)} moved, {len(missing)} missing, {len(extra)} new, such as {problems[0]}")
 
 
 def pin_rules(level, settings, west_edge, east_edge):

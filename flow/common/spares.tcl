@@ -60,11 +60,11 @@ foreach inst [$block getInsts] {
     }
     lassign [cell_center $inst] x y
     set key [list [expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]]
-    dict lappend cells_of $key [list $x $y]
+    dict lappend cells_of $key [list $x $y $inst]
     if {[dict exists $flop_clock [$inst getName]]} {
         lappend flops [list $x $y $inst]
         if {[name_matches [$inst getName] $spare_control]} {
-            dict lappend control_of $key [list $x $y]
+            dict lappend control_of $key [list $x $y $inst]
         }
     }
 }
@@ -154,7 +154,7 @@ set spliced 0
 set domains {}
 set index 0
 foreach place $anchors {
-    lassign $place anchor_x anchor_y
+    lassign $place anchor_x anchor_y anchor_inst
     set group [format "spare_g%02d" $index]
     incr index
 
@@ -202,7 +202,15 @@ foreach place $anchors {
         }
     }
 
-    set column 0
+    # A group whose anchor lies in a fence (a port strip or a fetch stage) joins that fence, which
+    # otherwise pushes the spares out, as far as the next rows outside it.
+    set fence [$anchor_inst getGroup]
+    if {$fence ne "NULL"} {
+        foreach inst $members {
+            $fence addInst $inst
+        }
+    }
+
     set row 0
     set offset 0
     foreach inst $members {

@@ -26,13 +26,6 @@ if {[llength [info procs hook_clock_tree]]} {
 }
 report_cts
 
-# The spare flops were left free for the tree; from here on no repair may resize or remove them.
-foreach inst [$block getInsts] {
-    if {[regexp {^spare_g[0-9]+_flop[0-9]+$} [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-
 # SRAM clock pins, each on a copy of the nearest ungated leaf buffer
 sram_clock_attach $block $sram_pins $clock_buffers clk
 detailed_placement
@@ -47,6 +40,14 @@ clock_report $::env(BUILD_DIR)/cts_clock_built.txt
 # The placed chains cross between leaves wherever location led them, and a link into a later leaf
 # needs hold buffers. Each chain now runs from its latest leaves to its earliest (record "Scan order").
 source $::env(FLOW_DIR)/common/scan_order.tcl
+
+# The spare flops were left free for the tree and the scan order. From here on no repair may
+# resize or remove them.
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g[0-9]+_flop[0-9]+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # Setup, then hold at both corners, then legal sites
 # Legalizing moves the new buffers, so both repairs run once more from the legal places.

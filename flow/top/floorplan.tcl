@@ -329,6 +329,37 @@ set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
 set_io_pin_constraint -pin_names [port_names $east_ports] -region right:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
+# Pins as released
+# The pin placer follows the netlist, so a change of logic moves the pins that it places. Every
+# pin goes back to its layer and place in the released hand-off LEF.
+# The shapes are copied exactly, since place_pin rounds an odd pin width to the next even one.
+set tech [$db getTech]
+set reference [open $::env(LEVEL_DIR)/$held_pins]
+set held 0
+while {[gets $reference line] >= 0} {
+    if {[lindex $line 0] ne "pin"} {
+        continue
+    }
+    lassign $line kind name layer x0 y0 x1 y1
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        error "floorplan: no port $name"
+    }
+    foreach pin [$port getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    $pin setPlacementStatus PLACED
+    incr held
+}
+close $reference
+if {$held != [llength [get_ports *]]} {
+    error "floorplan: $held pins in $held_pins, [llength [get_ports *]] ports"
+}
+puts "floorplan: $held pins placed as released"
+
 source $::env(FLOW_DIR)/common/check_macros.tcl
 write_db $::env(BUILD_DIR)/floorplan.odb
 write_def $::env(BUILD_DIR)/floorplan.def

@@ -66,6 +66,8 @@ set fetch_pin_layer M7
 # Fetch pins stand within this distance of the column on each side, in um.
 set fetch_pin_reach 70.0
 set north_pin_layer M5
+# Release 1.2's hand-off pins, written by scripts/pin_reference.py, which the floorplan keeps
+set held_pins released_pins.txt
 
 # Layers
 set signal_layers M1-M7
@@ -115,8 +117,8 @@ set block_chain_count 4
 set spare_pitch 30.0
 set spare_reach 40.0
 set spare_control {u_regs.* u_command.* u_ring.* u_update_steer.* u_apb_slave.*}
-set spare_control_least 8
-set spare_groups 0
+set spare_control_least 200
+set spare_groups 41
 set spare_mix {
     inv  INVx2_ASAP7_75t_R   2
     buf  BUFx2_ASAP7_75t_R   1
