@@ -112,7 +112,7 @@ VIEW_CORNERS := SS TT FF
 $(eval $(call synthesis_rules,ce_slice,$(SLICE_FILES),$(SLICE_SDC),slice,,,))
 $(eval $(call layout_rules,ce_slice,slice,$(SLICE_ENV),$(SLICE_SDC) $(wildcard constraints/ce_slice_*.tcl)))
 $(eval $(call synthesis_rules,ce_top,$(TOP_FILES),$(TOP_SDC),top,ce_slice,rtl/slice/ce_slice.sv,$(SLICE_VIEWS)/ce_slice_SS.lib))
-$(eval $(call layout_rules,ce_top,top,$(TOP_ENV),$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(TOP_HOOKS) $(SLICE_VIEWS)/ce_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)))
+$(eval $(call layout_rules,ce_top,top,$(TOP_ENV),$(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(TOP_HOOKS) flow/top/released_pins.txt $(SLICE_VIEWS)/ce_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/ce_slice_$(corner).lib)))
 
 # Slice abstract and timing views, one session a corner, from the routed slice and the SDC
 # without its driving cells
@@ -160,7 +160,7 @@ check-floorplan-slice: $(SLICE_DIR)/place.odb
 check-floorplan-top: $(TOP_DIR)/pdn.odb $(CHECK_TOP_DONE)
 	$(PYTHON) scripts/check_floorplan.py --level ce_top --settings flow/top/settings.tcl \
 		--start $(TOP_DIR)/pdn.def --placed $(basename $(CHECK_TOP_DONE)).def --lef-dir $(PLATFORM_DIR)/lef \
-		--lef $(SLICE_VIEWS)/ce_slice.lef
+		--lef $(SLICE_VIEWS)/ce_slice.lef --pin-reference flow/top/released_pins.txt
 
 # CI: the slice through placement, its netlist for the equivalence check, and the floorplan check
 ci-flow: place-slice check-floorplan-slice
