@@ -19,6 +19,7 @@ HANDOFF_RUN_ce_slice := ce_slice
 HANDOFF_RUN_ce_top := $(RELEASE_TOP_SIGNOFF)
 HANDOFF_SDC_FLOW := flow/common/handoff_sdc.tcl scripts/handoff_sdc.py $(HANDOFF_SDC_HELPER)
 HANDOFF_SCAN_FLOW := scripts/scan_description.py scripts/scan_flush.py
+HANDOFF_SPARE_FLOW := scripts/spare_report.py scripts/spare_check.py scripts/check_floorplan.py $(HANDOFF_SCAN_FLOW)
 
 .PHONY: handoff handoff-slice handoff-top
 
@@ -56,7 +57,8 @@ $(HANDOFF_WORK)/$(1)/copies: $(HANDOFF_WORK)/$(1)/copies.inputs
 	@touch $$@
 
 HANDOFF_FILES_$(1) := $(HANDOFF_DIR)/$(1)/$(1).spef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/copies \
-	$(HANDOFF_DIR)/$(1)/$(1)_scan.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+	$(HANDOFF_DIR)/$(1)/$(1)_scan.txt $(HANDOFF_DIR)/$(1)/$(1)_spares.txt \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
 endef
 
 # Constraints of one mode, written from the final database and made self-contained
@@ -98,6 +100,24 @@ $(HANDOFF_DIR)/ce_top/ce_top_scan.txt: $(HANDOFF_WORK)/ce_top/scan.inputs
 	$(PYTHON) scripts/scan_description.py --netlist $(HANDOFF_DIR)/ce_top/ce_top.v --top ce_top \
 		--block $(HANDOFF_DIR)/ce_slice/ce_slice.v --hold scan_en=1 --hold rst_n=1 --hold presetn=1 \
 		--shift-period 10 --run "$(HANDOFF_TOP_RUN), $(HANDOFF_SLICE_RUN)" --out $@
+
+# Spare cells, placed as in the final DEF, with the chains and positions of the scan description
+$(HANDOFF_WORK)/ce_slice/spares.inputs: FORCE $(HANDOFF_BUILD_ce_slice)/final.def $(HANDOFF_DIR)/ce_slice/ce_slice.v \
+		$(HANDOFF_SPARE_FLOW)
+	$(call stamp,$(HANDOFF_BUILD_ce_slice)/final.def $(HANDOFF_DIR)/ce_slice/ce_slice.v $(HANDOFF_SPARE_FLOW))
+
+$(HANDOFF_DIR)/ce_slice/ce_slice_spares.txt: $(HANDOFF_WORK)/ce_slice/spares.inputs
+	$(PYTHON) scripts/spare_report.py --def $(HANDOFF_BUILD_ce_slice)/final.def --netlist $(HANDOFF_DIR)/ce_slice/ce_slice.v \
+		--top ce_slice --run "$(HANDOFF_SLICE_RUN)" --out $@
+
+$(HANDOFF_WORK)/ce_top/spares.inputs: FORCE $(HANDOFF_BUILD_ce_top)/final.def $(HANDOFF_DIR)/ce_top/ce_top.v \
+		$(HANDOFF_DIR)/ce_slice/ce_slice.v $(HANDOFF_SPARE_FLOW)
+	$(call stamp,$(HANDOFF_BUILD_ce_top)/final.def $(HANDOFF_DIR)/ce_top/ce_top.v $(HANDOFF_DIR)/ce_slice/ce_slice.v \
+		$(HANDOFF_SPARE_FLOW))
+
+$(HANDOFF_DIR)/ce_top/ce_top_spares.txt: $(HANDOFF_WORK)/ce_top/spares.inputs
+	$(PYTHON) scripts/spare_report.py --def $(HANDOFF_BUILD_ce_top)/final.def --netlist $(HANDOFF_DIR)/ce_top/ce_top.v \
+		--top ce_top --block $(HANDOFF_DIR)/ce_slice/ce_slice.v --run "$(HANDOFF_TOP_RUN)" --out $@
 
 # Scan flush through every chain of the hand-off netlists, which shows each chain's length and
 # polarity in simulation as the scan description gives them
