@@ -59,6 +59,12 @@ described after the specification's checks.
      - ``check-cases``, also in CI
      - ``scripts/cases_check.py``
      - ``check-cases-faults``
+   * - Spare cells: the planned groups and mix, tied inputs and open outputs, spare flops
+       clocked, scan-enabled and chained, and every functional cell within reach of a spare of
+       each kind
+     - ``check-spares-slice``, ``check-spares-top``
+     - ``scripts/spare_check.py``
+     - ``check-spares-faults`` (``tests/cases/break_spares.py``)
    * - Release 1.1's own targets: placed cells of the engine, hold buffers on
        scan paths, power of the engine
      - ``job-targets``, in ``make signoff`` only with ``--record``
@@ -197,6 +203,75 @@ a file that differs (reported at its first differing line), and a design descrip
 cannot read. ``make check-cases-faults`` runs it on a copy of the cases in which the registers
 run's read of 0x8C expects no PSLVERR and on a copy without ``rings_snaps.hex``, and passes only
 when each fails with the line that names its fault.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells from the layout's spares stage, so that a later fix can
+be made in metal only. ``make check-spares-slice`` and ``make check-spares-top`` hold each level's
+final DEF and final netlist to the plan in its layout settings (``spare_groups``, ``spare_mix``,
+``spare_high_kinds`` and ``spare_reach``), with the pin directions and cell sizes of the platform's
+LEF views. A spare is known by its name, ``spare_gNN_`` followed by its kind and a number, or by
+``tielo`` or ``tiehi`` for the group's two tie cells. The check prints one line for each rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Passes when
+   * - ``groups``
+     - exactly the planned number of groups is present, numbered from ``spare_g00``
+   * - ``mix``
+     - every group holds the planned number of each kind, each of the planned cell, and both tie
+       cells, and every spare is placed
+   * - ``netlist``
+     - the netlist holds the same spares as the DEF, and each of their pins meets the same pins
+       on its net in both files
+   * - ``gate inputs``
+     - every input of a spare gate is driven by a tie cell of its own group, the high one for the
+       kinds in ``spare_high_kinds`` and the low one for the rest
+   * - ``gate outputs``
+     - no output of a spare gate has a net
+   * - ``flop data``
+     - the D pin of every spare flop is driven by a tie cell of its own group
+   * - ``flop clocks``
+     - the clock pin is reached from a scan clock of the level (``clk``, or ``pclk`` at the top)
+       only through the kinds of cell that the ungated branches of the functional flops use,
+       as read from the same DEF, and through an even number of inverters
+   * - ``flop scan enable``
+     - SE is reached from ``scan_en`` through buffers only
+   * - ``flop scan inputs``
+     - SI is driven by a scan flop or a ``scan_in`` port, through buffers or inverters
+   * - ``flop outputs``
+     - QN reaches exactly one load, the SI of the next link on the same clock or a ``scan_out``
+       port, either directly or through buffers that drive nothing else (the scan path's hold
+       buffers)
+   * - ``tie cells``
+     - every spare tie cell drives inputs of spare cells only
+   * - ``reach``, one line for each kind
+     - every placed functional cell lies within ``spare_reach`` of a spare of that kind
+
+A functional cell is any placed standard cell that is not a spare, a tap, a filler or a decap.
+The SRAM macros and the slices are left out. Distances are Manhattan, between cell centres, and
+each reach line names the farthest cell, its distance and the spare nearest to it. The clock
+line lists the kinds of cell found on each clock's ungated branches. A rule that finds nothing to
+judge fails too (a level without spare gates fails ``gate inputs``), and so does a file that is
+missing or that the check cannot read.
+
+The spares belong to the base layers, so the check reads the top that the flow lays out in
+``build/ce_top`` (``TOP_DIR``) and not ``RELEASE_TOP_DIR``. A metal-only ECO that takes spares
+into use changes them on purpose.
+
+``make check-spares-faults`` writes two broken copies of the final slice's DEF and netlist under
+``build/checks/spares/broken`` with ``tests/cases/break_spares.py``. The first has no group 7,
+whose two flops leave their chains (each flop's scan input net takes over what its output net
+fed). In the second, ``spare_g03_flop1`` takes its D from the data net of the nearest
+functional register instead of its tie cell. The target passes only when the check fails on
+each copy with the line that names the fault (``groups`` with ``missing spare_g07``, and
+``flop data`` with ``spare_g03_flop1``), and when the copy's ``netlist`` line passes, so that the
+failure comes from the fault and not from a difference between the two copied files. The copy
+without group 7 also fails the reach lines, since the cells of that group's square then lie
+beyond ``spare_reach`` of every spare.
 
 Release 1.1 targets
 -------------------
