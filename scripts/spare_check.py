@@ -444,7 +444,7 @@ def check(args, report):
     clocked = " ".join(f"{port} {count}" for port, count in sorted(domains.items()))
     text = f"{len(flops)} spare flops clocked from {clocked or 'no port'}"
     if depths:
-        text += f", {min(depths)} to {max(depths)} tree cells deep"
+        text += f", {min(depths)}" + (f" to {max(depths)}" if max(depths) > min(depths) else "") + " tree cells deep"
     text += f" (ungated branches of the functional flops: {branches or 'none found'})"
     if wrong:
         text += f"; {len(wrong)} not: {such_as(wrong)}"
@@ -462,7 +462,8 @@ def check(args, report):
             depths.append(len(cells))
     report.rule(not wrong and flops, "flop scan enable",
                 f"{len(flops)} spare flops, SE from scan_en through " +
-                (f"{min(depths)} to {max(depths)} buffers" if depths else "no buffers") +
+                (f"{min(depths)}" + (f" to {max(depths)}" if max(depths) > min(depths) else "") + " buffers"
+                 if depths else "no buffers") +
                 (f"; {len(wrong)} not: {such_as(wrong)}" if wrong else ""))
 
     # Scan input from the previous link
