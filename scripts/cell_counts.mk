@@ -31,7 +31,8 @@ define expect_cell_count_fail
 	@grep "^FAIL" $(2)
 endef
 
-# A statement that a netlist must not hold, a missing netlist, and a cell of no known kind
+# A statement that a netlist must not hold, a missing netlist, a cell of no known kind, and a buffer
+# named as a spare flop, which the spare kind must not take
 cell-counts-faults:
 	@mkdir -p $(CELL_COUNT_BROKEN_DIR)
 	sed 's/^endmodule/  always @(posedge clk) held <= clk;\nendmodule/' $(BUILD)/ce_slice/final.v \
@@ -41,3 +42,6 @@ cell-counts-faults:
 	sed 's/^endmodule/  BUFx2_ASAP7_75t_R spare1 (.A(clk));\nendmodule/' $(BUILD)/ce_slice/final.v \
 		> $(CELL_COUNT_BROKEN_DIR)/ce_slice_unknown.v
 	$(call expect_cell_count_fail,$(CELL_COUNT_SLICE) --final $(CELL_COUNT_BROKEN_DIR)/ce_slice_unknown.v,$(CELL_COUNT_BROKEN_DIR)/unknown.txt,1 added cells of no known kind)
+	sed 's/^endmodule/  BUFx2_ASAP7_75t_R spare_g00_flop99 (.A(clk));\nendmodule/' $(BUILD)/ce_slice/final.v \
+		> $(CELL_COUNT_BROKEN_DIR)/ce_slice_spare_form.v
+	$(call expect_cell_count_fail,$(CELL_COUNT_SLICE) --final $(CELL_COUNT_BROKEN_DIR)/ce_slice_spare_form.v,$(CELL_COUNT_BROKEN_DIR)/spare_form.txt,1 added cells of no known kind)

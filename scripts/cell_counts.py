@@ -23,7 +23,15 @@ INSERTED_KINDS = (
     ("electrical repair", re.compile(r"^(load_slew|max_length|max_cap|fanout|wire)\d+$")),
 )
 KIND_ORDER = ("port buffers", "clock tree", "setup repair", "hold repair", "electrical repair", "scan",
-              "tie", "ECO cells", "other")
+              "tie", "ECO cells", "spare cells", "spare clock tree", "spare hold buffers", "other")
+KIND_LABEL = {"spare cells": "spare cells (ties, gates and flops)",
+              "spare clock tree": "clock tree reaching only spare flops",
+              "spare hold buffers": "hold buffers ending only at spare scan inputs"}
+SPARE_KINDS = ("spare cells", "spare clock tree", "spare hold buffers")
+
+# Spare cells by the names of the spares stage: spare_gNN_tielo and _tiehi, gates spare_gNN_<kind><n>,
+# flops spare_gNN_flop<n>
+SPARE_CELL = re.compile(r"^spare_g\d+_(tielo|tiehi|([a-z]+)\d+)$")
 
 DECLARATION = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
@@ -416,26 +424,118 @@ def synthesized_table(netlist, graph, directions, areas, level):
     return rows, blocks, rule
 
 
+# Spare cells and the cells that serve only them
+
+def spare_part(name, master):
+    """Tie, gate or flop for a cell whose name and master are those of a spare, otherwise None."""
+    match = SPARE_CELL.match(name)
+    if not match:
+        return None
+    if match.group(1) in ("tielo", "tiehi"):
+        tie = TIE.match(master)
+        return "tie" if tie and tie.group(1) == match.group(1)[3:].upper() else None
+    if match.group(2) == "flop":
+        return "flop" if SCAN_FLOP.match(master) else None
+    if SEQUENTIAL.match(master) or TIE.match(master) or PHYSICAL.match(master) or is_block(master):
+        return None
+    return "gate"
+
+
+def inserted_kind(name):
+    for kind, pattern in INSERTED_KINDS:
+        if pattern.match(name):
+            return kind
+    return None
+
+
+def spare_servants(final, graph, directions, synthesized):
+    """Cells that layout added for the spares alone: clock-tree cells whose every sink is a spare
+    flop's clock pin, through buffers and inverters, and hold buffers whose every end is a spare
+    flop's scan input, through buffers. A cell with no sink at all serves nothing and keeps its kind."""
+    masters = final.masters
+
+    def reach(passes, pin):
+        """For each cell, whether it reaches any sink, and whether every sink it reaches is the pin
+        of a spare flop, walking forward through the cells that passes accepts."""
+        memo = {}
+
+        def visit(root):
+            stack = [(root, False)]
+            on_path = set()
+            while stack:
+                name, done = stack.pop()
+                if name in memo:
+                    continue
+                nets = graph.output_nets(name, directions)
+                loads = [(load, load_pin) for net in nets for load, load_pin in graph.loads.get(net, [])]
+                if not done:
+                    if name in on_path:
+                        raise CountError(f"{final.path}: a loop of buffers through {name}")
+                    on_path.add(name)
+                    stack.append((name, True))
+                    stack += [(load, False) for load, _ in loads if passes(masters[load]) and load not in memo]
+                    continue
+                on_path.discard(name)
+                reached = any(net in graph.outputs for net in nets)
+                spare_only = not reached
+                for load, load_pin in loads:
+                    if passes(masters[load]):
+                        load_reached, load_spare_only = memo[load]
+                        reached |= load_reached
+                        spare_only &= load_spare_only
+                    else:
+                        reached = True
+                        spare_only &= load_pin == pin and spare_part(load, masters[load]) == "flop"
+                memo[name] = (reached, spare_only)
+            return memo[root][0] and memo[root][1]
+        return visit
+
+    def clock_passes(master):
+        return bool(BUFFER.match(master) or INVERTER.match(master)) and not is_block(master)
+
+    def buffer_passes(master):
+        return bool(BUFFER.match(master)) and not is_block(master)
+
+    clock_only_spares = reach(clock_passes, "CLK")
+    hold_only_spares = reach(buffer_passes, "SI")
+    serving = {}
+    for name, master in masters.items():
+        if name in synthesized or PHYSICAL.match(master) or is_block(master) or name.startswith("spare_"):
+            continue
+        kind = inserted_kind(name)
+        if kind == "clock tree" and clock_only_spares(name):
+            serving[name] = "spare clock tree"
+        elif kind == "hold repair" and hold_only_spares(name):
+            serving[name] = "spare hold buffers"
+    return serving
+
+
 # Cells added after synthesis
 
-def kind_of(name, master, synthesized, start=None):
+def kind_of(name, master, synthesized, start=None, serving=None):
     """Kind of a final cell. With the netlist that an ECO started from, a cell of no other kind that
-    the start lacks is the ECO's."""
+    the start lacks is the ECO's. A cell named like a spare whose name or master is not of a spare's
+    form is of no known kind. The cells that serve only spares, as spare_servants finds them, are
+    counted with the spares."""
     if PHYSICAL.match(master):
         return "taps and fill"
     if name in synthesized:
         return "synthesized"
+    if name.startswith("spare_"):
+        return "spare cells" if spare_part(name, master) else "other"
+    if serving and name in serving:
+        return serving[name]
     if TIE.match(master):
         return "tie"
-    for kind, pattern in INSERTED_KINDS:
-        if pattern.match(name):
-            return kind
+    kind = inserted_kind(name)
+    if kind:
+        return kind
     if start is not None and name not in start:
         return "ECO cells"
     return "other"
 
 
-def added_table(synth, final, areas, start=None):
+def added_table(synth, final, areas, start=None, serving=None):
     synthesized = set(synth.masters)
     started = set(start.masters) if start is not None else None
     kinds = defaultdict(lambda: [0, 0.0])
@@ -444,7 +544,7 @@ def added_table(synth, final, areas, start=None):
     for name, master in final.masters.items():
         if is_block(master):
             continue
-        kind = kind_of(name, master, synthesized, started)
+        kind = kind_of(name, master, synthesized, started, serving)
         kinds[kind][0] += 1
         kinds[kind][1] += areas.get(master, 0.0)
         if kind == "other":
@@ -603,7 +703,8 @@ def report(level, synth, final, directions, areas, start=None):
     out.append("macros and blocks: " + (", ".join(f"{count} {master}" for master, count in sorted(blocks.items())) or "none"))
     out.append("")
 
-    kinds, others, scan_swapped, removed = added_table(synth, final, areas, start)
+    serving = spare_servants(final, final_graph, directions, set(synth.masters))
+    kinds, others, scan_swapped, removed = added_table(synth, final, areas, start, serving)
     body = [["synthesized cells kept", kinds["synthesized"][0], f"{kinds['synthesized'][1]:.1f}"]]
     added = 0
     added_area = 0.0
@@ -616,7 +717,7 @@ def report(level, synth, final, directions, areas, start=None):
         count, area = kinds.get(kind, [0, 0.0])
         added += count
         added_area += area
-        body.append([kind, count, f"{area:.1f}"])
+        body.append([KIND_LABEL.get(kind, kind), count, f"{area:.1f}"])
     body.append(["added after synthesis", added, f"{added_area:.1f}"])
     final_cells = kinds["synthesized"][0] + added
     body.append(["final standard cells, without taps and fill", final_cells,
@@ -627,6 +728,14 @@ def report(level, synth, final, directions, areas, start=None):
                (f", the ECO's cells told from {start.path}" if start is not None else ""))
     out.append(table(["kind", "cells", "area um2"], body))
     out.append(f"synthesized cells removed or rebuilt by layout: {len(removed)}; flops swapped to scan flops: {scan_swapped}")
+    spares = [kinds.get(kind, [0, 0.0]) for kind in SPARE_KINDS]
+    spare_cells = sum(count for count, _ in spares)
+    parts = Counter(spare_part(name, master) for name, master in final.masters.items()
+                    if name.startswith("spare_") and spare_part(name, master))
+    out.append(f"spares with the cells that serve only them: {spare_cells} cells, "
+               f"{sum(area for _, area in spares):.1f} um2 ({spares[0][0]} spare cells, {spares[1][0]} clock buffers, "
+               f"{spares[2][0]} hold buffers); final standard cells without them: {final_cells - spare_cells}")
+    out.append(f"spare cells by part: {parts['tie']} tie cells, {parts['gate']} gates, {parts['flop']} flops")
     if others:
         out.append(f"other: {len(others)} cells of no known kind, first {', '.join(others[:5])}")
     out.append("")
