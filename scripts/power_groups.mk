@@ -4,12 +4,15 @@ POWER_DIR := $(BUILD)/power_groups
 POWER_BROKEN_DIR := $(POWER_DIR)/broken
 POWER_SIGNOFF := $(BUILD)/signoff
 POWER_PLATFORM := $(BUILD)/platform/asap7
-# The final netlist, parasitics and activity of each level's sign-off run, and the synthesized
-# netlist, which tells the cells that layout added
+POWER_STD_LEF := $(foreach vt,R L SL,--lef $(POWER_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# The final netlist, parasitics and activity of each level's sign-off run, the synthesized netlist,
+# which tells the cells that layout added, and the views' pins, which trace the cells that serve
+# only the spares
 POWER_SLICE := --level ce_slice --synth $(BUILD)/ce_slice/synth.v --netlist $(POWER_SIGNOFF)/ce_slice/layout/final.v \
 	--spef $(POWER_SIGNOFF)/ce_slice/parasitics/TT.spef --activity $(POWER_SIGNOFF)/ce_slice/activity/activity.tcl \
 	--sdc constraints/ce_slice_func.sdc --config signoff/ce_slice.toml --platform $(POWER_PLATFORM) \
-	--liberty $(POWER_PLATFORM)/lib/NLDM/fakeram_256x64.lib --work $(POWER_DIR)
+	--liberty $(POWER_PLATFORM)/lib/NLDM/fakeram_256x64.lib --work $(POWER_DIR) \
+	$(POWER_STD_LEF) --lef $(POWER_PLATFORM)/lef/fakeram_256x64.lef
 # The released top's run and configuration; cells of an ECO on it count as other logic.
 POWER_TOP_RUN := $(POWER_SIGNOFF)/$(RELEASE_TOP_SIGNOFF)
 POWER_TOP_CONFIG ?= signoff/$(RELEASE_TOP_SIGNOFF).toml
@@ -17,7 +20,8 @@ POWER_TOP := --level ce_top --synth $(TOP_DIR)/synth.v --netlist $(POWER_TOP_RUN
 	--spef $(POWER_TOP_RUN)/parasitics/TT.spef --activity $(POWER_TOP_RUN)/activity/activity.tcl \
 	--sdc constraints/ce_top_func.sdc --config $(POWER_TOP_CONFIG) --platform $(POWER_PLATFORM) \
 	--liberty $(POWER_PLATFORM)/lib/NLDM/fakeram7_64x256.lib --liberty $(BUILD)/ce_slice/views/ce_slice_TT.lib \
-	--block ce_slice=$(POWER_DIR)/ce_slice.txt --work $(POWER_DIR)
+	--block ce_slice=$(POWER_DIR)/ce_slice.txt --work $(POWER_DIR) \
+	$(POWER_STD_LEF) --lef $(POWER_PLATFORM)/lef/fakeram7_64x256.lef --lef $(BUILD)/ce_slice/views/ce_slice.lef
 
 .PHONY: power-groups power-groups-faults
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Split one level's power at TT on the workload into macros, clock tree, registers, repair buffers and logic."""
+"""Split one level's power at TT on the workload into macros, clock tree, registers, repair buffers, logic
+and spares."""
 
 import argparse
 import glob
@@ -23,10 +24,11 @@ MIN_ANNOTATED = 0.95
 
 # Row of each kind of cell, in report order
 GROUPS = ("macros", "hardened blocks", "clock tree", "registers", "hold buffers", "setup and electrical repair",
-          "port buffers", "other logic")
+          "port buffers", "other logic", "spares")
 INSERTED_GROUP = {"clock tree": "clock tree", "hold repair": "hold buffers", "setup repair": "setup and electrical repair",
                   "electrical repair": "setup and electrical repair", "port buffers": "port buffers",
-                  "tie": "other logic", "other": "other logic"}
+                  "tie": "other logic", "other": "other logic", "spare cells": "spares", "spare clock tree": "spares",
+                  "spare hold buffers": "spares"}
 
 
 class PowerError(Exception):
@@ -117,7 +119,7 @@ def read_table(path):
     return power
 
 
-def group_of(name, master, synthesized, blocks):
+def group_of(name, master, synthesized, blocks, serving):
     if cell_counts.is_block(master):
         return "hardened blocks" if master in blocks else "macros"
     if cell_counts.PHYSICAL.match(master):
@@ -128,7 +130,7 @@ def group_of(name, master, synthesized, blocks):
         if REGISTER.match(master):
             return "registers"
         return "other logic"
-    return INSERTED_GROUP[cell_counts.kind_of(name, master, synthesized)]
+    return INSERTED_GROUP[cell_counts.kind_of(name, master, synthesized, serving=serving)]
 
 
 def split(args):
@@ -145,18 +147,24 @@ def split(args):
     annotated, defaulted = run_timer(args, liberty, str(table), str(log))
     power = read_table(table)
 
+    # The spares take the cells that serve only them, as in the cell count.
     try:
+        directions, _ = cell_counts.read_lef(args.lef)
         synth = cell_counts.Netlist(args.synth)
         final = cell_counts.Netlist(args.netlist)
+        synthesized = set(synth.masters)
+        serving = cell_counts.spare_servants(final, cell_counts.Graph(final, directions), directions, synthesized)
     except cell_counts.CountError as error:
         raise PowerError(str(error))
-    synthesized = set(synth.masters)
 
     rows = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    spare_parts = defaultdict(int)
     for name, master in final.masters.items():
-        group = group_of(name, master, synthesized, blocks)
+        group = group_of(name, master, synthesized, blocks, serving)
         if group is None:
             continue
+        if group == "spares":
+            spare_parts[serving.get(name, "spare cells")] += 1
         row = rows[group]
         row[0] += 1
         if group == "hardened blocks":
@@ -193,6 +201,10 @@ def split(args):
         out.append(f"macros include the configuration's {milliwatts} mW for each {master}")
     for master, milliwatts in sorted(blocks.items()):
         out.append(f"each {master} counts its own level's total, {milliwatts:.3f} mW")
+    spares = rows.get("spares", [0, 0.0, 0.0, 0.0, 0.0])
+    out.append(f"spares with the cells that serve only them: {spares[0]} cells ({spare_parts['spare cells']} spare cells, "
+               f"{spare_parts['spare clock tree']} clock buffers, {spare_parts['spare hold buffers']} hold buffers), "
+               f"{spares[4]:.3f} mW")
 
     share = annotated / (annotated + defaulted) if annotated + defaulted else 0.0
     out.append(f"standard-cell output pins with the workload's or the clock's activity: {annotated} of {annotated + defaulted} "
@@ -216,6 +228,8 @@ def main():
     parser.add_argument("--platform", required=True, help="the platform's asap7 folder")
     parser.add_argument("--liberty", action="append", default=[], help="TT Liberty of a macro or block (repeat)")
     parser.add_argument("--config", required=True, help="the level's sign-off configuration, for the macro power")
+    parser.add_argument("--lef", action="append", required=True,
+                        help="LEF with the pins of the masters, macros and blocks (repeat), to trace the spares' cells")
     parser.add_argument("--block", action="append", default=[],
                         help="NAME=REPORT: a hardened block and its own report from this script (repeat)")
     parser.add_argument("--work", required=True, help="folder for the timer's table and log")
