@@ -7,19 +7,22 @@ JOB_TARGETS_RECORD := runs/signoff.csv
 # released top's stand under the released top's configuration.
 JOB_TARGETS_TOP_RECORD ?= $(RELEASE_TOP_SIGNOFF)
 JOB_TARGETS := $(PYTHON) scripts/job_targets.py --top-record $(JOB_TARGETS_TOP_RECORD)
+JOB_TARGETS_COMMA := ,
 
 .PHONY: job-targets job-targets-faults
 
-# The record must come from a --record run on the same layouts as the cell counts, and the check
-# fails when the two disagree on a level's placed cells.
-job-targets:
+# The record must come from a --record run on the same layouts as the cell counts and the power
+# split, and the check fails when they disagree on a level's placed cells or spares. The spares'
+# power comes from the power split, which therefore runs first.
+job-targets: power-groups
 	@mkdir -p $(JOB_TARGETS_DIR)
-	$(JOB_TARGETS) --figures $(JOB_TARGETS_RECORD) --counts $(CELL_COUNT_DIR) --report $(JOB_TARGETS_DIR)/job_targets.txt
+	$(JOB_TARGETS) --figures $(JOB_TARGETS_RECORD) --counts $(CELL_COUNT_DIR) --power $(POWER_DIR) \
+		--report $(JOB_TARGETS_DIR)/job_targets.txt
 
-# $(call expect_job_fail,record,counts,log,line): the check must exit non-zero and print a line that
-# matches "FAIL  line"
+# $(call expect_job_fail,record,counts,log,line[,power]): the check must exit non-zero and print a
+# line that matches "FAIL  line"
 define expect_job_fail
-	@if $(JOB_TARGETS) --figures $(1) --counts $(2) > $(3) 2>&1; then \
+	@if $(JOB_TARGETS) --figures $(1) --counts $(2) --power $(or $(5),$(POWER_DIR)) > $(3) 2>&1; then \
 		echo "check passed on a broken input: $(3)"; exit 1; fi
 	@grep -q "^FAIL  $(4)" $(3) || { cat $(3); echo "check failed without \"$(4)\": $(3)"; exit 1; }
 	@echo "failed as expected: $(3)"
@@ -28,7 +31,8 @@ endef
 
 job-targets-faults:
 	rm -rf $(JOB_TARGETS_BROKEN_DIR)
-	mkdir -p $(JOB_TARGETS_BROKEN_DIR)/counts_no_hold $(JOB_TARGETS_BROKEN_DIR)/counts_no_slice
+	mkdir -p $(JOB_TARGETS_BROKEN_DIR)/counts_no_hold $(JOB_TARGETS_BROKEN_DIR)/counts_no_slice \
+		$(JOB_TARGETS_BROKEN_DIR)/power_spare_more
 
 # A record without the top's placed cells, one with a line cut short, and one with the top's power raised
 	grep -v '^$(JOB_TARGETS_TOP_RECORD),record_placed_cells,' $(JOB_TARGETS_RECORD) > $(JOB_TARGETS_BROKEN_DIR)/no_placed.csv
@@ -38,7 +42,7 @@ job-targets-faults:
 	sed 's/^$(JOB_TARGETS_TOP_RECORD),power_mw,.*/$(JOB_TARGETS_TOP_RECORD),power_mw,170/' $(JOB_TARGETS_RECORD) \
 		> $(JOB_TARGETS_BROKEN_DIR)/high_power.csv
 	grep -q '^$(JOB_TARGETS_TOP_RECORD),power_mw,170$$' $(JOB_TARGETS_BROKEN_DIR)/high_power.csv
-	$(call expect_job_fail,$(JOB_TARGETS_BROKEN_DIR)/high_power.csv,$(CELL_COUNT_DIR),$(JOB_TARGETS_BROKEN_DIR)/high_power.txt,power of the engine at TT on the workload: 170.00 mW)
+	$(call expect_job_fail,$(JOB_TARGETS_BROKEN_DIR)/high_power.csv,$(CELL_COUNT_DIR),$(JOB_TARGETS_BROKEN_DIR)/high_power.txt,power of the engine at TT on the workload without the spares: [0-9.]* mW (at most 157.61)$(JOB_TARGETS_COMMA) and with them 170.00 mW)
 
 # A top count without its hold table, and no slice count at all
 	cp $(CELL_COUNT_DIR)/ce_slice.txt $(JOB_TARGETS_BROKEN_DIR)/counts_no_hold/
@@ -47,3 +51,11 @@ job-targets-faults:
 	$(call expect_job_fail,$(JOB_TARGETS_RECORD),$(JOB_TARGETS_BROKEN_DIR)/counts_no_hold,$(JOB_TARGETS_BROKEN_DIR)/no_hold.txt,.*no table \"ce_top: hold buffers by the path they sit on\")
 	cp $(CELL_COUNT_DIR)/ce_top.txt $(JOB_TARGETS_BROKEN_DIR)/counts_no_slice/
 	$(call expect_job_fail,$(JOB_TARGETS_RECORD),$(JOB_TARGETS_BROKEN_DIR)/counts_no_slice,$(JOB_TARGETS_BROKEN_DIR)/no_slice.txt,cannot read the cell counts .*ce_slice.txt)
+
+# A slice power split that counts one spare cell more than the cell count
+	cp $(POWER_DIR)/ce_top.txt $(JOB_TARGETS_BROKEN_DIR)/power_spare_more/
+	$(PYTHON) -c 'import re, sys; print(re.sub(r"(only them: )(\d+) cells \((\d+) spare cells", lambda match: \
+		f"{match[1]}{int(match[2]) + 1} cells ({int(match[3]) + 1} spare cells", sys.stdin.read()), end="")' \
+		< $(POWER_DIR)/ce_slice.txt > $(JOB_TARGETS_BROKEN_DIR)/power_spare_more/ce_slice.txt
+	! cmp -s $(POWER_DIR)/ce_slice.txt $(JOB_TARGETS_BROKEN_DIR)/power_spare_more/ce_slice.txt
+	$(call expect_job_fail,$(JOB_TARGETS_RECORD),$(CELL_COUNT_DIR),$(JOB_TARGETS_BROKEN_DIR)/power_spare_more.txt,ce_slice: the cell count has [0-9]* spares with the cells that serve only them and the power split [0-9]*,$(JOB_TARGETS_BROKEN_DIR)/power_spare_more)

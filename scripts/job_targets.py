@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold release 1.1's own targets on cells, scan-path hold buffers and power to their bounds."""
+"""Hold release 1.1's own targets on cells, scan-path hold buffers and power to their bounds, judged
+without the spares and given with them too."""
 
 import argparse
 import csv
@@ -22,6 +23,13 @@ FIGURES = {"placed_cells": "record_placed_cells", "power_mw": "power_mw", "macro
            "combinational_power_mw": "record_combinational_power_mw"}
 HOLD_PLACES = ("scan path", "port path", "register path", "macro or slice path", "mixed", "no load")
 FINAL_CELLS_ROW = "final standard cells, without taps and fill"
+COUNT_SPARES = re.compile(r"spares with the cells that serve only them: (\d+) cells, [\d.]+ um2 \((\d+) spare cells, "
+                          r"(\d+) clock buffers, (\d+) hold buffers\); final standard cells without them: (\d+)")
+POWER_SPARES = re.compile(r"spares with the cells that serve only them: (\d+) cells \((\d+) spare cells, "
+                          r"(\d+) clock buffers, (\d+) hold buffers\), ([\d.]+) mW")
+WHY_WITHOUT = ("The figures are judged without the spares, since release 1.1's bounds were set on a layout that had none. "
+               "The spares here are the spare cells, the clock-tree cells that reach only spare flops and the hold "
+               "buffers that end only at a spare's scan input, and each figure is also given with them.")
 
 
 class TargetError(Exception):
@@ -65,7 +73,8 @@ def figure(figures, record, name):
 # Cell-count reports
 
 def read_counts(path, level):
-    """Final standard cells, hold buffers by path and hardened blocks from one level's cell-count report."""
+    """Final standard cells, scan-path hold buffers, hardened blocks, and the spares with their cells and
+    hold buffers, from one level's cell-count report."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -73,8 +82,17 @@ def read_counts(path, level):
 
     final_cells = None
     blocks = None
+    spares = None
     for number, line in enumerate(lines, 1):
-        if line.startswith(FINAL_CELLS_ROW):
+        if line.startswith("spares with the cells that serve only them:"):
+            match = COUNT_SPARES.fullmatch(line)
+            if not match:
+                raise TargetError(f"{path}:{number}: line not understood: {line}")
+            total, cells, clock, hold, without = (int(value) for value in match.groups())
+            if cells + clock + hold != total:
+                raise TargetError(f"{path}:{number}: spare rows add up to {cells + clock + hold}, not {total}")
+            spares = (total, hold, without)
+        elif line.startswith(FINAL_CELLS_ROW):
             match = re.fullmatch(re.escape(FINAL_CELLS_ROW) + r"\s+(\d+)\s+[\d.]+", line)
             if not match:
                 raise TargetError(f"{path}:{number}: line not understood: {line}")
@@ -92,6 +110,10 @@ def read_counts(path, level):
         raise TargetError(f"{path}: no row \"{FINAL_CELLS_ROW}\"")
     if blocks is None:
         raise TargetError(f"{path}: no line of macros and blocks")
+    if spares is None:
+        raise TargetError(f"{path}: no line of spares")
+    if final_cells - spares[0] != spares[2]:
+        raise TargetError(f"{path}: {final_cells} final standard cells less {spares[0]} spares is not {spares[2]}")
 
     title = f"{level}: hold buffers by the path they sit on"
     try:
@@ -123,14 +145,42 @@ def read_counts(path, level):
         raise TargetError(f"{path}: hold table without its total")
     if total != sum(places.values()):
         raise TargetError(f"{path}: hold table rows add up to {sum(places.values())}, not its total {total}")
-    # The count lists only the paths that have a hold buffer, so a missing row is none.
-    return final_cells, places.get("scan path", 0), blocks
+    # The count lists only the paths that have a hold buffer, so a missing row is none. A hold buffer
+    # that ends only at a spare's scan input is on a scan path.
+    scan_hold = places.get("scan path", 0)
+    if spares[1] > scan_hold:
+        raise TargetError(f"{path}: {spares[1]} hold buffers end only at spare scan inputs, but {scan_hold} sit on scan paths")
+    return {"final_cells": final_cells, "scan_hold": scan_hold, "blocks": blocks, "spares": spares[0],
+            "spare_hold": spares[1]}
+
+
+def read_power(path, level):
+    """The spares' cells and power from one level's report of the power split."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise TargetError(f"cannot read the power split {path}: {error}")
+    found = None
+    for number, line in enumerate(lines, 1):
+        if line.startswith("spares with the cells that serve only them:"):
+            match = POWER_SPARES.fullmatch(line)
+            if not match or found is not None:
+                raise TargetError(f"{path}:{number}: line not understood: {line}")
+            total, cells, clock, hold = (int(value) for value in match.groups()[:4])
+            if cells + clock + hold != total:
+                raise TargetError(f"{path}:{number}: spare rows add up to {cells + clock + hold}, not {total}")
+            found = (total, float(match.group(5)))
+    if found is None:
+        raise TargetError(f"{path}: no line of spares")
+    if f"{level} total at TT on the workload:" not in "\n".join(lines):
+        raise TargetError(f"{path}: no total of {level}, so the split did not finish")
+    return found
 
 
 # Report
 
-def check(figures_path, counts_dir, records):
-    lines = []
+def check(figures_path, counts_dir, power_dir, records):
+    lines = [WHY_WITHOUT]
     failed = False
 
     def judge(passed, text):
@@ -140,33 +190,48 @@ def check(figures_path, counts_dir, records):
 
     figures = read_figures(figures_path, records.values())
     counts = {level: read_counts(Path(counts_dir) / f"{level}.txt", level) for level in LEVELS}
+    power = {level: read_power(Path(power_dir) / f"{level}.txt", level) for level in LEVELS}
     recorded = {level: {name: figure(figures, records[level], column) for name, column in FIGURES.items()}
                 for level in LEVELS}
 
     for level in LEVELS:
         placed = int(recorded[level]["placed_cells"])
-        if counts[level][0] != placed:
-            raise TargetError(f"{level}: the cell count has {counts[level][0]} final standard cells and the record "
-                              f"{placed} placed cells under {records[level]}, so they come from different layouts")
+        if counts[level]["final_cells"] != placed:
+            raise TargetError(f"{level}: the cell count has {counts[level]['final_cells']} final standard cells and "
+                              f"the record {placed} placed cells under {records[level]}, so they come from different layouts")
+        if counts[level]["spares"] != power[level][0]:
+            raise TargetError(f"{level}: the cell count has {counts[level]['spares']} spares with the cells that serve "
+                              f"only them and the power split {power[level][0]}, so they come from different layouts")
 
-    slices = counts["ce_top"][2].get(SLICE_BLOCK, 0)
+    slices = counts["ce_top"]["blocks"].get(SLICE_BLOCK, 0)
     if slices == 0:
         raise TargetError(f"ce_top: no {SLICE_BLOCK} block in the cell count")
     slice_cells = int(recorded["ce_slice"]["placed_cells"])
     top_cells = int(recorded["ce_top"]["placed_cells"])
     engine_cells = slices * slice_cells + top_cells
-    judge(engine_cells <= MAX_ENGINE_CELLS,
-          f"placed cells of the engine: {slices} x {slice_cells:,} + {top_cells:,} = {engine_cells:,} "
-          f"(at most {MAX_ENGINE_CELLS:,})")
+    slice_without = slice_cells - counts["ce_slice"]["spares"]
+    top_without = top_cells - counts["ce_top"]["spares"]
+    engine_without = slices * slice_without + top_without
+    judge(engine_without <= MAX_ENGINE_CELLS,
+          f"placed cells of the engine without the spares: {slices} x {slice_without:,} + {top_without:,} = "
+          f"{engine_without:,} (at most {MAX_ENGINE_CELLS:,}), and with them {slices} x {slice_cells:,} + "
+          f"{top_cells:,} = {engine_cells:,}")
 
     for level in LEVELS:
-        scan_hold = counts[level][1]
-        judge(scan_hold <= MAX_SCAN_HOLD[level],
-              f"{level}: {scan_hold:,} hold buffers on scan paths (at most {MAX_SCAN_HOLD[level]:,})")
+        scan_hold = counts[level]["scan_hold"]
+        without = scan_hold - counts[level]["spare_hold"]
+        judge(without <= MAX_SCAN_HOLD[level],
+              f"{level}: {without:,} hold buffers on scan paths without the spares (at most {MAX_SCAN_HOLD[level]:,}), "
+              f"and {scan_hold:,} with them")
 
+    # The spares' power comes from the power split, since sign-off records none by kind of cell.
     engine_power = recorded["ce_top"]["power_mw"]
-    judge(engine_power <= MAX_ENGINE_POWER_MW,
-          f"power of the engine at TT on the workload: {engine_power:.2f} mW (at most {MAX_ENGINE_POWER_MW})")
+    spare_power = slices * power["ce_slice"][1] + power["ce_top"][1]
+    power_without = engine_power - spare_power
+    judge(power_without <= MAX_ENGINE_POWER_MW,
+          f"power of the engine at TT on the workload without the spares: {power_without:.2f} mW "
+          f"(at most {MAX_ENGINE_POWER_MW}), and with them {engine_power:.2f} mW as recorded, of which the power "
+          f"split gives {slices} x {power['ce_slice'][1]:.3f} + {power['ce_top'][1]:.3f} mW to the spares")
 
     lines.append("")
     lines.append("power at TT on the workload, mW, as recorded under "
@@ -185,7 +250,7 @@ def check(figures_path, counts_dir, records):
         lines.append("  ".join([row[0].ljust(widths[0])] + [f"{value:.2f}".rjust(width)
                                                              for value, width in zip(row[1:], widths[1:])]))
     lines.append(f"standard cells of the engine: {slices} x {rows[0][6]:.2f} + {rows[1][6]:.2f} = "
-                 f"{engine_standard:.2f} mW")
+                 f"{engine_standard:.2f} mW with the spares, {engine_standard - spare_power:.2f} mW without them")
     return lines, failed
 
 
@@ -193,13 +258,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--figures", default="runs/signoff.csv", help="sign-off's recorded figures")
     parser.add_argument("--counts", default="build/cell_counts", help="folder of the cell-count reports")
+    parser.add_argument("--power", default="build/power_groups", help="folder of the power split's reports")
     parser.add_argument("--top-record", default="ce_top",
                         help="name of the top's sign-off configuration, under which the record holds its figures")
     parser.add_argument("--report", help="file for the report, beside standard output")
     args = parser.parse_args()
 
     try:
-        lines, failed = check(args.figures, args.counts, {"ce_slice": "ce_slice", "ce_top": args.top_record})
+        lines, failed = check(args.figures, args.counts, args.power, {"ce_slice": "ce_slice", "ce_top": args.top_record})
     except TargetError as error:
         lines, failed = [f"FAIL  {error}"], True
     text = "\n".join(lines) + "\n"
