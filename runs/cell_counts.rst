@@ -13,6 +13,17 @@ netlist of run 12, and each one fails it::
     FAIL  cannot read netlist build/cell_counts/broken/missing.v: [Errno 2] No such file or directory: 'build/cell_counts/broken/missing.v'
     FAIL  ce_slice: 1 added cells of no known kind
 
+Since release 1.3 the count also has a kind for the spare cells. A cell is a spare when it
+carries a name that the spares stage gives: ``spare_gNN_tielo`` or ``spare_gNN_tiehi`` on the
+matching tie cell, ``spare_gNN_flopN`` on a scan flop, and a gate name such as
+``spare_gNN_nand1`` on any other logic cell. Two kinds of added cells are counted with the
+spares, because they would not exist without them: clock buffers whose every sink is the clock
+pin of a spare flop, and hold buffers whose every end, through any chain of buffers, is the
+scan input of a spare flop. A cell named ``spare_`` in any other form is of no known kind and
+fails the count, and ``make cell-counts-faults`` shows this with a buffer named
+``spare_g00_flop99``. On release 1.2's build (slice run 28, top run 30) the counts are unchanged
+apart from the new rows, which read zero.
+
 We then looked for cells that serve no function, starting from two suspects: an inverter
 behind every register, and hold buffers.
 
