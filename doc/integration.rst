@@ -41,11 +41,15 @@ chip it changes the following.
   arrive on average at 476.1, 347.3 and 272.9 ps at SS, TT and FF (release
   1.1: 472.1, 344.4 and 270.6 ps) and the ``pclk`` registers at 336.6, 240.9
   and 185.3 ps (314.0, 224.4 and 172.2 ps), measured by ``make
-  clock-insertion``. The ``pclk`` tree's wires are release 1.1's (the route
-  comparison), and the cause of its later arrival was not traced. The port
-  registers lie within 31.8 ps of the mean (limit 47.2 ps), and the slices'
-  registers within 2.6 ps of the top's own mean at SS. The input port
-  ``de_snap_ready`` now also loads the new register's capture term.
+  clock-insertion``. The ``pclk`` tree's cells and wires are release 1.1's,
+  but the ECO's new wires and the held nets that its router rerouted now run
+  on the tracks beside the tree's trunk. Their coupling gives the tree 20 fF
+  more capacitance, most of it on the ``pclk`` pin's net, the root buffer's
+  net and the first branch (record "Release 1.2 ECO", section "pclk arrival
+  in top run 30"). The port registers lie within 31.8 ps of the mean (limit
+  47.2 ps), and the slices' registers within 2.6 ps of the top's own mean at
+  SS. The input port ``de_snap_ready`` now also loads the new register's
+  capture term.
 - View arcs. Against release 1.1's hand-off views (first entry of each table,
   the same 3,098 tables at each corner), the largest change is in the
   clock-to-output of ``de_snap_version`` and ``de_snap_ring``, up to 51.4 ps

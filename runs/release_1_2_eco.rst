@@ -199,3 +199,141 @@ sign-off is OPEN on its goals and not signed off:
   overlap). Over ECO runs 5 to 13 the given-back nets went from 46 to 186 as the routing was
   made to close. Fewer would need the new cells out of the crowded channel and column strips,
   which would lengthen the read path that uses its slack already.
+
+pclk arrival in top run 30
+--------------------------
+
+In top run 30 the ``pclk`` registers arrive 22.6 ps later on average at SS than in top run 29
+(336.6 against 314.0 ps in ``make clock-insertion``, and 240.9 against 224.4 ps at TT, 185.3
+against 172.2 ps at FF), although the ECO kept the tree's cells and wires. The cause is the
+capacitance of those wires. New wires of the ECO and held nets that the router was given back
+now run on the tracks beside the tree's long trunk wires, and sign-off's extraction gives the
+tree 20.0 fF more than in run 29.
+
+We read the tree from the ``pclk`` pin to its 132 registers in both final DEFs
+(``build/ce_top/final.def`` and ``build/ce_top_eco/final.def`` of release 1.2's build). It has 28
+nets and 27 buffers, with SDFHx1 registers at the leaves and no clock gate. The 28 nets' DEF
+entries are the same byte for byte, and every buffer and register has the same master, place
+and pins. In sign-off's SPEF of each run every tree net has the same resistance (1,909.7 ohm on
+``clknet_1_0_0_pclk`` in both), and the sinks' pin capacitance is the same. The ECO's 123 cells
+change nothing on the tree. Its decode stands within 0.3 to 0.6 um of some of the APB slave's
+``pclk`` registers, but it loads their outputs, and its wires add at most 0.1 fF to a leaf net.
+
+Only the capacitance differs. Across the tree the coupled part rises by 26.4 fF and the part to
+ground falls by 6.5 fF. The table gives the nets that carry most of it, with the arrival that
+each net or group gives back at SS when it alone takes run 29's parasitics into run 30's SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Wire
+     - Run 29
+     - Run 30
+     - Given back at SS
+   * - ``pclk``, pin to root buffer
+     - 56 um, 53 um of it on M7 along the west edge
+     - 12.2 fF
+     - 13.8 fF
+     - 8.4 ps
+   * - ``clknet_0_pclk``, root buffer to first branch
+     - 44 um, 36 um of it on M6
+     - 6.5 fF
+     - 9.4 fF
+     - 3.9 ps
+   * - ``clknet_1_0_0_pclk``, first branch
+     - 124.5 um, 111 um of it on M6 in the channel between the slice rows
+     - 20.0 fF
+     - 28.5 fF
+     - 7.8 ps
+   * - the other 25 nets
+     - 487 um
+     - 67.7 fF
+     - 74.6 fF
+     - 2.4 ps (``clknet_2_2_0_pclk`` 1.0 ps, ``clknet_4_0__f_pclk`` 0.7 ps)
+   * - all 28 nets
+     -
+     - 106.4 fF
+     - 126.4 fF
+     - 22.6 ps
+
+The pin's own net weighs most, at about 5.4 ps per fF, because sign-off drives the pin with a
+BUFx2 (as the hand-off SDC does), whose edge on that net goes from 117.7 to 130.3 ps. The
+root buffer's output is then 9.3 ps later, and the first branch's 111 um of M6 adds another 10
+ps before the second level. Every register arrives 19.8 to 26.0 ps later, the most on the branch
+through ``clkbuf_2_2_0_pclk`` to the APB slave's held fields at x 138 um.
+
+The coupling comes from these neighbours (change of their coupling to the tree, run 29 to
+run 30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbours
+     - Nets
+     - Coupling
+   * - held nets given back to the router in the ECO's routing, all routed anew
+     - 48
+     - +21.6 fF
+   * - held nets given back in the repair
+     - 2
+     - -0.6 fF
+   * - new nets of the ECO
+     - 15
+     - +12.4 fF
+   * - new nets of the repair
+     - 4
+     - +0.9 fF
+   * - nets whose wires did not change, now shielded by the new ones
+     - 374
+     - -9.0 fF
+   * - the tree's own nets, and cell pins
+     -
+     - +1.1 fF
+
+The largest single ones are the read wires ``eco_version_11_field_net`` and
+``eco_version_12_field_net`` (4.0 and 3.2 fF on ``clknet_1_0_0_pclk``, the first on the next M6
+track, 64 nm away, for about 34 um), ``eco_access_net`` (2.1 fF on ``clknet_0_pclk``), and two
+given-back nets, ``net2536`` (3.2 fF on ``clknet_0_pclk``) and ``net505``, a scan-enable net of
+the APB read-data registers (2.4 fF on the pin's net). The 50 neighbours of release 1.1 whose
+wires changed are all in the routing or repair stage's list of given-back nets.
+
+To confirm it, ``scripts/spef_splice.py`` copies run 30's SPEF with the 28 tree nets' parasitics
+taken from run 29's, and the clock-insertion script reads that copy:
+
+::
+
+    python3 scripts/spef_splice.py --base build/signoff/ce_top_eco/parasitics/SS.spef \
+        --donor RELEASE_1_1_BUILD/signoff/ce_top/parasitics/SS.spef --nets 'pclk|clknet_.*_pclk' --out tree29.spef
+    python3 scripts/clock_insertion.py --platform build/platform/asap7 --levels top --corners SS --jobs 1 \
+        --top-netlist build/signoff/ce_top_eco/layout/final.v --top-spef tree29.spef \
+        --block-netlist build/signoff/ce_slice/layout/final.v \
+        --block-spef build/signoff/ce_slice/parasitics/SS.spef --out tree29/clock_insertion.txt
+    ...
+
+    ce_top  SS      clk    top's own registers      8506   476.1  465.0  506.1  41.1  +31.8
+    ce_top  SS      pclk   all registers            132    314.0  300.9  327.5  26.6  +13.5
+
+Here ``build`` is release 1.2's build folder and ``RELEASE_1_1_BUILD`` release 1.1's (commit
+591e1ba). The copy gives run 29's ``pclk`` figures, mean, earliest and latest, while ``clk``
+keeps run 30's. Timing sessions of our own with sign-off's libraries, database, constraints and
+SPEF read 314.03 and 336.60 ps for the two runs, as the check does, and 224.38 and 172.25 ps for
+the copy at TT and FF, which are run 29's figures. Sign-off writes one SPEF for all three
+corners, so the copy serves each. The same sessions gave the first table's figures, each from a
+copy made with ``--nets`` naming that net or group.
+
+For a later metal-only ECO that reuses the held-wire routing, this means that held wires keep
+their shape but not their parasitics. The router fills the free tracks beside a held clock wire
+with new wires and with the held nets that it is given back, and in a metal-only ECO no tree
+buffer can be resized or added to take the delay back. The route comparison shows only that the
+wires are kept. That ECO should keep the tracks beside the clock trunks free of its routing
+(the ``pclk`` pin's net, ``clknet_0_pclk``, ``clknet_1_0_0_pclk``, ``clknet_2_2_0_pclk`` and
+``clk``'s long nets), for example with routing blockages along them, and it should be held to
+the base release's clock insertion register by register, not only to its wires.
+
+We did not read ``clk``'s tree, of which the ECO routed four nets again and whose trunks may
+have gained coupling in the same way, nor shift mode. The hand-off views' ``pclk`` arcs, up to
+16.8 ps later at SS, were not traced either. The flow's own extraction, from which those views
+are written, gives the tree 129.8 fF against 107.6 fF in run 29, so they probably have the same
+cause. No crosstalk analysis was run, and the timer grounds each coupling capacitor at its full
+value, as in sign-off's timing.
