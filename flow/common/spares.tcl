@@ -150,6 +150,7 @@ proc input_pins {inst} {
 # The cells of a group start in two rows beside the anchor; legalizing then finds them free sites.
 set row_step [dbu $row_height]
 set spares {}
+set beside {}
 set spliced 0
 set domains {}
 set index 0
@@ -197,33 +198,43 @@ foreach place $anchors {
             set link [make_net ${group}_${kind}${number}_scan]
             [$inst findITerm QN] connect $link
             $scan_input connect $link
+            dict set beside [$inst getName] $target
             incr spliced
             dict incr domains $flop_clock_name
         }
     }
 
-    # A group whose anchor lies in a fence (a port strip or a fetch stage) joins that fence, which
-    # otherwise pushes the spares out, as far as the next rows outside it.
-    set fence [$anchor_inst getGroup]
-    if {$fence ne "NULL"} {
-        foreach inst $members {
-            $fence addInst $inst
-        }
-    }
-
+    # A spare flop starts on the register that it is spliced in front of, so that the tree builder
+    # takes it into that register's leaf cluster. Standing apart, the slice's 40 spare flops had
+    # opened 83 leaves of their own and added 198 clock buffers.
     set row 0
     set offset 0
     foreach inst $members {
-        set width [[$inst getMaster] getWidth]
-        $inst setLocation [expr {$anchor_x + $offset}] [expr {$anchor_y + $row * $row_step}]
+        set fence [$anchor_inst getGroup]
+        if {[dict exists $beside [$inst getName]]} {
+            set target [dict get $beside [$inst getName]]
+            set fence [$target getGroup]
+            set target_box [$target getBBox]
+            $inst setLocation [$target_box xMin] [expr {[$target_box yMin] + $row_step}]
+            lassign [cell_center $target] target_x target_y
+            lappend spares [list $inst $target_x $target_y]
+        } else {
+            $inst setLocation [expr {$anchor_x + $offset}] [expr {$anchor_y + $row * $row_step}]
+            set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+            if {$row == 0 && $offset > [dbu 3.0]} {
+                set row 1
+                set offset 0
+            }
+            lappend spares [list $inst $anchor_x $anchor_y]
+        }
         $inst setOrient R0
         $inst setPlacementStatus PLACED
-        set offset [expr {$offset + $width}]
-        if {$row == 0 && $offset > [dbu 3.0]} {
-            set row 1
-            set offset 0
+
+        # A spare whose place lies in a fence (a port strip or a fetch stage) joins that fence,
+        # which otherwise pushes it out, as far as the next rows outside.
+        if {$fence ne "NULL"} {
+            $fence addInst $inst
         }
-        lappend spares [list $inst $anchor_x $anchor_y]
     }
 }
 
@@ -245,7 +256,7 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-puts [format "spares: %d cells in %d groups, %d flops spliced into chains (%s), farthest %.2f um from its anchor" \
+puts [format "spares: %d cells in %d groups, %d flops spliced into chains (%s), farthest %.2f um from its place" \
     [llength $spares] $group_count $spliced $domains $farthest]
 check_placement -verbose
 global_connect
