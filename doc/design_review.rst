@@ -9,7 +9,9 @@ ranges, registers and core_reset) unless they are named as a model, a check
 or a record. R1 to R11 come from the first review, D1 to D3 from a second review of
 commands, ranges and rings, C1 from the review of the signed-off layouts, J1 to J5
 from the review of the plan for release 1.1 (area and power recovery), and E1 to E5 from the
-review of the plan for release 1.2 (the ERROR_SNAPSHOT register, added by an ECO).
+review of the plan for release 1.2 (the ERROR_SNAPSHOT register, added by an ECO), and F1 to F5
+from the review of the plan for release 1.3 (the register in the RTL, both levels laid out again
+with spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +295,56 @@ review of the plan for release 1.2 (the ERROR_SNAPSHOT register, added by an ECO
      - That chain grows by the new flops, no existing flop changes chain, and
        the scan description and the integration notes give the new lengths.
      - the scan flush of the ECO's netlist, and the hand-off scan description
+   * - F1
+     - ``make eco-src`` rewrites its copy's ``rtl/*/files.f`` to point into
+       ``build/eco/src``, and its ``model/`` holds byte-code. A head whose
+       ``rtl/`` equalled that copy could not be synthesized, simulated or
+       proved from a clean checkout.
+     - high
+     - The reference is release 1.2's ``rtl/`` and ``model/`` with only the
+       two patches applied by ``patch -p1``, the file lists keep their
+       content, and the comparison's commands are recorded.
+     - the record "Release 1.3 sources", and CI's synthesis and testbench
+       on the head
+   * - F2
+     - The top's floorplan solves its core from the synthesized cells and the
+       slices' views. The register's flops and the slice's new views move
+       the column by a site, and with it the die, the east slices and the
+       east and column-end pins. The pin placer also follows the netlist, and
+       moved 918 of the 2,087 pins in the first floorplan of release 1.3.
+     - high
+     - The top's core is held at release 1.1's 5,995 sites by 750 rows, and
+       the floorplan copies every pin from release 1.2's hand-off LEF. The
+       floorplan check compares the die and every pin with that LEF.
+     - the floorplan check (``pins as released``, ``die as released``), and
+       sign-off's pin and outline figures
+   * - F3
+     - The cell count fails on a cell of no known kind, so ``spare_`` cells
+       would stop ``make job-targets`` before its figures, and the spare
+       flops' tree cells and scan hold buffers would count as tree and hold
+       cells, 0.2 to 0.4 mW against release 1.1's 0.04 mW power miss.
+     - medium
+     - The count has a spare kind, and the cells that serve only spares are
+       counted with it, in cells and in power. A cell of no known kind still
+       fails.
+     - the cell count and its fault cases (checks)
+   * - F4
+     - "Every spare tied and unloaded" fails on every stitched spare flop,
+       whose clock, scan enable and scan input are connected and whose output
+       drives the next link, and on every tie cell.
+     - medium
+     - The spare check's rules are given per kind (gates, flops, ties), and
+       the check is seen to fail on a removed group and on a spare flop whose
+       D stays on functional logic.
+     - the spare check and its two fault cases (checks)
+   * - F5
+     - Release 1.2's repair adds buffers, removes fill and legalizes, while a
+       metal-only change under ``base_layers`` must keep every cell, the
+       spares included, and the fill.
+     - medium
+     - Only the held-wire routing stays at the head, as ``eco/route.tcl``.
+       A metal-only repair rewires spare cells from the spare-cell report.
+     - the ``frozen`` check of the later metal-only ECO
 
 Two budgets were also corrected without a failing case. The port budgets now
 allow for the 5% derates on the path and the capture clock, and the dump
