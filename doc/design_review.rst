@@ -11,7 +11,8 @@ commands, ranges and rings, C1 from the review of the signed-off layouts, J1 to 
 from the review of the plan for release 1.1 (area and power recovery), and E1 to E5 from the
 review of the plan for release 1.2 (the ERROR_SNAPSHOT register, added by an ECO), and F1 to F5
 from the review of the plan for release 1.3 (the register in the RTL, both levels laid out again
-with spare cells).
+with spare cells). The ECO checks named for E1, E3 and E4 belong to release 1.2 and stand at its
+commit (d17db9b), since the head no longer builds the ECO.
 
 .. list-table::
    :header-rows: 1
