@@ -1501,74 +1501,129 @@ macros draw 24.0 mW of the slice's 29.4 mW, twice the 3 mW a macro that the
 budget assumed (record "Whole sign-off runs of the slice"). The layout tool's
 estimates at placement are in the record "Power grids".
 
-Release 1.2 ECO
----------------
+Spare cells
+-----------
 
-Release 1.2 adds ``ERROR_SNAPSHOT`` as an ECO on release 1.1's routed top,
-so that the closed layout keeps what it has and only the new logic is placed
-and routed. The slices do not change. ``rtl/``, ``constraints/``, the flow's
-scripts and settings and ``tb/`` stay as they were at release 1.1, so that
-make rebuilds release 1.1's final top as the ECO's start. The change is a
-pair of patches in ``eco/``: ``rtl.patch`` for ``ce_regs`` and the wiring in
-``ce_top``, and ``model.patch`` for the reference model and its case
-generator. ``make eco-src`` applies them to a copy of ``rtl/``, ``model/`` and
-``designs/`` under ``build/eco/src``. The bench is the locked ``tb/``, and the
-ECO's tests are cases that the patched model writes into
-``tests/cases/release_1_2`` (the ten runs of ``eco/runs.txt``).
+From release 1.3 both levels carry spare cells, so that the next functional
+fix can be made in the metal layers alone. They go in as a layout stage of
+their own after placement (``flow/common/spares.tcl``), before the clock tree,
+and take their places from the placed design.
 
-The patched RTL is synthesized with release 1.1's settings into
-``build/ce_top_eco/synth.v``. That netlist is the reference for equivalence
-and the source of the logical difference. Synthesis maps the whole flat top
-again (17,566 of the 20,909 gates of the new netlist have no twin of the same
-structure in the old one), so ``eco/difference.py`` counts the difference in
-the register file alone: 19 registers and 36 more gates that feed only the
-register file's registers, 55 cells, touching 107 nets. The ECO's bounds are
-twice those, 110 cells added and 214 nets rerouted.
-
-The ECO itself is written in ``eco/place.tcl`` as cells and connections, not
-copied from the new netlist, because the new netlist's read path shares no
-gates with the routed one. Each response bit that changes (VERSION, RING and
-VALID) takes the old next value OR the field in a read of 0x88, since release
-1.1 reads 0 there, and the error flag takes the old next value AND NOT an
-access to 0x88, which keeps every start cell in use. Equivalence with the
-resynthesized netlist proves the result. The stages each save a database:
+The standard-cell area of each level is cut into squares of 30 um. Every
+square that holds functional cells gets one group of spares, placed next to
+the cell nearest the centroid of its cells, so a group stands where logic
+is and never in a macro's halo. A square that also holds at least 100
+registers of the control units gets a second group next to those registers'
+centroid. At the top these are ``ce_regs``, ``ce_command``, ``ce_ring``,
+``ce_update_steer`` and the APB slave. In the slice they are the merge
+buffer's entry state, age and match registers and the bank pipelines'
+select, row, mask and queue registers. A group that lands in a port strip or
+a fetch fence joins that fence.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Script
-     - Work
-   * - place
-     - ``eco/place.tcl``
-     - adds 95 cells to release 1.1's final database, places each next to
-       the register or cell that it serves or at the mean of its partners,
-       and legalizes them with every start cell locked; clocks the 19 flops
-       from the nearest ``clk`` leaf and puts them on that leaf's chain
-       segment
-   * - route
-     - ``eco/route.tcl``
-     - routes the new nets and the nets whose pins changed, with every other
-       wire held in place as special wires; a held net in a violation it
-       can't clear is given back to the router
-   * - repair
-     - ``eco/repair.tcl``
-     - timing repair on the extracted wires with every start cell untouched
-       and locked, by buffers and by sizing new cells, and routing of the
-       nets it changed
-   * - finish
-     - ``eco/finish.tcl``
-     - fill, the final database, DEF, netlist and parasitics
+   * - Cells of a group
+     - Count
+     - Use in a metal-only fix
+   * - INVx2
+     - 2
+     - inversion, and a mux's select with the AO22
+   * - BUFx2
+     - 1
+     - a repeater or a delay
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - decode terms
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - a wider decode or an enable term
+   * - AO22x1
+     - 1
+     - a 2-input mux (with an inverter on the select)
+   * - XOR2x1
+     - 1
+     - a compare or a parity bit
+   * - SDFHx1
+     - 2
+     - a register, already clocked and scanned
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the gates' inputs (NAND2, AOI22 and XOR2 on the high tie, the rest on the low)
 
-The flops and their D logic stand at the draw-engine end of the channel
-between the slice rows, next to ``ce_ring``'s report registers, and the read
-path's AO21 and AND gates at the APB end, next to the response registers,
-about 290 um away. Each field's wire runs on M4 to M7 and is cut in the
-column, west of the dump buffer, by an inverter that also gives the AO21 the
-field's true value. The decode stands by the APB slave's held fields, and the
-core reset is taken from its tree next to the report registers. The timing
-repair then added 28 buffers for slew, so the ECO adds 123 cells (record
-"Release 1.2 ECO").
+ASAP7 has no 2-input mux cell, so the AO22 with one of the inverters serves.
+The gates' inputs are tied and their outputs open, and the gates and ties are
+``dont_touch`` and fixed in place, so no repair resizes, moves or removes
+them. The spare flops are of the design's own scan-flop type with D tied low.
+Each is clocked from the root of the clock of the register nearest its group
+(``clk``, or ``pclk`` beside the APB slave), and is spliced into the chain
+just in front of one of that clock's registers near the group, whose scan
+enable it shares. It starts on that register, so the tree builder takes it
+into the same leaf cluster. Standing at the group's anchor instead, the
+slice's 40 spare flops opened 83 leaves of their own and added 198 clock
+buffers. The flops are left free for the tree and the scan order after it,
+and are ``dont_touch`` from then on. Since a spare flop has no reset, no
+chain ends on one.
+
+The pitch comes from what a metal-only fix can afford to route. An x1 gate at
+SS adds about 6.5 ps per fF of load, and sign-off's extraction reads about
+0.28 fF per um of signal wire (release 1.2's ECO measured 81 fF on a 290 um
+wire on M6), so every um of wire that a spare drives costs about 1.8 ps. A fix
+that spends a tenth of the period, 94 ps, on the detour to a spare and back
+can afford about 50 um of wire, so a spare of each kind should stand within
+about 25 um of most cells. A group near the middle of the cells of a 30 um
+square meets that for most of them. The spare check allows 40 um for the
+worst cell, which costs about 145 ps of wire and suits a path with slack or a
+fix that also takes the group's buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Slice
+     - Top
+   * - Squares with cells, and groups
+     - 18 squares, 20 groups
+     - 36 squares, 42 groups
+   * - Spare cells (15 a group)
+     - 300, of which 40 flops
+     - 630, of which 84 flops
+   * - Spare cell area (1.95 um2 a group)
+     - 39 um2
+     - 82 um2
+   * - Utilization at the start of placement, without and with the spares
+     - 52.1% and 52.5%
+     - 54.0% and 54.5%
+
+Utilization is taken before the spares, as the section "Sizes" defines it,
+so the spares change no outline. They come to about 1.3% of each level's
+placed cells. The cell count keeps them apart as a kind of their own, with
+the tree buffers whose every sink is a spare flop and the hold buffers that
+end only at a spare's scan input (section "Cell counts").
+
+A metal-only change takes its cells from the hand-off's spare-cell report,
+which gives each spare's name, cell, place, clock and chain. Its wiring is
+routed with every other wire held (``eco/route.tcl``), and sign-off's
+``base_layers`` check then holds every cell and the fill in place. Release
+1.2's own ECO added cells and removed fill, which a metal-only change can't do,
+so it stays with release 1.2's commit.
+
+Releases
+--------
+
+Release 1.2 added ``ERROR_SNAPSHOT`` as an ECO on release 1.1's routed top.
+Its RTL and model changes were patches in ``eco/``, applied by make to a copy
+of the sources, and the ECO placed and routed 95 hand-written cells with
+every other wire held, and added 28 buffers in its timing repair (record
+"Release 1.2 ECO"). Release 1.3 is a base-layer spin: the two patches are
+applied to ``rtl/`` and ``model/`` (record "Release 1.3 sources"), and both
+levels are laid out again by the released flow with the spares. The top keeps
+release 1.1's core of 5,995 sites by 750 rows, which its utilization target
+would now solve one site wider, and the floorplan copies every pin from
+release 1.2's hand-off LEF (``flow/top/released_pins.txt``, written by
+``scripts/pin_reference.py``), so the die, the slices' places and every pin
+stay where chip integration placed them. Releases 1.1 and 1.2 build from
+their own commits (README, "How each release is built").
 
 RTL freeze
 ----------
@@ -1612,12 +1667,13 @@ when the slice's views changed with its route.
 Verification
 ------------
 
-The testbench is self-checking against the reference model and has nine runs:
-workload, random with two seeds, ahead, ordering, rings, ranges, registers
-and core_reset. Release 1.2 runs the same bench on cases from the patched
-model: the nine again, with the registers run's two accesses to 0x88 now
-expecting the register (``make check-eco-cases`` holds every other item to
-release 1.1's), and an error_snapshot run for the new register. The fetch pass-through is checked in every run. A second
+The testbench is self-checking against the reference model and has ten runs:
+workload, random with two seeds, ahead, ordering, rings, ranges, registers,
+core_reset and error_snapshot. The last came with ``ERROR_SNAPSHOT`` in
+release 1.2, when the registers run's two accesses to 0x88 also began to expect
+the register. The cases are written by the reference model, and
+``make check-cases`` holds them to the model and, byte for byte, to release
+1.2's cases in ``tests/cases/release_1_2``. The fetch pass-through is checked in every run. A second
 bench, ``ce_slice_tb``, drives one slice at its own ports in the top's place,
 with a directed run and random runs with seeds 1 and 4, and sign-off runs it
 as an extra bench of the slice. All twelve runs passed in the simulator, in
