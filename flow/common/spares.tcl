@@ -69,8 +69,56 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The functional cell nearest the centroid of a set of places
-proc anchor {places} {
+# Pin lanes of the macros: the rows in front of each macro's pin edge, spare_pin_lane deep
+# In release 1.3's first top, groups stood in the lanes of the dump buffer's pin edges, and the
+# router left 117 violations there, on M6 beside the macro pins.
+set lanes {}
+set lane_depth [dbu [expr {[info exists spare_pin_lane] ? $spare_pin_lane : 0.0}]]
+foreach inst [$block getInsts] {
+    if {$lane_depth == 0 || [[$inst getMaster] getName] ni $macros} {
+        continue
+    }
+    set box [$inst getBBox]
+    set pins_x0 [$box xMax]
+    set pins_y0 [$box yMax]
+    set pins_x1 [$box xMin]
+    set pins_y1 [$box yMin]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set pins_x0 [expr {min($pins_x0, [$pin xMin])}]
+        set pins_y0 [expr {min($pins_y0, [$pin yMin])}]
+        set pins_x1 [expr {max($pins_x1, [$pin xMax])}]
+        set pins_y1 [expr {max($pins_y1, [$pin yMax])}]
+    }
+    if {$pins_x1 - $pins_x0 < $pins_y1 - $pins_y0} {
+        if {$pins_x0 - [$box xMin] < [$box xMax] - $pins_x1} {
+            lappend lanes [list [expr {[$box xMin] - $lane_depth}] $pins_y0 [$box xMin] $pins_y1]
+        } else {
+            lappend lanes [list [$box xMax] $pins_y0 [expr {[$box xMax] + $lane_depth}] $pins_y1]
+        }
+    } elseif {$pins_y0 - [$box yMin] < [$box yMax] - $pins_y1} {
+        lappend lanes [list $pins_x0 [expr {[$box yMin] - $lane_depth}] $pins_x1 [$box yMin]]
+    } else {
+        lappend lanes [list $pins_x0 [$box yMax] $pins_x1 [expr {[$box yMax] + $lane_depth}]]
+    }
+}
+puts "spares: [llength $lanes] macro pin lanes kept free of groups"
+
+proc in_lane {lanes x y} {
+    foreach lane $lanes {
+        lassign $lane x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The functional cell nearest the centroid of a set of places, outside the pin lanes
+proc anchor {places lanes} {
     set sum_x 0
     set sum_y 0
     foreach place $places {
@@ -83,6 +131,9 @@ proc anchor {places} {
     set best ""
     set best_distance 0
     foreach place $places {
+        if {[in_lane $lanes [lindex $place 0] [lindex $place 1]]} {
+            continue
+        }
         set distance [expr {abs([lindex $place 0] - $center_x) + abs([lindex $place 1] - $center_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $place
@@ -94,9 +145,15 @@ proc anchor {places} {
 
 set anchors {}
 foreach key [lsort -dictionary [dict keys $cells_of]] {
-    lappend anchors [anchor [dict get $cells_of $key]]
+    set place [anchor [dict get $cells_of $key] $lanes]
+    if {$place ne ""} {
+        lappend anchors $place
+    }
     if {[dict exists $control_of $key] && [llength [dict get $control_of $key]] >= $spare_control_least} {
-        lappend anchors [anchor [dict get $control_of $key]]
+        set place [anchor [dict get $control_of $key] $lanes]
+        if {$place ne ""} {
+            lappend anchors $place
+        }
     }
 }
 set group_count [llength $anchors]

@@ -116,9 +116,11 @@ set block_chain_count 4
 # makes a 2-input mux), and both tie cells. The pitch and reach are derived in the specification.
 set spare_pitch 30.0
 set spare_reach 40.0
+# No group stands in the 12 um of rows in front of the dump buffer's pin edges.
+set spare_pin_lane 12.0
 set spare_control {u_regs.* u_command.* u_ring.* u_update_steer.* u_apb_slave.*}
 set spare_control_least 200
-set spare_groups 42
+set spare_groups 41
 set spare_mix {
     inv  INVx2_ASAP7_75t_R   2
     buf  BUFx2_ASAP7_75t_R   1
