@@ -1512,7 +1512,10 @@ and take their places from the placed design.
 The standard-cell area of each level is cut into squares of 30 um. Every
 square that holds functional cells gets one group of spares, placed next to
 the cell nearest the centroid of its cells, so a group stands where logic
-is and never in a macro's halo. A square that also holds at least 100
+is and never in a macro's halo. At the top no group stands in the 12 um of
+rows in front of the dump buffer's pin edges, which the macro pins' wires
+need: the first top of release 1.3 had groups there, and the router left 117
+violations in those lanes. A square that also holds at least 100
 registers of the control units gets a second group next to those registers'
 centroid. At the top these are ``ce_regs``, ``ce_command``, ``ce_ring``,
 ``ce_update_steer`` and the APB slave. In the slice they are the merge
@@ -1584,13 +1587,13 @@ fix that also takes the group's buffer.
      - Top
    * - Squares with cells, and groups
      - 18 squares, 20 groups
-     - 36 squares, 42 groups
+     - 36 squares, 41 groups
    * - Spare cells (15 a group)
      - 300, of which 40 flops
-     - 630, of which 84 flops
+     - 615, of which 82 flops
    * - Spare cell area (1.95 um2 a group)
      - 39 um2
-     - 82 um2
+     - 80 um2
    * - Utilization at the start of placement, without and with the spares
      - 52.1% and 52.5%
      - 54.0% and 54.5%
