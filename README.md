@@ -208,18 +208,16 @@ list of open items); the testbench, coverage and mutants through sign-off at the
 the testbench at the slice; the slice's synthesis, floorplan, power grid, scan,
 placement and floorplan check; the equivalence proof of the slice's placed
 netlist; the scan flush and the four-state reset check; the early sign-off of both
-levels (the slice on its placed DEF, the top on its synthesized netlist); and for
-release 1.2 the check of its cases, the testbench, coverage and mutants through
-the ECO's sign-off configuration on the patched copy of the sources, and the early
-sign-off of the patched top's synthesis.
+levels (the slice on its placed DEF, the top on its synthesized netlist); and the
+check that the reference model still writes the committed cases and that these
+equal release 1.2's byte for byte.
 
-`make signoff` builds the slice, release 1.1's top and the ECO'd top of release
-1.2 from a clean checkout to GDS, runs the sign-off command on the slice and then
-on the ECO'd top, then the project's own checks on the final netlists (`make
-own-checks`: floorplan, scan flush, reset, flat timing, clock insertion, SLVT
-share, capacity, the routes of both ECOs, release 1.2's cases and the slice's
-identity with release 1.1), and then writes the hand-off views of the ECO'd top
-and reads them back. Every part runs even when an
+`make signoff` builds both levels from a clean checkout to GDS, runs the sign-off
+command on the slice and then on the top, then the project's own checks on the
+final netlists (`make own-checks`: floorplan with the released die and pins,
+scan flush, reset, flat timing, clock insertion, SLVT share, capacity, the routes
+of the top's timing ECO, the cases, and the spare cells of both levels), and then
+writes the hand-off views and reads them back. Every part runs even when an
 earlier one fails, and the target fails if any did. In the release 1.0 run, on 15
 cores at 8 threads, the layouts took 10 minutes, the slice's sign-off 11 and
 the top's 28, the own checks 17 and the hand-off with its read-back 10.
@@ -234,14 +232,13 @@ handoff-scan-flush` shifts through every chain of the hand-off netlists
 
 Other targets:
 
-- `make bench` runs the nine testbench runs of the top and the three runs of
-  the slice's own bench in Verilator; `make cases` regenerates the top's
+- `make bench` runs the nine testbench runs of the locked run list and the
+  three runs of the slice's own bench in Verilator (sign-off's bench runs all
+  ten top runs, error_snapshot included); `make cases` regenerates the top's
   inputs from the reference model.
-- `make eco-src` writes release 1.2's sources (the patches in `eco/` applied to
-  a copy of `rtl/`, `model/` and `designs/`) into `build/eco/src`; `make
-  eco-cases` regenerates release 1.2's cases from the patched model, `make
-  synth-eco` synthesizes the patched top, and `make eco-final` runs the ECO on
-  release 1.1's final top.
+- `make spares-slice` and `make spares-top` run the layout up to the spare
+  cells; `make check-spares-slice` and `make check-spares-top` check them on
+  the final layouts.
 - `make model` checks the two Murphi models (outside CI; it installs rumur).
 - `make final-slice`, `make abstract-slice`, `make final-top`, `make abstract-top`
   run the flow to GDS and write the hand-off views; each stage reruns only when
@@ -264,8 +261,7 @@ Other targets:
 - `make scan-flush-faults`, `reset-check-faults`, `count-checks-faults`,
   `flat-timing-faults`, `clock-insertion-faults`, `handoff-readback-faults`,
   `drc-windows-faults`, `job-targets-faults`, `power-groups-faults`,
-  `repair-classes-faults`, `check-eco-cases-faults` and
-  `check-slice-identity-faults` run
+  `repair-classes-faults`, `check-cases-faults` and `check-spares-faults` run
   each project check on a broken copy and pass only when the check fails.
 
 The project needs the machine's sign-off command (`signoff`), which judges what
