@@ -70,8 +70,8 @@ described after the specification's checks.
      - ``job-targets``, in ``make signoff`` only with ``--record``
      - ``scripts/job_targets.py``
      - ``job-targets-faults``
-   * - Power at TT on the workload by kind of cell (a report with no bound,
-       outside ``make signoff``)
+   * - Power at TT on the workload by kind of cell (a report with no bound, run by
+       ``job-targets`` before its figures)
      - ``power-groups``
      - ``scripts/power_groups.py``, ``scripts/power_groups.tcl``
      - ``power-groups-faults``
@@ -333,10 +333,18 @@ The power bound is release 1.0's figure as the record holds it, 157.61 mW (sign-
 157.60998 mW), so that release 1.1 passes only if the engine draws no more than release 1.0
 did. Release 1.0 itself meets that bound.
 
-``make job-targets-faults`` runs the check on five broken inputs and passes only when each
+From release 1.3 both levels carry spare cells, which release 1.1's bounds did not foresee. The
+check judges each figure without the spares and prints it with them beside it. The spares are
+the spare cells, the clock-tree cells whose every sink is a spare flop and the hold buffers that
+end only at a spare's scan input, as the cell count finds them, and their power comes from the
+power split, which the check runs first. It fails when the count and the split find different
+spares.
+
+``make job-targets-faults`` runs the check on six broken inputs and passes only when each
 fails with the line that names its fault: the record without the top's placed cells, the
 record with its fifth line cut short, the record with the top's power raised to 170 mW, a top
-cell count without its hold table, and a count folder without the slice's report.
+cell count without its hold table, a count folder without the slice's report, and a slice power
+split with one spare more than its cell count.
 
 Power by kind of cell
 ---------------------
