@@ -10,12 +10,63 @@ are given in "Warminster-CE interface", and the placement of data in the
 staging RAM in "Memory map". This note covers what those documents leave to
 the chip, and the views that ``make handoff`` writes for it.
 
-Release 1.2 adds one register, ``ERROR_SNAPSHOT`` at 0x88, by an ECO on
-release 1.1's routed top (record "Release 1.2 ECO"), and hands over the ECO'd
-top with release 1.1's slices. The figures below are those of release 1.1,
-slice run 28 and top run 29, from commit 591e1ba, both signed off with SIGNOFF
-PASS with and without ``--release`` (record "Release 1.1"), unless they are
-marked as release 1.2's or release 1.0's (slice run 27 and top run 28).
+Release 1.3 is a base-layer spin of release 1.2: the same function, with
+``ERROR_SNAPSHOT`` at 0x88 now in the RTL, both levels laid out again by the
+released flow, and spare cells at both levels for later metal-only fixes. It
+keeps release 1.2's outline and every pin. The figures below are those of
+release 1.1, slice run 28 and top run 29, from commit 591e1ba, unless they are
+marked as release 1.3's (slice run 30 and top run 33), release 1.2's (top run
+30) or release 1.0's (slice run 27 and top run 28).
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 (top run 33 with slice run 30, record "Release 1.3") changes no
+function, port or register. For the chip it changes the following.
+
+- Outline, pins and layers. Unchanged. ``ce_top`` is 324.81 x 203.58 um, and
+  its floorplan copies every one of its 2,087 signal pins from release 1.2's
+  hand-off LEF, layer and shape, which the floorplan check compares
+  (``pins as released``). ``ce_slice`` keeps its outline (131.544 x 96.39 um),
+  and its LEF's pins equal release 1.2's. Both levels were laid out again, so
+  every cell, wire and view is new.
+- Spare cells. Each level carries groups of 15 spare cells on a 30 um grid:
+  20 groups (300 cells) in each slice and 41 (615 cells) at the top. Each
+  group holds two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI22x1, an
+  OAI22x1, an AO22x1, an XOR2x1, two SDFHx1 and a tie-low and a tie-high cell
+  (specification, section "Spare cells"). The gates' inputs are tied and
+  their outputs are open. The spare flops are clocked from the tree (76 on
+  ``clk`` and 6 on ``pclk`` at the top, 40 on ``clk`` in each slice), have D
+  tied low, and sit on the scan chains. The hand-off's spare-cell report
+  (``LEVEL_spares.txt``) gives each spare's name, cell, place, tie, clock and
+  chain position. A metal-only fix takes its cells from that report, routes
+  only its changed nets with every other wire held (``eco/route.tcl``), and
+  leaves every cell and the fill in place. Note that held wires keep their
+  shape but not their coupling, so such a fix should keep new wires off the
+  tracks beside the clock trunks and compare the clock insertion register by
+  register with the base release (record "Release 1.2 ECO", section "pclk
+  arrival in top run 30").
+- Clocks. Both trees were built again, with the register's 19 flops and the
+  spare flops among the sinks. The top's own ``clk`` registers arrive on
+  average at 485.8, 360.4 and 287.3 ps at SS, TT and FF (release 1.2: 476.1,
+  347.3 and 272.9 ps; release 1.1: 472.1, 344.4 and 270.6 ps) and the ``pclk``
+  registers at 261.6, 189.3 and 148.3 ps (release 1.2: 336.6, 240.9 and
+  185.3 ps; release 1.1: 314.0, 224.4 and 172.2 ps), from ``make
+  clock-insertion`` on the release build. The top's port registers lie within
+  12.6 ps of their mean (release 1.2: 31.8 ps, release 1.1: 16.5 ps, limit
+  47.2 ps), each slice's within 12.6 ps, and the slices' registers within
+  2.7 ps of the top's own mean at every corner. Sign-off's worst clock-pin
+  slew at TT is 32.6 ps (release 1.2: 45.2 ps, release 1.1: 27.7 ps).
+- Scan. The 21 chains keep their ports and clocks and gain the spare flops,
+  and each chain's order follows the new tree. The top's ``clk`` chains are
+  2,152, 2,132, 2,144 and 2,154 flops long (release 1.2: 2,121, 2,122, 2,122 and
+  2,141), its ``pclk`` chain 138 (132), and each slice's chains 1,758, 1,763,
+  1,761 and 1,761 (1,750, 1,751, 1,751 and 1,751), 36,892 flops in all (36,650).
+  Chains 0 and 3 now return their bits true instead of inverted. Test
+  patterns must be made from release 1.3's ``ce_top_scan.txt``.
+- Timing views. Written again from the new layouts, one session a corner.
+  Their arcs differ from release 1.2's as the section "How the views were
+  checked" gives.
 
 Changes from release 1.1
 ------------------------
