@@ -64,9 +64,20 @@ function, port or register. For the chip it changes the following.
   1,761 and 1,761 (1,750, 1,751, 1,751 and 1,751), 36,892 flops in all (36,650).
   Chains 0 and 3 now return their bits true instead of inverted. Test
   patterns must be made from release 1.3's ``ce_top_scan.txt``.
-- Timing views. Written again from the new layouts, one session a corner.
-  Their arcs differ from release 1.2's as the section "How the views were
-  checked" gives.
+- Timing views. Written again from the new layouts, one session a corner,
+  with the same 8,108 tables at each corner. Against release 1.2's views
+  (``scripts/compare_views.py``, first entry of each table), 3,218 tables at
+  SS move by more than 20 ps, since every port path was placed, repaired and
+  routed again. The largest moves at SS are on the scan input of the
+  ``pclk`` chain (setup +273.2 ps, hold -252.2 ps, in shift mode at 100 MHz),
+  the APB read data (clock-to-output up to 208.3 ps earlier, with the
+  ``pclk`` tree about 75 ps earlier), the update data (setup up to 133.7 ps
+  later), the fetch outputs (transition up to 124.8 ps slower) and the AXI
+  write data (clock-to-output up to 119.5 ps earlier). At FF the largest is
+  141.4 ps, on the same scan input. Sign-off's port budgets hold every port
+  path of the new layout, and the views read back within 0.9 ps of sign-off
+  at every level, mode and corner, so the chip's own timing must be run
+  again on release 1.3's views.
 
 Changes from release 1.1
 ------------------------
