@@ -11,57 +11,100 @@ slice keeps its 8 KB on four 256x64 macros.
 
 ![ce_top floorplan](doc/images/ce_top_floorplan.png)
 
-The top's floorplan (top run 29): four slices about a central column that
+The top's floorplan (top run 33): four slices about a central column that
 holds the dump buffer's two 64x256 macros and the top's logic, with the pin
 sides. The routed layouts are in `doc/images/ce_top_routed.png` and
 `doc/images/ce_slice_routed.png`.
 
-**Status: release 1.2, the slice signed off, the top OPEN on the ECO's own
-bounds.** Release 1.2 adds the `ERROR_SNAPSHOT` register (0x88) by an ECO on
-release 1.1's final top, and hands over the ECO'd top (top run 30) with
-release 1.1's slice (slice run 28, byte for byte). Both were built from a clean
-checkout into an empty build folder at 8 threads with `make release` (record
-"Release 1.2"). The slice ended in `SIGNOFF PASS`. The ECO'd top passed 29 of
-sign-off's checks, timing included (+31.4 ps setup, +9.9 ps hold), with no start
-cell moved, resized or removed and pins and outline unchanged, and is `SIGNOFF
-OPEN` on the two bounds of the ECO's own configuration: 123 cells added against
-110 and 346 nets rerouted against 214 (`signoff/pending`, record "Release 1.2
-ECO"), so the top of release 1.2 is not signed off. Release 1.1 (slice run 28,
-top run 29, commit 591e1ba) stays signed off at both levels and buildable from
-its commit.
+**Status: release 1.3, signed off at both levels.** Release 1.3 is a
+base-layer spin of release 1.2: the `ERROR_SNAPSHOT` register that release
+1.2 added by an ECO is in `rtl/` and `model/`, both levels are laid out again
+by the released flow with spare cells for later metal-only fixes, and the top
+keeps release 1.2's outline and every pin. Both levels were built from a clean
+checkout into an empty build folder at 8 threads and signed off with `make
+release` (record "Release 1.3"): `SIGNOFF PASS` for `ce_slice` (slice run 30)
+and `ce_top` (top run 33) with `--record`, and the `--release` runs as the
+record gives. Release 1.1's own targets on the engine's cells and power stay
+missed (`make job-targets`, open items).
 
 ## Targets and measured results
 
-Figures are from the release 1.2 run: slice run 28, rebuilt byte for byte,
-and top run 30, the ECO'd top, built and signed off from commit 0ce98e4
-(record "Release 1.2"); release 1.1's figures are in its section below. Sign-off
-times SS (0.63 V, 100 C), TT and FF with 5% OCV, on its own extraction of each
-layout.
+Figures are from the release 1.3 run: slice run 30 and top run 33, laid out
+from commit 9257f6c and signed off by `make release` at 08ac9a8, which changes
+only documents and the hand-off's names (record "Release 1.3"). Sign-off
+times SS (0.63 V, 100 C), TT and FF with 5% OCV, on its own extraction of
+each layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | slice 28 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the ECO's own bounds on cells added (123, at most 110) and nets rerouted (346, at most 214) open; with `--release` 30 pass and the goals fail, since the release bars admit no open row; the slices as their views | top 30 |
-| Core clock, setup | 943 ps at SS, slack >= 0 | slice +55.1 ps, top +31.4 ps (sign-off, both modes, all corners) | slice 28, top 30 |
-| Hold | slack >= 0 at every corner | slice +13.8 ps, top +9.9 ps (sign-off) | slice 28, top 30 |
-| Clock-pin slew | at most 60 ps at TT | top 45.2 ps (sign-off) | top 30 |
-| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 473.5 to 474.5 ps against the top's own 476.1 ps at SS, flat | top 30, `make clock-insertion` |
-| Port registers about the mean clock arrival | within 47.2 ps | top 31.8 ps (16.5 ps in release 1.1), each slice 10.0 ps, flat, worst corner | top 30, `make clock-insertion` |
-| Flat timing of the hierarchy | every mode and corner met | met: register paths +31.4 ps setup at SS, +9.9 ps hold at FF; input ports +10.6 ps hold at FF | top 30, `make flat-timing` |
-| Die area (outline at RTL freeze) | slice at most 13,050 um2, top at most 68,500 um2 | 12,679.5 and 66,124.8 um2 | slice 28, top 30 |
-| Utilization at the start of placement, channels | 52% and 54%; channels at most 12 um | 52.1% and 53.9%; row channels 9.66 um | `make check-floorplan-*`, release run |
-| Placed cells of the engine | about 99,000 (specification's first estimate) | 141,805 = 4 x 23,619 + 47,329 (sign-off's count); the specification's planned size is about 155,000, with the reason in the table "Planned size" | slice 28, top 30 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice 30 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; the slices as their views | top 33 |
+| Core clock, setup | 943 ps at SS, slack >= 0 | slice +46.0 ps, top +32.8 ps (sign-off, both modes, all corners) | slice 30, top 33 |
+| Hold | slack >= 0 at every corner | slice +13.2 ps, top +9.6 ps (sign-off) | slice 30, top 33 |
+| Clock-pin slew | at most 60 ps at TT | slice 27.0 ps, top 32.6 ps (sign-off) | slice 30, top 33 |
+| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 484.3 to 485.5 ps against the top's own 485.8 ps at SS, flat; within 2.7 ps at every corner | top 33, `make clock-insertion` |
+| Port registers about the mean clock arrival | within 47.2 ps | top 12.6 ps, each slice 12.6 ps, flat, worst corner | top 33, `make clock-insertion` |
+| Flat timing of the hierarchy | every mode and corner met | met: register paths +39.4 ps setup at SS, +11.5 ps hold at FF; worst of all +30.7 ps setup (an AXI input) and +8.4 ps hold (a fetch input) | top 33, `make flat-timing` |
+| Die area (outline at RTL freeze) | slice at most 13,050 um2, top at most 68,500 um2 | 12,679.5 and 66,124.8 um2, release 1.2's outline and pins | slice 30, top 33, `make check-floorplan-top` |
+| Utilization at the start of placement, channels | 52% and 54%; channels at most 12 um | 52.1% and 54.0% (52.5% and 54.5% with the spares); row channels 9.66 um | `make check-floorplan-*`, release run |
+| Placed cells of the engine | about 99,000 (specification's first estimate) | 142,636 = 4 x 23,936 + 46,892 (sign-off's count), with 4 x 300 + 615 spare cells; the specification's planned size is about 155,000, with the reason in the table "Planned size" | slice 30, top 33 |
 | Macros | 18 | 18: four 256x64 in each slice, two 64x256 in the top | `make check-capacity` |
-| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, top 30 sign-off |
+| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, top 33 sign-off |
 | W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload` |
 | Dump latency, uncontended | at most 8 cycles | 7 cycles by design; the RTL assertions hold in every run; first data beat 12 cycles after the dump handshake | all testbench runs |
 | SLVT share | at most 25% per level | 0% at both levels | `make check-vt`, release run |
-| Static IR drop | 1% slice, 2% top | slice 0.32%, top 0.88% (sign-off, worst rail) | slice 28, top 30 |
-| Power at TT, workload | none set | slice 29.2 mW, top 157.74 mW with the four slices | slice 28, top 30 |
-| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95% (patched RTL); slice 96.7% and 95% | slice 28, top 30 sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% | top 30 sign-off (patched RTL) |
-| Equivalence, DRC, LVS | proved, clean | proved (the ECO'd top against the patched RTL and its synthesis), no judged marker, matched at both levels | slice 28, top 30 |
-| Scan and reset | full scan, synchronous resets | every flop on a chain (36,650 in 21 chains), all chains flush; reset check passes on RTL and both netlists | release run own checks |
+| Static IR drop | 1% slice, 2% top | slice 0.22%, top 1.32% (sign-off, worst rail) | slice 30, top 33 |
+| Power at TT, workload | none set | slice 29.51 mW, top 158.28 mW with the four slices (157.87 mW without the spares) | slice 30, top 33 |
+| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% (90.0% by the top's bench alone) | slice 30, top 33 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | slice 30, top 33 |
+| Equivalence, DRC, LVS | proved, clean | proved, no judged marker (also on slice seeds 2 to 10 and top seeds 2 to 4), matched at both levels | slice 30, top 33 |
+| Scan and reset | full scan, synchronous resets | every flop on a chain, spares included (36,892 in 21 chains), all chains flush; reset check passes on RTL and both netlists | release run own checks |
+| Spare cells | the release's own target | 20 groups (300 cells) a slice, 41 (615) at the top, all tied, chained and within 40 um of every functional cell (`make check-spares-*`) | slice 30, top 33 |
+
+## Release 1.3
+
+- What it is: a base-layer spin with no change of function. The register that
+  release 1.2 added by an ECO is in `rtl/` and `model/`, applied from release
+  1.2's two patches by `patch -p1` (record "Release 1.3 sources"), and the ten
+  testbench runs are the top's runs, on cases that the model writes and that
+  `make check-cases` holds equal to release 1.2's.
+- Spare cells at both levels, as a layout stage after placement
+  (`flow/common/spares.tcl`, specification section "Spare cells"): groups of
+  15 (inverters, a buffer, NAND2, NOR2, AOI22, OAI22, AO22, XOR2, two scan
+  flops and both tie cells) on a 30 um grid, with a second group beside dense
+  control registers, none in front of the dump buffer's pin edges. The spare
+  flops are clocked from the tree and sit on the chains. The hand-off lists
+  every spare (`LEVEL_spares.txt`).
+- Outline and pins held: the top's core is release 1.1's 5,995 sites by 750
+  rows, and its floorplan copies all 2,087 pins from release 1.2's hand-off
+  LEF, which the floorplan check compares.
+- Layout: slice runs 29 and 30 and top runs 31 to 33 (record "Release 1.3"):
+  the spare flops were moved onto the registers that they join in the chain,
+  after they had added 198 clock buffers to the slice's tree, and the groups
+  out of the dump buffer's pin lanes, after the router left 117 violations
+  there.
+- For integration: the same outline, pins and function, new views of both
+  levels, new clock insertion, longer chains with the spare flops
+  (`doc/integration.rst`, section "Changes from release 1.2", which the
+  hand-off manifest repeats).
+
+| Figure | Release 1.1 (slice 28 / top 29) | Release 1.2 (slice 28 / top 30) | Release 1.3 (slice 30 / top 33) | Bound |
+|---|---|---|---|---|
+| Sign-off, slice / top | PASS / PASS | PASS / OPEN (the ECO's own bounds) | PASS / PASS | SIGNOFF PASS |
+| Setup slack, slice / top | +55.1 / +34.1 ps | +55.1 / +31.4 ps | +46.0 / +32.8 ps | at least 0 |
+| Hold slack, slice / top | +13.8 / +9.9 ps | +13.8 / +9.9 ps | +13.2 / +9.6 ps | at least 0 |
+| Clock-pin slew, top, TT | 27.7 ps | 45.2 ps | 32.6 ps | at most 60 ps |
+| Top port registers about their mean | 16.5 ps | 31.8 ps | 12.6 ps | at most 47.2 ps |
+| Top's `clk` / `pclk` registers, mean at SS | 472.1 / 314.0 ps | 476.1 / 336.6 ps | 485.8 / 261.6 ps | |
+| Placed cells, slice / top | 23,619 / 47,206 | 23,619 / 47,329 | 23,936 / 46,892 (300 / 615 spares) | |
+| Placed cells of the engine, without the spares | 141,682 | 141,805 | 140,789 (142,636 with them) | at most 140,000: missed |
+| Hold buffers on scan paths, slice / top | 385 / 127 | 385 / 127 | 443 / 93 | at most 737 / 258 |
+| Power of the engine at TT on the workload, without the spares | 157.65 mW | 157.74 mW | 157.87 mW (158.28 mW with them) | at most 157.61 mW: missed |
+| Static IR drop, slice / top | 0.32% / 0.88% | 0.32% / 0.88% | 0.22% / 1.32% | 1% / 2% |
+| Snapshot of 1,024 beats, W gap, update stalls | 1,035 cycles, 0, 0 | 1,035, 0, 0 | 1,035, 0, 0 | 1,040, 0, 0 |
+| Testbench runs of the top | 9 | 10 | 10 | |
+| Scan flops, chains | 36,631 in 21 | 36,650 in 21 | 36,892 in 21 | |
+| Hand-off read-back, largest difference | 1.1 ps | 1.2 ps | 0.9 ps | 2 ps |
 
 ## Release 1.2
 
@@ -71,25 +114,13 @@ layout.
   1.1's final top, so that release 1.1's layout keeps every cell and wire
   that the change does not touch; the slices are release 1.1's, byte for
   byte.
-- Sources: `rtl/` is release 1.1's RTL. Release 1.2's RTL is `rtl/` with
-  `eco/rtl.patch` applied, and its reference model `model/` with
-  `eco/model.patch`; `make eco-src` writes both into `build/eco/src`. The
-  testbench is the locked `tb/`, run on the cases that the patched model
-  writes into `tests/cases/release_1_2` (ten runs, `eco/runs.txt`).
-- Layout: `make eco-final` builds release 1.1's final top and then the ECO's
-  four stages on it (`eco/place.tcl`, `eco/route.tcl`, `eco/repair.tcl`,
-  `eco/finish.tcl`, record "Release 1.2 ECO"). The ECO'd top is signed off
-  under `signoff/ce_top_eco.toml`, with the same limits as release 1.1's
-  top, a `[frozen]` table that keeps release 1.1's pins, pin order, outline
-  and placed cells, and its own bounds on cells added and nets rerouted.
-- Commit: 0ce98e4 for the layouts and sign-off; the run pulled ee9478c,
-  which adds only the `cells_added` row of `signoff/pending`, before the ECO'd
-  top's sign-off (record "Release 1.2").
-- How each release is built: release 1.0 from commit 9eadda3 (hand-off views
-  from f40f746), release 1.1 from commit 591e1ba, release 1.2 from 0ce98e4 or
-  later, each with `make release` from a clean checkout into an empty build
-  folder at 8 threads. A checkout of release 1.1's commit still builds release
-  1.1.
+- Built from its own commit, d17db9b (layouts and sign-off at 0ce98e4), where
+  `rtl/` was release 1.1's RTL, the change was a pair of patches in `eco/`
+  that `make eco-src` applied to a copy of the sources, and `make eco-final`
+  ran the ECO's four stages on release 1.1's final top (record "Release 1.2
+  ECO"). The ECO'd top was signed off under its own configuration with a
+  `[frozen]` table and its own bounds on cells added and nets rerouted. The
+  head keeps only the ECO's routing with held wires (`eco/route.tcl`).
 - For integration: the register at 0x88, the same outline, pins and slice, new
   timing views of the top, and chain 3 longer by 19 flops (`doc/integration.rst`,
   section "Changes from release 1.1", which the hand-off manifest repeats).
@@ -284,27 +315,41 @@ OpenROAD-flow-scripts.
 
 ## Open items
 
-Release 1.2, open with figure and cause (record "Release 1.2 ECO"):
+Release 1.3, open with figure and cause (record "Release 1.3"):
 
-- The ECO'd top is not signed off: its own bounds are missed, 123 cells added
-  against 110 and 346 nets rerouted against 214 (`signoff/pending`). The
-  bounds are twice the counted logical difference (55 cells, 107 nets), which
-  counts only the register file's logic. The ECO's read path crosses the die
-  twice, from the report registers at the east end of the channel between the
-  slice rows to the response registers at its west end, so its long wires
-  took 28 buffers for slew, and its decode and read gates share nothing with
-  release 1.1's netlist (154 nets with changed pins). The router had to be
-  given back 170 held nets to clear violations at the new cells' pins. ECO
-  runs 1 to 13 tried other placements, drives, layers and routing passes.
-- The clock leaf that takes the 19 new flops drives them at drive 4, and the
-  top's clock-pin slew at TT rose from 27.7 to 45.2 ps (limit 60 ps).
+- Release 1.1's own targets stay missed (`make job-targets`), judged without
+  the spares as release 1.1's bounds were set: the engine's placed cells,
+  140,789 against 140,000 (release 1.1: 141,682), and its power at TT on the
+  workload, 157.87 mW against 157.61 mW (release 1.1: 157.65 mW). With the
+  spares they are 142,636 cells and 158.28 mW. Each slice's clock tree draws
+  2.47 mW against release 1.1's 2.20 mW, of which the power split gives
+  0.08 mW to the spares; the rest of the rise was not traced.
+- The planned number of spare groups stands in each level's settings (20 and
+  41) and is what the grid gives on the placement of release 1.3. A change
+  that moves the placement can change the grid's count, and the spares stage
+  then stops until the plan is set again, as it did when the top's count went
+  from 41 to 42 and back (record "Release 1.3").
+- The top's static IR drop rose from 0.88% to 1.32% (limit 2%), worst at the
+  north edge near x 188 um. The grid is unchanged; the cause was not traced.
+- `model/gen_cases.py` run without `--out` writes into
+  `tests/cases/release_1_2`, the reference that `make check-cases` holds the
+  cases to. `make cases` passes `--out tests/cases`.
+- `make bench` runs the nine runs of the locked run list in `tb/`; the tenth,
+  error_snapshot, runs in sign-off's bench and in CI.
+- The held-wire routing that a later metal-only ECO will call
+  (`eco/route.tcl`) was last run in release 1.2's ECO; at the head it was only
+  loaded, not run on a database.
 - A capture and a clearing write of `ERROR_SNAPSHOT` in one cycle can't be
   told apart at the ports from the write landing a cycle earlier or later,
   so that case rests on the RTL's expression and the reference model's rule
   (`doc/interface.rst`); the error_snapshot run tests the two cases that the
   ports can show.
-- Release 1.1's own targets stay missed at release 1.2 (`make job-targets`):
-  the engine's placed cells (141,805) and its power (157.74 mW).
+- Release 1.2's ECO'd top stays as released, not signed off on the ECO's own
+  bounds (123 cells added against 110, 346 nets rerouted against 214, top run
+  30); release 1.3 replaces it. The `pclk` registers' later arrival in that
+  top was traced to coupling from the ECO's new and rerouted wires beside the
+  `pclk` trunk (record "Release 1.2 ECO", section "pclk arrival in top run
+  30").
 
 Closed in release 1.1, each with its run record: scan chains in clock-tree
 order, with the scan-path hold buffers cut from 2,948 to 385 in the slice and
@@ -317,25 +362,13 @@ builds, the slices balanced with the top's tree, an ECO that keeps untouched
 wires, every flop on a chain, cell counts by unit and kind, the hand-off
 read-back, DRC on further draws (record "Release 1.0").
 
-Open, with figure and cause:
+Open since earlier releases, with figure and cause:
 
-- Placed cells of the engine: 141,682 against release 1.1's bound of 140,000
-  (1.2% over). Three further cuts failed (record "Release 1.1 integration: the
-  three layout changes together"): the top's placement without its own early
-  repairs overflowed at the west slices' port edge in front of the dump
-  buffer once the column was narrower (76 router violations); holding the
-  fetch bus from the placer's repair cost 18 ps of setup and left an ECO
-  violation; the slice's placement without its own repairs missed global
-  route by 21.9 ps. The largest excess left is 967 hold buffers on the
-  `fetch_out` paths, which keep +31.8 ps of hold without them once routed,
-  and about 22 ps more hold than needed on each `fetch_in` bit on average
-  ("Top port hold"); the hold repair puts them in on global-route wires.
-- Power of the engine at TT on the workload: 157.65 mW against release 1.0's
-  157.61 mW. The top's tree (+0.24 mW, 373 cells against 298) and its hold
-  buffers (+0.20 mW) outweigh what the xp5 gates save in its logic
-  (-0.37 mW) and the slices (-0.10 mW); the standard cells' share of the
-  engine is 49.75 mW against 49.70 mW (`doc/checks.rst`). No attempt aimed
-  at power alone was made.
+- Release 1.1's cuts of cells and power: the three further attempts and the
+  excess left (967 hold buffers on the `fetch_out` paths, about 22 ps more
+  hold than needed on each `fetch_in` bit) are in the records "Release 1.1
+  integration: the three layout changes together" and "Top port hold"; the
+  release 1.3 figures are above.
 - The top's port-hold excess: R1's 14 ps lateness against the reference
   register at FF was not taken on, since it needs a change to the clock
   structure and its review ("Top port hold").
@@ -347,13 +380,16 @@ Open, with figure and cause:
   were not read ("DRC windows of the release layouts").
 - Hold at the fetch inputs: the fetch R1 registers share no clock path with
   the reference register that the port budgets count from, which costs their
-  inputs about 27 ps of derate at FF. The margin holds: sign-off's worst hold
-  at the top is +9.9 ps, and flat timing reads every input port at +12.3 ps
-  or more at FF.
+  inputs about 27 ps of derate at FF. The margin holds in release 1.3:
+  sign-off's worst hold at the top is +9.6 ps, and flat timing reads the
+  fetch inputs at +8.4 ps or more at FF.
 - Surviving mutants (record "Mutant closure after the reset synchronizer
   change"): top 22, 27 and 97, slice 10 and 99, with a written argument each.
-  The slice's own bench counts only while the design is open, not at a
-  release.
+  Release 1.3's draw at the top left 22, 27 and 98; 98 holds the top bit of a
+  merge-buffer entry's idle count at 0, so idle entries retire later, which
+  the ports show only as timing that the interface leaves free, the same
+  class as 97. No new test was written for it in this release. The slice's
+  own bench counts only while the design is open, not at a release.
 - The engine's placed cells are 1.43 times the first estimate of 99,000. The
   specification's planned size was corrected with the reason, and no function
   was cut.
@@ -364,4 +400,4 @@ Open, with figure and cause:
   `pclk` view arcs, which lie below sign-off's mean `pclk` arrival, were
   traced for release 1.2 and are explained in `doc/integration.rst`
   (sign-off's BUFx2 on the pin adds 75.3 ps at SS); TT and shift mode were
-  not traced.
+  not traced, and release 1.3's new `pclk` tree was not traced again.
