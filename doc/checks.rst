@@ -17,10 +17,12 @@ described after the specification's checks.
      - Script
      - Seen to fail by
    * - Floorplan, scan and layer targets (utilization, channels, pin sides, orientations,
-       chains, routing layers)
+       chains, routing layers), and at the top the die and every pin against release 1.2's
+       hand-off LEF (``flow/top/released_pins.txt``, written by ``scripts/pin_reference.py``)
      - ``check-floorplan-slice``, ``check-floorplan-top``
      - ``scripts/check_floorplan.py``
-     - ``tests/cases/check_floorplan_bad_slice_settings.tcl``
+     - ``tests/cases/check_floorplan_bad_slice_settings.tcl``; the pin comparison failed on
+       top run 31's floorplan, whose pin placer had moved 918 pins (record "Release 1.3")
    * - Scan shift through every chain
      - ``scan-flush-slice``, ``scan-flush-top``, and ``handoff-scan-flush`` on the hand-off
        netlists
