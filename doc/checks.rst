@@ -21,8 +21,10 @@ described after the specification's checks.
        hand-off LEF (``flow/top/released_pins.txt``, written by ``scripts/pin_reference.py``)
      - ``check-floorplan-slice``, ``check-floorplan-top``
      - ``scripts/check_floorplan.py``
-     - ``tests/cases/check_floorplan_bad_slice_settings.tcl``; the pin comparison failed on
-       top run 31's floorplan, whose pin placer had moved 918 pins (record "Release 1.3")
+     - ``tests/cases/check_floorplan_bad_slice_settings.tcl``, and
+       ``check-floorplan-pins-faults`` (one pin moved by a track); the pin comparison also
+       failed on top run 31's floorplan, whose pin placer had moved 918 pins (record
+       "Release 1.3")
    * - Scan shift through every chain
      - ``scan-flush-slice``, ``scan-flush-top``, and ``handoff-scan-flush`` on the hand-off
        netlists
