@@ -62,3 +62,122 @@ every one of those that it places (west, east and AXI); the fetch and north pins
 hand, stayed. The floorplan now copies every pin's layer and shape from release 1.2's hand-off
 LEF. ``place_pin`` rounds an odd pin width (0.069 um on M6) up to an even one, so the shapes
 are made directly in the database.
+
+How it was built
+----------------
+
+A clean clone of the repository, with ``build`` a link to an empty folder, at 8 threads on the
+15-core machine. The layouts were built there with ``make final-top abstract-slice`` while the
+flow changed, the clone pulled forward to each commit and rebuilding only the stages whose
+inputs changed: slice run 30 from 419403b, top run 33 from 9257f6c. ``make release`` then ran in
+the same clone at 08ac9a8, whose changes after 9257f6c are documents and the hand-off's names,
+so no layout stage ran again.
+
+Sign-off
+--------
+
+Run with ``--record`` inside ``make release``:
+
+::
+
+    SIGNOFF PASS ce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice run 30
+     - Top run 33
+   * - Setup slack, worst of all modes and corners
+     - +46.0 ps (``req_data[110]`` at SS)
+     - +32.8 ps (``axi_bresp[1]`` at SS)
+   * - Hold slack, worst of all modes and corners
+     - +13.2 ps
+     - +9.6 ps
+   * - Placed cells (sign-off's count), spares among them
+     - 23,936, 300
+     - 46,892, 615; the engine 142,636
+   * - Clock-pin slew at TT
+     - 27.0 ps
+     - 32.6 ps
+   * - Power at TT on the workload
+     - 29.51 mW
+     - 158.28 mW with the four slices
+   * - Static IR drop, worst rail
+     - 0.22%
+     - 1.32%
+   * - Mutants, all and control
+     - 96.7% and 95%
+     - 93.3% and 95%
+   * - Snapshot of 1,024 beats
+     -
+     - 1,035 cycles, no W gap, no update stall, first beat at 12 cycles
+
+Own checks, hand-off and release bars
+-------------------------------------
+
+The own checks passed on the release build: floorplan of both levels (52.1% and 54.0% at the
+start of placement, the top's die and 2,087 pins as released), scan flush (2,019 and 2,410
+shifts), reset checks on RTL and both netlists, flat timing (register paths +39.4 ps setup at
+SS and +11.5 ps hold at FF, worst of all +30.7 ps and +8.4 ps at the ports), clock insertion
+(the top's port registers within 12.6 ps of their mean, limit 47.2 ps; the slices within 2.7 ps
+of the top's own mean), SLVT share (0%), capacity, the route comparison of the top's timing ECO,
+the cases, and the spare cells of both levels (20 and 41 groups, farthest functional cell 34.7
+um from a spare flop in the slice). ``make job-targets`` failed, as listed::
+
+    FAIL  placed cells of the engine without the spares: 4 x 23,628 + 46,277 = 140,789 (at most 140,000), and with them 4 x 23,936 + 46,892 = 142,636
+    PASS  ce_slice: 443 hold buffers on scan paths without the spares (at most 737), and 447 with them
+    PASS  ce_top: 93 hold buffers on scan paths without the spares (at most 258), and 93 with them
+    FAIL  power of the engine at TT on the workload without the spares: 157.87 mW (at most 157.61), and with them 158.28 mW as recorded, of which the power split gives 4 x 0.077 + 0.102 mW to the spares
+
+The hand-off views were written from the release build and read back within 0.9 ps of
+sign-off at every level, mode and corner, and the hand-off netlists flushed through every
+chain. The manifest step failed in the run, because the integration notes' section "Changes
+from release 1.2" was committed while the run went on (60b9577 and 68733cf); ``make handoff``
+was run again once the clone had pulled it.
+
+Clocks against releases 1.1 and 1.2
+-----------------------------------
+
+Release 1.2's ECO hung its 19 flops on one ``clk`` leaf and routed four tree nets again, and
+its new wires coupled onto the ``pclk`` trunk. Release 1.3's trees were built from synthesis
+with the register's flops, the spare flops and the new slice views among the sinks. Figures
+from sign-off's ``clocks`` check and ``make clock-insertion`` (flat, all corners) of each
+release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (top run 29)
+     - Release 1.2 (top run 30)
+     - Release 1.3 (top run 33)
+   * - Clock-pin slew at TT, worst
+     - 27.7 ps
+     - 45.2 ps
+     - 32.6 ps
+   * - Top port registers about their mean, worst corner (limit 47.2 ps)
+     - 16.5 ps
+     - 31.8 ps
+     - 12.6 ps
+   * - Top's own ``clk`` registers, mean at SS, TT, FF
+     - 472.1, 344.4, 270.6 ps
+     - 476.1, 347.3, 272.9 ps
+     - 485.8, 360.4, 287.3 ps
+   * - ``pclk`` registers, mean at SS, TT, FF
+     - 314.0, 224.4, 172.2 ps
+     - 336.6, 240.9, 185.3 ps
+     - 261.6, 189.3, 148.3 ps
+   * - Slices' register means against the top's own, SS
+     - within 2.6 ps
+     - within 2.6 ps
+     - within 1.4 ps (2.7 ps at FF)
+
+The slew and the port-register spread are back near release 1.1's, since the register's flops
+are now clustered with the rest by the tree builder. The ``clk`` tree is about 10 ps later than
+release 1.1's at SS, and the ``pclk`` tree 52 ps earlier. The tree builder took 138 ``pclk`` sinks
+(release 1.1: 132), among them the 6 spare flops, and built 24 buffers in 5 levels, against 27
+in 6 (``cts.log`` of each run), so a level less lies between the pin and the registers. The
+``clk`` tree has 276 buffers in 11 levels for 8,586 sinks (release 1.1: 333 in 12 for 8,491).
+Neither tree was traced further.
