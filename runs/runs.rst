@@ -724,3 +724,43 @@ the level's standard cells, without macros and slices.
      - no layout
      - no layout
      - no layout
+   * - ``release_1_3`` slice 29 (spares stage, spare flops at their group's anchor)
+     - detailed route, extracted
+     - +41.7 (router's extraction)
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 4,367.2
+   * - ``release_1_3`` top 31 (the register in the RTL, core held, pins from the pin placer, slice 29's views)
+     - top's ECO stage, extracted; floorplan check: 918 pins moved
+     - +15.2 (router's extraction)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 6,445.2
+   * - ``release_1_3`` slice 30 (spare flops on the register they are spliced in front of; release run)
+     - GDS and sign-off, SIGNOFF PASS
+     - +46.0
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 4,301.1
+   * - ``release_1_3`` top 32 (pins copied from release 1.2's hand-off LEF, 42 spare groups)
+     - detailed route: 117 violations left at the dump buffer's pin edges, extraction stopped
+     - +10.6 (last global route)
+     - 0
+     - +6.3 (FF, last global route)
+     - 0
+     - 117
+     - not kept
+   * - ``release_1_3`` top 33 (no spare group in the dump buffer's pin lanes, 41 groups; release run)
+     - GDS and sign-off, SIGNOFF PASS
+     - +32.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6,465.3
