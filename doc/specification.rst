@@ -662,6 +662,14 @@ with scan flops need 4,841 um2 at the start of placement, against 5,336 um2 in
 release 1.0. The same derivation then gives a column of 54.59 um, a row
 channel of 9.66 um and a die of 324.81 x 203.58 um (66,124.8 um2), 1.60:1.
 
+Release 1.3 (slice run 30 and top run 33) keeps both outlines. The register
+adds about 10 um2 to the top's cells (4,858 um2 at the start of placement),
+and the derivation would now give a core one site wider, so the top's core
+is held at release 1.1's 5,995 sites by 750 rows and its pins at release
+1.2's places (section "Spare cells"). The top's utilization at the start of
+placement is 54.0% and the slice's 52.1%, and with the spares, which go in
+after that point, 54.5% and 52.5%.
+
 The first estimates gave a 45 um column and a 4.5 um channel. The channel
 has room to grow only because the top's own cells grew along with the slices.
 Note that the 54% target at the top assumed 2,200 um2 of cells, and with
