@@ -3,47 +3,47 @@ ce_slice,bench_dump_gap_cycles,0
 ce_slice,bench_first_beat_cycles,12
 ce_slice,bench_snapshot_cycles,1035
 ce_slice,bench_update_stall_cycles,0
-ce_slice,cell_area_um2,4242.09
+ce_slice,cell_area_um2,4301.06
 ce_slice,core_area_um2,12434.5
 ce_slice,die_area_um2,12679.5
 ce_slice,excepted_endpoints,0
 ce_slice,exceptions,2
-ce_slice,hold_slack_ns,0.013776
+ce_slice,hold_slack_ns,0.013237
 ce_slice,period_ns,0.943
-ce_slice,power_mw,29.1743
-ce_slice,record_clock_power_mw,2.19605
-ce_slice,record_combinational_power_mw,0.733332
-ce_slice,record_macro_power_mw,23.9677
-ce_slice,record_placed_cells,23619
-ce_slice,record_sequential_power_mw,2.2772
-ce_slice,setup_slack_ns,0.055149
-ce_slice,standard_cell_power_mw,5.20658
+ce_slice,power_mw,29.5076
+ce_slice,record_clock_power_mw,2.46693
+ce_slice,record_combinational_power_mw,0.746158
+ce_slice,record_macro_power_mw,23.9676
+ce_slice,record_placed_cells,23936
+ce_slice,record_sequential_power_mw,2.32698
+ce_slice,setup_slack_ns,0.045957
+ce_slice,standard_cell_power_mw,5.54008
 ce_slice,synth_cells,19248
-ce_slice,timed_endpoints,29164
-ce_slice,wire_length_um,207084
+ce_slice,timed_endpoints,29244
+ce_slice,wire_length_um,206437
 ce_top,bench_dump_gap_cycles,0
 ce_top,bench_first_beat_cycles,12
 ce_top,bench_snapshot_cycles,1035
 ce_top,bench_update_stall_cycles,0
-ce_top,cell_area_um2,6513.06
+ce_top,cell_area_um2,6465.3
 ce_top,core_area_um2,65555.3
 ce_top,die_area_um2,66124.8
-ce_top,excepted_endpoints,2716
+ce_top,excepted_endpoints,2792
 ce_top,exceptions,14
-ce_top,hold_slack_ns,0.009927
+ce_top,hold_slack_ns,0.009586
 ce_top,max_delays_ns,0.943
 ce_top,period_ns,0.943
-ce_top,power_mw,157.651
-ce_top,record_clock_power_mw,5.55747
-ce_top,record_combinational_power_mw,11.2576
-ce_top,record_macro_power_mw,128.731
-ce_top,record_placed_cells,47206
-ce_top,record_sequential_power_mw,12.1052
-ce_top,setup_slack_ns,0.034131
-ce_top,standard_cell_power_mw,28.9202
-ce_top,synth_cells,29508
-ce_top,timed_endpoints,38710
-ce_top,wire_length_um,759450
+ce_top,power_mw,158.277
+ce_top,record_clock_power_mw,5.34245
+ce_top,record_combinational_power_mw,10.4479
+ce_top,record_macro_power_mw,130.07
+ce_top,record_placed_cells,46892
+ce_top,record_sequential_power_mw,12.4169
+ce_top,setup_slack_ns,0.032775
+ce_top,standard_cell_power_mw,28.2073
+ce_top,synth_cells,29743
+ce_top,timed_endpoints,38950
+ce_top,wire_length_um,750271
 ce_top_eco,bench_dump_gap_cycles,0
 ce_top_eco,bench_first_beat_cycles,12
 ce_top_eco,bench_snapshot_cycles,1035
