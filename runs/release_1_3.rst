@@ -181,3 +181,13 @@ release 1.1's at SS, and the ``pclk`` tree 52 ps earlier. The tree builder took 
 in 6 (``cts.log`` of each run), so a level less lies between the pin and the registers. The
 ``clk`` tree has 276 buffers in 11 levels for 8,586 sinks (release 1.1: 333 in 12 for 8,491).
 Neither tree was traced further.
+
+``--release`` on each level, in a run of its own after the recorded one:
+
+::
+
+    SIGNOFF PASS ce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make release`` exited with an error, from ``make job-targets`` (the two listed misses) and
+from the manifest step above.

@@ -23,9 +23,10 @@ by the released flow with spare cells for later metal-only fixes, and the top
 keeps release 1.2's outline and every pin. Both levels were built from a clean
 checkout into an empty build folder at 8 threads and signed off with `make
 release` (record "Release 1.3"): `SIGNOFF PASS` for `ce_slice` (slice run 30)
-and `ce_top` (top run 33) with `--record`, and the `--release` runs as the
-record gives. Release 1.1's own targets on the engine's cells and power stay
-missed (`make job-targets`, open items).
+and `ce_top` (top run 33), with `--record` and with `--release`, and every
+project check passed. Release 1.1's own targets on the engine's cells and
+power stay missed (`make job-targets`, open items), so `make release` ends with
+that check's error.
 
 ## Targets and measured results
 
@@ -37,8 +38,8 @@ each layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice 30 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; the slices as their views | top 33 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | slice 30 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release`; the slices as their views | top 33 |
 | Core clock, setup | 943 ps at SS, slack >= 0 | slice +46.0 ps, top +32.8 ps (sign-off, both modes, all corners) | slice 30, top 33 |
 | Hold | slack >= 0 at every corner | slice +13.2 ps, top +9.6 ps (sign-off) | slice 30, top 33 |
 | Clock-pin slew | at most 60 ps at TT | slice 27.0 ps, top 32.6 ps (sign-off) | slice 30, top 33 |
