@@ -130,3 +130,21 @@ with the whole and ``--release`` runs. No run judged a marker::
 Outside macros and slices the top's reads cover 98 of 100 windows and the slice's 85 of 108.
 The top's share is lower than release 1.0's 51.2% because eight fewer seeds ran, and 455 of its
 windows over the slices and the dump buffer were not read.
+
+Release 1.3
+-----------
+
+The same runs on release 1.3's layouts (slice run 30, top run 33) in the release build: the
+whole and ``--release`` runs and slice seeds 2 to 10 and top seeds 2 to 4 (``make drc-seeds``,
+``make drc-windows DRC_SEEDS_ce_top="2 3 4"``). Every run passed with no judged marker.
+
+::
+
+    ce_slice: read in all: 85 of 140 windows (60.7%) placed, and 15 window reads without a clear place
+              windows half or more under macros: 32, of them read 1
+              unread windows: 55, of them 31 under macros and 24 not
+    ce_top:   read in all: 237 of 693 windows (34.2%) placed, and 37 window reads without a clear place
+              windows half or more under macros: 593, of them read 140
+              unread windows: 456, of them 453 under macros and 3 not
+
+Outside macros and slices the runs read 84 of the slice's 108 windows and 97 of the top's 100.

@@ -373,12 +373,12 @@ Open since earlier releases, with figure and cause:
 - The top's port-hold excess: R1's 14 ps lateness against the reference
   register at FF was not taken on, since it needs a change to the clock
   structure and its review ("Top port hold").
-- DRC is sampled. On release 1.1's layouts the whole and `--release` runs
-  with slice seeds 2 to 10 and top seeds 2 to 4 read at least 61.4% of the
-  slice's windows and 34.1% of the top's, with no judged marker. Outside
-  macros and slices they cover 85 of 108 slice windows and 98 of 100 top
-  windows; 455 of the top's windows over its slices and the dump buffer
-  were not read ("DRC windows of the release layouts").
+- DRC is sampled. On release 1.3's layouts the whole and `--release` runs
+  with slice seeds 2 to 10 and top seeds 2 to 4 read 60.7% of the slice's
+  windows and 34.2% of the top's, with no judged marker. Outside macros and
+  slices they cover 84 of 108 slice windows and 97 of 100 top windows; 453 of
+  the top's windows over its slices and the dump buffer were not read
+  ("DRC windows of the release layouts", section "Release 1.3").
 - Hold at the fetch inputs: the fetch R1 registers share no clock path with
   the reference register that the port budgets count from, which costs their
   inputs about 27 ps of derate at FF. The margin holds in release 1.3:
