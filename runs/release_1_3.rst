@@ -191,3 +191,7 @@ Neither tree was traced further.
 
 ``make release`` exited with an error, from ``make job-targets`` (the two listed misses) and
 from the manifest step above.
+
+The DRC windows of release 1.1 were read on release 1.3's layouts too: slice seeds 2 to 10 and
+top seeds 2 to 4 all passed with no judged marker (record "DRC windows of the release layouts",
+section "Release 1.3").
