@@ -93,7 +93,7 @@ chip it changes the following.
   clears VALID.
 - Outline, pins and layers. Unchanged: ``ce_top`` is 324.81 x 203.58 um with
   the same pins in the same places, and ``ce_slice``'s GDS and netlist are byte
-  for byte release 1.1's (``make check-slice-identity``). The top's LEF
+  for byte release 1.1's (``make check-slice-identity`` at release 1.2's commit). The top's LEF
   describes the same outline and pins.
 - Timing views and clocks. The new logic sits inside the block, between the
   draw-engine report registers and the APB response registers. The top's
