@@ -389,7 +389,9 @@ Open since earlier releases, with figure and cause:
   Release 1.3's draw at the top left 22, 27 and 98; 98 holds the top bit of a
   merge-buffer entry's idle count at 0, so idle entries retire later, which
   the ports show only as timing that the interface leaves free, the same
-  class as 97. No new test was written for it in this release. The slice's
+  class as 97. No new test was written for it in this release: the bench in
+  `tb/` is locked and `make check-cases` holds the cases to release 1.2's, so
+  a test aimed at it needs a change of the specification's bench. The slice's
   own bench counts only while the design is open, not at a release.
 - The engine's placed cells are 1.43 times the first estimate of 99,000. The
   specification's planned size was corrected with the reason, and no function
