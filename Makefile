@@ -3,12 +3,16 @@
 
 BUILD ?= build
 THREADS ?= 8
+# Release 1.4's patched copy of the sources and its ECO'd top
+ECO_SRC := $(BUILD)/eco/src
+ECO_DIR := $(BUILD)/ce_top_eco
 
 # The top that is released, whose final layout the project's checks and the hand-off read, and its
-# sign-off configuration. Release 1.3 releases the top that the flow builds in build/ce_top. A later
-# ECO that is laid out in a folder of its own and signed off under its own configuration sets both.
-RELEASE_TOP_DIR ?= $(BUILD)/ce_top
-RELEASE_TOP_SIGNOFF ?= ce_top
+# sign-off configuration: since release 1.4 the ECO'd top. Release 1.3's top stays in build/ce_top
+# as the ECO's start. RELEASE_TOP_DIR=build/ce_top RELEASE_TOP_SIGNOFF=ce_top runs the checks on
+# release 1.3's top instead.
+RELEASE_TOP_DIR ?= $(ECO_DIR)
+RELEASE_TOP_SIGNOFF ?= ce_top_eco
 
 .PHONY: all test model signoff release clean
 
@@ -18,6 +22,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
 include tb/bench.mk
 include model/model.mk
+include $(wildcard eco/*.mk)
 
 clean:
 	rm -rf $(BUILD)/*
@@ -26,10 +31,10 @@ clean:
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-lock ci-function-top ci-function-slice ci-early-slice ci-early-top print-ci-steps
+.PHONY: ci ci-lock ci-function-top ci-function-slice ci-early-slice ci-early-top ci-function-eco print-ci-steps
 
 CI_STEPS := ci-lock ci-function-top ci-function-slice ci-flow equivalence-slice scan-flush-slice reset-check ci-early-slice ci-early-top \
-	check-cases
+	check-cases ci-function-eco
 
 ci: $(CI_STEPS)
 
@@ -48,6 +53,11 @@ ci-early-slice: $(BUILD)/ce_slice/place.odb
 
 ci-early-top: $(BUILD)/ce_top/synth.v abstract-slice
 	$(SIGNOFF) run signoff/ce_top.toml --early $(BUILD)/ce_top/synth.v -j $(THREADS) --out $(CI_OUT)/ce_top.early
+
+# Release 1.4's top: the patched copy's design and bench runs. The bench's code is the project's
+# tb/, which ci-lock compares.
+ci-function-eco: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/ce_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ce_top_eco.function
 
 print-ci-steps:
 	@echo $(CI_STEPS)
