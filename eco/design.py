@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Points the patched copy's design description at the copy's RTL and reference model, and
+"""Points the patched copy's design description at the copy's RTL, reference model and cases, and
 gives it the ECO's own run list. The bench stays the project's locked tb/."""
 
 import argparse
 import json
+import os
 import sys
+
+BENCH_CASES = "tests/cases"
+KINDS = ("items", "snaps", "beats")
 
 
 def main():
@@ -28,16 +32,32 @@ def main():
     design["files"] = files
     design["model"] = f"{copy}/{design['model']}"
 
+    # The bench reads tests/cases/<test>[_<seed>]_<kind>.hex from the project's root, so each
+    # test name becomes a path from there into the copy's cases.
+    cases = f"{copy}/{BENCH_CASES}"
+    reach = os.path.relpath(cases, BENCH_CASES)
     with open(args.runs) as handle:
-        runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    if not runs:
+        lines = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    if not lines:
         sys.exit(f"design.py: no runs in {args.runs}")
+    runs = []
+    for words in lines:
+        plusargs = dict(word[1:].split("=", 1) for word in words if word.startswith("+") and "=" in word)
+        test = plusargs.get("test", "")
+        if not test or "/" in test or len(plusargs) != len(words):
+            sys.exit(f"design.py: {args.runs}: not a run of the copy's cases: {' '.join(words)}")
+        name = test + (f"_{plusargs['seed']}" if "seed" in plusargs else "")
+        for kind in KINDS:
+            if not os.path.isfile(f"{cases}/{name}_{kind}.hex"):
+                sys.exit(f"design.py: {cases}/{name}_{kind}.hex: missing, {args.runs} runs {name}")
+        runs.append(" ".join(f"+test={reach}/{test}" if word == f"+test={test}" else word for word in words))
     design["bench"]["plusargs"] = runs
+    design["bench"]["data"] = [cases]
 
     with open(args.design, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"design.py: {moved} RTL files and the model point into {copy}, {len(runs)} runs")
+    print(f"design.py: {moved} RTL files, the model and the cases point into {copy}, {len(runs)} runs")
 
 
 if __name__ == "__main__":

@@ -7,7 +7,8 @@ ECO_COPIED := $(shell find rtl model designs -type f -not -name '*.pyc' | sort)
 
 .PHONY: eco-src
 
-# The patched copy, with its file lists and design description pointing into the copy
+# The patched copy, with its file lists and design description pointing into the copy, and the
+# bench's cases written by the patched model
 $(ECO_SRC).inputs: FORCE $(ECO_PATCHES) $(ECO_COPIED) eco/runs.txt eco/design.py
 	$(call stamp,$(ECO_PATCHES) $(ECO_COPIED) eco/runs.txt eco/design.py)
 
@@ -17,6 +18,7 @@ $(ECO_SRC)/patched: $(ECO_SRC).inputs
 	cp -r rtl model designs $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	for level in slice top; do sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/$$level/files.f > $(ECO_SRC)/rtl/$$level/files.f; done
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_SRC)/cases.log
 	$(PYTHON) eco/design.py --design $(ECO_SRC)/designs/ce_top.json --copy $(ECO_SRC) --runs eco/runs.txt
 	@touch $@
 

@@ -1,10 +1,13 @@
-+test=release_1_2/workload
-+test=release_1_2/random +seed=1
-+test=release_1_2/random +seed=2
-+test=release_1_2/ahead
-+test=release_1_2/ordering
-+test=release_1_2/rings
-+test=release_1_2/ranges
-+test=release_1_2/registers
-+test=release_1_2/core_reset
-+test=release_1_2/error_snapshot
+# Release 1.4's bench runs: the ten runs of release 1.3 on the patched model's cases, and lost,
+# the change's own run
++test=workload
++test=random +seed=1
++test=random +seed=2
++test=ahead
++test=ordering
++test=rings
++test=ranges
++test=registers
++test=core_reset
++test=error_snapshot
++test=lost
