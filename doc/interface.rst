@@ -293,8 +293,9 @@ Global registers:
      - ERROR_SNAPSHOT
      - RO, RW1C
      - From release 1.2: ring and version of the first failing snapshot
-       report, described below. In release 1.1 no register uses 0x88, so an
-       access to it completes with PSLVERR and reads 0.
+       report, and from release 1.4 whether a later one was lost, described
+       below. In release 1.1 no register uses 0x88, so an access to it
+       completes with PSLVERR and reads 0.
 
 Reset values are 0. A snapshot is held from the dump that writes it until
 its consumed pulse. A ring is idle when it holds no snapshot and has no
@@ -317,12 +318,14 @@ A reset of the APB domain alone leaves every register untouched and restarts
 the handshake to the core domain. An access in progress when ``presetn``
 falls may or may not take effect.
 
-ERROR_SNAPSHOT (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ERROR_SNAPSHOT (release 1.2, LOST from release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ERROR.WRITE`` tells software that a snapshot failed but not which one,
 since only the draw engine sees ``de_snap_error``. ERROR_SNAPSHOT keeps the
-ring and version of the first failing report until software clears it.
+ring and version of the first failing report until software clears it, and
+from release 1.4 its LOST bit tells software that a later failing report
+arrived in the meantime and was not kept.
 
 .. list-table::
    :header-rows: 1
@@ -339,10 +342,15 @@ ring and version of the first failing report until software clears it.
      - RING
      - RO
      - ring of the captured snapshot
-   * - [30:18]
+   * - [29:18]
      -
      - RO
      - read 0
+   * - [30]
+     - LOST
+     - RO
+     - from release 1.4: a failing report arrived while VALID was set and
+       was not captured. Bit 30 reads 0 in releases 1.2 and 1.3.
    * - [31]
      - VALID
      - RW1C
@@ -355,16 +363,25 @@ and sets VALID. Otherwise the register is unchanged, so later failing reports
 are ignored until software clears VALID. As one rule, the next VALID is
 capture or (VALID and not clear), and the fields load on a capture.
 
+A failing report that is not captured, because VALID is set and no clearing
+write takes effect in that cycle, is a miss, and a miss sets LOST. As one
+rule, the next LOST is miss or (LOST and not clear). A failing report in the
+cycle of a clearing write is captured and is not a miss, so LOST is 0 after
+that cycle. Reports without ``de_snap_error`` never change the register.
+LOST is set only while VALID is set, and the write that clears VALID clears
+LOST too, so LOST never reads 1 with VALID clear.
+
 VALID rises at the failing snapshot's report. A report waits for every write
 response of its snapshot, so ``ERROR.WRITE`` is already set by then, and
-while ``de_snap_ready`` is low the capture waits with the report. A write
-with bit 31 set clears VALID, and RING and VERSION keep their values. The
-other bits of a write are ignored, and outside a core reset no access to
-ERROR_SNAPSHOT completes with PSLVERR.
+while ``de_snap_ready`` is low the capture, or the miss, waits with the
+report. A write with bit 31 set clears VALID and LOST, and RING and VERSION
+keep their values. The other bits of a write are ignored, and outside a core
+reset no access to ERROR_SNAPSHOT completes with PSLVERR.
 
 For example, with VALID clear, failing snapshots of ring 1 version 3 and then
-ring 2 version 0 leave 0x8001_0003. A write of 0x8000_0000 then leaves
-0x0001_0003, and the next failing report is captured again.
+ring 2 version 0 leave 0xC001_0003 (0x8001_0003 in releases 1.2 and 1.3,
+which have no LOST). A write of 0x8000_0000 then leaves 0x0001_0003, and the
+next failing report is captured again with LOST clear.
 
 Ordering and collisions
 -----------------------
@@ -489,7 +506,13 @@ size a few cycles after each consumed pulse that frees one.
      - The bit stays set.
    * - A failing report while ``ERROR_SNAPSHOT.VALID`` is set and no clearing
        write is under way (release 1.2)
-     - Not captured. The register keeps the report it holds.
+     - Not captured. The register keeps the report it holds. From release
+       1.4 this is a miss and sets LOST, which further misses leave set.
+   * - A failing report while ``ERROR_SNAPSHOT.VALID`` is clear (release 1.4)
+     - Captured, and LOST stays 0.
+   * - A report without ``de_snap_error`` while ``ERROR_SNAPSHOT.VALID`` is
+       set (release 1.4)
+     - No miss. The register, LOST included, is unchanged.
    * - A failing report and a write that clears ``ERROR_SNAPSHOT.VALID`` in
        one cycle (release 1.2)
      - The capture wins: VALID stays set and the fields take the new report,
@@ -500,6 +523,14 @@ size a few cycles after each consumed pulse that frees one.
        two cases the ports can show: a failing report whose handshake follows
        the completion of the clearing write is captured, and one while VALID
        is set with no clear under way is not.
+   * - A failing report and a write that clears ``ERROR_SNAPSHOT.VALID`` in
+       one cycle, with VALID set (release 1.4)
+     - The report is captured and is not a miss, and the write clears LOST,
+       so the register holds the new report with LOST 0. As for VALID, the
+       ports cannot show this cycle, and the testbench checks the two cases
+       around it: a failing report whose handshake follows the completion of
+       the clearing write is captured and sets no LOST, and one while VALID is
+       set with no clear under way sets LOST.
    * - A write to ``ERROR_SNAPSHOT`` with bit 31 clear (release 1.2)
      - Completes without PSLVERR and changes nothing.
 
@@ -543,8 +574,11 @@ or after any event of that interval.
    * - Reading ``ERROR_SNAPSHOT`` while a failing snapshot is being written
        or reported (release 1.2)
      - With VALID set the read returns the captured report, because only a
-       clearing write changes the register then. With VALID clear it returns
-       the register from before or after the capture, and which is free.
+       clearing write changes RING and VERSION then. With VALID clear it
+       returns the register from before or after the capture, and which is
+       free. From release 1.4, with VALID set and LOST clear, LOST reads 0 or
+       1 according to whether the miss came before the read's cycle, and
+       which is free. With LOST set the read is exact.
 
 Resets
 ~~~~~~
@@ -588,15 +622,17 @@ Resets
      - It waits, with ``apb_pready`` low, until the block has seen the core's
        reset state again, which takes two ``pclk`` cycles, and is then served
        as usual.
-   * - ``rst_n`` with ``ERROR_SNAPSHOT.VALID`` set (release 1.2)
-     - The register returns to 0 with the other core registers, and a
-       failing report dropped by the reset is never captured. An access to
-       it once the core domain is out of reset reads 0 until the next failing
-       report.
-   * - ``presetn`` alone with ``ERROR_SNAPSHOT.VALID`` set (release 1.2)
-     - The register keeps its value. A clearing write in progress when
-       ``presetn`` falls either clears VALID or does nothing, and RING and
-       VERSION keep their values either way.
+   * - ``rst_n`` with ``ERROR_SNAPSHOT.VALID`` set (release 1.2), or LOST
+       set (release 1.4)
+     - The register returns to 0 with the other core registers, LOST
+       included, and a failing report dropped by the reset is never captured
+       or missed. An access to it once the core domain is out of reset reads
+       0 until the next failing report, which is captured.
+   * - ``presetn`` alone with ``ERROR_SNAPSHOT.VALID`` set (release 1.2), or
+       LOST set (release 1.4)
+     - The register keeps its value, LOST included. A clearing write in
+       progress when ``presetn`` falls either clears VALID and LOST or does
+       nothing, and RING and VERSION keep their values either way.
    * - ``fetch_in`` during either reset
      - Passed through unchanged, two cycles later.
 
