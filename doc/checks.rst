@@ -69,6 +69,12 @@ described after the specification's checks.
      - ``check-spares-slice``, ``check-spares-top``
      - ``scripts/spare_check.py``
      - ``check-spares-faults`` (``tests/cases/break_spares.py``)
+   * - Release 1.3's layouts rebuilt byte for byte: both levels' final GDS, DEF and netlist
+       against the SHA-256 sums of the record "Release 1.3", section "Layout sums"
+       (``runs/release_1_3.sha256``, written by ``make release-sums``)
+     - ``check-release-1-3-sums``
+     - ``scripts/release_sums.py``
+     - ``check-release-1-3-sums-faults``
    * - Release 1.1's own targets: placed cells of the engine, hold buffers on
        scan paths, power of the engine
      - ``job-targets``, in ``make signoff`` only with ``--record``

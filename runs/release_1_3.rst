@@ -73,6 +73,30 @@ inputs changed: slice run 30 from 419403b, top run 33 from 9257f6c. ``make relea
 the same clone at 08ac9a8, whose changes after 9257f6c are documents and the hand-off's names,
 so no layout stage ran again.
 
+Layout sums
+-----------
+
+Release 1.4 is a metal-only ECO on this release's final top, so the head must build both of
+this release's levels byte for byte. The release build folder was not kept. The sums below come
+from a clean checkout of 08ac9a8 whose layouts were built into an empty build folder, and a
+second build from the head of release 1.4's work, whose RTL, constraints, flow and tool scripts
+are 08ac9a8's, gave the same six sums. The GDS writer puts zeros in place of the library's
+dates, so the GDS files compare too.
+
+::
+
+    17b6b26073e757b098bc14f5494be50785704325dede8915b33cbd431ca3522a  ce_slice/final.gds
+    3d6648f6ba994ab37dfc0f3e8ae2adef58f58a6cb811421990aaa80bb882cb2b  ce_slice/final.def
+    4d293eb184b869f16d85a16bf40cd2ab79b65205e67812ada1e1348a44d3955d  ce_slice/final.v
+    caf6d563b435c5ba1833c4206608add241298b516aca7f20214a3a28761e2a26  ce_top/final.gds
+    dd302d28031ff0fd2500a92ce5bcb9e5f746d041e064ef90ec176bb18e43ac77  ce_top/final.def
+    e38dddb7babb50d1b5365ca233c6adacf760acc4b434454ce0d8467d5f765dd1  ce_top/final.v
+
+The same sums stand in ``runs/release_1_3.sha256``, written by ``make release-sums`` from the
+08ac9a8 build. ``make check-release-1-3-sums`` holds a build's six files to that file, and
+``make check-release-1-3-sums-faults`` sees it fail on a top DEF with one byte changed, on sums
+without the slice's netlist and on a build without the top's GDS.
+
 Sign-off
 --------
 
