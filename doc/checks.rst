@@ -66,9 +66,10 @@ described after the specification's checks.
    * - Spare cells: the planned groups and mix, tied inputs and open outputs, spare flops
        clocked, scan-enabled and chained, and every functional cell within reach of a spare of
        each kind
-     - ``check-spares-slice``, ``check-spares-top``
+     - ``check-spares-slice``, ``check-spares-top``, and ``check-spares-eco`` on the ECO'd top
+       with its list of used spares
      - ``scripts/spare_check.py``
-     - ``check-spares-faults`` (``tests/cases/break_spares.py``)
+     - ``check-spares-faults`` and ``check-spares-eco-faults`` (``tests/cases/break_spares.py``)
    * - Release 1.3's layouts rebuilt byte for byte: both levels' final GDS, DEF and netlist
        against the SHA-256 sums of the record "Release 1.3", section "Layout sums"
        (``runs/release_1_3.sha256``, written by ``make release-sums``)
@@ -268,9 +269,36 @@ line lists the kinds of cell found on each clock's ungated branches. A rule that
 judge fails too (a level without spare gates fails ``gate inputs``), and so does a file that is
 missing or that the check cannot read.
 
-The spares belong to the base layers, so the check reads the top that the flow lays out in
-``build/ce_top`` (``TOP_DIR``) and not ``RELEASE_TOP_DIR``. A metal-only ECO that takes spares
-into use changes them on purpose.
+The spares belong to the base layers, so ``check-spares-top`` reads the top that the flow lays
+out in ``build/ce_top`` (``TOP_DIR``) and not ``RELEASE_TOP_DIR``.
+
+A metal-only ECO takes spares into use on purpose, so its top is checked with the list of the
+spares that it uses (``--used-spares``). ``make check-spares-eco`` reads ``build/ce_top_eco``:
+its final DEF and netlist and ``used_spares.txt``, a tab-separated table whose header line is
+``instance``, ``master``, ``pins`` and ``use``. Each row gives a used spare, its cell, every
+signal pin after the edit as ``PIN=NET`` separated by commas (``PIN=`` for a pin without a net)
+and a short note of what it does. Lines starting with ``#`` are comments. Two rules change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Passes when
+   * - ``used spares``
+     - every listed cell is a spare of the DEF with the listed master, the list names each of its
+       signal pins once, each pin is on the listed net, and the spare is in use: a gate has an
+       input that no tie cell drives and an output with a load, a flop has its D off the tie
+       cells and a load on QN besides its scan link, and a tie cell drives something other than
+       an unused spare
+   * - ``reach ... after the ECO``
+     - every placed functional cell, the used spares among them, lies within ``spare_reach`` of an
+       unused spare of that kind
+
+The gate, flop data and flop output rules hold every unlisted spare as the spares stage left
+it. A used flop keeps its clock, scan enable and scan link, so the flop rules apply to it too,
+with its logic allowed on QN beside the next link. The check then lists the squares of the
+spares stage (``spare_pitch`` from the rows' lower left corner, each square taking the groups
+whose cells' mean centre lies in it) in which the ECO left no unused spare of a kind.
 
 ``make check-spares-faults`` writes two broken copies of the final slice's DEF and netlist under
 ``build/checks/spares/broken`` with ``tests/cases/break_spares.py``. The first has no group 7,
@@ -282,6 +310,14 @@ each copy with the line that names the fault (``groups`` with ``missing spare_g0
 failure comes from the fault and not from a difference between the two copied files. The copy
 without group 7 also fails the reach lines, since the cells of that group's square then lie
 beyond ``spare_reach`` of every spare.
+
+``make check-spares-eco-faults`` makes its inputs from release 1.3's final top in
+``build/ce_top`` with the same script. ``--use-spare`` splices a spare inverter or buffer in
+front of the nearest functional gate input, as an ECO would, and writes the list of used spares.
+The check must pass on the copy with ``spare_g20_inv0`` spliced and listed. It must then fail
+with ``used spares`` when the list also names ``spare_g22_buf0``, which is left tied, with
+``gate inputs`` when ``spare_g21_inv0`` is spliced too but left off the list, and with ``used
+spares`` when the list gives ``spare_g20_inv0`` its old tie net.
 
 Release 1.1 targets
 -------------------

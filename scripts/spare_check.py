@@ -85,6 +85,60 @@ def read_def(path):
     return components, pins, nets
 
 
+def core_origin(path):
+    """Lower left corner of the rows, which the spares stage counts its squares from."""
+    with open(path) as handle:
+        text = handle.read()
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    rows = [(int(x), int(y)) for x, y in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) ", text, re.M)]
+    if not rows:
+        raise CheckError(f"{path}: no ROW")
+    return min(x for x, _ in rows) / scale, min(y for _, y in rows) / scale
+
+
+# Spares that a metal-only ECO uses
+
+USED_HEADER = ["instance", "master", "pins", "use"]
+
+
+def read_used(path):
+    """Rows of the list of used spares: instance, master, pins as {pin: net} and use."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    rows = {}
+    header = False
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header:
+            if fields != USED_HEADER:
+                raise CheckError(f"{path}:{number}: header is not {' '.join(USED_HEADER)} (tab-separated)")
+            header = True
+            continue
+        if len(fields) != 4 or not all(field.strip() for field in fields):
+            raise CheckError(f"{path}:{number}: line not understood: {line}")
+        instance, master, pin_text, use = (field.strip() for field in fields)
+        instance = unescape(instance)
+        pins = {}
+        for item in pin_text.split(","):
+            # PIN= stands for a pin without a net.
+            pin, equals, net = item.strip().partition("=")
+            if not equals or not pin:
+                raise CheckError(f"{path}:{number}: pin not understood: {item}")
+            if pin in pins:
+                raise CheckError(f"{path}:{number}: {instance} lists pin {pin} twice")
+            pins[pin] = unescape(net) or None
+        if instance in rows:
+            raise CheckError(f"{path}:{number}: {instance} listed twice")
+        rows[instance] = {"master": master, "pins": pins, "use": use, "line": number}
+    if not header:
+        raise CheckError(f"{path}: no header line")
+    if not rows:
+        raise CheckError(f"{path}: no used spare listed")
+    return rows
+
+
 class Layout:
     """Connections of the final DEF, with each pin's direction from the LEF views."""
 
@@ -261,6 +315,7 @@ def read_plan(settings_path):
     return {
         "groups": int(need("spare_groups")),
         "reach": float(need("spare_reach")),
+        "pitch": float(need("spare_pitch")),
         "mix": mix,
         "tie_low": need("spare_tie_low"),
         "tie_high": need("spare_tie_high"),
@@ -292,7 +347,8 @@ def check(args, report):
     layout = Layout(components, pins, nets, masters, plan["blocks"])
     tracer = Tracer(layout)
     report.say(f"{args.level}: {args.def_file} ({len(components):,} components, {len(nets):,} nets), "
-               f"{args.netlist}, plan from {args.settings}")
+               f"{args.netlist}, plan from {args.settings}" +
+               (f", used spares from {args.used_spares}" if args.used_spares else ""))
 
     # Spare cells by group and kind
     groups = defaultdict(lambda: defaultdict(list))
@@ -356,8 +412,12 @@ def check(args, report):
         inst = driver[0]
         return inst if inst.startswith("spare_") and family(layout.master(inst)) in TIES else None
 
+    # Spares used by an ECO, each connected as listed; the rules below hold the rest as the spares stage left them
+    used = check_used(args.used_spares, layout, spares, tie_of, report) if args.used_spares else {}
+    unused = [name for name in spares if name not in used]
+
     # Gate inputs on their own group's tie cells
-    gates = [name for name in spares if SPARE.match(name).group(2) not in ("tielo", "tiehi", "flop")]
+    gates = [name for name in unused if SPARE.match(name).group(2) not in ("tielo", "tiehi", "flop")]
     inputs = 0
     wrong = []
     for name in gates:
@@ -376,7 +436,7 @@ def check(args, report):
                 wrong.append(f"{name} {pin} is on {tie}, plan spare_g{group_of(name)}_{want}")
     high = " ".join(sorted(plan["high_kinds"])) or "none"
     report.rule(not wrong and gates, "gate inputs",
-                f"{len(gates)} spare gates, {inputs} inputs, each on its own group's tie cell (high for {high}, "
+                f"{len(gates)} {'unused ' if used else ''}spare gates, {inputs} inputs, each on its own group's tie cell (high for {high}, "
                 f"low for the rest)" + (f"; {len(wrong)} not: {such_as(wrong)}" if wrong else ""))
 
     # Gate outputs without a net
@@ -386,8 +446,9 @@ def check(args, report):
             net = layout.net_of.get((name, pin))
             if net is not None:
                 wrong.append(f"{name} {pin} drives {net} ({plural(len(layout.loads.get(net, [])), 'load')})")
-    report.rule(not wrong and gates, "gate outputs", f"{len(gates)} spare gates, no output on a net" if not wrong
-                else f"{len(wrong)} of {len(gates)} spare gates have an output net: {such_as(wrong)}")
+    which = "unused spare gates" if used else "spare gates"
+    report.rule(not wrong and gates, "gate outputs", f"{len(gates)} {which}, no output on a net" if not wrong
+                else f"{len(wrong)} of {len(gates)} {which} have an output net: {such_as(wrong)}")
 
     # Flops
     flops = [name for name in spares if SPARE.match(name).group(2) == "flop"]
@@ -396,15 +457,17 @@ def check(args, report):
 
     # Data inputs on their own group's tie cells
     wrong = []
-    for name in flops:
+    idle_flops = [name for name in flops if name not in used]
+    for name in idle_flops:
         net = layout.net_of.get((name, "D"))
         tie = tie_of(net) if net else None
         if tie is None or group_of(tie) != group_of(name):
             driver = layout.driver.get(net) if net else None
             wrong.append(f"{name} D on {net or 'no net'}, driven by {' '.join(driver) if driver else 'nothing'}")
-    report.rule(not wrong and flops, "flop data", f"{len(flops)} spare flops, D on a tie cell of the flop's own group"
-                if not wrong else f"{len(wrong)} of {len(flops)} spare flops have D off their group's tie cells: "
-                f"{such_as(wrong)}")
+    which = "unused spare flops" if used else "spare flops"
+    report.rule(not wrong and idle_flops, "flop data", f"{len(idle_flops)} {which}, D on a tie cell of the flop's own "
+                "group" if not wrong else f"{len(wrong)} of {len(idle_flops)} {which} have D off their group's tie "
+                f"cells: {such_as(wrong)}")
 
     # Clocks: the kinds of cell on the ungated branches that reach the functional flops
     ungated = defaultdict(set)
@@ -495,7 +558,8 @@ def check(args, report):
         buffered += bool(cells)
         links = [load for load in loads if (load[0] == "PIN" and load[1].startswith("scan_out[")) or
                  (load[0] != "PIN" and load[1] == "SI" and layout.master(load[0]).startswith("SDF"))]
-        others = [load for load in loads if load not in links]
+        # A used flop's output also feeds the logic that it now serves.
+        others = [load for load in loads if load not in links and name not in used]
         if others or len(links) != 1:
             wrong.append(f"{name} QN reaches {' '.join(' '.join(load) for load in loads) or 'nothing'}")
             continue
@@ -508,8 +572,10 @@ def check(args, report):
             wrong.append(f"{name} on {domain_of[name]} feeds {inst} on {next_clock}")
             continue
         ends["spare flop" if inst.startswith("spare_") else "functional flop"] += 1
+    used_flops = sum(name in used for name in flops)
     report.rule(not wrong and flops, "flop outputs",
-                f"{len(flops)} spare flops, QN only to the next link of the same clock "
+                f"{len(flops)} spare flops, QN " + (f"(and the {used_flops} used ones' to their logic) " if used_flops
+                                                    else "only ") + "to the next link of the same clock "
                 f"({', '.join(f'{count} to a {end}' for end, count in sorted(ends.items())) or 'none'}), "
                 f"{buffered} through hold buffers" + (f"; {len(wrong)} not: {such_as(wrong)}" if wrong else ""))
 
@@ -529,7 +595,7 @@ def check(args, report):
                 (f", {len(wrong)} of them not a spare's: {such_as(wrong)}" if wrong else ", all of them spare cells'"))
 
     # Reach of every functional cell
-    check_reach(layout, plan, spares, report)
+    check_reach(layout, plan, spares, used, report, args.def_file)
 
 
 def compare_netlist(args, layout, spares, report):
@@ -584,17 +650,76 @@ def compare_netlist(args, layout, spares, report):
                                                    "each pin meeting the same pins on its net"))
 
 
-def check_reach(layout, plan, spares, report):
+def check_used(path, layout, spares, tie_of, report):
+    """The rule on the list of used spares; returns the list's rows by instance."""
+    rows = read_used(path)
+    wrong = []
+    kinds = Counter()
+    for name, row in sorted(rows.items()):
+        if name not in spares:
+            wrong.append(f"{name} is no spare cell of the DEF")
+            continue
+        master = layout.master(name)
+        if row["master"] != master:
+            wrong.append(f"{name} is listed as {row['master']}, the DEF has {master}")
+            continue
+        kind = SPARE.match(name).group(2)
+        kinds[kind] += 1
+
+        # Every signal pin as listed
+        inputs, outputs = layout.inputs(name), layout.outputs(name)
+        unlisted = sorted(set(inputs + outputs) - set(row["pins"]))
+        unknown = sorted(set(row["pins"]) - set(inputs + outputs))
+        if unlisted or unknown:
+            wrong.append(f"{name} list " + ", ".join(
+                ([f"lacks {' '.join(unlisted)}"] if unlisted else []) +
+                ([f"names {' '.join(unknown)}, which {master} lacks"] if unknown else [])))
+            continue
+        for pin, net in sorted(row["pins"].items()):
+            found = layout.net_of.get((name, pin))
+            if found != net:
+                wrong.append(f"{name} {pin} is on {found or 'no net'}, the list says {net or 'no net'}")
+        if any(layout.net_of.get((name, pin)) != net for pin, net in row["pins"].items()):
+            continue
+
+        # Used, not left as the spares stage left it
+        if kind in ("tielo", "tiehi"):
+            loads = layout.loads.get(layout.net_of.get((name, outputs[0])), [])
+            if not any(inst == "PIN" or not inst.startswith("spare_") or inst in rows for inst, _ in loads):
+                wrong.append(f"{name} drives only unused spares, so it is not used")
+            continue
+        data = ["D"] if kind == "flop" else inputs
+        tied = [pin for pin in data if layout.net_of.get((name, pin)) is None or tie_of(layout.net_of[(name, pin)])]
+        if len(tied) == len(data):
+            wrong.append(f"{name} is listed as used but its {' '.join(data)} still on tie cells or open")
+        served = []
+        for pin in outputs:
+            for inst, load_pin in layout.loads.get(layout.net_of.get((name, pin)), []):
+                chain = kind == "flop" and load_pin == "SI"
+                if not chain:
+                    served.append((inst, load_pin))
+        if not served:
+            wrong.append(f"{name} is listed as used but its {' '.join(outputs)} drives no load" +
+                         (" beside its scan link" if kind == "flop" else ""))
+    used = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    report.rule(not wrong, "used spares", f"{len(rows)} listed in {path} ({used or 'none known'}), each connected as "
+                "listed and driven off its tie cells" + (f"; {len(wrong)} not: {such_as(wrong, 3)}" if wrong else ""))
+    return rows
+
+
+def check_reach(layout, plan, spares, used, report, def_file):
     places = defaultdict(list)
     for name in spares:
         kind = SPARE.match(name).group(2)
-        if kind in plan["mix"] and layout.components[name]["status"] in PLACED:
+        if kind in plan["mix"] and layout.components[name]["status"] in PLACED and name not in used:
             places[kind].append((layout.center(name), name))
+
+    # Used spares are functional cells from the ECO on.
     cells = []
     for name, component in layout.components.items():
         master = component["master"]
-        if name.startswith("spare_") or master in plan["macros"] or master in plan["blocks"] or \
-                PHYSICAL.match(master) or component["status"] not in PLACED:
+        if (name.startswith("spare_") and name not in used) or master in plan["macros"] or \
+                master in plan["blocks"] or PHYSICAL.match(master) or component["status"] not in PLACED:
             continue
         if not layout.masters[master]["class"].startswith("CORE"):
             continue
@@ -602,10 +727,12 @@ def check_reach(layout, plan, spares, report):
     if not cells:
         raise CheckError("no placed functional cell found")
     reach = plan["reach"]
+    after = " after the ECO" if used else ""
+    which = "unused spare" if used else "spare"
     for kind in plan["mix"]:
         points = places.get(kind, [])
         if not points:
-            report.rule(False, f"reach {kind}", f"no placed spare {kind}")
+            report.rule(False, f"reach {kind}{after}", f"no placed {which} {kind}")
             continue
         farthest = (-1.0, None)
         beyond = 0
@@ -617,10 +744,42 @@ def check_reach(layout, plan, spares, report):
                 farthest = (distance, (x, y), name)
         distance, (x, y), name = farthest
         spare = min(points, key=lambda point: abs(x - point[0][0]) + abs(y - point[0][1]))[1]
-        report.rule(beyond == 0, f"reach {kind}",
+        report.rule(beyond == 0, f"reach {kind}{after}",
                     f"{beyond:,} of {len(cells):,} functional cells lie beyond {reach:.1f} um (Manhattan, between "
-                    f"cell centres) of the {len(points)} spare {kind} cells; farthest {name} at {distance:.2f} um "
+                    f"cell centres) of the {len(points)} {which} {kind} cells; farthest {name} at {distance:.2f} um "
                     f"from {spare}")
+    if used:
+        used_up(layout, plan, spares, used, report, def_file)
+
+
+def used_up(layout, plan, spares, used, report, def_file):
+    """Squares of the spares stage in which the ECO left no spare of a kind."""
+    x0, y0 = core_origin(def_file)
+    pitch = plan["pitch"]
+    members = defaultdict(list)
+    for name in spares:
+        members[SPARE.match(name).group(1)].append(name)
+    squares = defaultdict(list)
+    for group, names in members.items():
+        centers = [layout.center(name) for name in names]
+        x = sum(point[0] for point in centers) / len(centers)
+        y = sum(point[1] for point in centers) / len(centers)
+        squares[(int((x - x0) // pitch), int((y - y0) // pitch))].append(group)
+    lines = []
+    for (column, row), groups in sorted(squares.items()):
+        names = [name for group in groups for name in members[group]]
+        gone = []
+        for kind in plan["mix"]:
+            of_kind = [name for name in names if SPARE.match(name).group(2) == kind]
+            if of_kind and all(name in used for name in of_kind):
+                gone.append(f"{kind} ({', '.join(of_kind)})")
+        if gone:
+            lines.append(f"square {column},{row} (x {x0 + column * pitch:.1f} to {x0 + (column + 1) * pitch:.1f} um, "
+                         f"y {y0 + row * pitch:.1f} to {y0 + (row + 1) * pitch:.1f} um, groups "
+                         f"{', '.join('spare_g' + group for group in sorted(groups))}): no unused {'; '.join(gone)}")
+    report.say(f"INFO  used up: {len(lines)} of {len(squares)} squares with spares have no unused spare of some kind")
+    for line in lines:
+        report.say(f"INFO    {line}")
 
 
 class Report:
@@ -650,6 +809,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist of the level")
     parser.add_argument("--settings", required=True, help="the level's layout settings")
     parser.add_argument("--lef-dir", required=True, help="LEF folder of the platform")
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only ECO uses (tab-separated: "
+                        "instance, master, pins as PIN=NET, use)")
     parser.add_argument("--report", help="copy of the output")
     args = parser.parse_args()
 

@@ -199,26 +199,121 @@ def flop_data(layout, netlist, flop):
     return netlist
 
 
+def add_pin(text, pin, expression):
+    """An instance statement with one more pin connection."""
+    end = text.rindex(");")
+    return text[:end].rstrip() + f",\n    .{pin}({expression})" + text[end:]
+
+
+SPLICED_KINDS = ("INVx", "BUFx", "NAND2x", "NOR2x", "AND2x", "OR2x")
+
+
+def use_spare(layout, netlist, spare):
+    """Splice a spare inverter or buffer in front of the nearest functional input pin A, as a metal-only ECO
+    would, and return the list row of the spare."""
+    if spare not in layout.components or not layout.master(spare).startswith(("INVx", "BUFx")):
+        raise BreakError(f"{spare} is no spare inverter or buffer")
+    tie_net = layout.net_of(spare, "A")
+    if tie_net is None or layout.net_of(spare, "Y") is not None:
+        raise BreakError(f"{spare} is not tied with its output open")
+
+    # The nearest functional gate whose input A is on a net of other functional cells
+    x, y = layout.place(spare)
+    candidates = []
+    for name in layout.components:
+        if name.startswith(("spare_", "clkbuf", "clkload")) or not layout.master(name).startswith(SPLICED_KINDS):
+            continue
+        net = layout.net_of(name, "A")
+        if net is None or net.startswith("clknet") or net in layout.pin_nets:
+            continue
+        cells = [inst for inst, _ in layout.connections(net) if inst != "PIN"]
+        if len(cells) < 2 or any(inst.startswith("spare_") or layout.master(inst).startswith("TIE") for inst in cells):
+            continue
+        load_x, load_y = layout.place(name)
+        candidates.append((abs(load_x - x) + abs(load_y - y), name, net))
+    if not candidates:
+        raise BreakError("no functional gate with an input A on logic")
+    distance, load, net = min(candidates)
+
+    # The DEF: the spare's input off its tie onto the net, and a new net from its output to the load
+    output = f"eco_{spare}_y"
+    layout.give(net, layout.take(tie_net, spare, "A"))
+    moved = layout.take(net, load, "A")
+    layout.nets[output] = f"- {output} ( {spare} Y ) {moved}"
+    layout.where[(spare, "Y")] = output
+    layout.where[(load, "A")] = output
+
+    # The netlist alike
+    match = statement(netlist, load)
+    source = pin_expression(match.group(0), "A").group(1).strip()
+    netlist = netlist[:match.start()] + replace_pin(match.group(0), "A", output) + netlist[match.end():]
+    match = statement(netlist, spare)
+    text = add_pin(replace_pin(match.group(0), "A", source), "Y", output)
+    netlist = netlist[:match.start()] + text + netlist[match.end():]
+    first_wire = re.search(r"^[ \t]*wire[ \t]", netlist, re.M)
+    if not first_wire:
+        raise BreakError("the netlist declares no wire")
+    netlist = netlist[:first_wire.start()] + f" wire {output};\n" + netlist[first_wire.start():]
+    print(f"{spare}: A moved from {tie_net} onto {net}, Y drives {load} A on the new net {output} "
+          f"({distance:.1f} um away)")
+    return netlist, (spare, layout.master(spare), {"A": net, "Y": output}, f"repeater in front of {load}")
+
+
+def still_tied_row(layout, spare):
+    """A list row for a spare that the ECO leaves tied, with the nets it is on and its output open."""
+    if spare not in layout.components or not layout.master(spare).startswith(("INVx", "BUFx")):
+        raise BreakError(f"{spare} is no spare inverter or buffer")
+    pins = {"A": layout.net_of(spare, "A"), "Y": layout.net_of(spare, "Y") or ""}
+    if pins["A"] is None:
+        raise BreakError(f"{spare} has no net on A")
+    print(f"{spare}: listed as used, left with A on {pins['A']} and Y {pins['Y'] or 'open'}")
+    return spare, layout.master(spare), pins, "listed, left tied"
+
+
+def write_used(path, rows):
+    lines = ["# Spares used by a test ECO, written by tests/cases/break_spares.py", "instance\tmaster\tpins\tuse"]
+    for name, master, pins, use in rows:
+        lines.append("\t".join([name, master, ",".join(f"{pin}={net}" for pin, net in sorted(pins.items())), use]))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True, help="path of the copies without suffix (.def and .v are added)")
+    parser.add_argument("--used-list", help="with --use-spare: where to write the list of used spares")
+    parser.add_argument("--leave-out", action="append", default=[], metavar="SPARE",
+                        help="with --use-spare: a used spare that the list leaves out")
+    parser.add_argument("--list-tied", action="append", default=[], metavar="SPARE",
+                        help="with --use-spare: a spare that the list names as used but the ECO leaves tied")
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--remove-group", type=int, metavar="NUMBER",
                        help="remove spare group NUMBER, its flops taken out of their chains")
     fault.add_argument("--flop-data", metavar="FLOP", help="move this spare flop's D onto a functional data net")
+    fault.add_argument("--use-spare", action="append", metavar="SPARE",
+                       help="splice this spare inverter or buffer in front of a functional input, as an ECO")
     args = parser.parse_args()
+    if args.use_spare and not args.used_list:
+        parser.error("--use-spare needs --used-list")
 
     try:
         with open(args.def_file) as handle:
             layout = Def(handle.read())
         with open(args.netlist) as handle:
             netlist = handle.read()
+        rows = []
         if args.remove_group is not None:
             netlist = remove_group(layout, netlist, args.remove_group)
-        else:
+        elif args.flop_data:
             netlist = flop_data(layout, netlist, args.flop_data)
+        else:
+            for spare in args.use_spare:
+                netlist, row = use_spare(layout, netlist, spare)
+                if spare not in args.leave_out:
+                    rows.append(row)
+            rows += [still_tied_row(layout, spare) for spare in args.list_tied]
     except (BreakError, OSError, AttributeError) as error:
         print(f"break_spares: {error}")
         return 1
@@ -226,6 +321,9 @@ def main():
     layout.write(args.out + ".def")
     with open(args.out + ".v", "w") as handle:
         handle.write(netlist)
+    if args.use_spare:
+        write_used(args.used_list, rows)
+        print(f"wrote {args.used_list} with {len(rows)} rows")
     print(f"wrote {args.out}.def and {args.out}.v")
     return 0
 
