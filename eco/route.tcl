@@ -4,8 +4,10 @@
 # as fixed, and gets its own wire back at the end. A held net that the router names in a violation
 # that it can't clear is given back and routed too, over up to seven passes. The caller has the
 # level's routed database open and sets the level's routing layers (M1 to M7 at the top, M1 to M5
-# in the slice). Returns the held nets that were routed again besides the given ones.
-proc eco_route_nets {nets drc_report {bottom_layer M1} {top_layer M7}} {
+# in the slice). Nets that are keys of the dictionary never are held to the end: a violation that only one of them could
+# clear stops the routing with its place. Returns the held nets that were routed again besides the
+# given ones.
+proc eco_route_nets {nets drc_report {bottom_layer M1} {top_layer M7} {never {}}} {
     set block [ord::get_db_block]
     set route [dict create]
     foreach name $nets {
@@ -66,8 +68,11 @@ proc eco_route_nets {nets drc_report {bottom_layer M1} {top_layer M7}} {
         # Held nets in a violation are routed again, and routed nets in one start afresh.
         set blocking {}
         set again {}
+        set kept {}
         foreach {match name} [regexp -all -inline {net:(\S+)} $violations] {
-            if {[dict exists $held $name]} {
+            if {[dict exists $held $name] && [dict exists $never $name]} {
+                dict set kept $name 1
+            } elseif {[dict exists $held $name]} {
                 dict set blocking $name 1
             } elseif {[dict exists $route $name] || [lsearch -exact $released $name] >= 0} {
                 dict set again $name 1
@@ -90,13 +95,16 @@ proc eco_route_nets {nets drc_report {bottom_layer M1} {top_layer M7}} {
                     foreach box [$special_wire getWires] {
                         foreach area $boxes {
                             lassign $area x0 y0 x1 y1
-                            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                            if {![dict exists $never $name] && [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
                                 dict set blocking $name 1
                             }
                         }
                     }
                 }
             }
+        }
+        if {[dict size $kept] && ![dict size $blocking] && ![dict size $again]} {
+            error "eco: only held nets that may not be routed again are in the violations: [dict keys $kept], see $drc_report"
         }
         puts "eco: pass $pass routes held nets again: [dict keys $blocking]"
         puts "eco: pass $pass starts afresh on: [dict keys $again]"
