@@ -45,11 +45,11 @@ set connections {
     spare_g14_nor1  A   net20986
     spare_g14_nor1  B   spare_g33_flop0_scan
     spare_g14_nor1  Y   eco_lost_read
-    spare_g16_ao0   A1  _16289_
-    spare_g16_ao0   A2  _16289_
-    spare_g16_ao0   B1  eco_lost_read
-    spare_g16_ao0   B2  eco_lost_read
-    spare_g16_ao0   Y   eco_read_term
+    spare_g15_ao0   A1  _16289_
+    spare_g15_ao0   A2  _16289_
+    spare_g15_ao0   B1  eco_lost_read
+    spare_g15_ao0   B2  eco_lost_read
+    spare_g15_ao0   Y   eco_read_term
     _36723_         E   eco_read_term
 }
 
@@ -65,7 +65,7 @@ set uses {
     spare_g33_ao0   "LOST next state: no clear, and a miss or LOST kept"
     spare_g33_flop0 "LOST register (ERROR_SNAPSHOT bit 30), its QN read as LOST inverted"
     spare_g14_nor1  "read term: ERROR_SNAPSHOT address and LOST"
-    spare_g16_ao0   "bit 30 of the read value: the OR5's fifth term or the read term"
+    spare_g15_ao0   "bit 30 of the read value: the OR5's fifth term or the read term"
 }
 
 # The spares stage made the spare gates and the groups' tie nets dont_touch, and the tree stage

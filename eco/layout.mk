@@ -43,3 +43,32 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
 eco-edit: $(ECO_DIR)/edit.odb
 eco-route: $(ECO_DIR)/route.odb
 eco-final: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
+
+# The ECO'd top's abstract and timing views for the chip, one corner a session, written by the same
+# script as release 1.3's from the ECO's final database and its extraction
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_VIEW_ENV := $(TOP_ENV) BUILD_DIR=$(ECO_DIR) HANDOFF_VIEWS=1 VIEW_DIR=$(ECO_VIEWS) VIEW_SPEF=final.spef
+.PHONY: abstract-eco
+
+$(ECO_VIEWS)/abstract.inputs: FORCE $(ECO_DIR)/final.def flow/common/abstract.tcl $(TOP_SDC) $(wildcard constraints/ce_top_*.tcl)
+	$(call stamp,$(ECO_DIR)/final.def $(ECO_DIR)/final.spef flow/common/abstract.tcl $(TOP_SDC) $(wildcard constraints/ce_top_*.tcl) $(TOP_HOOKS))
+
+$(ECO_VIEWS)/ce_top.lef: $(ECO_VIEWS)/abstract.inputs
+	@mkdir -p $(@D)
+	$(call layout,$(ECO_VIEW_ENV) CORNER=SS WRITE_LEF=1,flow/common/abstract.tcl,$(ECO_VIEWS)/abstract_SS.log)
+
+$(ECO_VIEWS)/ce_top_SS.lib: $(ECO_VIEWS)/ce_top.lef
+	@test -s $@
+
+$(ECO_VIEWS)/ce_top_%.lib: $(ECO_VIEWS)/abstract.inputs
+	@mkdir -p $(@D)
+	$(call layout,$(ECO_VIEW_ENV) CORNER=$* WRITE_LEF=0,flow/common/abstract.tcl,$(ECO_VIEWS)/abstract_$*.log)
+
+abstract-eco: $(ECO_VIEWS)/ce_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/ce_top_$(corner).lib)
+
+# The ECO'd top, routed, for the documents
+doc/images/ce_top_eco_routed.png: $(ECO_DIR)/final.def flow/common/picture_routed.tcl
+	$(call picture,$(ECO_DIR)/final.def,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ce_slice.lef,$(ECO_DIR)/picture_routed,2400,flow/common/picture_routed.tcl)
+
+pictures-eco: doc/images/ce_top_eco_routed.png
+.PHONY: pictures-eco

@@ -16,6 +16,9 @@ gds = "build/ce_top_eco/final.gds"
 [frozen]
 start = "build/ce_top/final.def"
 keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
+# The change's wires run on M1 to M4 (the specification's section on release 1.4's ECO), so V4 and
+# every layer above keep their wires, vias and fill.
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 [[mode]]
 name = "func"
@@ -209,3 +212,26 @@ value = "combinational_power_mw"
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
+
+# The ECO's own targets. A metal-only change adds, removes, resizes and moves no cell. The edit
+# changes the pins of 29 nets (eco/edit.tcl's list, counted before the first routing run), and
+# every other wire is held, so no other net may be routed again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 29
