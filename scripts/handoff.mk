@@ -7,7 +7,7 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 # The layout runs that the final databases come from, named in the generated files
 HANDOFF_SLICE_RUN ?= slice run 30
-HANDOFF_TOP_RUN ?= top run 33
+HANDOFF_TOP_RUN ?= top run 33 with release 1.4 ECO 2
 HANDOFF_SDC_HELPER ?= $(SDC_HELPERS)/sdc.tcl
 # Sign-off's run folders, whose constraints name the reference registers that the hand-off SDC follows
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
