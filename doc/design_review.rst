@@ -11,7 +11,8 @@ commands, ranges and rings, C1 from the review of the signed-off layouts, J1 to 
 from the review of the plan for release 1.1 (area and power recovery), and E1 to E5 from the
 review of the plan for release 1.2 (the ERROR_SNAPSHOT register, added by an ECO), and F1 to F5
 from the review of the plan for release 1.3 (the register in the RTL, both levels laid out again
-with spare cells). The ECO checks named for E1, E3 and E4 belong to release 1.2 and stand at its
+with spare cells), and G1 to G5 from the review of the plan for release 1.4 (the LOST bit, a
+metal-only ECO from the spares). The ECO checks named for E1, E3 and E4 belong to release 1.2 and stand at its
 commit (d17db9b), since the head no longer builds the ECO.
 
 .. list-table::
@@ -346,6 +347,54 @@ commit (d17db9b), since the head no longer builds the ECO.
      - Only the held-wire routing stays at the head, as ``eco/route.tcl``.
        A metal-only repair rewires spare cells from the spare-cell report.
      - the ``frozen`` check of the later metal-only ECO
+   * - G1
+     - The map of the change priced only its new nets, but the cut into the
+       D net of ``response_data_q[30]`` and the taps on the report handshake
+       lengthen existing paths (the handshake's path to the ring's report
+       registers was once the top's worst, at +24.8 ps), and a metal-only
+       change can't size or move a cell to win the time back.
+     - high
+     - The map prices every net that the edit cuts or loads against its
+       worst path's slack in release 1.3's sign-off before the first run.
+       The read term joins bit 30 at its OR5 in the column, and the
+       handshake is tapped where 69 ps of slack cover the load.
+     - the price table (specification, "Release 1.4 ECO") and sign-off's
+       timing of the ECO'd top
+   * - G2
+     - The held-wire routing gives back held nets near a violation (release
+       1.2's ECO so rerouted four ``clk`` tree nets and moved wires beside the
+       ``pclk`` trunk), which would break the held layers, and sign-off's
+       ``clock_tree`` keep does not compare the tree's wires.
+     - medium
+     - The routing gets a list of nets that it never gives back (every clock
+       net, every net with a wire on a held layer), and the clock insertion
+       check compares every register's arrival with release 1.3's.
+     - ``frozen`` with its ``layers``, and the clock insertion check
+   * - G3
+     - The spares stage set ``dont_touch`` on each group's tie nets as well
+       as on the cells, so taking a spare's input off its tie stops the edit.
+     - medium
+     - The edit lifts the flag on the used spares and on the nets it
+       reconnects, and sets it again after the edit.
+     - the edit stage's run and the spare check
+   * - G4
+     - The spare check reads the start top's files and would count used
+       spares as still available, so its reach figure would pass on spares
+       that are gone.
+     - medium
+     - It reads the ECO's DEF, netlist and list of used spares, counts the
+       used ones as functional, and the specification states the reach after
+       the ECO.
+     - the spare check on the ECO'd top and its fault cases
+   * - G5
+     - A new test for top mutants 22, 27 and 98 can't be written at the
+       ports, which leave their timing free, and a new run would break the
+       cases check as first planned.
+     - low
+     - The three stay argued survivors (98 with its own argument), new tests
+       go only to survivors of the patched draw in ``ce_regs``, and the
+       cases check holds the ten released runs only.
+     - the mutant run on the patched RTL and the ECO's cases check
 
 Two budgets were also corrected without a failing case. The port budgets now
 allow for the 5% derates on the path and the capture clock, and the dump
