@@ -50,6 +50,11 @@ described after the specification's checks.
      - ``clock-insertion``
      - ``scripts/clock_insertion.py``, ``scripts/clock_insertion.tcl``
      - ``clock-insertion-faults``
+   * - Clock arrival at every register, SRAM and slice clock pin of the ECO'd top against
+       release 1.3's top, at every corner
+     - ``clock-insertion-eco``
+     - ``scripts/clock_insertion.py``, ``scripts/clock_insertion.tcl``
+     - ``clock-insertion-eco-faults``
    * - Hand-off views read back in a plain timer, slack held to sign-off's
      - ``handoff-readback``
      - ``scripts/handoff_readback.py``, ``scripts/handoff_readback.tcl``
@@ -107,7 +112,14 @@ configuration.
 The top's cell count takes the synthesized netlist in ``build/ce_top``. When the released top
 is an ECO in another folder, a final cell that the final netlist in ``build/ce_top`` lacks, and
 whose name gives no layout kind, is counted as the ECO's, and the power split counts such cells
-as other logic.
+as other logic. A metal-only ECO adds no cell but takes spares into use. When the released top's
+folder holds the ECO's ``used_spares.txt``, the count reads it and counts each listed spare as
+logic of the ECO (the row "spare cells that an ECO uses as logic"), not as a spare, and no clock
+buffer or hold buffer that reaches a used spare flop is counted with the spares. The count fails
+on a spare gate whose output has a load, or a spare flop whose D no tie cell drives, that no list
+names, and on a listed spare that the netlist lacks. ``make cell-counts-faults`` sees the first
+fail on a slice with ``spare_g03_inv0`` spliced in front of a gate by
+``tests/cases/break_spares.py`` and no list, and sees the spare counted as logic with the list.
 
 The ECO route comparison below is that of the ECO stage in the top's own flow.
 
@@ -183,6 +195,52 @@ hierarchy. For each slice the report also gives the arrival at its clock pin, it
 delay flat and alone, and the pin target, which is the mean arrival at the top's own registers
 less the slice's insertion delay alone. The top's tree reaches a slice early by its insertion
 delay when the pin arrival meets that target.
+
+Clock arrival through a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``clock_tree`` keep compares the tree's cells, places and sinks with the ECO's start,
+but not its wires. ``make clock-insertion-eco`` therefore times release 1.3's top
+(``build/ce_top``) and the ECO'd top (``build/ce_top_eco``) flat, each with the slices, in one
+session a corner, and compares the arrival at every clock pin of registers, SRAMs and slices,
+pin by pin. Both tops are read with the flow's own extraction (``eco.spef`` of the top's last
+routing stage and the ECO's ``final.spef``), and the slices with the slice's ``route.spef``, so
+that only the layouts differ. The check refuses two top SPEF files whose headers name different
+writers. It fails on a clock pin that one top has and the other lacks, on a pin that changes
+clock, on a session with unannotated nets or an unclocked pin, and on any pin that moves by more
+than the bound of its corner.
+
+The ECO holds every clock wire, so an arrival can move only through the load that new wires
+couple onto a clock net. The bound takes the worst case of one new net running beside one clock
+wire at the minimum spacing for 50 um, the wire that a fix can afford to a spare (specification,
+section "Spare cells"). In release 1.3's own extraction of the top, the most that any two nets
+couple is 0.107 fF per um of their shorter length, so such a run adds about 5.5 fF. The
+weakest buffer of the tree is BUFx12f, whose delay rises by 0.60 ps per fF at SS, 0.36 at TT and
+0.25 at FF (kit Liberty, 20 ps input slew, 12 to 46 fF). We double that for the slower slew
+passed on to the next stage and for a second clock net on the same path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SS
+     - TT
+     - FF
+   * - Bound on the change of any clock arrival
+     - 6.6 ps
+     - 4.0 ps
+     - 2.8 ps
+
+For scale, release 1.2's ECO rerouted four ``clk`` tree nets and put 20.0 fF beside the ``pclk``
+trunk, which moved the ``pclk`` registers by 22.6 ps at SS (record "Release 1.2 ECO").
+
+``make clock-insertion-eco-faults`` compares release 1.3's top with itself at SS, with the
+grounded capacitance of the clock leaf net of ``u_regs.response_data_q[30]`` made ten times
+larger on one side, and must fail on the registers of that leaf. It must also fail, before any
+session, when the two SPEF files carry different writers. Release 1.3's top against itself
+with the same SPEF gives a change of 0.00 ps at every one of its 36,910 clock pins at SS. With
+the capacitance of that leaf net made five times larger, 13 pins moved beyond the bound, the
+worst by +7.0 ps.
 
 ECO wiring
 ----------
@@ -384,13 +442,15 @@ check judges each figure without the spares and prints it with them beside it. T
 the spare cells, the clock-tree cells whose every sink is a spare flop and the hold buffers that
 end only at a spare's scan input, as the cell count finds them, and their power comes from the
 power split, which the check runs first. It fails when the count and the split find different
-spares.
+spares. A spare that a metal-only ECO uses counts as logic, as the cell count gives it, and the
+placed-cells line names how many there are at each level.
 
-``make job-targets-faults`` runs the check on six broken inputs and passes only when each
+``make job-targets-faults`` runs the check on seven broken inputs and passes only when each
 fails with the line that names its fault: the record without the top's placed cells, the
 record with its fifth line cut short, the record with the top's power raised to 170 mW, a top
-cell count without its hold table, a count folder without the slice's report, and a slice power
-split with one spare more than its cell count.
+cell count without its hold table, a count folder without the slice's report, a top count whose
+line of used spares does not add up, and a slice power split with one spare more than its cell
+count.
 
 Power by kind of cell
 ---------------------

@@ -23,8 +23,9 @@ INSERTED_KINDS = (
     ("electrical repair", re.compile(r"^(load_slew|max_length|max_cap|fanout|wire)\d+$")),
 )
 KIND_ORDER = ("port buffers", "clock tree", "setup repair", "hold repair", "electrical repair", "scan",
-              "tie", "ECO cells", "spare cells", "spare clock tree", "spare hold buffers", "other")
-KIND_LABEL = {"spare cells": "spare cells (ties, gates and flops)",
+              "tie", "ECO cells", "used spares", "spare cells", "spare clock tree", "spare hold buffers", "other")
+KIND_LABEL = {"used spares": "spare cells that an ECO uses as logic",
+              "spare cells": "spare cells (ties, gates and flops)",
               "spare clock tree": "clock tree reaching only spare flops",
               "spare hold buffers": "hold buffers ending only at spare scan inputs"}
 SPARE_KINDS = ("spare cells", "spare clock tree", "spare hold buffers")
@@ -441,6 +442,48 @@ def spare_part(name, master):
     return "gate"
 
 
+def read_used_spares(path):
+    """Names of the spares that a metal-only ECO lists as used (tab-separated, header instance, master,
+    pins, use)."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CountError(f"cannot read the list of used spares {path}: {error}")
+    names = set()
+    header = False
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header:
+            if fields != ["instance", "master", "pins", "use"]:
+                raise CountError(f"{path}:{number}: header is not instance, master, pins, use (tab-separated)")
+            header = True
+            continue
+        if len(fields) != 4 or not SPARE_CELL.match(plain(fields[0].strip())):
+            raise CountError(f"{path}:{number}: line not understood: {line}")
+        names.add(plain(fields[0].strip()))
+    if not names:
+        raise CountError(f"{path}: no used spare listed")
+    return names
+
+
+def spares_in_use(final, graph, directions):
+    """Spare gates whose output has a load, and spare flops whose D no tie cell drives."""
+    found = set()
+    for name, master in final.masters.items():
+        part = spare_part(name, master)
+        if part == "gate" and any(graph.loads.get(net) for net in graph.output_nets(name, directions)):
+            found.add(name)
+        elif part == "flop":
+            data = final.instances[name].get("D", [])
+            driver = graph.driver.get(data[0]) if data else None
+            if driver is not None and not TIE.match(final.masters[driver[0]]):
+                found.add(name)
+    return found
+
+
 def inserted_kind(name):
     for kind, pattern in INSERTED_KINDS:
         if pattern.match(name):
@@ -448,10 +491,11 @@ def inserted_kind(name):
     return None
 
 
-def spare_servants(final, graph, directions, synthesized):
+def spare_servants(final, graph, directions, synthesized, used=frozenset()):
     """Cells that layout added for the spares alone: clock-tree cells whose every sink is a spare
     flop's clock pin, through buffers and inverters, and hold buffers whose every end is a spare
-    flop's scan input, through buffers. A cell with no sink at all serves nothing and keeps its kind."""
+    flop's scan input, through buffers. A cell with no sink at all serves nothing and keeps its kind.
+    A flop that an ECO uses is no spare here."""
     masters = final.masters
 
     def reach(passes, pin):
@@ -485,7 +529,8 @@ def spare_servants(final, graph, directions, synthesized):
                         spare_only &= load_spare_only
                     else:
                         reached = True
-                        spare_only &= load_pin == pin and spare_part(load, masters[load]) == "flop"
+                        spare_only &= load_pin == pin and spare_part(load, masters[load]) == "flop" and \
+                            load not in used
                 memo[name] = (reached, spare_only)
             return memo[root][0] and memo[root][1]
         return visit
@@ -512,17 +557,19 @@ def spare_servants(final, graph, directions, synthesized):
 
 # Cells added after synthesis
 
-def kind_of(name, master, synthesized, start=None, serving=None):
+def kind_of(name, master, synthesized, start=None, serving=None, used=frozenset()):
     """Kind of a final cell. With the netlist that an ECO started from, a cell of no other kind that
     the start lacks is the ECO's. A cell named like a spare whose name or master is not of a spare's
-    form is of no known kind. The cells that serve only spares, as spare_servants finds them, are
-    counted with the spares."""
+    form is of no known kind, and a spare that an ECO uses counts as logic. The cells that serve only
+    spares, as spare_servants finds them, are counted with the spares."""
     if PHYSICAL.match(master):
         return "taps and fill"
     if name in synthesized:
         return "synthesized"
     if name.startswith("spare_"):
-        return "spare cells" if spare_part(name, master) else "other"
+        if not spare_part(name, master):
+            return "other"
+        return "used spares" if name in used else "spare cells"
     if serving and name in serving:
         return serving[name]
     if TIE.match(master):
@@ -535,7 +582,7 @@ def kind_of(name, master, synthesized, start=None, serving=None):
     return "other"
 
 
-def added_table(synth, final, areas, start=None, serving=None):
+def added_table(synth, final, areas, start=None, serving=None, used=frozenset()):
     synthesized = set(synth.masters)
     started = set(start.masters) if start is not None else None
     kinds = defaultdict(lambda: [0, 0.0])
@@ -544,7 +591,7 @@ def added_table(synth, final, areas, start=None, serving=None):
     for name, master in final.masters.items():
         if is_block(master):
             continue
-        kind = kind_of(name, master, synthesized, started, serving)
+        kind = kind_of(name, master, synthesized, started, serving, used)
         kinds[kind][0] += 1
         kinds[kind][1] += areas.get(master, 0.0)
         if kind == "other":
@@ -684,7 +731,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def report(level, synth, final, directions, areas, start=None):
+def report(level, synth, final, directions, areas, start=None, used=None):
     synth_graph = Graph(synth, directions)
     final_graph = Graph(final, directions)
     out = []
@@ -703,8 +750,17 @@ def report(level, synth, final, directions, areas, start=None):
     out.append("macros and blocks: " + (", ".join(f"{count} {master}" for master, count in sorted(blocks.items())) or "none"))
     out.append("")
 
-    serving = spare_servants(final, final_graph, directions, set(synth.masters))
-    kinds, others, scan_swapped, removed = added_table(synth, final, areas, start, serving)
+    # Every spare in use must be on the ECO's list, and every listed one in the netlist.
+    in_use = spares_in_use(final, final_graph, directions)
+    unlisted = sorted(in_use - (used or set()))
+    if unlisted:
+        raise CountError(f"{final.path}: {len(unlisted)} spare cells in use but not listed as used, "
+                         f"such as {', '.join(unlisted[:3])}")
+    absent = sorted((used or set()) - {name for name, master in final.masters.items() if spare_part(name, master)})
+    if absent:
+        raise CountError(f"{len(absent)} listed used spares are no spare cell of {final.path}, such as {absent[0]}")
+    serving = spare_servants(final, final_graph, directions, set(synth.masters), used or frozenset())
+    kinds, others, scan_swapped, removed = added_table(synth, final, areas, start, serving, used or frozenset())
     body = [["synthesized cells kept", kinds["synthesized"][0], f"{kinds['synthesized'][1]:.1f}"]]
     added = 0
     added_area = 0.0
@@ -712,7 +768,7 @@ def report(level, synth, final, directions, areas, start=None):
         if kind == "scan":
             body.append(["scan (flops swapped in place, no cell added)", 0, "0.0"])
             continue
-        if kind == "ECO cells" and start is None:
+        if (kind == "ECO cells" and start is None) or (kind == "used spares" and used is None):
             continue
         count, area = kinds.get(kind, [0, 0.0])
         added += count
@@ -731,11 +787,16 @@ def report(level, synth, final, directions, areas, start=None):
     spares = [kinds.get(kind, [0, 0.0]) for kind in SPARE_KINDS]
     spare_cells = sum(count for count, _ in spares)
     parts = Counter(spare_part(name, master) for name, master in final.masters.items()
-                    if name.startswith("spare_") and spare_part(name, master))
+                    if name.startswith("spare_") and spare_part(name, master) and name not in (used or set()))
     out.append(f"spares with the cells that serve only them: {spare_cells} cells, "
                f"{sum(area for _, area in spares):.1f} um2 ({spares[0][0]} spare cells, {spares[1][0]} clock buffers, "
                f"{spares[2][0]} hold buffers); final standard cells without them: {final_cells - spare_cells}")
     out.append(f"spare cells by part: {parts['tie']} tie cells, {parts['gate']} gates, {parts['flop']} flops")
+    if used is not None:
+        used_parts = Counter(spare_part(name, final.masters[name]) for name in used)
+        out.append(f"spares used by the ECO as logic: {len(used)} cells ({used_parts['tie']} tie cells, "
+                   f"{used_parts['gate']} gates, {used_parts['flop']} flops), in the final standard cells without the "
+                   "spares")
     if others:
         out.append(f"other: {len(others)} cells of no known kind, first {', '.join(others[:5])}")
     out.append("")
@@ -764,6 +825,7 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--final", required=True, help="final netlist")
     parser.add_argument("--start", help="netlist that an ECO changed into the final one, to tell the ECO's cells")
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only ECO uses, which count as logic")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the masters' pins (repeat)")
     parser.add_argument("--report", help="file for the tables, beside standard output")
     parser.add_argument("--allow-other", action="store_true", help="pass although some added cells are of no known kind")
@@ -774,11 +836,12 @@ def main():
         synth = Netlist(args.synth)
         final = Netlist(args.final)
         start = Netlist(args.start) if args.start else None
+        used = read_used_spares(args.used_spares) if args.used_spares else None
         if synth.module != args.level or final.module != args.level:
             raise CountError(f"modules {synth.module} and {final.module}, not {args.level}")
         if start is not None and start.module != args.level:
             raise CountError(f"module {start.module} of the ECO's start, not {args.level}")
-        text, others = report(args.level, synth, final, directions, areas, start)
+        text, others = report(args.level, synth, final, directions, areas, start, used)
     except CountError as error:
         print(f"FAIL  {error}", file=sys.stderr)
         return 1

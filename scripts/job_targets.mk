@@ -52,6 +52,14 @@ job-targets-faults:
 	cp $(CELL_COUNT_DIR)/ce_top.txt $(JOB_TARGETS_BROKEN_DIR)/counts_no_slice/
 	$(call expect_job_fail,$(JOB_TARGETS_RECORD),$(JOB_TARGETS_BROKEN_DIR)/counts_no_slice,$(JOB_TARGETS_BROKEN_DIR)/no_slice.txt,cannot read the cell counts .*ce_slice.txt)
 
+# A top count whose line of spares used by an ECO does not add up
+	mkdir -p $(JOB_TARGETS_BROKEN_DIR)/counts_used_sum
+	cp $(CELL_COUNT_DIR)/ce_slice.txt $(JOB_TARGETS_BROKEN_DIR)/counts_used_sum/
+	sed 's/^\(spare cells by part: .*\)$$/\1\nspares used by the ECO as logic: 2 cells (0 tie cells, 1 gates, 0 flops), in the final standard cells without the spares/' \
+		$(CELL_COUNT_DIR)/ce_top.txt > $(JOB_TARGETS_BROKEN_DIR)/counts_used_sum/ce_top.txt
+	grep -q '^spares used by the ECO as logic: 2 cells' $(JOB_TARGETS_BROKEN_DIR)/counts_used_sum/ce_top.txt
+	$(call expect_job_fail,$(JOB_TARGETS_RECORD),$(JOB_TARGETS_BROKEN_DIR)/counts_used_sum,$(JOB_TARGETS_BROKEN_DIR)/used_sum.txt,.*ce_top.txt:[0-9]*: line not understood: spares used by the ECO)
+
 # A slice power split that counts one spare cell more than the cell count
 	cp $(POWER_DIR)/ce_top.txt $(JOB_TARGETS_BROKEN_DIR)/power_spare_more/
 	$(PYTHON) -c 'import re, sys; print(re.sub(r"(only them: )(\d+) cells \((\d+) spare cells", lambda match: \

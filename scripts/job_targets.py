@@ -25,11 +25,14 @@ HOLD_PLACES = ("scan path", "port path", "register path", "macro or slice path",
 FINAL_CELLS_ROW = "final standard cells, without taps and fill"
 COUNT_SPARES = re.compile(r"spares with the cells that serve only them: (\d+) cells, [\d.]+ um2 \((\d+) spare cells, "
                           r"(\d+) clock buffers, (\d+) hold buffers\); final standard cells without them: (\d+)")
+COUNT_USED = re.compile(r"spares used by the ECO as logic: (\d+) cells \((\d+) tie cells, (\d+) gates, (\d+) flops\), "
+                        r"in the final standard cells without the spares")
 POWER_SPARES = re.compile(r"spares with the cells that serve only them: (\d+) cells \((\d+) spare cells, "
                           r"(\d+) clock buffers, (\d+) hold buffers\), ([\d.]+) mW")
 WHY_WITHOUT = ("The figures are judged without the spares, since release 1.1's bounds were set on a layout that had none. "
                "The spares here are the spare cells, the clock-tree cells that reach only spare flops and the hold "
-               "buffers that end only at a spare's scan input, and each figure is also given with them.")
+               "buffers that end only at a spare's scan input, and each figure is also given with them. A spare that a "
+               "metal-only ECO uses counts as logic.")
 
 
 class TargetError(Exception):
@@ -83,8 +86,14 @@ def read_counts(path, level):
     final_cells = None
     blocks = None
     spares = None
+    used = 0
     for number, line in enumerate(lines, 1):
-        if line.startswith("spares with the cells that serve only them:"):
+        if line.startswith("spares used by the ECO as logic:"):
+            match = COUNT_USED.fullmatch(line)
+            if not match or sum(int(value) for value in match.groups()[1:]) != int(match.group(1)):
+                raise TargetError(f"{path}:{number}: line not understood: {line}")
+            used = int(match.group(1))
+        elif line.startswith("spares with the cells that serve only them:"):
             match = COUNT_SPARES.fullmatch(line)
             if not match:
                 raise TargetError(f"{path}:{number}: line not understood: {line}")
@@ -151,7 +160,7 @@ def read_counts(path, level):
     if spares[1] > scan_hold:
         raise TargetError(f"{path}: {spares[1]} hold buffers end only at spare scan inputs, but {scan_hold} sit on scan paths")
     return {"final_cells": final_cells, "scan_hold": scan_hold, "blocks": blocks, "spares": spares[0],
-            "spare_hold": spares[1]}
+            "spare_hold": spares[1], "used": used}
 
 
 def read_power(path, level):
@@ -212,10 +221,12 @@ def check(figures_path, counts_dir, power_dir, records):
     slice_without = slice_cells - counts["ce_slice"]["spares"]
     top_without = top_cells - counts["ce_top"]["spares"]
     engine_without = slices * slice_without + top_without
+    used = [f"{counts[level]['used']} at {level}" for level in LEVELS if counts[level]["used"]]
     judge(engine_without <= MAX_ENGINE_CELLS,
           f"placed cells of the engine without the spares: {slices} x {slice_without:,} + {top_without:,} = "
           f"{engine_without:,} (at most {MAX_ENGINE_CELLS:,}), and with them {slices} x {slice_cells:,} + "
-          f"{top_cells:,} = {engine_cells:,}")
+          f"{top_cells:,} = {engine_cells:,}" +
+          (f"; the spares that the ECO uses count as logic ({', '.join(used)})" if used else ""))
 
     for level in LEVELS:
         scan_hold = counts[level]["scan_hold"]
