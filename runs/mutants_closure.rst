@@ -160,6 +160,28 @@ Top 97, bit 5 of ``entry_idle`` stuck at 0 at the adder's input, in slice 3. The
 only while bit 5 is 0, and then the stuck bit changes nothing. This is equivalent by a two-line
 case split.
 
+Top 98, in release 1.3's draw and again in release 1.4's (below), is bit 5 of
+``entry_idle[e]`` stuck at 0 in the test that stops the idle count, in slice 3's merge buffer.
+In the mutated netlist it holds one entry's count, entry 18, in the ``!entry_idle[e][5]``
+enable of the step, so that count no longer stops at 32 but wraps through 63 to 0. The retire
+test still reads the true bit 5, so an idle partial entry becomes ready after 32 idle cycles as
+before, stays ready for 32 cycles, and then drops out for 32 cycles before it is ready again.
+Unlike 97 this is not equivalent: an idle entry that has not issued within its 32 ready cycles
+retires 32 cycles later than it would. That needs its bank to be kept from retiring it for
+all 32 cycles, by dump reads, which take the port first, and by older ready entries of the same
+bank, which go first, while the buffer holds 20 entries or fewer, because above 20 every entry
+that is not held is ready whatever its count. The later retirement changes no data at any port. A dump read takes every pre-dump
+entry of its line along whether or not the entry is ready, a later update to the line either
+coalesces into the entry or, once the entry has issued, allocates a new one, and the bank
+pipeline forwards the newest waiting line of a row. A load line is a full-mask write, so its
+entry is ready at once. What changes is the cycle in which the entry's place becomes free and
+its line is written to the macro, so at most the time for which ``upd_ready`` stays low and the
+spacing of a snapshot's beats. The interface leaves both free, and the workload's figures are
+unchanged, since the workload writes whole lines that retire at once. A quiet slice still
+empties within 64 cycles, well inside the slice rule of 128, so the slice's own bench would not
+see it either. A bench at the top's ports would need a cycle-exact model of the merge buffer's
+ages and retirements to tell the two apart.
+
 Slice 10, bit 1 of the offset of the write behind the head stuck at 1 in the registered unread
 test. The offset only grows, so the test can change from read to unread, and only for a line
 that the dump read in the last three reads. A head that counts as unread matches only an entry
@@ -177,6 +199,44 @@ need three issue cycles and the oldest has finished its merge by the cycle after
 the head is ready and blocks the retirement. Every issue is compared with all three places, so
 the data do not change. A dump read may now wait for a place, which the interface allows: a
 read waits only while all three places of its bank are in use. The mutant keeps that rule.
+
+Release 1.4's patched draw
+--------------------------
+
+Release 1.4 adds the LOST bit of ``ERROR_SNAPSHOT`` as a patch to a copy of the RTL (record
+"Release 1.4 function"). Its draw ran with ``signoff run signoff/ce_top_eco.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the patched copy at commit a691aff, with the ten
+released runs on the patched model's cases and the change's own run ``lost``::
+
+   PASS  coverage     3 of 3 items passed, 77 s
+   PASS  mutants      2 of 2 items passed, 560 s
+         note: survivor 22 (all): ... u_slice2.u_merge.pressure inverted in 'entry_mask[e] == 4'hf || entry_idle[e][5] || pressure' ...
+         note: survivor 27 (all): ... u_slice1.u_ingress.rd_credit stuck at 1
+         note: survivor 98 (control): ... bit 5 of 'entry_idle[e]' stuck at 0 in 'entry_idle[e] <= entry_idle[e] + 6'd1;' ... u_slice3.u_merge.entry_idle
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.3 (top run 33)
+     - Release 1.4, patched RTL
+     - Survivors
+   * - top, all
+     - 93.3%
+     - 28 of 30 (93.3%), 5 proved equivalent
+     - 22, 27
+   * - top, control
+     - 95%
+     - 19 of 20 (95%), 1 proved equivalent
+     - 98
+
+The survivors are the three that release 1.3's draw left, with the same places, so no survivor
+lies in ``ce_regs`` and none needed a new test. The draw has three mutants in ``ce_regs``, all
+caught: 8 (bit 1 of the ``ERROR`` clear inverted), 97 (the handshake term of the capture stuck
+at 1) and 101 (the VALID term of the capture inverted). None falls on the LOST logic itself,
+the miss term, the LOST register or bit 30 of the read multiplexer, so the draw says nothing
+about how well the bench covers them. Scratch mutants of that logic, run outside the
+repository, are listed in the record "Release 1.4 function".
 
 Left unchecked
 --------------
