@@ -50,8 +50,8 @@ described after the specification's checks.
      - ``clock-insertion``
      - ``scripts/clock_insertion.py``, ``scripts/clock_insertion.tcl``
      - ``clock-insertion-faults``
-   * - Clock arrival at every register, SRAM and slice clock pin of the ECO'd top against
-       release 1.3's top, at every corner
+   * - Clock arrival at every register and SRAM of the ECO'd top, the slices' among them,
+       against release 1.3's top, at every corner
      - ``clock-insertion-eco``
      - ``scripts/clock_insertion.py``, ``scripts/clock_insertion.tcl``
      - ``clock-insertion-eco-faults``
@@ -202,13 +202,13 @@ Clock arrival through a metal-only ECO
 Sign-off's ``clock_tree`` keep compares the tree's cells, places and sinks with the ECO's start,
 but not its wires. ``make clock-insertion-eco`` therefore times release 1.3's top
 (``build/ce_top``) and the ECO'd top (``build/ce_top_eco``) flat, each with the slices, in one
-session a corner, and compares the arrival at every clock pin of registers, SRAMs and slices,
-pin by pin. Both tops are read with the flow's own extraction (``eco.spef`` of the top's last
-routing stage and the ECO's ``final.spef``), and the slices with the slice's ``route.spef``, so
-that only the layouts differ. The check refuses two top SPEF files whose headers name different
-writers. It fails on a clock pin that one top has and the other lacks, on a pin that changes
-clock, on a session with unannotated nets or an unclocked pin, and on any pin that moves by more
-than the bound of its corner.
+session a corner, and compares the arrival at the clock pin of every register and SRAM, the
+slices' among them, pin by pin. Both tops are read with the flow's own extraction (``eco.spef``
+of the top's last routing stage and the ECO's ``final.spef``), and the slices with the slice's
+``route.spef``, so that only the layouts differ. The check refuses two top SPEF files whose
+headers name different writers. It fails on a clock pin that one top has and the other lacks, on
+a pin that changes clock, on a session with unannotated nets or an unclocked pin, and on any pin
+that moves by more than the bound of its corner.
 
 The ECO holds every clock wire, so an arrival can move only through the load that new wires
 couple onto a clock net. The bound takes the worst case of one new net running beside one clock
@@ -238,9 +238,9 @@ trunk, which moved the ``pclk`` registers by 22.6 ps at SS (record "Release 1.2 
 grounded capacitance of the clock leaf net of ``u_regs.response_data_q[30]`` made ten times
 larger on one side, and must fail on the registers of that leaf. It must also fail, before any
 session, when the two SPEF files carry different writers. Release 1.3's top against itself
-with the same SPEF gives a change of 0.00 ps at every one of its 36,910 clock pins at SS. With
-the capacitance of that leaf net made five times larger, 13 pins moved beyond the bound, the
-worst by +7.0 ps.
+with the same SPEF gave a change of 0.00 ps at every one of its 36,910 clock pins at SS. With
+the capacitance of that leaf net ten times larger, 28 pins moved beyond the bound, the worst by
++15.5 ps, and with five times, 13 pins, the worst by +7.0 ps.
 
 ECO wiring
 ----------

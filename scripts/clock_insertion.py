@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import statistics
 import sys
 import time
@@ -14,6 +15,11 @@ MODE = "func"
 # Registers on port paths stay within 5% of the period or 30 ps of the mean clock arrival, whichever is looser.
 PORT_SHARE = 0.05
 PORT_FLOOR = 30.0
+# A metal-only ECO holds every clock wire, so a register's arrival can move only by the load that new
+# wires couple onto the tree: at most 0.11 fF/um along 50 um of new wire beside one clock wire, on
+# the weakest tree buffer (BUFx12f), doubled for the slew passed down and a second stage.
+ARRIVAL_BOUND = {"SS": 6.6, "TT": 4.0, "FF": 2.8}
+SIDES = {"start": "release 1.3's top", "eco": "the ECO'd top"}
 
 
 def parse_clock(label, lines):
@@ -145,7 +151,75 @@ class Level:
         self.rows.append((clock, group, figures, offset, name, bar, verdict))
 
 
-def write_report(path, levels, seconds, estimate, elapsed):
+def spef_origin(path):
+    """Program and version that wrote a SPEF file, from its header."""
+    with open(path) as handle:
+        head = handle.read(4096)
+    found = [re.search(rf'^\*{key}\s+"([^"]*)"', head, flags=re.M) for key in ("PROGRAM", "VERSION")]
+    if not all(found):
+        raise CheckError(f"{path}: no *PROGRAM or *VERSION in the header")
+    return " ".join(match.group(1) for match in found)
+
+
+def session_faults(parsed, failures):
+    faults = input_faults(parsed) + failures
+    if failures:
+        return faults
+    if "annotation" not in parsed:
+        faults.append("no annotation result")
+    elif any(parsed["annotation"]):
+        unannotated, partial = parsed["annotation"]
+        example = f", such as {parsed['drivers'][0]}" if parsed["drivers"] else ""
+        faults.append(f"{unannotated} unannotated and {partial} partially unannotated nets{example}")
+    if parsed.get("unclocked"):
+        faults.append(f"{len(parsed['unclocked'])} clock pins without an arrival, such as {parsed['unclocked'][0]}")
+    if not parsed.get("pins"):
+        faults.append("no clock pin")
+    return faults
+
+
+def compare_arrivals(results, corners):
+    """Each clock pin's arrival on the ECO'd top against release 1.3's top, corner by corner."""
+    rows = []
+    failures = []
+    for corner in corners:
+        sides = {}
+        for side, title in SIDES.items():
+            parsed, session_failures = results[(side, corner)][:2]
+            faults = session_faults(parsed, session_failures)
+            failures += [(corner, f"{title}: {fault}") for fault in faults]
+            sides[side] = None if faults else {pin[5]: pin for pin in parsed["pins"]}
+        if None in sides.values():
+            continue
+        before, after = sides["start"], sides["eco"]
+        missing = sorted(set(before) - set(after))
+        added = sorted(set(after) - set(before))
+        if missing:
+            failures.append((corner, f"{len(missing)} clock pins of release 1.3's top missing, such as {missing[0]}"))
+        if added:
+            failures.append((corner, f"{len(added)} clock pins that release 1.3's top lacks, such as {added[0]}"))
+        moved = sorted(name for name in set(before) & set(after) if before[name][0] != after[name][0])
+        if moved:
+            failures.append((corner, f"{len(moved)} clock pins on another clock, such as {moved[0]} "
+                                     f"({before[moved[0]][0]} to {after[moved[0]][0]})"))
+        bound = ARRIVAL_BOUND[corner]
+        for clock in sorted({pin[0] for pin in before.values()}):
+            deltas = sorted((after[name][4] - pin[4], name) for name, pin in before.items()
+                            if pin[0] == clock and name in after and after[name][0] == clock)
+            if not deltas:
+                continue
+            values = [delta for delta, _ in deltas]
+            worst, name = max(deltas, key=lambda item: abs(item[0]))
+            beyond = sum(abs(value) > bound for value in values)
+            rows.append((corner, clock, len(values), statistics.fmean(values), values[0], values[-1], worst, name,
+                         bound, "FAIL" if beyond else "pass"))
+            if beyond:
+                failures.append((corner, f"{clock}: {beyond} of {len(values)} clock pins moved by more than "
+                                         f"{bound:.1f} ps against release 1.3's top, worst {name} {worst:+.1f} ps"))
+    return rows, failures
+
+
+def write_report(path, levels, seconds, estimate, elapsed, comparison=None):
     lines = []
     if estimate:
         lines.append("ESTIMATE: the top's own nets have no parasitics. These are NOT clock insertion results.")
@@ -161,8 +235,9 @@ def write_report(path, levels, seconds, estimate, elapsed):
                          f"{figures['min']:.1f}", f"{figures['max']:.1f}", f"{figures['skew']:.1f}", f"{offset:+.1f}",
                          "" if bar is None else f"{bar:.1f}", verdict))
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
-    for row in rows:
-        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    if len(rows) > 1 or comparison is None:
+        for row in rows:
+            lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
 
     # Insertion delay of the block alone, from its clock port
     alone = {}
@@ -197,18 +272,34 @@ def write_report(path, levels, seconds, estimate, elapsed):
         for row in balance:
             lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
 
-    lines.append("")
-    lines.append("Worst registers")
+    if comparison is not None:
+        rows, _ = comparison
+        table = [("corner", "clock", "pins", "mean change", "min", "max", "worst pin", "bound", "result")]
+        for corner, clock, count, mean, low, high, worst, name, bound, verdict in rows:
+            table.append((corner, clock, str(count), f"{mean:+.2f}", f"{low:+.2f}", f"{high:+.2f}",
+                          f"{name} {worst:+.2f}", f"{bound:.1f}", verdict))
+        lines.append("")
+        lines.append("Clock arrival on the ECO'd top less that on release 1.3's top, at the clock pin of every register "
+                     "and SRAM, the slices' among them, in ps")
+        widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
+        for row in table:
+            lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+
+    if levels:
+        lines.append("")
+        lines.append("Worst registers")
     for level in levels:
         for clock, group, figures, offset, name, bar, verdict in level.rows:
             if bar is not None:
                 lines.append(f"  {level.level} {level.corner} {clock} {group}: {name} at {offset:+.1f} ps")
     lines.append("")
-    for level in levels:
-        lines.append(f"session {level.level} {level.corner}: {seconds[(level.level, level.corner)]:.0f} s")
-    failures = [(level, failure) for level in levels for failure in level.failures]
-    for level, failure in failures:
-        lines.append(f"FAIL  {level.level} {level.corner}: {failure}")
+    for label, value in sorted(seconds.items()):
+        lines.append(f"session {' '.join(label)}: {value:.0f} s")
+    failures = [(f"{level.level} {level.corner}", failure) for level in levels for failure in level.failures]
+    if comparison is not None:
+        failures += [(f"compare {corner}", failure) for corner, failure in comparison[1]]
+    for label, failure in failures:
+        lines.append(f"FAIL  {label}: {failure}")
     if failures:
         verdict = f"CLOCK INSERTION FAIL ({len(failures)} failed, {elapsed:.0f} s)"
     elif estimate:
@@ -229,7 +320,13 @@ def main():
     common_arguments(parser, os.path.join("build", "checks", "clock_insertion.txt"))
     parser.add_argument("--sdc-dir", default=os.path.join(os.path.dirname(HERE), "constraints"),
                         help="folder of the SDC files, one for each level and mode (LEVEL_MODE.sdc)")
-    parser.add_argument("--levels", nargs="+", default=["block", "top"], choices=["block", "top"])
+    parser.add_argument("--levels", nargs="+", default=["block", "top"], choices=["block", "top", "compare"],
+                        help="compare: the arrivals of --eco-netlist against those of --start-netlist")
+    parser.add_argument("--start-netlist", default="", help="netlist of the top that a metal-only ECO started from")
+    parser.add_argument("--start-spef", default="", help="its SPEF, one file or a pattern with {corner}")
+    parser.add_argument("--eco-netlist", default="", help="netlist of the ECO'd top")
+    parser.add_argument("--eco-spef", default="",
+                        help="its SPEF, from the same extraction as --start-spef, one file or a pattern with {corner}")
     parser.add_argument("--excluded-ports", default="scan_en", help="ports whose registers are not port registers")
     parser.add_argument("--estimate-top", action="store_true",
                         help="development only: the top's nets without parasitics; never a result")
@@ -256,6 +353,24 @@ def main():
             designs["block"] = Design(alone, os.path.join(work, "block"))
         if not args.block_spef:
             raise CheckError("no --block-spef given")
+
+        # Both tops of the comparison from one extraction, so that only the layouts differ
+        if "compare" in args.levels:
+            for side, netlist, spef in (("start", args.start_netlist, args.start_spef),
+                                        ("eco", args.eco_netlist, args.eco_spef)):
+                if not netlist or not spef:
+                    raise CheckError(f"no --{side}-netlist or --{side}-spef given")
+                side_args = argparse.Namespace(**vars(args))
+                side_args.top_netlist = netlist
+                designs[side] = Design(side_args, os.path.join(work, side))
+                if not designs[side].blocks:
+                    raise CheckError(f"{netlist} instances no block of --block-netlist")
+            for corner in args.corners:
+                origins = {side: spef_origin(spef_file(spef, corner))
+                           for side, spef in (("start", args.start_spef), ("eco", args.eco_spef))}
+                if origins["start"] != origins["eco"]:
+                    raise CheckError(f"{corner}: the ECO'd top's SPEF was written by {origins['eco']}, release 1.3's "
+                                     f"by {origins['start']}; the comparison needs one extraction")
         sessions = []
         for key, design in designs.items():
             os.makedirs(design.work, exist_ok=True)
@@ -263,6 +378,9 @@ def main():
                 environment = design.environment(MODE, corner, os.path.join(args.sdc_dir, f"{design.top}_{MODE}.sdc"))
                 if key == "top":
                     spef = design.parasitics(corner, args.top_spef, args.block_spef, args.estimate_top)
+                elif key in SIDES:
+                    spef = design.parasitics(corner, args.start_spef if key == "start" else args.eco_spef,
+                                             args.block_spef, False)
                 else:
                     first = designs["top"].blocks[0] if "top" in designs else ""
                     spef = ["-", spef_file(args.block_spef, corner, first)]
@@ -273,7 +391,8 @@ def main():
                     "FLAT_ESTIMATE": "1" if key == "top" and args.estimate_top else "0",
                     "FLAT_EXCLUDED_PORTS": args.excluded_ports,
                 })
-                sessions.append(((design.top, corner), environment, os.path.join(design.work, corner)))
+                label = (key, corner) if key in SIDES else (design.top, corner)
+                sessions.append((label, environment, os.path.join(design.work, corner)))
         results = run_all(sessions, args.jobs, args.timeout, args.sta.split(),
                           os.path.join(HERE, "clock_insertion.tcl"), "CLOCK", parse_clock)
     except (CheckError, OSError) as error:
@@ -283,9 +402,11 @@ def main():
 
     levels = [Level(level, corner, parsed, failures, args.block_clock)
               for (level, corner), (parsed, failures, _, _) in sorted(
-                  results.items(), key=lambda item: (item[0][0] != "ce_slice", list(CORNERS).index(item[0][1])))]
+                  results.items(), key=lambda item: (item[0][0] != "ce_slice", list(CORNERS).index(item[0][1])))
+              if level not in SIDES]
+    comparison = compare_arrivals(results, args.corners) if "compare" in args.levels else None
     seconds = {label: result[2] for label, result in results.items()}
-    failures = write_report(args.out, levels, seconds, args.estimate_top, time.time() - start)
+    failures = write_report(args.out, levels, seconds, args.estimate_top, time.time() - start, comparison)
     if failures:
         return 1
     return 3 if args.estimate_top else 0
