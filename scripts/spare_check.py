@@ -574,10 +574,11 @@ def check(args, report):
         ends["spare flop" if inst.startswith("spare_") else "functional flop"] += 1
     used_flops = sum(name in used for name in flops)
     report.rule(not wrong and flops, "flop outputs",
-                f"{len(flops)} spare flops, QN " + (f"(and the {used_flops} used ones' to their logic) " if used_flops
-                                                    else "only ") + "to the next link of the same clock "
+                f"{len(flops)} spare flops, QN " + ("" if used_flops else "only ") + "to the next link of the same clock "
                 f"({', '.join(f'{count} to a {end}' for end, count in sorted(ends.items())) or 'none'}), "
-                f"{buffered} through hold buffers" + (f"; {len(wrong)} not: {such_as(wrong)}" if wrong else ""))
+                f"{buffered} through hold buffers" +
+                (f", and QN of {plural(used_flops, 'used flop')} to its logic too" if used_flops else "") +
+                (f"; {len(wrong)} not: {such_as(wrong)}" if wrong else ""))
 
     # Tie cells drive only spare inputs
     tie_cells = [name for name in spares if SPARE.match(name).group(2) in ("tielo", "tiehi")]
