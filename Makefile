@@ -71,7 +71,7 @@ print-ci-steps:
 # read from runs/signoff.csv, which holds this build's figures only then.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
 	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity check-eco-routes \
-	check-cases check-spares-slice check-spares-eco check-release-1-3-sums check-eco-cases
+	check-cases check-spares-slice check-spares-eco check-release-1-3-sums check-eco-cases clock-insertion-eco
 
 .PHONY: signoff-slice signoff-top signoff-eco own-checks release-slice release-top release-eco
 

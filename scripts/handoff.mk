@@ -113,11 +113,12 @@ $(HANDOFF_DIR)/ce_slice/ce_slice_spares.txt: $(HANDOFF_WORK)/ce_slice/spares.inp
 $(HANDOFF_WORK)/ce_top/spares.inputs: FORCE $(HANDOFF_BUILD_ce_top)/final.def $(HANDOFF_DIR)/ce_top/ce_top.v \
 		$(HANDOFF_DIR)/ce_slice/ce_slice.v $(HANDOFF_SPARE_FLOW)
 	$(call stamp,$(HANDOFF_BUILD_ce_top)/final.def $(HANDOFF_DIR)/ce_top/ce_top.v $(HANDOFF_DIR)/ce_slice/ce_slice.v \
-		$(HANDOFF_SPARE_FLOW))
+		$(HANDOFF_SPARE_FLOW) $(wildcard $(HANDOFF_BUILD_ce_top)/used_spares.txt))
 
 $(HANDOFF_DIR)/ce_top/ce_top_spares.txt: $(HANDOFF_WORK)/ce_top/spares.inputs
 	$(PYTHON) scripts/spare_report.py --def $(HANDOFF_BUILD_ce_top)/final.def --netlist $(HANDOFF_DIR)/ce_top/ce_top.v \
-		--top ce_top --block $(HANDOFF_DIR)/ce_slice/ce_slice.v --run "$(HANDOFF_TOP_RUN)" --out $@
+		--top ce_top --block $(HANDOFF_DIR)/ce_slice/ce_slice.v --run "$(HANDOFF_TOP_RUN)" \
+		$(if $(wildcard $(HANDOFF_BUILD_ce_top)/used_spares.txt),--used-spares $(HANDOFF_BUILD_ce_top)/used_spares.txt) --out $@
 
 # Scan flush through every chain of the hand-off netlists, which shows each chain's length and
 # polarity in simulation as the scan description gives them

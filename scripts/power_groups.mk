@@ -21,6 +21,7 @@ POWER_TOP := --level ce_top --synth $(TOP_DIR)/synth.v --netlist $(POWER_TOP_RUN
 	--sdc constraints/ce_top_func.sdc --config $(POWER_TOP_CONFIG) --platform $(POWER_PLATFORM) \
 	--liberty $(POWER_PLATFORM)/lib/NLDM/fakeram7_64x256.lib --liberty $(BUILD)/ce_slice/views/ce_slice_TT.lib \
 	--block ce_slice=$(POWER_DIR)/ce_slice.txt --work $(POWER_DIR) \
+	$(if $(wildcard $(RELEASE_TOP_DIR)/used_spares.txt),--used-spares $(RELEASE_TOP_DIR)/used_spares.txt) \
 	$(POWER_STD_LEF) --lef $(POWER_PLATFORM)/lef/fakeram7_64x256.lef --lef $(BUILD)/ce_slice/views/ce_slice.lef
 
 .PHONY: power-groups power-groups-faults

@@ -28,7 +28,7 @@ GROUPS = ("macros", "hardened blocks", "clock tree", "registers", "hold buffers"
 INSERTED_GROUP = {"clock tree": "clock tree", "hold repair": "hold buffers", "setup repair": "setup and electrical repair",
                   "electrical repair": "setup and electrical repair", "port buffers": "port buffers",
                   "tie": "other logic", "other": "other logic", "spare cells": "spares", "spare clock tree": "spares",
-                  "spare hold buffers": "spares"}
+                  "spare hold buffers": "spares", "used spares": "other logic"}
 
 
 class PowerError(Exception):
@@ -119,7 +119,7 @@ def read_table(path):
     return power
 
 
-def group_of(name, master, synthesized, blocks, serving):
+def group_of(name, master, synthesized, blocks, serving, used):
     if cell_counts.is_block(master):
         return "hardened blocks" if master in blocks else "macros"
     if cell_counts.PHYSICAL.match(master):
@@ -130,7 +130,7 @@ def group_of(name, master, synthesized, blocks, serving):
         if REGISTER.match(master):
             return "registers"
         return "other logic"
-    return INSERTED_GROUP[cell_counts.kind_of(name, master, synthesized, serving=serving)]
+    return INSERTED_GROUP[cell_counts.kind_of(name, master, synthesized, serving=serving, used=used)]
 
 
 def split(args):
@@ -153,14 +153,16 @@ def split(args):
         synth = cell_counts.Netlist(args.synth)
         final = cell_counts.Netlist(args.netlist)
         synthesized = set(synth.masters)
-        serving = cell_counts.spare_servants(final, cell_counts.Graph(final, directions), directions, synthesized)
+        used = cell_counts.read_used_spares(args.used_spares) if args.used_spares else frozenset()
+        serving = cell_counts.spare_servants(final, cell_counts.Graph(final, directions), directions, synthesized,
+                                             used=used)
     except cell_counts.CountError as error:
         raise PowerError(str(error))
 
     rows = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     spare_parts = defaultdict(int)
     for name, master in final.masters.items():
-        group = group_of(name, master, synthesized, blocks, serving)
+        group = group_of(name, master, synthesized, blocks, serving, used)
         if group is None:
             continue
         if group == "spares":
@@ -234,6 +236,7 @@ def main():
                         help="NAME=REPORT: a hardened block and its own report from this script (repeat)")
     parser.add_argument("--work", required=True, help="folder for the timer's table and log")
     parser.add_argument("--report", help="file for the table, beside standard output")
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only ECO uses, which count as logic")
     parser.add_argument("--sta", default="sta", help="timer command")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the timer")
     args = parser.parse_args()

@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--top", required=True, help="module of the level")
     parser.add_argument("--block", action="append", default=[], help="netlist of a hardened block in the level")
     parser.add_argument("--run", required=True, help="the layout run of the files")
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only ECO uses (tab-separated, header "
+                        "instance, master, pins, use)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -40,6 +42,22 @@ def main():
         chains, _, masters = trace(level, blocks)
     except (CheckError, TraceError, KeyError, IndexError, ValueError, OSError) as error:
         sys.exit(f"spare_report: {error}")
+
+    # What each spare that an ECO took now does
+    uses = {}
+    if args.used_spares:
+        try:
+            with open(args.used_spares) as handle:
+                rows_read = [line.split("\t") for line in handle.read().splitlines()
+                             if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            sys.exit(f"spare_report: {error}")
+        if not rows_read or rows_read[0] != ["instance", "master", "pins", "use"]:
+            sys.exit(f"spare_report: {args.used_spares} has no header instance, master, pins, use")
+        for fields in rows_read[1:]:
+            if len(fields) != 4:
+                sys.exit(f"spare_report: {args.used_spares}: line not understood: {fields}")
+            uses[fields[0]] = f"{fields[3]} ({fields[2]})"
 
     place = {}
     for chain in chains:
@@ -98,7 +116,7 @@ def main():
             domain = "/".join(sorted(group_domains.get(match.group(1), set()))) or "-"
             chain = position = "-"
         rows.append((name, masters[name], f"{component['x']:.3f}", f"{component['y']:.3f}", component["orient"],
-                     ties.get(name, "-"), domain, chain, position))
+                     ties.get(name, "-"), domain, chain, position, "used" if name in uses else "free"))
 
     groups = sorted({SPARE.match(name).group(1) for name in spares})
     kinds = defaultdict(int)
@@ -122,9 +140,16 @@ def main():
         f"# {len(spares)} cells in {len(groups)} groups: " +
         ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())),
         f"# Chain lengths with the spare flops: {lengths}",
-        "",
+        "#",
+        "# A spare that a metal-only ECO took is marked used (last column), its inputs are off the ties, and",
+        "# it is listed here with what it now does and its pins.",
     ]
-    header = ("name", "cell", "x", "y", "orient", "tie", "domain", "chain", "position")
+    missing = sorted(set(uses) - set(spares))
+    if missing:
+        sys.exit(f"spare_report: {missing[0]} is listed as used but is no spare cell of {args.def_file}")
+    lines += [f"#   {name}: {use}" for name, use in sorted(uses.items())]
+    lines += [f"# {len(uses)} spares used, {len(spares) - len(uses)} free", ""]
+    header = ("name", "cell", "x", "y", "orient", "tie", "domain", "chain", "position", "state")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:
         lines.append("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
