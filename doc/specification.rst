@@ -1724,7 +1724,11 @@ cells" (1.8 ps per um behind an x1 gate), from its pins' spread in release
 um) and the clear (40 um), all on paths from registers with over 300 ps of
 slack. Every existing net that the edit loads or cuts was priced against its
 worst path in release 1.3's sign-off (a session of that run's own database,
-Liberty and extraction, read by ``eco/net_slack.tcl``).
+Liberty and extraction, read by ``eco/net_slack.tcl``). The last column is
+the same reading of ECO 2's sign-off run (record "Release 1.4 ECO"). Before
+the first routing run ``snap_error`` was priced on the net into the
+handshake's AND4 and bit 30 at the OR5's output (+162.0 ps), and the rows of
+``_08592_`` and ``_16289_`` were read after ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -1733,42 +1737,54 @@ Liberty and extraction, read by ``eco/net_slack.tcl``).
      - Added
      - Estimate at SS
      - Release 1.3 worst setup (SS), hold (FF)
+     - ECO 2, same session
    * - ``_17507_`` (report handshake, out of reset)
      - a NAND2 input, 14 um
      - 29 ps
      - +69.4 ps, +43.5 ps
+     - +38.0 ps (LOST's D), +55.9 ps
    * - ``_08584_`` (VALID's QN)
      - a NOR2 input, 16 um
      - 32 ps
      - +188.3 ps, +17.2 ps
+     - +130.7 ps, +32.0 ps
    * - ``net5603`` (core reset)
      - a NOR2 input, 2 um
      - 7 ps
      - +189.0 ps, +114.4 ps
+     - +174.6 ps, +118.4 ps
    * - ``net20986`` (address mismatch)
      - two NOR2 inputs, 15 um
      - 30 ps
      - +175.1 ps, no hold path (APB side)
+     - +122.6 ps, no hold path
    * - ``_10604_`` (access and write)
      - a NAND2 input, 12 um
      - 24 ps
      - +300.7 ps, +118.4 ps
+     - +285.4 ps, +125.3 ps
    * - ``_14548_`` (data bit 31, inverted)
      - a NOR2 input, 26 um
      - 49 ps
      - over 9 ns (``pclk``), +92.5 ps
+     - +409.7 ps (LOST's D), +112.0 ps
    * - ``_08592_`` (``snap_error_q``'s QN)
      - an INV input, 8 um
      - 17 ps
-     - +388.5 ps, +127.3 ps
+     - +237.7 ps (the ``de_snap_error`` output), +26.8 ps
+     - +207.5 ps, +36.7 ps
    * - ``_16289_`` into the OR5 (cut)
      - an AO22 stage, 9 um
      - 42 ps
-     - +162.0 ps, +173.1 ps
+     - +275.1 ps, +176.0 ps
+     - +154.4 ps, +226.2 ps
 
 The tightest is ``_17507_``, whose path from the ``de_snap_ready`` port was
 once the top's worst. Its 69 ps cover the added load, so the NAND2 takes it
-there rather than behind a spare buffer. Adding load only delays the paths
+there rather than behind a spare buffer. The estimate for ``_08592_`` was
+low: the INVx2 and its wire on the register's weak QN cost the
+``de_snap_error`` output 30 ps (33.0 ps of clock-to-output in the SS view),
+which its 238 ps of slack still cover. Adding load only delays the paths
 through a net, so no existing hold slack falls. The one new path from a port,
 ``de_snap_ready`` to the LOST register, shares VALID's leaf and all of VALID's
 logic up to ``_17507_``, and then passes three gates where VALID's path passes
