@@ -219,3 +219,15 @@ from the manifest step above.
 The DRC windows of release 1.1 were read on release 1.3's layouts too: slice seeds 2 to 10 and
 top seeds 2 to 4 all passed with no judged marker (record "DRC windows of the release layouts",
 section "Release 1.3").
+
+Static IR drop
+--------------
+
+The rise of the top's static drop from 0.88% (release 1.1) to 1.32% is traced in the record
+"Release 1.3: the rise of the top's static IR drop". The grid, outline and macro places are the
+same in both releases. The 529 inverters that drive the ``fetch_out`` pins draw the same power,
+but the tree stage's timing repair moved most of them into the two north corners of the
+``fetch_stage2`` fence, at the column's weakest supply points, where the worst drop now lies.
+Moved back to their places before that repair on a copy of the final database, they give a
+worst drop of 0.89%. Release 1.4 is metal-only and keeps these places, so its drop stays near
+1.32%, within the 2% share.

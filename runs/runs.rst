@@ -764,3 +764,19 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - 6,465.3
+   * - ``release_1_4_eco`` ECO 1 (twelve spares, the bit-30 OR on ``spare_g16``'s AO22)
+     - ECO final; the spare check failed on AO22 reach (35 cells at 42 um)
+     - +30.6 (router's extraction)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0; no held net given back
+     - 6,465.3, no cell changed
+   * - ``release_1_4_eco`` ECO 2 (the OR on ``spare_g15``'s AO22)
+     - GDS and sign-off without DRC, mutants and coverage: 26 checks passed
+     - +33.0
+     - 0
+     - +9.6
+     - 0
+     - 0; no held net given back
+     - 6,465.3, no cell changed
