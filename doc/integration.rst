@@ -10,13 +10,60 @@ are given in "Warminster-CE interface", and the placement of data in the
 staging RAM in "Memory map". This note covers what those documents leave to
 the chip, and the views that ``make handoff`` writes for it.
 
-Release 1.3 is a base-layer spin of release 1.2: the same function, with
-``ERROR_SNAPSHOT`` at 0x88 now in the RTL, both levels laid out again by the
-released flow, and spare cells at both levels for later metal-only fixes. It
-keeps release 1.2's outline and every pin. The figures below are those of
-release 1.1, slice run 28 and top run 29, from commit 591e1ba, unless they are
-marked as release 1.3's (slice run 30 and top run 33), release 1.2's (top run
-30) or release 1.0's (slice run 27 and top run 28).
+Release 1.4 is a metal-only ECO on release 1.3: ``ERROR_SNAPSHOT`` at 0x88
+gains its LOST bit, built from release 1.3's spare cells and wired on M1 to
+M4, while every cell, the fill, V4 and every layer above it, the outline and
+every pin stay as they are. The slices are release 1.3's, byte for byte.
+Release 1.3 was a base-layer spin of release 1.2, with ``ERROR_SNAPSHOT`` in
+the RTL, both levels laid out again and spare cells at both levels. The
+figures below are those of release 1.1, slice run 28 and top run 29, from
+commit 591e1ba, unless they are marked as release 1.4's (top run 33 with
+release 1.4 ECO 2, slice run 30), release 1.3's (slice run 30 and top run
+33), release 1.2's (top run 30) or release 1.0's (slice run 27 and top run
+28).
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 (top run 33 with release 1.4 ECO 2 and slice run 30, records
+"Release 1.4 ECO" and "Release 1.4 function") changes one register field and
+the metal of the top. For the chip it changes the following.
+
+- Function. Bit 30 of ``ERROR_SNAPSHOT`` is LOST: a failing report that
+  arrives while VALID is set and is not captured sets it, and the write that
+  clears VALID clears it (document "Interface", section "ERROR_SNAPSHOT").
+  It reads 0 in releases 1.2 and 1.3. No port and no other register changes.
+- Layers. Only M1 to M4 and the vias V1 to V3 are drawn again, and only on
+  the 29 nets whose pins the change moved. Every other wire keeps its shape,
+  and V4 to V9 and M5 to M9 are release 1.3's, with the fill and every cell
+  in its place (sign-off's ``frozen`` check, 0 changes). Masks of the base
+  layers and of V4 and above can be reused from release 1.3.
+- Outline and pins. Unchanged: the die, the core, every pin and the pin order
+  are release 1.3's, and the LEF abstract is identical to release 1.3's, byte
+  for byte.
+- Spare cells. Twelve of the top's 615 spares are now logic: the LOST
+  register on ``spare_g33_flop0``, eight gates and three repeaters. The
+  hand-off's spare-cell report marks them used, with what each now does and
+  its pins, and lists the 603 that are left. Every cell of the top still has
+  an unused spare of each kind within 40 um. The slices' spares are
+  untouched.
+- Clocks. The trees keep their cells, sinks and wires. No register's clock
+  arrival moved by more than 0.56 ps at SS, 0.37 ps at TT or 0.24 ps at FF
+  from release 1.3's (``make clock-insertion-eco``).
+- Scan. The chains keep their order, lengths and polarity: the LOST register
+  was a spare flop on chain 3 already, and its D now takes the function. Test
+  patterns made from release 1.3's ``ce_top_scan.txt`` still shift, but their
+  expected capture values change where the new logic is observed.
+- Timing views. Against release 1.3's views (``scripts/compare_views.py``,
+  first entry of each table) 7 of the 8,108 tables move by more than 0.5 ps,
+  all on draw-engine ports. The ``de_snap_error`` output is 33.0 ps later at
+  SS (14.1 ps at FF), since the repeater that takes ``snap_error`` into the
+  new logic loads its register. The ``de_snap_ready`` input's setup
+  constraint rises by up to 5.7 ps at SS and 8.9 ps at FF, for the new path
+  into the LOST register, and its hold constraint falls by 20.9 ps at SS.
+  ``de_snap_version[5]`` is 2.1 ps later at SS, from the coupling of a new wire.
+  The chip's timing of the draw-engine handshake must be run again on release
+  1.4's views; every other port keeps release 1.3's tables within 0.5 ps.
 
 Changes from release 1.2
 ------------------------

@@ -140,8 +140,8 @@ handoff-top: $(HANDOFF_FILES_ce_top)
 
 # Manifest: release, commit, layout runs, what changed for integration (from the integration
 # notes) and every file's sum
-HANDOFF_RELEASE ?= 1.3
-HANDOFF_CHANGES ?= Changes from release 1.2
+HANDOFF_RELEASE ?= 1.4
+HANDOFF_CHANGES ?= Changes from release 1.3
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/SHA256SUMS doc/integration.rst scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
