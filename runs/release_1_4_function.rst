@@ -105,7 +105,8 @@ the check fails on each::
    FAIL  build/checks_eco_cases/broken/bit29/error_snapshot_items.hex:550: ffffffff0e001000308800004, tests/cases/error_snapshot_items.hex has ffffffff08001000308800004
    FAIL  build/checks_eco_cases/broken/error/registers_items.hex:28: fffffffb84000000008000004, tests/cases/registers_items.hex has fffffffb80000000008000004
 
-Neither target is in CI yet.
+CI and the own checks of ``make signoff`` run ``check-eco-cases``. The fault target runs by hand,
+as the other fault targets do.
 
 The bench on the patched RTL
 ----------------------------
