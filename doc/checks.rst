@@ -68,6 +68,11 @@ described after the specification's checks.
      - ``check-cases``, also in CI
      - ``scripts/cases_check.py``
      - ``check-cases-faults``
+   * - Release 1.4's cases: the patched model's cases of the ten released runs equal the
+       committed ones but for bit 30 of reads of ``ERROR_SNAPSHOT``
+     - ``check-eco-cases``, also in CI
+     - ``scripts/eco_cases_check.py``
+     - ``check-eco-cases-faults`` (bit 29 of a read of 0x88, bit 30 of a read of ERROR)
    * - Spare cells: the planned groups and mix, tied inputs and open outputs, spare flops
        clocked, scan-enabled and chained, and every functional cell within reach of a spare of
        each kind

@@ -764,6 +764,14 @@ the level's standard cells, without macros and slices.
      - 0
      - 0
      - 6,465.3
+   * - ``release_1_4_function`` (patched model's cases, the run ``lost``, bench and mutants on the patched RTL)
+     - function only: bench 11 runs pass, mutants 93.3% and 95% (survivors 22, 27, 98); the patched cases fail on release 1.3's netlist as they should
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
    * - ``release_1_4_eco`` ECO 1 (twelve spares, the bit-30 OR on ``spare_g16``'s AO22)
      - ECO final; the spare check failed on AO22 reach (35 cells at 42 um)
      - +30.6 (router's extraction)
