@@ -13,20 +13,23 @@ slice keeps its 8 KB on four 256x64 macros.
 
 The top's floorplan (top run 33): four slices about a central column that
 holds the dump buffer's two 64x256 macros and the top's logic, with the pin
-sides. The routed layouts are in `doc/images/ce_top_routed.png` and
+sides. The routed layouts are in `doc/images/ce_top_eco_routed.png` (release
+1.4), `doc/images/ce_top_routed.png` (release 1.3) and
 `doc/images/ce_slice_routed.png`.
 
-**Status: release 1.3, signed off at both levels.** Release 1.3 is a
-base-layer spin of release 1.2: the `ERROR_SNAPSHOT` register that release
-1.2 added by an ECO is in `rtl/` and `model/`, both levels are laid out again
-by the released flow with spare cells for later metal-only fixes, and the top
-keeps release 1.2's outline and every pin. Both levels were built from a clean
-checkout into an empty build folder at 8 threads and signed off with `make
-release` (record "Release 1.3"): `SIGNOFF PASS` for `ce_slice` (slice run 30)
-and `ce_top` (top run 33), with `--record` and with `--release`, and every
-project check passed. Release 1.1's own targets on the engine's cells and
-power stay missed (`make job-targets`, open items), so `make release` ends with
-that check's error.
+**Status: release 1.4, release run in progress.** Release 1.4 gives
+`ERROR_SNAPSHOT` its LOST bit by a metal-only ECO on release 1.3's final top:
+twelve of release 1.3's spare cells take the new logic, 29 nets are routed
+again on M1 to M4, and every cell, the fill, the layers from V4 up, the
+outline and every pin stay as release 1.3 left them. Release 1.3's sources
+and flow are unchanged at the head and rebuild its slice and top byte for
+byte, and the RTL and model changes are patches in `eco/`. ECO 2 passed every
+sign-off check that it ran (all but DRC, mutants, coverage and the whole-run
+checks), and the slice passed a whole run (records "Release 1.4 ECO" and
+"Release 1.4 function"). The release run, `make release` from a clean
+checkout into an empty build folder at 8 threads, had not ended when this was
+written. Release 1.1's own targets on the engine's cells and power stay
+missed (`make job-targets`, open items).
 
 ## Targets and measured results
 
@@ -61,6 +64,53 @@ each layout.
 | Equivalence, DRC, LVS | proved, clean | proved, no judged marker (also on slice seeds 2 to 10 and top seeds 2 to 4), matched at both levels | slice 30, top 33 |
 | Scan and reset | full scan, synchronous resets | every flop on a chain, spares included (36,892 in 21 chains), all chains flush; reset check passes on RTL and both netlists | release run own checks |
 | Spare cells | the release's own target | 20 groups (300 cells) a slice, 41 (615) at the top, all tied, chained and within 40 um of every functional cell (`make check-spares-*`) | slice 30, top 33 |
+
+## Release 1.4
+
+- What it adds: the LOST bit (bit 30) of `ERROR_SNAPSHOT`, set by a failing
+  report that arrives while VALID is set and is not captured, and cleared
+  with VALID (`doc/interface.rst`). No port and no other register changes.
+- How it is made: as a metal-only ECO on release 1.3's final top, which the
+  head rebuilds byte for byte from release 1.3's unchanged `rtl/`, `model/`,
+  constraints and flow (`make check-release-1-3-sums`). The RTL and model
+  changes are `eco/rtl.patch` and `eco/model.patch`, which `make eco-src`
+  applies to a copy in the build folder; the patched RTL's synthesis is the
+  reference for equivalence. `make eco-final` connects twelve spare cells
+  (`eco/edit.tcl`), routes the 29 nets whose pins changed on M1 to M4 with
+  every other wire held and no clock net or net on V4 and above ever given
+  back (`eco/wire.tcl`, `eco/route.tcl`), and writes the final views
+  (`eco/finish.tcl`). The map of the change onto the spares, with the price
+  of every net it loads, is in the specification, section "Release 1.4 ECO".
+  The ECO'd top is signed off under `signoff/ce_top_eco.toml`, with a
+  `[frozen]` table on release 1.3's top and its own goals.
+- Testbench: the ten released runs on cases that the patched model writes,
+  which `make check-eco-cases` holds to the committed cases but for bit 30 of
+  reads of 0x88, and one run of the ECO's own, `lost`, for the cases that no
+  released run reaches (record "Release 1.4 function"). The patched cases
+  fail on release 1.3's netlist, in error_snapshot and lost only.
+- Layout: ECO 1 took the OR of bit 30 from the only AO22 of its square and
+  failed the spare reach; ECO 2 takes it from a square with two groups
+  (record "Release 1.4 ECO").
+- For integration: the same outline, pins, LEF, cells, clock trees and chains;
+  M1 to M4 drawn again on 29 nets; the `de_snap_error` output 33.0 ps later at
+  SS in the timing view (`doc/integration.rst`, section "Changes from release
+  1.3", which the hand-off manifest repeats).
+
+| Figure | Release 1.3 (slice 30 / top 33) | Release 1.4 (slice 30 / top 33 with ECO 2) | Bound |
+|---|---|---|---|
+| Sign-off, slice / top | PASS / PASS | PASS / 26 checks pass in ECO 2's partial run (`ce_top_eco`) | SIGNOFF PASS |
+| Cells added, removed, resized, moved at the top | | 0, 0, 0, 0 | 0 each |
+| Nets rerouted | | 29 | at most 29 (the edit's nets) |
+| Base layers, ports, clock tree, pins, pin order, outline, V4 to M9 | | unchanged (sign-off's `frozen`) | unchanged |
+| Layers drawn again | | M1 to M4, V1 to V3 | the fewest the new wires need |
+| Setup / hold slack, top | +32.8 / +9.6 ps | +33.0 / +9.6 ps | at least 0 |
+| Clock arrival of any register against release 1.3 | | at most 0.56 ps (SS) | bound derived in `doc/checks.rst` |
+| Spares used at the top, reach of the unused ones | 0 of 615, 40 um | 12 of 615, every cell within 37.02 um | 40 um |
+| `de_snap_error` clock-to-output, SS view | 677.5 ps | 710.5 ps | the port budget |
+| Testbench runs of the top | 10 | 11 (`lost` added) | |
+| Snapshot of 1,024 beats, W gap, update stalls | 1,035 cycles, 0, 0 | 1,035, 0, 0 | 1,040, 0, 0 |
+| Mutants of the top | 93.3% and 95% | 93.3% and 95% (patched RTL) | 85% and 70% |
+| Scan flops, chains | 36,892 in 21 | 36,892 in 21, same order and polarity | |
 
 ## Release 1.3
 
@@ -217,19 +267,15 @@ each layout.
 ## How each release is built
 
 Each release is built from its own commit with `make release`, from a clean
-checkout into an empty build folder at 8 threads. The head builds release 1.3
-only.
+checkout into an empty build folder at 8 threads. The head builds release 1.4:
+release 1.3's slice and top, byte for byte, and the ECO on that top.
 
 | Release | Commit | Build |
 |---|---|---|
 | 1.1 | 591e1ba | `git checkout 591e1ba`, then `make release` |
 | 1.2 | d17db9b | `git checkout d17db9b`, then `make release`: release 1.1's top and the ECO on it |
-| 1.3 | the head | `make release` |
-
-Release 1.2's register is part of `rtl/` and `model/` at the head (record
-"Release 1.3 sources"), so the head holds none of release 1.2's ECO stages.
-`eco/route.tcl` keeps only its routing of the changed nets with every other
-wire held, for a metal-only ECO of a later release.
+| 1.3 | 08ac9a8 | `git checkout 08ac9a8`, then `make release`; the head also rebuilds its layouts (`make final-slice final-top`) |
+| 1.4 | the head | `make release`: release 1.3's layouts and the ECO on its top |
 
 ## Building and testing
 
@@ -240,16 +286,20 @@ list of open items); the testbench, coverage and mutants through sign-off at the
 the testbench at the slice; the slice's synthesis, floorplan, power grid, scan,
 placement and floorplan check; the equivalence proof of the slice's placed
 netlist; the scan flush and the four-state reset check; the early sign-off of both
-levels (the slice on its placed DEF, the top on its synthesized netlist); and the
+levels (the slice on its placed DEF, the top on its synthesized netlist); the
 check that the reference model still writes the committed cases and that these
-equal release 1.2's byte for byte.
+equal release 1.2's byte for byte; the check of release 1.4's patched cases
+against them; and sign-off's design and bench on release 1.4's patched copy.
 
-`make signoff` builds both levels from a clean checkout to GDS, runs the sign-off
-command on the slice and then on the top, then the project's own checks on the
-final netlists (`make own-checks`: floorplan with the released die and pins,
-scan flush, reset, flat timing, clock insertion, SLVT share, capacity, the routes
-of the top's timing ECO, the cases, and the spare cells of both levels), and then
-writes the hand-off views and reads them back. Every part runs even when an
+`make signoff` builds both levels from a clean checkout to GDS, release 1.3's
+top and release 1.4's ECO on it, runs the sign-off command on the slice and then
+on the ECO'd top, then the project's own checks on the final netlists (`make
+own-checks`: floorplan with the released die and pins, scan flush, reset, flat
+timing, clock insertion, SLVT share, capacity, the routes of the top flow's
+timing ECO, the cases and release 1.4's cases, the spare cells of the slice and
+of the ECO'd top, release 1.3's layout sums, and every register's clock arrival
+against release 1.3's), and then writes the hand-off views of the slice and the
+ECO'd top and reads them back. Every part runs even when an
 earlier one fails, and the target fails if any did. In the release 1.0 run, on 15
 cores at 8 threads, the layouts took 10 minutes, the slice's sign-off 11 and
 the top's 28, the own checks 17 and the hand-off with its read-back 10.
@@ -268,6 +318,10 @@ Other targets:
   three runs of the slice's own bench in Verilator (sign-off's bench runs all
   ten top runs, error_snapshot included); `make cases` regenerates the top's
   inputs from the reference model.
+- `make eco-src` writes release 1.4's patched copy of the sources and its
+  cases, `make synth-eco` synthesizes it, and `make eco-edit`, `make
+  eco-route`, `make eco-final` and `make abstract-eco` run the ECO's stages
+  on release 1.3's final top and write its views.
 - `make spares-slice` and `make spares-top` run the layout up to the spare
   cells; `make check-spares-slice` and `make check-spares-top` check them on
   the final layouts.
@@ -293,8 +347,11 @@ Other targets:
 - `make scan-flush-faults`, `reset-check-faults`, `count-checks-faults`,
   `flat-timing-faults`, `clock-insertion-faults`, `handoff-readback-faults`,
   `drc-windows-faults`, `job-targets-faults`, `power-groups-faults`,
-  `repair-classes-faults`, `check-cases-faults` and `check-spares-faults` run
-  each project check on a broken copy and pass only when the check fails.
+  `repair-classes-faults`, `check-cases-faults`, `check-spares-faults`,
+  `check-spares-eco-faults`, `check-eco-cases-faults`,
+  `clock-insertion-eco-faults`, `check-release-1-3-sums-faults` and
+  `check-floorplan-pins-faults` run each project check on a broken copy and
+  pass only when the check fails.
 
 The project needs the machine's sign-off command (`signoff`), which judges what
 the project builds, and four tools for synthesis, layout, simulation and
@@ -316,41 +373,66 @@ OpenROAD-flow-scripts.
 
 ## Open items
 
-Release 1.3, open with figure and cause (record "Release 1.3"):
+Release 1.4, open with figure and cause (records "Release 1.4 ECO" and
+"Release 1.4 function"):
 
 - Release 1.1's own targets stay missed (`make job-targets`), judged without
-  the spares as release 1.1's bounds were set: the engine's placed cells,
-  140,789 against 140,000 (release 1.1: 141,682), and its power at TT on the
-  workload, 157.87 mW against 157.61 mW (release 1.1: 157.65 mW). With the
-  spares they are 142,636 cells and 158.28 mW. Each slice's clock tree draws
-  2.47 mW against release 1.1's 2.20 mW, of which the power split gives
-  0.08 mW to the spares; the rest of the rise was not traced.
+  the spares as release 1.1's bounds were set, and with the twelve spares
+  that the ECO took counted as logic: the engine's placed cells against
+  140,000 and its power at TT on the workload against 157.61 mW (release 1.3:
+  140,789 cells and 157.87 mW; release 1.1: 141,682 and 157.65 mW). Each
+  slice's clock tree draws 2.47 mW against release 1.1's 2.20 mW, of which
+  the power split gives 0.08 mW to the spares; the rest of the rise was not
+  traced.
+- The LOST logic has no mutant of its own in sign-off's draw (its 30 and 20
+  mutants fall elsewhere; the three in `ce_regs` are caught). Mutants made by
+  hand outside the project showed that only the `lost` run catches a miss
+  without `snap_error`, and that a miss in the cycle of a clearing write
+  survives both runs: the ports can't tell that cycle from its neighbours,
+  and the model refuses a clearing write while a failing report may be under
+  way, so that rule rests on the RTL's and the model's expressions.
+- The run of the patched cases on release 1.3's netlist, which fails them as
+  it should, was made once by hand (about two hours of processor time) and
+  is not a project check.
+- A failing report held back by `de_snap_ready` low and read before its
+  handshake is not tested. The patched cases' header says "run make cases
+  to regenerate", which is wrong for the copy (`make eco-src` writes them).
+- The `snap_error` repeater loads `u_ring.snap_error_q`'s QN, which makes the
+  `de_snap_error` output 30 ps later at SS; the specification's estimate
+  before routing was lower. Its slack stays +207.5 ps.
+- The clock arrival comparison's bound (6.6 ps at SS) is a derived worst
+  case, not a measurement; the ECO moved no arrival by more than 0.56 ps.
+  The spare check calls a spare used when one input is off its tie and its
+  output is loaded, so it would not notice a used spare that does nothing
+  useful.
+- A top run of sign-off with `--only ir` or `--only power,ir` and no whole
+  slice run under `build/signoff` gives the slices no current and reads the
+  top's drop low (1.245% for 1.32% on release 1.3); whole runs, as `make
+  signoff` makes them, are not affected.
 - The planned number of spare groups stands in each level's settings (20 and
   41) and is what the grid gives on the placement of release 1.3. A change
   that moves the placement can change the grid's count, and the spares stage
-  then stops until the plan is set again, as it did when the top's count went
-  from 41 to 42 and back (record "Release 1.3").
-- The top's static IR drop rose from 0.88% to 1.32% (limit 2%), worst at the
-  north edge near x 188 um. The grid is unchanged; the cause was not traced.
+  then stops until the plan is set again.
+- The top's static drop stays at release 1.3's 1.32% (limit 2%). Its rise
+  from 0.88% is traced to the `fetch_out` drivers that release 1.3's tree
+  stage repair moved into the north corners of the `fetch_stage2` fence
+  (record "Release 1.3: the rise of the top's static IR drop"); putting them
+  back gave 0.89% on a copy that was not timed. A metal-only release can't
+  move them, and the next base-layer spin should keep them in place.
 - `model/gen_cases.py` run without `--out` writes into
   `tests/cases/release_1_2`, the reference that `make check-cases` holds the
   cases to. `make cases` passes `--out tests/cases`.
 - `make bench` runs the nine runs of the locked run list in `tb/`; the tenth,
-  error_snapshot, runs in sign-off's bench and in CI.
-- The held-wire routing that a later metal-only ECO will call
-  (`eco/route.tcl`) was last run in release 1.2's ECO; at the head it was only
-  loaded, not run on a database.
-- A capture and a clearing write of `ERROR_SNAPSHOT` in one cycle can't be
-  told apart at the ports from the write landing a cycle earlier or later,
-  so that case rests on the RTL's expression and the reference model's rule
-  (`doc/interface.rst`); the error_snapshot run tests the two cases that the
-  ports can show.
+  error_snapshot, runs in sign-off's bench and in CI, and release 1.4's
+  eleven runs on the patched copy run in `ci-function-eco` and in sign-off.
 - Release 1.2's ECO'd top stays as released, not signed off on the ECO's own
   bounds (123 cells added against 110, 346 nets rerouted against 214, top run
-  30); release 1.3 replaces it. The `pclk` registers' later arrival in that
-  top was traced to coupling from the ECO's new and rerouted wires beside the
-  `pclk` trunk (record "Release 1.2 ECO", section "pclk arrival in top run
-  30").
+  30); release 1.3 replaced it.
+
+Closed in release 1.4: the held-wire routing ran on a database at the head
+(the ECO's 29 nets in one pass, no held net given back); the top's IR rise
+from release 1.1 to 1.3 was traced; mutant 98 has its own argument (record
+"Mutant closure after the reset synchronizer change").
 
 Closed in release 1.1, each with its run record: scan chains in clock-tree
 order, with the scan-path hold buffers cut from 2,948 to 385 in the slice and
@@ -389,9 +471,9 @@ Open since earlier releases, with figure and cause:
   Release 1.3's draw at the top left 22, 27 and 98; 98 holds the top bit of a
   merge-buffer entry's idle count at 0, so idle entries retire later, which
   the ports show only as timing that the interface leaves free, the same
-  class as 97. No new test was written for it in this release: the bench in
-  `tb/` is locked and `make check-cases` holds the cases to release 1.2's, so
-  a test aimed at it needs a change of the specification's bench. The slice's
+  class as 97; its own argument is in the record. Release 1.4's draw on the
+  patched RTL left the same three, none in `ce_regs`, so no new test was
+  written: the bench in `tb/` is locked and the ports leave that timing free. The slice's
   own bench counts only while the design is open, not at a release.
 - The engine's placed cells are 1.43 times the first estimate of 99,000. The
   specification's planned size was corrected with the reason, and no function
