@@ -4,10 +4,13 @@
 # These are the seeds of the release record.
 DRC_SEEDS_ce_slice ?= 2 3 4 5 6 7 8 9 10
 DRC_SEEDS_ce_top ?= 2 3 4 5 6 7 8 9 10 11 12
+DRC_SEEDS_ce_top_eco ?= 2 3 4
 DRC_RECORD_DIR := $(BUILD)/checks_drc
-DRC_LEVELS ?= ce_slice ce_top
+# The released top, whose folder and configuration share a name
+DRC_LEVELS ?= ce_slice $(RELEASE_TOP_SIGNOFF)
 DRC_MACROS_ce_slice := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 DRC_MACROS_ce_top := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ce_slice.lef
+DRC_MACROS_ce_top_eco := $(DRC_MACROS_ce_top)
 
 .PHONY: drc-seeds drc-windows drc-windows-faults
 
