@@ -1633,8 +1633,10 @@ release 1.1's core of 5,995 sites by 750 rows, which its utilization target
 would now solve one site wider, and the floorplan copies every pin from
 release 1.2's hand-off LEF (``flow/top/released_pins.txt``, written by
 ``scripts/pin_reference.py``), so the die, the slices' places and every pin
-stay where chip integration placed them. Releases 1.1 and 1.2 build from
-their own commits (README, "How each release is built").
+stay where chip integration placed them. Release 1.4 is a metal-only ECO on
+release 1.3's final top (section "Release 1.4 ECO"), so the head still
+builds release 1.3's layouts as its start. Releases 1.1, 1.2 and 1.3 build
+from their own commits (README, "How each release is built").
 
 Release 1.4 ECO
 ---------------
