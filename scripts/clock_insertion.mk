@@ -6,14 +6,14 @@
 # at the head.
 CLOCK_ECO_DIR := $(abspath $(BUILD))/checks/clock_insertion_eco
 CLOCK_ECO := $(PYTHON) scripts/clock_insertion.py --platform $(abspath $(BUILD))/platform/asap7 --levels compare \
-	--block-netlist $(SLICE_DIR)/final.v --block-spef $(SLICE_DIR)/route.spef \
-	--start-netlist $(TOP_DIR)/final.v --start-spef $(TOP_DIR)/eco.spef
+	--block-netlist $(abspath $(SLICE_DIR))/final.v --block-spef $(abspath $(SLICE_DIR))/route.spef \
+	--start-netlist $(abspath $(TOP_DIR))/final.v --start-spef $(abspath $(TOP_DIR))/eco.spef
 
 .PHONY: clock-insertion-eco clock-insertion-eco-faults
 
 # Like the count checks, this names no layout file as a prerequisite and fails when one is missing.
 clock-insertion-eco: $(BUILD)/platform/pruned
-	$(CLOCK_ECO) --jobs $(FLAT_JOBS) --eco-netlist $(ECO_DIR)/final.v --eco-spef $(ECO_DIR)/final.spef \
+	$(CLOCK_ECO) --jobs $(FLAT_JOBS) --eco-netlist $(abspath $(ECO_DIR))/final.v --eco-spef $(abspath $(ECO_DIR))/final.spef \
 		--out $(FLAT_CHECK_DIR)/clock_insertion_eco.txt
 
 # $(call clock_eco_expect_fail,arguments,log,line): the comparison must fail and print the line
@@ -44,10 +44,10 @@ clock-insertion-eco-faults: $(BUILD)/platform/pruned
 		capacitance && NF == 3 { $$3 = $$3 * scale; changed++ } \
 		{ print } \
 		END { if (!changed) exit 1 }' $(TOP_DIR)/eco.spef > $(CLOCK_ECO_DIR)/broken/leaf_load.spef
-	$(call clock_eco_expect_fail,--corners SS --jobs 2 --eco-netlist $(TOP_DIR)/final.v \
+	$(call clock_eco_expect_fail,--corners SS --jobs 2 --eco-netlist $(abspath $(TOP_DIR))/final.v \
 		--eco-spef $(CLOCK_ECO_DIR)/broken/leaf_load.spef --out $(CLOCK_ECO_DIR)/broken/leaf_load.txt,\
 		$(CLOCK_ECO_DIR)/broken/leaf_load.log,FAIL  compare SS: clk: [0-9]* of [0-9]* clock pins moved by more than 6.6 ps)
 	sed '1,10s/^\*PROGRAM .*/*PROGRAM "another extractor"/' $(TOP_DIR)/eco.spef > $(CLOCK_ECO_DIR)/broken/other_writer.spef
-	$(call clock_eco_expect_fail,--corners SS --jobs 1 --eco-netlist $(TOP_DIR)/final.v \
+	$(call clock_eco_expect_fail,--corners SS --jobs 1 --eco-netlist $(abspath $(TOP_DIR))/final.v \
 		--eco-spef $(CLOCK_ECO_DIR)/broken/other_writer.spef --out $(CLOCK_ECO_DIR)/broken/other_writer.txt,\
 		$(CLOCK_ECO_DIR)/broken/other_writer.log,FAIL  SS: the ECO'd top's SPEF was written by another extractor)
