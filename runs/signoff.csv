@@ -48,22 +48,22 @@ ce_top_eco,bench_dump_gap_cycles,0
 ce_top_eco,bench_first_beat_cycles,12
 ce_top_eco,bench_snapshot_cycles,1035
 ce_top_eco,bench_update_stall_cycles,0
-ce_top_eco,cell_area_um2,6531.14
+ce_top_eco,cell_area_um2,6465.3
 ce_top_eco,core_area_um2,65555.3
 ce_top_eco,die_area_um2,66124.8
-ce_top_eco,excepted_endpoints,2792
+ce_top_eco,excepted_endpoints,2796
 ce_top_eco,exceptions,14
-ce_top_eco,hold_slack_ns,0.009927
+ce_top_eco,hold_slack_ns,0.009597
 ce_top_eco,max_delays_ns,0.943
 ce_top_eco,period_ns,0.943
-ce_top_eco,power_mw,157.742
-ce_top_eco,record_clock_power_mw,5.59521
-ce_top_eco,record_combinational_power_mw,11.2757
-ce_top_eco,record_macro_power_mw,128.731
-ce_top_eco,record_placed_cells,47329
-ce_top_eco,record_sequential_power_mw,12.1404
-ce_top_eco,setup_slack_ns,0.031382
-ce_top_eco,standard_cell_power_mw,29.0114
-ce_top_eco,synth_cells,29548
-ce_top_eco,timed_endpoints,38786
-ce_top_eco,wire_length_um,767625
+ce_top_eco,power_mw,158.279
+ce_top_eco,record_clock_power_mw,5.34385
+ce_top_eco,record_combinational_power_mw,10.4484
+ce_top_eco,record_macro_power_mw,130.07
+ce_top_eco,record_placed_cells,46892
+ce_top_eco,record_sequential_power_mw,12.4169
+ce_top_eco,setup_slack_ns,0.032985
+ce_top_eco,standard_cell_power_mw,28.2092
+ce_top_eco,synth_cells,29813
+ce_top_eco,timed_endpoints,38952
+ce_top_eco,wire_length_um,750712
