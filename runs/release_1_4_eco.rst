@@ -116,8 +116,59 @@ capacity, the spare check after the ECO and release 1.3's sums passed. ``make
 clock-insertion-eco`` on ECO 2 found no register's clock arrival moved by more
 than 0.56 ps at SS (0.37 ps at TT, 0.24 ps at FF) from release 1.3's.
 
+Release run
+-----------
+
+``make release`` ran from a clean checkout (a clone of the head at df918c5, pulled to
+f78e987 before its hand-off step, which changed only documents and the hand-off's names) into an
+empty build folder at 8 threads. It rebuilt release 1.3's slice and top, whose six files equal
+the recorded sums, and then the ECO, whose final DEF, GDS and netlist equal ECO 2's of the
+working build byte for byte (4 threads there, 8 here). Sign-off::
+
+    SIGNOFF PASS ce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ce_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS ce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ce_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The first two are the recorded runs (``--record``), the last two the release bars
+(``--release``), each in a folder of its own. In the ECO'd top's whole run::
+
+    PASS  frozen       17 of 17 items passed, 197 s
+    PASS  drc          3 of 3 items passed, 1450 s
+    PASS  mutants      2 of 2 items passed, 1586 s
+    PASS  goals        9 of 9 items passed, 0 s
+    drop/VSS 1.3199 % (at most 2), 9.24 mV at _51131_ (188.46, 202.5)
+    port_skew/func/SS/clk 0.013361 ns (at most 0.04715), 0 of 2187 port registers over
+    slew/func/TT 32.603 ps (at most 60)
+
+Own checks in the run: floorplan of both levels, scan flush of both levels' final netlists,
+reset checks, flat timing, clock insertion, SLVT share, capacity, the top flow's ECO routes, the
+cases and release 1.4's cases, the spare checks of the slice and of the ECO'd top, and release
+1.3's sums passed. ``clock-insertion-eco`` failed to start its timer sessions, since it passed
+the netlists and extractions by relative paths and its timer runs in a folder of its own::
+
+    FAIL  compare SS: release 1.3's top: netlist: build/ce_slice/final.v: Error: cannot read file build/ce_slice/final.v.
+
+The paths are absolute since 145c90a, and the check was rerun on the release build after the
+run, with this result::
+
+    SS      clk    36772  +0.01        +0.00  +0.56  spare_g37_flop0/CLK +0.56    6.6    pass
+    FF      clk    36772  +0.00        +0.00  +0.24  spare_g37_flop0/CLK +0.24    2.8    pass
+    CLOCK INSERTION PASS (259 s)
+
+ ``make job-targets`` failed on release 1.1's two listed targets, as in
+release 1.3: the engine's placed cells without the spares are 140,801 against 140,000 (release
+1.3: 140,789; the twelve used spares now count as logic) and its power without the spares is
+157.87 mW against 157.61 mW. The hand-off was written with the manifest of release 1.4, read
+back within 0.8 ps of sign-off at every level, mode and corner, and its chains flushed.
+
+DRC seeds 2 to 4 of the ECO'd top (``make drc-seeds DRC_LEVELS=ce_top_eco``, run on ECO 2 in the
+working build, whose GDS is the release build's byte for byte) passed with no judged marker. The
+slice is release 1.3's, whose seeds 2 to 10 passed (record "DRC windows of the release
+layouts").
+
 Not run
 -------
 
-DRC, mutants and coverage on ECO 2 were left to the release run. No detailed
-placement ran, no filler was removed, and no timing repair was needed.
+No detailed placement ran, no filler was removed, and no timing repair was needed. The DRC
+windows record (``make drc-windows``) was not made for the ECO'd top.

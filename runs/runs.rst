@@ -788,3 +788,11 @@ the level's standard cells, without macros and slices.
      - 0
      - 0; no held net given back
      - 6,465.3, no cell changed
+   * - ``release_1_4`` top 33 with ECO 2 (release run, clean checkout, 8 threads; the ECO's files equal ECO 2's byte for byte)
+     - GDS and sign-off, SIGNOFF PASS (30 checks recorded, 31 with ``--release``)
+     - +33.0
+     - 0
+     - +9.6
+     - 0
+     - 0; no held net given back
+     - 6,465.3, no cell changed

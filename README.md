@@ -17,53 +17,60 @@ sides. The routed layouts are in `doc/images/ce_top_eco_routed.png` (release
 1.4), `doc/images/ce_top_routed.png` (release 1.3) and
 `doc/images/ce_slice_routed.png`.
 
-**Status: release 1.4, release run in progress.** Release 1.4 gives
+**Status: release 1.4, signed off at both levels.** Release 1.4 gives
 `ERROR_SNAPSHOT` its LOST bit by a metal-only ECO on release 1.3's final top:
 twelve of release 1.3's spare cells take the new logic, 29 nets are routed
 again on M1 to M4, and every cell, the fill, the layers from V4 up, the
 outline and every pin stay as release 1.3 left them. Release 1.3's sources
 and flow are unchanged at the head and rebuild its slice and top byte for
-byte, and the RTL and model changes are patches in `eco/`. ECO 2 passed every
-sign-off check that it ran (all but DRC, mutants, coverage and the whole-run
-checks), and the slice passed a whole run (records "Release 1.4 ECO" and
-"Release 1.4 function"). The release run, `make release` from a clean
-checkout into an empty build folder at 8 threads, had not ended when this was
-written. Release 1.1's own targets on the engine's cells and power stay
-missed (`make job-targets`, open items).
+byte, and the RTL and model changes are patches in `eco/`. Both levels were
+built from a clean checkout into an empty build folder at 8 threads and
+signed off with `make release` (records "Release 1.4 ECO" and "Release 1.4
+function"): `SIGNOFF PASS` for `ce_slice` (slice run 30) and the ECO'd top
+`ce_top_eco` (top run 33 with release 1.4 ECO 2), with `--record` and with
+`--release`. In that run the clock arrival comparison with release 1.3
+could not start its timer on relative paths; fixed in 145c90a, it passed on
+the release build afterwards. Release 1.1's own targets on the engine's cells
+and power stay missed (`make job-targets`, open items), so `make release`
+ends with that check's error.
 
 ## Targets and measured results
 
-Figures are from the release 1.3 run: slice run 30 and top run 33, laid out
-from commit 9257f6c and signed off by `make release` at 08ac9a8, which changes
-only documents and the hand-off's names (record "Release 1.3"). Sign-off
-times SS (0.63 V, 100 C), TT and FF with 5% OCV, on its own extraction of
-each layout.
+Figures are from the release 1.4 run: slice run 30 and top run 33 with
+release 1.4 ECO 2, built and signed off by `make release` at f78e987 from a
+clean checkout (records "Release 1.4 ECO" and "Release 1.4 function"). The
+slice and release 1.3's top are rebuilt byte for byte, so the slice's figures
+are release 1.3's. Sign-off times SS (0.63 V, 100 C), TT and FF with 5% OCV,
+on its own extraction of each layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | slice 30 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release`; the slices as their views | top 33 |
-| Core clock, setup | 943 ps at SS, slack >= 0 | slice +46.0 ps, top +32.8 ps (sign-off, both modes, all corners) | slice 30, top 33 |
-| Hold | slack >= 0 at every corner | slice +13.2 ps, top +9.6 ps (sign-off) | slice 30, top 33 |
-| Clock-pin slew | at most 60 ps at TT | slice 27.0 ps, top 32.6 ps (sign-off) | slice 30, top 33 |
-| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 484.3 to 485.5 ps against the top's own 485.8 ps at SS, flat; within 2.7 ps at every corner | top 33, `make clock-insertion` |
-| Port registers about the mean clock arrival | within 47.2 ps | top 12.6 ps, each slice 12.6 ps, flat, worst corner | top 33, `make clock-insertion` |
-| Flat timing of the hierarchy | every mode and corner met | met: register paths +39.4 ps setup at SS, +11.5 ps hold at FF; worst of all +30.7 ps setup (an AXI input) and +8.4 ps hold (a fetch input) | top 33, `make flat-timing` |
+| Sign-off, top | SIGNOFF PASS | `ce_top_eco`: SIGNOFF PASS, 30 checks with `--record`, `frozen` and `levels` among them; the slices as their views | top 33 + ECO 2 |
+| Core clock, setup | 943 ps at SS, slack >= 0 | slice +46.0 ps, top +33.0 ps (sign-off, both modes, all corners) | slice 30, top 33 + ECO 2 |
+| Hold | slack >= 0 at every corner | slice +13.2 ps, top +9.6 ps (sign-off) | slice 30, top 33 + ECO 2 |
+| Clock-pin slew | at most 60 ps at TT | slice 27.0 ps, top 32.6 ps (sign-off) | slice 30, top 33 + ECO 2 |
+| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 484.3 to 485.5 ps against the top's own 485.8 ps at SS, flat; within 2.7 ps at every corner | top 33 + ECO 2, `make clock-insertion` |
+| Port registers about the mean clock arrival | within 47.2 ps | top 12.6 ps, each slice 12.6 ps, flat, worst corner | top 33 + ECO 2, `make clock-insertion` |
+| Flat timing of the hierarchy | every mode and corner met | met: register paths +39.4 ps setup at SS, +11.5 ps hold at FF; worst of all +33.4 ps setup (an AXI input) and +7.4 ps hold (a fetch input, as the SDC reads flat) | top 33 + ECO 2, `make flat-timing` |
 | Die area (outline at RTL freeze) | slice at most 13,050 um2, top at most 68,500 um2 | 12,679.5 and 66,124.8 um2, release 1.2's outline and pins | slice 30, top 33, `make check-floorplan-top` |
 | Utilization at the start of placement, channels | 52% and 54%; channels at most 12 um | 52.1% and 54.0% (52.5% and 54.5% with the spares); row channels 9.66 um | `make check-floorplan-*`, release run |
 | Placed cells of the engine | about 99,000 (specification's first estimate) | 142,636 = 4 x 23,936 + 46,892 (sign-off's count), with 4 x 300 + 615 spare cells; the specification's planned size is about 155,000, with the reason in the table "Planned size" | slice 30, top 33 |
+| Metal-only ECO (release 1.4's own targets) | no cell added, removed, resized or moved; at most the edit's 29 nets rerouted; base layers, ports, clock tree, pins, pin order, outline and V4 to M9 kept | 0, 0, 0, 0; 29 nets; all kept (sign-off's `frozen`), M1 to M4 drawn | top 33 + ECO 2 |
+| Release 1.3's layouts rebuilt | byte for byte | both levels' final GDS, DEF and netlist equal their sums | `make check-release-1-3-sums`, release run |
+| Clock arrival against release 1.3 | within the derived bound (6.6 ps at SS) | at most 0.56 ps at SS, 0.37 ps at TT, 0.24 ps at FF | `make clock-insertion-eco` |
 | Macros | 18 | 18: four 256x64 in each slice, two 64x256 in the top | `make check-capacity` |
 | Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, top 33 sign-off |
 | W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload` |
 | Dump latency, uncontended | at most 8 cycles | 7 cycles by design; the RTL assertions hold in every run; first data beat 12 cycles after the dump handshake | all testbench runs |
 | SLVT share | at most 25% per level | 0% at both levels | `make check-vt`, release run |
-| Static IR drop | 1% slice, 2% top | slice 0.22%, top 1.32% (sign-off, worst rail) | slice 30, top 33 |
-| Power at TT, workload | none set | slice 29.51 mW, top 158.28 mW with the four slices (157.87 mW without the spares) | slice 30, top 33 |
-| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% (90.0% by the top's bench alone) | slice 30, top 33 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | slice 30, top 33 |
-| Equivalence, DRC, LVS | proved, clean | proved, no judged marker (also on slice seeds 2 to 10 and top seeds 2 to 4), matched at both levels | slice 30, top 33 |
-| Scan and reset | full scan, synchronous resets | every flop on a chain, spares included (36,892 in 21 chains), all chains flush; reset check passes on RTL and both netlists | release run own checks |
-| Spare cells | the release's own target | 20 groups (300 cells) a slice, 41 (615) at the top, all tied, chained and within 40 um of every functional cell (`make check-spares-*`) | slice 30, top 33 |
+| Static IR drop | 1% slice, 2% top | slice 0.22%, top 1.32% (sign-off, worst rail) | slice 30, top 33 + ECO 2 |
+| Power at TT, workload | none set | slice 29.51 mW, top 158.28 mW with the four slices (157.87 mW without the unused spares) | slice 30, top 33 + ECO 2 |
+| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95% on the patched RTL; slice 96.7% and 95% (90.0% by the top's bench alone) | slice 30, top 33 + ECO 2 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | slice 30, top 33 + ECO 2 |
+| Equivalence, DRC, LVS | proved, clean | proved (the ECO'd top against the patched RTL's synthesis), no judged marker (also on the ECO'd top's seeds 2 to 4, and release 1.3's slice seeds 2 to 10), matched at both levels | slice 30, top 33 + ECO 2 |
+| Scan and reset | full scan, synchronous resets | every flop on a chain, spares included (36,892 in 21 chains), all chains flush on the ECO's netlist; reset check passes on RTL and both netlists | release run own checks |
+| Spare cells | the release's own target | 20 groups (300 cells) a slice, 41 (615) at the top, 12 of them used by the ECO; every functional cell within 40 um of an unused spare of each kind (`make check-spares-slice`, `check-spares-eco`) | slice 30, top 33 + ECO 2 |
 
 ## Release 1.4
 
@@ -98,7 +105,7 @@ each layout.
 
 | Figure | Release 1.3 (slice 30 / top 33) | Release 1.4 (slice 30 / top 33 with ECO 2) | Bound |
 |---|---|---|---|
-| Sign-off, slice / top | PASS / PASS | PASS / 26 checks pass in ECO 2's partial run (`ce_top_eco`) | SIGNOFF PASS |
+| Sign-off, slice / top | PASS / PASS | PASS / PASS (`ce_top_eco`, 30 checks, 31 with `--release`) | SIGNOFF PASS |
 | Cells added, removed, resized, moved at the top | | 0, 0, 0, 0 | 0 each |
 | Nets rerouted | | 29 | at most 29 (the edit's nets) |
 | Base layers, ports, clock tree, pins, pin order, outline, V4 to M9 | | unchanged (sign-off's `frozen`) | unchanged |
@@ -111,6 +118,10 @@ each layout.
 | Snapshot of 1,024 beats, W gap, update stalls | 1,035 cycles, 0, 0 | 1,035, 0, 0 | 1,040, 0, 0 |
 | Mutants of the top | 93.3% and 95% | 93.3% and 95% (patched RTL) | 85% and 70% |
 | Scan flops, chains | 36,892 in 21 | 36,892 in 21, same order and polarity | |
+| Placed cells of the engine without the unused spares | 140,789 | 140,801 (the 12 used spares count as logic) | at most 140,000: missed |
+| Power of the engine at TT, without the spares | 157.87 mW | 157.87 mW (158.28 mW with them) | at most 157.61 mW: missed |
+| Static IR drop, top | 1.32% | 1.32% | 2% |
+| Hand-off read-back, largest difference | 0.9 ps | 0.8 ps | 2 ps |
 
 ## Release 1.3
 
