@@ -17,6 +17,7 @@ ERROR_READ = 2
 ERROR_CONSUMED = 4
 
 SNAPSHOT_VALID = 1 << 31
+SNAPSHOT_LOST = 1 << 30
 
 
 class ModelError(Exception):
@@ -125,6 +126,7 @@ class CeModel:
         self.error_snapshot = 0
         self.failing_open = 0       # failing snapshots not yet known to be reported
         self.capture_open = False
+        self.lost_open = False      # a miss under way that will set LOST
         self.pending = None         # dump accepted and waiting for space
         self.hold = False           # draw engine holds its consumed pulses
         self.command_open = False
@@ -214,15 +216,41 @@ class CeModel:
             self.capture(snap)
         return snap
 
+    def snapshot_cycle(self, failing, clear, ring=0, version=0):
+        """ERROR_SNAPSHOT in one clk cycle. failing is a report handshake
+        with de_snap_error, clear the cycle in which a write with bit 31 set
+        takes effect. A failing report in the cycle of a clear is captured
+        and is no miss, and the clear then leaves LOST at 0:
+          capture = failing and (not VALID or clear)
+          miss    = failing and VALID and not clear
+          VALID   = capture or (VALID and not clear)
+          LOST    = miss or (LOST and not clear)"""
+        valid = bool(self.error_snapshot & SNAPSHOT_VALID)
+        lost = bool(self.error_snapshot & SNAPSHOT_LOST)
+        capture = failing and (not valid or clear)
+        miss = failing and valid and not clear
+        valid = capture or (valid and not clear)
+        lost = miss or (lost and not clear)
+        fields = self.error_snapshot & 0x3FFFF
+        if capture:
+            fields = (ring << 16) | version
+        self.error_snapshot = (fields | (SNAPSHOT_VALID if valid else 0)
+                               | (SNAPSHOT_LOST if lost else 0))
+        return capture, miss
+
     def capture(self, snap):
-        """ERROR_SNAPSHOT takes the first failing report while VALID is
-        clear. Reports come in dump order, so taking it when the snapshot
-        starts gives the same value once the report is known to be done."""
+        """A failing report, taken when its snapshot starts. Reports come in
+        dump order and a clearing write is refused while one may be under
+        way, so the register's value once the report is known to be done is
+        the same. Until then a read of it depends on timing if the report
+        changes it: a capture, or a miss that sets LOST."""
         self.failing_open += 1
-        if self.error_snapshot & SNAPSHOT_VALID:
-            return
-        self.error_snapshot = SNAPSHOT_VALID | (snap.ring << 16) | snap.version
-        self.capture_open = True
+        lost = self.error_snapshot & SNAPSHOT_LOST
+        capture, miss = self.snapshot_cycle(True, False, snap.ring, snap.version)
+        if capture:
+            self.capture_open = True
+        if miss and not lost:
+            self.lost_open = True
 
     def free_oldest(self, ring):
         r = self.rings[ring]
@@ -296,6 +324,7 @@ class CeModel:
             self.error_certain = True
         self.failing_open = 0
         self.capture_open = False
+        self.lost_open = False
         for index, r in enumerate(self.rings):
             if consume_all:
                 while r.held:
@@ -338,7 +367,7 @@ class CeModel:
                     raise ModelError("ERROR read depends on timing")
                 return self.error, 0
             if offset == 0x88:
-                if self.capture_open:
+                if self.capture_open or self.lost_open:
                     raise ModelError("ERROR_SNAPSHOT read depends on timing")
                 return self.error_snapshot, 0
             if self.pending is not None:
@@ -375,12 +404,12 @@ class CeModel:
                 return 0
             if offset == 0x88:
                 if value & SNAPSHOT_VALID:
-                    # Whether a failing report lands before or after the
-                    # clear would decide what the register holds.
+                    # Whether a failing report lands before, in or after the
+                    # clear's cycle would decide what the register holds.
                     if self.failing_open:
                         raise ModelError("ERROR_SNAPSHOT cleared while a "
                                          "failing report may be under way")
-                    self.error_snapshot &= ~SNAPSHOT_VALID
+                    self.snapshot_cycle(False, True)
                 return 0
             return 1
         r = self.rings[ring]
