@@ -54,7 +54,9 @@
       "+test=ranges",
       "+test=registers",
       "+test=core_reset",
-      "+test=error_snapshot"
+      "+test=error_snapshot",
+      "+test=lost",
+      "+test=random +seed=1 +aw_waits_for_w"
     ]
   },
   "spec": "doc/specification.rst",
