@@ -4,8 +4,10 @@
 # period from flop to flop, without clock latency, and has no hold check, because the two clocks have no fixed phase.
 
 # Raw resets
-# rst_n and presetn are asynchronous at the pins and reach only the data input of the first flop of their own reset
-# synchronizer. The input delay of 0 only gives the path a start point, so that the bound below times it.
+# rst_n and presetn are asynchronous at the pins and reach the data input of the first flop of their own reset synchronizer.
+# rst_n also gates axi_awvalid, axi_wvalid and axi_arvalid, because the fabric's port takes that pin as its ARESETn and the
+# valids must be low at every clk edge while it is low. The input delay of 0 only gives the paths a start point, so that the
+# bound below times them: one core period to a synchronizer, and one core period less the AXI output budget to a valid.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]

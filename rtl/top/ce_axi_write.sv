@@ -1,8 +1,9 @@
 // Snapshot writes on AXI: cuts each snapshot into bursts of at most 16 beats that
 // stay inside a 512-byte block and end at the ring's end, where the snapshot wraps
-// to the base. AW runs ahead of W. Each burst leaves its length for the W side and
-// a last-burst flag for the B side, so B responses, which return in order, close
-// the snapshots in dump order.
+// to the base. Each burst leaves its length for the W side as it is loaded into the
+// AW register, so W never waits for an AW handshake, and a last-burst flag for the
+// B side at its handshake, so B responses, which return in order, close the
+// snapshots in dump order.
 module ce_axi_write (
   input  logic         clk,
   input  logic         rst_n,
@@ -100,10 +101,11 @@ module ce_axi_write (
   assign burst_wraps = (to_end_q == {22'd0, burst_beats});
 
   // The generator steps in the cycle after a burst is loaded, which is always
-  // before the AW register is free again. Room is counted with the push that
-  // follows a handshake still to come.
+  // before the AW register is free again, and the length is pushed in that step.
+  // Room for the last-burst flag is counted with the push that follows a
+  // handshake still to come.
   assign aw_load = active_q && !prime_q && !step_q && !awvalid_q
-                   && ({1'b0, length_count} + {4'd0, aw_sent_q} < LENGTH_DEPTH[4:0])
+                   && (length_count < LENGTH_DEPTH[3:0])
                    && ({1'b0, burst_count} + {6'd0, aw_sent_q} < BURST_DEPTH[6:0]);
 
   always_ff @(posedge clk) begin
@@ -193,7 +195,8 @@ module ce_axi_write (
   assign axi_awsize = 3'd5;
   assign axi_awburst = 2'd1;
 
-  // Burst lengths for W and last-burst flags for B, pushed after each handshake
+  // Burst lengths for W, pushed in the step after a load, and last-burst flags for
+  // B, pushed after each handshake
   logic       length_empty;
   logic [3:0] length_head;
   logic       length_pop;
@@ -204,7 +207,7 @@ module ce_axi_write (
   ce_fifo #(.WIDTH(4), .DEPTH(LENGTH_DEPTH)) u_lengths (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (aw_sent_q),
+    .push      (step_q),
     .push_data (awlen_q),
     .pop       (length_pop),
     .head      (length_head),

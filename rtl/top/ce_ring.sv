@@ -195,10 +195,11 @@ module ce_ring (
   logic        head_ready_q;
   logic [2:0]  head_q;
 
-  // A report is loaded at most every second cycle from a registered copy of the
-  // queue head, which is stale only in the cycle after a load. The ring's report
-  // version then counts up from the loaded ring.
-  assign snap_load = (!snap_valid_q || de_snap_ready) && head_ready_q && !snap_loaded_q;
+  // A report is loaded only into the empty register, so two handshakes are at
+  // least two cycles apart however de_snap_ready moves. The registered copy of the
+  // queue head is stale only in the cycle after a load, when the register is full.
+  // The ring's report version then counts up from the loaded ring.
+  assign snap_load = !snap_valid_q && head_ready_q;
   assign report_pop = snap_load;
 
   always_ff @(posedge clk) begin
@@ -324,7 +325,8 @@ module ce_ring (
         if (consume_here) begin
           freed_beats_q <= queue_q[r][queue_read_q[r]];
         end
-        limited_q <= freed_q;
+        // A commit empties the ring, so it drops a read offset move still on its way.
+        limited_q <= freed_q && !commit_here;
         if (freed_q) begin
           limited_beats_q <= freed_beats_q;
           read_limit_q <= {1'b0, size_q[r]} - {17'd0, freed_beats_q};

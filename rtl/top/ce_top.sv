@@ -330,6 +330,8 @@ module ce_top (
   logic [1:0]  snapshot_ring;
   logic        snapshot_error;
   logic        write_error;
+  logic        write_awvalid;
+  logic        write_wvalid;
 
   ce_axi_write u_axi_write (
     .clk            (clk),
@@ -349,13 +351,13 @@ module ce_top (
     .snapshot_ring  (snapshot_ring),
     .snapshot_error (snapshot_error),
     .response_error (write_error),
-    .axi_awvalid    (axi_awvalid),
+    .axi_awvalid    (write_awvalid),
     .axi_awready    (axi_awready),
     .axi_awaddr     (axi_awaddr),
     .axi_awlen      (axi_awlen),
     .axi_awsize     (axi_awsize),
     .axi_awburst    (axi_awburst),
-    .axi_wvalid     (axi_wvalid),
+    .axi_wvalid     (write_wvalid),
     .axi_wready     (axi_wready),
     .axi_wdata      (axi_wdata),
     .axi_wstrb      (axi_wstrb),
@@ -367,6 +369,7 @@ module ce_top (
 
   // AXI reads
   logic read_error;
+  logic read_arvalid;
 
   ce_axi_read u_axi_read (
     .clk            (clk),
@@ -382,7 +385,7 @@ module ce_top (
     .load_beat      (load_beat),
     .load_data      (load_data),
     .load_ready     (load_ready),
-    .axi_arvalid    (axi_arvalid),
+    .axi_arvalid    (read_arvalid),
     .axi_arready    (axi_arready),
     .axi_araddr     (axi_araddr),
     .axi_arlen      (axi_arlen),
@@ -394,6 +397,13 @@ module ce_top (
     .axi_rresp      (axi_rresp),
     .axi_rlast      (axi_rlast)
   );
+
+  // AXI valids in reset
+  // The fabric's port takes rst_n as its ARESETn, so the three valids are gated with
+  // the pin itself. The core reset reaches their flops only after its synchronizer.
+  assign axi_awvalid = write_awvalid && rst_n;
+  assign axi_wvalid = write_wvalid && rst_n;
+  assign axi_arvalid = read_arvalid && rst_n;
 
   // Rings
   logic        config_write;
@@ -542,8 +552,10 @@ module ce_top (
   // The line is loaded into the slice's dump output register at the end of cycle 1
   // and into its output port register at the end of cycle 2, so dmp_valid is high
   // in cycle 3 and the top's beat register shows the beat in cycle 4. A beat with
-  // nothing ahead of it in the dump buffer or the W register, and axi_wready high
-  // throughout, must be on axi_wdata by cycle 8.
+  // nothing ahead of it in the dump buffer or the W register, axi_wready high and
+  // its burst's length loaded throughout, must be on axi_wdata by cycle 8. A beat
+  // whose burst is not yet loaded into the AW register, which AWREADY or the limit
+  // on bursts awaiting B can hold back, meets contention.
   logic [15:0] beats_formed_q;
   logic [15:0] beats_loaded_q;
   logic        watch_q;
@@ -552,7 +564,7 @@ module ce_top (
   logic        watch_start;
   logic [15:0] watch_lead;
 
-  assign watch_start = beat_valid && beat_clean && !buffer_backlog && (!axi_wvalid || axi_wready) && !watch_q;
+  assign watch_start = beat_valid && beat_clean && !buffer_backlog && head_ready && (!axi_wvalid || axi_wready) && !watch_q;
   assign watch_lead = beats_loaded_q - watch_index_q;
 
   always_ff @(posedge clk) begin
@@ -571,7 +583,7 @@ module ce_top (
         watch_cycle_q <= 4'd5;
       end else if (watch_q) begin
         watch_cycle_q <= watch_cycle_q + 4'd1;
-        if (!axi_wready || watch_cycle_q == 4'd8) begin
+        if (!axi_wready || !head_ready || watch_cycle_q == 4'd8) begin
           watch_q <= 1'b0;
         end
       end
