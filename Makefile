@@ -3,16 +3,11 @@
 
 BUILD ?= build
 THREADS ?= 8
-# Release 1.4's patched copy of the sources and its ECO'd top
-ECO_SRC := $(BUILD)/eco/src
-ECO_DIR := $(BUILD)/ce_top_eco
 
 # The top that is released, whose final layout the project's checks and the hand-off read, and its
-# sign-off configuration: since release 1.4 the ECO'd top. Release 1.3's top stays in build/ce_top
-# as the ECO's start. RELEASE_TOP_DIR=build/ce_top RELEASE_TOP_SIGNOFF=ce_top runs the checks on
-# release 1.3's top instead.
-RELEASE_TOP_DIR ?= $(ECO_DIR)
-RELEASE_TOP_SIGNOFF ?= ce_top_eco
+# sign-off configuration
+RELEASE_TOP_DIR ?= $(BUILD)/ce_top
+RELEASE_TOP_SIGNOFF ?= ce_top
 
 .PHONY: all test model signoff release clean
 
@@ -22,7 +17,6 @@ include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
 include tb/bench.mk
 include model/model.mk
-include $(wildcard eco/*.mk)
 
 clean:
 	rm -rf $(BUILD)/*
@@ -31,10 +25,10 @@ clean:
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-lock ci-function-top ci-function-slice ci-early-slice ci-early-top ci-function-eco print-ci-steps
+.PHONY: ci ci-lock ci-function-top ci-function-slice ci-early-slice ci-early-top print-ci-steps
 
 CI_STEPS := ci-lock ci-function-top ci-function-slice ci-flow equivalence-slice scan-flush-slice reset-check ci-early-slice ci-early-top \
-	check-cases check-eco-cases ci-function-eco
+	check-cases
 
 ci: $(CI_STEPS)
 
@@ -54,46 +48,35 @@ ci-early-slice: $(BUILD)/ce_slice/place.odb
 ci-early-top: $(BUILD)/ce_top/synth.v abstract-slice
 	$(SIGNOFF) run signoff/ce_top.toml --early $(BUILD)/ce_top/synth.v -j $(THREADS) --out $(CI_OUT)/ce_top.early
 
-# Release 1.4's top: the patched copy's design and bench runs. The bench's code is the project's
-# tb/, which ci-lock compares.
-ci-function-eco: $(ECO_SRC)/patched
-	$(SIGNOFF) run signoff/ce_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ce_top_eco.function
-
 print-ci-steps:
 	@echo $(CI_STEPS)
 
-# Sign-off of release 1.4: the slice, release 1.3's top as the ECO's start, and the ECO'd top,
-# which is the top that release 1.4 hands over. The command runs on the slice first, whose run the
-# top's levels check reads, and then on the ECO'd top. The project's own checks then run on the
-# final netlists, the ECO'd top's among them, and the hand-off views are written and read back
-# against the sign-off reports. Every part runs even when an earlier one fails, and the target
+# Sign-off of both levels. The command runs on the slice first, whose run the top's levels check
+# reads, and then on the top. The project's own checks then run on the final netlists, and the
+# hand-off views are written and read back against the sign-off reports. Every part runs even when an earlier one fails, and the target
 # fails if any did. Release 1.1's targets are checked only in a run with --record, since they are
 # read from runs/signoff.csv, which holds this build's figures only then.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
 	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity check-eco-routes \
-	check-cases check-spares-slice check-spares-eco check-release-1-3-sums check-eco-cases clock-insertion-eco
+	check-cases check-spares-slice check-spares-top
 
-.PHONY: signoff-slice signoff-top signoff-eco own-checks release-slice release-top release-eco
+.PHONY: signoff-slice signoff-top own-checks release-slice release-top
 
 SIGNOFF_FLAGS ?=
 
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/ce_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# Release 1.3's top alone, which release 1.4 no longer signs off
 signoff-top: final-top
 	$(SIGNOFF) run signoff/ce_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
-signoff-eco: eco-final eco-src
-	$(SIGNOFF) run signoff/ce_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=final
 
-signoff: final-slice final-top eco-final
+signoff: final-slice final-top
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(if $(findstring --record,$(SIGNOFF_FLAGS)),$(MAKE) cell-counts job-targets || status=1;) \
 	$(MAKE) handoff || status=1; \
@@ -109,14 +92,11 @@ release-slice: final-slice
 release-top: final-top
 	$(SIGNOFF) run signoff/ce_top.toml -j $(THREADS) --release --out $(CI_OUT)/ce_top.release
 
-release-eco: eco-final eco-src
-	$(SIGNOFF) run signoff/ce_top_eco.toml -j $(THREADS) --release --out $(CI_OUT)/ce_top_eco.release
-
 # Release: everything that signoff runs, with the figures recorded in runs/signoff.csv, and then the
-# release bars on the slice and the ECO'd top. Run it from a clean checkout into an empty build folder.
-release: final-slice final-top eco-final
+# release bars on both levels. Run it from a clean checkout into an empty build folder.
+release: final-slice final-top
 	@status=0; \
 	$(MAKE) signoff SIGNOFF_FLAGS="--record" || status=1; \
 	$(MAKE) release-slice || status=1; \
-	$(MAKE) release-eco || status=1; \
+	$(MAKE) release-top || status=1; \
 	exit $$status

@@ -6,8 +6,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 # The layout runs that the final databases come from, named in the generated files
-HANDOFF_SLICE_RUN ?= slice run 30
-HANDOFF_TOP_RUN ?= top run 33 with release 1.4 ECO 2
+HANDOFF_SLICE_RUN ?= slice run 31
+HANDOFF_TOP_RUN ?= top run 34
 HANDOFF_SDC_HELPER ?= $(SDC_HELPERS)/sdc.tcl
 # Sign-off's run folders, whose constraints name the reference registers that the hand-off SDC follows
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -140,8 +140,8 @@ handoff-top: $(HANDOFF_FILES_ce_top)
 
 # Manifest: release, commit, layout runs, what changed for integration (from the integration
 # notes) and every file's sum
-HANDOFF_RELEASE ?= 1.4
-HANDOFF_CHANGES ?= Changes from release 1.3
+HANDOFF_RELEASE ?= 1.5
+HANDOFF_CHANGES ?= Changes from release 1.4
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/SHA256SUMS doc/integration.rst scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \

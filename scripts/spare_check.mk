@@ -45,18 +45,13 @@ check-spares-faults:
 	$(call spare_expect_fail,$(SPARE_BROKEN_DIR)/ce_slice_flop_data,$(SPARE_BROKEN_DIR)/flop_data.txt,\
 		flop data: 1 of .* spare_g03_flop1 D on )
 
-# Release 1.4's top after its metal-only ECO. The spares that the ECO lists as used count as
-# functional cells, every other spare must still be as the spares stage left it, and the reach is
-# taken to the unused spares alone.
+# A top after a metal-only ECO. The spares that the ECO lists as used count as functional cells,
+# every other spare must still be as the spares stage left it, and the reach is taken to the unused
+# spares alone.
 SPARE_ECO_BROKEN_DIR := $(SPARE_CHECK_DIR)/broken_eco
 SPARE_ECO_CHECK = $(SPARE_CHECK) --level ce_top --settings flow/top/settings.tcl
 
-.PHONY: check-spares-eco check-spares-eco-faults
-
-check-spares-eco:
-	@mkdir -p $(SPARE_CHECK_DIR)
-	$(SPARE_ECO_CHECK) --def $(ECO_DIR)/final.def --netlist $(ECO_DIR)/final.v \
-		--used-spares $(ECO_DIR)/used_spares.txt --report $(SPARE_CHECK_DIR)/ce_top_eco.txt
+.PHONY: check-spares-eco-faults
 
 # $(call spare_eco_expect_fail,copy,list,log,line): as spare_expect_fail, on a copy of release 1.3's
 # top with its list of used spares
