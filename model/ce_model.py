@@ -91,6 +91,7 @@ class Ring:
         self.version = 0
         self.held = []              # snapshots written and not yet consumed
         self.certain = True
+        self.offsets_open = False   # offsets left by a commit that met a free
 
 
 class CeModel:
@@ -188,6 +189,8 @@ class CeModel:
         need = (1 + p["beats"]) * BEAT_BYTES
         if r.size == 0:
             return None
+        if r.offsets_open:
+            raise ModelError("dump to ring %d whose offsets are open" % p["ring"])
         if self.lacks_space(p["ring"], need):
             if self.hold:
                 return None
@@ -300,6 +303,29 @@ class CeModel:
         self.try_start()
         return False
 
+    def commit_meets_consume(self, ring, value):
+        """A RING_SIZE write of value, under way when the consumed pulse of
+        the ring's only snapshot arrives. If the pulse takes effect first,
+        the write is accepted and sets both offsets to 0. If the write does,
+        it completes with PSLVERR and the pulse then frees the snapshot.
+        Which comes first depends on timing, so the write's PSLVERR is open,
+        and so are the offsets until the next accepted commit unless both
+        orders leave the same ones. Returns the (write, read) offsets after
+        the refused write and after the accepted one."""
+        r = self.rings[ring]
+        if not r.certain or len(r.held) != 1 or not r.held[0].reported:
+            raise ModelError("ring %d must hold one reported snapshot" % ring)
+        if self.pending is not None and self.pending["ring"] == ring:
+            raise ModelError("a dump waits for ring %d" % ring)
+        if value != r.size or r.staged != r.base:
+            raise ModelError("both orders must leave the same base and size")
+        self.free_oldest(ring)
+        refused = (r.write_offset, r.read_offset)
+        accepted = (0, 0)
+        r.write_offset, r.read_offset = accepted
+        r.offsets_open = refused != accepted
+        return refused, accepted
+
     def consume_with_report(self, ring):
         """Consumed pulse in the cycle that reports the ring's only snapshot.
         It frees nothing and sets the consumed-error bit."""
@@ -384,6 +410,8 @@ class CeModel:
             return r.size, 0
         if not r.certain:
             raise ModelError("ring %d register read depends on timing" % ring)
+        if r.offsets_open and offset in (0x0C, 0x10):
+            raise ModelError("ring %d offsets depend on timing" % ring)
         if offset == 0x0C:
             return r.write_offset, 0
         if offset == 0x10:
@@ -428,6 +456,7 @@ class CeModel:
             r.size = value
             r.write_offset = 0
             r.read_offset = 0
+            r.offsets_open = False
             if self.pending is not None and self.pending["ring"] == ring:
                 self.try_start()
             return 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the testbench's stimulus and expected results into tests/cases/release_1_2/."""
+"""Writes the testbench's stimulus and expected results into tests/cases/."""
 
 import argparse
 import os
@@ -184,6 +184,24 @@ class Case:
         self.track(before)
         self.item(CONSUME, field(ring, 0, 2) | field(int(empty), 2, 1))
         return empty
+
+    def commit_against_consume(self, ring, delay):
+        """A RING_SIZE write to a ring that holds only its last snapshot, met
+        by that snapshot's consumed pulse delay cycles after the write is
+        queued. The write goes out as the victim of an APB reset that falls
+        only after it has finished, so its PSLVERR is left unchecked, and the
+        reads of both offsets must then agree on one order."""
+        address = 0x20 * ring + SIZE
+        value = self.model.rings[ring].size
+        refused, accepted = self.model.commit_meets_consume(ring, value)
+        self.apb_reset_write(3, 12, address, value)
+        self.delay(delay)
+        self.item(CONSUME, field(ring, 0, 2))
+        for offset, before, after in zip((WRITE_OFFSET, READ_OFFSET), refused, accepted):
+            if before == after:
+                self.apb_read(0x20 * ring + offset)
+            else:
+                self.read_either(0x20 * ring + offset, before, after)
 
     def consume_with_report(self, ring):
         self.model.consume_with_report(ring)
@@ -390,7 +408,50 @@ def ahead():
     case.barrier()
     case.read_ring(3)
     case.apb_read(ERROR)
+
+    held_address(case)
+    held_responses(case)
     return case
+
+
+def held_address(case):
+    """A header alone in the last beat before a 512-byte boundary, so its
+    data beats need a second AW, and AWREADY held low for 5 or 20 cycles
+    from 1 to 8 cycles after the command is taken."""
+    rng = case.rng
+    ring = 0
+    r = case.model.rings[ring]
+    case.fabric()
+    for hold in (5, 20):
+        for start in range(8):
+            # Move the next header to the last beat before the boundary
+            address = r.base + r.write_offset
+            positions = ((480 - address % 512) // 32 - 1) % 16 + 1
+            if positions > 1:
+                case.dump(ring, rng.randrange(BEATS), positions - 1)
+            case.barrier()
+            case.dump(ring, rng.randrange(BEATS), rng.randint(20, 40))
+            case.delay(start + 1)
+            case.fabric(aw=0)
+            case.delay(hold)
+            case.fabric()
+            case.barrier()
+    case.read_ring(ring)
+
+
+def held_responses(case):
+    """Write responses of a 1,024-beat dump held for a few hundred cycles
+    while updates run one a cycle."""
+    case.fabric(b_hold_after=2, b_hold=400)
+    case.dump(2, 0, BEATS)
+    for line in range(1024, LINES):
+        case.upd(line, 0xF)
+    for line in range(0, 1024, 4):
+        case.upd(line, 0xA)
+    case.barrier()
+    case.fabric()
+    case.read_ring(2)
+    case.apb_read(ERROR)
 
 
 def ordering():
@@ -744,7 +805,86 @@ def rings():
     case.dump(2, 290, 60)
     case.barrier()
     case.read_all()
+
+    commit_meets_free(case)
     return case
+
+
+def commit_meets_free(case):
+    """A RING_SIZE commit met by the consumed pulse of the ring's last
+    snapshot, with the pulse moved one cycle at a time across the write."""
+    rng = case.rng
+    base, size = RING_SETUP[0][0], 40_000
+    case.draw(hold=True)
+    case.fabric()
+    case.barrier(consume_all=False)
+    case.program(0, base, size)
+
+    # A commit that completes before the pulse is refused, and one that
+    # starts after it is accepted
+    for pulse_first in (False, True):
+        case.dump(0, rng.randrange(BEATS), 300)
+        case.barrier(consume_all=False)
+        case.apb_write(BASE_LO, base & 0xFFFFFFFF)
+        if pulse_first:
+            case.consume(0)
+        case.apb_write(SIZE, size)
+        if not pulse_first:
+            case.consume(0)
+        case.read_ring(0)
+    case.apb_write(SIZE, size)
+
+    # Each step from a fresh commit. The pulse moves in large steps from
+    # before the write starts to after it completes, and one cycle at a time
+    # around the cycle in which the write reaches the clk domain. That
+    # cycle moves by one against the pulse with the phase of clk to pclk,
+    # so the fine sweep runs twice.
+    coarse = (1, 10, 20, 28, 52, 60, 75, 90)
+    fine = 2 * tuple(range(32, 48))
+    for delay in coarse[:4] + fine + coarse[4:]:
+        case.dump(0, rng.randrange(BEATS), rng.randint(1, 6))
+        case.barrier(consume_all=False)
+        case.apb_write(BASE_LO, base & 0xFFFFFFFF)
+        case.commit_against_consume(0, delay)
+        case.apb_write(SIZE, size)
+
+    # A 300-beat snapshot that ends at the ring end, so both orders leave
+    # the offsets at 0 and the ring can be filled at once
+    case.dump(0, 0, size // 32 - 302)
+    case.barrier(consume_all=False)
+    case.consume(0)
+    case.dump(0, 100, 300)
+    case.barrier(consume_all=False)
+    case.read_ring(0)
+    case.apb_write(BASE_LO, base & 0xFFFFFFFF)
+    # With this bench's clocks, 39 cycles bring the pulse two cycles before
+    # the commit, where release 1.4 lost the commit's read offset
+    case.commit_against_consume(0, 39)
+    case.apb_read(STATUS)
+
+    # 350 beats start and 1,024 wait for their pulse
+    case.dump(0, 200, 350)
+    case.dump(0, 0, BEATS)
+    case.delay(200)
+    case.barrier(command_done=False, consume_all=False)
+    case.read_ring(0)
+    case.apb_read(ENGINE_STATUS)
+    case.consume(0)
+    case.barrier(consume_all=False)
+    case.read_ring(0)
+
+    # 224 beats fill the ring exactly, and one more beat waits
+    case.dump(0, 600, size // 32 - (1 + BEATS) - 1)
+    case.dump(0, 900, 1)
+    case.delay(100)
+    case.barrier(command_done=False, consume_all=False)
+    case.read_ring(0)
+    case.consume(0)
+    case.barrier(consume_all=False)
+    case.read_ring(0)
+    case.draw(ready=100)
+    case.barrier()
+    case.read_ring(0)
 
 
 def ranges():
@@ -1197,7 +1337,7 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="tests/cases/release_1_2")
+    parser.add_argument("--out", default="tests/cases")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

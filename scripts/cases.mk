@@ -1,4 +1,4 @@
-# The top's testbench cases against the model and against release 1.2's
+# The top's testbench cases against the model and the bench's runs
 
 CASES_CHECK_DIR := $(BUILD)/checks_cases
 CASES_BROKEN_DIR := $(CASES_CHECK_DIR)/broken

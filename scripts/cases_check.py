@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the top's testbench cases to the reference model and to release 1.2's cases."""
+"""Hold the top's testbench cases to the reference model and to the bench's runs."""
 
 import argparse
 import json
@@ -85,7 +85,6 @@ def main():
     parser.add_argument("--generator", default="model/gen_cases.py")
     parser.add_argument("--scratch", required=True, help="folder for the regenerated cases")
     parser.add_argument("--cases", default="tests/cases")
-    parser.add_argument("--reference", default="tests/cases/release_1_2")
     parser.add_argument("--design", default="designs/ce_top.json")
     args = parser.parse_args()
 
@@ -102,9 +101,6 @@ def main():
         if result.returncode != 0:
             raise CheckError(f"the model failed:\n{result.stdout}{result.stderr}")
         counts["model"] = compare_folders(scratch, args.cases, "the model's output", failures)
-
-        # Release 1.2's cases, byte for byte
-        counts["reference"] = compare_folders(args.reference, args.cases, args.reference, failures)
 
         # Every bench run has its files
         runs = run_names(args.design)
@@ -124,9 +120,8 @@ def main():
     if failures:
         print(f"cases: {len(failures)} differences")
         return 1
-    print(f"cases: {counts['model']} files of {args.cases} as the model writes them, "
-          f"{counts['reference']} as {args.reference} holds them; {counts['runs']} bench runs, "
-          f"each with its {len(KINDS)} files")
+    print(f"cases: {counts['model']} files of {args.cases} as the model writes them; "
+          f"{counts['runs']} bench runs, each with its {len(KINDS)} files")
     return 0
 
 
