@@ -560,6 +560,7 @@ def ordering():
 
     one_bank_retirements(case)
     one_bit_neighbours(case)
+    report_spacing(case)
     case.read_all()
     return case
 
@@ -663,6 +664,25 @@ def one_bit_neighbours(case):
     case.barrier()
     case.draw(ready=80, consume_max=40)
     case.dump(3, 0, BEATS)
+    case.barrier()
+
+
+def report_spacing(case):
+    """Reports queued while de_snap_ready is low, then taken with de_snap_ready
+    high, low, high and high in four consecutive cycles. The report offered
+    against the low cycle is taken in the third, so the next one must wait
+    until the fifth cycle at the earliest."""
+    case.fabric()
+    case.draw(ready=0)
+    for number in range(8):
+        case.dump(number % 4, 100 * number, 2 + number)
+    case.delay(300)
+
+    # Each DRAW item and its delay take one cycle, so de_snap_ready follows
+    # the list cycle by cycle
+    for ready in (100, 0, 100, 100, 0, 100, 100):
+        case.draw(ready=ready)
+        case.delay(1)
     case.barrier()
 
 
