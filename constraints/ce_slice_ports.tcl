@@ -16,9 +16,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The staging RAM macros have only a typical view, so they get 10% in place of 5%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# Staging macro derate, which a flat run of the whole engine reads too
+source [file join [file dirname [info script]] ce_slice_macros.tcl]
 
 # Budgets at the slice edge
 # The top gets 65% of the period on each side of every data and scan port. Every data port is registered next to its pin, so the slice needs little of it.

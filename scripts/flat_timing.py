@@ -217,6 +217,12 @@ class Design:
     def environment(self, mode, corner, sdc):
         if not os.path.isfile(sdc):
             raise CheckError(f"missing file: {sdc}")
+        # The top reads each block as one view, so the block's own macro derates come from a file beside the SDC.
+        block_sdc = ""
+        if self.block:
+            block_sdc = os.path.join(os.path.dirname(os.path.abspath(sdc)), f"{self.block}_macros.tcl")
+            if not os.path.isfile(block_sdc):
+                raise CheckError(f"missing file: {block_sdc}")
         environment = dict(os.environ)
         environment.update({
             "HANDOFF_VIEWS": "0",
@@ -229,6 +235,7 @@ class Design:
             "FLAT_BLOCK_MODULE": self.block,
             "FLAT_BLOCK_CLOCK": self.block_clock,
             "FLAT_SDC": os.path.abspath(sdc),
+            "FLAT_BLOCK_SDC": block_sdc,
         })
         return environment
 

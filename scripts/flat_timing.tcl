@@ -127,6 +127,23 @@ foreach line [split $text \n] {
 if {$code} {
     stop sdc "$sdc: $message"
 }
+
+# Block macro derates
+set block_sdc [setting FLAT_BLOCK_SDC]
+if {$block_sdc ne ""} {
+    if {![file readable $block_sdc]} {
+        stop sdc "$block_sdc: not readable"
+    }
+    lassign [captured [list read_sdc $block_sdc]] code message text
+    foreach line [split $text \n] {
+        if {[regexp {^(Warning|Error)} $line]} {
+            result sdc_message $line
+        }
+    }
+    if {$code} {
+        stop sdc "$block_sdc: $message"
+    }
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 stamp constraints
