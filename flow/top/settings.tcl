@@ -120,7 +120,7 @@ set spare_reach 40.0
 set spare_pin_lane 12.0
 set spare_control {u_regs.* u_command.* u_ring.* u_update_steer.* u_apb_slave.*}
 set spare_control_least 200
-set spare_groups 41
+set spare_groups 38
 set spare_mix {
     inv  INVx2_ASAP7_75t_R   2
     buf  BUFx2_ASAP7_75t_R   1
