@@ -26,3 +26,17 @@ bench-sim: $(SIM_FILES)
 	  seed=$$((seed + 1)); \
 	done < tb/plusargs.txt; \
 	exit $$status
+
+# The dump-latency bench, whose fabric takes W before AW and holds AWREADY and B as scripted
+.PHONY: bench-latency
+
+bench-latency: $(SIM_FILES)
+	@log=$(SIM_DIR)/latency.log; \
+	poppy sim -f $(SIM_FILES) --top ce_latency_tb --seed 1 --threads 1 --build-threads 4 \
+	  tests/ce_latency_tb.sv +test=latency +period_ns=0.943 > $$log 2>&1; \
+	code=$$?; \
+	if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  echo "pass  latency"; \
+	else \
+	  echo "FAIL  latency (exit $$code, see $$log)"; exit 1; \
+	fi
