@@ -28,7 +28,7 @@ CI_OUT := $(BUILD)/signoff
 .PHONY: ci ci-lock ci-function-top ci-function-slice ci-early-slice ci-early-top print-ci-steps
 
 CI_STEPS := ci-lock ci-function-top ci-function-slice ci-flow equivalence-slice scan-flush-slice reset-check ci-early-slice ci-early-top \
-	check-cases
+	check-cases bench-latency
 
 ci: $(CI_STEPS)
 
@@ -58,7 +58,7 @@ print-ci-steps:
 # read from runs/signoff.csv, which holds this build's figures only then.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-flush-slice scan-flush-top reset-check \
 	reset-check-top-netlist flat-timing clock-insertion check-vt check-capacity check-eco-routes \
-	check-cases check-spares-slice check-spares-top
+	check-cases check-spares-slice check-spares-top bench-latency
 
 .PHONY: signoff-slice signoff-top own-checks release-slice release-top
 

@@ -142,7 +142,7 @@ reason = "the synchronized core reset, a level that changes only at a core reset
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asynchronous at the pins, and each reaches only the data input of its own two-stage reset synchronizer"
+reason = "both resets are asynchronous at the pins; each reaches the data input of its own two-stage reset synchronizer, and rst_n also gates the three AXI valids at the ports, which the fabric's port takes with the same pin as its ARESETn"
 
 # Shift mode has no entry of its own: sign-off searches no crossing in it, and the SDC gives both
 # pins an input delay, so a second entry would match nothing. The tester holds both resets high
@@ -167,6 +167,14 @@ reason = "loads start on a 32-byte beat and registers on a 32-bit word, so the b
 what = "unread_input"
 names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rlast"]
 reason = "with a single ID and no exclusive access only bit 1 of a response tells an error, and the read length is counted"
+
+# Dumps under AW back-pressure and held write responses, which the bench's own fabric does not
+# offer, since it raises WREADY only for a burst whose AW it has taken. The command counts this
+# bench for coverage and mutants; make bench-latency runs it on its own, in CI.
+[[extra_bench]]
+top = "ce_latency_tb"
+files = ["tb/ce_tb_pkg.sv", "tests/ce_latency_tb.sv"]
+plusargs = ["+test=latency"]
 
 [power]
 workload = "test=workload"
