@@ -6,8 +6,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 # The layout runs that the final databases come from, named in the generated files
-HANDOFF_SLICE_RUN ?= slice run 31
-HANDOFF_TOP_RUN ?= top run 34
+HANDOFF_SLICE_RUN ?= slice run 30
+HANDOFF_TOP_RUN ?= top run 35
 HANDOFF_SDC_HELPER ?= $(SDC_HELPERS)/sdc.tcl
 # Sign-off's run folders, whose constraints name the reference registers that the hand-off SDC follows
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff

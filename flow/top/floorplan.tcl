@@ -178,6 +178,35 @@ foreach {region_name patterns low_edge bus} [list fetch_stage1 $fetch_stage1 sou
     puts "floorplan: $region_name fences $members flops and $pin_cells cells on the $bus pins"
 }
 
+# Dump-buffer pointers
+# The write, read and fetch pointers are compared with each other every cycle and address both
+# macros, whose pin edges face opposite sides of the column. Left to the placer in top run 34,
+# they were strung 55 um along one pin edge, fell into different clock subtrees and missed setup
+# by 59 ps at global route. The fence holds them beside the gap between the macros, which their
+# address wires to the lower macro cross.
+set region [odb::dbRegion_create $block dump_pointers]
+$region setRegionType INCLUSIVE
+set buffer_x1 [expr {$buffer_x + $buffer_width}]
+set pointer_x0 [ord::microns_to_dbu [expr {$buffer_x1 + $macro_halo}]]
+set pointer_x1 [ord::microns_to_dbu [expr {$buffer_x1 + $macro_halo + $pointer_region_width}]]
+set pointer_y0 [ord::microns_to_dbu [expr {$middle - $pointer_region_height / 2}]]
+set pointer_y1 [ord::microns_to_dbu [expr {$middle + $pointer_region_height / 2}]]
+odb::dbBox_create $region $pointer_x0 $pointer_y0 $pointer_x1 $pointer_y1
+set group [odb::dbGroup_create $region dump_pointers]
+set members 0
+foreach inst [$block getInsts] {
+    foreach pattern $dump_pointers {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+}
+if {$members == 0} {
+    error "floorplan: no instance matches $dump_pointers for dump_pointers"
+}
+puts "floorplan: dump_pointers fences $members flops"
+
 # Port registers in the edge strips
 # A register belongs to a strip if only buffers and inverters lie between it and a port of the
 # strip's interfaces, and those cells go with it. An input register may also have the one gate

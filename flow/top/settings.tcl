@@ -45,6 +45,11 @@ set slice_halo 1.0
 set macro_halo 1.0
 set macro_gap 4.0
 
+# Dump-buffer pointers, fenced beside the gap between the macros on the upper macro's pin edge
+set dump_pointers {u_dump_buffer.*ptr_q* u_dump_buffer.read_next_q* u_dump_buffer.fetched_q*}
+set pointer_region_width 9.0
+set pointer_region_height 16.0
+
 # Fetch pipeline stages, fenced at the two ends of the column
 set fetch_stage1 {u_fetch.fetch_stage1_q*}
 set fetch_stage2 {u_fetch.fetch_stage2_q*}
@@ -120,7 +125,7 @@ set spare_reach 40.0
 set spare_pin_lane 12.0
 set spare_control {u_regs.* u_command.* u_ring.* u_update_steer.* u_apb_slave.*}
 set spare_control_least 200
-set spare_groups 38
+set spare_groups 39
 set spare_mix {
     inv  INVx2_ASAP7_75t_R   2
     buf  BUFx2_ASAP7_75t_R   1
