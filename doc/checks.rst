@@ -42,7 +42,8 @@ described after the specification's checks.
      - ``check-capacity``
      - ``scripts/capacity_check.py``
      - ``count-checks-faults``
-   * - Flat timing of the whole hierarchy, both modes, every corner
+   * - Flat timing of the whole hierarchy, both modes, every corner, with the slices'
+       staging macros derated by 10% (``constraints/ce_slice_macros.tcl``)
      - ``flat-timing``
      - ``scripts/flat_timing.py``, ``scripts/flat_timing.tcl``
      - ``flat-timing-faults``
@@ -50,11 +51,6 @@ described after the specification's checks.
      - ``clock-insertion``
      - ``scripts/clock_insertion.py``, ``scripts/clock_insertion.tcl``
      - ``clock-insertion-faults``
-   * - Clock arrival at every register and SRAM of the ECO'd top, the slices' among them,
-       against release 1.3's top, at every corner
-     - ``clock-insertion-eco``
-     - ``scripts/clock_insertion.py``, ``scripts/clock_insertion.tcl``
-     - ``clock-insertion-eco-faults``
    * - Hand-off views read back in a plain timer, slack held to sign-off's
      - ``handoff-readback``
      - ``scripts/handoff_readback.py``, ``scripts/handoff_readback.tcl``
@@ -63,29 +59,22 @@ described after the specification's checks.
      - ``check-eco-routes``, and the ECO stage itself
      - ``scripts/compare_routes.py``
      - ``eco-routes-faults``
-   * - The top's testbench cases: the model writes them as committed, they equal release 1.2's
-       byte for byte, and every run of the top's bench has its files
+   * - The top's testbench cases: the model writes them as committed, and every run of the
+       top's bench has its files
      - ``check-cases``, also in CI
      - ``scripts/cases_check.py``
      - ``check-cases-faults``
-   * - Release 1.4's cases: the patched model's cases of the ten released runs equal the
-       committed ones but for bit 30 of reads of ``ERROR_SNAPSHOT``
-     - ``check-eco-cases``, also in CI
-     - ``scripts/eco_cases_check.py``
-     - ``check-eco-cases-faults`` (bit 29 of a read of 0x88, bit 30 of a read of ERROR)
+   * - Dumps under AW back-pressure and held write responses, with a fabric that takes W
+       before AW (the dump-latency assertion on legal input)
+     - ``bench-latency``, also in CI
+     - ``tests/ce_latency_tb.sv``
+     - release 1.4's RTL, on which both inputs stop on the assertion (record "Release 1.5")
    * - Spare cells: the planned groups and mix, tied inputs and open outputs, spare flops
        clocked, scan-enabled and chained, and every functional cell within reach of a spare of
        each kind
-     - ``check-spares-slice``, ``check-spares-top``, and ``check-spares-eco`` on the ECO'd top
-       with its list of used spares
+     - ``check-spares-slice``, ``check-spares-top``
      - ``scripts/spare_check.py``
      - ``check-spares-faults`` and ``check-spares-eco-faults`` (``tests/cases/break_spares.py``)
-   * - Release 1.3's layouts rebuilt byte for byte: both levels' final GDS, DEF and netlist
-       against the SHA-256 sums of the record "Release 1.3", section "Layout sums"
-       (``runs/release_1_3.sha256``, written by ``make release-sums``)
-     - ``check-release-1-3-sums``
-     - ``scripts/release_sums.py``
-     - ``check-release-1-3-sums-faults``
    * - Release 1.1's own targets: placed cells of the engine, hold buffers on
        scan paths, power of the engine
      - ``job-targets``, in ``make signoff`` only with ``--record``
@@ -108,11 +97,12 @@ The checks of the top read the released top through two make variables, ``RELEAS
 sets: the SLVT share and the capacity read its final netlist and DEF, flat timing and clock
 insertion its sign-off run's netlist and parasitics, and the cell counts, the power split, the
 repair classes, the check of release 1.1's targets and the hand-off read it too. The slice's
-checks read ``build/ce_slice``. Release 1.3 releases the top as the flow lays it out, so the
-defaults serve. Release 1.2 released a functional ECO on release 1.1's top, built in
-``build/ce_top_eco`` and signed off under ``ce_top_eco``, and its checks run from its own commit.
-A later ECO that is laid out in a folder of its own sets both variables to that folder and its
-configuration.
+checks read ``build/ce_slice``. Release 1.5 releases the top as the flow lays it out, so the
+defaults serve. Releases 1.2 and 1.4 released ECOs on the top before them, built in
+``build/ce_top_eco`` and signed off under ``ce_top_eco``, and their checks run from their own
+commits (release 1.4's clock comparison with release 1.3, its ECO cases check, its spare check
+with the used spares and release 1.3's sums at cbfb9f8). A later ECO that is laid out in a
+folder of its own sets both variables to that folder and its configuration.
 
 The top's cell count takes the synthesized netlist in ``build/ce_top``. When the released top
 is an ECO in another folder, a final cell that the final netlist in ``build/ce_top`` lacks, and
@@ -158,7 +148,10 @@ linked from the slice's routed netlist and annotated with ``read_spef -path`` fr
 own parasitics, and no Liberty view of ``ce_slice`` is read. The netlists and parasitics are
 those of each level's sign-off run (``build/signoff/NAME/layout`` and ``parasitics``), one
 SPEF a corner, as the sign-off command's extraction wrote them. The top's SDC is read with
-``clock_tree_built`` set and every clock propagated.
+``clock_tree_built`` set and every clock propagated, and then the slice's macro derate
+(``constraints/ce_slice_macros.tcl``, which the slice's SDC sources too), because the top's SDC
+cannot name the staging macros that only the slices hold. Before release 1.5 the flat sessions
+left that file out, and the 16 staging macros got the global 5%.
 
 A session fails on a missing input, an unlinked cell, an error while reading the SDC, a driver
 whose net reaches a load and is not annotated, a ``check_setup`` finding, a crash or a
@@ -203,6 +196,9 @@ delay when the pin arrival meets that target.
 
 Clock arrival through a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This check belongs to release 1.4's ECO and runs at commit cbfb9f8, where its make include
+stood in ``scripts/`` (it is now ``eco/clock_insertion.mk``).
 
 Sign-off's ``clock_tree`` keep compares the tree's cells, places and sinks with the ECO's start,
 but not its wires. ``make clock-insertion-eco`` therefore times release 1.3's top

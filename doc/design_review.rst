@@ -358,8 +358,8 @@ commit (d17db9b), since the head no longer builds the ECO.
        worst path's slack in release 1.3's sign-off before the first run.
        The read term joins bit 30 at its OR5 in the column, and the
        handshake is tapped where 69 ps of slack cover the load.
-     - the price table (specification, "Release 1.4 ECO") and sign-off's
-       timing of the ECO'd top
+     - the price table (record "Release 1.4 ECO", section "Design of the
+       ECO") and sign-off's timing of the ECO'd top
    * - G2
      - The held-wire routing gives back held nets near a violation (release
        1.2's ECO so rerouted four ``clk`` tree nets and moved wires beside the
@@ -395,6 +395,51 @@ commit (d17db9b), since the head no longer builds the ECO.
        go only to survivors of the patched draw in ``ce_regs``, and the
        cases check holds the ten released runs only.
      - the mutant run on the patched RTL and the ECO's cases check
+   * - H1
+     - Reports queue while ``de_snap_ready`` is low, and ready then goes 1, 0,
+       1, 1: the register was loaded from the handshake, not from empty, so
+       two handshakes fall in consecutive cycles against the interface's
+       "at most one every second cycle".
+     - medium
+     - The report register is loaded only while it is empty.
+     - the draw engine's spacing check; ``ordering``'s scripted ready pattern
+   * - H2
+     - A ``RING_SIZE`` write takes effect two cycles after the consumed pulse
+       that frees the ring's last snapshot: the ring is idle, the commit is
+       accepted, and the read offset's move still on its way lands on the new
+       offsets, so the free space is wrong and a later dump overwrites a held
+       snapshot.
+     - high
+     - A commit cancels the pending read-offset move of its ring.
+     - ``rings``: the pulse swept over the write, offsets read, ring filled
+       exactly
+   * - H3
+     - A slave that raises AWREADY only with AWVALID and WVALID both high, as
+       AXI4 allows, never sees WVALID, because W waited for the AW handshake.
+     - high
+     - Each burst's length is queued for W when the burst is loaded into the
+       AW register.
+     - the run ``random`` seed 1 with ``+aw_waits_for_w``
+   * - H4
+     - AWVALID, WVALID and ARVALID come from flops with the synchronized
+       reset, so they stay high for up to three ``clk`` edges after
+       ``rst_n`` falls, against AXI4's rule for a master in reset.
+     - medium
+     - The three valids are gated with the ``rst_n`` pin, whose path to them
+       is bounded within one core period less the AXI output budget.
+     - the fabric's check at every edge with ``rst_n`` low (``core_reset``,
+       ``error_snapshot``)
+   * - H5
+     - AWREADY held after a 1-beat header burst, or 32 bursts awaiting B,
+       keeps a beat from W while WREADY is high, and the dump-latency
+       assertion stops an integrator's simulation on legal input.
+     - medium
+     - The watch ends while the W side cannot take the head beat.
+     - ``tests/ce_latency_tb.sv`` (``make bench-latency``)
+
+Rows H1 to H5 are faults of release 1.4 found at its ports against the
+interface and AXI4, each with a case that fails on release 1.4 (record
+"Release 1.5").
 
 Two budgets were also corrected without a failing case. The port budgets now
 allow for the 5% derates on the path and the capture clock, and the dump

@@ -44,7 +44,14 @@ reset on a clock edge. Each reset pin may fall and rise at any time. It is
 sampled as data by two flops of its own clock, so the logic behind it enters
 reset at the third edge of that clock after the pin falls and leaves it at the
 third edge after the pin rises. No ready or valid output is asserted while the
-logic behind it is in reset.
+logic behind it is in reset. ``axi_awvalid``, ``axi_wvalid`` and
+``axi_arvalid`` are also gated with ``rst_n`` itself, so they are low at every
+``clk`` edge at which ``rst_n`` is low, from the first.
+
+``pclk`` may stop while no APB access is in progress and no reset is held.
+Both clocks may run slower than rated and at any ratio, because every crossing
+is a synchronized handshake. The counts of ``pclk`` cycles in the reset rules
+assume the rated frequencies.
 
 Micro-engine ports (west, ``clk``)
 ----------------------------------
@@ -58,6 +65,8 @@ Micro-engine ports (west, ``clk``)
    * - ``upd_valid``, ``upd_ready``
      - in, out
      - Update handshake. A transfer happens in a cycle where both are high.
+       While no command is open, ``upd_ready`` is high again at most 32
+       cycles after the last update.
    * - ``upd_data[127:0]``
      - in
      - Line data. Dword d is ``upd_data[32d+31:32d]``.
@@ -137,13 +146,18 @@ Draw-engine ports (east, ``clk``)
    * - ``de_consumed``, ``de_consumed_ring[1:0]``
      - in
      - One-cycle pulse when the draw engine has finished with the oldest
-       reported snapshot of that ring, whose space is then freed.
+       reported snapshot of that ring, whose space is then freed. Each cycle
+       with ``de_consumed`` high is one pulse, so pulses may come in
+       consecutive cycles.
 
 Rules:
 
 * A snapshot is reported only after every write response of its bursts has
   returned. Snapshots are reported in dump order across all rings, and at
   most one every second cycle.
+* A report is offered at most 5 cycles after the last write response of its
+  snapshot (the cycle with ``axi_bvalid`` and ``axi_bready`` high), or 2
+  cycles after the handshake of the report ahead of it, whichever is later.
 * A consumed pulse frees the oldest snapshot of its ring whose report
   handshake finished in an earlier cycle. A report handshake in the same
   cycle as the pulse does not count for it.
@@ -189,7 +203,9 @@ Rules:
 * Every burst has at most 16 beats and never crosses a 512-byte boundary of
   the address. A snapshot's bursts are also split at the ring's end, where
   the snapshot wraps to the ring's base.
-* W beats follow their AW in order, and AW may run ahead of W.
+* W beats are in the order of their bursts' AW. The W beats of a burst may
+  come before its AW handshake, by at most one burst: those of the burst whose
+  AW is offered. AW may run ahead of W.
 * A snapshot at write offset O occupies (1 + beats) x 32 bytes: the header
   beat at base + O, then data beat i at base + ((O + 32 (1 + i)) mod size).
   The write offset then advances by (1 + beats) x 32, modulo the size.
@@ -233,7 +249,9 @@ APB3 slave (west, ``pclk``)
 ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
 ``apb_pwdata[31:0]`` in; ``apb_prdata[31:0]``, ``apb_pready``,
 ``apb_pslverr`` out. ``apb_paddr[1:0]`` are ignored. Every access is passed
-to the core domain and takes several ``pclk`` cycles.
+to the core domain. At the rated clocks it completes at most 8 ``pclk``
+cycles after the edge that samples its setup phase, and 6 when the access
+before it completed two or more cycles earlier.
 
 Ring r has its registers at 0x20 x r:
 
@@ -256,7 +274,8 @@ Ring r has its registers at 0x20 x r:
      - RING_SIZE
      - RW
      - [31:5] size in bytes (committed); [4:0] read 0. A write commits the
-       staged base and this size and sets both offsets to 0.
+       staged base and this size, sets both offsets to 0 and keeps the next
+       version.
    * - 0x0C
      - RING_WRITE_OFFSET
      - RO
@@ -430,7 +449,8 @@ Staging RAM
        whether or not the earlier updates had reached the staging RAM.
    * - A dump after a load
      - The snapshot holds the loaded lines, because the load has passed all
-       its lines to the slices before ``cmd_ready`` rises again.
+       its lines to the slices before ``cmd_ready`` rises again. That is at
+       most 16 cycles after the load's last R beat.
    * - A dump or load of 0 beats
      - Accepted, with no AXI transfer, no report and no change of offsets or
        version. ``cmd_ready`` is high again in the third cycle after the
@@ -449,7 +469,8 @@ Commands and memory
      - Outcome
    * - A load from an address that an earlier snapshot writes
      - The load returns the snapshot as written, because its first AR waits
-       for every write response of every earlier dump.
+       for every write response of every earlier dump. It is offered at most
+       5 cycles after the last of them.
    * - A load and a later dump to the same memory
      - The load never sees the later snapshot. The dump is accepted only
        after the load has passed all its lines to the slices, which is after
@@ -495,7 +516,9 @@ size a few cycles after each consumed pulse that frees one.
      - Ignored, and sets ``ERROR.CONSUMED``.
    * - A consumed pulse while a dump waits for space in that ring
      - The freed space counts for the waiting dump, which starts once it
-       fits. The delay from the pulse to the dump's first read is free.
+       fits. Its first AW is offered at most 10 cycles after the later of the
+       pulse (or the ``RING_SIZE`` write) that gives the ring room and the
+       last write response of the dumps before it.
    * - ``de_snap_ready`` held low
      - Reports wait in order and their snapshots stay held, so a dump to a
        full ring waits. Nothing is lost.
@@ -589,16 +612,21 @@ Resets
    * - Case
      - Outcome
    * - ``rst_n`` falls during an update or command transfer
-     - Every ready and valid output of the ``clk`` ports is low by the third
-       ``clk`` edge after ``rst_n`` falls. Transfers made before then are
-       lost with all other core state.
+     - Every ready and valid output of the micro-engine and draw-engine ports
+       is low by the third ``clk`` edge after ``rst_n`` falls. Transfers made
+       before then are lost with all other core state.
    * - ``rst_n`` falls with AXI bursts, W beats or responses outstanding
-     - All of them are dropped, and the fabric's port is reset with it, so
-       no response from before the reset arrives after it.
+     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` are low at every
+       ``clk`` edge at which ``rst_n`` is low. The other AXI outputs are low
+       by the third edge. Every burst and response is dropped, and the
+       fabric's port is reset with it, so no response from before the reset
+       arrives after it.
    * - ``rst_n`` falls with a report offered or snapshots held
      - The report is withdrawn and every snapshot is forgotten, on both
        sides. Consumed pulses during reset are ignored and set no error bit.
-       Versions start again at 0.
+       A pulse at the first or second ``clk`` edge after ``rst_n`` rises is
+       ignored, and from the third edge on pulses count. Versions start again
+       at 0.
    * - Staging RAM after a core reset
      - The RAM is not reset, so after power-up or a core reset a line reads
        as unspecified data until an update or a load writes it. An update
@@ -611,10 +639,14 @@ Resets
    * - An APB access in progress when ``rst_n`` falls
      - It completes, with or without PSLVERR, and any effect it had is
        removed by the reset. The read data of a read are unspecified.
-   * - An APB access that starts soon after ``rst_n`` rises
+   * - An APB access that starts while ``rst_n`` is low
      - One that starts in the first four ``pclk`` cycles after ``rst_n``
-       rises may still complete with PSLVERR as in reset. One that starts
-       later is served.
+       falls may or may not complete with PSLVERR. One that starts later
+       completes with PSLVERR and reads 0.
+   * - An APB access that starts soon after ``rst_n`` rises
+     - One whose setup phase is sampled at one of the first four ``pclk``
+       edges after ``rst_n`` rises may still complete with PSLVERR as in
+       reset. One sampled later is served.
    * - An APB access in progress when ``presetn`` falls
      - If it takes effect, it takes effect whole. A ``RING_SIZE`` write
        either commits the whole group or changes nothing.

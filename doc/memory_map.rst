@@ -158,11 +158,12 @@ bytes, starting at the ring's write offset and wrapping at the ring's end.
 The address of each beat and the fields of the header beat are given in
 "Warminster-CE interface", sections "AXI4 master" and "Snapshot header beat".
 The bursts follow the rules of the same section, so a burst ends at every
-512-byte boundary of the address and at the ring's end.
+512-byte boundary of the address and at the ring's end. A ring that passes the
+top of the 40-bit address space goes on at address 0, as a load does.
 
 As an example, take a ring at base 0x01_0000_0000 with a size of 40,000
-bytes (0x9C40), just committed, so both offsets are 0 and the next version
-is 0. Three dumps go to it.
+bytes (0x9C40), just committed after a core reset, so both offsets and the
+next version are 0. Three dumps go to it.
 
 .. list-table::
    :header-rows: 1
