@@ -69,8 +69,12 @@ the slower clock with both clocks running. An asynchronously asserted reset
 would clear the outputs one or two cycles earlier, but the outputs come from
 flops with synchronous resets either way, so no interface gains a guarantee
 from it. The AXI fabric port and the draw engine's snapshot interface are
-reset by the same pin, and in reset they ignore the valids that the engine
-still shows in those two cycles. The slices take the top's synchronized core
+reset by the same pin. The three AXI valids (``axi_awvalid``, ``axi_wvalid``
+and ``axi_arvalid``) are gated with the pin itself, so they are low at every
+``clk`` edge while it is low, as AXI4 asks of a master in reset, although
+their flops take the core reset only at the third edge. The draw engine
+ignores ``de_snap_valid`` while its reset is held, so the report that the
+engine may still show for two cycles needs no gate. The slices take the top's synchronized core
 reset and register it once more inside, and the top holds off its streams
 until the slices are out of reset ("Warminster-CE interface", section "Slice
 ports"). No top-level flop sees both clocks except in the synchronizers.
@@ -416,9 +420,13 @@ data W could not take is issued again. A slot is released one cycle after its
 beat leaves the buffer, which keeps ``axi_wready`` off the count.
 
 ``ce_axi_write`` cuts the snapshot into bursts of at most 16 beats that never
-cross a 512-byte boundary and are split again at the ring's end. AW may run
-ahead of W, so the W beats of a snapshot go out back to back while the fabric
-takes them. ``axi_wready`` drives only the hold selects of the W register and
+cross a 512-byte boundary and are split again at the ring's end. Each burst's
+length is queued for the W side in the cycle after the burst is loaded into
+the AW register, so W never waits for an AW handshake, and a slave that takes
+an address only once it sees the burst's data (as AXI4 allows) is served. AW
+may run ahead of W as well, so the W beats of a snapshot go out back to back
+while the fabric takes them. W can run ahead of its AW by at most one burst,
+because the next burst is loaded only once the AW register is free. ``axi_wready`` drives only the hold selects of the W register and
 a one-beat skid behind it, so the dump buffer sees a registered ready. With a
 single AXI ID the B responses return in AW order, and a last-burst flag kept
 for each burst tells when a snapshot has landed.
@@ -459,9 +467,13 @@ version, no marker and no report.
 
 Snapshots complete in dump order, because B responses return in order, and a
 32-entry FIFO carries the ring and error flag of each completed snapshot to
-the report register. The register is loaded at most every second cycle from a
-registered copy of the FIFO's head, so reports leave at most one every second
-cycle. ``de_snap_ready`` drives the register's hold select directly.
+the report register. The register is loaded only while it is empty, from a
+registered copy of the FIFO's head. A handshake empties it at the end of its
+cycle and the next load fills it at the end of the following one, so two
+handshakes are at least two cycles apart however ``de_snap_ready`` moves, and
+with ``de_snap_ready`` held high reports leave one every second cycle. The
+copy of the head is stale only in the cycle after a load, when the register is
+full. ``de_snap_ready`` drives the register's hold select directly.
 
 The consumed inputs are registered at the pins. A pulse frees the oldest
 snapshot of its ring whose report handshake completed in an earlier cycle. A
@@ -469,7 +481,10 @@ pulse in the same cycle as a handshake on its ring does not free the snapshot
 being reported and, if the ring has no other, sets ``ERROR.CONSUMED``. The
 read offset moves two cycles after the registered pulse, and the free-space
 flag lags by up to three cycles. Both delays only hold back a waiting dump, so
-the space check is conservative.
+the space check is conservative. The ring is idle, and a size commit is
+accepted, from the cycle after the pulse that frees its last snapshot, while
+that snapshot's read-offset move may still be on its way. A commit cancels
+the move, so it leaves both offsets at 0 and the whole ring free.
 
 Register path
 ~~~~~~~~~~~~~
@@ -571,8 +586,14 @@ driver is pulled out towards a far pin. The fetch pin nets are routed on M6
 and M7 and kept free of repeaters, because they cross the slices, where no
 cell can stand. The port registers of the west and east interfaces are fenced
 into their strips together with their buffers, inverters and the one gate of
-a synchronous reset or enable. Global placement at the top is routability
-driven.
+a synchronous reset or enable. The dump buffer's pointer flops (write, read,
+fetch and fetched pointers, 41 flops) are fenced into a region 9 um wide and
+16 um high on the upper macro's pin edge, centred on the gap between the
+macros, which their address wires to the lower macro cross. The pointers are
+compared with each other every cycle, and without the fence the placer once
+strung them 55 um along the pin edge, where they fell into different clock
+subtrees and missed setup by 59 ps at global route (record "Release 1.5").
+Global placement at the top is routability driven.
 
 Sizes
 ~~~~~
@@ -1429,9 +1450,12 @@ pipeline stage can be added on the dump path without using the cycle in hand.
 Two assertions in the RTL check the latency in every run. The slice's
 assertion checks that ``dmp_valid`` follows every macro access of a dump read
 by exactly three cycles. The top's assertion follows one beat at a time, a
-beat whose two lines came through the bypass with nothing ahead of it and
-``axi_wready`` high. It counts the beat register at cycle 4, as in the table,
-and fails when such a beat is not on ``axi_wdata`` by cycle 8.
+beat whose two lines came through the bypass with nothing ahead of it. It
+counts the beat register at cycle 4, as in the table, and fails when such a
+beat is not on ``axi_wdata`` by cycle 8. A beat meets contention, and the
+watch ends, in any cycle in which ``axi_wready`` is low or the W side cannot
+take the beat because its burst is not yet loaded into the AW register, which
+AWREADY or the limit of 32 bursts awaiting B can hold back.
 
 Snapshot time
 ~~~~~~~~~~~~~
@@ -1595,13 +1619,13 @@ fix that also takes the group's buffer.
      - Top
    * - Squares with cells, and groups
      - 18 squares, 20 groups
-     - 36 squares, 41 groups
+     - 35 squares, 39 groups
    * - Spare cells (15 a group)
      - 300, of which 40 flops
-     - 615, of which 82 flops
+     - 585, of which 78 flops
    * - Spare cell area (1.95 um2 a group)
      - 39 um2
-     - 80 um2
+     - 76 um2
    * - Utilization at the start of placement, without and with the spares
      - 52.1% and 52.5%
      - 54.0% and 54.5%
@@ -1622,185 +1646,19 @@ so it stays with release 1.2's commit.
 Releases
 --------
 
-Release 1.2 added ``ERROR_SNAPSHOT`` as an ECO on release 1.1's routed top.
-Its RTL and model changes were patches in ``eco/``, applied by make to a copy
-of the sources, and the ECO placed and routed 95 hand-written cells with
-every other wire held, and added 28 buffers in its timing repair (record
-"Release 1.2 ECO"). Release 1.3 is a base-layer spin: the two patches are
-applied to ``rtl/`` and ``model/`` (record "Release 1.3 sources"), and both
-levels are laid out again by the released flow with the spares. The top keeps
-release 1.1's core of 5,995 sites by 750 rows, which its utilization target
-would now solve one site wider, and the floorplan copies every pin from
-release 1.2's hand-off LEF (``flow/top/released_pins.txt``, written by
-``scripts/pin_reference.py``), so the die, the slices' places and every pin
-stay where chip integration placed them. Release 1.4 is a metal-only ECO on
-release 1.3's final top (section "Release 1.4 ECO"), so the head still
-builds release 1.3's layouts as its start. Releases 1.1, 1.2 and 1.3 build
-from their own commits (README, "How each release is built").
-
-Release 1.4 ECO
----------------
-
-Release 1.4 gives ``ERROR_SNAPSHOT`` its LOST bit (document "Interface",
-section "ERROR_SNAPSHOT") by a change in the metal layers alone. Release 1.3's
-``rtl/``, ``model/``, constraints and flow stay as they are and rebuild both
-levels byte for byte (record "Release 1.3", section "Sums of the final
-views"). The RTL and model changes are ``eco/rtl.patch`` and
-``eco/model.patch``, applied by make to a copy under the build folder, and the
-layout change is a script on release 1.3's final top: ``eco/edit.tcl``
-connects spare cells, ``eco/wire.tcl`` routes the nets whose pins changed with
-every other wire held, and ``eco/finish.tcl`` writes the final views.
-
-The patched RTL, synthesized with release 1.3's settings, has one register
-more than release 1.3's synthesis (``u_regs.snapshot_lost_q``, 8,639 against
-8,638 registers). Its logic is small enough to write by hand, so the map below
-is built from the patched RTL's equations and the names of release 1.3's final
-netlist, and equivalence with the patched synthesis proves it.
-
-.. code-block:: text
-
-   lost_next      = !clear & (report_missed | lost_kept)
-   report_missed  = snap_valid & snap_ready & core_rst_n & snap_error & VALID
-   lost_kept      = LOST & core_rst_n
-   clear          = data[31] & (address == ERROR_SNAPSHOT) & access & write
-   read bit 30    = OR5 of release 1.3 | (address == ERROR_SNAPSHOT) & LOST
-
-The clear, VALID and reset terms are taken from nets of release 1.3's own
-snapshot logic, which sits near VALID in the middle of the core column.
-``snap_error`` reaches that logic only on a net with wires on M6 and M7, which
-the change may not move, so it is taken again from the QN of the ring's
-``snap_error_q`` at the east end of the channel and brought in by three
-repeaters. The read term joins bit 30's read value at the fifth input of its
-OR5, in the column, instead of at the D pin of ``response_data_q[30]``, which
-lies at the west edge 190 um away behind a buffered M6 and M7 wire.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spare (group)
-     - Inputs
-   * - LOST register
-     - ``spare_g33_flop0`` (SDFHx1, on VALID's own ``clk`` leaf)
-     - D from ``eco_lost_next``, SE, SI and clock as placed
-   * - LOST next state
-     - ``spare_g33_ao0`` (AO22)
-     - clear inverted twice, ``eco_report_missed``, ``eco_lost_kept``
-   * - LOST kept
-     - ``spare_g33_nor0`` (NOR2)
-     - LOST's QN, core reset (``net5603``)
-   * - missed report
-     - ``spare_g32_nor0`` (NOR2)
-     - ``eco_report_failed_n``, VALID's QN (``_08584_``)
-   * - failed report, inverted
-     - ``spare_g32_nand0`` (NAND2)
-     - ``_17507_`` (valid, ready and out of reset), ``eco_report_error``
-   * - clear select
-     - ``spare_g14_nor0`` (NOR2)
-     - data bit 31 inverted (``_14548_``), address mismatch (``net20986``)
-   * - clear, inverted
-     - ``spare_g14_nand0`` (NAND2)
-     - ``eco_clear_select``, access and write (``_10604_``)
-   * - read term
-     - ``spare_g14_nor1`` (NOR2)
-     - address mismatch, LOST's QN
-   * - bit 30 OR
-     - ``spare_g15_ao0`` (AO22)
-     - ``_16289_`` twice, ``eco_lost_read`` twice, into the OR5's input E
-   * - ``snap_error`` repeaters
-     - ``spare_g39_inv0``, ``spare_g37_buf0``, ``spare_g31_buf0``
-     - the QN of ``u_ring.snap_error_q`` (``_08592_``)
-
-Twelve spares are used, and 29 nets change pins: 11 new nets, 9 functional
-nets that gain or lose a pin, and the 9 tie nets that the used spares leave.
-That is the bound on nets rerouted in the ECO's sign-off configuration, with no
-cell added, removed, resized or moved. The new wires need M1 to M4 (V1 to V3),
-because the tie nets of the used groups already run on M4, and every net that
-the edit touches was chosen among nets with no wire above M4. V4 and every
-layer above keep release 1.3's wires, vias and fill, which sign-off's
-``frozen`` check holds (``layers``).
-
-Each new net was priced before routing at the wire cost of the section "Spare
-cells" (1.8 ps per um behind an x1 gate), from its pins' spread in release
-1.3's DEF. The longest are the ``snap_error`` repeaters' nets (58, 68 and 52
-um) and the clear (40 um), all on paths from registers with over 300 ps of
-slack. Every existing net that the edit loads or cuts was priced against its
-worst path in release 1.3's sign-off (a session of that run's own database,
-Liberty and extraction, read by ``eco/net_slack.tcl``). The last column is
-the same reading of ECO 2's sign-off run (record "Release 1.4 ECO"). Before
-the first routing run ``snap_error`` was priced on the net into the
-handshake's AND4 and bit 30 at the OR5's output (+162.0 ps), and the rows of
-``_08592_`` and ``_16289_`` were read after ECO 1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Added
-     - Estimate at SS
-     - Release 1.3 worst setup (SS), hold (FF)
-     - ECO 2, same session
-   * - ``_17507_`` (report handshake, out of reset)
-     - a NAND2 input, 14 um
-     - 29 ps
-     - +69.4 ps, +43.5 ps
-     - +38.0 ps (LOST's D), +55.9 ps
-   * - ``_08584_`` (VALID's QN)
-     - a NOR2 input, 16 um
-     - 32 ps
-     - +188.3 ps, +17.2 ps
-     - +130.7 ps, +32.0 ps
-   * - ``net5603`` (core reset)
-     - a NOR2 input, 2 um
-     - 7 ps
-     - +189.0 ps, +114.4 ps
-     - +174.6 ps, +118.4 ps
-   * - ``net20986`` (address mismatch)
-     - two NOR2 inputs, 15 um
-     - 30 ps
-     - +175.1 ps, no hold path (APB side)
-     - +122.6 ps, no hold path
-   * - ``_10604_`` (access and write)
-     - a NAND2 input, 12 um
-     - 24 ps
-     - +300.7 ps, +118.4 ps
-     - +285.4 ps, +125.3 ps
-   * - ``_14548_`` (data bit 31, inverted)
-     - a NOR2 input, 26 um
-     - 49 ps
-     - over 9 ns (``pclk``), +92.5 ps
-     - +409.7 ps (LOST's D), +112.0 ps
-   * - ``_08592_`` (``snap_error_q``'s QN)
-     - an INV input, 8 um
-     - 17 ps
-     - +237.7 ps (the ``de_snap_error`` output), +26.8 ps
-     - +207.5 ps, +36.7 ps
-   * - ``_16289_`` into the OR5 (cut)
-     - an AO22 stage, 9 um
-     - 42 ps
-     - +275.1 ps, +176.0 ps
-     - +154.4 ps, +226.2 ps
-
-The tightest is ``_17507_``, whose path from the ``de_snap_ready`` port was
-once the top's worst. Its 69 ps cover the added load, so the NAND2 takes it
-there rather than behind a spare buffer. The estimate for ``_08592_`` was
-low: the INVx2 and its wire on the register's weak QN cost the
-``de_snap_error`` output 30 ps (33.0 ps of clock-to-output in the SS view),
-which its 238 ps of slack still cover. Adding load only delays the paths
-through a net, so no existing hold slack falls. The one new path from a port,
-``de_snap_ready`` to the LOST register, shares VALID's leaf and all of VALID's
-logic up to ``_17507_``, and then passes three gates where VALID's path passes
-four, so its hold at FF was expected near VALID's own. The ECO's routing run
-read +33.0 ps of setup on it at SS, and +82.4 ps for the worst hold into the
-LOST register at FF, which starts at VALID (router's extraction).
-
-After the ECO every functional cell still has an unused spare of each kind
-within 40 um. The buffers of the squares of ``spare_g31`` and ``spare_g37`` in
-the channel are used up, and the nearest buffers of the neighbouring groups
-still reach every cell there. The first edit took the AO22 of
-``spare_g16``, the only group of its square, and left 35 cells 42 um from the
-nearest AO22, which the spare check failed; the second takes ``spare_g15``'s,
-whose square keeps ``spare_g14``'s.
+Release 1.2 added ``ERROR_SNAPSHOT`` as an ECO on release 1.1's routed top,
+and release 1.3 put that change into ``rtl/`` and ``model/`` and laid both
+levels out again with spare cells. Release 1.4 gave ``ERROR_SNAPSHOT`` its
+LOST bit by a metal-only ECO on release 1.3's top (record "Release 1.4 ECO").
+Release 1.5 is a base-layer spin again: LOST is in the RTL, five faults seen
+at the ports are mended (report spacing, a ``RING_SIZE`` commit against a
+pending free, W ahead of its AW, the AXI valids in reset, and the dump-latency
+watch), and both levels are laid out by the released flow (record "Release
+1.5"). The top keeps release 1.1's core of 5,995 sites by 750 rows and copies
+every pin from release 1.2's hand-off LEF (``flow/top/released_pins.txt``,
+written by ``scripts/pin_reference.py``), so the die, the slices' places and
+every pin stay where chip integration placed them. Each earlier release
+builds from its own commit (README, "How each release is built").
 
 RTL freeze
 ----------

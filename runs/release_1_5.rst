@@ -1,0 +1,150 @@
+Release 1.5: five faults at the ports, the flat derate, both levels laid out again
+==================================================================================
+
+Release 1.4 was checked at its ports against the interface and the AXI4 and APB3 rules that it
+names, and five faults needed RTL changes. The project's flat timing also derated the slices'
+staging macros by 5% instead of the specification's 10%. Since four of the faults change logic
+at the top, release 1.5 is a base-layer spin: the LOST bit of release 1.4's ECO moves into
+``rtl/`` and ``model/``, the faults are mended in the RTL, and both levels are laid out by the
+released flow.
+
+Faults and their tests
+----------------------
+
+The bench's locked files now check report spacing, the AXI valids at every ``clk`` edge with
+``rst_n`` low, and a fabric mode in which AWREADY waits for AWVALID and WVALID together
+(``+aw_waits_for_w``, a new run). The other cases are the project's own. Each was run on
+release 1.4's RTL with the new bench and cases (a checkout of cbfb9f8 with its two patches
+applied) and on release 1.5's RTL, with sign-off's ``--only design,bench``, or with
+``make bench-latency`` for the extra bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+     - Release 1.4
+     - Release 1.5
+   * - 1. Two report handshakes in consecutive cycles when ``de_snap_ready`` goes 1, 0, 1, 1
+       with reports queued
+     - ``ordering``: eight dumps complete under ready 0, then ready 1, 0, 1, 1, 0, 1, 1,
+       one a cycle
+     - ``draw engine: two reports in consecutive cycles``
+     - pass
+   * - 2. A ``RING_SIZE`` commit accepted in the cycle after the consumed pulse that frees the
+       ring's last snapshot leaves the read offset at the freed size
+     - ``rings``: a consumed pulse swept over a ``RING_SIZE`` write in forty steps, both
+       offsets read after each commit, then the ring filled exactly
+     - ``read 010 returned 000025a0, expected 00000000``; a 1,024-beat dump granted while a
+       350-beat snapshot is held (``71 snapshots reported by the barrier, the model expects 70``)
+     - pass
+   * - 3. WVALID waits for the AW handshake, so a slave that waits for WVALID before AWREADY
+       hangs the engine
+     - ``random`` seed 1 with ``+aw_waits_for_w``
+     - ``no progress at item 56 (kind 2) for 20,000 cycles``
+     - pass
+   * - 4. AWVALID, WVALID and ARVALID high for up to three ``clk`` edges after ``rst_n``
+       falls
+     - ``core_reset`` and ``error_snapshot``, which reset the core in mid-traffic
+     - ``fabric: a valid output is high in reset``
+     - pass
+   * - 5. The dump-latency assertion fires when AWREADY holds a burst after a 1-beat header
+       burst, or when 32 bursts await B
+     - ``tests/ce_latency_tb.sv`` (``make bench-latency``): AWREADY held 5 and 20 cycles
+       after a 1-beat header; B held 700 cycles over five 1,024-beat dumps
+     - ``ce_top.sv:592: [ProcAssertFail] concurrent assertion failed`` in both inputs
+     - ``BENCH PASS``, 10,177 cycles
+
+The locked bench's fabric raises WREADY only for a burst whose AW it has taken, so no case of
+the locked bench reaches fault 5 on release 1.4: the ``ahead`` run's new sections (AWREADY held
+after a 1-beat header, B held for 400 cycles) pass on both releases and stay as legal-input
+runs. Fault 5's test is therefore the extra bench, which sign-off counts for coverage and
+mutants but not in its ``bench`` check, and which ``make bench-latency`` runs in CI.
+
+The report-spacing fault did not show in any run on release 1.4 under sign-off's seed until the
+``ordering`` case scripted the ready pattern. The RTL commit b7fcecf says that ``rings`` and
+``core_reset`` failed on it; on release 1.4 those two failed on the RING_SIZE case and on the
+valids in reset.
+
+The mends, in ``rtl/top``:
+
+- ``ce_ring``: the report register is loaded only while it is empty, so a handshake empties it
+  and the next load comes a cycle later. A commit of a ring cancels a read-offset move still on
+  its way from a consumed pulse.
+- ``ce_axi_write``: each burst's length is pushed for the W side in the step after its AW load,
+  instead of after its AW handshake, and the room check counts the length FIFO alone.
+- ``ce_top``: the three valids are ANDed with the ``rst_n`` pin. The pin's path to them is timed
+  by the existing bound on ``rst_n`` (one core period, less the AXI output budget of 520 ps).
+- ``ce_top``: the dump-latency watch neither starts nor goes on while the W side refuses the
+  head beat (``head_ready`` low), which happens only when the beat's burst is not yet loaded or
+  W is stalled.
+
+With the mends all twelve runs pass at RTL in 33 s of bench time.
+
+Layout
+------
+
+The slice's RTL is unchanged, and its constraints only moved the macro derate into
+``constraints/ce_slice_macros.tcl``. The rebuilt slice's final GDS, DEF and netlist have the
+SHA-256 sums of release 1.3's slice run 30 (``runs/release_1_3.sha256``), so the slice is slice
+run 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - top 34
+     - release 1.5's RTL, release 1.3's flow; 38 spare groups, as the placement gives them
+       (41 in release 1.3)
+     - stopped at global route: -59.4 ps after two repair rounds, under the flow's -40 ps for
+       detailed routing
+   * - top 34 with a third repair round (trial, not kept)
+     - ``foreach round {1 2 3}`` in ``flow/top/route.tcl``
+     - -83.1 ps after round 3
+   * - top 35
+     - the dump buffer's 41 pointer flops fenced beside the gap between the macros; 39 groups
+     - global route +19.9 ps after two rounds
+
+Bounds on the waits that the interface left free
+------------------------------------------------
+
+The interface now bounds six waits that it had left free. Each bound was derived by reading the
+RTL, and a monitor bound into a copy of the bench (not kept in the project) measured the
+largest value in the twelve runs on release 1.5's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait
+     - Derived from the RTL
+     - Largest in the twelve runs
+     - Bound given
+   * - Report offered after the last write response of its snapshot
+     - 5 cycles (B register, burst pop, completion, report FIFO, head copy, load)
+     - 5
+     - 5, or 2 after the report ahead's handshake
+   * - First AW of a waiting dump after a consumed pulse frees its space
+     - 10 cycles (read offset 3, free count 2, grant 1, generator 4)
+     - not isolated by the monitor
+     - 10 after the later of the room and the earlier dumps' last response
+   * - First AR of a load after the last write response of the dumps before it
+     - 5 cycles
+     - 5
+     - 5
+   * - ``cmd_ready`` after a load's last R beat
+     - 5 cycles when its lines leave at once, more only while a slice's write stream waits
+     - 5
+     - 16
+   * - ``upd_ready`` after the last update, no command open
+     - a few cycles: a full merge buffer retires at once above 20 entries
+     - 2
+     - 32
+   * - APB access, setup phase to completion, at the rated clocks
+     - 6 ``pclk`` edges, and 2 more behind an access that has just ended
+     - 6 to 8
+     - 8
+
+The last two bounds leave room over the derivation, because the merge buffer's retirement
+depends on traffic that no run drove to its worst case.
