@@ -172,3 +172,171 @@ Not run
 
 No detailed placement ran, no filler was removed, and no timing repair was needed. The DRC
 windows record (``make drc-windows``) was not made for the ECO'd top.
+
+Design of the ECO
+-----------------
+
+This section is the ECO's design as the specification gave it for release 1.4, at commit
+cbfb9f8, where its scripts ran. Release 1.5 is laid out again from RTL that holds the change, so
+the specification no longer describes it.
+
+Release 1.4 gives ``ERROR_SNAPSHOT`` its LOST bit (document "Interface",
+section "ERROR_SNAPSHOT") by a change in the metal layers alone. Release 1.3's
+``rtl/``, ``model/``, constraints and flow stay as they are and rebuild both
+levels byte for byte (record "Release 1.3", section "Sums of the final
+views"). The RTL and model changes are ``eco/rtl.patch`` and
+``eco/model.patch``, applied by make to a copy under the build folder, and the
+layout change is a script on release 1.3's final top: ``eco/edit.tcl``
+connects spare cells, ``eco/wire.tcl`` routes the nets whose pins changed with
+every other wire held, and ``eco/finish.tcl`` writes the final views.
+
+The patched RTL, synthesized with release 1.3's settings, has one register
+more than release 1.3's synthesis (``u_regs.snapshot_lost_q``, 8,639 against
+8,638 registers). Its logic is small enough to write by hand, so the map below
+is built from the patched RTL's equations and the names of release 1.3's final
+netlist, and equivalence with the patched synthesis proves it.
+
+.. code-block:: text
+
+   lost_next      = !clear & (report_missed | lost_kept)
+   report_missed  = snap_valid & snap_ready & core_rst_n & snap_error & VALID
+   lost_kept      = LOST & core_rst_n
+   clear          = data[31] & (address == ERROR_SNAPSHOT) & access & write
+   read bit 30    = OR5 of release 1.3 | (address == ERROR_SNAPSHOT) & LOST
+
+The clear, VALID and reset terms are taken from nets of release 1.3's own
+snapshot logic, which sits near VALID in the middle of the core column.
+``snap_error`` reaches that logic only on a net with wires on M6 and M7, which
+the change may not move, so it is taken again from the QN of the ring's
+``snap_error_q`` at the east end of the channel and brought in by three
+repeaters. The read term joins bit 30's read value at the fifth input of its
+OR5, in the column, instead of at the D pin of ``response_data_q[30]``, which
+lies at the west edge 190 um away behind a buffered M6 and M7 wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare (group)
+     - Inputs
+   * - LOST register
+     - ``spare_g33_flop0`` (SDFHx1, on VALID's own ``clk`` leaf)
+     - D from ``eco_lost_next``, SE, SI and clock as placed
+   * - LOST next state
+     - ``spare_g33_ao0`` (AO22)
+     - clear inverted twice, ``eco_report_missed``, ``eco_lost_kept``
+   * - LOST kept
+     - ``spare_g33_nor0`` (NOR2)
+     - LOST's QN, core reset (``net5603``)
+   * - missed report
+     - ``spare_g32_nor0`` (NOR2)
+     - ``eco_report_failed_n``, VALID's QN (``_08584_``)
+   * - failed report, inverted
+     - ``spare_g32_nand0`` (NAND2)
+     - ``_17507_`` (valid, ready and out of reset), ``eco_report_error``
+   * - clear select
+     - ``spare_g14_nor0`` (NOR2)
+     - data bit 31 inverted (``_14548_``), address mismatch (``net20986``)
+   * - clear, inverted
+     - ``spare_g14_nand0`` (NAND2)
+     - ``eco_clear_select``, access and write (``_10604_``)
+   * - read term
+     - ``spare_g14_nor1`` (NOR2)
+     - address mismatch, LOST's QN
+   * - bit 30 OR
+     - ``spare_g15_ao0`` (AO22)
+     - ``_16289_`` twice, ``eco_lost_read`` twice, into the OR5's input E
+   * - ``snap_error`` repeaters
+     - ``spare_g39_inv0``, ``spare_g37_buf0``, ``spare_g31_buf0``
+     - the QN of ``u_ring.snap_error_q`` (``_08592_``)
+
+Twelve spares are used, and 29 nets change pins: 11 new nets, 9 functional
+nets that gain or lose a pin, and the 9 tie nets that the used spares leave.
+That is the bound on nets rerouted in the ECO's sign-off configuration, with no
+cell added, removed, resized or moved. The new wires need M1 to M4 (V1 to V3),
+because the tie nets of the used groups already run on M4, and every net that
+the edit touches was chosen among nets with no wire above M4. V4 and every
+layer above keep release 1.3's wires, vias and fill, which sign-off's
+``frozen`` check holds (``layers``).
+
+Each new net was priced before routing at the wire cost of the section "Spare
+cells" (1.8 ps per um behind an x1 gate), from its pins' spread in release
+1.3's DEF. The longest are the ``snap_error`` repeaters' nets (58, 68 and 52
+um) and the clear (40 um), all on paths from registers with over 300 ps of
+slack. Every existing net that the edit loads or cuts was priced against its
+worst path in release 1.3's sign-off (a session of that run's own database,
+Liberty and extraction, read by ``eco/net_slack.tcl``). The last column is
+the same reading of ECO 2's sign-off run (record "Release 1.4 ECO"). Before
+the first routing run ``snap_error`` was priced on the net into the
+handshake's AND4 and bit 30 at the OR5's output (+162.0 ps), and the rows of
+``_08592_`` and ``_16289_`` were read after ECO 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Added
+     - Estimate at SS
+     - Release 1.3 worst setup (SS), hold (FF)
+     - ECO 2, same session
+   * - ``_17507_`` (report handshake, out of reset)
+     - a NAND2 input, 14 um
+     - 29 ps
+     - +69.4 ps, +43.5 ps
+     - +38.0 ps (LOST's D), +55.9 ps
+   * - ``_08584_`` (VALID's QN)
+     - a NOR2 input, 16 um
+     - 32 ps
+     - +188.3 ps, +17.2 ps
+     - +130.7 ps, +32.0 ps
+   * - ``net5603`` (core reset)
+     - a NOR2 input, 2 um
+     - 7 ps
+     - +189.0 ps, +114.4 ps
+     - +174.6 ps, +118.4 ps
+   * - ``net20986`` (address mismatch)
+     - two NOR2 inputs, 15 um
+     - 30 ps
+     - +175.1 ps, no hold path (APB side)
+     - +122.6 ps, no hold path
+   * - ``_10604_`` (access and write)
+     - a NAND2 input, 12 um
+     - 24 ps
+     - +300.7 ps, +118.4 ps
+     - +285.4 ps, +125.3 ps
+   * - ``_14548_`` (data bit 31, inverted)
+     - a NOR2 input, 26 um
+     - 49 ps
+     - over 9 ns (``pclk``), +92.5 ps
+     - +409.7 ps (LOST's D), +112.0 ps
+   * - ``_08592_`` (``snap_error_q``'s QN)
+     - an INV input, 8 um
+     - 17 ps
+     - +237.7 ps (the ``de_snap_error`` output), +26.8 ps
+     - +207.5 ps, +36.7 ps
+   * - ``_16289_`` into the OR5 (cut)
+     - an AO22 stage, 9 um
+     - 42 ps
+     - +275.1 ps, +176.0 ps
+     - +154.4 ps, +226.2 ps
+
+The tightest is ``_17507_``, whose path from the ``de_snap_ready`` port was
+once the top's worst. Its 69 ps cover the added load, so the NAND2 takes it
+there rather than behind a spare buffer. The estimate for ``_08592_`` was
+low: the INVx2 and its wire on the register's weak QN cost the
+``de_snap_error`` output 30 ps (33.0 ps of clock-to-output in the SS view),
+which its 238 ps of slack still cover. Adding load only delays the paths
+through a net, so no existing hold slack falls. The one new path from a port,
+``de_snap_ready`` to the LOST register, shares VALID's leaf and all of VALID's
+logic up to ``_17507_``, and then passes three gates where VALID's path passes
+four, so its hold at FF was expected near VALID's own. The ECO's routing run
+read +33.0 ps of setup on it at SS, and +82.4 ps for the worst hold into the
+LOST register at FF, which starts at VALID (router's extraction).
+
+After the ECO every functional cell still has an unused spare of each kind
+within 40 um. The buffers of the squares of ``spare_g31`` and ``spare_g37`` in
+the channel are used up, and the nearest buffers of the neighbouring groups
+still reach every cell there. The first edit took the AO22 of
+``spare_g16``, the only group of its square, and left 35 cells 42 um from the
+nearest AO22, which the spare check failed; the second takes ``spare_g15``'s,
+whose square keeps ``spare_g14``'s.
