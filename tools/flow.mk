@@ -261,8 +261,8 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 
 # ECO on the routed database: the last setup, slew and hold misses, with only the touched nets
 # routed again, and its wires compared with the routed database's
-$(TOP_DIR)/eco.inputs: FORCE $(TOP_DIR)/route.odb flow/top/eco.tcl scripts/compare_routes.py $(TOP_TIMING_FLOW)
-	$(call stamp,$(TOP_DIR)/route.odb flow/top/eco.tcl scripts/compare_routes.py $(TOP_TIMING_FLOW))
+$(TOP_DIR)/eco.inputs: FORCE $(TOP_DIR)/route.odb flow/top/eco.tcl scripts/compare_routes.py scripts/pin_crossings.py $(TOP_TIMING_FLOW)
+	$(call stamp,$(TOP_DIR)/route.odb flow/top/eco.tcl scripts/compare_routes.py scripts/pin_crossings.py $(TOP_TIMING_FLOW))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
 	$(call layout,$(TOP_ENV),flow/top/eco.tcl,$(TOP_DIR)/eco.log)
