@@ -181,6 +181,100 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         break
     }
 }
+# M1 wires across pin bars
+# A router wire on M1 that runs across an M1 bar of its own cell pin widens the bar over the
+# cell's V0, which breaks V0.M1.AUX.3, a rule that stock blocks never break. Top run 35 had ten
+# such nets and sign-off's DRC read one of them. They are routed again from M2 up, with every
+# other wire held as in the rounds above, and none may be left.
+proc crossing_nets {} {
+    set def_file $::env(BUILD_DIR)/eco_crossings.def
+    write_def $def_file
+    catch {exec python3 scripts/pin_crossings.py --def $def_file --lef-dir $::env(PLATFORM_DIR)/lef} text
+    if {![regexp {pin_crossings: (\d+) nets} $text -> count]} {
+        error "eco: the pin crossing search gave no count: $text"
+    }
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^net (\S+) } $text] {
+        lappend names $name
+    }
+    if {[llength $names] != $count} {
+        error "eco: the pin crossing search listed [llength $names] of $count nets"
+    }
+    return $names
+}
+
+set crossing [crossing_nets]
+puts "eco: [llength $crossing] nets with an M1 wire across a pin bar: $crossing"
+if {[llength $crossing]} {
+    set block [ord::get_db_block]
+    set held {}
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$net getName] in $crossing} {
+            odb::dbWire_destroy $wire
+            continue
+        }
+        set special_wire [odb::dbSWire_create $net ROUTED]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $special_wire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        dict set held [$net getName] $wire
+    }
+    set drc_report $::env(BUILD_DIR)/eco_drc.rpt
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -via_in_pin_bottom_layer M1 \
+            -via_in_pin_top_layer M1 -output_drc $drc_report -verbose 1
+        set handle [open $drc_report]
+        set violations [read $handle]
+        close $handle
+        set blocking {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $violations] {
+            if {[dict exists $held $name]} {
+                dict set blocking $name 1
+            }
+        }
+        if {![dict size $blocking]} {
+            break
+        }
+        puts "eco: crossing pass $pass routes held nets again: [dict keys $blocking]"
+        foreach name [dict keys $blocking] {
+            release_net [$block findNet $name] [dict get $held $name]
+            dict unset held $name
+            lappend eco_released $name
+        }
+    }
+    dict for {name wire} $held {
+        release_net [$block findNet $name] $wire
+    }
+    lappend eco_released {*}$crossing
+    drt::check_drc -output_file $::env(BUILD_DIR)/eco_drc.rpt
+    if {[file size $::env(BUILD_DIR)/eco_drc.rpt] > 0} {
+        error "eco: violations left after routing the crossing nets, see eco_drc.rpt"
+    }
+    set left [crossing_nets]
+    if {[llength $left]} {
+        error "eco: M1 wires still cross pin bars on $left"
+    }
+}
+
 check_placement -verbose
 global_connect
 source $::env(FLOW_DIR)/common/check_supply.tcl
