@@ -1702,21 +1702,27 @@ when the slice's views changed with its route.
 Verification
 ------------
 
-The testbench is self-checking against the reference model and has ten runs:
-workload, random with two seeds, ahead, ordering, rings, ranges, registers,
-core_reset and error_snapshot. The last came with ``ERROR_SNAPSHOT`` in
-release 1.2, when the registers run's two accesses to 0x88 also began to expect
-the register. The cases are written by the reference model, and
-``make check-cases`` holds them to the model and, byte for byte, to release
-1.2's cases in ``tests/cases/release_1_2``. The fetch pass-through is checked in every run. A second
-bench, ``ce_slice_tb``, drives one slice at its own ports in the top's place,
-with a directed run and random runs with seeds 1 and 4, and sign-off runs it
-as an extra bench of the slice. All twelve runs passed in the simulator, in
-17.8 s of run time (``make bench`` on the commit of the record "Mutant
-closure"). The document "Design review" lists which run covers each finding. Both protocol models ran without an
-error and reached every cover property ("Protocol models", section
-"Results"), and the traces of their broken copies are directed cases in the
-ordering, rings and ranges runs.
+The testbench is self-checking against the reference model and has twelve
+runs: workload, random with two seeds, ahead, ordering, rings, ranges,
+registers, core_reset, error_snapshot, lost, and random seed 1 with a fabric
+whose AWREADY waits for AWVALID and WVALID together. The draw engine's model
+fails on two report handshakes in consecutive cycles, and the fabric on any
+AXI valid high at a ``clk`` edge with ``rst_n`` low. Since release 1.5 the
+ordering run scripts ``de_snap_ready`` to 1, 0, 1, 1 with reports queued,
+and the rings run sweeps a consumed pulse over a ``RING_SIZE`` write to a
+ring that holds its last snapshot. The cases are written by the reference
+model, and ``make check-cases`` holds them to the model. The fetch
+pass-through is checked in every run. An extra bench of the top,
+``tests/ce_latency_tb.sv``, drives dumps into a fabric that takes W before
+AW, holds AWREADY after a 1-beat header burst and holds B for 700 cycles,
+with the RTL's assertions on (``make bench-latency``). A second bench,
+``ce_slice_tb``, drives one slice at its own ports in the top's place, with a
+directed run and random runs with seeds 1 and 4, and sign-off runs it as an
+extra bench of the slice. The document "Design review" lists which run covers
+each finding. Both protocol models ran without an error and reached every
+cover property ("Protocol models", section "Results"), and the traces of
+their broken copies are directed cases in the ordering, rings and ranges
+runs.
 
 The first mutation check of sign-off caught 24 of 30 mutants in its full
 draw (80%, against a bar of 85%). The ordering run then gained three
