@@ -10,17 +10,67 @@ are given in "Warminster-CE interface", and the placement of data in the
 staging RAM in "Memory map". This note covers what those documents leave to
 the chip, and the views that ``make handoff`` writes for it.
 
-Release 1.4 is a metal-only ECO on release 1.3: ``ERROR_SNAPSHOT`` at 0x88
-gains its LOST bit, built from release 1.3's spare cells and wired on M1 to
-M4, while every cell, the fill, V4 and every layer above it, the outline and
-every pin stay as they are. The slices are release 1.3's, byte for byte.
-Release 1.3 was a base-layer spin of release 1.2, with ``ERROR_SNAPSHOT`` in
-the RTL, both levels laid out again and spare cells at both levels. The
-figures below are those of release 1.1, slice run 28 and top run 29, from
-commit 591e1ba, unless they are marked as release 1.4's (top run 33 with
-release 1.4 ECO 2, slice run 30), release 1.3's (slice run 30 and top run
-33), release 1.2's (top run 30) or release 1.0's (slice run 27 and top run
-28).
+Release 1.5 is a base-layer spin of release 1.4: five faults seen at the
+ports are mended in the RTL, the LOST bit of ``ERROR_SNAPSHOT`` that release
+1.4 built from spare cells is in the RTL, and the top is laid out again with
+the same die, core and pins. The slices are release 1.3's, byte for byte.
+The figures below are those of release 1.1, slice run 28 and top run 29,
+from commit 591e1ba, unless they are marked as release 1.5's (top run 35,
+slice run 30), release 1.4's (top run 33 with release 1.4 ECO 2), release
+1.3's (slice run 30 and top run 33), release 1.2's (top run 30) or release
+1.0's (slice run 27 and top run 28).
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 (top run 35 and slice run 30, record "Release 1.5") changes the
+behaviour of four ports and lays the top out again. For the chip it changes
+the following.
+
+- Function. The draw engine's reports are at least two cycles apart however
+  ``de_snap_ready`` moves. A ``RING_SIZE`` commit that follows the free of
+  the ring's last snapshot leaves both offsets at 0. W no longer waits for
+  the AW handshake: the W beats of the burst whose AW is offered may come
+  before that AW, so the fabric's port must accept a W beat before its AW,
+  and may hold AWREADY until it sees WVALID. ``axi_awvalid``, ``axi_wvalid``
+  and ``axi_arvalid`` are gated with ``rst_n`` and are low at every ``clk``
+  edge at which it is low. The dump-latency assertion no longer fires on
+  legal AW back-pressure or slow B responses, so a chip simulation with the
+  block's assertions on no longer stops there. No port, register or
+  register field is added.
+- Outline, pins and layers. Unchanged: the LEF abstract equals release
+  1.3's and 1.4's byte for byte, and the floorplan check compares every pin
+  with release 1.2's hand-off LEF (``pins as released``). The slice and its
+  views are release 1.3's slice run 30, byte for byte.
+- Layout. Every cell and wire of the top is new. The dump buffer's pointer
+  flops are fenced beside the gap between its macros. The top carries 39
+  spare groups (585 cells) in place of 41, and none is used.
+- Timing views. Written again from the new layout. Each corner gains 12
+  tables, the arcs from ``rst_n`` to the three valids. The chip must time
+  that path: ``rst_n`` arrives at the pin within the cycle, and the block
+  uses at most one core period less the AXI output budget of 520 ps from
+  the pin to the port, with the pin's input delay at 0. Against release
+  1.3's views (``scripts/compare_views.py`` on the flow's views, first entry
+  of each table; release 1.4's differ from release 1.3's only on seven
+  draw-engine tables), 2,787 of the 8,108 tables at SS move by more than
+  20 ps, since every port path was placed and routed again. The largest at
+  SS are on ``scan_out[4]`` (274.9 ps earlier), the APB read data (up to
+  231.8 ps later), the fetch outputs' transition (up to 165.2 ps faster) and
+  the micro-engine inputs' setup (up to 141.7 ps later). Sign-off's
+  port budgets hold every port path, so the chip's own timing must be run
+  again on release 1.5's views.
+- Clocks. The trees were built again. The top's own ``clk`` registers arrive on
+  average at 467.1, 342.8 and 270.7 ps at SS, TT and FF (release 1.3 and 1.4:
+  485.8, 360.4 and 287.3 ps) and the ``pclk`` registers at 288.9, 208.5 and
+  163.1 ps (261.6, 189.3 and 148.3 ps), from ``make clock-insertion`` on top
+  run 35. The top's port registers lie within 14.1 ps of their mean at the
+  worst corner (limit 47.2 ps), each slice's within 13.1 ps, and the slices'
+  registers within 2.8 ps of the top's own mean at every corner. Sign-off's
+  worst clock-pin slew at TT is 33.4 ps (release 1.3 and 1.4: 32.6 ps).
+- Scan. The 21 chains keep their ports and clocks, and their order follows
+  the new tree. The top's chains hold 8,717 flops (release 1.3 and 1.4:
+  8,720), the slices' 7,043 each, 36,889 in all. Test patterns must be made
+  from release 1.5's ``ce_top_scan.txt``.
 
 Changes from release 1.3
 ------------------------
@@ -437,24 +487,29 @@ clock, 160 ns of ``pclk``.
 
 A core reset goes in this order:
 
-1. ``rst_n`` falls. By the third ``clk`` edge every ready and valid output
-   of the ``clk`` ports is low, and every core register, ring and queue is
-   back at its reset value. The slices register the reset once more and
+1. ``rst_n`` falls. ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid``
+   are low at once, since the pin gates them. By the third ``clk`` edge every
+   other ready and valid output of the ``clk`` ports is low, and every core
+   register, ring and queue is back at its reset value. The slices register the reset once more and
    follow one cycle later.
 2. The chip holds ``rst_n`` low for 16 ``pclk`` cycles or more, with both
-   clocks running. Once the APB side has seen the core's reset, a few
+   clocks running. Once the APB side has seen the core's reset, four
    ``pclk`` cycles after the pin fell, every APB access completes with
    PSLVERR and reads 0.
 3. ``rst_n`` rises. ``upd_ready`` and ``cmd_ready`` rise together at the
    third ``clk`` edge after it, and a transfer offered earlier is taken then.
-   An APB access that starts in the first four ``pclk`` cycles may still be
-   refused as in reset.
+   An APB access whose setup phase is sampled at one of the first four
+   ``pclk`` edges after ``rst_n`` rises may still complete with PSLVERR as in
+   reset. One sampled later is served.
 
 ``rst_n`` must also drive two other resets, asserted and released with it:
 
 * The ARESETn of the fabric's port for this master. A core reset drops every
   AXI burst and response in flight, and the port must drop its half at the
-  same time.
+  same time. ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` are gated
+  with ``rst_n`` inside the block, so they are low at every ``clk`` edge at
+  which the pin is low. The path from the pin to them is timed within one
+  core period, less the AXI output budget, with the pin's input delay at 0.
 * The reset of the draw engine's snapshot interface. The draw engine then
   forgets every snapshot it holds, reported or not, because the rings that
   held them start empty after the reset.
@@ -544,7 +599,9 @@ worst input path of top run 29 at SS runs from ``axi_wready`` to
 ``u_axi_write.wdata_q[91]`` (38.3 ps of setup slack). In release 1.0 it ran
 from ``axi_rdata[130]`` to its port register (22.3 ps, top run 28).
 ``cmd_valid`` and ``cmd_op`` also pass one gate before the flops of
-``cmd_ready`` and ``upd_ready``.
+``cmd_ready`` and ``upd_ready``. ``axi_awvalid``, ``axi_wvalid`` and
+``axi_arvalid`` pass one AND gate with ``rst_n`` after their flops (section
+"Resets").
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -585,8 +642,11 @@ has no AxLOCK, AxCACHE, AxPROT, AxQOS, AxREGION or user signals, so the
 fabric's port ties them to its own defaults. Every beat is 32 bytes (AxSIZE
 = 5), every burst is INCR, and the write strobe is always all ones. Bursts
 have at most 16 beats and never cross a 512-byte boundary. AW may run ahead
-of W, and W never runs ahead of its AW. Addresses are 40 bits, and a load
-whose range passes the top of that space goes on at address 0.
+of W. W may also run ahead of its AW, by the beats of one burst: those of the
+burst whose AW is offered, which AXI4 allows. The fabric's port must accept a
+W beat before its AW, and may hold AWREADY until it sees WVALID. Addresses are
+40 bits, and a ring or a load whose range passes the top of that space goes on
+at address 0.
 
 Power
 -----
@@ -690,11 +750,17 @@ The slice abstract is ``ce_slice.lef`` with ``ce_slice_SS.lib``,
 signed off against exactly these files, and its own Liberty views were
 written with them, so ``ce_top``'s timing leaves out the paths inside the
 slices. A flat run of the chip can replace each slice with ``ce_slice.v`` and
-``ce_slice.spef`` (read with ``-path u_sliceN``). The project's own flat
-timing of the whole hierarchy on these runs passed in both modes at every
-corner, with register paths at +34.1 ps of setup at SS and +9.9 ps of hold at
-FF (document "Warminster-CE project checks"). On release 1.0 they stood at
-+30.7 and +8.6 ps.
+``ce_slice.spef`` (read with ``-path u_sliceN``). It must then also derate the
+slices' staging macros (``fakeram_256x64``) by 10% in place of 5%, as the
+slice's own SDC does (``set_timing_derate -early -cell_delay 0.90`` and
+``-late -cell_delay 1.10`` on ``[get_lib_cells */fakeram_256x64]``), because
+the top's SDC reads each slice as one view and cannot name those cells. The
+project's own flat timing of the whole hierarchy on release 1.5 (slice run 30,
+top run 35, with that derate) passed in both modes at every corner, with
+register paths at +42.9 ps of setup at SS and +8.4 ps of hold at FF
+(document "Warminster-CE project checks"). Its worst hold, +1.4 ps at FF on
+``fetch_in[521]``, is counted from the top's own reference register; as the
+top's SDC reads flat it is -1.1 ps (section "Port timing").
 
 The slice's LEF obstructs M1 to M5 over its whole outline and leaves M6 and
 M7 free, so the top routes across the slices on those layers. The wires from

@@ -105,7 +105,52 @@ run 30.
      - -83.1 ps after round 3
    * - top 35
      - the dump buffer's 41 pointer flops fenced beside the gap between the macros; 39 groups
-     - global route +19.9 ps after two rounds
+     - global route +19.9 ps after two rounds; routed clean, +35.0 ps and +8.1 ps at FF on the
+       router's extraction; sign-off's DRC found one V0.M1.AUX.3 marker
+   * - top 35, ECO stage with pin-crossing routes
+     - ten nets whose M1 wire crosses a pin bar routed again from M2, one held net given back
+     - no crossing left; sign-off passes every check but the record (+42.9 ps, +1.4 ps)
+
+Top run 34's placement. Global route ended at -59.4 ps on the dump buffer's pointer paths
+(``u_dump_buffer.fetched_ptr_q[7]`` to ``fetch_ptr_q[3]``, and ``write_ptr_q`` in the second
+round). The launch flop's clock arrived 95 ps after the capture flop's at SS, since the two
+stood in different subtrees below ``clkbuf_4_0_0_clk`` and shared only 327 ps of clock path, and
+the data path was 160 ps longer than release 1.3's, through a BUFx2 driving eight loads with a
+slew of 182 ps. In release 1.3's top, rebuilt at 08ac9a8 for the comparison, the same path had
++142.7 ps: its 32 pointer flops stood within 4 x 10 um at the north end of the upper macro's
+pin edge and shared their clock path down to ``clkbuf_7_6_0_clk``. In top run 34 they were strung
+from y 81 to y 136 um along that edge. The second repair round reached +13.3 ps and was taken
+back because it cost hold (RSZ-9930), and a third round in a trial ended at -83.1 ps, so the
+fix is the placement: a fence of 9 x 16 um on the upper macro's pin edge, centred on the gap
+between the macros, which the address wires to the lower macro cross.
+
+::
+
+    global route, timing repair 2 SS setup wns -59.4 ps, hold wns 8.2 ps      (top run 34)
+    global route, timing repair 2 SS setup wns 19.9 ps, hold wns 9.0 ps       (top run 35)
+    detailed route, extracted SS setup wns 35.0 ps, hold wns 26.8 ps          (top run 35)
+    detailed route, extracted FF setup wns 202.0 ps, hold wns 8.1 ps
+
+The top's detailed routes were the same at 6 and at 8 threads (the final DEF's SHA-256 was
+equal).
+
+Top run 35's DRC. Sign-off's whole run read 139 of the die's 693 windows and found one marker
+of a rule that stock blocks never break::
+
+    FAIL  drc          3 of 4 items passed, 1302 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the
+                 direction perpendicular to the M1 length' at (181.31, 51.98) in ce_top
+
+The router had run an M1 wire of net ``_20967_`` up across the horizontal M1 bar of
+``rebuffer10653``'s A pin (y 0.126 to 0.144 um in the cell), between two vias onto the pin, so
+the bar is widened over the cell's V0 there. ``scripts/pin_crossings.py`` finds every net whose
+M1 wire crosses an M1 bar of one of its own pins, from the DEF and the cells' LEF: ten at the
+top (it exits 1 on that DEF, which is how it was seen to fail), fourteen in release 1.3's top
+and seventeen in the slice. The top's ECO stage now routes those nets again with M2 as the
+lowest layer and every other wire held, gives back a held net that blocks them (``net11597``
+once) and stops if a crossing is left. Sign-off's DRC of the result, on the same windows,
+passes. The slice was not laid out again, and the DRC of its windows passes; its seventeen nets
+are listed in the README's open items.
 
 Bounds on the waits that the interface left free
 ------------------------------------------------

@@ -796,3 +796,36 @@ the level's standard cells, without macros and slices.
      - 0
      - 0; no held net given back
      - 6,465.3, no cell changed
+   * - ``release_1_5`` top 34 (release 1.5's RTL on release 1.3's flow, 38 spare groups)
+     - global route; stopped under the flow's -40 ps for detailed routing
+     - -59.4 (global route, after two repair rounds)
+     - -465.3
+     - +8.2
+     - 0
+     - not routed
+     - not routed
+   * - ``release_1_5`` top 34 with a third repair round (trial, not kept)
+     - global route
+     - -83.1
+     - -127.8
+     - +19.6
+     - 0
+     - not routed
+     - not routed
+   * - ``release_1_5`` top 35 (dump-buffer pointers fenced, 39 spare groups)
+     - GDS; sign-off's DRC found one V0.M1.AUX.3 marker, every other check passed
+     - +35.0 (router's extraction); +42.9 at sign-off
+     - 0
+     - +8.1 (FF); +1.7 at sign-off
+     - 0
+     - 0 (router); 1 (sign-off)
+     - 6,429.8
+   * - ``release_1_5`` top 35 with the ECO stage's pin-crossing routes (ten nets, and one held
+       net given back)
+     - GDS and sign-off: every check but the record passed (29 checks)
+     - +35.0 (router's extraction); +42.9 at sign-off
+     - 0
+     - +8.1 (FF); +1.4 at sign-off
+     - 0
+     - 0
+     - 6,429.8
