@@ -193,3 +193,43 @@ largest value in the twelve runs on release 1.5's RTL.
 
 The last two bounds leave room over the derivation, because the merge buffer's retirement
 depends on traffic that no run drove to its worst case.
+
+Flat timing with the staging macros at 10%
+------------------------------------------
+
+The flat sessions read only the top's SDC, whose 10% derate names only the dump buffer's macro,
+so the 16 staging macros had the global 5%. Their derate now stands in
+``constraints/ce_slice_macros.tcl``, which the slice's SDC sources and every flat session reads
+after the top's SDC. The slice's layout did not change: its SDC reads the same two lines. On
+slice run 30 and top run 35, the functional mode with the file emptied (the old 5%, run from a
+copy of the constraints) and as committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Figure
+     - 5%
+     - 10%
+   * - SS
+     - worst setup, register paths (a ring offset path of the top)
+     - +42.9 ps
+     - +42.9 ps
+   * - FF
+     - register-to-register setup
+     - +395.6 ps
+     - +384.7 ps
+   * - FF
+     - register-to-register hold
+     - +8.4 ps
+     - +8.4 ps
+   * - FF
+     - worst hold, all paths (``fetch_in[521]``, as the SDC reads flat)
+     - -1.1 ps
+     - -1.1 ps
+
+The worst paths at each corner do not pass a staging macro, so the derate moves only paths with
+slack to spare here. ``make flat-timing`` passes in both modes at every corner (``FLAT TIMING
+PASS``). Its port-hold figure, +1.4 ps on ``fetch_in[521]`` at FF, is counted from the top's own
+reference register, as the check defines it; the -1.1 ps is the same path counted from the
+register that the SDC picks when the slices' registers join the mean (README, open items).
