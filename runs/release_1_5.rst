@@ -233,3 +233,66 @@ slack to spare here. ``make flat-timing`` passes in both modes at every corner (
 PASS``). Its port-hold figure, +1.4 ps on ``fetch_in[521]`` at FF, is counted from the top's own
 reference register, as the check defines it; the -1.1 ps is the same path counted from the
 register that the SDC picks when the slices' registers join the mean (README, open items).
+
+Release run
+-----------
+
+``make release`` at 8 threads from a clean checkout of 4495a6f into an empty build folder.
+Both levels' final DEF equal those of the working build above (SHA-256), and the slice's final
+GDS, DEF and netlist equal release 1.3's sums.
+
+::
+
+    SIGNOFF PASS ce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The first two are the recorded runs (``--record``), the last two the release bars. The own
+checks passed: floorplan of both levels with the released die and pins, scan flush of both
+levels' final netlists and of the hand-off netlists, the reset check on RTL and both netlists,
+flat timing (``FLAT TIMING PASS``), clock insertion (``CLOCK INSERTION PASS``), SLVT share,
+capacity, the ECO stage's wire comparison, the cases, the spares of both levels and the
+dump-latency bench. The hand-off views read back within 0.7 ps of sign-off at every level,
+mode and corner (tolerance 2 ps). ``make job-targets`` failed, as listed:
+
+::
+
+    FAIL  placed cells of the engine without the spares: 4 x 23,628 + 46,093 = 140,605 (at most 140,000), and with them 4 x 23,936 + 46,680 = 142,424
+    FAIL  power of the engine at TT on the workload without the spares: 157.73 mW (at most 157.61), and with them 158.13 mW as recorded, of which the power split gives 4 x 0.077 + 0.095 mW to the spares
+
+Further draws of sign-off's DRC on top run 35 (``make drc-seeds DRC_LEVELS=ce_top DRC_SEEDS="2 3
+4"``, working build) passed, each on 139 windows. The DRC windows record (``make
+drc-windows``) was not made for release 1.5, and the slice's seeds were not run again, since the
+slice is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (top 33 with ECO 2)
+     - Release 1.5 (top 35)
+   * - Setup / hold at sign-off, top
+     - +33.0 / +9.6 ps
+     - +42.9 / +1.4 ps (hold on ``fetch_in[521]`` at FF)
+   * - Clock-pin slew at TT
+     - 32.6 ps
+     - 33.4 ps
+   * - Static IR drop, top
+     - 1.32%
+     - 0.97%
+   * - Power at TT on the workload, with the slices
+     - 158.28 mW
+     - 158.13 mW
+   * - Placed cells, top (sign-off's count)
+     - 46,892
+     - 46,680
+   * - Mutants of the top
+     - 93.3% and 95%
+     - 93.3% and 95% (survivors 23, 29, 98: the same three mutants as before)
+   * - Hand-off read-back, largest difference
+     - 0.8 ps
+     - 0.7 ps
+
+What was not checked: the hold gap at ``fetch_in[521]`` between the flow's extraction (+8.1 ps)
+and sign-off (+1.4 ps) was not traced; no DRC run read the whole die at either level.

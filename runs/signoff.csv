@@ -25,25 +25,25 @@ ce_top,bench_dump_gap_cycles,0
 ce_top,bench_first_beat_cycles,12
 ce_top,bench_snapshot_cycles,1035
 ce_top,bench_update_stall_cycles,0
-ce_top,cell_area_um2,6465.3
+ce_top,cell_area_um2,6429.77
 ce_top,core_area_um2,65555.3
 ce_top,die_area_um2,66124.8
-ce_top,excepted_endpoints,2792
+ce_top,excepted_endpoints,2824
 ce_top,exceptions,14
-ce_top,hold_slack_ns,0.009586
+ce_top,hold_slack_ns,0.001385
 ce_top,max_delays_ns,0.943
 ce_top,period_ns,0.943
-ce_top,power_mw,158.277
-ce_top,record_clock_power_mw,5.34245
-ce_top,record_combinational_power_mw,10.4479
-ce_top,record_macro_power_mw,130.07
-ce_top,record_placed_cells,46892
-ce_top,record_sequential_power_mw,12.4169
-ce_top,setup_slack_ns,0.032775
-ce_top,standard_cell_power_mw,28.2073
-ce_top,synth_cells,29743
-ce_top,timed_endpoints,38950
-ce_top,wire_length_um,750271
+ce_top,power_mw,158.132
+ce_top,record_clock_power_mw,5.18266
+ce_top,record_combinational_power_mw,10.5802
+ce_top,record_macro_power_mw,130.064
+ce_top,record_placed_cells,46680
+ce_top,record_sequential_power_mw,12.3057
+ce_top,setup_slack_ns,0.042938
+ce_top,standard_cell_power_mw,28.0685
+ce_top,synth_cells,29737
+ce_top,timed_endpoints,38946
+ce_top,wire_length_um,751934
 ce_top_eco,bench_dump_gap_cycles,0
 ce_top_eco,bench_first_beat_cycles,12
 ce_top_eco,bench_snapshot_cycles,1035

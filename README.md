@@ -11,97 +11,118 @@ slice keeps its 8 KB on four 256x64 macros.
 
 ![ce_top floorplan](doc/images/ce_top_floorplan.png)
 
-The top's floorplan (top run 33): four slices about a central column that
+The top's floorplan (top run 35): four slices about a central column that
 holds the dump buffer's two 64x256 macros and the top's logic, with the pin
-sides. The routed layouts are in `doc/images/ce_top_eco_routed.png` (release
-1.4), `doc/images/ce_top_routed.png` (release 1.3) and
+sides. The routed layouts are in `doc/images/ce_top_routed.png` and
 `doc/images/ce_slice_routed.png`.
 
-**Status: release 1.4, signed off at both levels.** Release 1.4 gives
-`ERROR_SNAPSHOT` its LOST bit by a metal-only ECO on release 1.3's final top:
-twelve of release 1.3's spare cells take the new logic, 29 nets are routed
-again on M1 to M4, and every cell, the fill, the layers from V4 up, the
-outline and every pin stay as release 1.3 left them. Release 1.3's sources
-and flow are unchanged at the head and rebuild its slice and top byte for
-byte, and the RTL and model changes are patches in `eco/`. Both levels were
-built from a clean checkout into an empty build folder at 8 threads and
-signed off with `make release` (records "Release 1.4 ECO" and "Release 1.4
-function"): `SIGNOFF PASS` for `ce_slice` (slice run 30) and the ECO'd top
-`ce_top_eco` (top run 33 with release 1.4 ECO 2), with `--record` and with
-`--release`. In that run the clock arrival comparison with release 1.3
-could not start its timer on relative paths; fixed in 145c90a, it passed on
-the release build afterwards. Release 1.1's own targets on the engine's cells
-and power stay missed (`make job-targets`, open items), so `make release`
-ends with that check's error.
+**Status: release 1.5, signed off at both levels.** Release 1.5 mends five
+faults that release 1.4 showed at its ports (report spacing, a `RING_SIZE`
+commit against a pending free, W waiting for its AW, the AXI valids in reset,
+and the dump-latency assertion on legal input), derates the slices' staging
+macros by 10% in flat timing, and carries release 1.4's LOST bit in its RTL.
+Both levels are laid out by the released flow: the slice equals release 1.3's
+slice run 30 byte for byte, and the top is top run 35, with the die, core and
+every pin of release 1.2's hand-off. Both levels were built from a clean checkout into an empty build folder at 8 threads and signed off with `make release` (record "Release 1.5"): `SIGNOFF PASS` for `ce_slice` and `ce_top`, with `--record` and with `--release`. Release 1.1's own targets
+on the engine's cells and power stay missed (`make job-targets`, open items),
+so `make release` ends with that check's error.
 
 ## Targets and measured results
 
-Figures are from the release 1.4 run: slice run 30 and top run 33 with
-release 1.4 ECO 2, built and signed off by `make release` at f78e987 from a
-clean checkout (records "Release 1.4 ECO" and "Release 1.4 function"). The
-slice and release 1.3's top are rebuilt byte for byte, so the slice's figures
-are release 1.3's. Sign-off times SS (0.63 V, 100 C), TT and FF with 5% OCV,
-on its own extraction of each layout.
+Figures are from the release 1.5 run: slice run 30 and top run 35, built and
+signed off by `make release` at 4495a6f from a clean checkout (record
+"Release 1.5"). Sign-off times SS (0.63 V, 100 C), TT and FF with 5% OCV, on
+its own extraction of each layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | slice 30 |
-| Sign-off, top | SIGNOFF PASS | `ce_top_eco`: SIGNOFF PASS, 30 checks with `--record`, `frozen` and `levels` among them; the slices as their views | top 33 + ECO 2 |
-| Core clock, setup | 943 ps at SS, slack >= 0 | slice +46.0 ps, top +33.0 ps (sign-off, both modes, all corners) | slice 30, top 33 + ECO 2 |
-| Hold | slack >= 0 at every corner | slice +13.2 ps, top +9.6 ps (sign-off) | slice 30, top 33 + ECO 2 |
-| Clock-pin slew | at most 60 ps at TT | slice 27.0 ps, top 32.6 ps (sign-off) | slice 30, top 33 + ECO 2 |
-| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 484.3 to 485.5 ps against the top's own 485.8 ps at SS, flat; within 2.7 ps at every corner | top 33 + ECO 2, `make clock-insertion` |
-| Port registers about the mean clock arrival | within 47.2 ps | top 12.6 ps, each slice 12.6 ps, flat, worst corner | top 33 + ECO 2, `make clock-insertion` |
-| Flat timing of the hierarchy | every mode and corner met | met: register paths +39.4 ps setup at SS, +11.5 ps hold at FF; worst of all +33.4 ps setup (an AXI input) and +7.4 ps hold (a fetch input, as the SDC reads flat) | top 33 + ECO 2, `make flat-timing` |
-| Die area (outline at RTL freeze) | slice at most 13,050 um2, top at most 68,500 um2 | 12,679.5 and 66,124.8 um2, release 1.2's outline and pins | slice 30, top 33, `make check-floorplan-top` |
-| Utilization at the start of placement, channels | 52% and 54%; channels at most 12 um | 52.1% and 54.0% (52.5% and 54.5% with the spares); row channels 9.66 um | `make check-floorplan-*`, release run |
-| Placed cells of the engine | about 99,000 (specification's first estimate) | 142,636 = 4 x 23,936 + 46,892 (sign-off's count), with 4 x 300 + 615 spare cells; the specification's planned size is about 155,000, with the reason in the table "Planned size" | slice 30, top 33 |
-| Metal-only ECO (release 1.4's own targets) | no cell added, removed, resized or moved; at most the edit's 29 nets rerouted; base layers, ports, clock tree, pins, pin order, outline and V4 to M9 kept | 0, 0, 0, 0; 29 nets; all kept (sign-off's `frozen`), M1 to M4 drawn | top 33 + ECO 2 |
-| Release 1.3's layouts rebuilt | byte for byte | both levels' final GDS, DEF and netlist equal their sums | `make check-release-1-3-sums`, release run |
-| Clock arrival against release 1.3 | within the derived bound (6.6 ps at SS) | at most 0.56 ps at SS, 0.37 ps at TT, 0.24 ps at FF | `make clock-insertion-eco` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release`, `levels` among them; the slices as their views | top 35 |
+| Core clock, setup | 943 ps at SS, slack >= 0 | slice +46.0 ps, top +42.9 ps (sign-off, both modes, all corners) | slice 30, top 35 |
+| Hold | slack >= 0 at every corner | slice +13.2 ps, top +1.4 ps (sign-off) | slice 30, top 35 |
+| Clock-pin slew | at most 60 ps at TT | slice 27.0 ps, top 33.4 ps (sign-off) | slice 30, top 35 |
+| Slices balanced with the top's tree | within the tree's 8 ps | slices' register means 465.8 to 467.3 ps against the top's own 467.1 ps at SS, flat; within 2.8 ps at every corner | top 35, `make clock-insertion` |
+| Port registers about the mean clock arrival | within 47.2 ps | top 14.1 ps, each slice 13.1 ps, flat, worst corner | top 35, `make clock-insertion` |
+| Flat timing of the hierarchy, staging macros derated by 10% | every mode and corner met | met: register paths +42.9 ps setup at SS, +8.4 ps hold at FF; worst of all +42.9 ps setup and +1.4 ps hold (`fetch_in[521]`, against the top's own reference; -1.1 ps as the SDC reads flat) | top 35, `make flat-timing` |
+| Die area (outline at RTL freeze) | slice at most 13,050 um2, top at most 68,500 um2 | 12,679.5 and 66,124.8 um2, release 1.2's outline and pins | slice 30, top 35, `make check-floorplan-top` |
+| Utilization at the start of placement, channels | 52% and 54%; channels at most 12 um | 52.1% and 54.0%; row channels 9.66 um | `make check-floorplan-*` |
+| Placed cells of the engine | about 99,000 (specification's first estimate) | 142,424 = 4 x 23,936 + 46,680 (sign-off's count), with 4 x 300 + 585 spare cells; the specification's planned size is about 155,000, with the reason in the table "Planned size" | slice 30, top 35 |
 | Macros | 18 | 18: four 256x64 in each slice, two 64x256 in the top | `make check-capacity` |
-| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, top 33 sign-off |
+| Snapshot of 1,024 beats with one update a cycle | at most 1,040 cycles | 1,035 cycles | testbench `workload`, top 35 sign-off |
 | W gap and update stalls during that snapshot | 0 and 0 | 0 and 0 | testbench `workload` |
-| Dump latency, uncontended | at most 8 cycles | 7 cycles by design; the RTL assertions hold in every run; first data beat 12 cycles after the dump handshake | all testbench runs |
-| SLVT share | at most 25% per level | 0% at both levels | `make check-vt`, release run |
-| Static IR drop | 1% slice, 2% top | slice 0.22%, top 1.32% (sign-off, worst rail) | slice 30, top 33 + ECO 2 |
-| Power at TT, workload | none set | slice 29.51 mW, top 158.28 mW with the four slices (157.87 mW without the unused spares) | slice 30, top 33 + ECO 2 |
-| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95% on the patched RTL; slice 96.7% and 95% (90.0% by the top's bench alone) | slice 30, top 33 + ECO 2 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | slice 30, top 33 + ECO 2 |
-| Equivalence, DRC, LVS | proved, clean | proved (the ECO'd top against the patched RTL's synthesis), no judged marker (also on the ECO'd top's seeds 2 to 4, and release 1.3's slice seeds 2 to 10), matched at both levels | slice 30, top 33 + ECO 2 |
-| Scan and reset | full scan, synchronous resets | every flop on a chain, spares included (36,892 in 21 chains), all chains flush on the ECO's netlist; reset check passes on RTL and both netlists | release run own checks |
-| Spare cells | the release's own target | 20 groups (300 cells) a slice, 41 (615) at the top, 12 of them used by the ECO; every functional cell within 40 um of an unused spare of each kind (`make check-spares-slice`, `check-spares-eco`) | slice 30, top 33 + ECO 2 |
+| Dump latency, uncontended | at most 8 cycles | 7 cycles by design; the RTL assertions hold in every run, and the latency bench holds them under AW and B back-pressure; first data beat 12 cycles after the dump handshake | all testbench runs, `make bench-latency` |
+| SLVT share | at most 25% per level | 0% at both levels | `make check-vt` |
+| Static IR drop | 1% slice, 2% top | slice 0.22%, top 0.97% (sign-off, worst rail) | slice 30, top 35 |
+| Power at TT, workload | none set | slice 29.51 mW, top 158.13 mW with the four slices | slice 30, top 35 |
+| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 95%; slice 96.7% and 95% (90.0% by the top's bench alone) | slice 30, top 35 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | slice 30, top 35 |
+| Equivalence, DRC, LVS | proved, clean | proved, no judged marker, matched at both levels | slice 30, top 35 |
+| Scan and reset | full scan, synchronous resets | every flop on a chain, spares included (36,889 in 21 chains), all chains flush; reset check passes on RTL and both netlists | own checks |
+| Spare cells | the release's own target | 20 groups (300 cells) a slice, 39 (585) at the top; every functional cell within 40 um of a spare of each kind (`make check-spares-slice`, `check-spares-top`) | slice 30, top 35 |
+
+## Release 1.5
+
+- What it mends, each with a test that fails on release 1.4 (record "Release
+  1.5", and the review's rows H1 to H5):
+  - reports are at least two cycles apart however `de_snap_ready` moves (the
+    report register is loaded only while empty);
+  - a `RING_SIZE` commit that follows the free of the ring's last snapshot
+    leaves both offsets at 0 (the commit cancels the pending read-offset
+    move);
+  - W no longer waits for the AW handshake, so a slave that raises AWREADY
+    only with WVALID is served (each burst's length is queued when its AW is
+    loaded);
+  - `axi_awvalid`, `axi_wvalid` and `axi_arvalid` are low at every `clk` edge
+    with `rst_n` low (gated with the pin, whose path is bounded in
+    `constraints/ce_top_crossings.tcl`);
+  - the dump-latency assertion no longer fires under legal AW back-pressure or
+    slow B responses, and still checks the uncontended latency.
+- Flat timing derates the slices' staging macros by 10%, as the slice's SDC
+  does (`constraints/ce_slice_macros.tcl`); the integration notes say what a
+  flat run of the chip must add.
+- Testbench: the locked bench checks report spacing, the valids in reset and a
+  slave whose AWREADY waits for WVALID (run `random` seed 1 with
+  `+aw_waits_for_w`); the project's cases add a scripted ready pattern to
+  `ordering` and a `RING_SIZE` commit swept over a consumed pulse to `rings`;
+  `tests/ce_latency_tb.sv` (`make bench-latency`) drives AW and B
+  back-pressure with a fabric that takes W before AW. Twelve runs of the top
+  in sign-off, and the LOST run of release 1.4 among them.
+- Layout: the top's dump-buffer pointers are fenced beside the gap between the
+  macros, after top run 34 missed setup by 59 ps at global route with them
+  strung along a pin edge; the spares stage gives 39 groups.
+- For integration: the same outline, pins and slice; new top views and clock
+  insertion; W may come before its AW by one burst (`doc/integration.rst`,
+  section "Changes from release 1.4", which the hand-off manifest repeats).
+
+| Figure | Release 1.4 (slice 30 / top 33 with ECO 2) | Release 1.5 (slice 30 / top 35) | Bound |
+|---|---|---|---|
+| Sign-off, slice / top | PASS / PASS | PASS / PASS | SIGNOFF PASS |
+| Setup / hold slack, top | +33.0 / +9.6 ps | +42.9 ps / +1.4 ps | at least 0 |
+| Flat timing, register paths (staging macros at 5% / at 10%) | +39.4 / +11.5 ps at 5% | +42.9 / +8.4 ps at 10% | at least 0 |
+| Top port registers about their mean | 12.6 ps | 14.1 ps | at most 47.2 ps |
+| Testbench runs of the top | 11 | 12, and the latency bench | at most 12 |
+| Snapshot of 1,024 beats, W gap, update stalls | 1,035 cycles, 0, 0 | 1,035, 0, 0 | 1,040, 0, 0 |
+| Mutants of the top | 93.3% and 95% | 93.3% and 95% | 85% and 70% |
+| Spare groups at the top | 41 (12 spares used) | 39 | |
+| Placed cells of the engine without the spares | 140,801 | 140,605 | at most 140,000: missed |
+| Power of the engine at TT, without the spares | 157.87 mW | 157.73 mW (158.13 mW with them) | at most 157.61 mW: missed |
+| Static IR drop, top | 1.32% | 0.97% | 2% |
+| Hand-off read-back, largest difference | 0.8 ps | 0.7 ps | 2 ps |
 
 ## Release 1.4
 
-- What it adds: the LOST bit (bit 30) of `ERROR_SNAPSHOT`, set by a failing
+- What it added: the LOST bit (bit 30) of `ERROR_SNAPSHOT`, set by a failing
   report that arrives while VALID is set and is not captured, and cleared
-  with VALID (`doc/interface.rst`). No port and no other register changes.
-- How it is made: as a metal-only ECO on release 1.3's final top, which the
-  head rebuilds byte for byte from release 1.3's unchanged `rtl/`, `model/`,
-  constraints and flow (`make check-release-1-3-sums`). The RTL and model
-  changes are `eco/rtl.patch` and `eco/model.patch`, which `make eco-src`
-  applies to a copy in the build folder; the patched RTL's synthesis is the
-  reference for equivalence. `make eco-final` connects twelve spare cells
-  (`eco/edit.tcl`), routes the 29 nets whose pins changed on M1 to M4 with
-  every other wire held and no clock net or net on V4 and above ever given
-  back (`eco/wire.tcl`, `eco/route.tcl`), and writes the final views
-  (`eco/finish.tcl`). The map of the change onto the spares, with the price
-  of every net it loads, is in the specification, section "Release 1.4 ECO".
-  The ECO'd top is signed off under `signoff/ce_top_eco.toml`, with a
-  `[frozen]` table on release 1.3's top and its own goals.
-- Testbench: the ten released runs on cases that the patched model writes,
-  which `make check-eco-cases` holds to the committed cases but for bit 30 of
-  reads of 0x88, and one run of the ECO's own, `lost`, for the cases that no
-  released run reaches (record "Release 1.4 function"). The patched cases
-  fail on release 1.3's netlist, in error_snapshot and lost only.
-- Layout: ECO 1 took the OR of bit 30 from the only AO22 of its square and
-  failed the spare reach; ECO 2 takes it from a square with two groups
-  (record "Release 1.4 ECO").
-- For integration: the same outline, pins, LEF, cells, clock trees and chains;
-  M1 to M4 drawn again on 29 nets; the `de_snap_error` output 33.0 ps later at
-  SS in the timing view (`doc/integration.rst`, section "Changes from release
-  1.3", which the hand-off manifest repeats).
+  with VALID (`doc/interface.rst`).
+- Built from its own commit, cbfb9f8, as a metal-only ECO on release 1.3's
+  final top, which that commit rebuilt byte for byte: the RTL and model
+  changes were `eco/rtl.patch` and `eco/model.patch` on a copy of the
+  sources, and `make eco-final` connected twelve spare cells and routed the
+  29 nets whose pins changed on M1 to M4 with every other wire held (records
+  "Release 1.4 ECO", with the ECO's design, and "Release 1.4 function"). The
+  ECO'd top was signed off under `ce_top_eco` with a `[frozen]` table on
+  release 1.3's top. Its scripts, patches and configuration stay in `eco/`
+  and `tools/eco/`, outside the build and CI, and run at cbfb9f8.
 
 | Figure | Release 1.3 (slice 30 / top 33) | Release 1.4 (slice 30 / top 33 with ECO 2) | Bound |
 |---|---|---|---|
@@ -278,61 +299,51 @@ on its own extraction of each layout.
 ## How each release is built
 
 Each release is built from its own commit with `make release`, from a clean
-checkout into an empty build folder at 8 threads. The head builds release 1.4:
-release 1.3's slice and top, byte for byte, and the ECO on that top.
+checkout into an empty build folder at 8 threads. The head builds release 1.5.
 
 | Release | Commit | Build |
 |---|---|---|
 | 1.1 | 591e1ba | `git checkout 591e1ba`, then `make release` |
 | 1.2 | d17db9b | `git checkout d17db9b`, then `make release`: release 1.1's top and the ECO on it |
-| 1.3 | 08ac9a8 | `git checkout 08ac9a8`, then `make release`; the head also rebuilds its layouts (`make final-slice final-top`) |
-| 1.4 | the head | `make release`: release 1.3's layouts and the ECO on its top |
+| 1.3 | 08ac9a8 | `git checkout 08ac9a8`, then `make release` |
+| 1.4 | cbfb9f8 | `git checkout cbfb9f8`, then `make release`: release 1.3's layouts and the ECO on its top |
+| 1.5 | the head | `make release` |
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`, step by step). It runs, in order:
 the lock comparison (sign-off's limits and the testbench in `tb/`, both the
-specification's, compared with its locked copy; `signoff/pending` is the one
-list of open items); the testbench, coverage and mutants through sign-off at the top and
-the testbench at the slice; the slice's synthesis, floorplan, power grid, scan,
-placement and floorplan check; the equivalence proof of the slice's placed
-netlist; the scan flush and the four-state reset check; the early sign-off of both
-levels (the slice on its placed DEF, the top on its synthesized netlist); the
-check that the reference model still writes the committed cases and that these
-equal release 1.2's byte for byte; the check of release 1.4's patched cases
-against them; and sign-off's design and bench on release 1.4's patched copy.
+specification's, compared with its locked copy; `tb/pending` is the one list
+of open items); the testbench, coverage and mutants through sign-off at the
+top and the testbench at the slice; the slice's synthesis, floorplan, power
+grid, scan, placement and floorplan check; the equivalence proof of the
+slice's placed netlist; the scan flush and the four-state reset check; the
+early sign-off of both levels (the slice on its placed DEF, the top on its
+synthesized netlist); the check that the reference model still writes the
+committed cases; and the dump-latency bench (`make bench-latency`).
 
-`make signoff` builds both levels from a clean checkout to GDS, release 1.3's
-top and release 1.4's ECO on it, runs the sign-off command on the slice and then
-on the ECO'd top, then the project's own checks on the final netlists (`make
-own-checks`: floorplan with the released die and pins, scan flush, reset, flat
-timing, clock insertion, SLVT share, capacity, the routes of the top flow's
-timing ECO, the cases and release 1.4's cases, the spare cells of the slice and
-of the ECO'd top, release 1.3's layout sums, and every register's clock arrival
-against release 1.3's), and then writes the hand-off views of the slice and the
-ECO'd top and reads them back. Every part runs even when an
-earlier one fails, and the target fails if any did. In the release 1.0 run, on 15
-cores at 8 threads, the layouts took 10 minutes, the slice's sign-off 11 and
-the top's 28, the own checks 17 and the hand-off with its read-back 10.
-`make handoff` writes each level's views for chip integration into
-`build/handoff`: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF,
-self-contained SDC of both modes, the scan chains and the memory map. It needs
-both sign-off runs, whose constraints name the registers that the port
-budgets count from. `make handoff-readback` reads the views back in fresh
-OpenSTA sessions and holds their slack to sign-off's, and `make
+`make signoff` builds both levels from a clean checkout to GDS, runs the
+sign-off command on the slice and then on the top, then the project's own
+checks on the final netlists (`make own-checks`: floorplan with the released
+die and pins, scan flush, reset, flat timing, clock insertion, SLVT share,
+capacity, the routes of the top flow's timing ECO, the cases, the spare cells
+of both levels and the dump-latency bench), and then writes the hand-off views
+and reads them back. Every part runs even when an earlier one fails, and the
+target fails if any did. `make handoff` writes each level's views for chip
+integration into `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, the
+netlist, SPEF, self-contained SDC of both modes, the scan chains and the
+memory map. It needs both sign-off runs, whose constraints name the registers
+that the port budgets count from. `make handoff-readback` reads the views
+back in fresh OpenSTA sessions and holds their slack to sign-off's, and `make
 handoff-scan-flush` shifts through every chain of the hand-off netlists
 (`doc/integration.rst`).
 
 Other targets:
 
-- `make bench` runs the nine testbench runs of the locked run list and the
-  three runs of the slice's own bench in Verilator (sign-off's bench runs all
-  ten top runs, error_snapshot included); `make cases` regenerates the top's
+- `make bench` runs the ten runs of the locked run list and the three runs of
+  the slice's own bench in Verilator (sign-off's bench runs all twelve top
+  runs, error_snapshot and lost included); `make cases` regenerates the top's
   inputs from the reference model.
-- `make eco-src` writes release 1.4's patched copy of the sources and its
-  cases, `make synth-eco` synthesizes it, and `make eco-edit`, `make
-  eco-route`, `make eco-final` and `make abstract-eco` run the ECO's stages
-  on release 1.3's final top and write its views.
 - `make spares-slice` and `make spares-top` run the layout up to the spare
   cells; `make check-spares-slice` and `make check-spares-top` check them on
   the final layouts.
@@ -359,10 +370,8 @@ Other targets:
   `flat-timing-faults`, `clock-insertion-faults`, `handoff-readback-faults`,
   `drc-windows-faults`, `job-targets-faults`, `power-groups-faults`,
   `repair-classes-faults`, `check-cases-faults`, `check-spares-faults`,
-  `check-spares-eco-faults`, `check-eco-cases-faults`,
-  `clock-insertion-eco-faults`, `check-release-1-3-sums-faults` and
-  `check-floorplan-pins-faults` run each project check on a broken copy and
-  pass only when the check fails.
+  `check-spares-eco-faults` and `check-floorplan-pins-faults` run each
+  project check on a broken copy and pass only when the check fails.
 
 The project needs the machine's sign-off command (`signoff`), which judges what
 the project builds, and four tools for synthesis, layout, simulation and
@@ -384,61 +393,59 @@ OpenROAD-flow-scripts.
 
 ## Open items
 
-Release 1.4, open with figure and cause (records "Release 1.4 ECO" and
-"Release 1.4 function"):
+Release 1.5, open with figure and cause (record "Release 1.5"):
 
 - Release 1.1's own targets stay missed (`make job-targets`), judged without
-  the spares as release 1.1's bounds were set, and with the twelve spares
-  that the ECO took counted as logic: the engine's placed cells against
-  140,000 and its power at TT on the workload against 157.61 mW (release 1.3:
-  140,789 cells and 157.87 mW; release 1.1: 141,682 and 157.65 mW). Each
-  slice's clock tree draws 2.47 mW against release 1.1's 2.20 mW, of which
-  the power split gives 0.08 mW to the spares; the rest of the rise was not
-  traced.
-- The LOST logic has no mutant of its own in sign-off's draw (its 30 and 20
-  mutants fall elsewhere; the three in `ce_regs` are caught). Mutants made by
-  hand outside the project showed that only the `lost` run catches a miss
-  without `snap_error`, and that a miss in the cycle of a clearing write
-  survives both runs: the ports can't tell that cycle from its neighbours,
-  and the model refuses a clearing write while a failing report may be under
-  way, so that rule rests on the RTL's and the model's expressions.
-- The run of the patched cases on release 1.3's netlist, which fails them as
-  it should, was made once by hand (about two hours of processor time) and
-  is not a project check.
-- A failing report held back by `de_snap_ready` low and read before its
-  handshake is not tested. The patched cases' header says "run make cases
-  to regenerate", which is wrong for the copy (`make eco-src` writes them).
-- The `snap_error` repeater loads `u_ring.snap_error_q`'s QN, which makes the
-  `de_snap_error` output 30 ps later at SS; the specification's estimate
-  before routing was lower. Its slack stays +207.5 ps.
-- The clock arrival comparison's bound (6.6 ps at SS) is a derived worst
-  case, not a measurement; the ECO moved no arrival by more than 0.56 ps.
-  The spare check calls a spare used when one input is off its tie and its
-  output is loaded, so it would not notice a used spare that does nothing
-  useful.
+  the spares as release 1.1's bounds were set: the engine's placed cells
+  against 140,000 and its power at TT on the workload against 157.61 mW
+  (release 1.5: 140,605 cells and 157.73 mW; release 1.4: 140,801 cells and 157.87 mW).
+- The dump-latency fault's test is an extra bench (`tests/ce_latency_tb.sv`),
+  because the locked bench's fabric raises WREADY only for a burst whose AW it
+  has taken and so cannot reach that fault. Sign-off counts an extra bench
+  for coverage and mutants, not in its `bench` check and not at a release;
+  `make bench-latency` runs it in CI and among the own checks. Its input (b)
+  relies on five snapshots in a row to meet the 32-burst stall in every
+  phase of the watch.
+- The `RING_SIZE` sweep in `rings` hits the racing cycle on release 1.4 twice
+  in its forty steps; the hit depends on the phase of `pclk` to `clk`. In the
+  racing steps the bench takes either outcome through an APB reset that cuts
+  the write, so the write's PSLVERR is not compared with the order that the
+  offsets show; PSLVERR is checked in the two steps with a fixed order.
+- The report-spacing case in `ordering` relies on the bench applying a DRAW
+  item and a one-cycle delay in one cycle each.
+- The bounds on the waits that the interface now gives were derived from the
+  RTL; a monitor bound into a copy of the bench (not kept) measured the
+  largest value in the twelve runs. The bounds on `cmd_ready` after a load (16
+  cycles) and `upd_ready` after the last update (32) leave room over the
+  derivation, since no run drove the merge buffer's retirement to its worst
+  case.
+- The slice has 17 nets whose router wire on M1 crosses an M1 bar of one of
+  their own pins, the pattern that broke V0.M1.AUX.3 at the top; sign-off's
+  DRC of the slice drew no marker in its windows, and no DRC run read the
+  whole slice. The slice is release 1.3's and was not laid out again.
+- The planned number of spare groups stands in each level's settings (20 and
+  39), and the spares stage stops when the grid gives another count. Release
+  1.5's placement needed it changed twice (41 to 38, then 39 with the fence).
 - A top run of sign-off with `--only ir` or `--only power,ir` and no whole
   slice run under `build/signoff` gives the slices no current and reads the
-  top's drop low (1.245% for 1.32% on release 1.3); whole runs, as `make
-  signoff` makes them, are not affected.
-- The planned number of spare groups stands in each level's settings (20 and
-  41) and is what the grid gives on the placement of release 1.3. A change
-  that moves the placement can change the grid's count, and the spares stage
-  then stops until the plan is set again.
-- The top's static drop stays at release 1.3's 1.32% (limit 2%). Its rise
-  from 0.88% is traced to the `fetch_out` drivers that release 1.3's tree
-  stage repair moved into the north corners of the `fetch_stage2` fence
-  (record "Release 1.3: the rise of the top's static IR drop"); putting them
-  back gave 0.89% on a copy that was not timed. A metal-only release can't
-  move them, and the next base-layer spin should keep them in place.
-- `model/gen_cases.py` run without `--out` writes into
-  `tests/cases/release_1_2`, the reference that `make check-cases` holds the
-  cases to. `make cases` passes `--out tests/cases`.
-- `make bench` runs the nine runs of the locked run list in `tb/`; the tenth,
-  error_snapshot, runs in sign-off's bench and in CI, and release 1.4's
-  eleven runs on the patched copy run in `ci-function-eco` and in sign-off.
+  top's drop low; whole runs, as `make signoff` makes them, are not affected.
+- The top's static drop is 0.97% at sign-off (limit 2%), against 1.32% in
+  releases 1.3 and 1.4, whose rise from 0.88% was traced to `fetch_out`
+  drivers moved into the north corners of the `fetch_stage2` fence (record
+  "Release 1.3: the rise of the top's static IR drop"). Release 1.5 made no
+  change for it, and where its `fetch_out` drivers stand was not examined;
+  its worst point is a clock buffer on the west edge (6.77 mV).
 - Release 1.2's ECO'd top stays as released, not signed off on the ECO's own
   bounds (123 cells added against 110, 346 nets rerouted against 214, top run
   30); release 1.3 replaced it.
+
+Closed in release 1.5: the five port faults of release 1.4 and the flat
+derate of the staging macros (record "Release 1.5"); `model/gen_cases.py`
+writes `tests/cases` by default; `make bench` runs the whole locked run list.
+Release 1.4's open items on its ECO (the LOST logic without a sign-off
+mutant, the by-hand netlist run of the patched cases, the patched cases'
+header, the `snap_error` repeater, the clock comparison's derived bound) end
+with it: LOST is in the RTL and laid out with the rest.
 
 Closed in release 1.4: the held-wire routing ran on a database at the head
 (the ECO's 29 nets in one pass, no held net given back); the top's IR rise
@@ -474,9 +481,12 @@ Open since earlier releases, with figure and cause:
   ("DRC windows of the release layouts", section "Release 1.3").
 - Hold at the fetch inputs: the fetch R1 registers share no clock path with
   the reference register that the port budgets count from, which costs their
-  inputs about 27 ps of derate at FF. The margin holds in release 1.3:
-  sign-off's worst hold at the top is +9.6 ps, and flat timing reads the
-  fetch inputs at +8.4 ps or more at FF.
+  inputs about 27 ps of derate at FF. The margin is thin in release 1.5:
+  sign-off's worst hold at the top is +1.4 ps, on `fetch_in[521]`, and flat
+  timing reads it at +1.4 ps against the top's own reference and -1.1 ps as
+  the top's SDC reads flat (release 1.3: +9.6 ps at sign-off, +8.4 ps flat).
+  The flow's own extraction read +8.1 ps there; the gap to sign-off was not
+  traced.
 - Surviving mutants (record "Mutant closure after the reset synchronizer
   change"): top 22, 27 and 97, slice 10 and 99, with a written argument each.
   Release 1.3's draw at the top left 22, 27 and 98; 98 holds the top bit of a
@@ -484,8 +494,11 @@ Open since earlier releases, with figure and cause:
   the ports show only as timing that the interface leaves free, the same
   class as 97; its own argument is in the record. Release 1.4's draw on the
   patched RTL left the same three, none in `ce_regs`, so no new test was
-  written: the bench in `tb/` is locked and the ports leave that timing free. The slice's
-  own bench counts only while the design is open, not at a release.
+  written: the bench in `tb/` is locked and the ports leave that timing free.
+  Release 1.5's draw left the same three mutants, numbered 23, 29 and 98 in
+  it (the `pressure` term of slice 2's retire test, slice 1's `rd_credit`
+  stuck at 1, and the idle count's top bit). The slice's own bench counts
+  only while the design is open, not at a release.
 - The engine's placed cells are 1.43 times the first estimate of 99,000. The
   specification's planned size was corrected with the reason, and no function
   was cut.
